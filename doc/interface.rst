@@ -1,0 +1,406 @@
+Sundial-TGH interface
+=====================
+
+This is what the chip shows at its pins: the pads, the event interface, the
+host interface over SPI with its register map, the status pins, the test
+access port and the behaviour under each reset. Everything here can be
+checked from the pins, and the reference model in ``model/`` follows it.
+
+Pads
+----
+
+The die has 77 pads: 61 signal pads, five VDD, five VSS, three IOVDD and three
+IOVSS. Inputs use ``sg13g2_IOPadIn``. The status outputs use
+``sg13g2_IOPadOut30mA`` so that they meet 8 ns into 10 pF. ``spi_miso`` and
+``tdo`` use ``sg13g2_IOPadTriOut16mA`` and are driven only while their
+interface is selected. Supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. A pad instance is named
+``pad_<port>`` or ``pad_<port>_<bit>`` and a supply pad
+``pad_<supply>_<side><index>``.
+
+Each side is listed in the order in which its pads are placed. The lane order
+is the sensor's bond order.
+
+=====  ===================  ==========================================================================================
+side   direction of order   pads
+=====  ===================  ==========================================================================================
+west   north to south       IOVSS, VSS, ``ev0_valid``, ``ev0_ref``, ``ev0_col[7]`` .. ``ev0_col[0]``, ``clk``,
+                            ``ev0_ts[9]`` .. ``ev0_ts[0]``, VDD, IOVDD (25 pads)
+south  west to east         IOVSS, VSS, ``ev1_valid``, ``ev1_ref``, ``ev1_col[7]`` .. ``ev1_col[0]``,
+                            ``ev1_ts[9]`` .. ``ev1_ts[0]``, VDD, IOVDD (24 pads)
+east   south to north       IOVSS, VSS, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` .. ``scan_in[3]``,
+                            ``status[0]`` .. ``status[3]``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,
+                            ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, VDD, IOVDD (24 pads)
+north  west to east         VSS, VDD, VSS, VDD (4 pads, west of the process-monitor keep-out)
+=====  ===================  ==========================================================================================
+
+Ports
+-----
+
+=================  =====  ===========  =================================================================
+port               dir    clock        function
+=================  =====  ===========  =================================================================
+``clk``            in     (clock)      forwarded sensor clock, 100 MHz, core clock
+``ev0_valid``      in     ``clk``      lane 0 event present
+``ev0_ref``        in     ``clk``      lane 0 event is a reference-laser photon
+``ev0_col[7:0]``   in     ``clk``      lane 0 column
+``ev0_ts[9:0]``    in     ``clk``      lane 0 timestamp against the laser sync
+``ev1_*``          in     ``clk``      lane 1, the same fields
+``rst_n``          in     async        reset of the ``clk`` domain, active low
+``spi_sclk``       in     (clock)      SPI clock, at most 25 MHz
+``spi_cs_n``       in     async        SPI select, active low, also resets the SPI framing
+``spi_mosi``       in     ``spi_sclk`` SPI data in
+``spi_miso``       out    ``spi_sclk`` SPI data out, high impedance while ``spi_cs_n`` is high
+``tck``            in     (clock)      test clock, at most 20 MHz
+``tms``            in     ``tck``      test mode select
+``tdi``            in     ``tck``      test data in
+``tdo``            out    ``tck``      test data out, changes on the falling edge of ``tck``
+``trst_n``         in     async        test reset, active low
+``test_mode``      in     static       1 for scan test: clock gates open, resets held off
+``scan_en``        in     ``clk``      1 to shift the scan chains
+``scan_in[3:0]``   in     ``clk``      scan chain inputs
+``status[3:0]``    out    ``clk``      status pins, or the scan chain outputs while ``test_mode`` is 1
+=================  =====  ===========  =================================================================
+
+Events
+------
+
+Both lanes are sampled on every rising edge of ``clk``. An event is present
+when ``evN_valid`` is 1. A lane that is disabled (``CTRL``) ignores its pins
+and counts nothing. Until the histogram clear that follows every reset of the
+``clk`` domain has ended (``STATUS.READY`` is 0), every event is discarded
+and not counted.
+
+A reference event (``evN_ref`` = 1) is counted in ``CNT_REF`` and goes to the
+pulse tracker only. Every other event is corrected and binned:
+
+1. ``t = ts - skew[col] - centroid``, in 13-bit two's complement, where
+   ``skew`` is bits 11:0 of the lane's skew table entry read as a signed
+   number and ``centroid`` is the published 10-bit centroid.
+2. The event is binned if ``EDGE[0] <= t < EDGE[32]`` (signed compare). Its
+   bin is the number of edges among ``EDGE[1]`` to ``EDGE[31]`` that are less
+   than or equal to ``t``. With increasing edges this is the usual bin
+   ``i`` with ``EDGE[i] <= t < EDGE[i+1]``. An event outside the window is
+   counted in ``CNT_GATED`` and dropped.
+3. Bank ``col[7:6]`` takes the event. If the bank is masked in the current
+   frame, or is still clearing after an unmask, the event is counted in
+   ``CNT_MASKED`` and dropped.
+4. If the bank queue is full, the event is counted in ``CNT_LOST`` and
+   ``FLAGS.EVENT_LOST`` is set.
+5. Otherwise it is counted in ``CNT_BINNED`` and the bin of its column in the
+   bank's collecting buffer is incremented. Bins are 16 bits and saturate at
+   65,535.
+
+Each bank queue takes two events a cycle and issues one. At uniform column
+load both lanes run at one event a cycle each without loss. When every event
+falls into one bank the chip bins one event a cycle and the queue overflows.
+Two events for the same bin in the same cycle add two, lane 0 first. Without
+contention an event captured at edge 1 is written to its bin by edge 9
+at the latest.
+
+Pulse tracker
+-------------
+
+While ``TRK_CTRL.TRACK_EN`` is 0 the published centroid is ``CENTROID_INIT``,
+and a write to either register takes effect in both lanes at the same edge.
+When tracking is enabled, the tracker adds up the raw timestamps of
+reference events on enabled lanes. An epoch is ``2^EPOCH_LOG2`` reference
+events. When both lanes carry a reference event in one cycle, lane 0's is
+counted first, so the last event of an epoch may come from lane 0 while lane
+1's starts the next epoch. At the end of an epoch:
+
+* ``mean = sum >> EPOCH_LOG2`` (10 bits),
+* ``centroid = centroid + ((mean - centroid) >>> FILTER_SHIFT)``, where the
+  difference is signed and the shift rounds towards minus infinity.
+
+If the last reference event of an epoch is captured at edge ``n``, every
+event captured at edge ``n + 8`` or later is corrected with the new centroid
+and every event captured earlier with the old one, in both lanes. Enabling
+tracking starts from ``CENTROID_INIT`` with an empty epoch.
+
+Frames
+------
+
+Each bank has two buffers. One collects the current frame while the fitter
+drains the other. A frame swap exchanges the roles. A swap is requested by
+``COMMAND.SWAP`` or, when ``FRAME_LEN`` is not zero, by the frame timer
+``FRAME_LEN`` cycles after the previous swap. A request is held while the
+previous frame is still being drained or a bank is still clearing, and
+``STATUS.SWAP_PENDING`` (and ``status[2]``) is then 1. Collection goes on in
+the current buffers meanwhile. Requests that arrive while one is held merge
+with it. The timer restarts at each swap.
+
+At the swap edge ``s``:
+
+* the shadow settings ``EDGE[*]``, ``GATE_WINDOW``, ``WEIGHT[*]`` and
+  ``BANK_MASK`` become the current frame's settings,
+* the fitter takes the settings of the frame that just ended, so that every
+  frame is binned, masked and fitted with one set,
+* ``FRAME_COUNT`` increments and ``STATUS.DRAIN_BUSY`` (``status[1]``) rises.
+
+The swap splits the event stream at one capture edge for both lanes. Every
+event captured before it is binned with the old settings into the old frame,
+and every event from it on with the new settings into the new frame. That
+edge lies between 8 cycles before the first update edge at which
+``status[1]`` shows 1 and that update edge, so an event captured earlier than
+that window is known to be in the old frame and one captured later in the new
+frame. Each event carries its frame with it through the bank queue, so an
+event still in a queue at the swap is written to its own frame's buffer. The
+fitter starts on a bank only after that bank's last old-frame write.
+
+The fitter reads every column of the finished frame, clears the buffer behind
+it, and writes one spectrum word per column. For column ``c`` with bin counts
+``n[0..31]`` and the finished frame's ``GATE_FIRST``, ``GATE_LAST`` and
+``WEIGHT[*]``:
+
+* ``gate = sum of n[b] for GATE_FIRST <= b <= GATE_LAST``,
+* ``tail = sum of WEIGHT[b] * n[b] for every other b``,
+* ``signal = gate - (tail >> 8)``.
+
+The spectrum word holds ``signal`` in bits 23:0 (two's complement) and
+``gate`` in bits 47:24. A bank masked in the finished frame is not read and
+its 64 columns are written as 0. ``DRAIN_BUSY`` falls after the last
+spectrum word of the frame is written, and ``SPECTRUM_FRAME`` then takes the
+value of ``FRAME_COUNT`` at that frame's swap. With the planned two fitter
+lanes a drain takes about 2,100 cycles and never more than 4,200.
+
+A bank that changes from masked to unmasked at a swap clears its new
+collecting buffer before it takes events, which takes 1,024 cycles. Its
+events are counted in ``CNT_MASKED`` until then. A newly masked bank stops
+collecting at the swap, and its finished frame is still drained.
+
+SPI
+---
+
+The target uses SPI mode 0: ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk``, most significant bit first. ``spi_cs_n`` must fall at least half
+a period before the first rising edge and may rise half a period after the
+last one. A frame is an 8-bit command, a 16-bit word address and then 16-bit
+data words. The address increments after each word.
+
+=========  =================================================================================
+command    frame
+=========  =================================================================================
+``0x02``   write: command, address, then data words, each written when its last bit is in
+``0x03``   read: command, address, 8 turnaround cycles, then data words
+other      ignored until ``spi_cs_n`` rises, ``FLAGS.SPI_COMMAND`` is set
+=========  =================================================================================
+
+Rising edges are numbered from 1 at the first command bit. The address is
+complete at edge 24. In a read, the most significant bit of the first word is
+sampled by the host at edge 33 and each later bit one edge later. The target
+changes ``spi_miso`` on rising edges, one full period before the host samples
+it, and drives 0 outside the data bits. The turnaround byte covers the
+crossing into the ``clk`` domain and a wait for a free macro cycle. A read
+fetches the next word 16 periods before the host needs it, so a burst can
+stop at any word. A word that is fetched but not shifted out has no effect
+except on the holding registers named below. A partial word at the end of a
+frame is discarded.
+
+The host interface hands each complete word to the ``clk`` domain as a held
+command with a toggled request. In the ``clk`` domain the command is taken
+two or three cycles after its last bit, and a read is answered well before the
+turnaround ends.
+
+Registers
+---------
+
+Registers are 16 bits wide and addressed by word. Reserved bits read 0 and
+ignore writes. A read or write of an address that is not in the map is
+ignored, reads 0 and sets ``FLAGS.ADDRESS``. Settings marked *frame* are
+shadow registers that take effect at the next swap, and a read returns the
+shadow. A write taken at the same edge as a swap takes effect at the swap
+after it.
+
+===============  ===========  ======  ===========  ==============================================================
+address          name         access  reset        fields
+===============  ===========  ======  ===========  ==============================================================
+``0x0000``       ``ID``       R       ``0x5D01``   chip identifier
+``0x0001``       ``CTRL``     RW      0            0 ``LANE0_EN``, 1 ``LANE1_EN``
+``0x0002``       ``COMMAND``  W       0            0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
+                                                   15 ``SOFT_RESET``; bits act once and read 0
+``0x0003``       ``STATUS``   R       \-           0 ``READY``, 1 ``DRAIN_BUSY``, 2 ``SWAP_PENDING``,
+                                                   3 ``BUFFER`` (collecting buffer), 4 ``BIST_BUSY``
+``0x0004``       ``FLAGS``    R       0            sticky: 0 ``EVENT_LOST``, 1 ``TABLE_REFUSED``,
+                                                   2 ``SPI_COMMAND``, 3 ``ADDRESS``
+``0x0005``       ``FRAME_LEN_LO``  RW  0           frame length in cycles, bits 15:0 (0 turns the timer off)
+``0x0006``       ``FRAME_LEN_HI``  RW  0           bits 31:16
+``0x0007``       ``FRAME_COUNT``   R   0           swaps since reset, wraps
+``0x0008``       ``SPECTRUM_FRAME`` R  0           ``FRAME_COUNT`` of the frame now in the spectrum store
+``0x0009``       ``BANK_MASK``     RW  0           frame: bit k masks bank k
+``0x000A``       ``BANK_MASK_NOW`` R   0           the current frame's mask
+``0x000B``       ``GATE_WINDOW``   RW  ``0x0F08``  frame: 4:0 ``GATE_FIRST``, 12:8 ``GATE_LAST``
+``0x000C``       ``TRK_CTRL``      RW  ``0x0240``  0 ``TRACK_EN``, 7:4 ``EPOCH_LOG2``, 10:8 ``FILTER_SHIFT``
+``0x000D``       ``CENTROID_INIT`` RW  0           9:0
+``0x000E``       ``CENTROID``      R   0           9:0, the published centroid
+``0x000F``       ``BIST_RESULT``   R   0           the BIST register's capture value (see below)
+``0x0010``       ``CNT_BINNED``    R   0           pairs of words, low word first
+``0x0012``       ``CNT_GATED``     R   0
+``0x0014``       ``CNT_MASKED``    R   0
+``0x0016``       ``CNT_LOST``      R   0
+``0x0018``       ``CNT_REF``       R   0
+``0x0020``       ``EDGE[0..32]``   RW  ``16*i``    frame: 12:0 signed, read sign-extended
+``0x0060``       ``WEIGHT[0..31]`` RW  0           frame: 7:0, weight ``w/256`` of a tail bin
+``0x1000``       ``SKEW0[0..255]`` RW  \-          lane 0 skew table, 16 bits, 11:0 used as a signed skew
+``0x1100``       ``SKEW1[0..255]`` RW  \-          lane 1 skew table
+``0x2000``       ``SPECTRUM``      R   \-          ``0x2000 + 4c + k``: column ``c``, part ``k``
+===============  ===========  ======  ===========  ==============================================================
+
+Counters are 32 bits and wrap. Reading the low word (even address) copies
+the high word into a holding register, and the following read of the high
+word returns that copy, so a low-then-high pair is consistent. ``CLEAR_COUNTERS``
+sets all five to 0, and an event counted in the same cycle is lost from the
+count.
+
+A skew table can be read or written only while its lane is disabled. An
+access to an enabled lane's table is refused: a write is dropped, a read
+returns 0, and ``FLAGS.TABLE_REFUSED`` is set. The tables are not cleared by
+reset.
+
+A read of ``SPECTRUM`` part 0 reads column ``c`` from the spectrum store,
+returns bits 15:0 and keeps bits 47:16 in a holding register. Parts 1 and 2
+return bits 31:16 and 47:32 of that copy, and part 3 reads 0. Reading parts
+0, 1 and 2 in one burst gives one consistent word even while the fitter
+writes the store, either the word of the last frame or the one before. The
+store is not cleared by reset.
+
+``SOFT_RESET`` resets the ``clk`` domain as ``rst_n`` does, with the
+exceptions listed under Resets, for eight cycles after it is taken.
+
+Status pins
+-----------
+
+The status pins are registers that load on every other ``clk`` edge. Between
+two update edges they are stable for 20 ns, and the budget at the pins is
+8 ns clock-to-output. ``status[3]`` toggles at every update edge, so a receiver
+finds the update edges from it and samples the others in between.
+
+==============  ===========================================================
+pin             function
+==============  ===========================================================
+``status[0]``   ``READY``: the histogram clear after reset has ended
+``status[1]``   ``DRAIN_BUSY``: from a swap to the last spectrum word of that frame
+``status[2]``   ``SWAP_PENDING``: a swap request is held
+``status[3]``   update phase, toggling at each update edge
+==============  ===========================================================
+
+The phase flop and ``status[3]`` are reset by ``rst_n`` only, never by the soft
+reset, so the update parity does not move at a soft reset. While
+``test_mode`` is 1, ``status[i]`` shows the output of scan chain ``i``.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
+instruction register captures ``0101``. Test-Logic-Reset selects IDCODE.
+``tdo`` is driven only in Shift-IR and Shift-DR and changes on the falling
+edge of ``tck``.
+
+============  ===========  ================================================
+opcode        instruction  data register
+============  ===========  ================================================
+``0000``      EXTEST       boundary register, 41 bits
+``0001``      IDCODE       device identification, 32 bits
+``0010``      SAMPLE       boundary register (SAMPLE/PRELOAD)
+``1000``      MBIST        memory BIST register, 16 bits
+``1111``      BYPASS       bypass, 1 bit
+other         BYPASS       bypass, 1 bit
+============  ===========  ================================================
+
+The IDCODE is ``0x15D47001``: version 1, part number ``0x5D47``,
+manufacturer field 0 (unassigned) and the mandatory 1 in bit 0.
+
+The boundary register has one cell on each of the 40 event data pins and an
+observe-only cell on ``clk``. Bit 0 is nearest to ``tdo``, and ``tdi`` shifts
+into bit 40.
+
+==========  =====================================
+bits        pins
+==========  =====================================
+0           ``ev0_valid``
+1           ``ev0_ref``
+2 .. 9      ``ev0_col[0]`` .. ``ev0_col[7]``
+10 .. 19    ``ev0_ts[0]`` .. ``ev0_ts[9]``
+20          ``clk`` (observe only)
+21          ``ev1_valid``
+22          ``ev1_ref``
+23 .. 30    ``ev1_col[0]`` .. ``ev1_col[7]``
+31 .. 40    ``ev1_ts[0]`` .. ``ev1_ts[9]``
+==========  =====================================
+
+In Capture-DR under EXTEST or SAMPLE each cell captures its pin. Update-DR
+loads the cells' update stage. Under EXTEST the core receives the update
+stage of each data cell in place of the pin. Under every other instruction the
+cells are transparent.
+
+The MBIST register shifts least significant bit first. Update-DR with bit 0
+set requests a BIST run, and the request crosses to the ``clk`` domain as a
+held command. Capture-DR loads the result:
+
+=========  ===========================================================
+bits       meaning
+=========  ===========================================================
+10:0       failing macros: bit ``2k+b`` is bank ``k`` buffer ``b``, 8 and 9
+           the skew tables of lanes 0 and 1, 10 the spectrum store
+12         ``REFUSED``: the last request came while a lane was enabled,
+           a drain was running or the clear had not ended
+13         ``PASS``: done and no failing macro
+14         ``DONE``
+15         ``BUSY``
+=========  ===========================================================
+
+A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
+rate through their BIST ports and takes about 11,000 cycles. It is refused
+unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
+overwrites the macros, so after it ``READY`` stays 0 and the host must reset
+the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
+result stays readable until that reset.
+
+Resets
+------
+
+Each reset acts on its own domain. No port accepts a transfer while the logic
+behind it is in reset.
+
+=====================  ==============================================================================
+reset                  outcome
+=====================  ==============================================================================
+``rst_n``              Resets the ``clk`` domain: registers to their reset values, counters, flags,
+                       frames (buffer 0 collects, ``FRAME_COUNT`` 0), tracker, fitter, status phase.
+                       The histogram buffers are then cleared (1,024 cycles) before ``READY``.
+                       An SPI command taken before ``rst_n`` falls has acted. One not yet taken is
+                       discarded, and the host must not start a frame while ``rst_n`` is low.
+``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running
+                       and a held SPI command is kept: a command that arrives during the soft reset
+                       is executed in the first cycle after it ends, exactly once.
+``spi_cs_n`` high      Resets the SPI framing only (bit counter, shift register). A complete command
+                       and its request survive and are executed exactly once.
+``trst_n``             Resets the TAP to Test-Logic-Reset and discards a BIST request not yet taken.
+Test-Logic-Reset       Selects IDCODE. A BIST request already made is kept and runs exactly once.
+=====================  ==============================================================================
+
+Where requests meet
+-------------------
+
+* Two events for one bin, in one cycle or in consecutive cycles, add up
+  without a stall. The order inside a cycle is lane 0 first.
+* An event and a swap: the capture edge decides the frame, as given under
+  Frames.
+* A register write and a swap at the same edge: the write takes effect at the
+  following swap.
+* A spectrum read and a fitter write of the same column: the read returns
+  either word whole, and which one is free.
+* A counter clear and an event in the same cycle: the counter reads 0 after it.
+* A skew table access and the lane's enable: the enable at the cycle the access
+  is taken decides.
+* A swap request and a running drain or clear: the swap waits.
+* A BIST request and a running frame: the request is refused.
+
+Scan
+----
+
+While ``test_mode`` is 1 every clock gate is open, the asynchronous resets of
+the ``clk`` and SPI framing flops are held off, and the SPI framing flops run
+on ``clk``. Four chains run from ``scan_in[i]`` to ``status[i]`` and shift
+while ``scan_en`` is 1 at up to 25 MHz. The TAP and the boundary cells are not
+on the chains.

@@ -1,0 +1,135 @@
+# Sundial-TGH chip: the specification's limits.
+kind = "block"
+kit = "ihp-sg13g2"
+
+# ceiling at twice the estimate of about 31,000 cells
+cells = 62000
+
+# slow 1.08 V 125 C for setup, fast for hold, typical for power and IR
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+# 2% on each core rail at 1.25 times full-load power. Static drop scales with
+# current, so the bar at the full-load workload's own power is 2% / 1.25.
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+# full-load power and IR from the workload run's window with both lanes
+# saturated and the fitter draining, not from the whole run
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
+[timing]
+# crossings between clk, spi_sclk and tck, and the asynchronous resets
+max_delay_ns = 10.0
+
+# core clock: the sensor's forwarded clock, also the scan clock in shift mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["spi_sclk"]
+modes = ["func", "bist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["tck"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.05, 0.3]
+
+# event inputs, both lanes, against the forwarded clock at its pin
+[[timing.port]]
+name = ["ev0_*", "ev1_*"]
+modes = ["func", "bist"]
+input_ns = [1.0, 4.5]
+against = "pin"
+driver = "sg13g2_buf_4"
+
+# SPI target: 40% of the SPI period each way
+[[timing.port]]
+name = ["spi_*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+# status outputs: 8 ns clock-to-output into 10 pF, updated every other core
+# cycle, so the receiver keeps 20 - 8 = 12 ns of the two-cycle path
+[[timing.port]]
+name = ["status*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 12.0]
+against = "pin"
+load_ff = 10000.0
+
+# test access port, every mode: a quarter of the TCK period each way
+[[timing.port]]
+name = ["tck", "tms", "tdi", "tdo", "trst_n"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+# scan shift: scan inputs, and the status pins as scan outputs
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10000.0
+
+# throughput at uniform column load (2000 = two events every cycle)
+[[goal]]
+figure = "bench_events_per_kcycle"
+min = 2000
+
+# throughput with every hit in one bank
+[[goal]]
+figure = "bench_onebank_events_per_kcycle"
+min = 1000
+
+# frame turnaround, at the slowest accepted fitter (one lane)
+[[goal]]
+figure = "bench_frame_cycles"
+max = 4200
