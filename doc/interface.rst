@@ -349,6 +349,12 @@ bits       meaning
 15         ``BUSY``
 =========  ===========================================================
 
+An accepted request clears ``DONE``, ``PASS``, ``FAIL`` and ``REFUSED``. A
+refused request sets ``REFUSED`` and keeps the rest. A request made while a
+BIST runs is refused, and a request made during a ``clk``-domain reset is taken
+when the reset ends (and is then refused, because ``READY`` is 0). Because
+Update-DR acts on bit 0, a host that reads the result shifts a 0 into bit 0.
+
 A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
 rate through their BIST ports and takes about 11,000 cycles. It is refused
 unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST

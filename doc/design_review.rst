@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans and the design's own
+hazards. R1 to R11 came from the first review. R12 to R15 came from a second
+reading of the plan and the requirements, in which nothing was run. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Runs of the top-level testbench are named by
+their plusargs (tb/sundial_tb.sv).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one turnaround bit the first read bit leaves 40 ns after the last
+       address edge, but the request synchronizer, a wait for a fitter write
+       and the 5.6 ns macro read take up to 48.5 ns, so the host reads the
+       previous word. A skew table has no free cycle at full load.
+     - high
+     - A turnaround byte (320 ns). A skew table is reachable only while its
+       lane is disabled, and an access to an enabled lane's table is refused
+       and flagged.
+     - Spectrum reads while the fitter writes, and an access to an enabled
+       lane's table, in the host run.
+   * - R2
+     - A hit on bin 2j writes word (c, j) at the edge where a hit on bin 2j+1
+       reads it. A bypass keyed on the bin misses it and the colliding read is
+       used, which the kit's model hides. Same-bin hits just before and after a
+       swap carry a count into the new buffer.
+     - high
+     - The bypass is keyed on the buffer and the word address and holds the
+       whole merged word. Each event carries its frame.
+     - Alternating bins of one word and same-bin hits across a swap in the
+       collision run, and an assertion in the bank that fails when read data
+       from a colliding edge is used.
+   * - R3
+     - No pin shows a bin write, a swap or the last spectrum write, so latency
+       and turnaround can't be measured from the pins.
+     - high
+     - Latency is measured by a testbench of one lane and one bank that
+       watches the macro wrapper's write port. ``status[1]`` is high from a
+       swap to the last spectrum word.
+     - tb/latency_tb.sv (``FIGURE latency_cycles``, goal at most 9) and the
+       workload run's ``frame_cycles``.
+   * - R4
+     - A host raises ``spi_cs_n`` 20 ns after the last edge. If that clears the
+       held command, the ``clk`` side, which samples it 21.5 to 31.5 ns after
+       the edge, loses the write. A soft reset or Test-Logic-Reset under a
+       request loses or replays it the same way.
+     - high
+     - ``spi_cs_n`` resets only the framing. The held command, its toggle and
+       the ``clk`` side's seen flag are reset only by ``rst_n`` (SPI) or
+       ``trst_n`` (TAP), so a soft reset, ``spi_cs_n`` and Test-Logic-Reset
+       neither lose nor replay a command.
+     - The reset run: ``spi_cs_n`` at the earliest allowed time after a write,
+       a soft reset and ``trst_n`` and Test-Logic-Reset in the middle of a
+       command, each followed by an access in the first cycle after it ends.
+   * - R5
+     - Status loads every other cycle, but the phase restarts at a soft reset
+       and at ``rst_n`` with one cycle of uncertainty, so a receiver on the old
+       parity samples while the pins move.
+     - high
+     - ``status[3]`` toggles at every update edge, and the phase flop is reset
+       by ``rst_n`` alone. An assertion holds the status registers to the
+       phase enable.
+     - The status run samples status only on the phase read from
+       ``status[3]`` and checks that the pins change only on update edges,
+       across a soft reset.
+   * - R6
+     - An 8 ns output delay on the two-cycle status path lets the chip take
+       11.7 ns, while the requirement is 8 ns clock-to-output at the pin.
+     - high
+     - A 12 ns output delay on the two-cycle path, the 30 mA pad (4.1 ns into
+       10 pF) and an insertion delay near 2 ns.
+     - Sign-off ``sdc`` and ``slack`` in ``func`` at the slow corner.
+   * - R7
+     - At uniform load a 2-entry queue loses about 500 events in 20,000
+       cycles and a 4-entry queue about 6.
+     - medium
+     - Queues of 8 entries. Lost events are counted.
+     - ``events_per_kcycle`` (workload run) and ``onebank_events_per_kcycle``.
+   * - R8
+     - Only the fitter's drain clears a buffer, so the first frames after reset
+       count into old contents, gate simulation from all ones saturates every
+       bin, an unmasked bank brings back old counts and BIST leaves march data.
+     - medium
+     - Both buffers of every bank are cleared after every ``clk``-domain
+       reset, an unmasked bank clears its new buffer first, and BIST leaves
+       ``READY`` low until the next reset.
+     - Gate simulation from all ones, the mask run and the BIST run, which
+       resets and sends traffic after the BIST.
+   * - R9
+     - Power averaged over the whole workload run is near a quarter of full
+       load, so a 1.6% IR pass could hide several percent at full load.
+     - medium
+     - Power is taken between ``full_load_start_ns`` and ``full_load_end_ns``,
+       and idle and partial load use windows of the same length.
+     - Sign-off ``power`` and ``ir``, and the project's power script.
+   * - R10
+     - The 1024x32 macro's read arcs start only at its functional clock pin,
+       so a BIST read clocked by a separate BIST clock is timed from the wrong
+       branch or not at all.
+     - medium
+     - Each port's ``CLK`` and ``BIST_CLK`` share one net behind the bank's
+       gate, which is open during BIST, and BIST reads are registered at the
+       macro.
+     - Sign-off ``slack`` in ``bist`` and the memory BIST simulation.
+   * - R11
+     - The locked ceiling of 62,000 cells lets synthesis reach 93,000 before
+       the size check fails.
+     - medium
+     - Not changed: 31,000 is an estimate, and the ceiling guards against a
+       runaway netlist. The size is set by ``FITTER_LANES`` at the first
+       synthesis.
+     - The first synthesis's cell count and the ``FITTER_LANES`` choice
+       (runs/).
+   * - R12
+     - Settings written during frame N take effect at the swap that ends N,
+       but the fitter drains N after that swap, so N is fitted with the next
+       frame's weights and window. A bank masked during N never drains N's
+       counts.
+     - high
+     - At each swap the fitter takes the finished frame's weights, gate window
+       and mask. A newly masked bank stops collecting at the swap and its
+       finished frame is still drained.
+     - The mask run changes weights, window and mask across swaps and checks
+       each frame's spectrum against the model.
+   * - R13
+     - An event read just before a swap writes its bin after the fitter has
+       read or cleared the word, so it is lost, and queued events are binned
+       with old settings but could land in the new frame.
+     - high
+     - Every event carries its frame bit from the bin stage to the write, and
+       the fitter starts on a bank only after its last old-frame write.
+     - Same-bin hits across a swap in the collision run, and the workload run
+       with swaps under full load.
+   * - R14
+     - Nothing stops a swap before the idle buffer is drained and cleared, so a
+       second swap lands on undrained counts.
+     - high
+     - A swap request during a drain or clear is held, ``status[2]`` shows it,
+       and collection goes on in the current buffer.
+     - The swap-while-busy case of the mask run.
+   * - R15
+     - A scan capture cycle has ``test_mode`` = 1 and ``scan_en`` = 0, which no
+       mode timed: func has ``test_mode`` = 0 and a shift mode with
+       ``scan_en`` = 1 blocks the functional paths, such as the SPI framing
+       flops that the clock mux puts on ``clk``.
+     - medium
+     - ``shift`` fixes ``test_mode`` at 1 and leaves ``scan_en`` free, with no
+       crossing exceptions between flops on ``clk``, so shift and capture are
+       both timed at 25 MHz.
+     - Sign-off ``slack`` in ``shift`` at the slow and fast corners.

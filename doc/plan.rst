@@ -1,0 +1,219 @@
+Sundial-TGH design plan
+=======================
+
+Sundial-TGH sits beside a 256-column SPAD line sensor in a handheld Raman
+spectrometer. The sensor time-stamps each photon against the laser sync and
+forwards two events a cycle with its 100 MHz clock. We correct each timestamp
+for the column's skew and for the drifting laser pulse centroid, and count it
+into one of 32 time bins of its column. Two histogram buffers alternate by
+frame. While one collects, the fitter drains the other, estimates the
+fluorescence under the gate from the tail bins, subtracts it and writes one
+spectrum word per column for the host to read over SPI. The chip is one IHP
+SG13G2 die with 77 pads and eleven SRAM macros, signed off as one level,
+``sundial_chip``. What the chip shows at its pins is specified in the
+interface document (doc/interface.rst), and this document covers how it is
+built.
+
+Units
+-----
+
+``sundial_chip`` holds the pad ring and the core ``sundial_core``. The core is
+not hardened separately.
+
+=======================  ============================  =========================================================
+unit                     module                        job
+=======================  ============================  =========================================================
+event receiver (x2)      ``sd_event_rx``               capture flops at the pads, boundary cells on the 40 data
+                                                       pins, observe-only cell on ``clk``
+gate unit (x2)           ``sd_gate_unit``              skew table (256x16), local centroid copy, subtraction,
+                                                       compare against 33 edges, drop or bin
+pulse tracker            ``sd_pulse_tracker``          epoch average of reference timestamps, filter, one
+                                                       switching edge for both lanes
+histogram crossbar       ``sd_hist_xbar``              broadcast of both lanes to the four banks, mask check
+histogram bank (x4)      ``sd_hist_bank``              queue, read-increment-write with bypass, clear, drain
+                                                       port, two 1024x32 macros
+fitter                   ``sd_fitter``                 drain, weighted tail sum, subtraction, ``FITTER_LANES``
+                                                       lanes of ``sd_fitter_lane``
+spectrum store           ``sd_spectrum_store``         256x48 macro, fitter writes and host reads
+SPI target               ``sd_spi_target``             framing and held commands in the SPI clock domain
+register file            ``sd_regfile``                registers, counters, frame control, command execution
+status                   ``sd_status``                 status pins with the phase enable
+TAP                      ``sd_tap``                    IEEE 1149.1 controller, IDCODE, bypass, MBIST register
+memory BIST              ``sd_mbist_ctrl``,            controller, and a March C- engine beside each macro
+                         ``sd_mbist_engine``           group
+clock and reset          ``sd_clock_reset``            root clock gates, reset synchronizers, SPI clock mux
+=======================  ============================  =========================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``sd_sram_*``,
+``sd_clock_gate``, ``sd_clock_mux``, ``sd_sync``, ``sd_reset_sync``).
+
+Memories
+--------
+
+==============================  ======================================  =====  =========================================
+use                             macro                                   count  organisation
+==============================  ======================================  =====  =========================================
+histogram, 4 banks x 2 frames   ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    8      64 columns x 16 words, two bins a word
+skew table, one per lane        ``RM_IHPSG13_1P_256x16_c2_bm_bist``     2      one entry per column
+spectrum                        ``RM_IHPSG13_1P_256x48_c2_bm_bist``     1      one word per column
+==============================  ======================================  =====  =========================================
+
+Bank ``k`` holds columns ``64k`` to ``64k+63``. Word ``{col[5:0], bin[4:1]}``
+holds bin ``2w`` in bits 15:0 and bin ``2w+1`` in bits 31:16. The collecting
+buffer of a bank reads on port B and writes on port A. The other buffer gives
+port B to the fitter and port A to the clear behind it.
+
+The 1024x32 macro's clock-to-output is 7.41 ns at the slow corner. With 5%
+derate (7.78 ns), 0.3 ns uncertainty and a flop setup of about 0.1 ns, a
+path from the macro's clock pin to a flop has about 1.8 ns left for the wire
+and the skew between the macro and the flop. Nothing can follow in the same
+cycle, so the read data is registered beside the macro and the increment
+closes in the next cycle. The write reaches port A two edges after the read,
+and a read can meet a write of the same word that is one or two edges older.
+The macro has no collision handling and two bins share a word, so the bypass
+is keyed on the buffer and the word address and holds the whole merged word.
+The 256x16 skew table reads in 5.0 ns and the 256x48 spectrum macro in 5.3 ns.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge that captures an event at the pads to the
+edge at which port A of the macro takes its write.
+
+=====  ==========================================================
+edge   stage
+=====  ==========================================================
+0      capture flops at the pads
+1      skew table read, local centroid copy
+2      corrected time ``ts - skew - centroid``
+3      compare against the edges, bin and frame registered
+4      crossbar register, mask check
+5      queue head issues the read on port B
+6      read data registered at the macro
+7      increment and bypass, write on port A
+=====  ==========================================================
+
+The requirement is at most 9 edges without contention. Each bank queue takes
+two events a cycle and issues one, and holds 8 entries. At uniform load a bank
+sees 0, 1 or 2 events a cycle with probabilities 9/16, 6/16 and 1/16, and 8
+entries lose nothing in 20,000 cycles. The one-bank case bins one event a
+cycle and loses the rest, which are counted.
+
+Frames and the fitter
+---------------------
+
+Every event carries its frame bit from the bin stage through the queue to the
+write, so events that are still in a queue at a swap land in their own
+frame's buffer. The fitter starts on a bank once that bank reports no
+old-frame event in flight. At the swap the fitter takes the finished frame's
+weights, gate window and mask, and the new frame takes the shadow settings,
+so every frame is binned, masked and fitted with one set. A swap request that
+comes while the drain or an unmask clear runs is held, and ``status[2]``
+shows it. A bank that is masked in the finished frame is not read and its
+columns are written as zero. A bank that is unmasked at a swap clears its new
+collecting buffer before it takes events.
+
+One fitter lane reads one word (two bins) a cycle, so a frame turns around
+in about 4,200 / ``FITTER_LANES`` cycles. Lane ``l`` serves the banks ``k``
+with ``k mod FITTER_LANES = l``. ``FITTER_LANES`` is the design's sizing
+parameter (1, 2 or 4). It is set to the value whose synthesized cell count
+comes nearest 31,000 (runs/).
+
+Clocks and modes
+----------------
+
+=============  ===========  ==================================  ============================================
+clock          port         period                              domain
+=============  ===========  ==================================  ============================================
+``clk``        ``clk``      10 ns (func, bist), 40 ns (shift)   everything but SPI framing and the TAP
+``spi_sclk``   ``spi_sclk`` 40 ns                               SPI framing and held commands
+``tck``        ``tck``      50 ns                               TAP and boundary register
+=============  ===========  ==================================  ============================================
+
+The three clocks are asynchronous. A register or table access crosses from
+``spi_sclk`` to ``clk`` as a held command with a toggled request, and the
+MBIST request crosses the same way from ``tck``. The request synchronizer and
+its seen flag are reset only by the reset that also resets the request's own
+side (``rst_n`` for SPI, ``trst_n`` for the TAP), so neither the soft reset,
+``spi_cs_n`` nor Test-Logic-Reset can lose or replay a command.
+
+Each unit with its own activity has a root clock gate at the clock entry:
+both lanes, the four banks, the tracker, the fitter and the BIST controller.
+A unit opens its gate for the next edge only when that edge has work.
+Registers with load enables get fine-grained gates from synthesis. In idle
+only the capture flops, the register file's synchronizers and the status
+phase toggle, and no macro is enabled.
+
+=========  ====================  ==============================================
+mode       constraints           what is timed
+=========  ====================  ==============================================
+``func``   constraints/func.sdc  100 MHz, ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  constraints/shift.sdc 25 MHz on ``clk``, ``test_mode`` = 1,
+                                 ``scan_en`` free, so shift and capture are
+                                 both timed
+``bist``   constraints/bist.sdc  100 MHz through the macros' BIST ports
+=========  ====================  ==============================================
+
+In ``shift`` mode ``scan_en`` is left free because a capture cycle runs with
+``test_mode`` = 1 and ``scan_en`` = 0. The SPI framing flops are then on
+``clk`` through the clock mux, and their paths into ``clk`` flops are
+same-edge paths that must meet hold. With ``scan_en`` held at 1 these paths
+would go untimed.
+
+I/O budgets
+-----------
+
+Event inputs arrive 4.5 ns at most and 1.0 ns at least after ``clk`` at its
+pin. With 0.3 ns uncertainty that leaves 5.2 ns for the input pad (0.13 to
+0.37 ns), the boundary mux and the capture flop's setup, against the clock's
+insertion delay. Hold needs the data to reach the flop after the clock tree,
+so the capture flops sit near the pads and hold repair adds delay on the
+data, paid from the setup margin.
+
+The status pins update every other cycle and must show their value 8 ns
+after ``clk`` at its pin, into 10 pF. The constraint is a 12 ns output delay
+on a two-cycle path (20 ns - 8 ns). The path has 20 - 12 - 0.3 = 7.7 ns:
+
+================================  =========
+element                           slow, ns
+================================  =========
+``clk`` input pad                 0.20
+clock tree to the status flop     L
+clock-to-output, 5% derate        0.47
+test-mode mux and wire            0.40
+30 mA output pad into 10 pF       4.08 x 1.05 = 4.28
+================================  =========
+
+That leaves L <= 2.35 ns for the insertion delay at the slow corner, so the
+tree is built to about 2 ns. The 16 mA tri-state pads of ``spi_miso`` and
+``tdo`` take 4.35 ns into 10 pF. ``spi_miso`` is launched on the rising edge a
+full SCLK period before the host samples it, which leaves 40 - 16 - 0.3 = 23.7
+ns. ``tdo`` changes on the falling ``tck`` edge as IEEE 1149.1 requires.
+
+Floorplan
+---------
+
+The macros take 2.24 mm2 (eight 685.5 x 385.4 um, two 236.8 x 118.8 um and one
+596.5 x 118.8 um). At 52% utilization over the core less the 350 x 350 um
+keep-out, a core of side ``a`` holds ``0.52 (a^2 - 0.1225 mm2) = 2.24 mm2 +
+A_cells``. With the plan's estimate of 0.6 mm2 of cells, ``a`` is 2.36 mm. The
+pad ring adds 180 um of pad and the core ring and spacing on each side, so
+the die is about 3.0 mm. The first synthesis replaces the estimate (runs/).
+
+The eight bank macros form a 2 x 2 array of bank pairs in the north and
+middle of the core. In each pair the upper macro is R0 and the lower MX, so
+both pin edges face a channel of about 120 um where the bank's logic sits. A
+vertical spine of about 200 um between the two pair columns carries the
+broadcast and the fitter's read data. Lane 0's receiver, gate unit and skew
+table run along the west edge beside their pads, and lane 1's along the south
+edge. The tracker and the broadcast root sit at the southwest corner of the
+array. The fitter sits south of the spine with the spectrum macro below it,
+pins up. SPI, registers, TAP, BIST control, status and test control sit in
+the east band next to their pads. The northeast corner keeps 350 x 350 um
+free of cells, macros and signal wires for the previous part's process
+monitor.
+
+Signals route on Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2 over
+the whole core, fed from a core ring joined to the five VDD and five VSS
+pads. Over each macro, Metal5 straps cross the macro's Metal4 supply pins and
+join TopMetal1.
