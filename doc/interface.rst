@@ -113,6 +113,16 @@ counted first, so the last event of an epoch may come from lane 0 while lane
 * ``centroid = centroid + ((mean - centroid) >>> FILTER_SHIFT)``, where the
   difference is signed and the shift rounds towards minus infinity.
 
+A write of ``CENTROID_INIT`` or ``TRK_CTRL`` that is taken at edge ``w`` acts
+from the next edge: with tracking off, events captured from ``w + 1`` on use
+the new ``CENTROID_INIT``. While tracking is on, a ``CENTROID_INIT`` write has no
+effect until tracking is next enabled, and a ``TRK_CTRL`` write that keeps
+tracking on changes the settings for later reference events only. Each epoch
+ends with the ``EPOCH_LOG2`` and ``FILTER_SHIFT`` in force at its last event.
+The host must not lower ``EPOCH_LOG2`` below the number of reference events
+already in the current epoch while tracking is on, so it changes
+``EPOCH_LOG2`` with ``TRACK_EN`` at 0.
+
 If the last reference event of an epoch is captured at edge ``n``, every
 event captured at edge ``n + 8`` or later is corrected with the new centroid
 and every event captured earlier with the old one, in both lanes. Enabling

@@ -202,7 +202,7 @@ module sd_mbist_engine #(
     end
   end
 
-  assign busy = (state != IDLE);
+  assign busy = (state != IDLE) || run_seen;
   assign done = (state == FINISHED);
   assign fail = (state == FINISHED) ? error : '0;
 
