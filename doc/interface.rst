@@ -134,7 +134,9 @@ Frames
 Each bank has two buffers. One collects the current frame while the fitter
 drains the other. A frame swap exchanges the roles. A swap is requested by
 ``COMMAND.SWAP`` or, when ``FRAME_LEN`` is not zero, by the frame timer
-``FRAME_LEN`` cycles after the previous swap. A request is held while the
+``FRAME_LEN`` cycles after the previous swap (or after reset). The timer
+stops counting at its maximum, so a ``FRAME_LEN`` written more than
+``FRAME_LEN`` cycles after the last swap requests a swap at once. A request is held while the
 previous frame is still being drained or a bank is still clearing, and
 ``STATUS.SWAP_PENDING`` (and ``status[2]``) is then 1. Collection goes on in
 the current buffers meanwhile. Requests that arrive while one is held merge
@@ -171,7 +173,9 @@ The spectrum word holds ``signal`` in bits 23:0 (two's complement) and
 ``gate`` in bits 47:24. A bank masked in the finished frame is not read and
 its 64 columns are written as 0. ``DRAIN_BUSY`` falls after the last
 spectrum word of the frame is written, and ``SPECTRUM_FRAME`` then takes the
-value of ``FRAME_COUNT`` at that frame's swap. With the planned two fitter
+value that ``FRAME_COUNT`` took at that frame's swap. The first frame after
+reset is collected while ``FRAME_COUNT`` is 0, and once its drain ends
+``SPECTRUM_FRAME`` reads 1. With the planned two fitter
 lanes a drain takes about 2,100 cycles and never more than 4,200.
 
 A bank that changes from masked to unmasked at a swap clears its new
@@ -208,9 +212,11 @@ except on the holding registers named below. A partial word at the end of a
 frame is discarded.
 
 The host interface hands each complete word to the ``clk`` domain as a held
-command with a toggled request. In the ``clk`` domain the command is taken
-two or three cycles after its last bit, and a read is answered well before the
-turnaround ends.
+command with a toggled request. In the ``clk`` domain the command is executed
+three or four cycles after its last bit, and a read is answered well before
+the turnaround ends. A read sets ``FLAGS.ADDRESS`` or ``FLAGS.TABLE_REFUSED``
+only once its word has been shifted out completely, so a word that is fetched
+ahead but never shifted out sets no flag.
 
 Registers
 ---------
@@ -407,6 +413,8 @@ Where requests meet
 * A spectrum read and a fitter write of the same column: the read returns
   either word whole, and which one is free.
 * A counter clear and an event in the same cycle: the counter reads 0 after it.
+* ``CLEAR_FLAGS`` and a lost event in the same cycle: ``FLAGS.EVENT_LOST`` reads 0
+  after it.
 * A skew table access and the lane's enable: the enable at the cycle the access
   is taken decides.
 * A swap request and a running drain or clear: the swap waits.

@@ -490,7 +490,6 @@ module sundial_core #(
   );
 
   logic bist_busy;
-  logic bist_refused;
   logic drain_busy;
   logic swap_pending;
 
@@ -545,7 +544,6 @@ module sundial_core #(
     .spectrum_read_data    (spectrum_read_data),
     .spectrum_read_done    (spectrum_read_done),
     .bist_busy             (bist_busy),
-    .bist_refused          (bist_refused),
     .bist_result           (bist_result),
     .drain_busy            (drain_busy),
     .swap_pending          (swap_pending)
@@ -564,7 +562,7 @@ module sundial_core #(
     .engine_done         (bist_done),
     .run                 (bist_run),
     .busy                (bist_busy),
-    .refused             (bist_refused),
+    .refused             (),
     .result              (bist_result),
     .clock_request       (bist_clock_request)
   );
