@@ -1,0 +1,86 @@
+# Pad ring: corners, pads in the order of the pad list, fillers and bond pads
+
+proc bits {name high low} {
+  set names {}
+  for {set bit $high} {$bit >= $low} {incr bit -1} {
+    lappend names ${name}_$bit
+  }
+  return $names
+}
+
+proc pad_names {names} {
+  return [lmap name $names {string cat pad_ $name}]
+}
+
+# Each list runs in the direction of its row: west and east from south to
+# north, south and north from west to east.
+set west_pads [lreverse [pad_names [concat \
+  iovss_w0 vss_w0 ev0_valid ev0_ref [bits ev0_col 7 0] clk [bits ev0_ts 9 0] vdd_w0 iovdd_w0]]]
+set south_pads [pad_names [concat \
+  iovss_s0 vss_s0 ev1_valid ev1_ref [bits ev1_col 7 0] [bits ev1_ts 9 0] vdd_s0 iovdd_s0]]
+set east_pads [pad_names [concat \
+  iovss_e0 vss_e0 rst_n test_mode scan_en [lreverse [bits scan_in 3 0]] [lreverse [bits status 3 0]] \
+  spi_sclk spi_cs_n spi_mosi spi_miso tck tms tdi tdo trst_n vdd_e0 iovdd_e0]]
+set north_pads [pad_names {vss_n0 vdd_n0 vss_n1 vdd_n1}]
+
+# the ring's supplies join along it by abutment
+connect_supplies
+
+set pad_width 80.0
+set corner_size 180.0
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $corner_size -height $corner_size
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+set row_start [expr {$io_offset + $corner_size}]
+set row_end [expr {$die_side - $io_offset - $corner_size}]
+
+# Spreads pads evenly over a stretch of a row at whole microns, with room for
+# a filler in every gap.
+proc spread_pads {row pads first last} {
+  set count [llength $pads]
+  set gap [expr {($last - $first - $count * $::pad_width) / ($count + 1)}]
+  if {$gap < 2.0} {
+    flow_fail "$count pads do not fit between $first and $last on $row"
+  }
+  set index 0
+  foreach pad $pads {
+    set location [expr {floor($first + $gap * ($index + 1) + $::pad_width * $index)}]
+    place_pad -row $row -location $location $pad
+    incr index
+  }
+}
+
+spread_pads IO_WEST $west_pads $row_start $row_end
+spread_pads IO_SOUTH $south_pads $row_start $row_end
+
+# The northeast keep-out takes no signal wire, so east signal pads stay
+# south of it and north pads west of it. The last two east pads are supplies.
+set keepout_clearance 20.0
+spread_pads IO_EAST [lrange $east_pads 0 end-2] $row_start [expr {$keepout_south - $keepout_clearance}]
+spread_pads IO_EAST [lrange $east_pads end-1 end] $keepout_south $row_end
+spread_pads IO_NORTH $north_pads $row_start [expr {$keepout_west - $keepout_clearance}]
+
+place_corners sg13g2_Corner
+
+# The supply pads break spacing rules where they touch another pad, so
+# every gap keeps at least the narrowest filler.
+set io_fillers {
+  sg13g2_Filler10000
+  sg13g2_Filler4000
+  sg13g2_Filler2000
+  sg13g2_Filler1000
+  sg13g2_Filler400
+  sg13g2_Filler200
+}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+  place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+
+# bond pads 70 um outside the pads, between them and the seal ring
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-70.0}]] pad_*
+remove_io_rows
+
+# chip ports sit on their pads' bond pins
+place_io_terminals */pad

@@ -1,0 +1,237 @@
+# Technology, libraries, design and constraints for every layout step
+
+set_thread_count 4
+
+# the previous part's process monitor keeps the northeast corner of the core
+set keepout_side 350.0
+
+proc flow_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc flow_fail {message} {
+  puts "FLOW-ERROR: $message"
+  exit 1
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Every get_* call in the SDC must find something, so a constraint that
+# names a missing port, pin or clock stops the flow instead of vanishing.
+proc read_checked_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::sdc_unmatched {}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set objects [uplevel 1 [list ::unchecked_QUERY {*}$args]]
+      if {[llength $objects] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_unmatched "QUERY $args"
+      }
+      return $objects
+    }]
+  }
+  set status [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$status} {
+    flow_fail "constraints $file: $message"
+  }
+  foreach query $::sdc_unmatched {
+    puts "FLOW-ERROR: constraint matches nothing: $query"
+  }
+  if {[llength $::sdc_unmatched] > 0} {
+    flow_fail "[llength $::sdc_unmatched] constraints in $file match nothing"
+  }
+}
+
+# Flops that go on the scan chains, with the scan cell each one becomes.
+# The TAP and the boundary-scan cells stay off the chains.
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc scan_candidates {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::scan_twins $master]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp {(^|[./])u_tap[./]} $name] || [regexp {bsc} $name]} {
+      continue
+    }
+    lappend candidates [list $inst [dict get $::scan_twins $master]]
+  }
+  return $candidates
+}
+
+# Tracks on Metal1 to Metal5 at 0.48 um in x and 0.42 um in y, in step with
+# the 0.48 um sites and the 3.78 um rows. The platform's own tracks miss the
+# cells' pins.
+proc make_flow_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1
+  make_tracks TopMetal2
+}
+
+# Supply pins of cells, macros and pads. Run again after every step that
+# adds cells.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  add_global_connection -net VDD -pin_pattern {^vdd$} -power
+  add_global_connection -net VSS -pin_pattern {^vss$} -ground
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}
+
+# Every macro placed and fixed, on the manufacturing grid, inside the core,
+# clear of the others and never turned by 90 degrees.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "FLOW-ERROR: macro $name is not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      puts "FLOW-ERROR: macro $name is turned ([$inst getOrient])"
+      incr faults
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "FLOW-ERROR: macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "FLOW-ERROR: macro $name reaches out of the core"
+      incr faults
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+          [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+        puts "FLOW-ERROR: macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$faults > 0} {
+    flow_fail "$faults macro faults"
+  }
+}
+
+# Every supply pin on a supply net, and the core grid and the pad ring's
+# supplies whole.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        if {$open < 20} {
+          puts "FLOW-ERROR: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS IOVDD IOVSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      flow_fail "power grid of $net is not whole: $message"
+    }
+  }
+}
+
+# physical views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+  RM_IHPSG13_2P_1024x32_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/sg13g2_io.lef
+read_lef $platform_dir/lef/bondpad_70x70.lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+
+# timing views, slow for setup and fast for hold
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# design, from the netlist at the floorplan and from the previous step's DEF after it
+set design_def [flow_env DESIGN_DEF ""]
+if {$design_def eq ""} {
+  read_verilog [flow_env NETLIST build/synth/sundial_chip.v]
+  link_design sundial_chip
+} else {
+  read_def $design_def
+}
+
+read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]
+source $platform_dir/setRC.tcl
+
+# Pads go in by hand, and repairs add no clock gates. The hold cell and
+# dfrbp_2 are barred as in the platform.
+set_dont_use {
+  sg13g2_IOPad*
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+}
+
+# Signals route on Metal2 to Metal5. Metal1 carries the rails and the cells'
+# pins, which the router reaches from Metal2.
+if {$design_def ne ""} {
+  set_routing_layers -signal Metal2-Metal5
+}
+
