@@ -1,0 +1,46 @@
+# Tool commands and the rules that run them, included by the top Makefile.
+# Every other make file names the tools only through these variables.
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+OPENROAD := openroad
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 1200
+
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+# synthesis
+build/synth/sundial_chip.v: tools/synth.tcl build/synth/rtl.f $(RTL_FILES) $(SYNTH_SDC)
+	rm -rf $(@D)/stages $(@D)/hints
+	$(SYNTH) tools/synth.tcl $(@D) build/synth/rtl.f $(SYNTH_SDC) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -h "SEQ-011\|FLOW-040" $(@D)/synth.log
+	cat $(@D)/cells.txt
+
+# Equivalence of the placed netlist with the RTL. The checker refuses a path
+# through a symbolic link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down. The bond pads, which have no pins
+# but the pad, are taken out of the netlist's copy.
+EQUIV_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+build/equiv/result.txt: $(EQUIV_NETLIST) build/synth/sundial_chip.v $(RTL_FILES) tools/equiv_pads.v tools/hooks/equiv_job.sh
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	$(SYNTH) ref --top sundial_chip $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/in/reference.findings \
+	  -o $(@D)/in/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
+	awk '/^ *bondpad_70x70 /{skip=1} skip{if (/;/) skip=0; next} {print}' $(EQUIV_NETLIST) > $(@D)/in/netlist.v
+	cp tools/equiv_pads.v $(@D)/in/pads.v
+	cp -r build/synth/hints $(@D)/in/hints
+	sh tools/hooks/equiv_job.sh $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(@D)/job.yaml
+	cd -P $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$status" > result.txt; test $$status -eq 0
