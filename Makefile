@@ -1,0 +1,83 @@
+# Sundial-TGH chip build. Outputs go under build/, which may be a link to a
+# scratch disk; every path here is relative so that the link is followed.
+
+DESIGN := sundial_chip
+CONFIG := signoff/$(DESIGN).toml
+
+# RTL file list from the design description
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SYNTH_SDC := constraints/func.sdc
+EQUIV_NETLIST := build/place/$(DESIGN).v
+SIGNOFF_JOBS ?= 4
+SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+PLACED_DEF := build/place/$(DESIGN).def
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := place
+
+# the file list is rewritten only when it changes, so synthesis reruns only then
+build/synth/rtl.f: $(wildcard design.json) FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth equiv early signoff ci clean FORCE
+FORCE:
+
+synth: build/synth/$(DESIGN).v
+
+equiv: build/equiv/result.txt
+
+# constraints and taps of the placed design in every mode and corner
+early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+
+# every check from the built layout; run outside CI
+signoff:
+	$(SIGNOFF) --out build/signoff/$(DESIGN)
+
+# CI steps. Each runs on its own, and the closing line counts them.
+CI_CHECKS ?= lock,design,bench
+LATENCY_TEST ?= latency
+FLOW_LOGS = build/floorplan/floorplan.log build/scan/scan.log build/grid/grid.log build/place/place.log
+
+.PHONY: ci-bench ci-latency ci-place ci-equiv ci-early ci-floorplan
+ci-bench:
+	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci_bench
+
+ci-latency:
+	$(MAKE) --no-print-directory $(LATENCY_TEST)
+
+ci-place:
+	$(MAKE) --no-print-directory place
+	sh tools/hooks/check_flow_logs.sh $(FLOW_LOGS)
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv
+
+ci-early:
+	$(MAKE) --no-print-directory early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+
+CI_STEPS := ci-bench ci-latency ci-place ci-equiv ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/synth build/floorplan build/scan build/grid build/place build/equiv build/signoff
