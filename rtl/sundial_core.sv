@@ -1,6 +1,6 @@
 // Sundial-TGH core: two event lanes, four histogram banks, fitter and host access
 module sundial_core #(
-  parameter int FITTER_LANES = 2
+  parameter int FITTER_LANES = 4
 ) (
   input  logic       clk,
   input  logic       ev0_valid,
