@@ -14,7 +14,7 @@ PLACED_DEF := build/place/$(DESIGN).def
 
 include tools/tools.mk
 include flow/flow.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 
