@@ -67,6 +67,8 @@
     "top": "sundial_tb",
     "files": [
       "model/sundial_model.sv",
+      "tb/sundial_pins.sv",
+      "tb/sundial_bench.sv",
       "tb/sundial_tb.sv"
     ],
     "inc": [],
@@ -74,7 +76,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=onebank",
+      "+test=samebin",
+      "+test=resets",
+      "+test=host",
+      "+test=frames",
+      "+test=tracker",
+      "+test=masks",
+      "+test=tap",
+      "+test=idle",
+      "+test=partial"
     ]
   },
   "spec": "doc/interface.rst",

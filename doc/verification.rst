@@ -1,0 +1,190 @@
+Verification
+============
+
+Sundial-TGH is verified from its pins. The top-level testbench ``sundial_tb``
+drives both event lanes, an SPI host and a TAP host, watches the status pins,
+and compares every SPI read with a reference model written from the
+Sundial-TGH interface specification. A second testbench, ``latency_tb``, holds
+one lane and one bank and measures the one figure that the pins cannot show.
+
+Testbench
+---------
+
+==========================  ============================================================
+file                        contents
+==========================  ============================================================
+``model/sundial_model.sv``  reference model, package ``sundial_model``
+``tb/sundial_pins.sv``      the chip's input pins as an interface
+``tb/sundial_bench.sv``     hosts, event driver, status monitor and runs, package
+                            ``sundial_bench``
+``tb/sundial_tb.sv``        the chip, its clock and the watchdog (top ``sundial_tb``)
+``tb/latency_tb.sv``        one lane and one bank (top ``latency_tb``)
+==========================  ============================================================
+
+The core clock runs at ``+period_ns`` (10 ns when it is absent). The SPI host
+uses mode 0 at 40.1 ns and the TAP host runs at 50.3 ns. Both start each
+transfer at a random phase, so the three clocks never keep a fixed relation.
+Every SPI frame raises ``spi_cs_n`` half a period after its last rising edge,
+which is the earliest time the specification allows. Event pins change 2.5 ns
+after a rising ``clk`` edge. All random choices come from the testbench's own
+generator seeded by ``+seed``, so every simulator sees the same stimulus.
+Both resets start low, rise for a few cycles and fall again before a run
+begins. A simulator applies an asynchronous reset on its falling edge, and the
+outputs of the reset synchronizers have none until they have been high once.
+
+The model takes every event that the testbench drives and every register word
+that it writes. It keeps the register map, the skew tables, the tracker with
+its n+8 rule, the frame settings, the counters and the spectrum store, and it
+predicts every register read, counter and spectrum word. It does not predict
+when a swap happens. The testbench tells it each swap as it sees ``status[1]``
+rise at update edge u, and the model keeps every split edge from u-8 to u
+(section Frames) until spectrum words rule them out. A swap with events inside
+that window must keep the edges and the mask of the frame before it, so that
+the counters do not depend on the split. Where the specification leaves an
+outcome to timing, the model gives counters as ranges and leaves the affected
+spectrum words unchecked. That happens in the one-bank run (which events a
+full queue loses), near the end of a clear (whether an event is still
+discarded) and at the edges of an EXTEST window. Each run prints how many
+words it could not check.
+
+The status monitor learns the update parity from ``status[3]`` after
+``rst_n`` and then samples the pins only on the edges between updates, as a
+receiver must. It fails when any pin moves off an update edge or more than
+8 ns after one, and when ``status[3]`` misses an update edge. The parity is
+kept across a soft reset. READY must stay low for 1,024 cycles after each
+reset, because the histogram clear comes before it.
+
+Runs
+----
+
+Eleven runs are selected by ``+test=NAME``. Each ends with ``BENCH PASS`` as
+its last line or prints ``BENCH FAIL`` with the reason.
+
+============  ==============================================================  ==============  ==============================
+run           cases                                                           review, rule    figures
+============  ==============================================================  ==============  ==============================
+``workload``  both lanes offer an event every cycle at independent uniform    R7, R9, Frames  ``events_per_kcycle``,
+              columns, every event inside the window of random edges;                         ``frame_cycles``,
+              weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
+              counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
+              sides of the swap
+``onebank``   every column in one bank; binned plus lost equals offered,      R7              ``onebank_events_per_kcycle``
+              some loss and ``EVENT_LOST``; with the gate over all 32 bins
+              the bank's gate fields add up to ``CNT_BINNED``
+``samebin``   alternating bins of one word; one bin every cycle; both lanes   R2              none
+              on one bin, and on both halves of one word, in one cycle; two
+              words of one bank in turn; a random mix; over 65,535 hits on a
+              gate bin and on the top tail bin (weight 255); the counter
+              holding register across a change of the high word; one bin on
+              consecutive edges across a swap; a later frame in the reused
+              buffer
+``resets``    each reset alone in mid-traffic: ``spi_cs_n`` at the earliest   R4, R5, R8,     none
+              time after a swap command (taken once), a write read back at    Resets
+              once and a partial word; a soft reset while a drain runs, then
+              the next frames at once, events across READY, skew and
+              spectrum kept; ``rst_n`` over a write on the wire (discarded)
+              and over an IDCODE shift (the TAP is untouched); ``trst_n`` in
+              a shift, then IDCODE; Test-Logic-Reset right after a BIST
+              request (runs once); ``trst_n`` right after a BIST request
+              (runs once or not at all); a reset, new skew tables and exact
+              spectra after BIST
+``host``      reset values of the whole map to ``0x007F``; unmapped words     R1, Registers,  none
+              read 0 and set ``ADDRESS``; a word fetched ahead and not        Frames
+              shifted out has no effect; every writable field, reserved
+              bits, sign extension of ``EDGE``, writes to read-only
+              registers; an unknown command byte; skew table writes and
+              reads refused and flagged while the lane is enabled;
+              ``CLEAR_COUNTERS`` and ``CLEAR_FLAGS``; single events far
+              apart; the frame timer; a held swap with ``status[2]``, two
+              merged requests and the collecting frame taking events until
+              the swap is taken
+``frames``    settings double-buffered, the fitter taking the finished        R1, Frames      none
+              frame's settings, spectrum reads while the fitter writes (each
+              word whole, old or new), ``SPECTRUM_FRAME``
+``tracker``   epochs of four reference photons with filter shift 1, both      Pulse tracker   none
+              lanes, lane 0 first; after each epoch end a probe event at
+              edges n+6 to n+9, each in its own column, whose gate
+              membership differs between the old and the new centroid;
+              background events every cycle; ``CENTROID``; tracking off and
+              on again; rounding towards minus infinity; a soft reset while
+              epochs are under way
+``masks``     bank 2 masked, then unmasked while bank 1 is masked at one      R8, Frames      none
+              swap, then every bank unmasked; events of an unmasked bank
+              counted as masked until its clear ends; a masked bank's
+              finished frame written as zeros; a newly masked bank's
+              finished frame drained
+``tap``       IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
+              and an unused opcode, the IDCODE register's length, shifts      access port
+              paused halfway; SAMPLE captures the pins in the documented
+              order; EXTEST feeds the core from the update stage and not
+              from the pins, into bins one unit wide; BIST refused with
+              either lane enabled; BIST through the MBIST register
+              (``0x6000``, also over SPI); a reset and exact spectra after
+              it
+``idle``      lanes enabled and no events, with a window as long as a drain   power targets   ``idle_start_ns``,
+              measured in the same run                                                        ``idle_end_ns``
+``partial``   banks 2 and 3 masked, each lane offers an event on half the     power targets   ``partial_start_ns``,
+              cycles at uniform columns, a window from the start of a drain                   ``partial_end_ns``
+              as long as a drain of an unmasked frame
+============  ==============================================================  ==============  ==============================
+
+The full-load window runs from the update edge at which ``status[1]`` rises
+after the workload's second swap to the one at which it falls, with both lanes
+offering an event every cycle throughout. The idle and partial windows have
+the length of a drain of an unmasked frame, measured from the status pins in
+their own run, so the three windows agree to within the two-cycle resolution
+of the status pins.
+
+``latency_tb`` connects a receiver, a gate unit, the crossbar and one bank with
+their root clock gates as in the core. It loads the skew table, waits for the
+bank's clear and then drives 200 single events, each after the pipeline has
+gone idle. For each event it checks the word and half that port A of the
+collecting buffer's macro wrapper writes, and the new count. The latency is
+counted in edges from the capture edge, numbered 1, to the edge at which port
+A takes the write. ``FIGURE latency_cycles`` is the worst event, and the goal
+is 9.
+
+Choices where the specification is silent
+------------------------------------------
+
+The testbench keeps these cases out of the exact checks. Each one is a named
+member of the model or the testbench.
+
+========================  =====  ==========================================================
+member                    value  case
+========================  =====  ==========================================================
+``ready_slack``           8      events captured in the 8 edges before the update edge at
+                                 which ``status[0]`` first shows READY may or may not count
+``clear_early``           8      events of a bank unmasked at a swap are not checked from 8
+                                 edges before the end of its 1,024-cycle clear
+``clear_late``            24     to 24 edges after it
+``guard_before``          2      no event is driven from 2 edges before the last bit of a
+                                 write to ``CTRL``, ``TRK_CTRL``, ``CENTROID_INIT`` or
+                                 ``CLEAR_COUNTERS``
+``guard_after``           8      to 8 edges after it
+``held_window``           16     a held swap that shows only as ``status[2]`` falling
+                                 splits the frames somewhere in the 16 edges before
+``readonly_write_flags``  0      ``FLAGS.ADDRESS`` is not checked after a write to a
+                                 read-only register
+``timer_tolerance``       2      swaps of the frame timer lie ``FRAME_LEN`` edges apart to
+                                 within 2 edges, as the status pins show them
+========================  =====  ==========================================================
+
+An EXTEST update stage that holds ``valid`` at 1 is taken as one event at every
+``clk`` edge. The first swap after ``FRAME_LEN`` is set is not checked, because
+the specification does not say from which edge the timer counts when it is
+started.
+
+Not covered
+-----------
+
+* A command that arrives during the eight cycles of a soft reset. A 16-bit
+  word takes 640 ns at 25 MHz, so no SPI command can reach the chip in those
+  cycles. The run checks the next frame that the host can send.
+* A TDO driven high outside Shift-IR and Shift-DR. The testbench sees a
+  released ``tdo`` through a pull-up and catches only a pin driven low.
+* BIST failure reports, since no macro fault can be set from the pins.
+* Counter wrap at 2^32 and ``FRAME_COUNT`` wrap.
+* Scan shift and ``test_mode``, which the scan simulation covers.
+* Fitter widths other than the one built.
+* Spectra in the one-bank run beyond the sums per bank.
