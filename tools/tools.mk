@@ -44,3 +44,25 @@ build/equiv/result.txt: $(EQUIV_NETLIST) build/synth/sundial_chip.v $(RTL_FILES)
 	sh tools/hooks/equiv_job.sh $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(@D)/job.yaml
 	cd -P $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$status" > result.txt; test $$status -eq 0
+
+# Latency testbench of one lane and one bank, in the simulator with the kit's
+# cell and SRAM models. It passes only when the last line of the bench,
+# after the simulator's own closing remarks, is BENCH PASS.
+LATENCY_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v \
+                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/verilog/$(master).v)
+
+build/latency/latency.log: tb/latency_tb.sv $(RTL_FILES)
+	mkdir -p $(@D)
+	printf '%s\n' $(LATENCY_MODELS) $(RTL_FILES) tb/latency_tb.sv > $(@D)/latency.f
+	$(SIM) sim -f $(@D)/latency.f -DFUNCTIONAL -nospecify --top latency_tb --seed 1 > $@.new 2>&1 \
+	  || { tail -n 20 $@.new; exit 1; }
+	grep "^FIGURE" $@.new
+	grep -v "^$(SIM): " $@.new | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: latency
+latency: build/latency/latency.log
