@@ -1,4 +1,5 @@
-# Layout through global placement, included by the top Makefile.
+# Layout from the synthesized netlist to the sealed and filled GDS, included
+# by the top Makefile.
 #
 #   target           output                                  step
 #   floorplan        build/floorplan/sundial_chip.def        die, pad ring, macros, keep-out
@@ -7,40 +8,150 @@
 #   place            build/place/sundial_chip.def            placement with stitched scan chains
 #                    build/place/sundial_chip.v              its netlist, for equivalence
 #                    build/place/*.rpt, summary.txt          timing, congestion and size
+#   cts              build/cts/sundial_chip.def, .v          clock tree, setup and hold repair
+#   clock-report     build/cts/clock_CORNER.txt              insertion delay and port register skew
+#   route            build/route/sundial_chip.def, .v        global and detailed route, fillers
+#   route-clock-report build/route/clock_CORNER.txt          the same on the extracted routes
+#   gds              build/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
 #   check-floorplan  build/place/check_floorplan.txt         the placement held to the floorplan
 #   check-floorplan-faults                                   the same check fails on a faulty floorplan
 #   check-layout-faults                                      placement stops on each fault it must catch
-#   layout-picture   doc/layout_placed.png                   picture of the placement
+#   check-clock-report-faults                                the clock report fails on an unbuilt tree
+#   layout-picture   doc/layout_placed.png, doc/layout.png   pictures of the placed and routed chip
 #
 # It takes the synthesized netlist from build/synth/sundial_chip.v and the
 # tool commands PNR and OPENROAD from the tool include. Each step reads the
-# previous step's DEF, so a step can be run again on its own.
+# previous step's DEF, so a step can be run again on its own. A step runs
+# again only when the content of one of its inputs changes.
 
 LAYOUT_NETLIST ?= build/synth/sundial_chip.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC)
 
+LAYOUT_THREADS ?= 4
+
 # A step's log goes beside its DEF. A step that fails loses its DEF, so that
 # the next make runs it again, and shows the log's tail.
 define run_layout_step
 	mkdir -p $(@D)
-	$(1) $(PNR) -exit -no_init -threads 4 $(2) > $(@D)/$(notdir $(basename $(2))).log 2>&1 \
+	$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(2) \
+	  > $(@D)/$(notdir $(basename $(2))).log 2>&1 \
 	  || { rm -f $@; tail -n 40 $(@D)/$(notdir $(basename $(2))).log; exit 1; }
 endef
 
-build/floorplan/sundial_chip.def: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pads.tcl
+# A step depends on the checksums of its inputs, which are written anew
+# only when one of them changes, so that a rebuilt but equal input does not
+# start the step again.
+define input_sums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build/floorplan/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pads.tcl FORCE
+	$(input_sums)
+
+build/floorplan/sundial_chip.def: build/floorplan/inputs.sha256
 	$(call run_layout_step,NETLIST=$(LAYOUT_NETLIST) MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/floorplan.tcl)
 
-build/scan/sundial_chip.def: build/floorplan/sundial_chip.def $(LAYOUT_SETUP) flow/scan.tcl
-	$(call run_layout_step,DESIGN_DEF=$< MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/scan.tcl)
+build/scan/inputs.sha256: build/floorplan/sundial_chip.def $(LAYOUT_SETUP) flow/scan.tcl FORCE
+	$(input_sums)
 
-build/grid/sundial_chip.def: build/scan/sundial_chip.def $(LAYOUT_SETUP) flow/grid.tcl
-	$(call run_layout_step,DESIGN_DEF=$< MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/grid.tcl)
+build/scan/sundial_chip.def: build/scan/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/floorplan/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/scan.tcl)
 
-build/place/sundial_chip.def: build/grid/sundial_chip.def $(LAYOUT_SETUP) flow/place.tcl
-	$(call run_layout_step,DESIGN_DEF=$< MODE_SDC=$(LAYOUT_SDC) REPORT_DIR=$(@D),flow/place.tcl)
+build/grid/inputs.sha256: build/scan/sundial_chip.def $(LAYOUT_SETUP) flow/grid.tcl FORCE
+	$(input_sums)
+
+build/grid/sundial_chip.def: build/grid/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/scan/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/grid.tcl)
+
+build/place/inputs.sha256: build/grid/sundial_chip.def $(LAYOUT_SETUP) flow/place.tcl FORCE
+	$(input_sums)
+
+build/place/sundial_chip.def: build/place/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/grid/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) REPORT_DIR=$(@D),flow/place.tcl)
 
 build/place/sundial_chip.v: build/place/sundial_chip.def
+
+# clock tree, with the shift constraints for the scan paths' hold
+SHIFT_SDC ?= constraints/shift.sdc
+
+build/cts/inputs.sha256: build/place/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/clock.tcl FORCE
+	$(input_sums)
+
+build/cts/sundial_chip.def: build/cts/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/place/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/clock.tcl)
+
+build/cts/sundial_chip.v: build/cts/sundial_chip.def
+
+build/route/inputs.sha256: build/cts/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/route.tcl FORCE
+	$(input_sums)
+
+build/route/sundial_chip.def: LAYOUT_THREADS = 8
+build/route/sundial_chip.def: build/route/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/cts/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/route.tcl)
+
+build/route/sundial_chip.v: build/route/sundial_chip.def
+
+# Insertion delay and port register skew at every corner. The report
+# fails on a clock without a tree, so a step whose tree is lost stops here.
+CLOCK_CORNERS := slow typ fast
+
+define clock_report_rule
+build/$(1)/clock_$(2).txt: build/$(1)/sundial_chip.def scripts/clock_report.tcl $(LAYOUT_SDC)
+	REPORT_DEF=$$< REPORT_SDC=$(LAYOUT_SDC) REPORT_CORNER=$(2) REPORT_FILE=$$@.new \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/clock_report.tcl > $$(@D)/clock_$(2).log 2>&1 \
+	  || { tail -n 20 $$(@D)/clock_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach stage,cts route,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report_rule,$(stage),$(corner)))))
+
+# The report must fail on a clock that a port drives with no tree.
+check-clock-report-faults: scripts/clock_report.tcl tests/cases/clock_unbuilt.def tests/cases/clock_unbuilt.sdc
+	mkdir -p build/faults/clock
+	! REPORT_DEF=tests/cases/clock_unbuilt.def REPORT_SDC=tests/cases/clock_unbuilt.sdc REPORT_CORNER=slow \
+	  REPORT_FILE=build/faults/clock/clock_slow.txt $(OPENROAD) -exit -no_init scripts/clock_report.tcl \
+	  > build/faults/clock/clock_slow.log 2>&1
+	grep -q "^FAIL clock net clk from port drives 3 registers with no tree" build/faults/clock/clock_slow.txt
+	@echo "clock report failed on the unbuilt tree"
+
+# GDS: the routed DEF streamed with the kit's layouts, the kit's seal ring
+# around the die and fill to the density rules. The fill is our own, in
+# tiles, because the kit's fill script flattens the whole die: its metal
+# step alone had not ended after 11 minutes here.
+PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+            $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+             $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
+
+build/final/inputs.sha256: build/route/sundial_chip.def flow/gds.py flow/fill.py FORCE
+	$(input_sums)
+
+build/final/sundial_chip.gds: build/final/inputs.sha256
+	$(PYTHON_EXE) flow/gds.py --def build/route/sundial_chip.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) --out $(@D)/unsealed.gds > $(@D)/gds.log 2>&1 \
+	  || { rm -f $@; grep -v "No mapping" $(@D)/gds.log | tail -n 20; exit 1; }
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/route/sundial_chip.def); \
+	cd $(@D) && $(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$side -rd height=$$side -rd input=unsealed.gds -rd output=sealed.gds > seal.log 2>&1 \
+	  || { rm -f sundial_chip.gds; tail -n 20 seal.log; exit 1; }
+	$(PYTHON_EXE) flow/fill.py --in $(@D)/sealed.gds --out $(@D)/filled.gds > $(@D)/fill.log 2>&1 \
+	  || { tail -n 20 $(@D)/fill.log; exit 1; }
+	cp build/route/sundial_chip.def $(@D)/sundial_chip.def
+	cp build/route/sundial_chip.v $(@D)/sundial_chip.v
+	mv $(@D)/filled.gds $@
+
+build/final/sundial_chip.def build/final/sundial_chip.v: build/final/sundial_chip.gds
 
 build/place/check_floorplan.txt: build/place/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
 	python3 scripts/check_floorplan.py --def $< --report $@.new
@@ -78,10 +189,20 @@ doc/layout_placed.png: build/place/sundial_chip.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place check-floorplan check-floorplan-faults check-layout-faults layout-picture
+doc/layout.png: build/final/sundial_chip.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
+	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
+
+.PHONY: floorplan scan grid place cts route gds clock-report route-clock-report check-floorplan
+.PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture
 floorplan: build/floorplan/sundial_chip.def
 scan: build/scan/sundial_chip.def
 grid: build/grid/sundial_chip.def
 place: build/place/sundial_chip.def
+cts: build/cts/sundial_chip.def
+route: build/route/sundial_chip.def
+gds: build/final/sundial_chip.gds
+clock-report: $(foreach corner,$(CLOCK_CORNERS),build/cts/clock_$(corner).txt)
+route-clock-report: $(foreach corner,$(CLOCK_CORNERS),build/route/clock_$(corner).txt)
 check-floorplan: build/place/check_floorplan.txt
-layout-picture: doc/layout_placed.png
+layout-picture: doc/layout_placed.png doc/layout.png

@@ -82,5 +82,28 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-70.0}]] pad_*
 remove_io_rows
 
-# chip ports sit on their pads' bond pins
+# Chip ports sit on their bond pads. The placer gives each port two pins on
+# TopMetal2, one on the bond pad and one on the pad's edge, while signals
+# may use Metal1 to Metal5 alone, ports included, and a port with two pins
+# stops the router's checker. Each port keeps one pin, the bond pad's
+# square on Metal5, which the pad reaches by abutment on every metal.
 place_io_terminals */pad
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set bond_pad ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond_pad [$iterm getInst]
+    }
+  }
+  if {$bond_pad eq ""} {
+    flow_fail "port [$bterm getName] has no bond pad"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set box [$bond_pad getBBox]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $pin setPlacementStatus FIRM
+}

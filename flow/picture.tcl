@@ -1,4 +1,4 @@
-# Picture of the placed layout for the documents
+# Picture of a layout for the documents
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

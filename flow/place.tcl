@@ -106,42 +106,10 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_side ** 2)}]
-
-set summary [open $report_dir/summary.txt w]
-puts $summary [format "cell_area_um2 %.0f" $cell_area]
-puts $summary [format "macro_area_um2 %.0f" $macro_area]
-puts $summary [format "utilization_pct %.1f" $utilization]
-puts $summary [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
-puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
-puts $summary [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
-close $summary
+write_summary $report_dir/summary.txt
 
 write_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
-# The netlist leaves out the ring's bond pads, corners and fillers, which
-# have no logic.
-set ring_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {COVER PAD_SPACER}} {
-      lappend ring_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $ring_cells [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]
+write_verilog -remove_cells [ring_cells] [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]
 
 # A global route of the placement, for its overflow only
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt

@@ -1,7 +1,5 @@
 # Technology, libraries, design and constraints for every layout step
 
-set_thread_count 4
-
 # the previous part's process monitor keeps the northeast corner of the core
 set keepout_side 350.0
 
@@ -11,6 +9,8 @@ proc flow_env {name default} {
   }
   return $default
 }
+
+set_thread_count [flow_env FLOW_THREADS 4]
 
 proc flow_fail {message} {
   puts "FLOW-ERROR: $message"
@@ -27,7 +27,7 @@ proc microns {dbu_value} {
 
 # Every get_* call in the SDC must find something, so a constraint that
 # names a missing port, pin or clock stops the flow instead of vanishing.
-proc read_checked_sdc {file} {
+proc read_checked_sdc {file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   set ::sdc_unmatched {}
   foreach query $queries {
@@ -40,7 +40,8 @@ proc read_checked_sdc {file} {
       return $objects
     }]
   }
-  set status [catch {read_sdc $file} message]
+  set mode_option [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  set status [catch {read_sdc {*}$mode_option $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::unchecked_$query ::$query
@@ -178,6 +179,51 @@ proc check_supplies {} {
       flow_fail "power grid of $net is not whole: $message"
     }
   }
+}
+
+# Pad ring cells without logic (bond pads, corners, fillers), which the
+# netlists leave out
+proc ring_cells {} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {COVER PAD_SPACER}} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+# Size and timing of a step, one figure a line
+proc write_summary {file} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {100 * ($cell_area + $macro_area) / ($core_area - $::keepout_side ** 2)}]
+
+  set summary [open $file w]
+  puts $summary [format "cell_area_um2 %.0f" $cell_area]
+  puts $summary [format "macro_area_um2 %.0f" $macro_area]
+  puts $summary [format "utilization_pct %.1f" $utilization]
+  puts $summary [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
+  puts $summary [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+  puts $summary [format "hold_wns_ns %.3f" [sta::worst_slack -min]]
+  close $summary
 }
 
 # physical views

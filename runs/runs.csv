@@ -8,3 +8,8 @@ place_3,placement,-0.413,-0.785,-0.677,9,,569195,51.6,runs/place_3.rst
 place_4,placement,1.272,0,-0.680,4,,566684,51.6,runs/place_3.rst
 place_5,placement,-1.327,-24.682,-0.540,17,,570338,51.7,runs/place_3.rst
 place_6,placement,1.527,0,-0.560,2,,579810,51.8,runs/place_3.rst
+cts_1,clock tree,0.044,0,0.100,,,621599,52.6,runs/cts_1.rst
+cts_2,clock tree,0.242,0,0.100,,,625739,52.7,runs/cts_1.rst
+route_1,detailed route,0.343,0,-1.873,0,0,625788,52.7,runs/route_1.rst
+route_2,detailed route,0.331,0,-0.153,0,0,630774,52.8,runs/route_1.rst
+route_3,detailed route,0.001,0,0.015,0,0,752477,53.6,runs/route_1.rst

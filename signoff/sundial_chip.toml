@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sundial_chip.v"
-# the placed layout; the routed one takes its place once the flow routes
-def = "build/place/sundial_chip.def"
+# the routed layout, with its stream, seal ring and fill
+def = "build/final/sundial_chip.def"
 gds = "build/final/sundial_chip.gds"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads

@@ -1,0 +1,103 @@
+# Clock tree from the root gates at the clock entry, then setup and hold repair
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set report_dir [flow_env REPORT_DIR build/cts]
+file mkdir $report_dir
+
+# Root gates by the clk pad
+# The placer pulls each root gate towards its unit, up to 1.5 mm from the
+# pad, which would put the trunk of every gated branch ahead of the gate.
+# They go back into a column just inside the core, level with the pad, so
+# that the tree below each gate starts at the clock entry.
+set clock_pad [$block findInst pad_clk]
+set pad_box [$clock_pad getBBox]
+set entry_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set entry_x [expr {[[$block getCoreArea] xMin] + [dbu 20.0]}]
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_clkrst[./]u_gate_[a-z0-9]+[./]u_cell$} [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+if {[llength $root_gates] != 9} {
+  flow_fail "expected 9 root clock gates, found [llength $root_gates]"
+}
+set row_height [dbu 3.78]
+set index 0
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
+  set offset [expr {($index - 4) * $row_height}]
+  $gate setLocation $entry_x [expr {$entry_y + $offset}]
+  $gate setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+foreach gate $root_gates {
+  lassign [$gate getLocation] x y
+  puts [format "CLOCK root gate %s at %.1f %.1f um" [$gate getName] [microns $x] [microns $y]]
+}
+
+# Tree
+# Clusters of 8 keep every tree net within the kit's fanout limit of 8. The
+# skew bound stops the builder from spending skew on data paths, which would
+# move the port registers out of the window that the port budgets assume.
+# With the small buffers and inverters free, the builder padded short
+# branches with chains of buf_1 and buf_2 and the tree grew to 18 levels and
+# 2,500 cells. Buffers of 8 and 16 alone gave 13 levels, 1,400 cells and
+# 0.15 ns less insertion delay, which the status outputs need.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -no_inverters
+set_propagated_clock [all_clocks]
+connect_supplies
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again on it.
+set ::clock_tree_built 1
+read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]
+set_propagated_clock [all_clocks]
+
+# Repairs at both corners
+# The hold margin of 0.1 ns is kept for what routing and extraction add to
+# the tree, the inputs of the SRAMs above all.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+connect_supplies
+detailed_placement
+check_placement
+check_macros
+check_supplies
+
+# reports in functional mode
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $report_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_clock_skew > $report_dir/skew.rpt
+write_summary $report_dir/summary.txt
+
+# Hold in shift mode
+# The scan paths (scan_en to every SCE pin, scan_in and the chain links to
+# SCD) are disabled by case analysis in functional mode, so their hold is
+# repaired here. scan_en and scan_in change up to 0 ns after clk at its pin,
+# while the registers see clk some 2.3 ns later, so the scan_en tree and the
+# chain heads take about 2 ns of delay at the slow corner. Reading the shift
+# constraints as their own mode replaces the functional ones in this session.
+read_checked_sdc [flow_env SHIFT_SDC constraints/shift.sdc] shift
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+connect_supplies
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/shift_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 >> $report_dir/shift_hold.rpt
+set summary [open $report_dir/summary.txt a]
+puts $summary [format "shift_hold_wns_ns %.3f" [sta::worst_slack -min]]
+close $summary
+
+write_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
+write_verilog -remove_cells [ring_cells] [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]

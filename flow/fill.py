@@ -1,0 +1,120 @@
+"""Density fill on the device layers and every metal, inside the seal ring."""
+
+import argparse
+
+import klayout.db as db
+
+EDGE_SEAL = (39, 0)
+
+# Activ and GatPoly fill go outside every placed cell. Cells keep their
+# devices inside their outlines, so an outline grown by 3 um clears every
+# fill rule against Activ, GatPoly, Cont, NWell and PWell_block (the largest
+# is 1.5 um). One tile of 10 x 10 um holds three Activ squares of 4 um and a
+# GatPoly square of 3.8 um in the fourth quarter, 1.1 um from the Activ of
+# this tile and the next. Before fill the die has 33% Activ and 14.8%
+# GatPoly, against floors of 35% and 15%.
+DEVICE_KEEP_OUT = 3.0
+DEVICE_TILE = 10.0
+ACTIV_FILL = (1, 22)
+ACTIV_SQUARES = [(0.5, 0.5), (5.5, 0.5), (0.5, 5.5)]
+ACTIV_SIDE = 4.0
+GATPOLY_FILL = (5, 22)
+GATPOLY_SQUARE = (5.6, 5.6, 9.4, 9.4)
+
+# Metal fill: drawn layer, fill layer, clearance to drawn metal, and
+# rectangles from the largest down as (width, height, spacing). The small
+# squares find room between the cells' own Metal1 in the rows. Metal1 has
+# 28% before fill, so its squares are larger.
+METALS = [
+    ("Metal1", (8, 0), (8, 22), 0.5, [(4.0, 4.0, 1.0), (1.0, 1.0, 1.0)]),
+    ("Metal2", (10, 0), (10, 22), 0.5, [(3.0, 3.0, 1.5), (1.0, 1.0, 1.5)]),
+    ("Metal3", (30, 0), (30, 22), 0.5, [(3.0, 3.0, 2.0), (1.0, 1.0, 2.0)]),
+    ("Metal4", (50, 0), (50, 22), 0.5, [(3.0, 3.0, 2.0), (1.0, 1.0, 2.0)]),
+    ("Metal5", (67, 0), (67, 22), 0.5, [(3.0, 3.0, 2.0), (1.0, 1.0, 2.0)]),
+    ("TopMetal1", (126, 0), (126, 22), 3.0, [(5.0, 10.0, 3.0)]),
+    ("TopMetal2", (134, 0), (134, 22), 3.0, [(5.0, 10.0, 3.0)]),
+]
+
+
+def fill_tile(layout, name, layer, width, height, spacing):
+    """A fill cell with one rectangle, and its footprint at the given spacing."""
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(*layer)).insert(db.DBox(0, 0, width, height).to_itype(layout.dbu))
+    half = round(spacing / 2 / layout.dbu)
+    return cell, db.Box(-half, -half, round(width / layout.dbu) + half, round(height / layout.dbu) + half)
+
+
+def count_tiles(top, cell):
+    return sum(max(instance.na, 1) * max(instance.nb, 1) for instance in top.each_inst()
+               if instance.cell_index == cell.cell_index())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--in", dest="input", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.input)
+    top = layout.top_cell()
+    unit = 1 / layout.dbu
+
+    seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
+    seal.merge()
+    inside = seal.holes()
+    if inside.is_empty():
+        raise SystemExit("no seal ring in the layout")
+
+    # Placed cells, with the macros and pads apart: their own metal is not
+    # read shape by shape, their outline keeps fill off instead.
+    placed = []
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("sealring") or name.startswith("VIA_"):
+            continue
+        placed.append(instance)
+    large = {instance.cell_index for instance in placed
+             if instance.cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner",
+                                               "sg13g2_Filler", "bondpad"))}
+
+    # devices
+    outlines = db.Region([instance.bbox() for instance in placed])
+    outlines.merge()
+    region = inside - outlines.sized(round(DEVICE_KEEP_OUT * unit))
+    tile = layout.create_cell("sundial_fill_device")
+    for x, y in ACTIV_SQUARES:
+        tile.shapes(layout.layer(*ACTIV_FILL)).insert(
+            db.DBox(x, y, x + ACTIV_SIDE, y + ACTIV_SIDE).to_itype(layout.dbu))
+    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.DBox(*GATPOLY_SQUARE).to_itype(layout.dbu))
+    top.fill_region(region, tile.cell_index(), db.Box(0, 0, round(DEVICE_TILE * unit), round(DEVICE_TILE * unit)), None)
+    print(f"FILL Activ and GatPoly: {count_tiles(top, tile)} tiles in {region.area() / unit ** 2 / 1e6:.3f} mm2")
+
+    # metals
+    for name, drawn, fill_layer, clearance, squares in METALS:
+        layer = layout.layer(*drawn)
+        shapes = top.begin_shapes_rec(layer)
+        shapes.unselect_cells(list(large))
+        metal = db.Region(shapes)
+        for pin in (layout.find_layer(drawn[0], 2),):
+            if pin is not None:
+                pins = top.begin_shapes_rec(pin)
+                pins.unselect_cells(list(large))
+                metal += db.Region(pins)
+        blocks = db.Region([instance.bbox() for instance in placed
+                            if instance.cell_index in large and not instance.cell.bbox_per_layer(layer).empty()])
+        blocked = (metal + blocks)
+        blocked.merge()
+        region = inside - blocked.sized(round(clearance * unit))
+        for size, (width, height, spacing) in enumerate(squares):
+            cell, footprint = fill_tile(layout, f"sundial_fill_{name}_{size}", fill_layer, width, height, spacing)
+            left = db.Region()
+            top.fill_region(region, cell.cell_index(), footprint, None, left, db.Vector(), None)
+            print(f"FILL {name}: {count_tiles(top, cell)} of {width} x {height} um")
+            region = left
+
+    layout.write(args.out)
+
+
+if __name__ == "__main__":
+    main()
