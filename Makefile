@@ -41,7 +41,7 @@ signoff:
 	$(SIGNOFF) --out build/signoff/$(DESIGN)
 
 # CI steps. Each runs on its own, and the closing line counts them.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 LATENCY_TEST ?= latency
 FLOW_LOGS = build/floorplan/floorplan.log build/scan/scan.log build/grid/grid.log build/place/place.log
 
