@@ -13,3 +13,4 @@ cts_2,clock tree,0.242,0,0.100,,,625739,52.7,runs/cts_1.rst
 route_1,detailed route,0.343,0,-1.873,0,0,625788,52.7,runs/route_1.rst
 route_2,detailed route,0.331,0,-0.153,0,0,630774,52.8,runs/route_1.rst
 route_3,detailed route,0.001,0,0.015,0,0,752477,53.6,runs/route_1.rst
+signoff_1,sign-off,0.058,0,0.041,0,8,754212,52.5,runs/signoff_1.rst
