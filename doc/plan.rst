@@ -114,10 +114,13 @@ columns are written as zero. A bank that is unmasked at a swap clears its new
 collecting buffer before it takes events.
 
 One fitter lane reads one word (two bins) a cycle, so a frame turns around
-in about 4,200 / ``FITTER_LANES`` cycles. Lane ``l`` serves the banks ``k``
+in about 4,200 / ``FITTER_LANES`` cycles. With four lanes the workload run
+measures 1,040 cycles. Lane ``l`` serves the banks ``k``
 with ``k mod FITTER_LANES = l``. ``FITTER_LANES`` is the design's sizing
 parameter (1, 2 or 4). It is set to the value whose synthesized cell count
-comes nearest 31,000 (runs/).
+comes nearest 31,000. Synthesis gave 19,923 cells with one lane, 22,472
+with two and 27,366 with four (runs/synth_1.rst), so the design is built with
+four.
 
 Clocks and modes
 ----------------
@@ -198,7 +201,23 @@ The macros take 2.24 mm2 (eight 685.5 x 385.4 um, two 236.8 x 118.8 um and one
 keep-out, a core of side ``a`` holds ``0.52 (a^2 - 0.1225 mm2) = 2.24 mm2 +
 A_cells``. With the plan's estimate of 0.6 mm2 of cells, ``a`` is 2.36 mm. The
 pad ring adds 180 um of pad and the core ring and spacing on each side, so
-the die is about 3.0 mm. The first synthesis replaces the estimate (runs/).
+the die is about 3.0 mm.
+
+The floorplan script repeats this sum from the synthesized netlist, with the
+growth that the scan flops bring. With ``FITTER_LANES`` = 4 synthesis gives
+553,700 um2 of cells and the scan swap adds about 92,900 um2, so the core
+side comes to 2,382 um by area, which the script rounds up to the row grid.
+
+==========================================  ==============
+figure                                      value
+==========================================  ==============
+cells after synthesis                       28,570
+core side                                   2,388.96 um
+core origin (pads, ring, spacing)           362.88 um
+die side                                    3,115 um
+utilization after placement                 52.4%
+utilization after routing                   52.5%
+==========================================  ==============
 
 The eight bank macros form a 2 x 2 array of bank pairs in the north and
 middle of the core. In each pair the upper macro is R0 and the lower MX, so
