@@ -204,7 +204,7 @@ package sundial_bench;
     int      rate_percent = 100;
     int      gated_percent = 0;
     int      one_bank = 0;
-    bit      may_lose = 0;
+    bit      lane1_may_lose = 0;
     bit      pause = 0;
     bit      pins_to_model = 1;
     int      columns[$];
@@ -257,10 +257,11 @@ package sundial_bench;
 
     // events
 
-    function automatic int pick_column(longint capture);
+    // In one bank, lane 0 takes the even columns and lane 1 the odd ones.
+    function automatic int pick_column(int lane, longint capture);
       int column;
       for (int attempt = 0; attempt < 16; attempt++) begin
-        if (generator == GEN_BANK) column = one_bank * 64 + random_range(0, 63);
+        if (generator == GEN_BANK) column = one_bank * 64 + 2 * random_range(0, 31) + lane;
         else if (columns.size() > 0) column = columns[random_range(0, columns.size() - 1)];
         else column = random_range(0, 255);
         if (avoid_bank < 0 || capture < avoid_from || capture > avoid_to || (column >> 6) != avoid_bank) begin
@@ -289,9 +290,9 @@ package sundial_bench;
       lane_event_t e;
       e.valid = 0;
       e.is_ref = 0;
-      e.may_lose = may_lose;
+      e.may_lose = lane1_may_lose && lane == 1;
       if (!chance(rate_percent)) return e;
-      e.column = pick_column(capture);
+      e.column = pick_column(lane, capture);
       if (e.column < 0) return e;
       for (int attempt = 0; attempt < 16; attempt++) begin
         e.ts = stamp_for(lane, e.column, capture, pick_time(chance(gated_percent)));
@@ -1152,25 +1153,38 @@ package sundial_bench;
       longint binned;
       longint total;
       longint cycles;
+      longint bank_start;
       longint gate_sum = 0;
       int flags;
-      int other_columns[$];
-      one_bank = random_range(0, 3);
+      int first_bank;
+      int drains_before;
       exact_counters = 0;
       for (int i = 0; i < 33; i++) edge_setting[i] = 16 * i;
       write_register(ADDR_GATE_WINDOW, 'h1F00);
       write_register(ADDR_CENTROID_INIT, 50);
       request_swap("one-bank settings");
-      columns.delete();
-      for (int c = one_bank * 64; c < one_bank * 64 + 64; c++) columns.push_back(c);
+      all_columns();
       load_skew(40);
       wait_drain(0, "first drain");
 
+      // Every bank in turn takes both lanes. A full queue frees one place a
+      // cycle and lane 0 comes first, so only lane 1 may lose events.
       write_quiet(ADDR_CTRL, 3);
       generator = GEN_BANK;
-      may_lose = 1;
+      lane1_may_lose = 1;
       count_offered = 1;
-      repeat (4000) @(posedge pins.clk);
+      first_bank = random_range(0, 3);
+      for (int k = 0; k < 4; k++) begin
+        one_bank = (first_bank + k) % 4;
+        bank_start = cycle;
+        if (k == 2) begin
+          // a swap while the queue is full, so that queued events meet it
+          repeat (100) @(posedge pins.clk);
+          drains_before = drains_seen;
+          request_swap("swap with a full queue");
+        end
+        while (cycle < bank_start + 1000) @(posedge pins.clk);
+      end
       generator = GEN_OFF;
       count_offered = 0;
       cycles = offered_cycles;
@@ -1185,18 +1199,17 @@ package sundial_bench;
       read_register(ADDR_FLAGS, flags);
       if (flags[FLAG_EVENT_LOST] != (counter_value[CNT_LOST] > 0)) fail("FLAGS.EVENT_LOST does not follow CNT_LOST");
 
-      swap_and_drain("one-bank frame");
-      read_spectrum(one_bank * 64, 64);
-      for (int c = one_bank * 64; c < one_bank * 64 + 64; c++) begin
-        gate_sum += spectrum_word[c][47:24];
-        if (spectrum_word[c][23:0] !== spectrum_word[c][47:24]) fail($sformatf("column %0d: signal differs from gate with no tail", c));
+      // both frames, with the gate over all 32 bins and no tail
+      wait_drain(drains_before, "frame before the full-queue swap");
+      for (int frame = 0; frame < 2; frame++) begin
+        if (frame == 1) swap_and_drain("frame after the full-queue swap");
+        read_spectrum(0, 256);
+        for (int c = 0; c < 256; c++) begin
+          gate_sum += spectrum_word[c][47:24];
+          if (spectrum_word[c][23:0] !== spectrum_word[c][47:24]) fail($sformatf("column %0d: signal differs from gate with no tail", c));
+        end
       end
-      if (gate_sum != binned) fail($sformatf("the bank's gate sums add to %0d, CNT_BINNED is %0d", gate_sum, binned));
-      for (int i = 0; i < 4; i++) begin
-        int c = random_range(0, 255);
-        if ((c >> 6) == one_bank) c = (c + 64) & 255;
-        read_spectrum(c, 1);
-      end
+      if (gate_sum != binned) fail($sformatf("the gate sums of both frames add to %0d, CNT_BINNED is %0d", gate_sum, binned));
     endtask
 
     task automatic run_samebin();
