@@ -85,25 +85,30 @@ remove_io_rows
 # Chip ports sit on their bond pads. The placer gives each port two pins on
 # TopMetal2, one on the bond pad and one on the pad's edge, while signals
 # may use Metal1 to Metal5 alone, ports included, and a port with two pins
-# stops the router's checker. Each port keeps one pin, the bond pad's
-# square on Metal5, which the pad reaches by abutment on every metal.
+# stops the router's checker. Each signal port keeps one pin, the bond pad's
+# square on Metal5, which the pad reaches by abutment on every metal. A
+# supply port gets such a pin on every one of its pads, so that the grid is
+# fed from all of them.
 place_io_terminals */pad
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [[ord::get_db_block] getBTerms] {
-  set bond_pad ""
+  set bond_pads {}
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
-      set bond_pad [$iterm getInst]
+      lappend bond_pads [$iterm getInst]
     }
   }
-  if {$bond_pad eq ""} {
-    flow_fail "port [$bterm getName] has no bond pad"
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  if {[llength $bond_pads] == 0 || (!$supply && [llength $bond_pads] != 1)} {
+    flow_fail "port [$bterm getName] has [llength $bond_pads] bond pads"
   }
   foreach pin [$bterm getBPins] {
     odb::dbBPin_destroy $pin
   }
-  set box [$bond_pad getBBox]
-  set pin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  $pin setPlacementStatus FIRM
+  foreach bond_pad $bond_pads {
+    set box [$bond_pad getBBox]
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+  }
 }
