@@ -12,13 +12,7 @@ if {![check_setup -unconstrained_endpoints -no_clock]} {
   flow_fail "unconstrained endpoints or unclocked registers, listed in $report_dir/unconstrained.rpt"
 }
 
-# The scan tail buffers mark where each chain ends, and the placer would
-# take them for plain buffers and remove them.
-foreach inst [$block getInsts] {
-  if {[regexp {u_scan_tail[./]u_tail[0-3]$} [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
+keep_scan_tail
 
 # Routing capacity as the router will see it, so that the placer spreads
 # where the estimate is crowded. Metal2 carries most pin access.

@@ -3,6 +3,7 @@ source flow/setup.tcl
 
 set block [ord::get_db_block]
 set report_dir [flow_env REPORT_DIR build/route]
+keep_scan_tail
 file mkdir $report_dir
 set_propagated_clock [all_clocks]
 

@@ -181,6 +181,22 @@ proc check_supplies {} {
   }
 }
 
+# The scan tail buffers mark where each chain ends. The DEF keeps no
+# do-not-touch mark, so every step that repairs sets it again, or the
+# repairs take them for plain buffers and remove them.
+proc keep_scan_tail {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_scan_tail[./]u_tail[0-3]$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {$kept != 4} {
+    flow_fail "expected 4 scan tail buffers, found $kept"
+  }
+}
+
 # Pad ring cells without logic (bond pads, corners, fillers), which the
 # netlists leave out
 proc ring_cells {} {
