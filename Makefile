@@ -36,9 +36,13 @@ equiv: build/equiv/result.txt
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# every check from the built layout; run outside CI
-signoff:
-	$(SIGNOFF) --out build/signoff/$(DESIGN)
+# The chip from synthesis to the GDS and the hand-off views, then every
+# sign-off check, the project's own checks and the latency testbench. Run
+# outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: views
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory checks latency
 
 # CI steps. Each runs on its own, and the closing line counts them.
 CI_CHECKS ?= lock,design,bench,mutants

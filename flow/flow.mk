@@ -13,6 +13,7 @@
 #   route            build/route/sundial_chip.def, .v        global and detailed route, fillers
 #   route-clock-report build/route/clock_CORNER.txt          the same on the extracted routes
 #   gds              build/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
+#   views            build/views/                            hand-off: GDS, LEF, Liberty and SPEF by corner, netlist, SDC
 #   check-floorplan  build/place/check_floorplan.txt         the placement held to the floorplan
 #   check-floorplan-faults                                   the same check fails on a faulty floorplan
 #   check-layout-faults                                      placement stops on each fault it must catch
@@ -153,6 +154,34 @@ build/final/sundial_chip.gds: build/final/inputs.sha256
 
 build/final/sundial_chip.def build/final/sundial_chip.v: build/final/sundial_chip.gds
 
+# Hand-off views. Parasitics and the timing model are written at each
+# corner in a session of its own; the abstract comes from the typical one.
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),build/views/sundial_chip_$(corner).lib build/views/sundial_chip_$(corner).spef) \
+              build/views/sundial_chip.lef build/views/sundial_chip.gds build/views/sundial_chip.v \
+              $(foreach mode,func shift bist,build/views/sundial_chip_$(mode).sdc)
+
+define view_rule
+build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl constraints/func.sdc
+	mkdir -p $$(@D)
+	VIEW_CORNER=$(1) VIEW_DIR=$$(@D) VIEW_DEF=build/final/sundial_chip.def VIEW_SDC=constraints/func.sdc \
+	  $(PNR) -exit -no_init -threads 4 flow/views.tcl > $$(@D)/views_$(1).log 2>&1 \
+	  || { rm -f $$@; tail -n 20 $$(@D)/views_$(1).log; exit 1; }
+build/views/sundial_chip_$(1).spef: build/views/sundial_chip_$(1).lib
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+build/views/sundial_chip.lef: build/views/sundial_chip_typ.lib
+
+build/views/sundial_chip.gds build/views/sundial_chip.v: build/views/%: build/final/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# bist.sdc sources func.sdc from its own folder, so the copy takes it in.
+build/views/sundial_chip_%.sdc: constraints/%.sdc constraints/func.sdc
+	mkdir -p $(@D)
+	awk '/^source .*func\.sdc/ {while ((getline line < "constraints/func.sdc") > 0) print line; next} {print}' $< > $@
+
 build/place/check_floorplan.txt: build/place/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
 	python3 scripts/check_floorplan.py --def $< --report $@.new
 	mv $@.new $@
@@ -193,7 +222,7 @@ doc/layout.png: build/final/sundial_chip.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place cts route gds clock-report route-clock-report check-floorplan
+.PHONY: floorplan scan grid place cts route gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture
 floorplan: build/floorplan/sundial_chip.def
 scan: build/scan/sundial_chip.def
@@ -202,6 +231,7 @@ place: build/place/sundial_chip.def
 cts: build/cts/sundial_chip.def
 route: build/route/sundial_chip.def
 gds: build/final/sundial_chip.gds
+views: $(VIEW_FILES)
 clock-report: $(foreach corner,$(CLOCK_CORNERS),build/cts/clock_$(corner).txt)
 route-clock-report: $(foreach corner,$(CLOCK_CORNERS),build/route/clock_$(corner).txt)
 check-floorplan: build/place/check_floorplan.txt
