@@ -811,6 +811,8 @@ package sundial_bench;
     // Both resets are low from time zero, rise for a few cycles and fall
     // again. A simulator applies an asynchronous reset on its falling edge,
     // and the reset synchronizers' outputs have none until they have been high.
+    // For the same reason spi_cs_n falls and rises once while rst_n is low, so
+    // that the SPI framing leaves a random start state.
     task automatic start_chip();
       monitor_on = 0;
       phase_known = 0;
@@ -822,6 +824,9 @@ package sundial_bench;
       #(random_real(period_ns));
       pins.rst_n = 1'b0;
       pins.trst_n = 1'b0;
+      pins.spi_cs_n = 1'b0;
+      repeat (2) @(posedge pins.clk);
+      pins.spi_cs_n = 1'b1;
       repeat (random_range(4, 12)) @(posedge pins.clk);
       #(random_real(period_ns));
       pins.trst_n = 1'b1;
