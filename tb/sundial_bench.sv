@@ -1901,11 +1901,11 @@ package sundial_bench;
       lane_event_t core0;
       lane_event_t core1;
       logic [40:0] vector;
-      longint first_edge;
-      longint last_edge;
       longint binned;
+      longint gate_total;
       int value;
-      int extest_column[2];
+      lane_event_t extest[4][2];
+      longint update_edge_of[4];
       int extest_time;
 
       // events at the edges of the EXTEST window are counted or not
@@ -1965,40 +1965,58 @@ package sundial_bench;
       pins_to_model = 1;
 
       // EXTEST: the core takes events from the update stage and not from the
-      // pins. Bins one unit wide and a gate of one bin make every timestamp
-      // bit of the update stage show in the counts.
-      extest_column[0] = random_range(0, 63);
-      extest_column[1] = 128 + random_range(0, 63);
+      // pins. Bins one unit wide and a gate of one bin make every column and
+      // timestamp bit of the update stage show in the counts. The second
+      // window holds the complement of the first on those bits and the third
+      // sets ref, so that every data cell must update to both values.
       extest_time = random_range(100, 900);
       for (int i = 0; i < 33; i++) edge_setting[i] = extest_time - 16 + i;
       write_edges();
       write_register(ADDR_GATE_WINDOW, 'h1010);
       swap_and_drain("EXTEST settings");
       columns.delete();
-      columns.push_back(extest_column[0]);
-      columns.push_back(extest_column[1]);
-      load_skew(0);
+      for (int lane = 0; lane < 2; lane++) begin
+        extest[0][lane].valid = 1;
+        extest[0][lane].is_ref = 0;
+        extest[0][lane].column = 128 * lane + random_range(0, 63);
+        extest[0][lane].ts = random_range(0, 1023);
+        extest[1][lane] = extest[0][lane];
+        extest[1][lane].column = 255 - extest[0][lane].column;
+        extest[1][lane].ts = 1023 - extest[0][lane].ts;
+        extest[2][lane] = extest[0][lane];
+        extest[2][lane].is_ref = 1;
+        extest[3][lane] = extest[0][lane];
+        extest[3][lane].valid = 0;
+        columns.push_back(extest[0][lane].column);
+        columns.push_back(extest[1][lane].column);
+      end
+
+      // each lane's skew brings its own timestamps to the gate bin
+      for (int lane = 0; lane < 2; lane++) begin
+        foreach (columns[i]) begin
+          int skew = 0;
+          for (int w = 0; w < 2; w++) begin
+            if (extest[w][lane].column == columns[i]) skew = extest[w][lane].ts - extest_time - model.centroid_at(cycle);
+          end
+          write_register(ADDR_SKEW0 + 256 * lane + columns[i], skew & 'hFFF);
+        end
+      end
       tap_ir(OP_EXTEST, captured);
       pins_to_model = 0;
       generator = GEN_NOISE;
       write_register(ADDR_CTRL, 3);
-      core0.valid = 1;
-      core0.column = extest_column[0];
-      core0.ts = extest_time;
-      core1.valid = 1;
-      core1.column = extest_column[1];
-      core1.ts = extest_time;
-      tap_dr({23'h0, boundary_vector(core0, 0, core1)}, 41, out);
-      first_edge = update_dr_cycle;
-      tap_idle(40);
-      core0.valid = 0;
-      core1.valid = 0;
-      tap_dr({23'h0, boundary_vector(core0, 0, core1)}, 41, out);
-      last_edge = update_dr_cycle;
-      for (longint c = first_edge; c <= last_edge + 2; c++) begin
-        bit unsure = (c <= first_edge + 2) || (c >= last_edge - 1);
-        model.pin_event(c, 0, 1, 0, core0.column, core0.ts, unsure);
-        model.pin_event(c, 1, 1, 0, core1.column, core1.ts, unsure);
+      for (int w = 0; w < 4; w++) begin
+        tap_dr({23'h0, boundary_vector(extest[w][0], 0, extest[w][1])}, 41, out);
+        update_edge_of[w] = update_dr_cycle;
+        if (w < 3) tap_idle(40);
+      end
+      for (int w = 0; w < 3; w++) begin
+        for (longint c = update_edge_of[w]; c <= update_edge_of[w + 1] + 2; c++) begin
+          bit unsure = (c <= update_edge_of[w] + 2) || (c >= update_edge_of[w + 1] - 1);
+          for (int lane = 0; lane < 2; lane++) begin
+            model.pin_event(c, lane, 1, extest[w][lane].is_ref, extest[w][lane].column, extest[w][lane].ts, unsure);
+          end
+        end
       end
       repeat (200) @(posedge pins.clk);
       read_counters("EXTEST");
@@ -2008,14 +2026,21 @@ package sundial_bench;
       repeat (10) @(posedge pins.clk);
       pins_to_model = 1;
       swap_and_drain("EXTEST frame");
-      read_spectrum(extest_column[0], 1);
-      read_spectrum(extest_column[1], 1);
-      if (spectrum_word[extest_column[0]][47:24] + spectrum_word[extest_column[1]][47:24] != binned ||
-          spectrum_word[extest_column[0]][47:24] < (last_edge - first_edge - 4)) begin
-        fail($sformatf("EXTEST events: gates %0d and %0d, CNT_BINNED %0d, %0d edges between updates",
-                       spectrum_word[extest_column[0]][47:24], spectrum_word[extest_column[1]][47:24], binned,
-                       last_edge - first_edge));
+
+      // every window's events in their own gate bin, and nothing else binned
+      gate_total = 0;
+      for (int w = 0; w < 2; w++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          int column = extest[w][lane].column;
+          read_spectrum(column, 1);
+          gate_total += spectrum_word[column][47:24];
+          if (spectrum_word[column][47:24] < update_edge_of[w + 1] - update_edge_of[w] - 4) begin
+            fail($sformatf("EXTEST window %0d, lane %0d: gate %0d in column %0d over %0d edges", w, lane,
+                           spectrum_word[column][47:24], column, update_edge_of[w + 1] - update_edge_of[w]));
+          end
+        end
       end
+      if (gate_total != binned) fail($sformatf("EXTEST gates add to %0d, CNT_BINNED is %0d", gate_total, binned));
       tap_logic_reset();
 
       // pins seen again once EXTEST is left, at half rate on two columns
