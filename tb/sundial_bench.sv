@@ -46,6 +46,10 @@ package sundial_bench;
   // epochs of the tracker run, in reference photons as a power of two
   localparam int TRACKER_EPOCH_LOG2 = 2;
 
+  // longest scan chain that the testbench can find, and bits compared after it
+  localparam int SCAN_LONGEST = 4096;
+  localparam int SCAN_COMPARED = 256;
+
   class chip_bench;
 
     virtual sundial_pins pins;
@@ -765,6 +769,68 @@ package sundial_bench;
       logic [63:0] out;
       tap_dr(64'h0, 32, out);
       if (out[31:0] !== IDCODE) fail($sformatf("%s: IDCODE shifted out %08h", what, out[31:0]));
+    endtask
+
+    // scan test
+
+    // Random bits go into every chain while it shifts. Each status pin must
+    // repeat its chain's input after a fixed delay, the chain's length, with
+    // one polarity throughout. The RTL has no chain flops, so there the delay
+    // is 0. The chip state is lost and must be reset afterwards.
+    task automatic scan_shift(input string what);
+      bit sent[4][$];
+      bit seen[4][$];
+      int total = SCAN_LONGEST + SCAN_COMPARED;
+      monitor_on = 0;
+      phase_known = 0;
+      generator = GEN_OFF;
+      @(posedge pins.clk);
+      #(drive_delay_ns);
+      pins.test_mode = 1'b1;
+      pins.scan_en = 1'b1;
+      for (int n = 0; n < total; n++) begin
+        logic [3:0] value = 4'(random32());
+        pins.scan_in = value;
+        @(negedge pins.clk);
+        for (int i = 0; i < 4; i++) begin
+          sent[i].push_back(value[i]);
+          seen[i].push_back(status_level[i]);
+        end
+        @(posedge pins.clk);
+        #(drive_delay_ns);
+      end
+      pins.scan_en = 1'b0;
+      pins.scan_in = '0;
+      pins.test_mode = 1'b0;
+
+      for (int i = 0; i < 4; i++) begin
+        int length = -1;
+        bit invert = 0;
+        for (int delay = 0; delay <= SCAN_LONGEST && length < 0; delay++) begin
+          for (int flip = 0; flip < 2 && length < 0; flip++) begin
+            bit match = 1;
+            for (int n = total - SCAN_COMPARED; n < total && match; n++) begin
+              if (seen[i][n] !== (sent[i][n - delay] ^ flip[0])) match = 0;
+            end
+            if (match) begin
+              length = delay;
+              invert = flip[0];
+            end
+          end
+        end
+        if (length < 0) begin
+          fail($sformatf("%s: status[%0d] does not repeat scan_in[%0d] within %0d edges", what, i, i, SCAN_LONGEST));
+          continue;
+        end
+        for (int n = length; n < total; n++) begin
+          if (seen[i][n] !== (sent[i][n - length] ^ invert)) begin
+            fail($sformatf("%s: chain %0d gave a wrong bit %0d edges into the shift", what, i, n));
+            break;
+          end
+        end
+        if (invert) note($sformatf("%s: chain %0d shifts through %0d flops, inverted", what, i, length));
+        else note($sformatf("%s: chain %0d shifts through %0d flops", what, i, length));
+      end
     endtask
 
     // waits
@@ -2080,6 +2146,10 @@ package sundial_bench;
       model.bist_ran();
       expect_register(ADDR_BIST_RESULT, 'h6000, "BIST result over SPI");
       if (seen_ready) fail("READY still shown after a BIST");
+
+      // a scan shift with the macros already overwritten, then the reset that
+      // both of them need
+      scan_shift("scan after BIST");
 
       // reset, then traffic into cleared buffers
       rate_percent = 100;
