@@ -1870,6 +1870,9 @@ package sundial_bench;
       write_quiet(ADDR_CTRL, 1);
       reference_epoch(298, 299, "after a soft reset");
       read_counters("tracker end");
+
+      // rst_n pulses that fall between the end of an epoch and its new centroid
+      for (int delay = 0; delay <= 9; delay++) reset_after_epoch(delay);
     endtask
 
     // One epoch of four reference photons on lane 0, all at `ts`. With a
@@ -1894,6 +1897,52 @@ package sundial_bench;
       repeat (20) @(posedge pins.clk);
       read_register(ADDR_CENTROID, value);
       if (value != expected) fail($sformatf("%s: centroid %0d after an epoch of mean %0d, expected %0d", what, value, ts, expected));
+    endtask
+
+    // An rst_n pulse shorter than a cycle, `delay` edges after the last
+    // reference photon of an epoch, while that epoch's mean is still on its
+    // way to the centroid. Nothing of the epoch may survive: CENTROID reads
+    // its reset value once READY shows and stays there.
+    task automatic reset_after_epoch(input int delay);
+      longint last_capture;
+      int value;
+      write_register(ADDR_CENTROID_INIT, 301);
+      write_register(ADDR_TRK_CTRL, (1 << 8) | (TRACKER_EPOCH_LOG2 << 4) | 1);
+      write_quiet(ADDR_CTRL, 1);
+      generator = GEN_OFF;
+      for (int i = 0; i < (1 << TRACKER_EPOCH_LOG2); i++) begin
+        @(posedge pins.clk);
+        #(drive_delay_ns + 0.5);
+        pins_to_model = 0;
+        pins.ev0_valid = 1'b1;
+        pins.ev0_ref = 1'b1;
+        pins.ev0_ts = 10'(200);
+        last_capture = cycle + 1;
+        model.pin_event(last_capture, 0, 1, 1, 0, 200);
+        @(posedge pins.clk);
+        #(drive_delay_ns + 0.5);
+        pins.ev0_valid = 1'b0;
+        pins.ev0_ref = 1'b0;
+        pins_to_model = 1;
+      end
+      while (cycle < last_capture + delay) @(posedge pins.clk);
+      #(period_ns * 0.2);
+      monitor_on = 0;
+      phase_known = 0;
+      pins.rst_n = 1'b0;
+      model.reset(cycle, 0);
+      #(period_ns * 0.5);
+      pins.rst_n = 1'b1;
+      reset_cycle = cycle;
+      repeat (3) @(posedge pins.clk);
+      seen_ready = 0;
+      seen_drain = 0;
+      seen_pending = 0;
+      monitor_on = 1;
+      expect_register(ADDR_CENTROID, 0, $sformatf("rst_n %0d edges after an epoch", delay));
+      wait_until_ready($sformatf("rst_n %0d edges after an epoch", delay));
+      read_register(ADDR_CENTROID, value);
+      read_register(ADDR_TRK_CTRL, value);
     endtask
 
     task automatic run_masks();
