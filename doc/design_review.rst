@@ -7,8 +7,8 @@ boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 came from the first review. R12 to R15 came from a second
 reading of the plan and the requirements, in which nothing was run. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. Runs of the top-level testbench are named by
-their plusargs (tb/sundial_tb.sv).
+test or run that covers it. Runs of the top-level testbench are named as
+``+test=NAME`` selects them.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ their plusargs (tb/sundial_tb.sv).
      - A turnaround byte (320 ns). A skew table is reachable only while its
        lane is disabled, and an access to an enabled lane's table is refused
        and flagged.
-     - Spectrum reads while the fitter writes, and an access to an enabled
-       lane's table, in the host run.
+     - ``frames``: spectrum reads while the fitter writes. ``host``: reads and
+       writes of an enabled lane's table, refused and flagged.
    * - R2
      - A hit on bin 2j writes word (c, j) at the edge where a hit on bin 2j+1
        reads it. A bypass keyed on the bin misses it and the colliding read is
@@ -38,9 +38,10 @@ their plusargs (tb/sundial_tb.sv).
      - high
      - The bypass is keyed on the buffer and the word address and holds the
        whole merged word. Each event carries its frame.
-     - Alternating bins of one word and same-bin hits across a swap in the
-       collision run, and an assertion in the bank that fails when read data
-       from a colliding edge is used.
+     - ``samebin``: alternating bins of one word, two words of one bank in
+       turn and one bin on consecutive edges across a swap. The bank's
+       collision assertion, which fails when read data from a colliding edge
+       is used, is checked in every run.
    * - R3
      - No pin shows a bin write, a swap or the last spectrum write, so latency
        and turnaround can't be measured from the pins.
@@ -48,8 +49,8 @@ their plusargs (tb/sundial_tb.sv).
      - Latency is measured by a testbench of one lane and one bank that
        watches the macro wrapper's write port. ``status[1]`` is high from a
        swap to the last spectrum word.
-     - tb/latency_tb.sv (``FIGURE latency_cycles``, goal at most 9) and the
-       workload run's ``frame_cycles``.
+     - tb/latency_tb.sv (``FIGURE latency_cycles``, goal at most 9) and
+       ``frame_cycles`` from ``workload``.
    * - R4
      - A host raises ``spi_cs_n`` 20 ns after the last edge. If that clears the
        held command, the ``clk`` side, which samples it 21.5 to 31.5 ns after
@@ -60,9 +61,12 @@ their plusargs (tb/sundial_tb.sv).
        the ``clk`` side's seen flag are reset only by ``rst_n`` (SPI) or
        ``trst_n`` (TAP), so a soft reset, ``spi_cs_n`` and Test-Logic-Reset
        neither lose nor replay a command.
-     - The reset run: ``spi_cs_n`` at the earliest allowed time after a write,
-       a soft reset and ``trst_n`` and Test-Logic-Reset in the middle of a
-       command, each followed by an access in the first cycle after it ends.
+     - ``resets``: ``spi_cs_n`` raised at the earliest allowed time after a
+       swap command, which must act once, then a write and a read at once. A
+       soft reset in mid-traffic with the next frame sent at once.
+       Test-Logic-Reset right after a BIST request, which must then run once,
+       and ``trst_n`` right after one, which may run it once or not at all.
+       Each reset is followed by an access as early as the host can make one.
    * - R5
      - Status loads every other cycle, but the phase restarts at a soft reset
        and at ``rst_n`` with one cycle of uncertainty, so a receiver on the old
@@ -71,9 +75,9 @@ their plusargs (tb/sundial_tb.sv).
      - ``status[3]`` toggles at every update edge, and the phase flop is reset
        by ``rst_n`` alone. An assertion holds the status registers to the
        phase enable.
-     - The status run samples status only on the phase read from
-       ``status[3]`` and checks that the pins change only on update edges,
-       across a soft reset.
+     - The status monitor of every run samples status only on the phase read
+       from ``status[3]`` and fails when a pin changes off an update edge. The
+       phase is kept across the soft resets of ``resets`` and ``tracker``.
    * - R6
      - An 8 ns output delay on the two-cycle status path lets the chip take
        11.7 ns, while the requirement is 8 ns clock-to-output at the pin.
@@ -86,7 +90,9 @@ their plusargs (tb/sundial_tb.sv).
        cycles and a 4-entry queue about 6.
      - medium
      - Queues of 8 entries. Lost events are counted.
-     - ``events_per_kcycle`` (workload run) and ``onebank_events_per_kcycle``.
+     - ``workload``: no loss at uniform load (``events_per_kcycle``).
+       ``onebank``: lost events counted and flagged
+       (``onebank_events_per_kcycle``).
    * - R8
      - Only the fitter's drain clears a buffer, so the first frames after reset
        count into old contents, gate simulation from all ones saturates every
@@ -95,15 +101,17 @@ their plusargs (tb/sundial_tb.sv).
      - Both buffers of every bank are cleared after every ``clk``-domain
        reset, an unmasked bank clears its new buffer first, and BIST leaves
        ``READY`` low until the next reset.
-     - Gate simulation from all ones, the mask run and the BIST run, which
-       resets and sends traffic after the BIST.
+     - Gate simulation from all ones. ``masks``: events of an unmasked bank
+       counted as masked until its clear ends. ``tap`` and ``resets``: a reset
+       after BIST, then traffic and exact spectra.
    * - R9
      - Power averaged over the whole workload run is near a quarter of full
        load, so a 1.6% IR pass could hide several percent at full load.
      - medium
      - Power is taken between ``full_load_start_ns`` and ``full_load_end_ns``,
        and idle and partial load use windows of the same length.
-     - Sign-off ``power`` and ``ir``, and the project's power script.
+     - Sign-off ``power`` and ``ir``, and the project's power script, over the
+       windows that ``workload``, ``idle`` and ``partial`` print.
    * - R10
      - The 1024x32 macro's read arcs start only at its functional clock pin,
        so a BIST read clocked by a separate BIST clock is timed from the wrong
@@ -112,7 +120,8 @@ their plusargs (tb/sundial_tb.sv).
      - Each port's ``CLK`` and ``BIST_CLK`` share one net behind the bank's
        gate, which is open during BIST, and BIST reads are registered at the
        macro.
-     - Sign-off ``slack`` in ``bist`` and the memory BIST simulation.
+     - Sign-off ``slack`` in ``bist``, the memory BIST simulation, and BIST in
+       ``tap`` and ``resets``.
    * - R11
      - The locked ceiling of 62,000 cells lets synthesis reach 93,000 before
        the size check fails.
@@ -131,8 +140,11 @@ their plusargs (tb/sundial_tb.sv).
      - At each swap the fitter takes the finished frame's weights, gate window
        and mask. A newly masked bank stops collecting at the swap and its
        finished frame is still drained.
-     - The mask run changes weights, window and mask across swaps and checks
-       each frame's spectrum against the model.
+     - ``frames``: the next frame's edges, weights and gate window are written
+       while a frame collects, and each frame's spectrum is checked against
+       its own set. ``masks``: a bank masked at a swap still has its finished
+       frame drained, and a bank masked in the finished frame is written as
+       zeros.
    * - R13
      - An event read just before a swap writes its bin after the fitter has
        read or cleared the word, so it is lost, and queued events are binned
@@ -140,15 +152,20 @@ their plusargs (tb/sundial_tb.sv).
      - high
      - Every event carries its frame bit from the bin stage to the write, and
        the fitter starts on a bank only after its last old-frame write.
-     - Same-bin hits across a swap in the collision run, and the workload run
-       with swaps under full load.
+     - ``onebank``: a swap while a bank queue is full, so that queued events
+       meet it. The gate sums of both frames must add up to ``CNT_BINNED``,
+       and lane 0's columns are checked word by word. ``samebin``: one bin on
+       consecutive edges across a swap. ``workload``: a swap under full load
+       with exact spectra on both sides.
    * - R14
      - Nothing stops a swap before the idle buffer is drained and cleared, so a
        second swap lands on undrained counts.
      - high
      - A swap request during a drain or clear is held, ``status[2]`` shows it,
        and collection goes on in the current buffer.
-     - The swap-while-busy case of the mask run.
+     - ``host``: two swap commands during a drain are held, shown on
+       ``status[2]`` and in ``STATUS``, and merged into one swap, while the
+       collecting frame goes on taking events.
    * - R15
      - A scan capture cycle has ``test_mode`` = 1 and ``scan_en`` = 0, which no
        mode timed: func has ``test_mode`` = 0 and a shift mode with
@@ -158,4 +175,5 @@ their plusargs (tb/sundial_tb.sv).
      - ``shift`` fixes ``test_mode`` at 1 and leaves ``scan_en`` free, with no
        crossing exceptions between flops on ``clk``, so shift and capture are
        both timed at 25 MHz.
-     - Sign-off ``slack`` in ``shift`` at the slow and fast corners.
+     - Sign-off ``slack`` in ``shift`` at the slow and fast corners. No
+       testbench run covers it, because the RTL has no scan flops.
