@@ -29,8 +29,11 @@ which is the earliest time the specification allows. Event pins change 2.5 ns
 after a rising ``clk`` edge. All random choices come from the testbench's own
 generator seeded by ``+seed``, so every simulator sees the same stimulus.
 Both resets start low, rise for a few cycles and fall again before a run
-begins. A simulator applies an asynchronous reset on its falling edge, and the
-outputs of the reset synchronizers have none until they have been high once.
+begins, and ``spi_cs_n`` falls and rises once while ``rst_n`` is low. A
+simulator applies an asynchronous reset on its falling edge, and the outputs
+of the reset synchronizers have none until they have been high once. Without
+the ``spi_cs_n`` pulse the SPI framing would keep its start state, and a start
+from random flop values drives ``spi_miso`` outside the data bits.
 
 The model takes every event that the testbench drives and every register word
 that it writes. It keeps the register map, the skew tables, the tracker with
@@ -42,8 +45,8 @@ rise at update edge u, and the model keeps every split edge from u-8 to u
 that window must keep the edges and the mask of the frame before it, so that
 the counters do not depend on the split. Where the specification leaves an
 outcome to timing, the model gives counters as ranges and leaves the affected
-spectrum words unchecked. That happens in the one-bank run (which events a
-full queue loses), near the end of a clear (whether an event is still
+spectrum words unchecked. That happens in the one-bank run (which of lane 1's
+events a full queue loses), near the end of a clear (whether an event is still
 discarded) and at the edges of an EXTEST window. Each run prints how many
 words it could not check.
 
@@ -63,15 +66,21 @@ its last line or prints ``BENCH FAIL`` with the reason.
 ============  ==============================================================  ==============  ==============================
 run           cases                                                           review, rule    figures
 ============  ==============================================================  ==============  ==============================
-``workload``  both lanes offer an event every cycle at independent uniform    R7, R9, Frames  ``events_per_kcycle``,
-              columns, every event inside the window of random edges;                         ``frame_cycles``,
+``workload``  both lanes offer an event every cycle at independent uniform    R3, R7, R9,     ``events_per_kcycle``,
+              columns, every event inside the window of random edges;         R13, Frames     ``frame_cycles``,
               weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
               counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
               sides of the swap
-``onebank``   every column in one bank; binned plus lost equals offered,      R7              ``onebank_events_per_kcycle``
-              some loss and ``EVENT_LOST``; with the gate over all 32 bins
-              the bank's gate fields add up to ``CNT_BINNED``
-``samebin``   alternating bins of one word; one bin every cycle; both lanes   R2              none
+``onebank``   every bank in turn takes both lanes for 1,000 cycles, lane 0    R7, R13         ``onebank_events_per_kcycle``
+              on its even columns and lane 1 on its odd ones; a full queue
+              frees one place a cycle and lane 0 comes first, so lane 1 may
+              lose events and lane 0 never does; a swap while the third
+              bank's queue is full, so that queued events meet it; binned
+              plus lost equals offered, some loss and ``EVENT_LOST``; with
+              the gate over all 32 bins the gate fields of both frames add
+              up to ``CNT_BINNED``, and lane 0's columns are exact; 1,007
+              events binned per 1,000 cycles
+``samebin``   alternating bins of one word; one bin every cycle; both lanes   R2, R13         none
               on one bin, and on both halves of one word, in one cycle; two
               words of one bank in turn; a random mix; over 65,535 hits on a
               gate bin and on the top tail bin (weight 255); the counter
@@ -88,9 +97,9 @@ run           cases                                                           re
               request (runs once); ``trst_n`` right after a BIST request
               (runs once or not at all); a reset, new skew tables and exact
               spectra after BIST
-``host``      reset values of the whole map to ``0x007F``; unmapped words     R1, Registers,  none
-              read 0 and set ``ADDRESS``; a word fetched ahead and not        Frames
-              shifted out has no effect; every writable field, reserved
+``host``      reset values of the whole map to ``0x007F``; unmapped words     R1, R14,        none
+              read 0 and set ``ADDRESS``; a word fetched ahead and not        Registers,
+              shifted out has no effect; every writable field, reserved       Frames
               bits, sign extension of ``EDGE``, writes to read-only
               registers; an unknown command byte; skew table writes and
               reads refused and flagged while the lane is enabled;
@@ -98,33 +107,40 @@ run           cases                                                           re
               apart; the frame timer; a held swap with ``status[2]``, two
               merged requests and the collecting frame taking events until
               the swap is taken
-``frames``    settings double-buffered, the fitter taking the finished        R1, Frames      none
-              frame's settings, spectrum reads while the fitter writes (each
-              word whole, old or new), ``SPECTRUM_FRAME``
-``tracker``   epochs of four reference photons with filter shift 1, both      Pulse tracker   none
-              lanes, lane 0 first; after each epoch end a probe event at
+``frames``    settings double-buffered, the fitter taking the finished        R1, R12,        none
+              frame's edges, weights and window, spectrum reads while the     Frames
+              fitter writes (each word whole, old or new),
+              ``SPECTRUM_FRAME``
+``tracker``   epochs of four reference photons with filter shift 1, both      Pulse tracker,  none
+              lanes, lane 0 first; after each epoch end a probe event at      Resets
               edges n+6 to n+9, each in its own column, whose gate
               membership differs between the old and the new centroid;
               background events every cycle; ``CENTROID``; tracking off and
               on again; rounding towards minus infinity; a soft reset while
-              epochs are under way
-``masks``     bank 2 masked, then unmasked while bank 1 is masked at one      R8, Frames      none
-              swap, then every bank unmasked; events of an unmasked bank
+              epochs are under way; an ``rst_n`` pulse shorter than a cycle
+              at each edge from n to n+9 after an epoch's last photon, after
+              which ``CENTROID`` keeps its reset value
+``masks``     bank 2 masked, then unmasked while bank 1 is masked at one      R8, R12,        none
+              swap, then every bank unmasked; events of an unmasked bank      Frames
               counted as masked until its clear ends; a masked bank's
               finished frame written as zeros; a newly masked bank's
               finished frame drained
 ``tap``       IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
-              and an unused opcode, the IDCODE register's length, shifts      access port
-              paused halfway; SAMPLE captures the pins in the documented
+              and an unused opcode, the IDCODE register's length, shifts      access port,
+              paused halfway; SAMPLE captures the pins in the documented      Scan
               order; EXTEST feeds the core from the update stage and not
-              from the pins, into bins one unit wide; BIST refused with
-              either lane enabled; BIST through the MBIST register
-              (``0x6000``, also over SPI); a reset and exact spectra after
+              from the pins, into bins one unit wide, first with a pattern,
+              then with its complement and then with ref set, so that every
+              data cell updates to both values; BIST refused with either
+              lane enabled; BIST through the MBIST register (``0x6000``,
+              also over SPI); a scan shift in test mode in which each status
+              pin repeats its scan input after a fixed delay (0 in RTL, the
+              chain's length in a netlist); a reset and exact spectra after
               it
-``idle``      lanes enabled and no events, with a window as long as a drain   power targets   ``idle_start_ns``,
-              measured in the same run                                                        ``idle_end_ns``
-``partial``   banks 2 and 3 masked, each lane offers an event on half the     power targets   ``partial_start_ns``,
-              cycles at uniform columns, a window from the start of a drain                   ``partial_end_ns``
+``idle``      lanes enabled and no events, with a window as long as a drain   R9, power       ``idle_start_ns``,
+              measured in the same run                                        targets         ``idle_end_ns``
+``partial``   banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
+              cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
               as long as a drain of an unmasked frame
 ============  ==============================================================  ==============  ==============================
 
@@ -185,6 +201,34 @@ Not covered
   released ``tdo`` through a pull-up and catches only a pin driven low.
 * BIST failure reports, since no macro fault can be set from the pins.
 * Counter wrap at 2^32 and ``FRAME_COUNT`` wrap.
-* Scan shift and ``test_mode``, which the scan simulation covers.
+* Scan capture, which needs the scan flops of the netlist. The tap run
+  shifts from ``scan_in`` to the status pins, through no flops in RTL and
+  through the chains in a netlist, and the scan simulation traces every
+  chain of the netlist.
 * Fitter widths other than the one built.
-* Spectra in the one-bank run beyond the sums per bank.
+* The spectrum words of lane 1's columns in the one-bank run, which depend
+  on which events a full queue loses.
+
+Mutants
+-------
+
+The mutation check of sign-off runs every run against each mutant. Two
+mutants in the pulse tracker change nothing at the pins, so no run can catch
+them.
+
+* The test enable of the tracker's root clock gate held at 1, so that the
+  tracker's clock never stops. Every tracker register changes only in a cycle
+  in which the tracker requests its clock, so the extra edges load the values
+  that the registers already hold. Sign-off proves this mutant equivalent, but
+  the proof can run out of time on a loaded machine, and the mutant is then
+  reported as a survivor.
+* ``mean0_valid`` without its reset. Its next value is ``total0_valid``,
+  which the reset clears, and it is itself one of the tracker's clock
+  requests, so its gate stays open. Every ``clk``-domain reset holds the
+  tracker in reset over at least one edge, because the reset synchronizer
+  releases two edges after ``rst_n`` rises or the soft reset ends. The flag
+  is therefore 0 when any reset ends, as it would be with its reset. The
+  tracker run resets the chip at each edge from 0 to 9 after an epoch's last
+  photon, which covers every cycle in which the flag is 1, and passes with
+  this mutant. The same pulses catch a tracker delay line that loses its
+  reset.
