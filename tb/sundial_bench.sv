@@ -776,7 +776,7 @@ package sundial_bench;
     // Random bits go into every chain while it shifts. Each status pin must
     // repeat its chain's input after a fixed delay, the chain's length, with
     // one polarity throughout. The RTL has no chain flops, so there the delay
-    // is 0. The chip state is lost and must be reset afterwards.
+    // is 0. The task ends with rst_n still low, for the caller to release.
     task automatic scan_shift(input string what);
       bit sent[4][$];
       bit seen[4][$];
@@ -799,9 +799,19 @@ package sundial_bench;
         @(posedge pins.clk);
         #(drive_delay_ns);
       end
+      // A shifted netlist holds random values in every domain, the clk side
+      // of the TAP's BIST request included, so both resets fall before test
+      // mode ends and releases them.
       pins.scan_en = 1'b0;
       pins.scan_in = '0;
+      pins.rst_n = 1'b0;
+      pins.trst_n = 1'b0;
+      tap_state = TAP_RESET;
+      @(posedge pins.clk);
+      #(drive_delay_ns);
       pins.test_mode = 1'b0;
+      #(tck_period_ns * 2);
+      pins.trst_n = 1'b1;
 
       for (int i = 0; i < 4; i++) begin
         int length = -1;
