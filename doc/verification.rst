@@ -213,8 +213,8 @@ Mutants
 -------
 
 The mutation check of sign-off runs every run against each mutant. Two
-mutants in the pulse tracker change nothing at the pins, so no run can catch
-them.
+mutants around the pulse tracker change nothing at the pins, so no run can
+catch them.
 
 * The test enable of the tracker's root clock gate held at 1, so that the
   tracker's clock never stops. Every tracker register changes only in a cycle
