@@ -27,7 +27,7 @@
 
 LAYOUT_NETLIST ?= build/synth/sundial_chip.v
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_SETUP := flow/setup.tcl $(LAYOUT_SDC)
+LAYOUT_SETUP := flow/setup.tcl flow/views_read.tcl $(LAYOUT_SDC)
 
 LAYOUT_THREADS ?= 4
 
@@ -100,7 +100,7 @@ build/route/sundial_chip.v: build/route/sundial_chip.def
 CLOCK_CORNERS := slow typ fast
 
 define clock_report_rule
-build/$(1)/clock_$(2).txt: build/$(1)/sundial_chip.def scripts/clock_report.tcl $(LAYOUT_SDC)
+build/$(1)/clock_$(2).txt: build/$(1)/sundial_chip.def scripts/clock_report.tcl flow/views_read.tcl $(LAYOUT_SDC)
 	REPORT_DEF=$$< REPORT_SDC=$(LAYOUT_SDC) REPORT_CORNER=$(2) REPORT_FILE=$$@.new \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/clock_report.tcl > $$(@D)/clock_$(2).log 2>&1 \
 	  || { tail -n 20 $$(@D)/clock_$(2).log; exit 1; }
@@ -162,7 +162,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),build/views/sundial_chip_$(corner
               $(foreach mode,func shift bist,build/views/sundial_chip_$(mode).sdc)
 
 define view_rule
-build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl constraints/func.sdc
+build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl flow/views_read.tcl constraints/func.sdc
 	mkdir -p $$(@D)
 	VIEW_CORNER=$(1) VIEW_DIR=$$(@D) VIEW_DEF=build/final/sundial_chip.def VIEW_SDC=constraints/func.sdc \
 	  $(PNR) -exit -no_init -threads 4 flow/views.tcl > $$(@D)/views_$(1).log 2>&1 \
@@ -214,11 +214,11 @@ check-layout-faults: build/grid/sundial_chip.def $(LAYOUT_SETUP) flow/place.tcl 
 	$(call expect_layout_failure,supply,DESIGN_DEF=build/faults/supply_open.def MODE_SDC=$(LAYOUT_SDC),supply pins are unconnected)
 	@echo "placement stopped on every planted fault"
 
-doc/layout_placed.png: build/place/sundial_chip.def flow/picture.tcl
+doc/layout_placed.png: build/place/sundial_chip.def flow/picture.tcl flow/views_read.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
 
-doc/layout.png: build/final/sundial_chip.def flow/picture.tcl
+doc/layout.png: build/final/sundial_chip.def flow/picture.tcl flow/views_read.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
 

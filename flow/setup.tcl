@@ -243,20 +243,9 @@ proc write_summary {file} {
 }
 
 # physical views
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_masters {
-  RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_256x16_c2_bm_bist
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-}
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/sg13g2_io.lef
-read_lef $platform_dir/lef/bondpad_70x70.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
+source flow/views_read.tcl
+read_physical_views
+set sram_dir $kit_dir/sg13g2_sram
 
 # timing views, slow for setup and fast for hold
 define_corners slow fast

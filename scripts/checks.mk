@@ -101,7 +101,7 @@ $(CHECK_DIR)/layout.stamp: FORCE
 	@ls -l --time-style=full-iso $(CHECK_DEF) $(CHECK_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.tcl constraints/func.sdc
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.tcl flow/views_read.tcl constraints/func.sdc
 	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/power.tcl > $(POWER_DIR)/power_$*.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/power_$*.log; exit 1; }

@@ -1,36 +1,10 @@
 # Insertion delay and skew of each clock, and the port registers' place in it, at one corner
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/views_read.tcl
 set corner $::env(REPORT_CORNER)
-set views {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
-}
-if {![dict exists $views $corner]} {
-  puts "CLOCK-ERROR: no corner $corner"
+if {[catch {read_physical_views; read_timing_views $corner} message]} {
+  puts "CLOCK-ERROR: $message"
   exit 1
-}
-lassign [dict get $views $corner] cell_view pad_view sram_view
-
-# views
-set sram_masters {
-  RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_256x16_c2_bm_bist
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-}
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/sg13g2_io.lef
-read_lef $platform_dir/lef/bondpad_70x70.lef
-foreach master $sram_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
-}
-read_liberty $kit/sg13g2_stdcell/lib/$cell_view.lib
-read_liberty $kit/sg13g2_io/lib/$pad_view.lib
-foreach master $sram_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view.lib
 }
 read_def $::env(REPORT_DEF)
 set ::clock_tree_built 1

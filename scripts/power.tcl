@@ -17,28 +17,10 @@ if {[info exists ::env(POWER_SPEF)]} {
   set spef $::env(POWER_SPEF)
 }
 
-# physical views
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_masters {
-  RM_IHPSG13_2P_1024x32_c2_bm_bist
-  RM_IHPSG13_1P_256x16_c2_bm_bist
-  RM_IHPSG13_1P_256x48_c2_bm_bist
-}
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/sg13g2_io.lef
-read_lef $platform_dir/lef/bondpad_70x70.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
-
-# typical corner
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_typ_1p20V_25C.lib
-}
+# views at the typical corner
+source flow/views_read.tcl
+read_physical_views
+read_timing_views typ
 
 read_def $layout_def
 read_sdc constraints/func.sdc
