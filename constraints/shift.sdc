@@ -53,9 +53,3 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-
-# The boundary cells sample the event pins only under SAMPLE/PRELOAD and
-# EXTEST, which run with test_mode low and are timed in func. A scan test
-# drives the event pins against clk for the capture flops alone, so those
-# inputs are cut from the boundary capture flops here.
-set_false_path -from [get_ports {ev0_* ev1_*}] -to [get_clocks tck]

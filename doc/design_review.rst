@@ -5,7 +5,8 @@ The plan was reviewed before the RTL was written, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 came from the first review. R12 to R15 came from a second
-reading of the plan and the requirements, in which nothing was run. Each row
+reading of the plan and the requirements, in which nothing was run. R16 came
+from a sign-off run of the layout. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -177,3 +178,15 @@ test or run that covers it. Runs of the top-level testbench are named as
        both timed at 25 MHz.
      - Sign-off ``slack`` in ``shift`` at the slow and fast corners. No
        testbench run covers it, because the RTL has no scan flops.
+   * - R16
+     - In ``shift`` the tester drives the event pins up to 16 ns after
+       ``clk``, and the boundary capture flops on ``tck`` also see them. That
+       crossing must meet the 10 ns bound of every ``clk`` to ``tck`` path,
+       which no pad delay allows (-7.58 ns in the first sign-off). Cutting the
+       path instead leaves a crossing with no bound.
+     - medium
+     - The Capture-DR enable of the event-pin boundary cells is gated with
+       ``test_mode``, so in scan test the cells never take a pin and the path
+       does not exist. Boundary-scan tests run with ``test_mode`` = 0.
+     - Sign-off ``slack`` and ``constrained`` in ``shift``. ``tap``: SAMPLE
+       and EXTEST with ``test_mode`` = 0.
