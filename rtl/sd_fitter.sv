@@ -3,12 +3,15 @@
 // Each of the LANES lanes takes every LANES-th bank and queues one spectrum word
 // per column. The writer here hands the queued words to the spectrum store, lowest
 // lane first, and holds each until the store takes it. The frame is done when the
-// 256th word has been taken.
+// 256th word has been taken. Each lane has its own clock gate behind the
+// fitter's root gate, so a lane that has finished its banks, or has only masked
+// ones, stops while the others drain.
 module sd_fitter #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [7:0]  weight [32],
   input  logic [4:0]  gate_first,
@@ -38,13 +41,22 @@ module sd_fitter #(
   logic [7:0]  lane_result_address [LANES];
   logic [47:0] lane_result_data [LANES];
   logic        lane_result_pop [LANES];
+  logic        lane_clock_request [LANES];
+  logic        lane_clk [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    sd_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_clock_request[lane]),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk[lane])
+    );
+
     sd_fitter_lane #(
       .LANES (LANES),
       .LANE  (lane)
     ) u_lane (
-      .clk              (clk),
+      .clk              (lane_clk[lane]),
       .rst_n            (rst_n),
       .start            (start),
       .weight           (weight),
@@ -60,7 +72,8 @@ module sd_fitter #(
       .result_valid     (lane_result_valid[lane]),
       .result_address   (lane_result_address[lane]),
       .result_data      (lane_result_data[lane]),
-      .result_pop       (lane_result_pop[lane])
+      .result_pop       (lane_result_pop[lane]),
+      .clock_request    (lane_clock_request[lane])
     );
   end
 

@@ -3,8 +3,11 @@
 // Lane LANE serves banks LANE, LANE + LANES and so on in turn. It reads the 16
 // words of each column back to back and queues one spectrum word per column. A
 // masked bank passes through the same pipeline as one zero entry per column, with
-// no read. A column starts only when the two-entry result queue has room for it,
-// so the store may hold a write back for any length of time.
+// no read, or straight into the result queue while the pipeline is empty. A
+// column starts only when the two-entry result queue has room for it, so the
+// store may hold a write back for any length of time. A word whose two
+// counts are zero adds nothing to the sums, so it passes with its flags only and
+// the datapath registers keep their values.
 module sd_fitter_lane #(
   parameter int LANES = 2,
   parameter int LANE  = 0
@@ -25,7 +28,8 @@ module sd_fitter_lane #(
   output logic        result_valid,
   output logic [7:0]  result_address,
   output logic [47:0] result_data,
-  input  logic        result_pop
+  input  logic        result_pop,
+  output logic        clock_request
 );
 
   localparam int BANKS_PER_LANE = 4 / LANES;
@@ -43,6 +47,8 @@ module sd_fitter_lane #(
   logic       column_start;
   logic       room;
   logic       bank_free;
+  logic       step;
+  logic       zero_direct;
   logic       issue;
   logic       last_word;
   logic       new_column;
@@ -52,9 +58,10 @@ module sd_fitter_lane #(
   assign column_start = word == 4'd0;
   assign room = outstanding < 2'(QUEUE_DEPTH);
   assign bank_free = zero_bank | ~bank_old_busy[bank_now];
-  assign issue = active & (~column_start | (room & bank_free));
+  assign step = active & (~column_start | (room & bank_free));
+  assign issue = step & ~zero_direct;
   assign last_word = zero_bank | (word == 4'd15);
-  assign new_column = issue & column_start;
+  assign new_column = step & column_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,7 +74,7 @@ module sd_fitter_lane #(
       slot <= 2'd0;
       column <= 6'd0;
       word <= 4'd0;
-    end else if (issue) begin
+    end else if (step) begin
       if (last_word) begin
         word <= 4'd0;
         column <= column + 6'd1;
@@ -158,6 +165,7 @@ module sd_fitter_lane #(
   logic        capture_valid;
   logic        capture_first;
   logic        capture_last;
+  logic        capture_nonzero;
   logic [7:0]  capture_column;
   logic [15:0] count_low;
   logic [15:0] count_high;
@@ -166,8 +174,10 @@ module sd_fitter_lane #(
   logic        capture_gate_low;
   logic        capture_gate_high;
   logic [31:0] read_word;
+  logic        read_nonzero;
 
   assign read_word = wait2_zero ? 32'd0 : drain_data[wait2_bank];
+  assign read_nonzero = read_word != 32'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,7 +191,19 @@ module sd_fitter_lane #(
     if (wait2_valid) begin
       capture_first <= wait2_word == 4'd0;
       capture_last <= wait2_zero | (wait2_word == 4'd15);
+      capture_nonzero <= read_nonzero;
+    end
+  end
+
+  // the column is the same for all its words
+  always_ff @(posedge clk) begin
+    if (wait2_valid & (wait2_word == 4'd0)) begin
       capture_column <= {wait2_bank, wait2_address[9:4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait2_valid & read_nonzero) begin
       count_low <= read_word[15:0];
       count_high <= read_word[31:16];
       weight_low <= gate_low ? 8'd0 : weight[bin_low];
@@ -197,6 +219,7 @@ module sd_fitter_lane #(
   logic        product_valid;
   logic        product_first;
   logic        product_last;
+  logic        product_nonzero;
   logic [7:0]  product_column;
   logic [15:0] product_low_lsb;
   logic [15:0] product_low_msb;
@@ -216,7 +239,18 @@ module sd_fitter_lane #(
     if (capture_valid) begin
       product_first <= capture_first;
       product_last <= capture_last;
+      product_nonzero <= capture_nonzero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid & capture_first) begin
       product_column <= capture_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid & capture_nonzero) begin
       product_low_lsb <= count_low[7:0] * weight_low;
       product_low_msb <= count_low[15:8] * weight_low;
       product_high_lsb <= count_high[7:0] * weight_high;
@@ -229,6 +263,7 @@ module sd_fitter_lane #(
   logic        pair_valid;
   logic        pair_first;
   logic        pair_last;
+  logic        pair_nonzero;
   logic [7:0]  pair_column;
   logic [24:0] tail_pair;
   logic [16:0] pair_gate;
@@ -245,7 +280,18 @@ module sd_fitter_lane #(
     if (product_valid) begin
       pair_first <= product_first;
       pair_last <= product_last;
+      pair_nonzero <= product_nonzero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid & product_first) begin
       pair_column <= product_column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid & product_nonzero) begin
       tail_pair <= 25'(product_low_lsb) + 25'(product_high_lsb) + 25'({product_low_msb, 8'd0}) + 25'({product_high_msb, 8'd0});
       pair_gate <= gate_pair;
     end
@@ -266,15 +312,22 @@ module sd_fitter_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
+    if (pair_valid & pair_first) begin
       sum_column <= pair_column;
-      if (pair_first) begin
-        tail_sum <= 29'(tail_pair);
-        gate_sum <= 21'(pair_gate);
-      end else begin
-        tail_sum <= tail_sum + 29'(tail_pair);
-        gate_sum <= gate_sum + 21'(pair_gate);
-      end
+    end
+  end
+
+  // A column whose first word is zero starts its sums from zero.
+  always_ff @(posedge clk) begin
+    if (pair_valid & pair_first & ~pair_nonzero) begin
+      tail_sum <= 29'd0;
+      gate_sum <= 21'd0;
+    end else if (pair_valid & pair_first) begin
+      tail_sum <= 29'(tail_pair);
+      gate_sum <= 21'(pair_gate);
+    end else if (pair_valid & pair_nonzero) begin
+      tail_sum <= tail_sum + 29'(tail_pair);
+      gate_sum <= gate_sum + 21'(pair_gate);
     end
   end
 
@@ -290,6 +343,15 @@ module sd_fitter_lane #(
   logic        queue_write_pointer;
   logic        queue_read_pointer;
   logic [1:0]  queue_count;
+  logic        pipeline_busy;
+  logic        queue_push;
+
+  // A masked bank's zero word enters the queue at once when no column is in
+  // the pipeline ahead of it, so the queue keeps the columns in order.
+  assign pipeline_busy = issue_valid | wait1_valid | wait2_valid | capture_valid | product_valid | pair_valid
+                       | column_done;
+  assign zero_direct = step & zero_bank & ~pipeline_busy;
+  assign queue_push = column_done | zero_direct;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,19 +360,22 @@ module sd_fitter_lane #(
       queue_count <= 2'd0;
       outstanding <= 2'd0;
     end else begin
-      if (column_done) begin
+      if (queue_push) begin
         queue_write_pointer <= ~queue_write_pointer;
       end
       if (result_pop) begin
         queue_read_pointer <= ~queue_read_pointer;
       end
-      queue_count <= queue_count + 2'(column_done) - 2'(result_pop);
+      queue_count <= queue_count + 2'(queue_push) - 2'(result_pop);
       outstanding <= outstanding + 2'(new_column) - 2'(result_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (column_done) begin
+    if (zero_direct) begin
+      queue_column[queue_write_pointer] <= {bank_now, column};
+      queue_word[queue_write_pointer] <= 48'd0;
+    end else if (column_done) begin
       queue_column[queue_write_pointer] <= sum_column;
       queue_word[queue_write_pointer] <= column_word;
     end
@@ -319,6 +384,9 @@ module sd_fitter_lane #(
   assign result_valid = queue_count != 2'd0;
   assign result_address = queue_column[queue_read_pointer];
   assign result_data = queue_word[queue_read_pointer];
+
+  // lane clock, open from the start until the last word has left the queue
+  assign clock_request = start | active | pipeline_busy | result_valid;
 
   // drain data on time
   property read_answered;

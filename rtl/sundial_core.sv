@@ -435,6 +435,7 @@ module sundial_core #(
   sd_fitter #(.LANES(FITTER_LANES)) u_fitter (
     .clk              (clk_fitter),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .start            (fit_start),
     .weight           (fit_weight),
     .gate_first       (fit_gate_first),
