@@ -2,10 +2,13 @@
 // asks, and holds the request while the fitter drains or a bank clears. At the
 // swap edge the shadow settings become the new frame's, and the settings of the
 // frame that just ended pass to the fitter, which keeps them until the next
-// swap.
+// swap. The settings take their clock from a gate that opens only for a
+// settings write or a swap, so that their many fine-grained gates stay still
+// between host commands.
 module sd_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        frame_len_low_write,
   input  logic        frame_len_high_write,
@@ -74,18 +77,50 @@ module sd_frame_ctrl (
   // frame timer
   // The age counts the cycles since the last swap and stops at its top value
   // instead of wrapping, so a length written long after a swap asks for one at
-  // once.
+  // once. The upper 24 bits load only on a carry out of the low byte, so they
+  // take one edge in 256.
+  logic [7:0]  age_low;
+  logic [23:0] age_high;
+  logic        age_counting;
+
+  assign frame_age = {age_high, age_low};
+  assign age_counting = frame_age != 32'hFFFF_FFFF;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_age <= 32'd1;
+      age_low <= 8'd1;
     end else if (swap) begin
-      frame_age <= 32'd1;
-    end else if (frame_age != 32'hFFFF_FFFF) begin
-      frame_age <= frame_age + 32'd1;
+      age_low <= 8'd1;
+    end else if (age_counting) begin
+      age_low <= age_low + 8'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_high <= 24'd0;
+    end else if (swap) begin
+      age_high <= 24'd0;
+    end else if (age_counting && age_low == 8'hFF) begin
+      age_high <= age_high + 24'd1;
+    end
+  end
+
+  // settings clock
+  logic settings_write;
+  logic clk_settings;
+
+  assign settings_write = frame_len_low_write | frame_len_high_write | bank_mask_write | gate_window_write | edge_write
+                        | weight_write;
+
+  sd_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write | swap),
+    .test_enable (test_mode),
+    .gated_clk   (clk_settings)
+  );
+
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       frame_len <= 32'd0;
     end else if (frame_len_low_write) begin
@@ -96,7 +131,7 @@ module sd_frame_ctrl (
   end
 
   // shadow settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       bank_mask <= 4'd0;
     end else if (bank_mask_write) begin
@@ -104,7 +139,7 @@ module sd_frame_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       gate_first <= GATE_FIRST_RESET;
       gate_last <= GATE_LAST_RESET;
@@ -115,7 +150,7 @@ module sd_frame_ctrl (
   end
 
   for (genvar i = 0; i < 33; i++) begin : g_edge_shadow
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
         edge_shadow[i] <= 13'(16 * i);
       end else if (edge_write && setting_index == 6'(i)) begin
@@ -125,7 +160,7 @@ module sd_frame_ctrl (
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_weight_shadow
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
         weight_shadow[i] <= 8'd0;
       end else if (weight_write && setting_index == 6'(i)) begin
@@ -139,7 +174,7 @@ module sd_frame_ctrl (
   logic [4:0] frame_gate_last;
   logic [7:0] frame_weight [32];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       collect_buffer <= 1'b0;
       frame_count <= 16'd0;
@@ -154,7 +189,7 @@ module sd_frame_ctrl (
   end
 
   for (genvar i = 0; i < 33; i++) begin : g_edge
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
         edges[i] <= 13'(16 * i);
       end else if (swap) begin
@@ -164,7 +199,7 @@ module sd_frame_ctrl (
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_weight
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
         frame_weight[i] <= 8'd0;
         fit_weight[i] <= 8'd0;
@@ -178,7 +213,7 @@ module sd_frame_ctrl (
   // Only the buffer that starts collecting takes the new mask. The other one
   // keeps the finished frame's mask for the fitter.
   for (genvar b = 0; b < 2; b++) begin : g_frame_mask
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
         frame_mask[b] <= 4'd0;
       end else if (swap && collect_buffer != 1'(b)) begin
@@ -188,7 +223,7 @@ module sd_frame_ctrl (
   end
 
   // fitter snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
       fit_gate_first <= GATE_FIRST_RESET;
       fit_gate_last <= GATE_LAST_RESET;

@@ -8,6 +8,7 @@ module sd_regfile (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hard_rst_n,
+  input  logic        test_mode,
 
   input  logic        command_toggle,
   input  logic [1:0]  command_kind,
@@ -263,6 +264,7 @@ module sd_regfile (
   sd_frame_ctrl u_frame (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .frame_len_low_write  (control_write && address[6:0] == ADDRESS_FRAME_LEN_LO),
     .frame_len_high_write (control_write && address[6:0] == ADDRESS_FRAME_LEN_HI),
     .bank_mask_write      (control_write && address[6:0] == ADDRESS_BANK_MASK),

@@ -503,6 +503,7 @@ module sundial_core #(
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .hard_rst_n            (hard_rst_n),
+    .test_mode             (test_mode),
     .command_toggle        (command_toggle),
     .command_kind          (command_kind),
     .command_address       (command_address),
