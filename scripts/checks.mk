@@ -87,12 +87,13 @@ $(POWER_DIR)/bench_%.log: $(CHECK_DIR)/netlist.f $(BENCH_FILES) tools/hooks/netl
 	grep -q '^BENCH PASS' $@.new || { echo "the $* run fails on the netlist"; exit 1; }
 	mv $@.new $@
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/bench_%.log scripts/power_dump.sv
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/bench_%.log scripts/power_dump.sv scripts/vcd_ids.py
 	start=$$(sed -n 's/^FIGURE $(word 1,$(window_$*)) //p' $<); \
 	end=$$(sed -n 's/^FIGURE $(word 2,$(window_$*)) //p' $<); \
 	test -n "$$start" -a -n "$$end" || { echo "no FIGURE $(window_$*) in $<"; exit 1; }; \
 	$(NETLIST_SIM) power_dump $(CHECK_DIR)/netlist.f $(CHECK_DIR) $(POWER_DIR)/dump_$*.log $(BENCH_FILES) scripts/power_dump.sv \
 	  +test=$* +dump_from_ns=$$start +dump_to_ns=$$end +dump_file=$@.new || { tail -n 20 $(POWER_DIR)/dump_$*.log; exit 1; }
+	python3 -B scripts/vcd_ids.py $@.new
 	mv $@.new $@
 
 $(CHECK_DIR)/layout.stamp: FORCE
