@@ -9,6 +9,7 @@
 module sd_gate_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [7:0]  in_col,
   input  logic [9:0]  in_ts,
@@ -51,6 +52,7 @@ module sd_gate_unit (
   ) u_bist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .run            (bist_run),
     .busy           (bist_busy),
     .bist_enable    (bist_enable),
@@ -157,11 +159,13 @@ module sd_gate_unit (
     end
   end
 
-  // These registers load at every edge, which keeps an enable mux off the
-  // macro path. The values are used only with correct_valid.
+  // The enable becomes a clock gate, which keeps a multiplexer off the
+  // macro path.
   always_ff @(posedge clk) begin
-    correct_col  <= lookup_col;
-    correct_time <= corrected;
+    if (lookup_valid) begin
+      correct_col  <= lookup_col;
+      correct_time <= corrected;
+    end
   end
 
   always_ff @(posedge clk) begin

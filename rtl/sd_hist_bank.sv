@@ -11,6 +11,7 @@
 module sd_hist_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [1:0]  slot_valid,
   input  logic [9:0]  slot_address [2],
   input  logic [1:0]  slot_half,
@@ -346,6 +347,7 @@ module sd_hist_bank (
   ) u_bist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .run            (bist_run),
     .busy           (bist_hold),
     .bist_enable    (bist_enable),

@@ -8,7 +8,8 @@
 // run or busy is 1 and starts no functional access while busy is 1. BIST_EN
 // rises four cycles after busy, so functional accesses may go on until two
 // cycles after busy rises, and it falls two cycles after the last BIST access,
-// with an idle cycle after each change.
+// with an idle cycle after each change. The engine's own clock gate is open
+// only while run or busy is 1, so an idle engine takes no edges.
 module sd_mbist_engine #(
   parameter int ADDRESS_WIDTH = 10,
   parameter int DATA_WIDTH    = 32,
@@ -17,6 +18,7 @@ module sd_mbist_engine #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   input  logic                     run,
   output logic                     busy,
   output logic                     bist_enable,
@@ -77,9 +79,19 @@ module sd_mbist_engine #(
     element_end    = (!two_operations || second) && (address == (down ? '0 : LAST_ADDRESS));
   end
 
+  // engine clock
+  logic clk_engine;
+
+  sd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (run | busy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_engine)
+  );
+
   // The run level comes from the controller across the die, so it is
   // registered before it steers the address counter.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       run_seen <= 1'b0;
     end else begin
@@ -88,7 +100,7 @@ module sd_mbist_engine #(
   end
 
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       bist_enable <= 1'b0;
@@ -154,7 +166,7 @@ module sd_mbist_engine #(
   end
 
   // read check, one cycle behind the macro's output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       read_issued  <= 1'b0;
       read_expect  <= 1'b0;

@@ -8,6 +8,7 @@
 module sd_spectrum_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        write,
   input  logic [7:0]  write_address,
   input  logic [47:0] write_data,
@@ -48,6 +49,7 @@ module sd_spectrum_store (
   ) u_bist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .run            (bist_run),
     .busy           (bist_busy),
     .bist_enable    (bist_enable),

@@ -223,6 +223,7 @@ module sundial_core #(
   sd_gate_unit u_gate0 (
     .clk              (clk_lane0),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .in_valid         (rx0_valid & ~rx0_ref & lane0_enable & ready),
     .in_col           (rx0_col),
     .in_ts            (rx0_ts),
@@ -250,6 +251,7 @@ module sundial_core #(
   sd_gate_unit u_gate1 (
     .clk              (clk_lane1),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .in_valid         (rx1_valid & ~rx1_ref & lane1_enable & ready),
     .in_col           (rx1_col),
     .in_ts            (rx1_ts),
@@ -317,6 +319,7 @@ module sundial_core #(
   sd_hist_bank u_bank0 (
     .clk               (clk_bank[0]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slot_valid        (slot_valid[0]),
     .slot_address      (slot_address[0]),
     .slot_half         (slot_half[0]),
@@ -342,6 +345,7 @@ module sundial_core #(
   sd_hist_bank u_bank1 (
     .clk               (clk_bank[1]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slot_valid        (slot_valid[1]),
     .slot_address      (slot_address[1]),
     .slot_half         (slot_half[1]),
@@ -367,6 +371,7 @@ module sundial_core #(
   sd_hist_bank u_bank2 (
     .clk               (clk_bank[2]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slot_valid        (slot_valid[2]),
     .slot_address      (slot_address[2]),
     .slot_half         (slot_half[2]),
@@ -392,6 +397,7 @@ module sundial_core #(
   sd_hist_bank u_bank3 (
     .clk               (clk_bank[3]),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .slot_valid        (slot_valid[3]),
     .slot_address      (slot_address[3]),
     .slot_half         (slot_half[3]),
@@ -460,6 +466,7 @@ module sundial_core #(
   sd_spectrum_store u_spectrum (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .write         (spectrum_write),
     .write_address (spectrum_write_address),
     .write_data    (spectrum_write_data),
