@@ -55,11 +55,12 @@ module sd_hist_xbar (
     end
   end
 
-  // Slot fields load only for their own bank's events, so the other banks' inputs stay still.
+  // Slot fields load only for their own bank's events that go on, so the other
+  // banks' inputs, and those of a masked bank, stay still.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 2; j++) begin
-        if (bank_hit[k][j]) begin
+        if (bank_hit[k][j] && !lane_blocked[j]) begin
           slot_address[k][j] <= {lane_col[j][5:0], lane_bin[j][4:1]};
           slot_half[k][j]    <= lane_bin[j][0];
           slot_frame[k][j]   <= lane_frame[j];
