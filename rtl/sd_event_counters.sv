@@ -1,7 +1,12 @@
 // Event counters: binned, gated, masked, lost and reference events
+//
+// The counters take their clock from a gate that opens only for an increment or
+// a clear, so they stay still in idle. Each counter's upper 24 bits load only
+// on a carry out of its low byte.
 module sd_event_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic [1:0]  bank_accepted [4],
   input  logic [1:0]  bank_lost [4],
@@ -37,15 +42,50 @@ module sd_event_counters (
 
   assign event_lost = increment[LOST] != 4'd0;
 
+  // counter clock
+  logic counting;
+  logic clk_count;
+
+  always_comb begin
+    counting = clear;
+    for (int i = 0; i < 5; i++) begin
+      counting = counting | (increment[i] != 4'd0);
+    end
+  end
+
+  sd_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (counting),
+    .test_enable (test_mode),
+    .gated_clk   (clk_count)
+  );
+
   // A clear wins over an increment in the same cycle, so the counter reads 0.
   for (genvar i = 0; i < 5; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic [7:0]  count_low;
+    logic [23:0] count_high;
+    logic [8:0]  low_sum;
+
+    assign low_sum = {1'b0, count_low} + {5'd0, increment[i]};
+    assign count[i] = {count_high, count_low};
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
       if (!rst_n) begin
-        count[i] <= 32'd0;
+        count_low <= 8'd0;
       end else if (clear) begin
-        count[i] <= 32'd0;
+        count_low <= 8'd0;
       end else if (increment[i] != 4'd0) begin
-        count[i] <= count[i] + {28'd0, increment[i]};
+        count_low <= low_sum[7:0];
+      end
+    end
+
+    always_ff @(posedge clk_count or negedge rst_n) begin
+      if (!rst_n) begin
+        count_high <= 24'd0;
+      end else if (clear) begin
+        count_high <= 24'd0;
+      end else if (low_sum[8]) begin
+        count_high <= count_high + 24'd1;
       end
     end
   end

@@ -100,6 +100,7 @@ module sd_regfile (
   localparam int EDGES    = 33;
 
   // command hand-over
+  logic        clk_command;
   logic        toggle_sync;
   logic        toggle_seen;
   logic        capture;
@@ -121,7 +122,7 @@ module sd_regfile (
   assign capture = toggle_sync != toggle_seen && !host_valid;
   assign take = host_valid && rst_n && !soft_reset;
 
-  always_ff @(posedge clk or negedge hard_rst_n) begin
+  always_ff @(posedge clk_command or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       toggle_seen <= 1'b0;
       host_valid <= 1'b0;
@@ -194,7 +195,7 @@ module sd_regfile (
   assign clear_flags = command_register_write && host_data[2];
   assign soft_reset_start = command_register_write && host_data[15];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       lane0_enable <= 1'b0;
       lane1_enable <= 1'b0;
@@ -204,7 +205,7 @@ module sd_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       track_enable <= 1'b0;
       epoch_log2 <= 4'd4;
@@ -216,7 +217,7 @@ module sd_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       centroid_init <= 10'd0;
     end else if (control_write && address[6:0] == ADDRESS_CENTROID_INIT) begin
@@ -224,7 +225,7 @@ module sd_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       centroid_init_load <= 1'b0;
     end else begin
@@ -236,7 +237,7 @@ module sd_regfile (
   // soft reset
   logic [2:0] soft_reset_count;
 
-  always_ff @(posedge clk or negedge hard_rst_n) begin
+  always_ff @(posedge clk_command or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       soft_reset <= 1'b0;
       soft_reset_count <= 3'd0;
@@ -308,6 +309,7 @@ module sd_regfile (
   sd_event_counters u_counters (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .clear         (clear_counters),
     .bank_accepted (bank_accepted),
     .bank_lost     (bank_lost),
@@ -323,7 +325,7 @@ module sd_regfile (
   // A read of a low word keeps the high word of the same cycle, so that the
   // high word read next pairs with it.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count_high
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_command or negedge rst_n) begin
       if (!rst_n) begin
         count_high[i] <= 16'd0;
       end else if (host_read && is_counter && !address[0] && counter_index == 3'(i)) begin
@@ -361,7 +363,7 @@ module sd_regfile (
   // out must leave no flag. The SPI target fetches word n + 1 at the edge where
   // the host samples the last bit of word n - 1, so a read's flags wait for the
   // second fetch after it in the same frame.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       read_address_missed <= 2'b00;
       read_table_refused <= 2'b00;
@@ -390,7 +392,7 @@ module sd_regfile (
 
   assign table_start = (host_write || host_read) && is_table && !table_lane_enabled;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= 2'b00;
       table_write <= 1'b0;
@@ -406,7 +408,7 @@ module sd_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       table_read_pending <= 1'b0;
     end else if (table_start && host_read) begin
@@ -423,7 +425,7 @@ module sd_regfile (
 
   assign spectrum_start = host_read && is_spectrum && spectrum_part == 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_read <= 1'b0;
       spectrum_read_address <= 8'd0;
@@ -439,7 +441,7 @@ module sd_regfile (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_high <= 32'd0;
     end else if (spectrum_read_pending && spectrum_read_done) begin
@@ -521,7 +523,7 @@ module sd_regfile (
   assign table_response = table_read_pending && table_done != 2'b00;
   assign spectrum_response = spectrum_read_pending && spectrum_read_done;
 
-  always_ff @(posedge clk or negedge hard_rst_n) begin
+  always_ff @(posedge clk_command or negedge hard_rst_n) begin
     if (!hard_rst_n) begin
       response_data <= 16'd0;
     end else if (immediate_read) begin
@@ -532,6 +534,22 @@ module sd_regfile (
       response_data <= spectrum_read_data[15:0];
     end
   end
+
+  // command clock
+  // The host side takes its clock from a gate that is open from a new toggle
+  // until the command's pulses have fallen and its response is loaded. Only
+  // the synchronizer, the flags and ready run on the free clock.
+  logic command_busy;
+
+  assign command_busy = toggle_sync != toggle_seen || host_valid || soft_reset || centroid_init_load
+                        || table_request != 2'b00 || table_read_pending || spectrum_read || spectrum_read_pending;
+
+  sd_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_busy),
+    .test_enable (test_mode),
+    .gated_clk   (clk_command)
+  );
 
   // hazards
   // A read must be answered within 30 cycles of its toggle. It is taken three
