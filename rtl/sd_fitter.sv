@@ -3,13 +3,13 @@
 // Each of the LANES lanes takes every LANES-th bank and queues one spectrum word
 // per column. The writer here hands the queued words to the spectrum store, lowest
 // lane first, and holds each until the store takes it. The frame is done when the
-// 256th word has been taken. Each lane has its own clock gate behind the
-// fitter's root gate, so a lane that has finished its banks, or has only masked
-// ones, stops while the others drain.
+// 256th word has been taken. Each lane has its own clock gate, so a lane that
+// has finished its banks, or has only masked ones, stops while the others drain.
 module sd_fitter #(
   parameter int LANES = 2
 ) (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        start,
@@ -44,9 +44,11 @@ module sd_fitter #(
   logic        lane_clock_request [LANES];
   logic        lane_clk [LANES];
 
+  // The lane gates take the free-running clock beside the fitter's root gate,
+  // so that no register of a lane sits a gate deeper in the clock tree.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     sd_clock_gate u_clock_gate (
-      .clk         (clk),
+      .clk         (clk_free),
       .enable      (lane_clock_request[lane]),
       .test_enable (test_mode),
       .gated_clk   (lane_clk[lane])

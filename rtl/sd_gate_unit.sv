@@ -8,6 +8,7 @@
 // the macro over while bist_run is 1.
 module sd_gate_unit (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        in_valid,
@@ -45,12 +46,14 @@ module sd_gate_unit (
   logic [15:0] bist_write_data;
   logic [15:0] ram_read_data;
 
+  // The engine gates the free-running clock itself, so that its registers sit
+  // no deeper in the clock tree than the unit's own.
   sd_mbist_engine #(
     .ADDRESS_WIDTH (8),
     .DATA_WIDTH    (16),
     .PORTS         (1)
   ) u_bist (
-    .clk            (clk),
+    .clk            (clk_free),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .run            (bist_run),

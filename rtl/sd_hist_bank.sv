@@ -10,6 +10,7 @@
 // fitter with a zero written behind each word, and tested by a BIST engine.
 module sd_hist_bank (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [1:0]  slot_valid,
@@ -339,13 +340,15 @@ module sd_hist_bank (
     .bist_read_address  (bist_read_address)
   );
 
+  // The engine gates the free-running clock itself, so that its registers sit
+  // no deeper in the clock tree than the unit's own.
   sd_mbist_engine #(
     .ADDRESS_WIDTH (10),
     .DATA_WIDTH    (32),
     .PORTS         (2),
     .MACROS        (2)
   ) u_bist (
-    .clk            (clk),
+    .clk            (clk_free),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .run            (bist_run),

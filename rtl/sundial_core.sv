@@ -222,6 +222,7 @@ module sundial_core #(
 
   sd_gate_unit u_gate0 (
     .clk              (clk_lane0),
+    .clk_free         (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .in_valid         (rx0_valid & ~rx0_ref & lane0_enable & ready),
@@ -250,6 +251,7 @@ module sundial_core #(
 
   sd_gate_unit u_gate1 (
     .clk              (clk_lane1),
+    .clk_free         (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .in_valid         (rx1_valid & ~rx1_ref & lane1_enable & ready),
@@ -318,6 +320,7 @@ module sundial_core #(
 
   sd_hist_bank u_bank0 (
     .clk               (clk_bank[0]),
+    .clk_free          (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .slot_valid        (slot_valid[0]),
@@ -344,6 +347,7 @@ module sundial_core #(
 
   sd_hist_bank u_bank1 (
     .clk               (clk_bank[1]),
+    .clk_free          (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .slot_valid        (slot_valid[1]),
@@ -370,6 +374,7 @@ module sundial_core #(
 
   sd_hist_bank u_bank2 (
     .clk               (clk_bank[2]),
+    .clk_free          (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .slot_valid        (slot_valid[2]),
@@ -396,6 +401,7 @@ module sundial_core #(
 
   sd_hist_bank u_bank3 (
     .clk               (clk_bank[3]),
+    .clk_free          (clk),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
     .slot_valid        (slot_valid[3]),
@@ -440,6 +446,7 @@ module sundial_core #(
 
   sd_fitter #(.LANES(FITTER_LANES)) u_fitter (
     .clk              (clk_fitter),
+    .clk_free         (clk),
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .start            (fit_start),
