@@ -144,8 +144,35 @@ Each unit with its own activity has a root clock gate at the clock entry:
 both lanes, the four banks, the tracker, the fitter and the BIST controller.
 A unit opens its gate for the next edge only when that edge has work.
 Registers with load enables get fine-grained gates from synthesis. In idle
-only the capture flops, the register file's synchronizers and the status
-phase toggle, and no macro is enabled.
+only the capture flops, the register file's synchronizers, flags and ready,
+and the status phase toggle, and no macro is enabled.
+
+Some parts have a gate of their own on the free-running clock, beside the
+root gates, because they are idle while their unit runs or because the
+register file has no root gate:
+
+========================  ==============================================
+gate                      open while
+========================  ==============================================
+each fitter lane          from the start until its last word has left
+                          its result queue
+each March engine         the engine runs or is busy
+register file settings    a settings write or a swap
+register file host side   a new command until its pulses and response
+                          are done
+event counters            an increment or a clear
+========================  ==============================================
+
+These gates take the free-running clock and not their unit's gated clock,
+so that no register sits a gate deeper in the tree than the others. A
+deeper branch raises the insertion delay of the whole tree, which the
+status outputs cannot afford.
+
+The fitter lanes also skip work. A word whose two counts are zero loads
+only its flags, so the counts, weights, products and sums keep their
+values, and a column's number loads once a column. A lane whose pipeline
+is empty puts a masked bank's zero words straight into its result queue,
+so a masked bank takes about 70 cycles instead of about 290.
 
 =========  ====================  ==============================================
 mode       constraints           what is timed
