@@ -185,8 +185,11 @@ test or run that covers it. Runs of the top-level testbench are named as
        which no pad delay allows (-7.58 ns in the first sign-off). Cutting the
        path instead leaves a crossing with no bound.
      - medium
-     - The Capture-DR enable of the event-pin boundary cells is gated with
-       ``test_mode``, so in scan test the cells never take a pin and the path
-       does not exist. Boundary-scan tests run with ``test_mode`` = 0.
+     - The value that each event-pin boundary cell captures is the pin ANDed
+       with the inverse of ``test_mode``, so in scan test the path holds a
+       constant and is not timed. Gating the Capture-DR enable instead was
+       not enough, because synthesis may use the cell's hold condition to
+       route the pin around the enable. Boundary-scan tests run with
+       ``test_mode`` = 0.
      - Sign-off ``slack`` and ``constrained`` in ``shift``. ``tap``: SAMPLE
        and EXTEST with ``test_mode`` = 0.

@@ -427,6 +427,6 @@ While ``test_mode`` is 1 every clock gate is open, the asynchronous resets of
 the ``clk`` and SPI framing flops are held off, and the SPI framing flops run
 on ``clk``. Four chains run from ``scan_in[i]`` to ``status[i]`` and shift
 while ``scan_en`` is 1 at up to 25 MHz. The TAP and the boundary cells are not
-on the chains. While ``test_mode`` is 1 the boundary cells do not capture
-their pins in Capture-DR and keep their shift stage, so SAMPLE/PRELOAD and
-EXTEST must run with ``test_mode`` at 0.
+on the chains. While ``test_mode`` is 1 the event-pin boundary cells capture
+0 in Capture-DR instead of their pins, so SAMPLE/PRELOAD and EXTEST must run
+with ``test_mode`` at 0.

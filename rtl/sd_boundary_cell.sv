@@ -6,6 +6,7 @@ module sd_boundary_cell (
   input  logic update,
   input  logic extest,
   input  logic pin,
+  input  logic sample,
   input  logic serial_in,
   output logic serial_out,
   output logic core
@@ -17,7 +18,7 @@ module sd_boundary_cell (
   // capture and shift stage
   always_ff @(posedge tck) begin
     if (capture) begin
-      capture_q <= pin;
+      capture_q <= sample;
     end else if (shift) begin
       capture_q <= serial_in;
     end

@@ -12,6 +12,7 @@ module sd_event_rx #(
   input  logic       pin_ref,
   input  logic [7:0] pin_col,
   input  logic [9:0] pin_ts,
+  input  logic       test_mode,
   input  logic       tck,
   input  logic       bsr_capture,
   input  logic       bsr_shift,
@@ -28,10 +29,16 @@ module sd_event_rx #(
   // Bit i of this vector is bit i of the lane's part of the boundary
   // register, valid at bit 0 next to tdo and ts[9] at bit 19 next to tdi.
   logic [19:0] pins;
+  logic [19:0] samples;
   logic [19:0] to_core;
   logic [20:0] chain;
 
   assign pins = {pin_ts, pin_col, pin_ref, pin_valid};
+
+  // In scan test the cells sample 0, not the pins. The tester drives the pins
+  // against clk then, and a capture from them into the tck domain would have
+  // no time bound that the pads can meet.
+  assign samples = pins & {20{~test_mode}};
 
   // clock observe cell
   if (OBSERVE_CLOCK) begin : g_clock
@@ -56,6 +63,7 @@ module sd_event_rx #(
       .update     (bsr_update),
       .extest     (bsr_extest),
       .pin        (pins[i]),
+      .sample     (samples[i]),
       .serial_in  (chain[i + 1]),
       .serial_out (chain[i]),
       .core       (to_core[i])

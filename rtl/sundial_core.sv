@@ -81,7 +81,6 @@ module sundial_core #(
 
   // boundary register and TAP
   logic       bsr_capture;
-  logic       bsr_capture_pins;
   logic       bsr_shift;
   logic       bsr_update;
   logic       bsr_extest;
@@ -119,10 +118,6 @@ module sundial_core #(
   logic [7:0] rx1_col;
   logic [9:0] rx1_ts;
 
-  // The boundary cells take the pins only outside scan test, so that a scan
-  // capture cycle never clocks an event pin into the TAP's domain.
-  assign bsr_capture_pins = bsr_capture & ~test_mode;
-
   sd_event_rx #(.OBSERVE_CLOCK(1)) u_rx0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -130,8 +125,9 @@ module sundial_core #(
     .pin_ref     (ev0_ref),
     .pin_col     (ev0_col),
     .pin_ts      (ev0_ts),
+    .test_mode   (test_mode),
     .tck         (tck),
-    .bsr_capture (bsr_capture_pins),
+    .bsr_capture (bsr_capture),
     .bsr_shift   (bsr_shift),
     .bsr_update  (bsr_update),
     .bsr_extest  (bsr_extest),
@@ -150,8 +146,9 @@ module sundial_core #(
     .pin_ref     (ev1_ref),
     .pin_col     (ev1_col),
     .pin_ts      (ev1_ts),
+    .test_mode   (test_mode),
     .tck         (tck),
-    .bsr_capture (bsr_capture_pins),
+    .bsr_capture (bsr_capture),
     .bsr_shift   (bsr_shift),
     .bsr_update  (bsr_update),
     .bsr_extest  (bsr_extest),

@@ -50,6 +50,7 @@ module latency_tb;
     .pin_ref     (1'b0),
     .pin_col     (pin_col),
     .pin_ts      (pin_ts),
+    .test_mode   (1'b0),
     .tck         (1'b0),
     .bsr_capture (1'b0),
     .bsr_shift   (1'b0),
