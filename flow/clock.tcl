@@ -53,6 +53,73 @@ set_propagated_clock [all_clocks]
 connect_supplies
 detailed_placement
 
+# Status registers clocked early
+# The status outputs have the longest port path, since the pad alone takes
+# 4.4 ns into 10 pF, and they missed by up to 0.13 ns at the slow corner. Their
+# registers take the clock two buffers above their leaf, about 0.3 ns early.
+# That keeps them within sign-off's window around the port registers' mean
+# arrival (0.5 ns), and the paths into them have over 0.5 ns to give.
+proc clock_parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      return [[$driver findITerm A] getNet]
+    }
+  }
+  return ""
+}
+set early_levels 2
+set left_nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {u_status[./]status_q} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $early_levels} {incr level} {
+    lappend left_nets [$net getName]
+    set net [clock_parent_net $net]
+    if {$net eq ""} {
+      flow_fail "no clock buffer $level levels above [$inst getName]"
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved
+}
+if {$moved != 4} {
+  flow_fail "expected 4 status registers, moved $moved"
+}
+
+# Buffers left with no load go, a level of the tree in each pass.
+for {set level 0} {$level < $early_levels} {incr level} {
+  foreach name [lsort -unique $left_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set buffer [[lindex [$net getITerms] 0] getInst]
+      puts "CLOCK removes [$buffer getName], left with no load"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {u_status[./]status_q} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  puts [format "CLOCK %s on %s, %d loads" [$inst getName] [$net getName] $loads]
+  if {$loads > 8} {
+    flow_fail "clock net [$net getName] drives $loads loads"
+  }
+}
+detailed_placement
+
 # Port budgets follow the tree, so the constraints are read again on it.
 set ::clock_tree_built 1
 read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]

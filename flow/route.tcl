@@ -51,13 +51,15 @@ report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/rep
 
 # Hold in shift mode on the global routes, as after the clock tree. The
 # event inputs have no 1 ns floor there, and the margin of the clock tree
-# step did not cover what routing added to the tree. The functional
-# constraints are gone from the session after this.
+# step did not cover what routing added to the tree. On extracted wires the
+# chain heads behind the scan inputs read up to 0.2 ns less hold at the fast
+# corner than on these global routes, hence the margin of 0.25 ns. The
+# functional constraints are gone from the session after this.
 read_checked_sdc [flow_env SHIFT_SDC constraints/shift.sdc] shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.25
 connect_supplies
 detailed_placement
 check_placement
