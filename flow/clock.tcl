@@ -56,9 +56,10 @@ detailed_placement
 # Status registers clocked early
 # The status outputs have the longest port path, since the pad alone takes
 # 4.4 ns into 10 pF, and they missed by up to 0.13 ns at the slow corner. Their
-# registers take the clock two buffers above their leaf, about 0.3 ns early.
-# That keeps them within sign-off's window around the port registers' mean
-# arrival (0.5 ns), and the paths into them have over 0.5 ns to give.
+# registers get a buffer of their own on the clock net three buffers above
+# their leaves, which clocks them about 0.3 ns early. That keeps them within
+# sign-off's window around the port registers' mean arrival (0.5 ns), and
+# the paths into them have over 0.5 ns to give.
 proc clock_parent_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -71,29 +72,51 @@ proc clock_parent_net {net} {
   }
   return ""
 }
-set early_levels 2
+set early_levels 3
+set status_registers {}
 set left_nets {}
-set moved 0
+set ancestors {}
 foreach inst [$block getInsts] {
-  if {![regexp {u_status[./]status_q} [$inst getName]]} {
-    continue
+  if {[regexp {u_status[./]status_q} [$inst getName]]} {
+    lappend status_registers $inst
   }
-  set clock_pin [$inst findITerm CLK]
-  set net [$clock_pin getNet]
+}
+if {[llength $status_registers] != 4} {
+  flow_fail "expected 4 status registers, found [llength $status_registers]"
+}
+foreach inst $status_registers {
+  set net [[$inst findITerm CLK] getNet]
   for {set level 0} {$level < $early_levels} {incr level} {
     lappend left_nets [$net getName]
     set net [clock_parent_net $net]
     if {$net eq ""} {
-      flow_fail "no clock buffer $level levels above [$inst getName]"
+      flow_fail "no clock buffer [expr {$level + 1}] levels above [$inst getName]"
     }
   }
+  lappend ancestors [$net getName]
+}
+if {[llength [lsort -unique $ancestors]] != 1} {
+  flow_fail "the status registers share no clock net $early_levels levels up: $ancestors"
+}
+set ancestor [$block findNet [lindex $ancestors 0]]
+
+set status_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_status]
+set status_net [odb::dbNet_create $block clknet_status]
+$status_net setSigType CLOCK
+[$status_buffer findITerm A] connect $ancestor
+[$status_buffer findITerm X] connect $status_net
+set x_sum 0
+set y_sum 0
+foreach inst $status_registers {
+  set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
-  $clock_pin connect $net
-  incr moved
+  $clock_pin connect $status_net
+  lassign [$inst getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
 }
-if {$moved != 4} {
-  flow_fail "expected 4 status registers, moved $moved"
-}
+$status_buffer setLocation [expr {$x_sum / 4}] [expr {$y_sum / 4}]
+$status_buffer setPlacementStatus PLACED
 
 # Buffers left with no load go, a level of the tree in each pass.
 for {set level 0} {$level < $early_levels} {incr level} {
@@ -107,17 +130,12 @@ for {set level 0} {$level < $early_levels} {incr level} {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {![regexp {u_status[./]status_q} [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  puts [format "CLOCK %s on %s, %d loads" [$inst getName] [$net getName] $loads]
-  if {$loads > 8} {
-    flow_fail "clock net [$net getName] drives $loads loads"
-  }
+set loads [expr {[llength [$ancestor getITerms]] - 1}]
+puts [format "CLOCK status registers on their own buffer, fed from %s with %d loads" [$ancestor getName] $loads]
+if {$loads > 8} {
+  flow_fail "clock net [$ancestor getName] drives $loads loads"
 }
+connect_supplies
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again on it.
