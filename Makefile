@@ -45,7 +45,7 @@ signoff: views
 	$(MAKE) --no-print-directory checks latency
 
 # CI steps. Each runs on its own, and the closing line counts them.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = build/floorplan/floorplan.log build/scan/scan.log build/grid/grid.log build/place/place.log
 
