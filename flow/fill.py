@@ -23,16 +23,17 @@ GATPOLY_SQUARE = (5.6, 5.6, 9.4, 9.4)
 
 # Metal fill: drawn layer, fill layer, clearance to drawn metal, and
 # rectangles from the largest down as (width, height, spacing). The small
-# squares find room between the cells' own Metal1 in the rows. Metal1 has
-# 28% before fill, so its squares are larger. Over the bank array the SRAMs
-# keep fill off Metal2, and the Metal5 straps there leave gaps, so Metal2 and
-# Metal5 get denser squares to hold 25% in every 800 um window and 35% over
-# the die.
+# squares find room between the cells' own metal in the rows, and on Metal1
+# the 1.7 um strips fit between the rails of rows that hold only fillers.
+# The SRAMs keep fill off Metal1 to Metal4 and bring little of their own, so
+# the 800 um windows over the bank array reach 25% only if the channels and
+# the spine between the macros are filled densely. Metal5 crosses the macros
+# with their straps and gets its fill there too.
 METALS = [
-    ("Metal1", (8, 0), (8, 22), 0.5, [(4.0, 4.0, 1.0), (1.0, 1.0, 1.0)]),
+    ("Metal1", (8, 0), (8, 22), 0.5, [(4.0, 4.0, 1.0), (4.0, 1.7, 0.6), (1.0, 1.0, 0.6)]),
     ("Metal2", (10, 0), (10, 22), 0.5, [(4.0, 4.0, 1.0), (1.0, 1.0, 0.6)]),
-    ("Metal3", (30, 0), (30, 22), 0.5, [(3.0, 3.0, 2.0), (1.0, 1.0, 2.0)]),
-    ("Metal4", (50, 0), (50, 22), 0.5, [(3.0, 3.0, 2.0), (1.0, 1.0, 2.0)]),
+    ("Metal3", (30, 0), (30, 22), 0.5, [(4.0, 4.0, 1.0), (1.0, 1.0, 0.6)]),
+    ("Metal4", (50, 0), (50, 22), 0.5, [(4.0, 4.0, 1.0), (1.0, 1.0, 0.6)]),
     ("Metal5", (67, 0), (67, 22), 0.5, [(3.0, 3.0, 1.2), (1.0, 1.0, 1.2)]),
     ("TopMetal1", (126, 0), (126, 22), 3.0, [(5.0, 10.0, 3.0)]),
     ("TopMetal2", (134, 0), (134, 22), 3.0, [(5.0, 10.0, 3.0)]),

@@ -87,10 +87,11 @@ foreach candidate [scan_candidates] {
   set scan_growth [expr {$scan_growth + ([microns [$twin getWidth]] - [microns [$master getWidth]]) * [microns [$master getHeight]]}]
 }
 # The clock tree, the timing and hold repairs, the antenna diodes and the
-# taps add about 30% to the scan netlist's cell area by the end of routing
-# (649,918 um2 at the floorplan, 842,929 um2 routed, runs/signoff_3.rst), and
-# the target holds for the routed chip.
-set layout_growth 0.30
+# taps add about 29% to the scan netlist's cell area by the end of routing
+# (649,918 um2 after the scan swap, 836,388 um2 routed, runs/signoff_3.rst).
+# Sizing for 25% of growth puts the routed chip at 52% once the side is
+# rounded up to the row grid, and the placed one near 50%.
+set layout_growth 0.25
 set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $layout_growth)}]
 set needed_area [expr {($final_cell_area + $macro_area) / $target_utilization + $keepout_side ** 2}]
 set area_side [expr {sqrt($needed_area)}]
