@@ -14,3 +14,7 @@ route_1,detailed route,0.343,0,-1.873,0,0,625788,52.7,runs/route_1.rst
 route_2,detailed route,0.331,0,-0.153,0,0,630774,52.8,runs/route_1.rst
 route_3,detailed route,0.001,0,0.015,0,0,752477,53.6,runs/route_1.rst
 signoff_1,sign-off,0.058,0,0.041,0,8,754212,52.5,runs/signoff_1.rst
+signoff_2,sign-off,0.090,0,0.057,0,0,757370,52.5,runs/signoff_2.rst
+signoff_3,sign-off,0.298,0,0.137,0,6,836388,50.0,runs/signoff_2.rst
+checks_2,own checks,,,,,,838619,52.4,runs/checks_2.rst
+signoff_4,sign-off,0.268,0,0.149,0,0,838619,51.3,runs/signoff_4.rst
