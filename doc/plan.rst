@@ -216,9 +216,9 @@ test-mode mux and wire            0.40
 
 That leaves L <= 2.35 ns for the insertion delay at the slow corner, so the
 tree is built to about 2 ns. The tree that the flow builds has a mean
-insertion delay of 2.45 ns at the slow corner, so the four status registers
+insertion delay of 2.41 ns at the slow corner, so the four status registers
 get a clock buffer of their own, fed three buffers above their leaves. They
-are clocked at 2.12 ns, 0.33 ns before the mean of the port registers, which
+are clocked at 2.07 ns, 0.34 ns before the mean of the port registers, which
 is inside sign-off's window of 0.5 ns. The 16 mA tri-state pads of ``spi_miso`` and
 ``tdo`` take 4.35 ns into 10 pF. ``spi_miso`` is launched on the rising edge a
 full SCLK period before the host samples it, which leaves 40 - 16 - 0.3 = 23.7
@@ -237,24 +237,25 @@ the die is about 3.0 mm.
 The floorplan script repeats this sum from the synthesized netlist, with the
 growth that the scan flops bring and the growth that the layout adds. The
 clock tree, the timing and hold repairs, the antenna diodes and the taps
-take the cell area from 649,918 um2 after the scan swap to 842,929 um2 after
-routing (the first layout at this netlist), so the script sizes the core for
-1.3 times the scan netlist, which puts the routed chip at 52%. With
-``FITTER_LANES`` = 4 synthesis gives 556,711 um2 of cells and the scan swap
-adds about 93,100 um2, so the core side comes to 2,461 um by area, which the
-script rounds up to the row grid.
+took the cell area from 649,918 um2 after the scan swap to 836,388 um2 after
+routing, 1.29 times as much (runs/signoff_2.rst). The script sizes the core
+for 1.25 times the scan netlist, and the rounding of the side up to the row
+grid makes up the rest. With ``FITTER_LANES`` = 4 synthesis gives 556,711 um2
+of cells and the scan swap adds about 93,100 um2, so the core side comes to
+2,448 um by area and 2,449.44 um on the grid.
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
 cells after synthesis                       28,910
-core side                                   2,479.68 um
+core side                                   2,449.44 um
 core origin (pads, ring, spacing)           362.88 um
-die side                                    3,206 um
-utilization after routing                   51.1%
+die side                                    3,176 um
+utilization after placement                 49.9%
+utilization after routing                   52.4%
 ==========================================  ==============
 
-The figures come from the layout of the frozen RTL (runs/signoff_3.rst).
+The figures come from the layout of the frozen RTL (runs/signoff_4.rst).
 Utilization counts every placed cell but fillers over the core less the
 keep-out.
 
@@ -283,6 +284,6 @@ The RTL is frozen at commit 041b26d. Its last changes were the clock gating
 for partial load (runs/power_2.rst) and the test-mode gate in front of the
 boundary cells' capture (review row R16), each called for by a failing check.
 At this netlist, 52% utilization over the core less the keep-out gives a core
-of 2,479.68 um and a die of 3,206 um on a side. From the freeze on, CI also
+of 2,449.44 um and a die of 3,176 um on a side. From the freeze on, CI also
 runs the coverage check, and a later RTL change needs a reason from a report,
 a review or a failing test.

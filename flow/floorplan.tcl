@@ -88,7 +88,7 @@ foreach candidate [scan_candidates] {
 }
 # The clock tree, the timing and hold repairs, the antenna diodes and the
 # taps add about 29% to the scan netlist's cell area by the end of routing
-# (649,918 um2 after the scan swap, 836,388 um2 routed, runs/signoff_3.rst).
+# (649,918 um2 after the scan swap, 836,388 um2 routed, runs/signoff_2.rst).
 # Sizing for 25% of growth puts the routed chip at 52% once the side is
 # rounded up to the row grid, and the placed one near 50%.
 set layout_growth 0.25
