@@ -1885,25 +1885,30 @@ package sundial_bench;
       for (int delay = 0; delay <= 9; delay++) reset_after_epoch(delay);
     endtask
 
+    // one reference photon on lane 0, told to the model by hand
+    task automatic drive_reference(input int ts, output longint capture);
+      @(posedge pins.clk);
+      #(drive_delay_ns + 0.5);
+      pins_to_model = 0;
+      pins.ev0_valid = 1'b1;
+      pins.ev0_ref = 1'b1;
+      pins.ev0_ts = 10'(ts);
+      capture = cycle + 1;
+      model.pin_event(capture, 0, 1, 1, 0, ts);
+      @(posedge pins.clk);
+      #(drive_delay_ns + 0.5);
+      pins.ev0_valid = 1'b0;
+      pins.ev0_ref = 1'b0;
+      pins_to_model = 1;
+    endtask
+
     // One epoch of four reference photons on lane 0, all at `ts`. With a
     // mean 3 below the centroid and shift 1 the step rounds to minus infinity.
     task automatic reference_epoch(input int ts, input int expected, input string what);
       int value;
+      longint capture;
       generator = GEN_OFF;
-      for (int i = 0; i < (1 << TRACKER_EPOCH_LOG2); i++) begin
-        @(posedge pins.clk);
-        #(drive_delay_ns + 0.5);
-        pins_to_model = 0;
-        pins.ev0_valid = 1'b1;
-        pins.ev0_ref = 1'b1;
-        pins.ev0_ts = 10'(ts);
-        model.pin_event(cycle + 1, 0, 1, 1, 0, ts);
-        @(posedge pins.clk);
-        #(drive_delay_ns + 0.5);
-        pins.ev0_valid = 1'b0;
-        pins.ev0_ref = 1'b0;
-        pins_to_model = 1;
-      end
+      for (int i = 0; i < (1 << TRACKER_EPOCH_LOG2); i++) drive_reference(ts, capture);
       repeat (20) @(posedge pins.clk);
       read_register(ADDR_CENTROID, value);
       if (value != expected) fail($sformatf("%s: centroid %0d after an epoch of mean %0d, expected %0d", what, value, ts, expected));
@@ -1920,21 +1925,7 @@ package sundial_bench;
       write_register(ADDR_TRK_CTRL, (1 << 8) | (TRACKER_EPOCH_LOG2 << 4) | 1);
       write_quiet(ADDR_CTRL, 1);
       generator = GEN_OFF;
-      for (int i = 0; i < (1 << TRACKER_EPOCH_LOG2); i++) begin
-        @(posedge pins.clk);
-        #(drive_delay_ns + 0.5);
-        pins_to_model = 0;
-        pins.ev0_valid = 1'b1;
-        pins.ev0_ref = 1'b1;
-        pins.ev0_ts = 10'(200);
-        last_capture = cycle + 1;
-        model.pin_event(last_capture, 0, 1, 1, 0, 200);
-        @(posedge pins.clk);
-        #(drive_delay_ns + 0.5);
-        pins.ev0_valid = 1'b0;
-        pins.ev0_ref = 1'b0;
-        pins_to_model = 1;
-      end
+      for (int i = 0; i < (1 << TRACKER_EPOCH_LOG2); i++) drive_reference(200, last_capture);
       while (cycle < last_capture + delay) @(posedge pins.clk);
       #(period_ns * 0.2);
       monitor_on = 0;
