@@ -1,0 +1,29 @@
+#!/bin/sh
+# Runs an RTL testbench in the simulator with part of the design starting
+# from random register values and the rest from 0.
+# Words: simulator command, top module, file list, seed, log, then the parts
+# that start random, each a module name or an instance path (with a dot).
+simulator=$1
+top=$2
+files=$3
+seed=$4
+log=$5
+shift 5
+
+parts=""
+for part in "$@"; do
+  case $part in
+    *.*) parts="$parts --two-state-scope $part" ;;
+    *) parts="$parts --two-state-module $part" ;;
+  esac
+done
+
+# Two-state random mode needs the seed of its draw as well as the run's own.
+# The kit's SRAM models run in their plain behaviour, without timing checks.
+"$simulator" sim -f "$files" -DFUNCTIONAL -nospecify --top "$top" --seed "$seed" \
+  --x-initial 0 --two-state=random:"$seed" $parts > "$log" 2>&1
+status=$?
+
+# assertion and error reports, two lines each
+grep -A1 '^ERROR' "$log" | grep -v '^--' | head -n 8
+exit $status
