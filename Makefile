@@ -15,6 +15,7 @@ PLACED_DEF := build/place/$(DESIGN).def
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/random_start.mk
 
 .DEFAULT_GOAL := place
 

@@ -1,0 +1,30 @@
+# RTL runs of the power-up testbench from random start states
+
+RANDOM_START_DIR ?= build/random_start
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+
+# The register file and the synchronizer of its hard reset start random and
+# every other register starts at 0, so that a run shows the register file's
+# own assertions before the first reset.
+RANDOM_START_PARTS := sd_regfile power_up_tb.dut.u_core.u_clkrst.u_hard_reset
+RANDOM_START_SIM := sh tools/hooks/random_start_sim.sh $(SIM)
+
+$(RANDOM_START_DIR)/files.f: $(RTL_FILES) tb/power_up_tb.sv FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/power_up_tb.sv > $@
+
+.PHONY: random-start
+
+random-start: $(RANDOM_START_DIR)/files.f tools/hooks/random_start_sim.sh
+	@failed=0; \
+	for seed in $(RANDOM_START_SEEDS); do \
+	  log=$(RANDOM_START_DIR)/seed_$$seed.log; \
+	  if $(RANDOM_START_SIM) power_up_tb $< $$seed $$log $(RANDOM_START_PARTS) \
+	     && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS random start seed $$seed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL random start seed $$seed, log $$log"; \
+	  fi; \
+	done; \
+	echo "$$failed of $(words $(RANDOM_START_SEEDS)) random starts failed"; \
+	test $$failed -eq 0
