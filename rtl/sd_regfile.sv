@@ -559,8 +559,13 @@ module sd_regfile (
     !(table_read_pending && $past(table_read_pending, 8))
     && !(spectrum_read_pending && $past(spectrum_read_pending, 8)));
 
+  // The response is compared only between two samples that both saw
+  // hard_rst_n high. Until the first reset its synchronizer starts at any
+  // value, so it can read high at the first edge, which has no earlier sample,
+  // or clear the response one edge before it reads high again.
   response_stable_until_read: assert property (@(posedge clk) disable iff (!hard_rst_n)
-    !$past(immediate_read || table_response || spectrum_response) |-> $stable(response_data));
+    hard_rst_n && $past(hard_rst_n) && !$past(immediate_read || table_response || spectrum_response)
+    |-> $stable(response_data));
 
   one_take_per_toggle: assert property (@(posedge clk) disable iff (!hard_rst_n)
     take |=> !take);
