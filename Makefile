@@ -50,12 +50,15 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = build/floorplan/floorplan.log build/scan/scan.log build/grid/grid.log build/place/place.log
 
-.PHONY: ci-bench ci-latency ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci_bench
 
 ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
+
+ci-random-start:
+	$(MAKE) --no-print-directory random-start
 
 ci-place:
 	$(MAKE) --no-print-directory place
@@ -70,7 +73,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-latency ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-bench ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
