@@ -19,6 +19,7 @@ file                        contents
                             ``sundial_bench``
 ``tb/sundial_tb.sv``        the chip, its clock and the watchdog (top ``sundial_tb``)
 ``tb/latency_tb.sv``        one lane and one bank (top ``latency_tb``)
+``tb/power_up_tb.sv``       the chip clocked before its first reset (top ``power_up_tb``)
 ==========================  ============================================================
 
 The core clock runs at ``+period_ns`` (10 ns when it is absent). The SPI host
@@ -160,6 +161,38 @@ counted in edges from the capture edge, numbered 1, to the edge at which port
 A takes the write. ``FIGURE latency_cycles`` is the worst event, and the goal
 is 9.
 
+Assertions before the first reset
+---------------------------------
+
+The RTL carries concurrent assertions on its own hazards, such as the macro
+rules, the status phase enable and the register file's command hand-over and
+response, and an RTL run fails when one of them fails. Each is disabled while
+its block's reset is asserted. Before the first reset the design holds no
+defined state, so an assertion must not judge it there either.
+
+The top-level testbench holds both resets low from time zero, so the first
+clock edge already finds the chip in reset. ``power_up_tb`` covers the other
+order. The clock runs for eight edges before ``rst_n`` and ``trst_n`` fall,
+the resets are released six edges later, and two SPI reads of ``ID`` and
+``CTRL`` follow. ``make random-start`` runs it for eight seeds, with the
+register file and the synchronizer of its hard reset starting from random
+register values and every other register from 0. A run fails on any
+assertion, error or wrong read word.
+
+That run showed a wrong guard on ``response_stable_until_read``, which checks
+that the register file's response register changes only after a read. It was
+disabled while ``hard_rst_n`` was low, but before the first reset
+``hard_rst_n`` is the output of a synchronizer flop with a random start value.
+It could read high at the first edge, where ``$past`` has no earlier sample
+and the register was compared with its type's default. A synchronizer that
+starts with its last stage at 1 and its first at 0 also gives a one-cycle low
+pulse, which clears the response register while the next edge already sees
+``hard_rst_n`` high. All eight seeds failed at the first or second edge. The
+register itself behaves as designed, so we changed only the property. It now
+compares the response only between two samples that both saw ``hard_rst_n``
+high. The run then passes for the eight seeds and for 100 more, and the
+assertion still fails on a response register that loads without a read.
+
 Choices where the specification is silent
 ------------------------------------------
 
@@ -205,6 +238,13 @@ Not covered
   shifts from ``scan_in`` to the status pins, through no flops in RTL and
   through the chains in a netlist, and the scan simulation traces every
   chain of the netlist.
+* A random start of the whole chip. With the clock running before the first
+  reset, assertions in the banks, the fitter lanes, the frame control and
+  ``no_command_while_pending`` in the register file also fire before that
+  reset, so ``make random-start`` starts only the register file and its hard
+  reset synchronizer at random. The top-level testbench from a random start of
+  the whole chip fails on the gate units' macro-rule assertions, at the first
+  edge and, in the resets and tap runs, also after the first reset.
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.

@@ -67,9 +67,11 @@ Open:
 * The insertion delay of the tree is 2.47 ns, not 2 ns. The status registers
   have their own early clock buffer instead.
 * One mutant of the pulse tracker survives and is argued equivalent in
-  doc/verification.rst. With a random start state, the register file's
-  assertion `response_stable_until_read` fires before the first reset in
-  RTL simulation; the sign-off bench starts from reset and does not see it.
+  doc/verification.rst.
+* From a random start of the whole chip, several assertions outside the
+  register file's response still fail, before the first reset and in the
+  gate units also after it, so `make random-start` starts only the register
+  file and its hard reset synchronizer at random (doc/verification.rst).
 * The kit's extra DRC rules and its stricter antenna deck were not run.
 
 ## Building
@@ -88,13 +90,14 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make gds` | routed chip, build/final/sundial_chip.gds |
 | `make views` | hand-off views in build/views |
 | `make latency` | latency testbench |
+| `make random-start` | power-up testbench from eight random start states |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`, the
-latency testbench, the flow through placement with its log checks, the
+latency testbench, the power-up testbench from random start states, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
 takes about 4 minutes.
