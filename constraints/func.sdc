@@ -27,6 +27,10 @@ set_case_analysis 0 [get_ports scan_in*]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state pads' tables end at 10 pF on the pad, and the pad's own pin
+# adds 0.25 pF, so the board may put at most 9.5 pF on the released outputs.
+set_load 9.5 [get_ports {spi_miso tdo}]
+
 # event lanes, against clk at its pin
 set event_inputs [get_ports {ev0_* ev1_*}]
 set_input_delay -clock clk -max 4.5 $event_inputs

@@ -23,6 +23,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The tri-state pads' tables end at 10 pF on the pad, and the pad's own pin
+# adds 0.25 pF, so the board may put at most 9.5 pF on the released outputs.
+set_load 9.5 [get_ports {spi_miso tdo}]
+
 # tester inputs and outputs on clk, 40% of the period each way
 set clocked_inputs [get_ports {scan_en scan_in* ev0_* ev1_* spi_cs_n spi_mosi}]
 set_input_delay -clock clk -max 16.0 $clocked_inputs

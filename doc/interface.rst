@@ -13,7 +13,9 @@ The die has 77 pads: 61 signal pads, five VDD, five VSS, three IOVDD and three
 IOVSS. Inputs use ``sg13g2_IOPadIn``. The status outputs use
 ``sg13g2_IOPadOut30mA`` so that they meet 8 ns into 10 pF. ``spi_miso`` and
 ``tdo`` use ``sg13g2_IOPadTriOut16mA`` and are driven only while their
-interface is selected. Supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
+interface is selected. The board may load them with at most 9.5 pF, because
+the tri-state pad is characterized up to 10 pF on its pad and its own pin
+adds 0.25 pF. Supply pads are ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
 ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. A pad instance is named
 ``pad_<port>`` or ``pad_<port>_<bit>`` and a supply pad
 ``pad_<supply>_<side><index>``.

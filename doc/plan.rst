@@ -220,7 +220,8 @@ insertion delay of 2.41 ns at the slow corner, so the four status registers
 get a clock buffer of their own, fed three buffers above their leaves. They
 are clocked at 2.07 ns, 0.34 ns before the mean of the port registers, which
 is inside sign-off's window of 0.5 ns. The 16 mA tri-state pads of ``spi_miso`` and
-``tdo`` take 4.35 ns into 10 pF. ``spi_miso`` is launched on the rising edge a
+``tdo`` drive at most 9.5 pF of board load, since their tables end at 10 pF
+and the pad pin adds 0.25 pF, and take about 4.2 ns into it. ``spi_miso`` is launched on the rising edge a
 full SCLK period before the host samples it, which leaves 40 - 16 - 0.3 = 23.7
 ns. ``tdo`` changes on the falling ``tck`` edge as IEEE 1149.1 requires.
 

@@ -76,15 +76,22 @@ input_ns = [1.0, 4.5]
 against = "pin"
 driver = "sg13g2_buf_4"
 
-# SPI target: 40% of the SPI period each way
+# Released outputs (spi_miso here, tdo below). The tri-state pads' tables
+# end at 10 pF at the pad, and the pad's own pin adds 0.25 pF, so the board
+# may put 9.5 pF on these pins. spi_miso keeps 40% of its period in shift too.
+[[timing.port]]
+name = ["spi_miso"]
+output_pct = [0.0, 40.0]
+against = "pin"
+load_ff = 9500.0
+
+# SPI target inputs: 40% of the SPI period
 [[timing.port]]
 name = ["spi_*"]
 modes = ["func", "bist"]
 input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
 against = "pin"
 driver = "sg13g2_buf_4"
-load_ff = 10000.0
 
 # status outputs: 8 ns clock-to-output into 10 pF, updated every other core
 # cycle, so the receiver keeps 20 - 8 = 12 ns of the two-cycle path
@@ -97,12 +104,16 @@ load_ff = 10000.0
 
 # test access port, every mode: a quarter of the TCK period each way
 [[timing.port]]
-name = ["tck", "tms", "tdi", "tdo", "trst_n"]
+name = ["tck", "tms", "tdi", "trst_n"]
 input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
 against = "pin"
 driver = "sg13g2_buf_4"
-load_ff = 10000.0
+
+[[timing.port]]
+name = ["tdo"]
+output_pct = [0.0, 25.0]
+against = "pin"
+load_ff = 9500.0
 
 # scan shift: scan inputs, and the status pins as scan outputs
 [[timing.port]]
@@ -118,6 +129,14 @@ load_ff = 10000.0
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
+
+# outline at 52% starting utilization: the netlist with its scan flops
+# (649,918 um2 of cells) and the eleven macros (2,240,442 um2) over the core
+# less the 350 um keep-out, the core side rounded up to the 30.24 um grid
+# (2,388.96 um) and the pad ring added (362.88 um a side): 3,115 um square
+[[goal]]
+figure = "die_area_um2"
+max = 9710000
 
 # throughput at uniform column load (2000 = two events every cycle)
 [[goal]]
