@@ -86,14 +86,11 @@ foreach candidate [scan_candidates] {
   set master [$inst getMaster]
   set scan_growth [expr {$scan_growth + ([microns [$twin getWidth]] - [microns [$master getWidth]]) * [microns [$master getHeight]]}]
 }
-# The clock tree, the timing and hold repairs, the antenna diodes and the
-# taps add about 29% to the scan netlist's cell area by the end of routing
-# (649,918 um2 after the scan swap, 836,388 um2 routed, runs/signoff_2.rst).
-# Sizing for 25% of growth puts the routed chip at 52% once the side is
-# rounded up to the row grid, and the placed one near 50%.
-set layout_growth 0.25
-set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $layout_growth)}]
-set needed_area [expr {($final_cell_area + $macro_area) / $target_utilization + $keepout_side ** 2}]
+# The core is sized for the netlist that enters placement, scan flops
+# included, at the target utilization. What the clock tree and the repairs
+# add comes out of the free area, and the floorplan check reports it.
+set start_cell_area [expr {$cell_area + $scan_growth}]
+set needed_area [expr {($start_cell_area + $macro_area) / $target_utilization + $keepout_side ** 2}]
 set area_side [expr {sqrt($needed_area)}]
 set layout_side [expr {max($west_band_least + $array_width + $east_band_least, \
   $array_height + $skew_height + $lane_band_least + $spectrum_height + $fitter_band_least)}]
@@ -111,8 +108,8 @@ set die_side [expr {ceil(2 * $core_origin + $core_side)}]
 set keepout_west [expr {$core_right - $keepout_side}]
 set keepout_south [expr {$core_right - $keepout_side}]
 
-puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, routed estimate %.0f um2, macros %.0f um2" \
-  $cell_area $scan_growth $final_cell_area $macro_area]
+puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2, entering placement %.0f um2, macros %.0f um2" \
+  $cell_area $scan_growth $start_cell_area $macro_area]
 puts [format "FLOORPLAN side %.1f um by area (%.0f um2 at %.0f%%, keep-out included), %.1f um by the macros" \
   $area_side $needed_area [expr {100 * $target_utilization}] $layout_side]
 puts [format "FLOORPLAN core %.2f um from %.2f um, die %.0f um" $core_side $core_origin $die_side]

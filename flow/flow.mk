@@ -89,7 +89,7 @@ build/cts/sundial_chip.v: build/cts/sundial_chip.def
 build/route/inputs.sha256: build/cts/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/route.tcl FORCE
 	$(input_sums)
 
-build/route/sundial_chip.def: LAYOUT_THREADS = 8
+build/route/sundial_chip.def: private LAYOUT_THREADS = 8
 build/route/sundial_chip.def: build/route/inputs.sha256
 	$(call run_layout_step,DESIGN_DEF=build/cts/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/route.tcl)
 
@@ -182,8 +182,8 @@ build/views/sundial_chip_%.sdc: constraints/%.sdc constraints/func.sdc
 	mkdir -p $(@D)
 	awk '/^source .*func\.sdc/ {while ((getline line < "constraints/func.sdc") > 0) print line; next} {print}' $< > $@
 
-build/place/check_floorplan.txt: build/place/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
-	python3 scripts/check_floorplan.py --def $< --report $@.new
+build/place/check_floorplan.txt: build/place/sundial_chip.def build/grid/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
+	python3 scripts/check_floorplan.py --def $< --start-def build/grid/sundial_chip.def --report $@.new
 	mv $@.new $@
 
 # Every fault planted in the case must be reported, and the check must fail.

@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 TARGET_UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_TOLERANCE = 1.0
 KEEPOUT_SIDE = 350.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = ["TopMetal1", "TopMetal2"]
@@ -155,7 +155,7 @@ def rtl_pad_sides(path):
     return sides
 
 
-def check_utilization(report, layout, masters, core):
+def utilization_of(layout, masters, core):
     cell_area = 0.0
     macro_area = 0.0
     for component in layout["components"].values():
@@ -165,10 +165,18 @@ def check_utilization(report, layout, masters, core):
         elif kind == "CORE" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             cell_area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * (cell_area + macro_area) / (core_area - KEEPOUT_SIDE ** 2)
-    report.check("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    return 100.0 * (cell_area + macro_area) / (core_area - KEEPOUT_SIDE ** 2), cell_area, macro_area, core_area
+
+
+# The core is sized for the netlist that enters placement, scan flops
+# included. What the clock tree and the repairs add later is only reported.
+def check_utilization(report, start, layout, masters, core):
+    utilization, cell_area, macro_area, core_area = utilization_of(start, masters, core)
+    report.check("utilization at the start", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of the core less the keep-out (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}); "
                  f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
+    utilization, cell_area, _, _ = utilization_of(layout, masters, core)
+    report.note(f"utilization of this layout {utilization:.1f}%, cells {cell_area:.0f} um2")
 
 
 def check_keepout(report, layout, masters, keepout):
@@ -379,6 +387,7 @@ def check_chains(report, layout, masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--start-def", help="the layout that enters placement (default: --def)")
     parser.add_argument("--rtl", default="rtl/sundial_chip.sv")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--report")
@@ -386,11 +395,12 @@ def main():
 
     masters = read_masters(lef_files())
     layout = read_def(args.def_path)
-    unknown = sorted({c["master"] for c in layout["components"].values()} - set(masters))
+    start = read_def(args.start_def) if args.start_def else layout
+    unknown = sorted({c["master"] for c in list(layout["components"].values()) + list(start["components"].values())} - set(masters))
     report = Report()
     report.check("masters", not unknown, f"{len(unknown)} masters without a LEF {unknown[:3]}")
     if unknown:
-        for component in layout["components"].values():
+        for component in list(layout["components"].values()) + list(start["components"].values()):
             masters.setdefault(component["master"], (0.0, 0.0, "UNKNOWN"))
 
     rows = layout["rows"]
@@ -399,7 +409,7 @@ def main():
     keepout = (core[2] - KEEPOUT_SIDE, core[3] - KEEPOUT_SIDE, core[2], core[3])
     report.note(f"core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um, keep-out from {keepout[0]:.2f} {keepout[1]:.2f}")
 
-    check_utilization(report, layout, masters, core)
+    check_utilization(report, start, layout, masters, core)
     check_keepout(report, layout, masters, keepout)
     check_pads(report, layout, masters, args.rtl, keepout)
     check_macros(report, layout, masters, core)
