@@ -108,6 +108,24 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.t
 	  || { tail -n 20 $(POWER_DIR)/power_$*.log; exit 1; }
 	mv $@.new $@
 
+# Split of the three windows by unit and by clock gate, for the run records.
+# It has no limit, so it is not one of the checks.
+$(POWER_DIR)/%.cells: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power_cells.tcl scripts/power.tcl
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut \
+	  POWER_REPORT=$(POWER_DIR)/cells_$*.rpt POWER_CELLS=$@.new \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/power_cells.tcl > $(POWER_DIR)/cells_$*.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/cells_$*.log; exit 1; }
+	mv $@.new $@
+
+$(CHECK_DIR)/power_units.txt: $(foreach run,idle partial workload,$(POWER_DIR)/$(run).cells) scripts/power_units.py scripts/netlist.py
+	python3 -B scripts/power_units.py $(CHECK_DIR)/netlist.v --window idle $(POWER_DIR)/idle.cells \
+	  --window partial $(POWER_DIR)/partial.cells --window full $(POWER_DIR)/workload.cells > $@.new
+	mv $@.new $@
+	cat $@
+
+.PHONY: power-units
+power-units: $(CHECK_DIR)/power_units.txt
+
 # make would delete these as intermediates of the power reports
 .SECONDARY: $(foreach run,workload idle partial,$(POWER_DIR)/bench_$(run).log $(POWER_DIR)/$(run).vcd)
 
