@@ -188,7 +188,7 @@ module sd_mbist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (read_issued) begin
       check_data <= read_data;
     end
