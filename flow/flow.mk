@@ -12,6 +12,8 @@
 #   clock-report     build/cts/clock_CORNER.txt              insertion delay and port register skew
 #   route            build/route/sundial_chip.def, .v        global and detailed route, fillers
 #   route-clock-report build/route/clock_CORNER.txt          the same on the extracted routes
+#   eco              build/eco/sundial_chip.def, .v          repair on extracted wires in every mode
+#                    build/eco/*_summary.txt, *.rpt          what violates before and after it
 #   gds              build/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
 #   views            build/views/                            hand-off: GDS, LEF, Liberty and SPEF by corner, netlist, SDC
 #   check-floorplan  build/place/check_floorplan.txt         the placement held to the floorplan
@@ -95,6 +97,19 @@ build/route/sundial_chip.def: build/route/inputs.sha256
 
 build/route/sundial_chip.v: build/route/sundial_chip.def
 
+# ECO: the routed layout timed on extracted wires in every mode and
+# repaired where it misses. With nothing to repair it passes the routed DEF
+# and netlist on unchanged.
+BIST_SDC ?= constraints/bist.sdc
+
+build/eco/inputs.sha256: build/route/sundial_chip.def build/route/sundial_chip.v $(LAYOUT_SETUP) $(SHIFT_SDC) $(BIST_SDC) flow/eco.tcl FORCE
+	$(input_sums)
+
+build/eco/sundial_chip.def: build/eco/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/route/sundial_chip.def DESIGN_NETLIST=build/route/sundial_chip.v MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) BIST_SDC=$(BIST_SDC) REPORT_DIR=$(@D),flow/eco.tcl)
+
+build/eco/sundial_chip.v: build/eco/sundial_chip.def
+
 # Insertion delay and port register skew at every corner. The report
 # fails on a clock without a tree, so a step whose tree is lost stops here.
 CLOCK_CORNERS := slow typ fast
@@ -117,10 +132,10 @@ check-clock-report-faults: scripts/clock_report.tcl tests/cases/clock_unbuilt.de
 	grep -q "^FAIL clock net clk from port drives 3 registers with no tree" build/faults/clock/clock_slow.txt
 	@echo "clock report failed on the unbuilt tree"
 
-# GDS: the routed DEF streamed with the kit's layouts, the kit's seal ring
-# around the die and fill to the density rules. The fill is our own, in
-# tiles, because the kit's fill script flattens the whole die: its metal
-# step alone had not ended after 11 minutes here.
+# GDS: the layout after the ECO streamed with the kit's layouts, the kit's
+# seal ring around the die and fill to the density rules. The fill is our
+# own, in tiles, because the kit's fill script flattens the whole die: its
+# metal step alone had not ended after 11 minutes here.
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -135,21 +150,21 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
              $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
-build/final/inputs.sha256: build/route/sundial_chip.def flow/gds.py flow/fill.py FORCE
+build/final/inputs.sha256: build/eco/sundial_chip.def build/eco/sundial_chip.v flow/gds.py flow/fill.py FORCE
 	$(input_sums)
 
 build/final/sundial_chip.gds: build/final/inputs.sha256
-	$(PYTHON_EXE) flow/gds.py --def build/route/sundial_chip.def $(addprefix --lef ,$(GDS_LEFS)) \
+	$(PYTHON_EXE) flow/gds.py --def build/eco/sundial_chip.def $(addprefix --lef ,$(GDS_LEFS)) \
 	  $(addprefix --gds ,$(GDS_CELLS)) --out $(@D)/unsealed.gds > $(@D)/gds.log 2>&1 \
 	  || { rm -f $@; grep -v "No mapping" $(@D)/gds.log | tail -n 20; exit 1; }
-	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/route/sundial_chip.def); \
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/eco/sundial_chip.def); \
 	cd $(@D) && $(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$side -rd height=$$side -rd input=unsealed.gds -rd output=sealed.gds > seal.log 2>&1 \
 	  || { rm -f sundial_chip.gds; tail -n 20 seal.log; exit 1; }
 	$(PYTHON_EXE) flow/fill.py --in $(@D)/sealed.gds --out $(@D)/filled.gds > $(@D)/fill.log 2>&1 \
 	  || { tail -n 20 $(@D)/fill.log; exit 1; }
-	cp build/route/sundial_chip.def $(@D)/sundial_chip.def
-	cp build/route/sundial_chip.v $(@D)/sundial_chip.v
+	cp build/eco/sundial_chip.def $(@D)/sundial_chip.def
+	cp build/eco/sundial_chip.v $(@D)/sundial_chip.v
 	mv $(@D)/filled.gds $@
 
 build/final/sundial_chip.def build/final/sundial_chip.v: build/final/sundial_chip.gds
@@ -222,7 +237,7 @@ doc/layout.png: build/final/sundial_chip.def flow/picture.tcl flow/views_read.tc
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place cts route gds views clock-report route-clock-report check-floorplan
+.PHONY: floorplan scan grid place cts route eco gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture
 floorplan: build/floorplan/sundial_chip.def
 scan: build/scan/sundial_chip.def
@@ -230,6 +245,7 @@ grid: build/grid/sundial_chip.def
 place: build/place/sundial_chip.def
 cts: build/cts/sundial_chip.def
 route: build/route/sundial_chip.def
+eco: build/eco/sundial_chip.def
 gds: build/final/sundial_chip.gds
 views: $(VIEW_FILES)
 clock-report: $(foreach corner,$(CLOCK_CORNERS),build/cts/clock_$(corner).txt)

@@ -1,0 +1,289 @@
+# Timing ECO on the routed layout, on extracted wires in every mode
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set report_dir [flow_env REPORT_DIR build/eco]
+set design_netlist [flow_env DESIGN_NETLIST [file rootname $design_def].v]
+set output_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
+set output_netlist [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]
+file mkdir $report_dir
+keep_scan_tail
+set started [clock seconds]
+
+# modes
+# The first mode takes over the session's corners slow and fast. The other
+# modes get scenes of their own, which time the same libraries and wires.
+set modes [list \
+  func [flow_env MODE_SDC constraints/func.sdc] \
+  shift [flow_env SHIFT_SDC constraints/shift.sdc] \
+  bist [flow_env BIST_SDC constraints/bist.sdc]]
+foreach {mode sdc} $modes {
+  read_checked_sdc $sdc $mode
+}
+
+set libraries(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set libraries(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  lappend libraries(slow) $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend libraries(fast) $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc scene_of {mode corner} {
+  return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+}
+
+# extraction
+# The via resistances and the capacitance scale of each corner (1.12 slow,
+# 0.88 fast) are those of sign-off's extraction. The bond pads' 70 um pin
+# squares read as about 1.6 pF on every pad net, which sign-off does not
+# see, so the nets of the ports are left out of the SPEF and keep their pin
+# loads only. The pins stay in the layout.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 sg13g2
+set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc extract_wires {stage} {
+  extract_parasitics -ext_model_file $::rc_rules
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+      lappend nets [$net getName]
+    }
+  }
+  set spef $::report_dir/${stage}.spef
+  write_spef -nets $nets $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::report_dir/${stage}_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $scaled
+    read_spef -name wires_$corner $scaled
+    file delete $scaled
+  }
+  file delete $spef
+}
+
+# Pad cells drive the board's 10 pF beyond their own Liberty limits, and
+# sign-off holds those pins to the tables instead, so limit counts leave
+# them out.
+set pad_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    dict set pad_cells [$inst getName] 1
+  }
+}
+
+proc limit_violators {scene file} {
+  report_check_types -violators -max_slew -max_capacitance -max_fanout -scenes $scene > $file
+  set counts {slew 0 cap 0 fanout 0}
+  set kind ""
+  set source [open $file]
+  foreach line [split [read $source] \n] {
+    switch -regexp -- $line {
+      {^max slew} { set kind slew }
+      {^max capacitance} { set kind cap }
+      {^max fanout} { set kind fanout }
+      {VIOLATED} {
+        set pin [lindex $line 0]
+        set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {$kind ne "" && ![dict exists $::pad_cells $inst]} {
+          dict incr counts $kind
+        }
+      }
+    }
+  }
+  close $source
+  return $counts
+}
+
+proc failing_ends {scene side} {
+  return [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+}
+
+# Every mode at both corners: worst setup and hold, failing ends and broken
+# limits, one line each. Returns the number of violations and keeps them by
+# kind in failing().
+proc report_modes {stage} {
+  array set ::failing {setup 0 hold 0 limits 0}
+  set summary [open $::report_dir/${stage}_summary.txt w]
+  foreach {mode sdc} $::modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+      set scene [scene_of $mode $corner]
+      set prefix $::report_dir/${stage}_${mode}_$corner
+      report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} > ${prefix}_setup.rpt
+      report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} > ${prefix}_hold.rpt
+      set setup [worst_slack -max -scene $scene]
+      set hold [worst_slack -min -scene $scene]
+      set setup_ends [failing_ends $scene max]
+      set hold_ends [failing_ends $scene min]
+      set limits [limit_violators $scene ${prefix}_limits.rpt]
+      set line [format "ECO %s %s %s: setup %.3f ns (%d failing), hold %.3f ns (%d failing), slew %d, cap %d, fanout %d" \
+        $stage $mode $corner $setup $setup_ends $hold $hold_ends \
+        [dict get $limits slew] [dict get $limits cap] [dict get $limits fanout]]
+      puts $line
+      puts $summary $line
+      incr ::failing(setup) $setup_ends
+      incr ::failing(hold) $hold_ends
+      incr ::failing(limits) [expr {[dict get $limits slew] + [dict get $limits cap] + [dict get $limits fanout]}]
+    }
+  }
+  close $summary
+  set_mode func
+  return [expr {$::failing(setup) + $::failing(hold) + $::failing(limits)}]
+}
+
+extract_wires before
+foreach {mode sdc} $modes {
+  if {$mode ne "func"} {
+    foreach corner {slow fast} {
+      define_scene [scene_of $mode $corner] -mode $mode -liberty $libraries($corner) -spef wires_$corner
+    }
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+set violations [report_modes before]
+
+if {$violations == 0} {
+  puts "ECO nothing violates in any mode; the routed layout goes on unchanged"
+  file copy -force $design_def $output_def
+  file copy -force $design_netlist $output_netlist
+  exit 0
+}
+puts "ECO $violations violations before repair"
+
+# Each net's pins with their cell, master and place, so that the nets that
+# a repair touched can be found and routed again.
+proc net_pins {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+proc cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# repair
+remove_fillers
+set pins_before [net_pins]
+set places_before [cell_places]
+set cells_before [llength [$block getInsts]]
+
+# Each repair runs only for what misses, on every scene of every mode at
+# once, so that a hold buffer for shift is also timed in func.
+global_route -start_incremental
+if {$failing(limits) > 0} {
+  repair_design
+}
+if {$failing(setup) > 0} {
+  repair_timing -setup -skip_cell_moves
+}
+if {$failing(hold) > 0} {
+  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.03] -skip_cell_moves
+}
+
+# Hold repair can leave a few ends behind. Each gets a delay cell in front
+# of its pin, checked again on the next pass.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {$pin ni $ends} {
+      lappend ends $pin
+    }
+  }
+  if {[llength $ends] == 0} {
+    break
+  }
+  puts "ECO hold pass $pass: delay cells before [llength $ends] pins"
+  foreach pin $ends {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+}
+
+# Only new and resized cells may move: the others are locked while the
+# placement is made legal, and set free again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] &&
+      [dict get $places_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set rerouted 0
+dict for {name items} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "ECO repair: $added cells added, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement
+
+# Antennas left after the router's own repair
+if {[check_antennas] > 0} {
+  repair_antennas sg13g2_antennanp
+  connect_supplies
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+drt::check_drc -output_file $report_dir/drc.rpt
+set markers [regexp -all -line {^violation type} [read [open $report_dir/drc.rpt]]]
+
+extract_wires after
+set violations [report_modes after]
+puts "ECO after repair: $violations violations, $antennas antenna violations, $markers router markers"
+puts "ECO run time [expr {[clock seconds] - $started}] s"
+
+set summary [open $report_dir/summary.txt w]
+puts $summary "cells_added $added"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "violations_after $violations"
+puts $summary "antenna_violations $antennas"
+puts $summary "router_markers $markers"
+close $summary
+
+write_def $output_def
+write_verilog -remove_cells [ring_cells] $output_netlist
