@@ -156,8 +156,12 @@ set violations [report_modes before]
 
 if {$violations == 0} {
   puts "ECO nothing violates in any mode; the routed layout goes on unchanged"
-  file copy -force $design_def $output_def
-  file copy -force $design_netlist $output_netlist
+  # The copies take the time of writing, since make compares it with the
+  # inputs' checksums and would run the step again.
+  foreach {source target} [list $design_def $output_def $design_netlist $output_netlist] {
+    file copy -force $source $target
+    file mtime $target [clock seconds]
+  }
   exit 0
 }
 puts "ECO $violations violations before repair"
@@ -208,12 +212,12 @@ if {$failing(hold) > 0} {
 }
 
 # Hold repair can leave a few ends behind. Each gets a delay cell in front
-# of its pin, checked again on the next pass.
+# of its pin, checked again on the next pass. Ports are left to sign-off.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path endpoint]]
-    if {$pin ni $ends} {
+    set pin [get_pins -quiet [get_full_name [get_property $path endpoint]]]
+    if {$pin ne "" && $pin ni $ends} {
       lappend ends $pin
     }
   }
@@ -222,7 +226,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   puts "ECO hold pass $pass: delay cells before [llength $ends] pins"
   foreach pin $ends {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_hold -net_name eco_hold
   }
 }
 
@@ -243,18 +247,20 @@ foreach inst $locked {
 }
 check_placement
 
-set rerouted 0
+# The repairs drop the wires of most nets that they change, but not of
+# those whose cells were moved or resized.
+set changed 0
 dict for {name items} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $items} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr rerouted
     }
+    incr changed
   }
 }
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-puts "ECO repair: $added cells added, $rerouted nets to route again"
+puts "ECO repair: $added cells added, $changed nets changed"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -279,7 +285,7 @@ puts "ECO run time [expr {[clock seconds] - $started}] s"
 
 set summary [open $report_dir/summary.txt w]
 puts $summary "cells_added $added"
-puts $summary "nets_rerouted $rerouted"
+puts $summary "nets_changed $changed"
 puts $summary "violations_after $violations"
 puts $summary "antenna_violations $antennas"
 puts $summary "router_markers $markers"

@@ -18,3 +18,4 @@ signoff_2,sign-off,0.090,0,0.057,0,0,757370,52.5,runs/signoff_2.rst
 signoff_3,sign-off,0.298,0,0.137,0,6,836388,50.0,runs/signoff_2.rst
 checks_2,own checks,,,,,,838619,52.4,runs/checks_2.rst
 signoff_4,sign-off,0.268,0,0.149,0,0,838619,51.3,runs/signoff_4.rst
+eco_1,ECO (test route with shift hold margin 0),0.298,0,0.084,0,0,,,runs/eco_1.rst
