@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set report_dir [flow_env REPORT_DIR build/cts]
 keep_scan_tail
 file mkdir $report_dir
+note_area clock_start
 
 # Root gates by the clk pad
 # The placer pulls each root gate towards its unit, up to 1.5 mm from the
@@ -49,6 +50,7 @@ foreach gate $root_gates {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -no_inverters
+note_area clock_tree
 set_propagated_clock [all_clocks]
 connect_supplies
 detailed_placement
@@ -132,6 +134,7 @@ for {set level 0} {$level < $early_levels} {incr level} {
 }
 set loads [expr {[llength [$ancestor getITerms]] - 1}]
 puts [format "CLOCK status registers on their own buffer, fed from %s with %d loads" [$ancestor getName] $loads]
+note_area clock_status
 if {$loads > 8} {
   flow_fail "clock net [$ancestor getName] drives $loads loads"
 }
@@ -148,8 +151,11 @@ set_propagated_clock [all_clocks]
 # the tree, the inputs of the SRAMs above all.
 estimate_parasitics -placement
 repair_design
+note_area clock_func_electrical
 repair_timing -setup
+note_area clock_func_setup
 repair_timing -hold -hold_margin 0.1
+note_area clock_func_hold
 connect_supplies
 detailed_placement
 check_placement
@@ -175,6 +181,7 @@ read_checked_sdc [flow_env SHIFT_SDC constraints/shift.sdc] shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
+note_area clock_shift_hold
 connect_supplies
 detailed_placement
 check_placement

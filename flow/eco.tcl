@@ -193,6 +193,7 @@ proc cell_places {} {
 }
 
 # repair
+note_area eco_start
 remove_fillers
 set pins_before [net_pins]
 set places_before [cell_places]
@@ -208,7 +209,7 @@ if {$failing(setup) > 0} {
   repair_timing -setup -skip_cell_moves
 }
 if {$failing(hold) > 0} {
-  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.03] -skip_cell_moves
+  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.05] -skip_cell_moves
 }
 
 # Hold repair can leave a few ends behind. Each gets a delay cell in front
@@ -229,6 +230,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name eco_hold -net_name eco_hold
   }
 }
+
+note_area eco_repair
 
 # Only new and resized cells may move: the others are locked while the
 # placement is made legal, and set free again after it.
@@ -291,5 +294,6 @@ puts $summary "antenna_violations $antennas"
 puts $summary "router_markers $markers"
 close $summary
 
+note_area eco_end
 write_def $output_def
 write_verilog -remove_cells [ring_cells] $output_netlist

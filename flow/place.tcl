@@ -13,6 +13,7 @@ if {![check_setup -unconstrained_endpoints -no_clock]} {
 }
 
 keep_scan_tail
+note_area place_start
 
 # Routing capacity as the router will see it, so that the placer spreads
 # where the estimate is crowded. Metal2 carries most pin access.
@@ -21,6 +22,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_placement -timing_driven -density [flow_env PLACE_DENSITY 0.6]
+note_area place_global
 
 # Scan chains: the scan flops in a serpentine through their places, strips
 # of 60 um from south to north, cut into four chains of nearly equal length.
@@ -87,7 +89,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # 0.14 pF in the register file's read path.
 estimate_parasitics -placement
 repair_design
+note_area place_electrical
 repair_timing -setup
+note_area place_setup
 connect_supplies
 detailed_placement
 check_placement

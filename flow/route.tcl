@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 set report_dir [flow_env REPORT_DIR build/route]
 keep_scan_tail
 file mkdir $report_dir
+note_area route_start
 set_propagated_clock [all_clocks]
 
 # Metal2 carries most of the pin access, so the global router leaves it a
@@ -35,8 +36,11 @@ if {$global_setup < $least_setup} {
 # and the hold margin of the clock tree step was used up on the TAP inputs.
 global_route -start_incremental
 repair_design
+note_area route_func_electrical
 repair_timing -setup
+note_area route_func_setup
 repair_timing -hold -hold_margin 0.1
+note_area route_func_hold
 connect_supplies
 detailed_placement
 check_placement
@@ -51,15 +55,17 @@ report_checks -path_delay min -corner fast -group_path_count 5 > $report_dir/rep
 
 # Hold in shift mode on the global routes, as after the clock tree. The
 # event inputs have no 1 ns floor there, and the margin of the clock tree
-# step did not cover what routing added to the tree. On extracted wires the
-# chain heads behind the scan inputs read up to 0.2 ns less hold at the fast
-# corner than on these global routes, hence the margin of 0.25 ns. The
-# functional constraints are gone from the session after this.
+# step did not cover what routing added to the tree. Extraction takes a
+# further 0.03 ns (median) to 0.26 ns of hold from the chain links, which a
+# blanket margin would pay for on all 6,400 of them, so the few that miss
+# on the extracted routes are left to the ECO step. The functional
+# constraints are gone from the session after this.
 read_checked_sdc [flow_env SHIFT_SDC constraints/shift.sdc] shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.25
+repair_timing -hold -hold_margin 0.1
+note_area route_shift_hold
 connect_supplies
 detailed_placement
 check_placement
@@ -70,6 +76,7 @@ puts [format "ROUTE shift mode after repair on global routes: hold WNS %.3f ns" 
 
 # Antenna diodes where the global routes already break the ratio
 repair_antennas sg13g2_antennanp -ratio_margin 10
+note_area route_antenna
 connect_supplies
 check_placement
 
@@ -84,6 +91,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbos
 # Antennas left after the router's own repair
 if {[check_antennas] > 0} {
   repair_antennas sg13g2_antennanp
+  note_area route_antenna_after_routing
   connect_supplies
   detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
@@ -105,5 +113,6 @@ puts $summary "antenna_violations $antennas"
 puts $summary "router_markers $markers"
 close $summary
 
+note_area route_end
 write_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
 write_verilog -remove_cells [ring_cells] [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]

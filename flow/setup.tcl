@@ -211,6 +211,22 @@ proc ring_cells {} {
   return $names
 }
 
+# Cell area after each change, so that the growth from the scan netlist to
+# the routed chip can be put down to its causes (scripts/area_growth.py)
+proc note_area {label} {
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr count
+  }
+  puts [format "AREA %s cells %d area_um2 %.1f" $label $count $area]
+}
+
 # Size and timing of a step, one figure a line
 proc write_summary {file} {
   set block [ord::get_db_block]
@@ -269,6 +285,12 @@ if {$design_def eq ""} {
 
 read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]
 source $platform_dir/setRC.tcl
+
+# Wire estimates from the kit's extraction rules, so that the repairs on
+# placed and globally routed wires see the hold that extraction will find.
+# With the layer values alone, extraction took up to 0.26 ns of hold from
+# scan links and 0.4 ns from SRAM inputs that the global routes had met.
+set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
 
 # Pads go in by hand, and repairs add no clock gates. The hold cell and
 # dfrbp_2 are barred as in the platform.
