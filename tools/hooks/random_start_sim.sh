@@ -2,7 +2,8 @@
 # Runs an RTL testbench in the simulator with part of the design starting
 # from random register values and the rest from 0.
 # Words: simulator command, top module, file list, seed, log, then the parts
-# that start random, each a module name or an instance path (with a dot).
+# that start random, each a module name or an instance path (with a dot), and
+# any plusargs for the testbench.
 simulator=$1
 top=$2
 files=$3
@@ -13,6 +14,7 @@ shift 5
 parts=""
 for part in "$@"; do
   case $part in
+    +*) parts="$parts $part" ;;
     *.*) parts="$parts --two-state-scope $part" ;;
     *) parts="$parts --two-state-module $part" ;;
   esac
