@@ -218,12 +218,21 @@ module sd_gate_unit (
                        | correct_valid | table_done | out_valid | out_gated;
 
   // macro rules
-  assert property (@(posedge clk) in_valid |-> !table_request);
+
+  // Both rules are sampled on the free-running clock. The lane clock can stay
+  // off through a whole reset, and $past on it then compares a value from
+  // before the reset with one after it. Every macro access also requests the
+  // lane clock, so the lane clock has an edge wherever these see an access.
+  // Until the first reset rst_n may read high, so a check needs two samples
+  // with rst_n high.
+  one_port_user: assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(rst_n) && in_valid |-> !table_request);
 
   // The datasheet allows BIST_EN to change only with both ports idle in the
   // cycle before and the cycle after the change.
-  assert property (@(posedge clk) (bist_enable != $past(bist_enable)) |->
-                   !ram_read && !ram_write && !bist_memory_enable && !$past(ram_read) && !$past(ram_write)
-                   && !$past(bist_memory_enable));
+  bist_enable_idle: assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(rst_n) && (bist_enable != $past(bist_enable)) |->
+    !ram_read && !ram_write && !bist_memory_enable && !$past(ram_read) && !$past(ram_write)
+    && !$past(bist_memory_enable));
 
 endmodule
