@@ -176,10 +176,11 @@ order. The clock runs for eight edges before ``rst_n`` and ``trst_n`` fall,
 the resets are released six edges later, and two SPI reads of ``ID`` and
 ``CTRL`` follow. ``make random-start`` runs it for eight seeds, with the
 register file and the synchronizer of its hard reset starting from random
-register values and every other register from 0. A run fails on any
-assertion, error or wrong read word.
+register values and every other register from 0. For the same eight seeds it
+also runs the top-level testbench's resets and tap runs with the gate units
+starting random. A run fails on any assertion, error or wrong read word.
 
-That run showed a wrong guard on ``response_stable_until_read``, which checks
+The power-up run showed a wrong guard on ``response_stable_until_read``, which checks
 that the register file's response register changes only after a read. It was
 disabled while ``hard_rst_n`` was low, but before the first reset
 ``hard_rst_n`` is the output of a synchronizer flop with a random start value.
@@ -192,6 +193,32 @@ register itself behaves as designed, so we changed only the property. It now
 compares the response only between two samples that both saw ``hard_rst_n``
 high. The run then passes for the eight seeds and for 100 more, and the
 assertion still fails on a response register that loads without a read.
+
+A random start of the whole chip under the top-level testbench failed on the
+gate units' BIST_EN rule in the middle of the resets and tap runs, at the
+same time for every seed (lane 1 at 57.2 us and 74.6 us, and for some seeds
+lane 0 at 12.1 us and 68.0 us), while the four-state runs passed. Each time
+is the first edge of the lane clock after the first reset, which the first
+host write to that lane's skew table requests. The lane clock had taken one
+edge before it, at 8.7 ns, while the random start held ``clock_request`` high
+and the BIST engine's ``bist_enable`` at 1. The reset then cleared
+``bist_enable`` and the lane clock stopped, so at the write ``$past`` still
+returned the value from 8.7 ns, and the assertion saw BIST_EN fall next to a
+write. BIST_EN had in fact been 0 for 57 us, with no macro clock edge in
+between. Printing ``bist_enable`` at the first edge for eight seeds showed
+that a lane fails exactly when it started at 1. In four-state simulation the
+reset falls from X at time 0 and the lane clocks take no edge before the
+first write, so the same fault of the assertion stays hidden there.
+
+The RTL is right, and the rule was wrong to sample on a clock that can stop
+over a whole reset. Both macro rules of the gate unit now sample on the
+free-running clock, which is exact because every macro access also requests
+the lane clock, and they judge only two samples with the unit's reset high.
+The gate-unit runs of ``make random-start`` failed 14 of 16 before the change
+and pass after it. Every top-level run now passes from a random start of the
+whole chip (eight seeds for resets and tap, three for the others). An engine
+changed to drop BIST_EN right after its last access still fails the resets
+and tap runs, at the same edge as before.
 
 Choices where the specification is silent
 ------------------------------------------
@@ -238,13 +265,11 @@ Not covered
   shifts from ``scan_in`` to the status pins, through no flops in RTL and
   through the chains in a netlist, and the scan simulation traces every
   chain of the netlist.
-* A random start of the whole chip. With the clock running before the first
-  reset, assertions in the banks, the fitter lanes, the frame control and
-  ``no_command_while_pending`` in the register file also fire before that
-  reset, so ``make random-start`` starts only the register file and its hard
-  reset synchronizer at random. The top-level testbench from a random start of
-  the whole chip fails on the gate units' macro-rule assertions, at the first
-  edge and, in the resets and tap runs, also after the first reset.
+* A random start of the whole chip in the power-up testbench. With the clock
+  running before the first reset, assertions in the banks, the fitter lanes,
+  the frame control and ``no_command_while_pending`` in the register file fire
+  before that reset, so ``make random-start`` starts only the register file,
+  its hard reset synchronizer and the gate units at random.
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.

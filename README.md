@@ -68,10 +68,10 @@ Open:
   have their own early clock buffer instead.
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
-* From a random start of the whole chip, several assertions outside the
-  register file's response still fail, before the first reset and in the
-  gate units also after it, so `make random-start` starts only the register
-  file and its hard reset synchronizer at random (doc/verification.rst).
+* From a random start of the whole chip, assertions in the banks, the fitter
+  and the frame control still fail before the first reset in the power-up
+  testbench, so `make random-start` starts only the register file, its hard
+  reset synchronizer and the gate units at random (doc/verification.rst).
 * The kit's extra DRC rules and its stricter antenna deck were not run.
 
 ## Building
@@ -90,7 +90,7 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make gds` | routed chip, build/final/sundial_chip.gds |
 | `make views` | hand-off views in build/views |
 | `make latency` | latency testbench |
-| `make random-start` | power-up testbench from eight random start states |
+| `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
