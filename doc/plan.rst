@@ -215,11 +215,46 @@ test-mode mux and wire            0.40
 ================================  =========
 
 That leaves L <= 2.35 ns for the insertion delay at the slow corner, so the
-tree is built to about 2 ns. The tree that the flow builds has a mean
-insertion delay of 2.41 ns at the slow corner, so the four status registers
-get a clock buffer of their own, fed three buffers above their leaves. They
-are clocked at 2.07 ns, 0.34 ns before the mean of the port registers, which
-is inside sign-off's window of 0.5 ns. The 16 mA tri-state pads of ``spi_miso`` and
+tree was planned at about 2 ns. The tree that the flow builds from 8x and 16x
+buffers is deeper than that:
+
+=======  ==================  ====================  ====================
+corner   mean, all ``clk``   status registers      port registers' mean
+         registers                                 minus status
+=======  ==================  ====================  ====================
+slow     2.294 ns            2.046 ns              0.248 ns
+typical  1.526 ns            1.376 ns              0.150 ns
+fast     1.073 ns            0.989 ns              0.085 ns
+=======  ==================  ====================  ====================
+
+These come from the clock report on the extracted wires of the layout of
+sign-off 5 (``make route-clock-report``), from the ``clk`` pin to each clock
+pin, pad included and without derates. The four status registers get a
+clock buffer of their own, fed three buffers above their leaves, which
+skips three buffers of the tree's padding. They may not move further, since
+sign-off holds every register on a port path within 0.5 ns of the mean
+arrival of the port registers, and they already stand 0.248 ns early at the
+slow corner.
+
+Sign-off 5 times the worst status path (``status[3]``) at the slow corner as
+follows, with the 5% late derate on every cell and wire:
+
+=================================  ==========
+element                            ns
+=================================  ==========
+``clk`` pin and input pad          0.419
+tree to ``clkbuf_status``          1.837
+clock-to-output                    0.511
+test-mode mux and two inverters    0.398
+30 mA output pad into 10 pF        4.315
+arrival                            7.480
+required (20 - 12 - 0.3)           7.700
+slack                              +0.220
+=================================  ==========
+
+So each 0.1 ns on the status clock is 0.1 ns of that margin. The tree's
+insertion delay could only come down with a shallower tree, which needed
+small buffers that made it deeper still (flow/clock.tcl). The 16 mA tri-state pads of ``spi_miso`` and
 ``tdo`` drive at most 9.5 pF of board load, since their tables end at 10 pF
 and the pad pin adds 0.25 pF, and take about 4.2 ns into it. ``spi_miso`` is launched on the rising edge a
 full SCLK period before the host samples it, which leaves 40 - 16 - 0.3 = 23.7
@@ -235,30 +270,32 @@ A_cells``. With the plan's estimate of 0.6 mm2 of cells, ``a`` is 2.36 mm. The
 pad ring adds 180 um of pad and the core ring and spacing on each side, so
 the die is about 3.0 mm.
 
-The floorplan script repeats this sum from the synthesized netlist, with the
-growth that the scan flops bring and the growth that the layout adds. The
-clock tree, the timing and hold repairs, the antenna diodes and the taps
-took the cell area from 649,918 um2 after the scan swap to 836,388 um2 after
-routing, 1.29 times as much (runs/signoff_2.rst). The script sizes the core
-for 1.25 times the scan netlist, and the rounding of the side up to the row
-grid makes up the rest. With ``FITTER_LANES`` = 4 synthesis gives 556,711 um2
-of cells and the scan swap adds about 93,100 um2, so the core side comes to
-2,448 um by area and 2,449.44 um on the grid.
+The floorplan script repeats this sum from the netlist that enters
+placement, which is the synthesized netlist with its scan flops swapped in.
+With ``FITTER_LANES`` = 4 synthesis gives 555,987 um2 of cells and the scan
+swap adds 93,086 um2, so the core needs 2,383.1 um on a side at 52% and gets
+2,388.96 um on the 30.24 um grid. With the 362.88 um of pads, ring and
+spacing on each side the die is 3,115 um, which meets the specification's
+die-area goal of at most 9,710,000 um2. The clock tree and the repairs then
+add 15.2% to the cell area, which comes out of the free area
+(runs/growth_1.rst).
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-cells after synthesis                       28,910
-core side                                   2,449.44 um
+cells after synthesis                       28,837
+cell area entering placement                649,073 um2
+core side                                   2,388.96 um
 core origin (pads, ring, spacing)           362.88 um
-die side                                    3,176 um
-utilization after placement                 49.9%
-utilization after routing                   52.4%
+die side                                    3,115 um
+utilization entering placement              51.7%
+utilization after placement                 52.4%
+utilization after routing                   53.5%
 ==========================================  ==============
 
-The figures come from the layout of the frozen RTL (runs/signoff_4.rst).
+The figures come from the layout of sign-off 5 (runs/signoff_5.rst).
 Utilization counts every placed cell but fillers over the core less the
-keep-out.
+keep-out. Sign-off's own figure, over the whole core, is 52.35%.
 
 The eight bank macros form a 2 x 2 array of bank pairs in the north and
 middle of the core. In each pair the upper macro is R0 and the lower MX, so
@@ -281,10 +318,15 @@ join TopMetal1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 041b26d. Its last changes were the clock gating
+The RTL was frozen at commit 041b26d. Its last changes were the clock gating
 for partial load (runs/power_2.rst) and the test-mode gate in front of the
 boundary cells' capture (review row R16), each called for by a failing check.
-At this netlist, 52% utilization over the core less the keep-out gives a core
-of 2,449.44 um and a die of 3,176 um on a side. From the freeze on, CI also
-runs the coverage check, and a later RTL change needs a reason from a report,
-a review or a failing test.
+From the freeze on, CI also runs the coverage check, and a later RTL change
+needs a reason from a report, a review or a failing test. Since the freeze,
+the March engines' read-data register moved onto the engine's gated clock,
+because the power breakdown found 58 BIST clock gates hanging on the
+free-running tree (runs/power_3.rst), and the register file's assertion
+``response_stable_until_read`` got a guard that holds before the first
+reset, because a run from a random start state failed on it, as did the
+gate units' two macro rules, which now sample on the free-running clock
+(doc/verification.rst). Neither assertion change alters the logic.
