@@ -7,6 +7,9 @@ SIM := poppy
 EQUIV := eqcheck
 OPENROAD := openroad
 
+# settings of the router beyond OpenROAD's commands, read by every layout step
+PNR_SETTINGS := tools/hooks/pnr_settings.tcl
+
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 EQUIV_THREADS ?= 4
