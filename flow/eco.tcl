@@ -206,10 +206,10 @@ if {$failing(limits) > 0} {
   repair_design
 }
 if {$failing(setup) > 0} {
-  repair_timing -setup -skip_cell_moves
+  repair_timing -setup {*}$::eco_repair_options
 }
 if {$failing(hold) > 0} {
-  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.05] -skip_cell_moves
+  repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.05] {*}$::eco_repair_options
 }
 
 # Hold repair can leave a few ends behind. Each gets a delay cell in front

@@ -29,7 +29,7 @@
 
 LAYOUT_NETLIST ?= build/synth/sundial_chip.v
 LAYOUT_SDC ?= constraints/func.sdc
-LAYOUT_SETUP := flow/setup.tcl flow/views_read.tcl $(LAYOUT_SDC)
+LAYOUT_SETUP := flow/setup.tcl flow/views_read.tcl $(LAYOUT_SDC) $(PNR_SETTINGS)
 
 LAYOUT_THREADS ?= 4
 
@@ -37,7 +37,7 @@ LAYOUT_THREADS ?= 4
 # the next make runs it again, and shows the log's tail.
 define run_layout_step
 	mkdir -p $(@D)
-	$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(2) \
+	$(1) FLOW_THREADS=$(LAYOUT_THREADS) PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) $(2) \
 	  > $(@D)/$(notdir $(basename $(2))).log 2>&1 \
 	  || { rm -f $@; tail -n 40 $(@D)/$(notdir $(basename $(2))).log; exit 1; }
 endef
@@ -215,7 +215,7 @@ check-floorplan-faults: scripts/check_floorplan.py tests/cases/floorplan_faults.
 define expect_layout_failure
 	mkdir -p build/faults/$(1)
 	! $(2) REPORT_DIR=build/faults/$(1) OUTPUT_DEF=build/faults/$(1)/placed.def OUTPUT_NETLIST=build/faults/$(1)/placed.v \
-	  $(PNR) -exit -no_init -threads 4 flow/place.tcl > build/faults/$(1)/place.log 2>&1
+	  PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -threads 4 flow/place.tcl > build/faults/$(1)/place.log 2>&1
 	grep -q "FLOW-ERROR: .*$(3)" build/faults/$(1)/place.log || { echo "$(1): no report of $(3)"; exit 1; }
 endef
 

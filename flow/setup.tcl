@@ -286,11 +286,16 @@ if {$design_def eq ""} {
 read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]
 source $platform_dir/setRC.tcl
 
-# Wire estimates from the kit's extraction rules, so that the repairs on
-# placed and globally routed wires see the hold that extraction will find.
-# With the layer values alone, extraction took up to 0.26 ns of hold from
-# scan links and 0.4 ns from SRAM inputs that the global routes had met.
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+# The router's own settings (tools/) take the wire estimates from the kit's
+# extraction rules, so that the repairs on placed and globally routed wires
+# see the hold that extraction will find. With the layer values alone,
+# extraction took up to 0.26 ns of hold from scan links and 0.4 ns from SRAM
+# inputs that the global routes had met.
+set ::eco_repair_options {}
+set tool_settings [flow_env PNR_SETTINGS ""]
+if {$tool_settings ne ""} {
+  source $tool_settings
+}
 
 # Pads go in by hand, and repairs add no clock gates. The hold cell and
 # dfrbp_2 are barred as in the platform.
