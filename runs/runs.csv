@@ -20,3 +20,11 @@ checks_2,own checks,,,,,,838619,52.4,runs/checks_2.rst
 signoff_4,sign-off,0.268,0,0.149,0,0,838619,51.3,runs/signoff_4.rst
 power_3,detailed route,0.111,0,0.100,0,0,754640,51.0,runs/power_3.rst
 eco_1,ECO (test route with shift hold margin 0),0.298,0,0.084,0,0,,,runs/eco_1.rst
+route_4,global route (repaired),0.463,0,0.100,0,0,754134,53.6,runs/growth_1.rst
+route_5,global route,-1.225,,0.049,0,,742482,,runs/growth_1.rst
+route_6,global route (repaired),0.544,0,0.098,0,0,743679,53.4,runs/growth_1.rst
+route_7,global route (repaired),0.503,0,0.100,0,0,755405,53.6,runs/growth_1.rst
+route_8,global route (repaired),0.317,0,0.101,0,0,747466,53.5,runs/growth_1.rst
+signoff_5,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
+signoff_6,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
+checks_3,own checks,,,,,,747411,53.5,runs/signoff_5.rst

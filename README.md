@@ -10,7 +10,7 @@ host reads the 256-word spectrum, the registers and the tables over SPI. An
 IEEE 1149.1 TAP gives boundary scan over the event pins and memory BIST of
 the eleven SRAMs.
 
-It is one IHP SG13G2 die of 3.2 x 3.2 mm with 77 pads, about 28,900 cells
+It is one IHP SG13G2 die of 3.1 x 3.1 mm with 77 pads, about 28,800 cells
 and eleven SRAM macros, built from RTL to a sealed, filled GDS and its
 hand-off views by the scripts in this repository.
 
@@ -18,60 +18,73 @@ hand-off views by the scripts in this repository.
 
 ## Targets and results
 
-Figures come from the whole sign-off of the frozen RTL (runs/signoff_4.rst,
-layout of commit 47f33f9) unless the row names another run. Its verdict is
-`SIGNOFF OPEN`: every check passes but one electrical limit of the kit's
-pads, which stands in signoff/pending.
+The chip is signed off: the whole sign-off gives `SIGNOFF PASS`
+(runs/signoff_5.rst, sign-off 6, run at commit 52e0685; the layout of
+commit 271fc3c is the same byte for byte). Figures come from that run
+unless the row names another.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 10 ns | setup +0.268 ns (func, bist), hold +0.149 ns fast | signoff_4 |
-| scan shift and capture, 25 MHz | met | setup +1.84 ns, hold +0.177 ns | signoff_4 |
-| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | signoff_4 bench |
-| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | signoff_4 bench |
-| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | signoff_4 bench |
-| latency, capture to bank write | at most 9 cycles | 9 | runs/checks_2.rst |
-| cells | about 31,000, at most 62,000 | 28,883 after synthesis | signoff_4 |
-| utilization, core less keep-out | 52% | 52.4% routed, 49.9% placed | runs/checks_2.rst |
-| status clock-to-output | 8 ns into 10 pF | met in func at every corner | signoff_4 |
-| clock insertion delay, slow | near 2 ns | 2.47 ns mean (`clk`), status registers 2.07 ns | signoff_4, runs/checks_2.rst |
-| IR drop per core rail | at most 1.6% at full load | 0.95% (11.4 mV) | signoff_4 |
-| full-load power | reported | 87.0 mW, standard cells 27.2 mW, macros 55.8 mW | signoff_4 |
-| idle / full, standard cells | at most 15% | 9.8% | runs/checks_2.rst |
-| partial / full, standard cells | at most 50% | 49.1% | runs/checks_2.rst |
-| flops behind clock gates | at least 90% | 97.2% | runs/checks_2.rst |
-| macro enables in idle and for masked banks | none | none | runs/checks_2.rst |
-| RTL line and branch coverage | at least 90% | 99.6% and 98.7% | signoff_4 |
-| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | signoff_4 |
-| DRC, LVS, antenna | clean | clean | signoff_4 |
+| core clock, slow corner | 10 ns | setup +0.220 ns (func, bist), hold +0.065 ns fast | signoff_6 |
+| scan shift and capture, 25 MHz | met | setup +1.858 ns, hold +0.065 ns | signoff_6 |
+| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | signoff_6 bench |
+| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | signoff_6 bench |
+| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | signoff_6 bench |
+| latency, capture to bank write | at most 9 cycles | 9 | checks_3 |
+| cells | about 31,000, at most 62,000 | 28,837 after synthesis | signoff_6 |
+| die area | at most 9,710,000 um2 | 9,703,225 um2 (3,115 um square) | signoff_6 |
+| utilization, core less keep-out | 52% entering placement | 51.7% entering placement, 52.4% placed, 53.5% routed | checks_3 |
+| status clock-to-output | 8 ns into 10 pF | +0.220 ns, the worst setup path | signoff_6 |
+| released outputs (`spi_miso`, `tdo`) | 9.5 pF board load | inside the pads' tables | signoff_6 |
+| clock insertion delay, slow | near 2 ns | 2.29 ns mean (`clk`), status registers 2.05 ns | route clock report, doc/plan.rst |
+| IR drop per core rail | at most 1.6% at full load | 0.90% (10.8 mV) | signoff_6 |
+| full-load power | reported | 85.6 mW, standard cells 25.8 mW, macros 55.8 mW | signoff_6 |
+| idle / full, standard cells | at most 15% | 7.5% | checks_3 |
+| partial / full, standard cells | at most 50% | 48.0% | checks_3 |
+| flops behind clock gates | at least 90% | 97.2% | checks_3 |
+| macro enables in idle and for masked banks | none | none | checks_3 |
+| RTL line and branch coverage | at least 90% | 99.6% and 98.7% | signoff_6 |
+| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | signoff_6 |
+| DRC, LVS, antenna | clean | clean | signoff_6 |
 
 ## Status
 
 Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the
 reference model and the testbench, the full RTL, the constraints of the three
-modes, the flow from synthesis to GDS with the hand-off views (GDS, LEF,
-Liberty and SPEF at three corners, netlist, SDC by mode), equivalence of the
-netlist with the RTL, the project's own netlist checks, and CI.
+modes, the flow from synthesis to GDS with an ECO step on the routed layout
+and the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist,
+SDC by mode), equivalence of the netlist with the RTL, the project's own
+netlist checks, the sign-off of the chip, and CI. signoff/pending is empty.
 
-The RTL is frozen at commit 041b26d (doc/plan.rst, RTL freeze). A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 041b26d (doc/plan.rst, RTL freeze). Since then
+one logic change went in with its reason (the March engines' read-data
+register on their gated clock, runs/power_3.rst), and two assertions got
+guards that hold before the first reset (doc/verification.rst).
 
-Open:
+The layout's cell area grows 15.2% from the netlist entering placement to
+the routed chip, down from 29% once the blanket 0.25 ns hold margin of the
+shift-mode repair was gone (runs/growth_1.rst). The ECO step
+(flow/eco.tcl, runs/eco_1.rst) times every mode on extracted wires and
+repairs what misses. On the signed-off layout nothing missed, so it passed
+the layout on unchanged. Its repair was shown on a route with no hold
+margin in shift mode.
 
-* The `spi_miso` and `tdo` pads see 10.25 pF (10 pF of board load and the
-  pad pin), beyond the 10 pF end of the tables of every tri-state pad of the
-  kit. Both outputs must be released, so no push-pull pad can stand in. The
-  row stays in signoff/pending, and the verdict is `SIGNOFF OPEN`.
-* Thin margins: partial load at 49.1% against 50%, and the status outputs,
-  whose registers are clocked 0.34 ns early within a window of 0.5 ns.
-* The insertion delay of the tree is 2.47 ns, not 2 ns. The status registers
-  have their own early clock buffer instead.
+Open and thin:
+
+* Hold at the fast corner is +0.065 ns in every mode, and the status outputs
+  lead setup with +0.220 ns. Their registers are clocked 0.25 ns before the
+  port registers' mean, of a window of 0.5 ns (doc/plan.rst).
+* The insertion delay of the tree is 2.29 ns at the slow corner, not 2 ns.
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
-* From a random start of the whole chip, assertions in the banks, the fitter
-  and the frame control still fail before the first reset in the power-up
-  testbench, so `make random-start` starts only the register file, its hard
-  reset synchronizer and the gate units at random (doc/verification.rst).
+* From a random start of the whole chip, the power-up testbench still trips
+  assertions in the banks and the fitter before the first reset, so
+  `make random-start` starts only the register file, its hard reset
+  synchronizer and the gate units at random (doc/verification.rst).
+* The router's own repair of a routed layout stops with an internal error
+  (tools/README.rst), so the ECO step uses plain repair and routing commands.
+* Scan chains are stitched by placement alone, not grouped by clock gate,
+  and have no lock-up latches (runs/growth_1.rst).
 * The kit's extra DRC rules and its stricter antenna deck were not run.
 
 ## Building
@@ -87,7 +100,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make synth` | netlist in build/synth |
 | `make place` | placed chip, the CI's layout stage |
-| `make gds` | routed chip, build/final/sundial_chip.gds |
+| `make eco` | the ECO step on the routed layout, build/eco |
+| `make gds` | routed chip after the ECO step, build/final/sundial_chip.gds |
 | `make views` | hand-off views in build/views |
 | `make latency` | latency testbench |
 | `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
