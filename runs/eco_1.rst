@@ -118,3 +118,13 @@ antenna decks were not run on it. Equivalence was not run again, since the
 repair added only buffers and delay cells. The test had no setup or limit
 misses, so those two repairs were not exercised. The step does not fail
 when misses remain after its round: it reports them and writes the DEF.
+
+Since this run
+--------------
+
+The step's default hold margin went up from 0.03 to 0.05 ns, so that its
+repairs leave some room over the few picoseconds by which its extraction
+and sign-off's may differ. The test above ran on the layout of sign-off 4
+(die 3,176 um). On the layout of sign-offs 5 and 6 (die 3,115 um), with the
+routing step's shift-mode margin at 0.1 ns, the step read hold at +0.067 ns
+in every mode and passed the layout on unchanged. Sign-off read +0.065 ns.
