@@ -28,3 +28,4 @@ route_8,global route (repaired),0.317,0,0.101,0,0,747466,53.5,runs/growth_1.rst
 signoff_5,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
 signoff_6,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
 checks_3,own checks,,,,,,747411,53.5,runs/signoff_5.rst
+signoff_7,sign-off (clean clone),0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst

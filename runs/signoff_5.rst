@@ -1,5 +1,5 @@
-Sign-offs 5 and 6: the 52% outline
-===================================
+Sign-offs 5 to 7: the 52% outline
+==================================
 
 Both were whole ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` runs
 on the first layout of the new outline: the core sized for the netlist that
@@ -26,7 +26,23 @@ the same netlist, so the layout was the same, and the verdict was::
 
 Commits 7727c7d and 271fc3c then moved the router's estimate setting into
 tools/. ``make gds`` at 271fc3c rebuilt every layout step and gave the same
-DEF, netlist and GDS byte for byte (GDS sha256 ec2084f0...).
+routed DEF and netlist byte for byte, so the GDS step, whose inputs had not
+changed, did not run again.
+
+Sign-off 7 checked the release path: ``make signoff SIGNOFF_JOBS=8`` (no
+``--record``) in a fresh clone of commit 6dee70f, from synthesis on. It took
+16 minutes, built the same final DEF byte for byte, compared its figures
+with runs/signoff.csv and passed::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS sundial_chip: 29 passed; not applicable: lock, frozen,
+      rebuilt, levels, faults
+
+The own checks and the latency testbench passed there too, with the same
+figures. The clone's GDS has a different checksum from the one in the
+working tree, although both come from the same DEF. The difference was not
+looked into.
 
 Result of sign-off 6
 --------------------

@@ -19,9 +19,10 @@ hand-off views by the scripts in this repository.
 ## Targets and results
 
 The chip is signed off: the whole sign-off gives `SIGNOFF PASS`
-(runs/signoff_5.rst, sign-off 6, run at commit 52e0685; the layout of
-commit 271fc3c is the same byte for byte). Figures come from that run
-unless the row names another.
+(runs/signoff_5.rst). Sign-off 6 ran at commit 52e0685, and sign-off 7 ran
+`make signoff` in a fresh clone of commit 6dee70f, built the same layout and
+matched every recorded figure. Figures come from those runs unless the row
+names another.
 
 | target | goal | measured | run |
 |---|---|---|---|
