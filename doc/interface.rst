@@ -351,6 +351,15 @@ loads the cells' update stage. Under EXTEST the core receives the update
 stage of each data cell in place of the pin. Under every other instruction the
 cells are transparent.
 
+``doc/sundial_chip.bsdl`` gives the TAP and the boundary register in BSDL for
+a board tester. The data cells are ``BC_1`` input cells and the clock cell is a
+``BC_4`` observe-only cell. Their safe value is 0 on ``ev0_valid`` and
+``ev1_valid`` and free elsewhere, because a preload of 0 there keeps the lanes
+from taking events under EXTEST. The other signal pins have no cell and are
+declared linkage, and ``test_mode`` at 0 is the compliance pattern. The
+boundary-scan testbench takes its register order, opcodes and IDCODE from this
+file, so a netlist run also checks the file.
+
 The MBIST register shifts least significant bit first. Update-DR with bit 0
 set requests a BIST run, and the request crosses to the ``clk`` domain as a
 held command. Capture-DR loads the result:
