@@ -63,9 +63,12 @@ $(CHECK_DIR)/scan.log: $(CHECK_DIR)/netlist.f $(CHECK_DIR)/scan_chains.txt scrip
 
 check-scan: $(CHECK_DIR)/scan.log
 
-# TAP: boundary scan and memory BIST
-$(CHECK_DIR)/boundary.log $(CHECK_DIR)/mbist.log: $(CHECK_DIR)/%.log: $(CHECK_DIR)/netlist.f scripts/tap_tb.sv tools/hooks/netlist_sim.sh
-	$(NETLIST_SIM) tap_tb $< $(CHECK_DIR) $@.new scripts/tap_tb.sv +test=$* || { tail -n 20 $@.new; exit 1; }
+# TAP: boundary scan and memory BIST. The testbench takes the register order,
+# opcodes and IDCODE from the BSDL (scripts/tap.mk).
+TAP_DIR := $(CHECK_DIR)/tap
+
+$(CHECK_DIR)/boundary.log $(CHECK_DIR)/mbist.log: $(CHECK_DIR)/%.log: $(CHECK_DIR)/netlist.f $(TAP_DIR)/bsdl.svh scripts/tap_tb.sv tools/hooks/netlist_sim.sh
+	$(NETLIST_SIM) tap_tb $< $(TAP_DIR) $@.new scripts/tap_tb.sv +test=$* || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
 check-boundary: $(CHECK_DIR)/boundary.log
@@ -209,14 +212,14 @@ check-scan-fault: $(CHECK_DIR)/netlist.v $(CHECK_DIR)/scan_chains.txt tests/case
 	  $$(cat $(CHECK_DIR)/scan_chains.args)
 	$(call expect_fail,$(FAULT_DIR)/scan.log,scan shift)
 
-check-boundary-fault: $(CHECK_DIR)/netlist.v tests/cases/boundary_swapped_pins.sed scripts/tap_tb.sv
+check-boundary-fault: $(CHECK_DIR)/netlist.v $(TAP_DIR)/bsdl.svh tests/cases/boundary_swapped_pins.sed scripts/tap_tb.sv
 	$(call netlist_fault,boundary_swapped_pins)
-	! $(NETLIST_SIM) tap_tb $(FAULT_DIR)/boundary_swapped_pins.f $(CHECK_DIR) $(FAULT_DIR)/boundary.log scripts/tap_tb.sv +test=boundary
+	! $(NETLIST_SIM) tap_tb $(FAULT_DIR)/boundary_swapped_pins.f $(TAP_DIR) $(FAULT_DIR)/boundary.log scripts/tap_tb.sv +test=boundary
 	$(call expect_fail,$(FAULT_DIR)/boundary.log,boundary scan)
 
-check-mbist-fault: $(CHECK_DIR)/netlist.v tests/cases/mbist_stuck_bit.sed scripts/tap_tb.sv
+check-mbist-fault: $(CHECK_DIR)/netlist.v $(TAP_DIR)/bsdl.svh tests/cases/mbist_stuck_bit.sed scripts/tap_tb.sv
 	$(call netlist_fault,mbist_stuck_bit)
-	! $(NETLIST_SIM) tap_tb $(FAULT_DIR)/mbist_stuck_bit.f $(CHECK_DIR) $(FAULT_DIR)/mbist.log scripts/tap_tb.sv +test=mbist
+	! $(NETLIST_SIM) tap_tb $(FAULT_DIR)/mbist_stuck_bit.f $(TAP_DIR) $(FAULT_DIR)/mbist.log scripts/tap_tb.sv +test=mbist
 	$(call expect_fail,$(FAULT_DIR)/mbist.log,memory BIST)
 
 # The idle report stands for a core whose clock is left running ungated.

@@ -2,14 +2,7 @@
 // Boundary scan (+test=boundary) and memory BIST (+test=mbist) through the TAP of the chip netlist
 module tap_tb;
 
-  localparam logic [31:0] IDCODE = 32'h15D47001;
-  localparam logic [3:0]  OP_EXTEST = 4'b0000;
-  localparam logic [3:0]  OP_IDCODE = 4'b0001;
-  localparam logic [3:0]  OP_SAMPLE = 4'b0010;
-  localparam logic [3:0]  OP_MBIST = 4'b1000;
-  localparam logic [3:0]  OP_BYPASS = 4'b1111;
-  localparam int          BOUNDARY_BITS = 41;
-  localparam real         TCK_HALF_NS = 25.0;
+  localparam int SHIFT_BITS = 64;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
@@ -55,6 +48,13 @@ module tap_tb;
     .status    (status)
   );
 
+  // opcodes, IDCODE and the boundary register in its order, read from the BSDL
+  `include "bsdl.svh"
+
+  initial begin
+    if (BOUNDARY_BITS > SHIFT_BITS || MBIST_BITS > SHIFT_BITS) $fatal(1, "registers longer than %0d bits", SHIFT_BITS);
+  end
+
   // The core clock can be stopped at either level for the clock pin's observe cell.
   bit clock_running = 1'b1;
 
@@ -68,6 +68,10 @@ module tap_tb;
   function automatic void fail(string text);
     failures++;
     $display("mismatch: %s", text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%9.3f us  %s", $realtime / 1000.0, text);
   endfunction
 
   // TAP access, tms and tdi set after the falling edge and tdo read before the rising one
@@ -92,8 +96,8 @@ module tap_tb;
   endtask
 
   // from Run-Test/Idle through Shift and Update back to Run-Test/Idle
-  task automatic tap_shift(input bit instruction, input logic [63:0] data_in, input int width,
-                           output logic [63:0] data_out);
+  task automatic tap_shift(input bit instruction, input logic [SHIFT_BITS-1:0] data_in, input int width,
+                           output logic [SHIFT_BITS-1:0] data_out);
     data_out = '0;
     tap_move(1'b1);
     if (instruction) tap_move(1'b1);
@@ -108,48 +112,36 @@ module tap_tb;
     tap_move(1'b0);
   endtask
 
-  task automatic load_instruction(input logic [3:0] opcode, input string name);
-    logic [63:0] captured;
-    tap_shift(1'b1, 64'(opcode), 4, captured);
-    if (captured[3:0] !== 4'b0101) fail($sformatf("instruction register captured %b loading %s", captured[3:0], name));
+  task automatic load_instruction(input logic [INSTRUCTION_BITS-1:0] opcode, input string name);
+    logic [SHIFT_BITS-1:0] captured;
+    tap_shift(1'b1, SHIFT_BITS'(opcode), INSTRUCTION_BITS, captured);
+    if (captured[INSTRUCTION_BITS-1:0] !== IR_CAPTURE) begin
+      fail($sformatf("instruction register captured %b loading %s", captured[INSTRUCTION_BITS-1:0], name));
+    end
   endtask
 
-  // bit 0 of the boundary register is next to tdo
-  function automatic logic [40:0] pin_vector(logic clock_level);
-    return {ev1_ts, ev1_col, ev1_ref, ev1_valid, clock_level, ev0_ts, ev0_col, ev0_ref, ev0_valid};
+  // cells that differ, by pin
+  function automatic string differing(logic [BOUNDARY_BITS-1:0] seen, logic [BOUNDARY_BITS-1:0] expected);
+    string text = "";
+    for (int bit_index = 0; bit_index < BOUNDARY_BITS; bit_index++) begin
+      if (seen[bit_index] !== expected[bit_index]) text = {text, " ", CELL_PINS[bit_index]};
+    end
+    return text;
   endfunction
 
-  function automatic logic [39:0] data_bits(logic [40:0] vector);
-    return {vector[40:21], vector[19:0]};
-  endfunction
-
-  // capture flops behind the boundary muxes, one net each in the flat netlist
-  function automatic logic [39:0] core_view();
-    return {dut.\u_core.u_rx1.ev_ts[9] , dut.\u_core.u_rx1.ev_ts[8] , dut.\u_core.u_rx1.ev_ts[7] , dut.\u_core.u_rx1.ev_ts[6] ,
-            dut.\u_core.u_rx1.ev_ts[5] , dut.\u_core.u_rx1.ev_ts[4] , dut.\u_core.u_rx1.ev_ts[3] , dut.\u_core.u_rx1.ev_ts[2] ,
-            dut.\u_core.u_rx1.ev_ts[1] , dut.\u_core.u_rx1.ev_ts[0] , dut.\u_core.u_rx1.ev_col[7] , dut.\u_core.u_rx1.ev_col[6] ,
-            dut.\u_core.u_rx1.ev_col[5] , dut.\u_core.u_rx1.ev_col[4] , dut.\u_core.u_rx1.ev_col[3] , dut.\u_core.u_rx1.ev_col[2] ,
-            dut.\u_core.u_rx1.ev_col[1] , dut.\u_core.u_rx1.ev_col[0] , dut.\u_core.u_rx1.ev_ref , dut.\u_core.u_rx1.ev_valid ,
-            dut.\u_core.u_rx0.ev_ts[9] , dut.\u_core.u_rx0.ev_ts[8] , dut.\u_core.u_rx0.ev_ts[7] , dut.\u_core.u_rx0.ev_ts[6] ,
-            dut.\u_core.u_rx0.ev_ts[5] , dut.\u_core.u_rx0.ev_ts[4] , dut.\u_core.u_rx0.ev_ts[3] , dut.\u_core.u_rx0.ev_ts[2] ,
-            dut.\u_core.u_rx0.ev_ts[1] , dut.\u_core.u_rx0.ev_ts[0] , dut.\u_core.u_rx0.ev_col[7] , dut.\u_core.u_rx0.ev_col[6] ,
-            dut.\u_core.u_rx0.ev_col[5] , dut.\u_core.u_rx0.ev_col[4] , dut.\u_core.u_rx0.ev_col[3] , dut.\u_core.u_rx0.ev_col[2] ,
-            dut.\u_core.u_rx0.ev_col[1] , dut.\u_core.u_rx0.ev_col[0] , dut.\u_core.u_rx0.ev_ref , dut.\u_core.u_rx0.ev_valid };
-  endfunction
-
-  task automatic drive_pins(input logic [40:0] vector);
-    {ev1_ts, ev1_col, ev1_ref, ev1_valid} = vector[40:21];
-    {ev0_ts, ev0_col, ev0_ref, ev0_valid} = vector[19:0];
-  endtask
-
-  task automatic expect_core(input logic [39:0] expected, input string what);
+  task automatic expect_core(input logic [BOUNDARY_BITS-1:0] expected, input string what);
+    logic [BOUNDARY_BITS-1:0] taken;
     repeat (3) @(posedge clk);
     #1;
-    if (core_view() !== expected) fail($sformatf("%s: the core took %010h, expected %010h", what, core_view(), expected));
+    taken = core_vector() & INPUT_CELLS;
+    if (taken !== (expected & INPUT_CELLS)) begin
+      fail($sformatf("%s: the core took %h, expected %h, differing at%s", what, taken, expected & INPUT_CELLS,
+                     differing(taken, expected & INPUT_CELLS)));
+    end
   endtask
 
-  function automatic logic [40:0] random_vector();
-    return {$urandom(), $urandom()};
+  function automatic logic [BOUNDARY_BITS-1:0] random_vector();
+    return BOUNDARY_BITS'({$urandom(), $urandom()});
   endfunction
 
   task automatic start_chip();
@@ -163,72 +155,96 @@ module tap_tb;
   endtask
 
   task automatic test_boundary();
-    logic [63:0] out;
-    logic [40:0] preload;
-    logic [40:0] pins_now;
+    logic [SHIFT_BITS-1:0] out;
+    logic [BOUNDARY_BITS-1:0] preload;
+    logic [BOUNDARY_BITS-1:0] pins_now;
 
     // IDCODE after reset, with tdo released outside the shift states
-    tap_shift(1'b0, 64'h0, 32, out);
+    tap_shift(1'b0, '0, 32, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h after reset", out[31:0]));
     if (tdo !== 1'bz) fail($sformatf("tdo is %b in Run-Test/Idle", tdo));
     load_instruction(OP_IDCODE, "IDCODE");
-    tap_shift(1'b0, 64'h0, 32, out);
+    tap_shift(1'b0, '0, 32, out);
     if (out[31:0] !== IDCODE) fail($sformatf("IDCODE %08h after loading it", out[31:0]));
+    note($sformatf("IDCODE %08h after Test-Logic-Reset and under opcode %b", out[31:0], OP_IDCODE));
 
-    // BYPASS by its own opcode and by an unused one, one bit of delay after a captured 0
-    for (int round = 0; round < 2; round++) begin
-      logic [3:0]  opcode = round == 0 ? OP_BYPASS : 4'b0110;
+    // BYPASS under each of its opcodes, one bit of delay after a captured 0
+    foreach (OP_BYPASS[code]) begin
       logic [31:0] pattern = $urandom();
-      load_instruction(opcode, $sformatf("BYPASS %b", opcode));
-      tap_shift(1'b0, 64'(pattern), 33, out);
-      if (out[32:0] !== {pattern, 1'b0}) fail($sformatf("BYPASS %b returned %09h for %08h", opcode, out[32:0], pattern));
+      load_instruction(OP_BYPASS[code], $sformatf("BYPASS %b", OP_BYPASS[code]));
+      tap_shift(1'b0, SHIFT_BITS'(pattern), 33, out);
+      if (out[32:0] !== {pattern, 1'b0}) begin
+        fail($sformatf("BYPASS %b returned %09h for %08h", OP_BYPASS[code], out[32:0], pattern));
+      end
     end
+    note($sformatf("BYPASS one bit long under all %0d opcodes", BYPASS_CODES));
 
-    // SAMPLE/PRELOAD captures the pins with the clock stopped low, then high
+    // SAMPLE captures the pins with the clock stopped low, then high
     load_instruction(OP_SAMPLE, "SAMPLE");
     for (int level = 0; level < 2; level++) begin
       clock_running = 1'b0;
       #10;
       clk = level[0];
       drive_pins(random_vector());
-      pins_now = pin_vector(clk);
-      preload = random_vector();
-      tap_shift(1'b0, 64'(preload), BOUNDARY_BITS, out);
-      if (out[40:0] !== pins_now) fail($sformatf("SAMPLE captured %011h, pins %011h", out[40:0], pins_now));
+      pins_now = pin_vector();
+      tap_shift(1'b0, SHIFT_BITS'(random_vector()), BOUNDARY_BITS, out);
+      if (out[BOUNDARY_BITS-1:0] !== pins_now) begin
+        fail($sformatf("SAMPLE captured %h, pins %h, differing at%s", out[BOUNDARY_BITS-1:0], pins_now,
+                       differing(out[BOUNDARY_BITS-1:0], pins_now)));
+      end
       clock_running = 1'b1;
-      expect_core(data_bits(pins_now), "SAMPLE");
+      expect_core(pins_now, "SAMPLE");
+      note($sformatf("SAMPLE %b captured %h with clk held at %0d", OP_SAMPLE, out[BOUNDARY_BITS-1:0], level));
     end
+
+    // PRELOAD the safe values, the other cells at random
+    load_instruction(OP_PRELOAD, "PRELOAD");
+    preload = (random_vector() & ~SAFE_CELLS) | (SAFE_VALUES & SAFE_CELLS);
+    tap_shift(1'b0, SHIFT_BITS'(preload), BOUNDARY_BITS, out);
 
     // under EXTEST the core takes the update stage while Capture-DR still reads the pins
     load_instruction(OP_EXTEST, "EXTEST");
-    expect_core(data_bits(preload), "EXTEST after preload");
+    expect_core(preload, "EXTEST after preload");
+    note($sformatf("PRELOAD %b of %h, taken by the core under EXTEST %b", OP_PRELOAD, preload, OP_EXTEST));
     for (int round = 0; round < 4; round++) begin
-      logic [40:0] next = random_vector();
-      drive_pins(round == 0 ? 41'h0 : round == 1 ? {41{1'b1}} : random_vector());
-      pins_now = pin_vector(1'b0);
-      tap_shift(1'b0, 64'(next), BOUNDARY_BITS, out);
-      if (data_bits(out[40:0]) !== data_bits(pins_now)) begin
-        fail($sformatf("EXTEST captured %010h, pins %010h", data_bits(out[40:0]), data_bits(pins_now)));
+      logic [BOUNDARY_BITS-1:0] next = random_vector();
+      drive_pins(round == 0 ? {BOUNDARY_BITS{1'b0}} : round == 1 ? {BOUNDARY_BITS{1'b1}} : random_vector());
+      pins_now = pin_vector();
+      tap_shift(1'b0, SHIFT_BITS'(next), BOUNDARY_BITS, out);
+      if ((out[BOUNDARY_BITS-1:0] & INPUT_CELLS) !== (pins_now & INPUT_CELLS)) begin
+        fail($sformatf("EXTEST captured %h, pins %h, differing at%s", out[BOUNDARY_BITS-1:0] & INPUT_CELLS,
+                       pins_now & INPUT_CELLS, differing(out[BOUNDARY_BITS-1:0] & INPUT_CELLS, pins_now & INPUT_CELLS)));
       end
-      expect_core(data_bits(next), $sformatf("EXTEST round %0d", round));
+      expect_core(next, $sformatf("EXTEST round %0d", round));
+      note($sformatf("EXTEST captured %h from the pins, core takes %h", out[BOUNDARY_BITS-1:0] & INPUT_CELLS,
+                     next & INPUT_CELLS));
     end
 
     // back to IDCODE, with the cells transparent again
     load_instruction(OP_IDCODE, "IDCODE after EXTEST");
     drive_pins(random_vector());
-    expect_core(data_bits(pin_vector(1'b0)), "after EXTEST");
+    expect_core(pin_vector(), "after EXTEST");
     tap_reset();
     drive_pins(random_vector());
-    expect_core(data_bits(pin_vector(1'b0)), "after Test-Logic-Reset");
+    expect_core(pin_vector(), "after Test-Logic-Reset");
+    note("cells transparent under IDCODE and after Test-Logic-Reset");
 
     if (failures == 0) begin
-      $display("PASS boundary scan: IDCODE %08h, BYPASS, SAMPLE/PRELOAD and EXTEST over 40 event pins and the clock cell",
-               IDCODE);
+      $display("PASS boundary scan: IDCODE %08h, BYPASS under %0d opcodes, SAMPLE/PRELOAD and EXTEST over %0d cells",
+               IDCODE, BYPASS_CODES, BOUNDARY_BITS);
     end
   endtask
 
+  // failing-macro bits of the MBIST register
+  localparam string MACROS [11] = '{"bank 0 buffer 0", "bank 0 buffer 1", "bank 1 buffer 0", "bank 1 buffer 1",
+                                    "bank 2 buffer 0", "bank 2 buffer 1", "bank 3 buffer 0", "bank 3 buffer 1",
+                                    "skew table 0", "skew table 1", "spectrum store"};
+
+  string failing_macros = "";
+
   task automatic test_mbist();
-    logic [63:0] out;
+    logic [SHIFT_BITS-1:0] out;
+    logic [15:0] result;
     int cycles = 0;
     int limit = 30000;
 
@@ -241,26 +257,36 @@ module tap_tb;
       return;
     end
 
+    note($sformatf("READY after %0d cycles", cycles));
     load_instruction(OP_MBIST, "MBIST");
-    tap_shift(1'b0, 64'h1, 16, out);
+    tap_shift(1'b0, SHIFT_BITS'(1), MBIST_BITS, out);
     if (out[15:0] !== 16'h0000) fail($sformatf("BIST register %04h before the first run", out[15:0]));
     cycles = 0;
-    tap_shift(1'b0, 64'h0, 16, out);
+    tap_shift(1'b0, '0, MBIST_BITS, out);
     if (out[15] !== 1'b1) fail($sformatf("BIST register %04h just after the request, BUSY expected", out[15:0]));
+    note($sformatf("MBIST %b requested, register %04h", OP_MBIST, out[15:0]));
 
     while (out[14] !== 1'b1 && cycles < limit) begin
       repeat (500) @(posedge clk);
       cycles += 500;
-      tap_shift(1'b0, 64'h0, 16, out);
+      tap_shift(1'b0, '0, MBIST_BITS, out);
     end
-    if (out[14] !== 1'b1) fail($sformatf("no DONE in %0d cycles, register %04h", cycles, out[15:0]));
-    else if (out[15:0] !== 16'h6000) begin
-      fail($sformatf("BIST register %04h: PASS %b, REFUSED %b, failing macros %011b", out[15:0], out[13], out[12],
-                     out[10:0]));
-    end
-    else begin
-      $display("PASS memory BIST: register %04h (DONE, PASS, no failing macro of 11) within %0d cycles", out[15:0],
-               cycles);
+    result = out[15:0];
+    note($sformatf("MBIST register %04h after %0d cycles", result, cycles));
+    if (result[14] !== 1'b1) begin
+      fail($sformatf("no DONE in %0d cycles, register %04h", cycles, result));
+    end else if (result !== 16'h6000) begin
+      fail($sformatf("BIST register %04h: PASS %b, REFUSED %b, failing macros %011b", result, result[13], result[12],
+                     result[10:0]));
+      foreach (MACROS[macro]) begin
+        if (result[macro] !== 1'b0) begin
+          failing_macros = {failing_macros, failing_macros == "" ? "" : ", ", MACROS[macro]};
+          $display("failing macro: %s (bit %0d is %b)", MACROS[macro], macro, result[macro]);
+        end
+      end
+    end else begin
+      $display("PASS memory BIST: register %04h (DONE, PASS, none of the %0d macros failing) within %0d cycles", result,
+               $size(MACROS), cycles);
     end
   endtask
 
@@ -275,7 +301,8 @@ module tap_tb;
       default: fail($sformatf("no test %s", test_name));
     endcase
     if (failures == 0) $finish;
-    $display("FAIL %s: %0d mismatches", test_name == "mbist" ? "memory BIST" : "boundary scan", failures);
+    $display("FAIL %s: %0d mismatches%s", test_name == "mbist" ? "memory BIST" : "boundary scan", failures,
+             failing_macros == "" ? "" : {", failing ", failing_macros});
     $fatal(1, "TAP test");
   end
 
