@@ -107,6 +107,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make latency` | latency testbench |
 | `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
+| `make tap-runs` | boundary-scan and memory BIST runs on the final netlist from doc/sundial_chip.bsdl, with a stuck-bit BIST run, timed (runs/tap_1.rst) |
+| `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
 
