@@ -17,6 +17,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
+include scripts/pad_list.mk
 
 .DEFAULT_GOAL := place
 
