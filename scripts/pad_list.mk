@@ -40,3 +40,6 @@ check-pad-list-faults: $(PAD_LIST_DIR)/layout.sha256 scripts/pad_list.py tests/c
 	$(call pad_list_fault,pad_list_crossed_bits,layout: lane 0 on the west side is not in the sensor's bond order)
 	$(call pad_list_fault,pad_list_wrong_side,layout: south side carries tdo)
 	@echo "the pad list refused every planted fault"
+
+# the pad list's fault cases run with the other planted faults
+CHECK_FAULTS += check-pad-list-faults

@@ -1,0 +1,132 @@
+Sundial-TGH integration notes
+=============================
+
+Sundial-TGH is one IHP SG13G2 die of 3,115 x 3,115 um with 77 bond pads in
+its pad ring. It takes two photon-event lanes from the SPAD line
+sensor on the sensor's forwarded 100 MHz clock, answers a host over SPI, and
+has an IEEE 1149.1 TAP for boundary scan and memory BIST. This note says
+what the board, the sensor and the tester must give the chip, and which views
+the chip is handed over with. The pins and their behaviour are in the
+interface document, and every pad with its place is in doc/pads.rst.
+
+Supplies
+--------
+
+========  ================  ====================================================
+supply    nominal           pads
+========  ================  ====================================================
+VDD       1.2 V (core)      five, one or two on every side
+VSS       0 V (core)        five, one or two on every side
+IOVDD     3.3 V (pad ring)  three, on the west, south and east sides
+IOVSS     0 V (pad ring)    three, on the west, south and east sides
+========  ================  ====================================================
+
+The timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD,
+with the pad ring from 3.0 V to 3.6 V. At full load the chip draws 85.6 mW at
+the typical corner, of which the eleven SRAMs take 55.8 mW and the pads
+4.1 mW. The static drop on each core rail stays under 0.9% with all ten core
+supply pads bonded (sign-off 6). The core is one power domain. Events, SPI
+and the TAP must stay idle until VDD is up and ``rst_n`` has been low. No
+power-up sequence between VDD and IOVDD has been analysed for this chip.
+
+Clock and resets
+----------------
+
+``clk`` is the sensor's forwarded clock at 100 MHz. It must run during
+``rst_n`` low, because the ``clk`` domain's reset is released through a
+synchronizer, and after ``rst_n`` rises the chip clears both histogram
+buffers (1,024 cycles) before it sets ``READY``. The host should therefore:
+
+#. hold ``rst_n`` and ``trst_n`` low while the supplies come up and ``clk``
+   starts,
+#. release ``rst_n`` (it may rise at any time, since it is synchronized),
+#. poll ``READY`` over SPI before it enables a lane or starts a frame,
+#. release ``trst_n`` or clock ``tms`` high for five ``tck`` cycles before it
+   uses the TAP.
+
+``spi_sclk`` runs at up to 25 MHz and ``tck`` at up to 20 MHz. Both are
+asynchronous to ``clk``.
+
+Board loads and port budgets
+----------------------------
+
+The chip is timed with every input driven as by a 4x buffer and every
+output loaded with 10 pF, except ``spi_miso`` and ``tdo`` at 9.5 pF, which is
+the most that the tri-state pads are characterized for. Budgets count from
+the clock at its pin.
+
+===============  ======  ===============================================  =================
+ports            mode    budget at the pin                                signed off with
+===============  ======  ===============================================  =================
+``ev0_*``,       func    valid from 1.0 ns to 4.5 ns after ``clk`` rises  sign-off 6
+``ev1_*``
+``status[3:0]``  func    valid 8 ns after ``clk`` rises, into 10 pF,      +0.220 ns setup
+                         updated every other cycle
+``spi_*`` in     func    0 to 40% of the SCLK period                      sign-off 6
+``spi_miso``     all     0 to 40% of the SCLK period, into 9.5 pF         sign-off 6
+``tms``, ``tdi`` all     0 to 25% of the TCK period                       sign-off 6
+``tdo``          all     0 to 25% of the TCK period, into 9.5 pF          sign-off 6
+scan pins,       shift   0 to 40% of the 40 ns period each way            +1.858 ns setup
+events, status
+===============  ======  ===============================================  =================
+
+Test
+----
+
+Scan. With ``test_mode`` at 1 every clock gate is open and the resets of the
+``clk`` domain are held off. Four chains of 1,603, 1,603, 1,603 and 1,604
+flops run from ``scan_in[i]`` to ``status[i]`` and shift on ``clk`` at up to
+25 MHz while ``scan_en`` is 1, so a load and unload takes 1,604 cycles, or
+64 us at 25 MHz. A capture cycle runs with ``scan_en`` at 0. The TAP and the
+boundary cells are off the chains.
+
+Boundary scan. The TAP has a 4-bit instruction register with EXTEST
+(``0000``), IDCODE (``0001``, ``0x15D47001``), SAMPLE/PRELOAD (``0010``),
+MBIST (``1000``) and BYPASS (``1111`` and every other code). The boundary
+register has 41 cells, one on each of the 40 event pins and an observe-only
+cell on ``clk``, and is described in the interface document and in the
+BSDL file doc/sundial_chip.bsdl. The boundary-scan simulation of the final
+netlist takes its register order, opcodes and IDCODE from that file
+(runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at 0.
+
+Memory BIST. The tester disables both lanes, shifts a 1 into bit 0 of the
+MBIST register and passes Update-DR. A March C- test then runs on all eleven
+SRAMs in parallel at the ``clk`` rate, after which Capture-DR loads ``DONE``, ``PASS`` and one failure bit
+a macro. On the final netlist the run over all eleven macros reported
+``DONE`` and ``PASS`` within 8,500 cycles, polled every 500 (runs/tap_1.rst).
+The SRAM contents are lost, so the host must reset the ``clk`` domain
+afterwards.
+
+Views
+-----
+
+``make views`` writes these into build/views:
+
+==============================  ===================================================
+file                            use
+==============================  ===================================================
+``sundial_chip.gds``            the sealed and filled layout, for the mask order
+``sundial_chip.lef``            abstract with the pad pins and obstructions, for
+                                package and system floorplanning
+``sundial_chip_CORNER.lib``     timing model at slow, typical and fast, for timing
+                                against the board and the sensor
+``sundial_chip_CORNER.spef``    parasitics of the routed layout at each corner
+``sundial_chip.v``              the final netlist, for gate-level simulation
+``sundial_chip_MODE.sdc``       the constraints of ``func``, ``shift`` and ``bist``
+==============================  ===================================================
+
+The timing models leave out the constraints' path exceptions with
+``-through`` or ``-to``, so they time the status outputs as one-cycle paths.
+A board-level check must give the status ports the same two-cycle
+multicycle path as the chip's own constraints.
+
+Open items
+----------
+
+* Hold is met by +0.065 ns at the fast corner in every mode, and the status
+  outputs lead setup with +0.220 ns at the slow corner.
+* The kit's extra DRC rules and its stricter antenna deck have not been run
+  on the release layout.
+* From a random power-up state of the whole chip, some RTL assertions in the
+  banks and the fitter fire before the first reset, which is why ``rst_n``
+  must be low at power-up as above.
