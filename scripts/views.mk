@@ -1,0 +1,48 @@
+# Hand-off views read back by an integrator's tools, one corner a session
+
+VIEW_CHECK_DIR ?= build/check_views
+VIEW_CHECK_CORNERS := slow typ fast
+VIEW_CHECK_DEF ?= build/final/sundial_chip.def
+SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
+
+# The port paths through the model may differ from sign-off's by at most
+# this, in ns (runs/views_1.rst).
+VIEW_SLACK_TOLERANCE ?= 0.1
+
+VIEW_CHECK_INPUTS := build/views/sundial_chip.lef build/views/sundial_chip.v build/views/sundial_chip_func.sdc \
+                     $(foreach corner,$(VIEW_CHECK_CORNERS),build/views/sundial_chip_$(corner).lib) $(VIEW_CHECK_DEF)
+
+# The check reads the views as they stand and never rebuilds them. Their
+# checksums change only with the views, so that only then it runs again.
+$(VIEW_CHECK_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(VIEW_CHECK_INPUTS); do test -s $$file || { echo "FAIL views: no $$file"; exit 1; }; done
+	@sha256sum $(VIEW_CHECK_INPUTS) $(wildcard $(SIGNOFF_TIMING)/func/*/sta.tsv) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define run_view_check
+	CHECK_CORNER=$(1) VIEW_DIR=$(2) FINAL_DEF=$(3) CHECK_DIR=$(dir $(4)) CHECK_REPORT=$(4) \
+	  SLACK_TOLERANCE=$(VIEW_SLACK_TOLERANCE) BOARD_SDC=scripts/views_board.sdc SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/check_views.tcl > $(basename $(4)).log 2>&1
+endef
+
+# A corner's result stays only when it passes, so that a failed one runs again.
+$(VIEW_CHECK_DIR)/views_%.txt: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc
+	$(call run_view_check,$*,build/views,$(VIEW_CHECK_DEF),$@.new); status=$$?; \
+	  if test -s $@.new; then grep -v "^# " $@.new; else tail -n 20 $(basename $@.new).log; fi; test $$status -eq 0
+	mv $@.new $@
+
+# A copy of the views with one pin moved off its pad must fail on that pin.
+VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
+
+check-views-faults: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc tests/cases/views_pin_moved.sed
+	mkdir -p $(VIEW_FAULT_DIR)
+	cp build/views/sundial_chip.v build/views/sundial_chip_func.sdc build/views/sundial_chip_slow.lib $(VIEW_FAULT_DIR)/
+	sed -f tests/cases/views_pin_moved.sed build/views/sundial_chip.lef > $(VIEW_FAULT_DIR)/sundial_chip.lef
+	! $(call run_view_check,slow,$(VIEW_FAULT_DIR),$(VIEW_CHECK_DEF),$(VIEW_FAULT_DIR)/views_slow.txt)
+	grep "^FAIL pin status\[3\] at (2975.000 1548.000) lies on IO_BOND_pad_spi_sclk" $(VIEW_FAULT_DIR)/views_slow.txt
+	grep "^FAIL bond pad IO_BOND_pad_status_3 has no pin" $(VIEW_FAULT_DIR)/views_slow.txt
+	@echo "view check failed on the moved pin"
+
+.PHONY: check-views check-views-faults
+check-views: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEW_CHECK_DIR)/views_$(corner).txt)
