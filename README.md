@@ -104,6 +104,7 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make eco` | the ECO step on the routed layout, build/eco |
 | `make gds` | routed chip after the ECO step, build/final/sundial_chip.gds |
 | `make views` | hand-off views in build/views |
+| `make check-views` | the hand-off views read back at each corner and their port slacks held to sign-off (runs/views_1.rst) |
 | `make latency` | latency testbench |
 | `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
