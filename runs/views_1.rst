@@ -24,8 +24,9 @@ pins. Three things are added around the model:
 
 * The clocks are propagated, so that the model's own clock tree paths
   (2.22 ns rise at slow on ``clk``) are added at the chip's clock pins.
-* The model's arcs were written under the chip's 5% derate, so the
-  instance is taken out of the board's derate to avoid counting it twice.
+* The model was written in a session with the chip's 5% derate loaded, so
+  the instance is taken out of the board's derate to avoid counting it
+  twice. Left in, it moves status setup at slow by a further 0.45 ns.
 * ``write_timing_model`` leaves out exceptions with ``-through`` or ``-to``
   (tools/README.rst, Hand-off views), and the model holds no status
   registers for the SDC's ``-from`` to name. The status ports therefore get

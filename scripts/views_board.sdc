@@ -3,7 +3,7 @@
 # The board clocks arrive at the chip's pins and the model adds its own tree.
 set_propagated_clock [all_clocks]
 
-# The model's arcs already carry the chip's 5% of variation, so the chip
+# The model was written with the chip's 5% derate loaded, so the chip
 # instance is taken out of the derate to avoid counting it twice.
 set_timing_derate -early -cell_delay 1.0 [get_cells chip]
 set_timing_derate -late -cell_delay 1.0 [get_cells chip]
