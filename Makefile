@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
 include scripts/pad_list.mk
+include scripts/views.mk
 
 .DEFAULT_GOAL := place
 
