@@ -34,40 +34,17 @@ proc scene_of {mode corner} {
 }
 
 # extraction
-# The via resistances and the capacitance scale of each corner (1.12 slow,
-# 0.88 fast) are those of sign-off's extraction. The bond pads' 70 um pin
-# squares read as about 1.6 pF on every pad net, which sign-off does not
-# see, so the nets of the ports are left out of the SPEF and keep their pin
-# loads only. The pins stay in the layout.
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 sg13g2
-set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source flow/extract.tcl
 
 proc extract_wires {stage} {
-  extract_parasitics -ext_model_file $::rc_rules
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 0} {
-      lappend nets [$net getName]
-    }
+  extract_signoff_wires
+  foreach corner {slow fast} {
+    set spef $::report_dir/${stage}_$corner.spef
+    write_signoff_spef $spef $corner
+    read_spef -corner $corner $spef
+    read_spef -name wires_$corner $spef
+    file delete $spef
   }
-  set spef $::report_dir/${stage}.spef
-  write_spef -nets $nets $spef
-  set file [open $spef]
-  set text [read $file]
-  close $file
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::report_dir/${stage}_$corner.spef
-    set file [open $scaled w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $file
-    read_spef -corner $corner $scaled
-    read_spef -name wires_$corner $scaled
-    file delete $scaled
-  }
-  file delete $spef
 }
 
 # Pad cells drive the board's 10 pF beyond their own Liberty limits, and

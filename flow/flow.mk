@@ -102,7 +102,7 @@ build/route/sundial_chip.v: build/route/sundial_chip.def
 # and netlist on unchanged.
 BIST_SDC ?= constraints/bist.sdc
 
-build/eco/inputs.sha256: build/route/sundial_chip.def build/route/sundial_chip.v $(LAYOUT_SETUP) $(SHIFT_SDC) $(BIST_SDC) flow/eco.tcl FORCE
+build/eco/inputs.sha256: build/route/sundial_chip.def build/route/sundial_chip.v $(LAYOUT_SETUP) $(SHIFT_SDC) $(BIST_SDC) flow/eco.tcl flow/extract.tcl FORCE
 	$(input_sums)
 
 build/eco/sundial_chip.def: build/eco/inputs.sha256
@@ -177,7 +177,7 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),build/views/sundial_chip_$(corner
               $(foreach mode,func shift bist,build/views/sundial_chip_$(mode).sdc)
 
 define view_rule
-build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl flow/views_read.tcl constraints/func.sdc
+build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl flow/views_read.tcl flow/extract.tcl constraints/func.sdc
 	mkdir -p $$(@D)
 	VIEW_CORNER=$(1) VIEW_DIR=$$(@D) VIEW_DEF=build/final/sundial_chip.def VIEW_SDC=constraints/func.sdc \
 	  $(PNR) -exit -no_init -threads 4 flow/views.tcl > $$(@D)/views_$(1).log 2>&1 \

@@ -16,10 +16,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out_dir/sundial_chip_$corner.spef
+# parasitics, as sign-off extracts them
+source flow/extract.tcl
+extract_signoff_wires
+write_signoff_spef $out_dir/sundial_chip_$corner.spef $corner
 read_spef $out_dir/sundial_chip_$corner.spef
 
 # timing model

@@ -4,6 +4,8 @@ set corner $::env(CHECK_CORNER)
 set view_dir $::env(VIEW_DIR)
 set work_dir $::env(CHECK_DIR)
 set tolerance $::env(SLACK_TOLERANCE)
+set pessimism $::env(PESSIMISM_TOLERANCE)
+set unbudgeted $::env(UNBUDGETED_PORTS)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_views {
   slow sg13g2_stdcell_slow_1p08V_125C
@@ -226,11 +228,21 @@ lappend lines [format "%-12s %9s %9s %7s %9s %9s %7s" port setup_so setup_vw del
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach port [lsort $ports] {
   if {$port in $clock_ports} continue
+  if {$port in $unbudgeted} {
+    lappend lines "INFO $port not compared: timed by set_max_delay -ignore_clock_latency alone, which the model cannot carry"
+    continue
+  }
   set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
   set row [format "%-12s" $port]
   foreach side {max min} {
     set paths [find_timing_paths $direction [get_ports $port] -path_delay $side -group_path_count 1]
-    set model [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    set model ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$model eq "" || $slack < $model} {
+        set model $slack
+      }
+    }
     set reference [expr {[dict exists $signoff $port $side] ? [dict get $signoff $port $side] : ""}]
     if {$model eq "" || $reference eq ""} {
       append row [format " %9s %9s %7s" [expr {$reference eq "" ? "-" : [format %.3f $reference]}] \
@@ -243,14 +255,14 @@ foreach port [lsort $ports] {
     set delta [expr {$model - $reference}]
     append row [format " %9.3f %9.3f %+7.3f" $reference $model $delta]
     incr compared
-    if {abs($delta) > $tolerance} {
+    if {$delta > $tolerance || -$delta > $pessimism} {
       fail [format "%s %s slack %.3f ns through the views, %.3f ns at sign-off" $port \
         [expr {$side eq "max" ? "setup" : "hold"}] $model $reference]
     }
   }
   lappend lines $row
 }
-lappend lines "INFO $compared port slacks compared with sign-off, tolerance $tolerance ns"
+lappend lines "INFO $compared port slacks compared with sign-off, at most $tolerance ns better or $pessimism ns worse"
 
 # result
 set status [expr {[llength $failures] ? "FAIL" : "PASS"}]

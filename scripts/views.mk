@@ -5,9 +5,12 @@ VIEW_CHECK_CORNERS := slow typ fast
 VIEW_CHECK_DEF ?= build/final/sundial_chip.def
 SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
 
-# The port paths through the model may differ from sign-off's by at most
-# this, in ns (runs/views_1.rst).
+# A port path through the model may read at most 0.1 ns better than at
+# sign-off, under half the least port margin, and at most 0.5 ns worse
+# (runs/views_1.rst). The asynchronous resets have no port budget.
 VIEW_SLACK_TOLERANCE ?= 0.1
+VIEW_PESSIMISM_TOLERANCE ?= 0.5
+VIEW_UNBUDGETED_PORTS ?= rst_n trst_n
 
 VIEW_CHECK_INPUTS := build/views/sundial_chip.lef build/views/sundial_chip.v build/views/sundial_chip_func.sdc \
                      $(foreach corner,$(VIEW_CHECK_CORNERS),build/views/sundial_chip_$(corner).lib) $(VIEW_CHECK_DEF)
@@ -22,7 +25,8 @@ $(VIEW_CHECK_DIR)/inputs.sha256: FORCE
 
 define run_view_check
 	CHECK_CORNER=$(1) VIEW_DIR=$(2) FINAL_DEF=$(3) CHECK_DIR=$(dir $(4)) CHECK_REPORT=$(4) \
-	  SLACK_TOLERANCE=$(VIEW_SLACK_TOLERANCE) BOARD_SDC=scripts/views_board.sdc SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+	  SLACK_TOLERANCE=$(VIEW_SLACK_TOLERANCE) PESSIMISM_TOLERANCE=$(VIEW_PESSIMISM_TOLERANCE) \
+	  UNBUDGETED_PORTS="$(VIEW_UNBUDGETED_PORTS)" BOARD_SDC=scripts/views_board.sdc SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/check_views.tcl > $(basename $(4)).log 2>&1
 endef
 

@@ -3,11 +3,6 @@
 # The board clocks arrive at the chip's pins and the model adds its own tree.
 set_propagated_clock [all_clocks]
 
-# The model was written with the chip's 5% derate loaded, so the chip
-# instance is taken out of the derate to avoid counting it twice.
-set_timing_derate -early -cell_delay 1.0 [get_cells chip]
-set_timing_derate -late -cell_delay 1.0 [get_cells chip]
-
 # The model leaves out exceptions with -through or -to, and the status
 # registers are inside it, so their two-cycle path is set from the clock.
 set_multicycle_path -setup 2 -from [get_clocks clk] -to [get_ports status*]
