@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/random_start.mk
+include scripts/reports.mk
 
 .DEFAULT_GOAL := place
 

@@ -1,0 +1,48 @@
+# Power report of the final layout, for the hand-off
+
+REPORT_DIR := $(CHECK_DIR)/reports
+
+# Power of the three bench windows. It reuses the power check's activity and
+# reads the hand-off SPEF at the typical corner, which is what the sign-off
+# reads too. The power check itself extracts in the router, and that gives
+# about half the switching power (runs/power_4.rst).
+REPORT_SPEF ?= build/views/sundial_chip_typ.spef
+
+$(REPORT_DIR)/spef.stamp: FORCE
+	@mkdir -p $(@D)
+	@test -s $(REPORT_SPEF) || { echo "FAIL power report: no SPEF $(REPORT_SPEF), run make views"; exit 1; }
+	@ls -l --time-style=full-iso $(REPORT_SPEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REPORT_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp $(REPORT_DIR)/spef.stamp scripts/power.tcl flow/views_read.tcl constraints/func.sdc
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(REPORT_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
+	  $(OPENROAD) -exit -no_init -threads 4 scripts/power.tcl > $(REPORT_DIR)/power_$*.log 2>&1 \
+	  || { tail -n 20 $(REPORT_DIR)/power_$*.log; exit 1; }
+	mv $@.new $@
+
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+
+doc/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).rpt) scripts/power_report.py scripts/power_ratios.py FORCE
+	@test -s $(SIGNOFF_REPORT) || { echo "FAIL power report: no $(SIGNOFF_REPORT), run make signoff"; exit 1; }
+	python3 -B scripts/power_report.py --full $(REPORT_DIR)/workload.rpt $(POWER_DIR)/bench_workload.log $(window_workload) \
+	  --idle $(REPORT_DIR)/idle.rpt $(POWER_DIR)/bench_idle.log $(window_idle) \
+	  --partial $(REPORT_DIR)/partial.rpt $(POWER_DIR)/bench_partial.log $(window_partial) \
+	  --signoff $(SIGNOFF_REPORT) --output $@
+
+.PHONY: power-report power-report-fault
+power-report: doc/power_report.rst
+
+# The idle report is a core with its clock left running ungated, and a
+# partial report without its clock row must fail too rather than be skipped.
+power-report-fault: tests/cases/power_full.rpt tests/cases/power_idle_high.rpt tests/cases/power_no_clock.rpt scripts/power_report.py
+	mkdir -p $(FAULT_DIR)
+	! python3 -B scripts/power_report.py --full tests/cases/power_full.rpt tests/cases/power_bench.log $(window_workload) \
+	  --idle tests/cases/power_idle_high.rpt tests/cases/power_bench.log $(window_idle) \
+	  --partial tests/cases/power_full.rpt tests/cases/power_bench.log $(window_partial) \
+	  --output $(FAULT_DIR)/power_report.rst > $(FAULT_DIR)/power_report.txt
+	$(call expect_fail,$(FAULT_DIR)/power_report.txt,power report idle/full)
+	! python3 -B scripts/power_report.py --full tests/cases/power_full.rpt tests/cases/power_bench.log $(window_workload) \
+	  --idle tests/cases/power_full.rpt tests/cases/power_bench.log $(window_idle) \
+	  --partial tests/cases/power_no_clock.rpt tests/cases/power_bench.log $(window_partial) \
+	  --output $(FAULT_DIR)/power_report.rst > $(FAULT_DIR)/power_report.txt
+	$(call expect_fail,$(FAULT_DIR)/power_report.txt,power report: tests/cases/power_no_clock.rpt)
