@@ -1,4 +1,4 @@
-# Power report of the final layout, for the hand-off
+# Power and IR reports of the final layout, for the hand-off
 
 REPORT_DIR := $(CHECK_DIR)/reports
 
@@ -29,8 +29,20 @@ doc/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).r
 	  --partial $(REPORT_DIR)/partial.rpt $(POWER_DIR)/bench_partial.log $(window_partial) \
 	  --signoff $(SIGNOFF_REPORT) --output $@
 
-.PHONY: power-report power-report-fault
+# IR drop from the sign-off's own output, so this runs after make signoff.
+# Missing files fail here on purpose, since make would otherwise keep an old table.
+IR_DIR := build/signoff/$(DESIGN)/ir
+IR_FILES := $(foreach rail,VDD VSS,$(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).current.csv)
+
+doc/ir_report.rst: scripts/ir_report.py FORCE
+	@for file in $(IR_FILES) $(SIGNOFF_REPORT) $(CHECK_DEF); do \
+	  test -s $$file || { echo "FAIL ir report: no $$file, run make signoff"; exit 1; }; \
+	done
+	python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir $(IR_DIR) --report $(SIGNOFF_REPORT) --table $@ --pictures doc
+
+.PHONY: power-report ir-report power-report-fault ir-report-fault
 power-report: doc/power_report.rst
+ir-report: doc/ir_report.rst
 
 # The idle report is a core with its clock left running ungated, and a
 # partial report without its clock row must fail too rather than be skipped.
@@ -46,3 +58,13 @@ power-report-fault: tests/cases/power_full.rpt tests/cases/power_idle_high.rpt t
 	  --partial tests/cases/power_no_clock.rpt tests/cases/power_bench.log $(window_partial) \
 	  --output $(FAULT_DIR)/power_report.rst > $(FAULT_DIR)/power_report.txt
 	$(call expect_fail,$(FAULT_DIR)/power_report.txt,power report: tests/cases/power_no_clock.rpt)
+
+# A VDD rail with 2.5% drop at one cell, on the real layout's pins and currents
+ir-report-fault: tests/cases/ir_drop_high/VDD.voltage.csv scripts/ir_report.py
+	mkdir -p $(FAULT_DIR)
+	! python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir tests/cases/ir_drop_high --report $(SIGNOFF_REPORT) \
+	  --table $(FAULT_DIR)/ir_report.rst > $(FAULT_DIR)/ir_report.txt
+	$(call expect_fail,$(FAULT_DIR)/ir_report.txt,ir VDD)
+	! python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir $(FAULT_DIR)/no_such_folder --report $(SIGNOFF_REPORT) \
+	  --table $(FAULT_DIR)/ir_report.rst > $(FAULT_DIR)/ir_report.txt
+	$(call expect_fail,$(FAULT_DIR)/ir_report.txt,ir report)
