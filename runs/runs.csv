@@ -29,3 +29,5 @@ signoff_5,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
 signoff_6,sign-off,0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
 checks_3,own checks,,,,,,747411,53.5,runs/signoff_5.rst
 signoff_7,sign-off (clean clone),0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
+power_4,power report,,,,,,,,runs/power_4.rst
+ir_1,IR report,,,,,,,,runs/ir_1.rst

@@ -107,6 +107,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make latency` | latency testbench |
 | `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
+| `make power-report` | power at idle, partial and full load with the limits, doc/power_report.rst |
+| `make ir-report` | static IR drop and pad currents from the sign-off's output, doc/ir_report.rst and the drop maps |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
 
