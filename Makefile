@@ -19,6 +19,7 @@ include scripts/random_start.mk
 include scripts/tap.mk
 include scripts/pad_list.mk
 include scripts/views.mk
+include scripts/reports.mk
 
 .DEFAULT_GOAL := place
 

@@ -111,6 +111,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
 | `make tap-runs` | boundary-scan and memory BIST runs on the final netlist from doc/sundial_chip.bsdl, with a stuck-bit BIST run, timed (runs/tap_1.rst) |
 | `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
+| `make power-report` | power at idle, partial and full load with the limits, doc/power_report.rst |
+| `make ir-report` | static IR drop and pad currents from the sign-off's output, doc/ir_report.rst and the drop maps |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
 
