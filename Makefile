@@ -20,6 +20,7 @@ include scripts/tap.mk
 include scripts/pad_list.mk
 include scripts/views.mk
 include scripts/reports.mk
+include scripts/drc_extra.mk
 
 .DEFAULT_GOAL := place
 

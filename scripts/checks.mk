@@ -78,7 +78,10 @@ check-mbist: $(CHECK_DIR)/mbist.log
 # with the activity dumped over that window, which sta then reads.
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 CHECK_DEF ?= $(firstword $(wildcard build/final/sundial_chip.def build/route/sundial_chip.def) build/place/sundial_chip.def)
-CHECK_SPEF ?= $(wildcard build/final/sundial_chip.spef)
+# The typical hand-off SPEF is extracted as sign-off extracts. Without it
+# the power script extracts the routed layout itself, which read about half
+# the switching power (runs/power_4.rst).
+CHECK_SPEF ?= $(wildcard build/views/sundial_chip_typ.spef)
 POWER_DIR := $(CHECK_DIR)/power
 window_workload := full_load_start_ns full_load_end_ns
 window_idle := idle_start_ns idle_end_ns
