@@ -21,6 +21,7 @@ include scripts/pad_list.mk
 include scripts/views.mk
 include scripts/reports.mk
 include scripts/drc_extra.mk
+include scripts/antenna_strict.mk
 
 .DEFAULT_GOAL := place
 
