@@ -79,7 +79,7 @@ check-mbist: $(CHECK_DIR)/mbist.log
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 CHECK_DEF ?= $(firstword $(wildcard build/final/sundial_chip.def build/route/sundial_chip.def) build/place/sundial_chip.def)
 # The typical hand-off SPEF is extracted as sign-off extracts. Without it
-# the power script extracts the routed layout itself, which read about half
+# the power script extracts the routed layout itself, which read 60% of
 # the switching power (runs/power_4.rst).
 CHECK_SPEF ?= $(wildcard build/views/sundial_chip_typ.spef)
 POWER_DIR := $(CHECK_DIR)/power

@@ -4,8 +4,8 @@ REPORT_DIR := $(CHECK_DIR)/reports
 
 # Power of the three bench windows. It reuses the power check's activity and
 # reads the hand-off SPEF at the typical corner, which is what the sign-off
-# reads too. The power check itself extracts in the router, and that gives
-# about half the switching power (runs/power_4.rst).
+# reads too. Without it the power script extracts in the router, and that
+# gives 60% of the switching power (runs/power_4.rst).
 REPORT_SPEF ?= build/views/sundial_chip_typ.spef
 
 $(REPORT_DIR)/spef.stamp: FORCE
