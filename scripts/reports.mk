@@ -68,3 +68,19 @@ ir-report-fault: tests/cases/ir_drop_high/VDD.voltage.csv scripts/ir_report.py
 	! python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir $(FAULT_DIR)/no_such_folder --report $(SIGNOFF_REPORT) \
 	  --table $(FAULT_DIR)/ir_report.rst > $(FAULT_DIR)/ir_report.txt
 	$(call expect_fail,$(FAULT_DIR)/ir_report.txt,ir report)
+
+# Cell and layer counts of the final GDS for the release record.
+KIT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: gds-summary gds-summary-fault
+gds-summary: scripts/gds_summary.py
+	@test -s build/final/$(DESIGN).gds || { echo "FAIL gds summary: no build/final/$(DESIGN).gds, run make gds"; exit 1; }
+	$(PYTHON_EXE) -B scripts/gds_summary.py build/final/$(DESIGN).gds --lyp $(KIT_LYP)
+
+# A GDS with a layer that the kit does not name must fail.
+gds-summary-fault: scripts/gds_summary.py
+	@mkdir -p build/checks/faults
+	$(PYTHON_EXE) -c 'import klayout.db as k; l = k.Layout(); c = l.create_cell("odd"); \
+	  c.shapes(l.layer(255, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("build/checks/faults/odd_layer.gds")'
+	! $(PYTHON_EXE) -B scripts/gds_summary.py build/checks/faults/odd_layer.gds --lyp $(KIT_LYP)
+	@echo "gds summary failed on the unnamed layer"
