@@ -3,22 +3,20 @@
 RANDOM_START_DIR ?= build/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 
-# The register file and the synchronizer of its hard reset start random and
-# every other register starts at 0, so that a run shows the register file's
-# own assertions before the first reset.
-RANDOM_START_PARTS := sd_regfile power_up_tb.dut.u_core.u_clkrst.u_hard_reset
+# Every register of the chip starts random, the synchronizers' included.
+RANDOM_START_PARTS := power_up_tb.dut
 RANDOM_START_SIM := sh tools/hooks/random_start_sim.sh $(SIM)
 
 $(RANDOM_START_DIR)/files.f: $(RTL_FILES) tb/power_up_tb.sv FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(CELL_MODELS) $(RTL_FILES) tb/power_up_tb.sv > $@
 
-# The top-level testbench with the gate units starting random. Its resets and
-# tap runs write the skew tables long after the first reset, at the first
+# The top-level testbench's resets and tap runs with the whole chip starting
+# random. They write the skew tables long after the first reset, at the first
 # edges that the lane clocks take after it.
 RANDOM_START_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 RANDOM_START_BENCH_TESTS := resets tap
-RANDOM_START_BENCH_PARTS := sd_gate_unit
+RANDOM_START_BENCH_PARTS := sundial_tb.dut
 
 $(RANDOM_START_DIR)/bench.f: $(RTL_FILES) $(RANDOM_START_BENCH_FILES) FORCE
 	@mkdir -p $(@D)
@@ -49,3 +47,4 @@ random-start: $(RANDOM_START_DIR)/files.f $(RANDOM_START_DIR)/bench.f tools/hook
 	done; \
 	echo "$$failed of $$(( $(words $(RANDOM_START_SEEDS)) * $(words x $(RANDOM_START_BENCH_TESTS)) )) random starts failed"; \
 	test $$failed -eq 0
+
