@@ -167,11 +167,20 @@ module sd_fitter #(
   // The clock also runs in the done cycle, because done needs one more edge to fall.
   assign clock_request = start | running | done;
 
+  // Checks start at the first falling edge of rst_n, where the simulator
+  // clears the registers, so that no power-up value is judged. Synthesis drops
+  // the flag, which only assertions read.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // no start while running
   property start_when_idle;
-    @(posedge clk) disable iff (!rst_n) start |-> ~running;
+    @(posedge clk) disable iff (!rst_n) reset_seen && rst_n && start |-> ~running;
   endproperty
 
-  assert property (start_when_idle);
+  check_start_when_idle: assert property (start_when_idle);
 
 endmodule

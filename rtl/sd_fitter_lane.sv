@@ -388,18 +388,27 @@ module sd_fitter_lane #(
   // lane clock, open from the start until the last word has left the queue
   assign clock_request = start | active | pipeline_busy | result_valid;
 
+  // Checks start at the first falling edge of rst_n, where the simulator
+  // clears the registers, so that no power-up value is judged. Synthesis drops
+  // the flag, which only assertions read.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // drain data on time
   property read_answered;
-    @(posedge clk) disable iff (!rst_n) (wait2_valid & ~wait2_zero) |-> drain_data_valid[wait2_bank];
+    @(posedge clk) disable iff (!rst_n) reset_seen && rst_n && (wait2_valid & ~wait2_zero) |-> drain_data_valid[wait2_bank];
   endproperty
 
-  assert property (read_answered);
+  check_read_answered: assert property (read_answered);
 
   // queue never overflows
   property queue_bounded;
-    @(posedge clk) disable iff (!rst_n) outstanding <= 2'(QUEUE_DEPTH);
+    @(posedge clk) disable iff (!rst_n) reset_seen && rst_n |-> outstanding <= 2'(QUEUE_DEPTH);
   endproperty
 
-  assert property (queue_bounded);
+  check_queue_bounded: assert property (queue_bounded);
 
 endmodule

@@ -268,11 +268,20 @@ module sd_frame_ctrl (
     end
   end
 
+  // Checks start at the first falling edge of rst_n, where the simulator
+  // clears the registers, so that no power-up value is judged. Synthesis drops
+  // the flag, which only assertions read.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // hazards
   swap_never_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
     swap |-> !drain_busy && !fit_busy);
 
   done_only_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
-    fit_done |-> drain_busy);
+    reset_seen && rst_n && fit_done |-> drain_busy);
 
 endmodule

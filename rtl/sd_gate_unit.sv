@@ -228,10 +228,19 @@ module sd_gate_unit (
   one_port_user: assert property (@(posedge clk_free) disable iff (!rst_n)
     $past(rst_n) && in_valid |-> !table_request);
 
+  // BIST_EN is judged only between two samples that follow the first falling
+  // edge of rst_n and both read it high. At the edge that releases the reset
+  // the disable already sees rst_n high, while the sample is from the reset.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // The datasheet allows BIST_EN to change only with both ports idle in the
   // cycle before and the cycle after the change.
   bist_enable_idle: assert property (@(posedge clk_free) disable iff (!rst_n)
-    $past(rst_n) && (bist_enable != $past(bist_enable)) |->
+    $past(reset_seen) && $past(rst_n) && rst_n && (bist_enable != $past(bist_enable)) |->
     !ram_read && !ram_write && !bist_memory_enable && !$past(ram_read) && !$past(ram_write)
     && !$past(bist_memory_enable));
 

@@ -385,6 +385,15 @@ module sd_hist_bank (
                       || newer_valid || older_valid || clearing || drain_valid
                       || drain_pending || drain_data_valid || bist_run || bist_hold;
 
+  // Checks start at the first falling edge of rst_n, where the simulator
+  // clears the registers, so that no power-up value is judged. Synthesis drops
+  // the flag, which only assertions read.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // A word read while port A writes it is stale, so its data must come from
   // the bypass. The drain and the increment never share a buffer.
   for (genvar b = 0; b < 2; b++) begin : g_check
@@ -409,11 +418,11 @@ module sd_hist_bank (
     end
 
     read_write_collision : assert property (@(posedge clk) disable iff (!rst_n)
-      !(stale_data && data_used));
+      reset_seen && rst_n |-> !(stale_data && data_used));
     drain_meets_event : assert property (@(posedge clk) disable iff (!rst_n)
-      !(event_read[b] && drain_read[b]));
+      reset_seen && rst_n |-> !(event_read[b] && drain_read[b]));
     increment_meets_clear : assert property (@(posedge clk) disable iff (!rst_n)
-      !(clear_active && clear_target[b] && (increment_write[b] || drain_write[b] || drain_read[b])));
+      reset_seen && rst_n |-> !(clear_active && clear_target[b] && (increment_write[b] || drain_write[b] || drain_read[b])));
   end
 
 endmodule

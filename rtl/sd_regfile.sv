@@ -570,7 +570,21 @@ module sd_regfile (
   one_take_per_toggle: assert property (@(posedge clk) disable iff (!hard_rst_n)
     take |=> !take);
 
+  // The pending flags are cleared by rst_n and the held command by hard_rst_n,
+  // so this check starts once both have fallen. The simulator clears the
+  // registers at those falling edges. Synthesis drops the flags.
+  logic reset_seen = 1'b0;
+  logic hard_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  always @(negedge hard_rst_n) begin
+    hard_reset_seen <= 1'b1;
+  end
+
   no_command_while_pending: assert property (@(posedge clk) disable iff (!rst_n)
-    take |-> !table_read_pending && !spectrum_read_pending);
+    reset_seen && hard_reset_seen && rst_n && take |-> !table_read_pending && !spectrum_read_pending);
 
 endmodule

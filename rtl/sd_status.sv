@@ -33,7 +33,17 @@ module sd_status (
 
   assign status = test_mode ? scan_out : status_q;
 
+  // Checks start at the first falling edge of hard_rst_n, where the simulator
+  // clears the registers, so that no power-up value is judged. Synthesis drops
+  // the flag, which only assertions read.
+  logic reset_seen = 1'b0;
+
+  always @(negedge hard_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   // two-cycle status path
-  assert property (@(posedge clk) disable iff (!hard_rst_n) !phase_q |=> $stable(status_q));
+  status_two_cycle: assert property (@(posedge clk) disable iff (!hard_rst_n)
+    reset_seen && hard_rst_n && !phase_q |=> $stable(status_q));
 
 endmodule
