@@ -48,3 +48,46 @@ random-start: $(RANDOM_START_DIR)/files.f $(RANDOM_START_DIR)/bench.f tools/hook
 	echo "$$failed of $$(( $(words $(RANDOM_START_SEEDS)) * $(words x $(RANDOM_START_BENCH_TESTS)) )) random starts failed"; \
 	test $$failed -eq 0
 
+# Planted faults for the assertions that wait for the first reset. Each sed
+# edits a copy of one RTL file, and the whole chip starts random. A case
+# passes only when its run fails on the named assertion after that reset.
+# Fields: sed case, edited module, testbench, test, assertion.
+RANDOM_START_FAULT_DIR := $(RANDOM_START_DIR)/faults
+RANDOM_START_FAULTS := \
+  assert_status_every_edge,sd_status,power_up_tb,-,status_two_cycle \
+  assert_spectrum_read_stuck,sd_regfile,sundial_tb,frames,no_command_while_pending \
+  assert_drain_not_flagged,sd_frame_ctrl,sundial_tb,frames,done_only_while_draining \
+  assert_fitter_stays_running,sd_fitter,sundial_tb,frames,check_start_when_idle \
+  assert_lane_queue_reset,sd_fitter_lane,sundial_tb,frames,check_queue_bounded \
+  assert_lane_wait_short,sd_fitter_lane,sundial_tb,frames,check_read_answered \
+  assert_bank_no_bypass,sd_hist_bank,sundial_tb,samebin,read_write_collision \
+  assert_bank_drain_active,sd_hist_bank,sundial_tb,frames,drain_meets_event \
+  assert_bank_ready_in_clear,sd_hist_bank,sundial_tb,samebin,increment_meets_clear \
+  assert_bist_enable_early,sd_mbist_engine,sundial_tb,tap,bist_enable_idle
+
+.PHONY: random-start-faults
+
+random-start-faults: $(RTL_FILES) tb/power_up_tb.sv $(RANDOM_START_BENCH_FILES) tools/hooks/random_start_sim.sh
+	@missed=0; \
+	for fault in $(RANDOM_START_FAULTS); do \
+	  set -- $$(echo $$fault | tr ',' ' '); \
+	  dir=$(RANDOM_START_FAULT_DIR)/$$1; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $$dir/rtl/; \
+	  sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
+	  if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
+	  fi; \
+	  if [ $$3 = power_up_tb ]; then bench="tb/power_up_tb.sv"; args=""; \
+	  else bench="$(RANDOM_START_BENCH_FILES)"; args="+test=$$4 +seed=1"; fi; \
+	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $$bench > $$dir/files.f; \
+	  if $(RANDOM_START_SIM) $$3 $$dir/files.f 1 $$dir/run.log $$3.dut $$args > /dev/null; then \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the run passed"; \
+	  elif grep -q "\.$$5\b\|$$5\.\|$$5 " $$dir/run.log; then \
+	    echo "CAUGHT $$1 by $$5"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the run failed, but not on $$5, log $$dir/run.log"; \
+	  fi; \
+	done; \
+	echo "$$missed of $(words $(RANDOM_START_FAULTS)) planted faults went uncaught"; \
+	test $$missed -eq 0
