@@ -328,5 +328,9 @@ because the power breakdown found 58 BIST clock gates hanging on the
 free-running tree (runs/power_3.rst), and the register file's assertion
 ``response_stable_until_read`` got a guard that holds before the first
 reset, because a run from a random start state failed on it, as did the
-gate units' two macro rules, which now sample on the free-running clock
-(doc/verification.rst). Neither assertion change alters the logic.
+gate units' two macro rules, which now sample on the free-running clock.
+Later the assertions of the banks, the fitter and its lanes, the frame
+control, the status pins and ``no_command_while_pending`` came to wait for
+the first falling edge of their reset, because a random start of the whole
+chip failed on them before that reset (doc/verification.rst). None of these
+assertion changes alters the logic.

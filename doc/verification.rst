@@ -174,11 +174,11 @@ The top-level testbench holds both resets low from time zero, so the first
 clock edge already finds the chip in reset. ``power_up_tb`` covers the other
 order. The clock runs for eight edges before ``rst_n`` and ``trst_n`` fall,
 the resets are released six edges later, and two SPI reads of ``ID`` and
-``CTRL`` follow. ``make random-start`` runs it for eight seeds, with the
-register file and the synchronizer of its hard reset starting from random
-register values and every other register from 0. For the same eight seeds it
-also runs the top-level testbench's resets and tap runs with the gate units
-starting random. A run fails on any assertion, error or wrong read word.
+``CTRL`` follow. ``make random-start`` runs it for eight seeds, with every
+register of the chip starting from a random value, the reset synchronizers
+included. For the same eight seeds it also runs the top-level testbench's
+resets and tap runs from a random start of the whole chip. A run fails on any
+assertion, error or wrong read word.
 
 The power-up run showed a wrong guard on ``response_stable_until_read``, which checks
 that the register file's response register changes only after a read. It was
@@ -219,6 +219,69 @@ and pass after it. Every top-level run now passes from a random start of the
 whole chip (eight seeds for resets and tap, three for the others). An engine
 changed to drop BIST_EN right after its last access still fails the resets
 and tap runs, at the same edge as before.
+
+With the whole chip starting random, the power-up run failed for 6 of the 8
+seeds, and for 37 of 64 in a longer sweep, always before ``rst_n`` falls at
+78 ns. The first failures are listed below (times are clock edges).
+
+=============================  ====  =======  ==========================================
+assertion                      seed  time     sampled values
+=============================  ====  =======  ==========================================
+``read_write_collision``       3     5 ns     ``stale_data`` 1, ``data_used`` 1
+``increment_meets_clear``      3     5 ns     clear of both buffers beside an increment
+``start_when_idle``            3     5 ns     ``start`` 1, ``running`` 1
+``queue_bounded``              3     5 ns     ``outstanding`` 3 for a depth of 2
+``no_command_while_pending``   4     5 ns     ``take`` 1, ``spectrum_read_pending`` 1
+``read_answered``              4     25 ns    lane 3 waiting, no drain data
+status two-cycle rule          7     15 ns    ``status_q`` 0011, then 0000
+``done_only_while_draining``   9     5 ns     ``fit_done`` 1, ``drain_busy`` 0
+``bist_enable_idle``           21    15 ns    BIST_EN 1, then 0, beside a BIST access
+``drain_meets_event``          252   5 ns     drain and event read on one buffer
+=============================  ====  =======  ==========================================
+
+None of these states can be reached from a reset (the lane's count is two bits
+wide but never passes 2), and the RTL behaves as designed in each case. The
+guards were wrong in three ways. Before the first reset a synchronizer can
+start at 1, so ``rst_n`` reads high and the disable never acts. A synchronizer
+that starts at 0 gives a reset without a falling edge, so the simulator clears
+the registers only at the first clock edge, and the same edge already
+releases the reset. ``disable iff`` reads the reset as it is after that edge,
+high, while the assertion samples the values from before it (seeds 3 and 7).
+In seed 21 the gate unit's rule saw ``rst_n`` high at 5 ns, from the start
+state, and compared BIST_EN across a one-cycle reset pulse that its
+``$past(rst_n)`` term could not see.
+
+We changed only the properties. Each of these modules holds a flag that the
+falling edge of its reset sets, and that is declared with a start value of 0,
+which a random start leaves alone. An assertion now judges a sample only
+when the flag is set and the reset reads high in that sample, and a rule
+with ``$past`` needs both of its samples so. The register file's check waits
+for both ``rst_n`` and ``hard_rst_n``, because its pending flags and its held
+command are cleared by different resets. Nothing but assertions reads the
+flags, so synthesis drops them, and the netlist is exactly the one before.
+After the change the whole-chip power-up run passes for 300 seeds and the
+other nine top-level runs pass for three seeds each.
+
+``make random-start-faults`` shows that the guards still let each check see
+every state after the reset. It applies a sed from tests/cases to a copy of
+one RTL file, runs from a whole-chip random start and passes only when the
+run fails on the expected assertion after the first reset. It is not part
+of CI and takes about two minutes. All ten cases were caught.
+
+==================================  ===============================================  ============================
+case                                fault                                            caught by
+==================================  ===============================================  ============================
+``assert_status_every_edge``        status registers load at every edge              status two-cycle rule
+``assert_spectrum_read_stuck``      a spectrum read stays pending                    ``no_command_while_pending``
+``assert_drain_not_flagged``        a swap leaves ``drain_busy`` low                 ``done_only_while_draining``
+``assert_fitter_stays_running``     the fitter keeps running after a frame           ``start_when_idle``
+``assert_lane_queue_reset``         ``outstanding`` resets to 3                      ``queue_bounded``
+``assert_lane_wait_short``          the second wait stage skips the first            ``read_answered``
+``assert_bank_no_bypass``           the bypass of the older write is never used      ``read_write_collision``
+``assert_bank_drain_active``        the drain reads the collecting buffer            ``drain_meets_event``
+``assert_bank_ready_in_clear``      a clearing bank takes events and reports ready   ``increment_meets_clear``
+``assert_bist_enable_early``        BIST_EN falls right after the last access        ``bist_enable_idle``
+==================================  ===============================================  ============================
 
 Choices where the specification is silent
 ------------------------------------------
@@ -265,11 +328,14 @@ Not covered
   shifts from ``scan_in`` to the status pins, through no flops in RTL and
   through the chains in a netlist, and the scan simulation traces every
   chain of the netlist.
-* A random start of the whole chip in the power-up testbench. With the clock
-  running before the first reset, assertions in the banks, the fitter lanes,
-  the frame control and ``no_command_while_pending`` in the register file fire
-  before that reset, so ``make random-start`` starts only the register file,
-  its hard reset synchronizer and the gate units at random.
+* A block whose clock stays off through a reset that is already low when the
+  simulation starts. The simulator leaves its registers at their start values
+  until the next falling edge of that reset, and its checks wait for that
+  edge. The power-up and top-level testbenches give every reset a falling
+  edge after the start.
+* ``swap_never_while_draining`` and ``one_port_user`` keep their earlier
+  guards. They sample power-up values in the same way but did not fire in
+  300 whole-chip power-up runs.
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.

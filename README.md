@@ -78,10 +78,6 @@ Open and thin:
 * The insertion delay of the tree is 2.29 ns at the slow corner, not 2 ns.
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
-* From a random start of the whole chip, the power-up testbench still trips
-  assertions in the banks and the fitter before the first reset, so
-  `make random-start` starts only the register file, its hard reset
-  synchronizer and the gate units at random (doc/verification.rst).
 * The router's own repair of a routed layout stops with an internal error
   (tools/README.rst), so the ECO step uses plain repair and routing commands.
 * Scan chains are stitched by placement alone, not grouped by clock gate,
@@ -107,7 +103,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make pad-list` | pad list of the final layout, doc/pads.rst, checked against the interface |
 | `make check-views` | the hand-off views read back at each corner and their port slacks held to sign-off (runs/views_1.rst) |
 | `make latency` | latency testbench |
-| `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states |
+| `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states of the whole chip |
+| `make random-start-faults` | ten planted RTL faults, each of which must trip its own assertion after the first reset |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
 | `make tap-runs` | boundary-scan and memory BIST runs on the final netlist from doc/sundial_chip.bsdl, with a stuck-bit BIST run, timed (runs/tap_1.rst) |
 | `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
