@@ -336,6 +336,11 @@ Not covered
 * ``swap_never_while_draining`` and ``one_port_user`` keep their earlier
   guards. They sample power-up values in the same way but did not fire in
   300 whole-chip power-up runs.
+* The power-up testbench in four-state simulation, where every register
+  starts unknown. ``read_answered_in_time`` in the register file then fails
+  at each of the eight edges before ``rst_n`` falls, on pending flags that no
+  reset has cleared yet, so the power-up testbench runs only from random
+  two-state starts. It did not fire in those.
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.
