@@ -31,3 +31,7 @@ checks_3,own checks,,,,,,747411,53.5,runs/signoff_5.rst
 signoff_7,sign-off (clean clone),0.220,0,0.065,0,0,747411,52.4,runs/signoff_5.rst
 power_4,power report,,,,,,,,runs/power_4.rst
 ir_1,IR report,,,,,,,,runs/ir_1.rst
+signoff_8,sign-off (clean clone of release 1.0),0.220,0,0.065,0,0,747411,52.4,runs/release_1.rst
+release_1,release run,0.220,0,0.065,0,0,747411,52.4,runs/release_1.rst
+drc_extra_1,drc with the extra rules,,,,,0,,,runs/release_1.rst
+antenna_strict_1,stricter antenna deck,,,,,0,,,runs/release_1.rst

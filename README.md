@@ -16,57 +16,67 @@ hand-off views by the scripts in this repository.
 
 ![routed chip](doc/layout.png)
 
-## Targets and results
+## Release 1.0
 
-The chip is signed off: the whole sign-off gives `SIGNOFF PASS`
-(runs/signoff_5.rst). Sign-off 6 ran at commit 52e0685, and sign-off 7 ran
-`make signoff` in a fresh clone of commit 6dee70f, built the same layout and
-matched every recorded figure. Figures come from those runs unless the row
-names another.
+The figures of release 1.0 come from commit d46b8a0, and the commit that
+adds its records is tagged `v1.0`. In a fresh clone of d46b8a0,
+`make signoff` built the chip from synthesis to the views and gave
+`SIGNOFF PASS`, and `signoff run --release` then gave `SIGNOFF PASS` too,
+with every recorded figure matched (runs/release_1.rst). The figures below
+come from those runs unless the row names another. Later commits change
+only documents and records.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 10 ns | setup +0.220 ns (func, bist), hold +0.065 ns fast | signoff_6 |
-| scan shift and capture, 25 MHz | met | setup +1.858 ns, hold +0.065 ns | signoff_6 |
-| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | signoff_6 bench |
-| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | signoff_6 bench |
-| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | signoff_6 bench |
-| latency, capture to bank write | at most 9 cycles | 9 | checks_3 |
-| cells | about 31,000, at most 62,000 | 28,837 after synthesis | signoff_6 |
-| die area | at most 9,710,000 um2 | 9,703,225 um2 (3,115 um square) | signoff_6 |
-| utilization, core less keep-out | 52% entering placement | 51.7% entering placement, 52.4% placed, 53.5% routed | checks_3 |
-| status clock-to-output | 8 ns into 10 pF | +0.220 ns, the worst setup path | signoff_6 |
-| released outputs (`spi_miso`, `tdo`) | 9.5 pF board load | inside the pads' tables | signoff_6 |
+| core clock, slow corner | 10 ns | setup +0.220 ns (func, bist), hold +0.065 ns fast | release_1 |
+| scan shift and capture, 25 MHz | met | setup +1.858 ns, hold +0.065 ns | release_1 |
+| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | release_1 bench |
+| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | release_1 bench |
+| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | release_1 bench |
+| latency, capture to bank write | at most 9 cycles | 9 | release_1 |
+| cells | about 31,000, at most 62,000 | 28,837 after synthesis | release_1 |
+| die area | at most 9,710,000 um2 | 9,703,225 um2 (3,115 um square) | release_1 |
+| utilization, core less keep-out | 52% entering placement | 51.7% entering placement, 52.4% placed, 53.5% routed | release_1 |
+| status clock-to-output | 8 ns into 10 pF | +0.220 ns, the worst setup path | release_1 |
+| released outputs (`spi_miso`, `tdo`) | 9.5 pF board load | inside the pads' tables | release_1 |
 | clock insertion delay, slow | near 2 ns | 2.29 ns mean (`clk`), status registers 2.05 ns | route clock report, doc/plan.rst |
-| IR drop per core rail | at most 1.6% at full load | 0.90% (10.8 mV) | signoff_6 |
-| full-load power | reported | 85.6 mW, standard cells 25.8 mW, macros 55.8 mW | signoff_6 |
-| idle / full, standard cells | at most 15% | 7.5% | checks_3 |
-| partial / full, standard cells | at most 50% | 48.0% | checks_3 |
-| flops behind clock gates | at least 90% | 97.2% | checks_3 |
-| macro enables in idle and for masked banks | none | none | checks_3 |
-| RTL line and branch coverage | at least 90% | 99.6% and 98.7% | signoff_6 |
-| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | signoff_6 |
-| DRC, LVS, antenna | clean | clean | signoff_6 |
+| IR drop per core rail | at most 1.6% at full load | 0.90% VDD, 0.90% VSS (10.8 mV) | release_1, doc/ir_report.rst |
+| full-load power | reported | 85.6 mW, standard cells 25.8 mW, macros 55.8 mW | release_1, doc/power_report.rst |
+| idle / full, standard cells | at most 15% | 8.2% | release_1 |
+| partial / full, standard cells | at most 50% | 49.2% | release_1 |
+| flops behind clock gates | at least 90% | 97.2% | release_1 |
+| macro enables in idle and for masked banks | none | none | release_1 |
+| scan chains | four, balanced | 1,603 to 1,604 flops, shifted at 25 MHz | release_1 |
+| boundary scan and memory BIST | every instruction, all macros | pass, stuck bit found in bank 2 buffer 1 | release_1, runs/tap_1.rst |
+| RTL line and branch coverage | at least 90% | 99.6% and 98.7% | release_1 |
+| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | release_1 |
+| DRC, LVS, antenna | clean | clean | release_1 |
+| DRC with the kit's extra rules | clean | clean, 863 rules | release_1 (`make drc-extra`) |
+| stricter antenna deck | clean | no marker | release_1 (`make antenna-strict`) |
 
 ## Status
 
 Closed: the specification (doc/interface.rst) and plan (doc/plan.rst), the
 reference model and the testbench, the full RTL, the constraints of the three
-modes, the flow from synthesis to GDS with an ECO step on the routed layout
-and the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist,
-SDC by mode), equivalence of the netlist with the RTL, the project's own
-netlist checks, the sign-off of the chip, and CI. signoff/pending is empty.
+modes, the flow from synthesis to GDS with an ECO step on the routed layout,
+the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist,
+SDC by mode) read back at each corner, equivalence of the netlist with the
+RTL, the project's own netlist checks, the deliverables of the hand-off
+(pad list, power and IR reports, BSDL with boundary-scan and BIST runs,
+integration notes in doc/integration.rst), the sign-off of the chip and the
+release, and CI. signoff/pending is empty.
 
 The RTL was frozen at commit 041b26d (doc/plan.rst, RTL freeze). Since then
 one logic change went in with its reason (the March engines' read-data
-register on their gated clock, runs/power_3.rst), and two assertions got
-guards that hold before the first reset (doc/verification.rst).
+register on their gated clock, runs/power_3.rst), and assertions got guards
+that hold before the first reset, which left the netlist unchanged
+(doc/verification.rst).
 
 The layout's cell area grows 15.2% from the netlist entering placement to
 the routed chip, down from 29% once the blanket 0.25 ns hold margin of the
 shift-mode repair was gone (runs/growth_1.rst). The ECO step
 (flow/eco.tcl, runs/eco_1.rst) times every mode on extracted wires and
-repairs what misses. On the signed-off layout nothing missed, so it passed
+repairs what misses. On the released layout nothing missed, so it passed
 the layout on unchanged. Its repair was shown on a route with no hold
 margin in shift mode.
 
@@ -78,11 +88,16 @@ Open and thin:
 * The insertion delay of the tree is 2.29 ns at the slow corner, not 2 ns.
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
+* In four-state simulation from power-up, the register file's
+  `read_answered_in_time` fires before the first reset, so the power-up
+  testbench runs from two-state random starts only (doc/verification.rst).
 * The router's own repair of a routed layout stops with an internal error
   (tools/README.rst), so the ECO step uses plain repair and routing commands.
 * Scan chains are stitched by placement alone, not grouped by clock gate,
   and have no lock-up latches (runs/growth_1.rst).
-* The kit's extra DRC rules and its stricter antenna deck were not run.
+* The release run leaves out the kit's extra DRC rules, as it does for every
+  design over 10,000 cells. They and the stricter antenna deck were run on
+  the release layout on their own, and pass.
 
 ## Building
 
@@ -112,6 +127,9 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make ir-report` | static IR drop and pad currents from the sign-off's output, doc/ir_report.rst and the drop maps |
 | `make ci` | the test command below |
 | `make signoff` | the chip from synthesis to the views, the whole sign-off, the own checks and the latency testbench |
+| `make drc-extra` | the drc check with the kit's extra rules on the final GDS, over 45 minutes |
+| `make antenna-strict` | the kit's antenna deck made stricter, on the final GDS, about 30 minutes |
+| `make gds-summary` | checksum, cell and layer counts of the final GDS |
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`, the
