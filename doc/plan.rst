@@ -294,6 +294,8 @@ utilization after routing                   53.5%
 ==========================================  ==============
 
 The figures come from the layout of sign-off 5 (runs/signoff_5.rst).
+Release 1.0 rebuilt the same layout from commit d46b8a0, with the same
+sign-off figures (runs/release_1.rst).
 Utilization counts every placed cell but fillers over the core less the
 keep-out. Sign-off's own figure, over the whole core, is 52.35%.
 

@@ -136,6 +136,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 latency testbench, the power-up testbench from random start states, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
-takes about 4 minutes.
+takes about 5 minutes (7 of 7 steps passed in a clean clone of commit 5376cc3 with an empty home).
 
 Run records are in runs/, with their table in runs/runs.csv.
