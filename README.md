@@ -90,7 +90,9 @@ Open and thin:
   doc/verification.rst.
 * In four-state simulation from power-up, the register file's
   `read_answered_in_time` fires before the first reset, so the power-up
-  testbench runs from two-state random starts only (doc/verification.rst).
+  testbench runs from two-state random starts only. `swap_never_while_draining`
+  and `one_port_user` keep their older reset guards, though neither fired
+  in 300 whole-chip random starts (doc/verification.rst).
 * The router's own repair of a routed layout stops with an internal error
   (tools/README.rst), so the ECO step uses plain repair and routing commands.
 * Scan chains are stitched by placement alone, not grouped by clock gate,
