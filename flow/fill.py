@@ -117,7 +117,10 @@ def main():
             print(f"FILL {name}: {count_tiles(top, cell)} of {width} x {height} um")
             region = left
 
-    layout.write(args.out)
+    # The stream's library and cell records would carry the time of writing.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
 
 
 if __name__ == "__main__":

@@ -59,7 +59,10 @@ def main():
     if faults:
         sys.exit(f"{faults} cells without a layout or a place")
 
-    merged.write(args.out)
+    # no time stamps, so that one layout always gives one stream
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"GDS {args.out}: {merged.cells()} cells")
 
 
