@@ -1,6 +1,7 @@
 #!/bin/sh
 # Runs an RTL testbench in the simulator with part of the design starting
-# from random register values and the rest from 0.
+# from random register values and the rest from 0, or with every register
+# starting unknown when no part is named.
 # Words: simulator command, top module, file list, seed, log, then the parts
 # that start random, each a module name or an instance path (with a dot), and
 # any plusargs for the testbench.
@@ -12,18 +13,25 @@ log=$5
 shift 5
 
 parts=""
+plusargs=""
 for part in "$@"; do
   case $part in
-    +*) parts="$parts $part" ;;
+    +*) plusargs="$plusargs $part" ;;
     *.*) parts="$parts --two-state-scope $part" ;;
     *) parts="$parts --two-state-module $part" ;;
   esac
 done
 
 # Two-state random mode needs the seed of its draw as well as the run's own.
+# Without a random part the run stays in four states from X.
+start=""
+if [ -n "$parts" ]; then
+  start="--x-initial 0 --two-state=random:$seed$parts"
+fi
+
 # The kit's SRAM models run in their plain behaviour, without timing checks.
 "$simulator" sim -f "$files" -DFUNCTIONAL -nospecify --top "$top" --seed "$seed" \
-  --x-initial 0 --two-state=random:"$seed" $parts > "$log" 2>&1
+  $start $plusargs > "$log" 2>&1
 status=$?
 
 # assertion and error reports, two lines each
