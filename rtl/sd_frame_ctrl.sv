@@ -279,7 +279,7 @@ module sd_frame_ctrl (
 
   // hazards
   swap_never_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
-    swap |-> !drain_busy && !fit_busy);
+    reset_seen && rst_n && swap |-> !drain_busy && !fit_busy);
 
   done_only_while_draining: assert property (@(posedge clk) disable iff (!rst_n)
     reset_seen && rst_n && fit_done |-> drain_busy);

@@ -223,19 +223,18 @@ module sd_gate_unit (
   // off through a whole reset, and $past on it then compares a value from
   // before the reset with one after it. Every macro access also requests the
   // lane clock, so the lane clock has an edge wherever these see an access.
-  // Until the first reset rst_n may read high, so a check needs two samples
-  // with rst_n high.
-  one_port_user: assert property (@(posedge clk_free) disable iff (!rst_n)
-    $past(rst_n) && in_valid |-> !table_request);
-
-  // BIST_EN is judged only between two samples that follow the first falling
-  // edge of rst_n and both read it high. At the edge that releases the reset
-  // the disable already sees rst_n high, while the sample is from the reset.
+  // A rule judges a sample only when it and the one before it follow the
+  // first falling edge of rst_n and both read rst_n high. Until that edge
+  // rst_n may read high, and at the edge that releases the reset the disable
+  // already sees rst_n high while the sample is from the reset.
   logic reset_seen = 1'b0;
 
   always @(negedge rst_n) begin
     reset_seen <= 1'b1;
   end
+
+  one_port_user: assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(reset_seen) && $past(rst_n) && rst_n && in_valid |-> !table_request);
 
   // The datasheet allows BIST_EN to change only with both ports idle in the
   // cycle before and the cycle after the change.

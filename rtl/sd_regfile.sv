@@ -552,11 +552,28 @@ module sd_regfile (
   );
 
   // hazards
+  // The pending flags are cleared by rst_n and the held command by hard_rst_n,
+  // so the checks on them start once the reset they need has fallen. The
+  // simulator clears the registers at those falling edges. Synthesis drops
+  // the flags.
+  logic reset_seen = 1'b0;
+  logic hard_reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+  always @(negedge hard_rst_n) begin
+    hard_reset_seen <= 1'b1;
+  end
+
   // A read must be answered within 30 cycles of its toggle. It is taken three
   // or four cycles after the toggle, and the table and the spectrum store
-  // answer in a few cycles, so a read still waiting after 8 is a fault.
+  // answer in a few cycles, so a read still waiting after 8 is a fault. Both
+  // samples must follow the first reset and read rst_n high.
   read_answered_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !(table_read_pending && $past(table_read_pending, 8))
+    $past(reset_seen, 8) && $past(rst_n, 8) && rst_n
+    |-> !(table_read_pending && $past(table_read_pending, 8))
     && !(spectrum_read_pending && $past(spectrum_read_pending, 8)));
 
   // The response is compared only between two samples that both saw
@@ -569,20 +586,6 @@ module sd_regfile (
 
   one_take_per_toggle: assert property (@(posedge clk) disable iff (!hard_rst_n)
     take |=> !take);
-
-  // The pending flags are cleared by rst_n and the held command by hard_rst_n,
-  // so this check starts once both have fallen. The simulator clears the
-  // registers at those falling edges. Synthesis drops the flags.
-  logic reset_seen = 1'b0;
-  logic hard_reset_seen = 1'b0;
-
-  always @(negedge rst_n) begin
-    reset_seen <= 1'b1;
-  end
-
-  always @(negedge hard_rst_n) begin
-    hard_reset_seen <= 1'b1;
-  end
 
   no_command_while_pending: assert property (@(posedge clk) disable iff (!rst_n)
     reset_seen && hard_reset_seen && rst_n && take |-> !table_read_pending && !spectrum_read_pending);
