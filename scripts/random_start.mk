@@ -48,6 +48,19 @@ random-start: $(RANDOM_START_DIR)/files.f $(RANDOM_START_DIR)/bench.f tools/hook
 	echo "$$failed of $$(( $(words $(RANDOM_START_SEEDS)) * $(words x $(RANDOM_START_BENCH_TESTS)) )) random starts failed"; \
 	test $$failed -eq 0
 
+# The power-up testbench in four states, every register starting at X
+RANDOM_START_FOUR_STATE_LOG := $(RANDOM_START_DIR)/four_state.log
+
+.PHONY: random-start-four-state
+
+random-start-four-state: $(RANDOM_START_DIR)/files.f tools/hooks/random_start_sim.sh
+	@if $(RANDOM_START_SIM) power_up_tb $(RANDOM_START_DIR)/files.f 1 $(RANDOM_START_FOUR_STATE_LOG) \
+	   && grep -q '^BENCH PASS' $(RANDOM_START_FOUR_STATE_LOG) && ! grep -q '^BENCH FAIL' $(RANDOM_START_FOUR_STATE_LOG); then \
+	  echo "PASS four-state power-up"; \
+	else \
+	  echo "FAIL four-state power-up, log $(RANDOM_START_FOUR_STATE_LOG)"; exit 1; \
+	fi
+
 # Planted faults for the assertions that wait for the first reset. Each sed
 # edits a copy of one RTL file, and the whole chip starts random. A case
 # passes only when its run fails on the named assertion after that reset.
