@@ -69,14 +69,17 @@ RANDOM_START_FAULT_DIR := $(RANDOM_START_DIR)/faults
 RANDOM_START_FAULTS := \
   assert_status_every_edge,sd_status,power_up_tb,-,status_two_cycle \
   assert_spectrum_read_stuck,sd_regfile,sundial_tb,frames,no_command_while_pending \
+  assert_table_read_unanswered,sd_gate_unit,sundial_tb,host,read_answered_in_time \
   assert_drain_not_flagged,sd_frame_ctrl,sundial_tb,frames,done_only_while_draining \
+  assert_swap_in_drain,sd_frame_ctrl,sundial_tb,host,swap_never_while_draining \
   assert_fitter_stays_running,sd_fitter,sundial_tb,frames,check_start_when_idle \
   assert_lane_queue_reset,sd_fitter_lane,sundial_tb,frames,check_queue_bounded \
   assert_lane_wait_short,sd_fitter_lane,sundial_tb,frames,check_read_answered \
   assert_bank_no_bypass,sd_hist_bank,sundial_tb,samebin,read_write_collision \
   assert_bank_drain_active,sd_hist_bank,sundial_tb,frames,drain_meets_event \
   assert_bank_ready_in_clear,sd_hist_bank,sundial_tb,samebin,increment_meets_clear \
-  assert_bist_enable_early,sd_mbist_engine,sundial_tb,tap,bist_enable_idle
+  assert_bist_enable_early,sd_mbist_engine,sundial_tb,tap,bist_enable_idle \
+  assert_table_request_held,sd_regfile,sundial_tb,frames,one_port_user
 
 .PHONY: random-start-faults
 
