@@ -64,7 +64,7 @@ ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
 
 ci-random-start:
-	$(MAKE) --no-print-directory random-start
+	$(MAKE) --no-print-directory random-start random-start-four-state
 
 ci-place:
 	$(MAKE) --no-print-directory place
