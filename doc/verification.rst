@@ -262,18 +262,37 @@ flags, so synthesis drops them, and the netlist is exactly the one before.
 After the change the whole-chip power-up run passes for 300 seeds and the
 other nine top-level runs pass for three seeds each.
 
+Three assertions kept the older guard at first: ``read_answered_in_time`` in
+the register file, ``swap_never_while_draining`` in frame control and
+``one_port_user`` in the gate units. They did not fire from a random start,
+but in four-state simulation the power-up testbench failed on
+``read_answered_in_time`` at each of the eight edges before ``rst_n`` falls,
+because the pending flags stay unknown until the first reset. The three now
+use the same flags. The register file's rule compares samples eight cycles
+apart, so it needs the flag set and ``rst_n`` high in the older sample and
+``rst_n`` high in the newer one. ``make random-start-four-state`` runs the
+power-up testbench with every register starting unknown, and it passes. CI
+runs it beside ``make random-start``. The whole-chip power-up run still
+passes for 300 seeds.
+
 ``make random-start-faults`` shows that the guards still let each check see
 every state after the reset. It applies a sed from tests/cases to a copy of
 one RTL file, runs from a whole-chip random start and passes only when the
 run fails on the expected assertion after the first reset. It is not part
-of CI and takes about two minutes. All ten cases were caught.
+of CI and takes about two minutes. All thirteen cases were caught. In two
+of them another assertion fails first. A spectrum read that stays pending
+trips ``read_answered_in_time`` eight cycles after the read, before the next
+command meets it, and a fitter that keeps running trips
+``swap_never_while_draining`` at the next swap.
 
-==================================  ===============================================  ============================
+==================================  ===============================================  ===============================
 case                                fault                                            caught by
-==================================  ===============================================  ============================
+==================================  ===============================================  ===============================
 ``assert_status_every_edge``        status registers load at every edge              status two-cycle rule
 ``assert_spectrum_read_stuck``      a spectrum read stays pending                    ``no_command_while_pending``
+``assert_table_read_unanswered``    the gate unit answers table writes only          ``read_answered_in_time``
 ``assert_drain_not_flagged``        a swap leaves ``drain_busy`` low                 ``done_only_while_draining``
+``assert_swap_in_drain``            a swap does not wait for the drain               ``swap_never_while_draining``
 ``assert_fitter_stays_running``     the fitter keeps running after a frame           ``start_when_idle``
 ``assert_lane_queue_reset``         ``outstanding`` resets to 3                      ``queue_bounded``
 ``assert_lane_wait_short``          the second wait stage skips the first            ``read_answered``
@@ -281,7 +300,8 @@ case                                fault                                       
 ``assert_bank_drain_active``        the drain reads the collecting buffer            ``drain_meets_event``
 ``assert_bank_ready_in_clear``      a clearing bank takes events and reports ready   ``increment_meets_clear``
 ``assert_bist_enable_early``        BIST_EN falls right after the last access        ``bist_enable_idle``
-==================================  ===============================================  ============================
+``assert_table_request_held``       a skew table request stays raised                ``one_port_user``
+==================================  ===============================================  ===============================
 
 Choices where the specification is silent
 ------------------------------------------
@@ -333,14 +353,6 @@ Not covered
   until the next falling edge of that reset, and its checks wait for that
   edge. The power-up and top-level testbenches give every reset a falling
   edge after the start.
-* ``swap_never_while_draining`` and ``one_port_user`` keep their earlier
-  guards. They sample power-up values in the same way but did not fire in
-  300 whole-chip power-up runs.
-* The power-up testbench in four-state simulation, where every register
-  starts unknown. ``read_answered_in_time`` in the register file then fails
-  at each of the eight edges before ``rst_n`` falls, on pending flags that no
-  reset has cleared yet, so the power-up testbench runs only from random
-  two-state starts. It did not fire in those.
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.

@@ -88,11 +88,6 @@ Open and thin:
 * The insertion delay of the tree is 2.29 ns at the slow corner, not 2 ns.
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
-* In four-state simulation from power-up, the register file's
-  `read_answered_in_time` fires before the first reset, so the power-up
-  testbench runs from two-state random starts only. `swap_never_while_draining`
-  and `one_port_user` keep their older reset guards, though neither fired
-  in 300 whole-chip random starts (doc/verification.rst).
 * The router's own repair of a routed layout stops with an internal error
   (tools/README.rst), so the ECO step uses plain repair and routing commands.
 * Scan chains are stitched by placement alone, not grouped by clock gate,
@@ -121,7 +116,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make check-views` | the hand-off views read back at each corner and their port slacks held to sign-off (runs/views_1.rst) |
 | `make latency` | latency testbench |
 | `make random-start` | power-up testbench, and the resets and tap runs, from eight random start states of the whole chip |
-| `make random-start-faults` | ten planted RTL faults, each of which must trip its own assertion after the first reset |
+| `make random-start-four-state` | power-up testbench with every register starting unknown |
+| `make random-start-faults` | thirteen planted RTL faults, each of which must trip its own assertion after the first reset |
 | `make checks` | the project's own netlist checks (scripts/checks.mk) |
 | `make tap-runs` | boundary-scan and memory BIST runs on the final netlist from doc/sundial_chip.bsdl, with a stuck-bit BIST run, timed (runs/tap_1.rst) |
 | `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
@@ -135,7 +131,7 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`, the
-latency testbench, the power-up testbench from random start states, the flow through placement with its log checks, the
+latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
 takes about 5 minutes (7 of 7 steps passed in a clean clone of commit 5376cc3 with an empty home).
