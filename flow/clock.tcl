@@ -7,49 +7,66 @@ keep_scan_tail
 file mkdir $report_dir
 note_area clock_start
 
-# Root gates by the clk pad
-# The placer pulls each root gate towards its unit, up to 1.5 mm from the
-# pad, which would put the trunk of every gated branch ahead of the gate.
-# They go back into a column just inside the core, level with the pad, so
-# that the tree below each gate starts at the clock entry.
+# Gates at the clock entry
+# The root gates and the March engines' and register file's gates of their
+# own on the free-running clock go into columns just inside the core, level
+# with the clk pad, so that the free-running tree ends there and each unit's
+# branch starts behind its gate. The tree builder and the repairs move gates
+# towards their loads, which took the free-running tree to every unit of the
+# die, so the gates are held where they are put. The fitter lanes' gates stay
+# by the fitter: from the entry their branches were the longest of the tree,
+# and the tree padded every other leaf to match (runs/power_5.rst).
 set clock_pad [$block findInst pad_clk]
 set pad_box [$clock_pad getBBox]
 set entry_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
 set entry_x [expr {[[$block getCoreArea] xMin] + [dbu 20.0]}]
 set root_gates {}
+set unit_gates {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_clkrst[./]u_gate_[a-z0-9]+[./]u_cell$} [$inst getName]]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_clkrst\.u_gate_[a-z0-9]+\.u_cell$} $name]} {
     lappend root_gates $inst
+  } elseif {[regexp {(u_bist\.u_clock_gate|u_regs\..*gate)\.u_cell$} $name]} {
+    lappend unit_gates $inst
   }
 }
 if {[llength $root_gates] != 9} {
   flow_fail "expected 9 root clock gates, found [llength $root_gates]"
 }
+if {[llength $unit_gates] != 10} {
+  flow_fail "expected 10 unit clock gates on the free-running clock, found [llength $unit_gates]"
+}
 set row_height [dbu 3.78]
+set column_width [dbu 12.0]
+set entry_gates [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] \
+                        [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_gates]]
 set index 0
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates] {
-  set offset [expr {($index - 4) * $row_height}]
-  $gate setLocation $entry_x [expr {$entry_y + $offset}]
+foreach gate $entry_gates {
+  set column [expr {$index / 12}]
+  set offset [expr {($index % 12 - 6) * $row_height}]
+  $gate setLocation [expr {$entry_x + $column * $column_width}] [expr {$entry_y + $offset}]
   $gate setPlacementStatus PLACED
   incr index
 }
 detailed_placement
-foreach gate $root_gates {
+foreach gate $entry_gates {
+  $gate setPlacementStatus FIRM
+  set_dont_touch [get_cells [$gate getName]]
   lassign [$gate getLocation] x y
-  puts [format "CLOCK root gate %s at %.1f %.1f um" [$gate getName] [microns $x] [microns $y]]
+  puts [format "CLOCK entry gate %s at %.1f %.1f um" [$gate getName] [microns $x] [microns $y]]
 }
 
 # Tree
 # Clusters of 8 keep every tree net within the kit's fanout limit of 8. The
 # skew bound stops the builder from spending skew on data paths, which would
 # move the port registers out of the window that the port budgets assume.
-# With the small buffers and inverters free, the builder padded short
-# branches with chains of buf_1 and buf_2 and the tree grew to 18 levels and
-# 2,500 cells. Buffers of 8 and 16 alone gave 13 levels, 1,400 cells and
-# 0.15 ns less insertion delay, which the status outputs need.
+# With the 1x and 2x buffers free, the builder padded short branches with
+# chains of them and the tree grew to 18 levels and 2,500 cells. With 4x, 8x
+# and 16x it sizes the leaves of a cluster of eight with 4x buffers, which
+# took a third off the power of the tree below the gates (runs/power_5.rst).
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -no_inverters
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -no_inverters
 note_area clock_tree
 set_propagated_clock [all_clocks]
 connect_supplies
@@ -97,8 +114,28 @@ foreach inst $status_registers {
   }
   lappend ancestors [$net getName]
 }
-if {[llength [lsort -unique $ancestors]] != 1} {
-  flow_fail "the status registers share no clock net $early_levels levels up: $ancestors"
+# Where the registers sit under two nets at that level, the buffer hangs on
+# the one whose clock arrives later, which keeps the registers nearer the
+# other port registers. The check below holds them to the port window.
+set candidates [lsort -unique $ancestors]
+if {[llength $candidates] > 1} {
+  estimate_parasitics -placement
+  set latest ""
+  foreach name $candidates {
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    set arrival [get_property [get_pins $driver] arrival_max_rise]
+    puts [format "CLOCK status candidate %s arrives at %.3f ns" $name $arrival]
+    if {$latest eq "" || $arrival > $latest_arrival} {
+      set latest $name
+      set latest_arrival $arrival
+    }
+  }
+  set ancestors [list $latest]
 }
 set ancestor [$block findNet [lindex $ancestors 0]]
 
@@ -145,6 +182,25 @@ detailed_placement
 set ::clock_tree_built 1
 read_checked_sdc [flow_env MODE_SDC constraints/func.sdc]
 set_propagated_clock [all_clocks]
+
+# Status registers against the capture flops
+# Sign-off holds the registers on port paths within 0.5 ns of their mean
+# arrival, and the status path allows 2.35 ns of insertion delay (plan, I/O
+# budgets). The capture flops are most of the port registers.
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set status_arrival [mean_arrival [get_pins -hierarchical u_core.u_status.status_q*/CLK]]
+set capture_arrival [mean_arrival [get_pins -hierarchical u_core.u_rx*.ev_*/CLK]]
+puts [format "CLOCK status registers at %.3f ns, capture flops at %.3f ns, slow corner" $status_arrival $capture_arrival]
+if {$status_arrival > 2.35 || $capture_arrival - $status_arrival > 0.45 || $status_arrival > $capture_arrival} {
+  flow_fail [format "status clock at %.3f ns against the capture flops' %.3f ns" $status_arrival $capture_arrival]
+}
 
 # Repairs at both corners
 # The hold margin of 0.1 ns is kept for what routing and extraction add to
