@@ -80,10 +80,14 @@ proc limit_violators {scene file} {
   return $counts
 }
 
-proc failing_ends {scene side} {
-  return [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max 0 \
+proc failing_ends {scene side {limit 0}} {
+  return [llength [find_timing_paths -path_delay $side -scenes $scene -slack_max $limit \
     -group_path_count 100000 -endpoint_path_count 1]]
 }
+
+# Hold counts as failing below a target above zero, since extraction and
+# sign-off differ by a few picoseconds and the release holds 0.05 ns.
+set hold_target [flow_env ECO_HOLD_TARGET 0.06]
 
 # Every mode at both corners: worst setup and hold, failing ends and broken
 # limits, one line each. Returns the number of violations and keeps them by
@@ -101,9 +105,9 @@ proc report_modes {stage} {
       set setup [worst_slack -max -scene $scene]
       set hold [worst_slack -min -scene $scene]
       set setup_ends [failing_ends $scene max]
-      set hold_ends [failing_ends $scene min]
+      set hold_ends [failing_ends $scene min $::hold_target]
       set limits [limit_violators $scene ${prefix}_limits.rpt]
-      set line [format "ECO %s %s %s: setup %.3f ns (%d failing), hold %.3f ns (%d failing), slew %d, cap %d, fanout %d" \
+      set line [format "ECO %s %s %s: setup %.3f ns (%d failing), hold %.3f ns (%d under target), slew %d, cap %d, fanout %d" \
         $stage $mode $corner $setup $setup_ends $hold $hold_ends \
         [dict get $limits slew] [dict get $limits cap] [dict get $limits fanout]]
       puts $line
@@ -185,17 +189,19 @@ if {$failing(limits) > 0} {
 if {$failing(setup) > 0} {
   repair_timing -setup {*}$::eco_repair_options
 }
-if {$failing(hold) > 0} {
+if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.05] {*}$::eco_repair_options
 }
 
-# Hold repair can leave a few ends behind. Each gets a delay cell in front
-# of its pin, checked again on the next pass. Ports are left to sign-off.
+# Ends still under the hold target each get a delay cell in front of their
+# pin, checked again on the next pass, if their setup slack can pay for it.
+# A repair with a margin would pad every end under it, over a thousand at
+# 0.08 ns. Ports are left to sign-off.
 for {set pass 1} {$pass <= 3} {incr pass} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_target -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_pins -quiet [get_full_name [get_property $path endpoint]]]
-    if {$pin ne "" && $pin ni $ends} {
+    if {$pin ne "" && $pin ni $ends && [get_property $pin slack_max] > 1.0} {
       lappend ends $pin
     }
   }

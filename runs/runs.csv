@@ -35,3 +35,4 @@ signoff_8,sign-off (clean clone of release 1.0),0.220,0,0.065,0,0,747411,52.4,ru
 release_1,release run,0.220,0,0.065,0,0,747411,52.4,runs/release_1.rst
 drc_extra_1,drc with the extra rules,,,,,0,,,runs/release_1.rst
 antenna_strict_1,stricter antenna deck,,,,,0,,,runs/release_1.rst
+power_5,clock tree (gates at the entry),0.228,0,0.074,0,0,733495,53.3,runs/power_5.rst
