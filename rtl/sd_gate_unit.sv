@@ -131,11 +131,21 @@ module sd_gate_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (event_read) begin
-      lookup_col <= in_col;
-      lookup_ts  <= in_ts;
-    end
+  // Each stage's data registers have a gate of their own on the free-running
+  // clock, opened by the stage's load. Under the lane clock they would see
+  // every edge that any stage needs, which at half rate is nearly all of them.
+  logic clk_lookup;
+
+  sd_clock_gate u_lookup_gate (
+    .clk         (clk_free),
+    .enable      (event_read),
+    .test_enable (test_mode),
+    .gated_clk   (clk_lookup)
+  );
+
+  always_ff @(posedge clk_lookup) begin
+    lookup_col <= in_col;
+    lookup_ts  <= in_ts;
   end
 
   // correction stage, edge e+2
@@ -162,19 +172,31 @@ module sd_gate_unit (
     end
   end
 
-  // The enable becomes a clock gate, which keeps a multiplexer off the
-  // macro path.
-  always_ff @(posedge clk) begin
-    if (lookup_valid) begin
-      correct_col  <= lookup_col;
-      correct_time <= corrected;
-    end
+  // The gate keeps a multiplexer off the macro path.
+  logic clk_correct;
+  logic clk_table_read;
+
+  sd_clock_gate u_correct_gate (
+    .clk         (clk_free),
+    .enable      (lookup_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_correct)
+  );
+
+  always_ff @(posedge clk_correct) begin
+    correct_col  <= lookup_col;
+    correct_time <= corrected;
   end
 
-  always_ff @(posedge clk) begin
-    if (table_pending) begin
-      table_read_data <= ram_read_data;
-    end
+  sd_clock_gate u_table_read_gate (
+    .clk         (clk_free),
+    .enable      (table_pending),
+    .test_enable (test_mode),
+    .gated_clk   (clk_table_read)
+  );
+
+  always_ff @(posedge clk_table_read) begin
+    table_read_data <= ram_read_data;
   end
 
   // bin stage, edge e+3
@@ -205,12 +227,19 @@ module sd_gate_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (correct_valid) begin
-      out_col   <= correct_col;
-      out_bin   <= bin;
-      out_frame <= collect_buffer;
-    end
+  logic clk_out;
+
+  sd_clock_gate u_out_gate (
+    .clk         (clk_free),
+    .enable      (correct_valid),
+    .test_enable (test_mode),
+    .gated_clk   (clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    out_col   <= correct_col;
+    out_bin   <= bin;
+    out_frame <= collect_buffer;
   end
 
   // lane clock
@@ -232,6 +261,12 @@ module sd_gate_unit (
   always @(negedge rst_n) begin
     reset_seen <= 1'b1;
   end
+
+  // The valid flops of a stage load on the lane clock, so every stage load
+  // must also request it.
+  stage_load_requests_lane_clock: assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(reset_seen) && $past(rst_n) && rst_n && (event_read || lookup_valid || correct_valid || table_pending)
+    |-> clock_request);
 
   one_port_user: assert property (@(posedge clk_free) disable iff (!rst_n)
     $past(reset_seen) && $past(rst_n) && rst_n && in_valid |-> !table_request);
