@@ -6,7 +6,11 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 came from the first review. R12 to R15 came from a second
 reading of the plan and the requirements, in which nothing was run. R16 came
-from a sign-off run of the layout. Each row
+from a sign-off run of the layout. R17 to R23 came from the review of the
+clock and gating changes for partial-load power (the clock gates held at the
+clock entry, and the gate units' stage gates), and R24 to R26 from the
+review of a change to the receivers' capture flops, which was then dropped.
+Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -193,3 +197,88 @@ test or run that covers it. Runs of the top-level testbench are named as
        ``test_mode`` = 0.
      - Sign-off ``slack`` and ``constrained`` in ``shift``. ``tap``: SAMPLE
        and EXTEST with ``test_mode`` = 0.
+   * - R17
+     - Holding the root gates at the entry was meant to end the free-running
+       tree there. In a trial it still had 143 sinks over the whole core
+       (inferred gates of the crossbar, register file and spectrum store, the
+       register file's flops, the status flops) and fell from 1.03 to
+       0.74 mW, not by the 1.55 mW aimed at.
+     - medium
+     - The saving is stated as measured. The March engines' and register
+       file's own gates went to the entry with the root gates. The inferred
+       gates and the fitter lanes' gates stay by their units, since both cost
+       more at the entry.
+     - runs/power_5.rst: the trials e3 to e6 and the routed layout.
+   * - R18
+     - The gate units' stage registers already sit behind 13 inferred gates a
+       lane that pass only loading edges. Only the branch above them runs at
+       93 to 96%, about 0.15 mW a lane at partial load, so the stage gates
+       cannot reach 45% alone.
+     - medium
+     - The expected gain is restated and measured at the clock tree before
+       routing.
+     - runs/power_6.rst: the lane root gates' groups and the stage gates at
+       partial and full load.
+   * - R19
+     - The eight stage gates' clock pins toggle in idle, about 17 uW.
+     - low
+     - Landed together with the gates at the entry. Idle is measured.
+     - ``make power-units``, idle window.
+   * - R20
+     - With the gates at the entry, hold repair at the clock step grows from
+       754 to 949 buffers, and the routed layout met hold at the fast corner
+       by only 0.044 ns.
+     - low
+     - The ECO step pads ends under 0.06 ns with a delay cell where setup
+       allows.
+     - Sign-off ``slack``, hold at the fast corner in every mode.
+   * - R21
+     - Where the four status registers sit under two nets three levels up,
+       the status buffer could hang on the earlier one, and nothing checked
+       where their clock ended up (0.12 ns of spread against 0.22 ns of
+       margin).
+     - low
+     - The buffer hangs on the net with the later clock, and the clock step
+       fails if the status clock is later than 2.35 ns, later than the
+       capture flops' or more than 0.45 ns before it.
+     - The clock step's check, seen to fail with the buffer seven levels up
+       (runs/power_5.rst). Sign-off ``clocks`` and ``slack``.
+   * - R22
+     - A first version of the clock step expected 14 gates of their own on
+       the free-running clock, four of them fitter lanes, and would stop with
+       other ``FITTER_LANES`` values.
+     - low
+     - The step holds only the 10 gates of the March engines and register
+       file, whose count does not depend on ``FITTER_LANES``.
+     - The clock step's count check.
+   * - R23
+     - A host skew-table access during BIST is not refused: ``table_pending``
+       and ``table_done`` ignore ``bist_hold``, so a write is dropped without
+       ``TABLE_REFUSED`` and a read returns the engine's read data. The
+       specification gave no outcome.
+     - low
+     - The specification now gives this outcome and tells the host not to
+       access a table while ``BIST_BUSY`` is 1.
+     - Not covered by a run; listed in doc/verification.rst.
+   * - R24
+     - The proposed capture line loaded ``to_core[19:1]`` into
+       ``{ev_ref, ev_col, ev_ts}``, which scrambles the fields.
+     - high
+     - Change dropped (R25, R26).
+     - None.
+   * - R25
+     - With the data capture flops loading only on a valid event, the
+       netlist's boundary-scan check fails under EXTEST and SAMPLE wherever a
+       lane's valid cell is 0, since the check reads the core side at those
+       flops.
+     - high
+     - Change dropped. It would save about 0.06 mW at partial load, which
+       does not pay for a new boundary-scan check.
+     - None.
+   * - R26
+     - The gates' enable would come from the valid pin's boundary cell, whose
+       update stage runs on ``tck``, a crossing that no listed crossing
+       covers.
+     - medium
+     - Change dropped.
+     - None.

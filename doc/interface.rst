@@ -273,7 +273,9 @@ count.
 A skew table can be read or written only while its lane is disabled. An
 access to an enabled lane's table is refused: a write is dropped, a read
 returns 0, and ``FLAGS.TABLE_REFUSED`` is set. The tables are not cleared by
-reset.
+reset. The host must not access a skew table while ``STATUS.BIST_BUSY`` is 1,
+because the BIST engine holds the macro then: a write is dropped without
+``FLAGS.TABLE_REFUSED``, and a read returns whatever the engine last read.
 
 A read of ``SPECTRUM`` part 0 reads column ``c`` from the spectrum store,
 returns bits 15:0 and keeps bits 47:16 in a holding register. Parts 1 and 2

@@ -161,12 +161,27 @@ register file settings    a settings write or a swap
 register file host side   a new command until its pulses and response
                           are done
 event counters            an increment or a clear
+each gate unit stage      the stage loads (an event read, a lookup, a
+                          correction, a table read)
 ========================  ==============================================
 
 These gates take the free-running clock and not their unit's gated clock,
 so that no register sits a gate deeper in the tree than the others. A
 deeper branch raises the insertion delay of the whole tree, which the
-status outputs cannot afford.
+status outputs cannot afford. The gate units' stage gates exist because at
+half rate one of the three stages loads on nearly every edge, so the lane's
+root gate stays open while each stage's registers load on about half of
+them. The lane clock keeps only the valid flops, the centroid copy and the
+skew macro.
+
+The root gates and the March engines' and register file's gates stand in two
+columns at the clock entry, held there through the tree build and every
+repair, so that the free-running tree ends there and every unit's branch
+starts behind its gate. The fitter lanes' gates, the gate units' stage gates
+and the gates that synthesis infers on the free-running clock stay by their
+registers: from the entry their branches would be longer than the rest of
+the tree, or many gated trunks would replace one free-running branch
+(runs/power_5.rst).
 
 The fitter lanes also skip work. A word whose two counts are zero loads
 only its flags, so the counts, weights, products and sums keep their
@@ -336,3 +351,14 @@ control, the status pins and ``no_command_while_pending`` came to wait for
 the first falling edge of their reset, because a random start of the whole
 chip failed on them before that reset (doc/verification.rst). None of these
 assertion changes alters the logic.
+
+For release 1.1 the freeze was reopened once, for partial-load power. The
+power report put partial load at 49.2% of full load, and the split by clock
+gate showed the gate units' root gates open on 93 to 96% of the edges at
+half rate while their stages load on about half (runs/power_6.rst). Each
+stage's data registers now have a gate of their own (review rows R18 and
+R19). In the same release ``read_answered_in_time``,
+``swap_never_while_draining`` and ``one_port_user`` came to wait for the
+first falling edge of their reset like the other assertions, and the gate
+unit gained ``stage_load_requests_lane_clock``. The synthesized netlist did
+not change with the assertions.

@@ -337,6 +337,8 @@ started.
 Not covered
 -----------
 
+* A skew-table access while BIST runs (review row R23). The specification
+  forbids it and gives the outcome, but no run makes one.
 * A command that arrives during the eight cycles of a soft reset. A 16-bit
   word takes 640 ns at 25 MHz, so no SPI command can reach the chip in those
   cycles. The run checks the next frame that the host can send.

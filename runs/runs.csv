@@ -36,3 +36,4 @@ release_1,release run,0.220,0,0.065,0,0,747411,52.4,runs/release_1.rst
 drc_extra_1,drc with the extra rules,,,,,0,,,runs/release_1.rst
 antenna_strict_1,stricter antenna deck,,,,,0,,,runs/release_1.rst
 power_5,clock tree (gates at the entry),0.228,0,0.074,0,0,733495,53.3,runs/power_5.rst
+power_6,stage gates in the gate units,0.399,0,0.067,0,0,732579,53.2,runs/power_6.rst
