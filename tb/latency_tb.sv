@@ -87,7 +87,9 @@ module latency_tb;
 
   sd_gate_unit u_gate (
     .clk              (clk_lane),
+    .clk_free         (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .in_valid         (rx_valid & ~rx_ref),
     .in_col           (rx_col),
     .in_ts            (rx_ts),
@@ -157,7 +159,9 @@ module latency_tb;
 
   sd_hist_bank u_bank (
     .clk              (clk_bank),
+    .clk_free         (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .slot_valid       (slot_valid[0]),
     .slot_address     (slot_address[0]),
     .slot_half        (slot_half[0]),
