@@ -1,6 +1,9 @@
 // Crossbar from the two gate units to the four bank slots, one register stage
+// Each bank's slots run on that bank's clock, whose gate the crossbar opens for
+// an event that enters them, and each lane's masked flag on that lane's clock.
 module sd_hist_xbar (
-  input  logic       clk,
+  input  logic [1:0] clk_lane,
+  input  logic [3:0] clk_bank,
   input  logic       rst_n,
   input  logic       lane0_valid,
   input  logic [7:0] lane0_col,
@@ -16,7 +19,8 @@ module sd_hist_xbar (
   output logic [9:0] slot_address [4][2],
   output logic [1:0] slot_half [4],
   output logic [1:0] slot_frame [4],
-  output logic [1:0] lane_masked
+  output logic [1:0] lane_masked,
+  output logic [3:0] slot_request
 );
 
   logic [1:0] lane_valid;
@@ -41,26 +45,40 @@ module sd_hist_xbar (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_masked <= 2'b00;
-      for (int k = 0; k < 4; k++) begin
-        slot_valid[k] <= 2'b00;
-      end
-    end else begin
-      lane_masked <= lane_valid & lane_blocked;
-      for (int k = 0; k < 4; k++) begin
-        slot_valid[k] <= bank_hit[k] & ~lane_blocked;
+  // masked flags
+  // A lane's clock passes the edge that sets its flag, since the gate unit's
+  // out_valid requests it, and the core adds the flag to the request so that
+  // the next edge clears it.
+  for (genvar j = 0; j < 2; j++) begin : g_lane
+    always_ff @(posedge clk_lane[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_masked[j] <= 1'b0;
+      end else begin
+        lane_masked[j] <= lane_valid[j] & lane_blocked[j];
       end
     end
   end
 
-  // Slot fields load only for their own bank's events that go on, so the other
-  // banks' inputs, and those of a masked bank, stay still.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // bank slots
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic [1:0] enter;
+
+    assign enter           = bank_hit[k] & ~lane_blocked;
+    assign slot_request[k] = |enter;
+
+    always_ff @(posedge clk_bank[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[k] <= 2'b00;
+      end else begin
+        slot_valid[k] <= enter;
+      end
+    end
+
+    // Slot fields load only for their own bank's events that go on, so the
+    // other banks' inputs, and those of a masked bank, stay still.
+    always_ff @(posedge clk_bank[k]) begin
       for (int j = 0; j < 2; j++) begin
-        if (bank_hit[k][j] && !lane_blocked[j]) begin
+        if (enter[j]) begin
           slot_address[k][j] <= {lane_col[j][5:0], lane_bin[j][4:1]};
           slot_half[k][j]    <= lane_bin[j][0];
           slot_frame[k][j]   <= lane_frame[j];

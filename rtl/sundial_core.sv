@@ -46,6 +46,10 @@ module sundial_core #(
   logic       lane0_clock_request;
   logic       lane1_clock_request;
   logic [3:0] bank_clock_request;
+  logic       gate0_clock_request;
+  logic       gate1_clock_request;
+  logic [3:0] bank_own_request;
+  logic [3:0] slot_request;
   logic       tracker_clock_request;
   logic       fitter_clock_request;
   logic       bist_clock_request;
@@ -243,7 +247,7 @@ module sundial_core #(
     .bist_run         (bist_run),
     .bist_fail        (bist_fail[8]),
     .bist_done        (bist_done[8]),
-    .clock_request    (lane0_clock_request)
+    .clock_request    (gate0_clock_request)
   );
 
   sd_gate_unit u_gate1 (
@@ -272,7 +276,7 @@ module sundial_core #(
     .bist_run         (bist_run),
     .bist_fail        (bist_fail[9]),
     .bist_done        (bist_done[9]),
-    .clock_request    (lane1_clock_request)
+    .clock_request    (gate1_clock_request)
   );
 
   // broadcast to the banks
@@ -284,7 +288,8 @@ module sundial_core #(
   logic [1:0]  lane_masked;
 
   sd_hist_xbar u_xbar (
-    .clk           (clk),
+    .clk_lane      ({clk_lane1, clk_lane0}),
+    .clk_bank      (clk_bank),
     .rst_n         (core_rst_n),
     .lane0_valid   (gate0_valid),
     .lane0_col     (gate0_col),
@@ -300,8 +305,14 @@ module sundial_core #(
     .slot_address  (slot_address),
     .slot_half     (slot_half),
     .slot_frame    (slot_frame),
-    .lane_masked   (lane_masked)
+    .lane_masked   (lane_masked),
+    .slot_request  (slot_request)
   );
+
+  // The crossbar's registers run on the lane and bank clocks.
+  assign lane0_clock_request = gate0_clock_request | lane_masked[0];
+  assign lane1_clock_request = gate1_clock_request | lane_masked[1];
+  assign bank_clock_request  = bank_own_request | slot_request;
 
   // histogram banks
   logic [1:0]  bank_accepted [4];
@@ -339,7 +350,7 @@ module sundial_core #(
     .bist_run          (bist_run),
     .bist_fail         (bist_fail[1:0]),
     .bist_done         (bist_done[1:0]),
-    .clock_request     (bank_clock_request[0])
+    .clock_request     (bank_own_request[0])
   );
 
   sd_hist_bank u_bank1 (
@@ -366,7 +377,7 @@ module sundial_core #(
     .bist_run          (bist_run),
     .bist_fail         (bist_fail[3:2]),
     .bist_done         (bist_done[3:2]),
-    .clock_request     (bank_clock_request[1])
+    .clock_request     (bank_own_request[1])
   );
 
   sd_hist_bank u_bank2 (
@@ -393,7 +404,7 @@ module sundial_core #(
     .bist_run          (bist_run),
     .bist_fail         (bist_fail[5:4]),
     .bist_done         (bist_done[5:4]),
-    .clock_request     (bank_clock_request[2])
+    .clock_request     (bank_own_request[2])
   );
 
   sd_hist_bank u_bank3 (
@@ -420,7 +431,7 @@ module sundial_core #(
     .bist_run          (bist_run),
     .bist_fail         (bist_fail[7:6]),
     .bist_done         (bist_done[7:6]),
-    .clock_request     (bank_clock_request[3])
+    .clock_request     (bank_own_request[3])
   );
 
   // fitter and spectrum store

@@ -19,6 +19,9 @@ module latency_tb;
   // root clock gates as in the core
   logic lane_clock_request;
   logic bank_clock_request;
+  logic gate_clock_request;
+  logic bank_own_request;
+  logic [3:0] slot_request;
   logic clk_lane;
   logic clk_bank;
 
@@ -111,7 +114,7 @@ module latency_tb;
     .bist_run         (1'b0),
     .bist_fail        (gate_bist_fail),
     .bist_done        (gate_bist_done),
-    .clock_request    (lane_clock_request)
+    .clock_request    (gate_clock_request)
   );
 
   // crossbar, lane 1 idle
@@ -129,7 +132,8 @@ module latency_tb;
   assign bank_clearing = {3'b000, bank0_clearing};
 
   sd_hist_xbar u_xbar (
-    .clk           (clk),
+    .clk_lane      ({1'b0, clk_lane}),
+    .clk_bank      ({3'b000, clk_bank}),
     .rst_n         (rst_n),
     .lane0_valid   (gate_valid),
     .lane0_col     (gate_col),
@@ -145,8 +149,13 @@ module latency_tb;
     .slot_address  (slot_address),
     .slot_half     (slot_half),
     .slot_frame    (slot_frame),
-    .lane_masked   (lane_masked)
+    .lane_masked   (lane_masked),
+    .slot_request  (slot_request)
   );
+
+  // as in the core
+  assign lane_clock_request = gate_clock_request | lane_masked[0];
+  assign bank_clock_request = bank_own_request | slot_request[0];
 
   // bank 0, with no drain and no BIST
   logic [1:0]  accepted;
@@ -181,7 +190,7 @@ module latency_tb;
     .bist_run         (1'b0),
     .bist_fail        (bank_bist_fail),
     .bist_done        (bank_bist_done),
-    .clock_request    (bank_clock_request)
+    .clock_request    (bank_own_request)
   );
 
   // rising edges numbered from 1, the one at half a period; the last one at or before now
