@@ -10,7 +10,8 @@ from a sign-off run of the layout. R17 to R23 came from the review of the
 clock and gating changes for partial-load power (the clock gates held at the
 clock entry, and the gate units' stage gates), and R24 to R26 from the
 review of a change to the receivers' capture flops, which was then dropped.
-Each row
+R27 and R28 came from the review of the crossbar's move off the
+free-running clock. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -282,3 +283,22 @@ test or run that covers it. Runs of the top-level testbench are named as
      - medium
      - Change dropped.
      - None.
+   * - R27
+     - The latency testbench left the gate unit's ``clk_free`` unconnected, so
+       once the stage gates landed its output registers never loaded and no
+       event was written. Moving the crossbar to the bank and lane clocks
+       would break it again unless its clocks and requests follow the core.
+     - high
+     - The testbench connects ``clk_free`` and ``test_mode`` of the gate unit
+       and the bank, and wires the crossbar's clocks, ``slot_request`` and
+       ``lane_masked`` into its two gate requests as the core does.
+     - ``make latency`` (``FIGURE latency_cycles 9``) and CI's latency step.
+   * - R28
+     - The crossbar's 0.33 mW is its share of the free-running tree by
+       sinks. Only seven buffers clock crossbar sinks alone (0.106 mW), and
+       at partial load the unmasked banks' and the lanes' gates pass nearly
+       every edge, so the gain was put at about 0.07 mW.
+     - low
+     - The gain is measured on the rebuilt layout before the change is
+       kept.
+     - runs/power_7.rst.

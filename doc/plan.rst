@@ -172,7 +172,13 @@ status outputs cannot afford. The gate units' stage gates exist because at
 half rate one of the three stages loads on nearly every edge, so the lane's
 root gate stays open while each stage's registers load on about half of
 them. The lane clock keeps only the valid flops, the centroid copy and the
-skew macro.
+skew macro, and the crossbar's masked flag of that lane, which adds itself
+to the lane's request so that the edge that clears it passes.
+
+The crossbar's slot registers of bank ``k`` run on ``clk_bank[k]``, and an
+event that enters those slots also requests that bank's clock. In idle the
+crossbar then gets no edge at all, and at partial load the masked banks'
+slots get none.
 
 The root gates and the March engines' and register file's gates stand in two
 columns at the clock entry, held there through the tree build and every
@@ -357,7 +363,9 @@ power report put partial load at 49.2% of full load, and the split by clock
 gate showed the gate units' root gates open on 93 to 96% of the edges at
 half rate while their stages load on about half (runs/power_6.rst). Each
 stage's data registers now have a gate of their own (review rows R18 and
-R19). In the same release ``read_answered_in_time``,
+R19). The crossbar's registers then moved from the free-running clock to the
+bank and lane clocks, because they were the largest part of what was left
+on the free-running tree (runs/power_7.rst, review rows R27 and R28). In the same release ``read_answered_in_time``,
 ``swap_never_while_draining`` and ``one_port_user`` came to wait for the
 first falling edge of their reset like the other assertions, and the gate
 unit gained ``stage_load_requests_lane_clock``. The synthesized netlist did
