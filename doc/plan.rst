@@ -236,26 +236,50 @@ test-mode mux and wire            0.40
 ================================  =========
 
 That leaves L <= 2.35 ns for the insertion delay at the slow corner, so the
-tree was planned at about 2 ns. The tree that the flow builds from 8x and 16x
-buffers is deeper than that:
+tree was planned at about 2 ns, with one gate between the pin and each
+register and four or five buffers. The tree that the flow builds is deeper:
 
 =======  ==================  ====================  ====================
 corner   mean, all ``clk``   status registers      port registers' mean
          registers                                 minus status
 =======  ==================  ====================  ====================
-slow     2.294 ns            2.046 ns              0.248 ns
-typical  1.526 ns            1.376 ns              0.150 ns
-fast     1.073 ns            0.989 ns              0.085 ns
+slow     2.375 ns            2.082 ns              0.293 ns
+typical  1.556 ns            1.386 ns              0.171 ns
+fast     1.075 ns            0.981 ns              0.094 ns
 =======  ==================  ====================  ====================
 
-These come from the clock report on the extracted wires of the layout of
-sign-off 5 (``make route-clock-report``), from the ``clk`` pin to each clock
-pin, pad included and without derates. The four status registers get a
-clock buffer of their own, fed three buffers above their leaves, which
-skips three buffers of the tree's padding. They may not move further, since
-sign-off holds every register on a port path within 0.5 ns of the mean
-arrival of the port registers, and they already stand 0.248 ns early at the
-slow corner.
+These come from the clock report on the extracted wires of the release 1.1
+layout (``make route-clock-report``), from the ``clk`` pin to each clock
+pin, pad included and without derates. Release 1.0's tree had 2.294 ns at
+the slow corner. Most registers sit two gates deep, behind a root gate or a
+gate of their own on the free-running clock and then a gate that synthesis
+inferred, and the free-running tree has to reach gates up to 1.5 mm from the
+clock entry. One of the latest registers, in fitter lane 3, is clocked like
+this at the slow corner, with the 5% late derate:
+
+===========================================  =======  ============
+element                                      ns       levels
+===========================================  =======  ============
+``clk`` pin and input pad                    0.416    pad
+free-running tree to the lane's gate         1.035    5 buffers
+lane gate                                    0.242    gate
+lane branch to the inferred gate             0.594    3 buffers
+inferred gate                                0.195    gate
+leaf buffer                                  0.167    1 buffer
+insertion delay                              2.650
+===========================================  =======  ============
+
+The two gates in series take 0.44 ns and the nine buffers 1.80 ns, against
+about 1 ns for the plan's five. A shallower tree needs fewer, larger
+clusters, which the kit's fanout limit of 8 forbids, or the fitter lanes'
+gates at the entry, which lengthened their branches and padded every other
+leaf to match (runs/power_5.rst). The four status registers get a clock
+buffer of their own, fed three buffers above their leaves, which skips three
+buffers of the tree's padding and brings them to 2.082 ns, inside the 2.35 ns
+of the budget. They may not move further, since sign-off holds every
+register on a port path within 0.5 ns of the mean arrival of the port
+registers, and they already stand 0.293 ns early at the slow corner. The
+clock step fails if they leave that window or the budget.
 
 Sign-off 5 times the worst status path (``status[3]``) at the slow corner as
 follows, with the 5% late derate on every cell and wire:

@@ -86,6 +86,14 @@ moved other free-running leaves too: by share of sinks the crossbar's part
 of the tree rose from 0.24 to 0.33 mW. So the change gained 0.3 points at
 partial load and cost 1.1 points at idle, within its limit.
 
+A trial on this placement left the register file's three gates by their
+registers instead of at the clock entry, since the free-running tree reaches
+the register file anyway. The clock step stopped on it, because the tree
+came out deeper and the status registers later than their budget::
+
+  CLOCK status registers at 2.358 ns, capture flops at 2.654 ns, slow corner
+  FLOW-ERROR: status clock at 2.358 ns against the capture flops' 2.654 ns
+
 Not checked here
 ----------------
 
