@@ -22,10 +22,10 @@ IOVSS     0 V (pad ring)    three, on the west, south and east sides
 ========  ================  ====================================================
 
 The timing is signed off from 1.08 V at 125 C to 1.32 V at -40 C on VDD,
-with the pad ring from 3.0 V to 3.6 V. At full load the chip draws 85.6 mW at
+with the pad ring from 3.0 V to 3.6 V. At full load the chip draws 83.4 mW at
 the typical corner, of which the eleven SRAMs take 55.8 mW and the pads
 4.1 mW. The static drop on each core rail stays under 0.9% with all ten core
-supply pads bonded (release 1.0). The core is one power domain. Events, SPI
+supply pads bonded (release 1.1). The core is one power domain. Events, SPI
 and the TAP must stay idle until VDD is up and ``rst_n`` has been low. No
 power-up sequence between VDD and IOVDD has been analysed for this chip.
 
@@ -58,15 +58,15 @@ the clock at its pin.
 ===============  ======  ===============================================  =================
 ports            mode    budget at the pin                                signed off with
 ===============  ======  ===============================================  =================
-``ev0_*``,       func    valid from 1.0 ns to 4.5 ns after ``clk`` rises  release 1.0
+``ev0_*``,       func    valid from 1.0 ns to 4.5 ns after ``clk`` rises  release 1.1
 ``ev1_*``
-``status[3:0]``  func    valid 8 ns after ``clk`` rises, into 10 pF,      +0.220 ns setup
+``status[3:0]``  func    valid 8 ns after ``clk`` rises, into 10 pF,      +0.417 ns setup
                          updated every other cycle
-``spi_*`` in     func    0 to 40% of the SCLK period                      release 1.0
-``spi_miso``     all     0 to 40% of the SCLK period, into 9.5 pF         release 1.0
-``tms``, ``tdi`` all     0 to 25% of the TCK period                       release 1.0
-``tdo``          all     0 to 25% of the TCK period, into 9.5 pF          release 1.0
-scan pins,       shift   0 to 40% of the 40 ns period each way            +1.858 ns setup
+``spi_*`` in     func    0 to 40% of the SCLK period                      release 1.1
+``spi_miso``     all     0 to 40% of the SCLK period, into 9.5 pF         release 1.1
+``tms``, ``tdi`` all     0 to 25% of the TCK period                       release 1.1
+``tdo``          all     0 to 25% of the TCK period, into 9.5 pF          release 1.1
+scan pins,       shift   0 to 40% of the 40 ns period each way            +1.856 ns setup
 events, status
 ===============  ======  ===============================================  =================
 
@@ -123,10 +123,10 @@ multicycle path as the chip's own constraints.
 Open items
 ----------
 
-* Hold is met by +0.065 ns at the fast corner in every mode, and the status
-  outputs lead setup with +0.220 ns at the slow corner.
+* Hold is met by +0.069 ns at the fast corner in every mode, and the status
+  outputs lead setup with +0.417 ns at the slow corner.
 * The release layout passes the kit's extra DRC rules and a stricter copy
   of its antenna deck, but both were run apart from the release's sign-off
-  (runs/release_1.rst).
-* The clock tree's insertion delay is 2.29 ns at the slow corner. The
+  (runs/release_2.rst).
+* The clock tree's insertion delay is 2.375 ns at the slow corner. The
   timing models carry it, so a board-level check needs nothing more.

@@ -281,25 +281,26 @@ register on a port path within 0.5 ns of the mean arrival of the port
 registers, and they already stand 0.293 ns early at the slow corner. The
 clock step fails if they leave that window or the budget.
 
-Sign-off 5 times the worst status path (``status[3]``) at the slow corner as
-follows, with the 5% late derate on every cell and wire:
+The release 1.1 sign-off times the worst status path (``status[3]``) at the
+slow corner as follows, with the 5% late derate on every cell and wire:
 
 =================================  ==========
 element                            ns
 =================================  ==========
-``clk`` pin and input pad          0.419
-tree to ``clkbuf_status``          1.837
-clock-to-output                    0.511
-test-mode mux and two inverters    0.398
-30 mA output pad into 10 pF        4.315
-arrival                            7.480
+``clk`` pin and input pad          0.415
+tree to ``clkbuf_status``          1.878
+clock-to-output                    0.324
+test-mode mux and two inverters    0.341
+30 mA output pad into 10 pF        4.325
+arrival                            7.283
 required (20 - 12 - 0.3)           7.700
-slack                              +0.220
+slack                              +0.417
 =================================  ==========
 
-So each 0.1 ns on the status clock is 0.1 ns of that margin. The tree's
-insertion delay could only come down with a shallower tree, which needed
-small buffers that made it deeper still (flow/clock.tcl). The 16 mA tri-state pads of ``spi_miso`` and
+So each 0.1 ns on the status clock is 0.1 ns of that margin. Release 1.0's
+sign-off had +0.220 ns on the same path, with 0.244 ns more in the status
+register's clock-to-output and the mux after it and 0.041 ns less in the
+tree. The 16 mA tri-state pads of ``spi_miso`` and
 ``tdo`` drive at most 9.5 pF of board load, since their tables end at 10 pF
 and the pad pin adds 0.25 pF, and take about 4.2 ns into it. ``spi_miso`` is launched on the rising edge a
 full SCLK period before the host samples it, which leaves 40 - 16 - 0.3 = 23.7
@@ -317,32 +318,31 @@ the die is about 3.0 mm.
 
 The floorplan script repeats this sum from the netlist that enters
 placement, which is the synthesized netlist with its scan flops swapped in.
-With ``FITTER_LANES`` = 4 synthesis gives 555,987 um2 of cells and the scan
-swap adds 93,086 um2, so the core needs 2,383.1 um on a side at 52% and gets
+With ``FITTER_LANES`` = 4 synthesis gives 556,094 um2 of cells and the scan
+swap adds 93,086 um2, so the core needs 2,383.2 um on a side at 52% and gets
 2,388.96 um on the 30.24 um grid. With the 362.88 um of pads, ring and
 spacing on each side the die is 3,115 um, which meets the specification's
 die-area goal of at most 9,710,000 um2. The clock tree and the repairs then
-add 15.2% to the cell area, which comes out of the free area
-(runs/growth_1.rst).
+add 13.0% to the cell area, which comes out of the free area (15.2% in
+release 1.0, runs/growth_1.rst).
 
 ==========================================  ==============
 figure                                      value
 ==========================================  ==============
-cells after synthesis                       28,837
-cell area entering placement                649,073 um2
+cells after synthesis                       28,870
+cell area entering placement                649,180 um2
 core side                                   2,388.96 um
 core origin (pads, ring, spacing)           362.88 um
 die side                                    3,115 um
 utilization entering placement              51.7%
 utilization after placement                 52.4%
-utilization after routing                   53.5%
+utilization after routing                   53.2%
 ==========================================  ==============
 
-The figures come from the layout of sign-off 5 (runs/signoff_5.rst).
-Release 1.0 rebuilt the same layout from commit d46b8a0, with the same
-sign-off figures (runs/release_1.rst).
+The figures come from the release 1.1 layout, built in a fresh clone of
+commit 3d47359 (runs/release_2.rst).
 Utilization counts every placed cell but fillers over the core less the
-keep-out. Sign-off's own figure, over the whole core, is 52.35%.
+keep-out. Sign-off's own figure, over the whole core, is 52.1%.
 
 The eight bank macros form a 2 x 2 array of bank pairs in the north and
 middle of the core. In each pair the upper macro is R0 and the lower MX, so

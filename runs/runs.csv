@@ -38,3 +38,7 @@ antenna_strict_1,stricter antenna deck,,,,,0,,,runs/release_1.rst
 power_5,clock tree (gates at the entry),0.228,0,0.074,0,0,733495,53.3,runs/power_5.rst
 power_6,stage gates in the gate units,0.399,0,0.067,0,0,732579,53.2,runs/power_6.rst
 power_7,crossbar off the free-running clock,0.420,0,0.069,0,0,732433,53.2,runs/power_7.rst
+signoff_9,sign-off (clean clone of release 1.1),0.417,0,0.069,0,0,733297,53.2,runs/release_2.rst
+release_2,release run,0.417,0,0.069,0,0,733297,53.2,runs/release_2.rst
+drc_extra_2,drc with the extra rules,,,,,0,,,runs/release_2.rst
+antenna_strict_2,stricter antenna deck,,,,,0,,,runs/release_2.rst

@@ -10,49 +10,67 @@ host reads the 256-word spectrum, the registers and the tables over SPI. An
 IEEE 1149.1 TAP gives boundary scan over the event pins and memory BIST of
 the eleven SRAMs.
 
-It is one IHP SG13G2 die of 3.1 x 3.1 mm with 77 pads, about 28,800 cells
+It is one IHP SG13G2 die of 3.1 x 3.1 mm with 77 pads, about 28,900 cells
 and eleven SRAM macros, built from RTL to a sealed, filled GDS and its
 hand-off views by the scripts in this repository.
 
 ![routed chip](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-The figures of release 1.0 come from commit d46b8a0, and the commit that
-adds its records is tagged `v1.0`. In a fresh clone of d46b8a0,
-`make signoff` built the chip from synthesis to the views and gave
+Release 1.1 recovers partial-load power at its causes and keeps everything
+else of release 1.0. Its design is commit 3d47359. In a fresh clone of that
+commit `make signoff` built the chip from synthesis to the views and gave
 `SIGNOFF PASS`, and `signoff run --release` then gave `SIGNOFF PASS` too,
-with every recorded figure matched (runs/release_1.rst). The figures below
-come from those runs unless the row names another. Later commits change
-only documents and records.
+with every recorded figure matched (runs/release_2.rst). The figures below
+come from those runs unless the row names another.
+
+Partial load misses its goal of 45%. Three changes took it from 49.2% to
+46.8% (runs/power_5.rst to runs/power_7.rst), and what is left is mostly the
+frame drain, which runs at the same rate in the partial and full-load
+windows.
+
+| target of release 1.1 | goal | release 1.0 | release 1.1 |
+|---|---|---|---|
+| partial / full, standard cells | at most 45.0% | 49.2% | 46.8%, **missed** |
+| full-load standard-cell power | at most 25.64 mW | 25.64 mW | 23.30 mW |
+| idle / full, standard cells | at most 8.2% | 8.2% | 6.3% |
+
+| version | design | records | verdict |
+|---|---|---|---|
+| 1.0 | d46b8a0 | 5376cc3 | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
+| 1.1 | 3d47359 | the commit that adds runs/release_2.rst | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
+
+Each release builds from its design commit with `make signoff`.
 
 | target | goal | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 10 ns | setup +0.220 ns (func, bist), hold +0.065 ns fast | release_1 |
-| scan shift and capture, 25 MHz | met | setup +1.858 ns, hold +0.065 ns | release_1 |
-| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | release_1 bench |
-| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | release_1 bench |
-| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | release_1 bench |
-| latency, capture to bank write | at most 9 cycles | 9 | release_1 |
-| cells | about 31,000, at most 62,000 | 28,837 after synthesis | release_1 |
-| die area | at most 9,710,000 um2 | 9,703,225 um2 (3,115 um square) | release_1 |
-| utilization, core less keep-out | 52% entering placement | 51.7% entering placement, 52.4% placed, 53.5% routed | release_1 |
-| status clock-to-output | 8 ns into 10 pF | +0.220 ns, the worst setup path | release_1 |
-| released outputs (`spi_miso`, `tdo`) | 9.5 pF board load | inside the pads' tables | release_1 |
-| clock insertion delay, slow | near 2 ns | 2.29 ns mean (`clk`), status registers 2.05 ns | route clock report, doc/plan.rst |
-| IR drop per core rail | at most 1.6% at full load | 0.90% VDD, 0.90% VSS (10.8 mV) | release_1, doc/ir_report.rst |
-| full-load power | reported | 85.6 mW, standard cells 25.8 mW, macros 55.8 mW | release_1, doc/power_report.rst |
-| idle / full, standard cells | at most 15% | 8.2% | release_1 |
-| partial / full, standard cells | at most 50% | 49.2% | release_1 |
-| flops behind clock gates | at least 90% | 97.2% | release_1 |
-| macro enables in idle and for masked banks | none | none | release_1 |
-| scan chains | four, balanced | 1,603 to 1,604 flops, shifted at 25 MHz | release_1 |
-| boundary scan and memory BIST | every instruction, all macros | pass, stuck bit found in bank 2 buffer 1 | release_1, runs/tap_1.rst |
-| RTL line and branch coverage | at least 90% | 99.6% and 98.7% | release_1 |
-| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | release_1 |
-| DRC, LVS, antenna | clean | clean | release_1 |
-| DRC with the kit's extra rules | clean | clean, 863 rules | release_1 (`make drc-extra`) |
-| stricter antenna deck | clean | no marker | release_1 (`make antenna-strict`) |
+| core clock, slow corner | 10 ns | setup +0.417 ns (func, bist), hold +0.069 ns fast | release_2 |
+| scan shift and capture, 25 MHz | met | setup +1.856 ns, hold +0.069 ns | release_2 |
+| throughput, uniform load | 2 events a cycle | 2,000 per 1,000 cycles | release_2 bench |
+| throughput, one bank | 1 event a cycle | 1,007 per 1,000 cycles | release_2 bench |
+| frame turnaround | about 2,100 cycles or less | 1,040 cycles (`FITTER_LANES` = 4) | release_2 bench |
+| latency, capture to bank write | at most 9 cycles | 9 | release_2 |
+| cells | about 31,000, at most 62,000 | 28,870 after synthesis | release_2 |
+| die area | at most 9,710,000 um2 | 9,703,225 um2 (3,115 um square) | release_2 |
+| utilization, core less keep-out | 52% entering placement | 51.7% entering placement, 53.2% routed | release_2 |
+| status clock-to-output | 8 ns into 10 pF | +0.417 ns, the worst setup path | release_2 |
+| released outputs (`spi_miso`, `tdo`) | 9.5 pF board load | inside the pads' tables | release_2 |
+| clock insertion delay, slow | near 2 ns | 2.375 ns mean (`clk`), status registers 2.082 ns | route clock report, doc/plan.rst |
+| IR drop per core rail | at most 1.6% at full load | 0.87% VDD, 0.87% VSS (10.5 mV) | release_2, doc/ir_report.rst |
+| full-load power | reported | 83.4 mW, standard cells 23.6 mW, macros 55.8 mW, pads 4.1 mW | release_2, doc/power_report.rst |
+| idle / full, standard cells | at most 15% | 6.3% | release_2 |
+| partial / full, standard cells | at most 50% | 46.8% | release_2 |
+| flops behind clock gates | at least 90% | 97.4% | release_2 |
+| macro enables in idle and for masked banks | none | none | release_2 |
+| scan chains | four, balanced | 1,603 to 1,604 flops, shifted at 25 MHz | release_2 |
+| boundary scan and memory BIST | every instruction, all macros | pass | release_2 |
+| RTL line and branch coverage | at least 90% | 99.65% and 98.72% | release_2 |
+| mutants caught | 26 of 30, 14 of 20 | 96.7%, 100% in control logic | release_2 |
+| DRC, LVS, antenna | clean | clean | release_2 |
+| DRC with the kit's extra rules | clean | clean | release_2 (`make drc-extra`) |
+| stricter antenna deck | clean | no marker | release_2 (`make antenna-strict`) |
+| GDS checksum, two clean builds | one checksum | 0098cdd7 in both | release_2 |
 
 ## Status
 
@@ -66,26 +84,33 @@ RTL, the project's own netlist checks, the deliverables of the hand-off
 integration notes in doc/integration.rst), the sign-off of the chip and the
 release, and CI. signoff/pending is empty.
 
-The RTL was frozen at commit 041b26d (doc/plan.rst, RTL freeze). Since then
-one logic change went in with its reason (the March engines' read-data
-register on their gated clock, runs/power_3.rst), and assertions got guards
-that hold before the first reset, which left the netlist unchanged
-(doc/verification.rst).
-
-The layout's cell area grows 15.2% from the netlist entering placement to
-the routed chip, down from 29% once the blanket 0.25 ns hold margin of the
-shift-mode repair was gone (runs/growth_1.rst). The ECO step
-(flow/eco.tcl, runs/eco_1.rst) times every mode on extracted wires and
-repairs what misses. On the released layout nothing missed, so it passed
-the layout on unchanged. Its repair was shown on a route with no hold
-margin in shift mode.
+Release 1.1 changed the clock tree and reopened the RTL freeze once, for
+partial-load power (doc/plan.rst, RTL freeze). The clock step holds the root
+gates and the March engines' and register file's gates at the clock entry
+and builds the tree from 4x, 8x and 16x buffers (runs/power_5.rst). The gate
+units' stages got clock gates of their own (runs/power_6.rst), and the
+crossbar's registers moved to the bank and lane clocks (runs/power_7.rst).
+Each change was reviewed before its RTL (doc/design_review.rst, rows R17
+to R28). The GDS is written without time stamps, so two clean builds give
+one checksum, and every assertion now waits for the first falling edge of
+its reset, also in four-state simulation (doc/verification.rst).
 
 Open and thin:
 
-* Hold at the fast corner is +0.065 ns in every mode, and the status outputs
-  lead setup with +0.220 ns. Their registers are clocked 0.25 ns before the
-  port registers' mean, of a window of 0.5 ns (doc/plan.rst).
-* The insertion delay of the tree is 2.29 ns at the slow corner, not 2 ns.
+* Partial load is 46.8% of full load, against the release's goal of 45%
+  (the specification's limit is 50%). The banks, the fitter and the gated
+  trees run at 41.9% of their full-load power in the partial window, since
+  the frame drain runs there too, and the rest at 62.5% (runs/power_7.rst).
+* Hold at the fast corner is +0.069 ns in every mode. The ECO step pads ends
+  under 0.06 ns.
+* The insertion delay of the tree is 2.375 ns at the slow corner, not 2 ns.
+  Most registers sit two gates deep, and the plan derives the figure from a
+  fitter lane's clock path.
+* Branch coverage reads 98.72% against 98.74% in release 1.0. The same
+  seven branches are unhit, of fewer branches, since the gate units' stage
+  loads became clock gates.
+* A host skew-table access during BIST is not refused. The specification
+  forbids it and gives its outcome, but no run makes one (review row R23).
 * One mutant of the pulse tracker survives and is argued equivalent in
   doc/verification.rst.
 * The router's own repair of a routed layout stops with an internal error
@@ -94,7 +119,7 @@ Open and thin:
   and have no lock-up latches (runs/growth_1.rst).
 * The release run leaves out the kit's extra DRC rules, as it does for every
   design over 10,000 cells. They and the stricter antenna deck were run on
-  the release layout on their own, and pass.
+  the release 1.1 layout on their own (runs/release_2.rst).
 
 ## Building
 
@@ -134,6 +159,6 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
-takes about 5 minutes (7 of 7 steps passed in a clean clone of commit 5376cc3 with an empty home).
+takes about 6 minutes (7 of 7 steps passed in a clean clone of commit 4df4839 with an empty home).
 
 Run records are in runs/, with their table in runs/runs.csv.
