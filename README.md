@@ -39,9 +39,10 @@ windows.
 | version | design | records | verdict |
 |---|---|---|---|
 | 1.0 | d46b8a0 | 5376cc3 | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
-| 1.1 | 3d47359 | the commit that adds runs/release_2.rst | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
+| 1.1 | 3d47359 | 7639739 | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
 
-Each release builds from its design commit with `make signoff`.
+Each release builds from its design commit with `make signoff`. Later commits
+change only documents and records.
 
 | target | goal | measured | run |
 |---|---|---|---|
