@@ -22,6 +22,7 @@
     "rtl/sd_observe_cell.sv",
     "rtl/sd_pulse_tracker.sv",
     "rtl/sd_regfile.sv",
+    "rtl/sd_revision.sv",
     "rtl/sd_scan_tail.sv",
     "rtl/sd_spectrum_store.sv",
     "rtl/sd_spi_target.sv",

@@ -65,6 +65,7 @@ module sd_regfile (
 
   input  logic        bist_busy,
   input  logic [15:0] bist_result,
+  input  logic [7:0]  id_revision,
 
   output logic        drain_busy,
   output logic        swap_pending
@@ -74,7 +75,8 @@ module sd_regfile (
   localparam logic [1:0] KIND_BAD   = 2'd2;
   localparam logic [1:0] KIND_NEXT  = 2'd3;
 
-  localparam logic [15:0] CHIP_ID = 16'h5D01;
+  // the low byte comes from the revision ties (sd_revision)
+  localparam logic [7:0] CHIP_ID_HIGH = 8'h5D;
 
   localparam logic [6:0] ADDRESS_ID             = 7'h00;
   localparam logic [6:0] ADDRESS_CTRL           = 7'h01;
@@ -492,7 +494,7 @@ module sd_regfile (
       endcase
     end else if (low_page) begin
       case (address[6:0])
-        ADDRESS_ID:             read_value = CHIP_ID;
+        ADDRESS_ID:             read_value = {CHIP_ID_HIGH, id_revision};
         ADDRESS_CTRL:           read_value = {14'd0, lane1_enable, lane0_enable};
         ADDRESS_STATUS:         read_value = {11'd0, bist_busy, collect_buffer, swap_pending, drain_busy, ready};
         ADDRESS_FLAGS:          read_value = {12'd0, flags};

@@ -17,10 +17,12 @@ module sd_tap (
   output logic        bsr_tdi,
   input  logic        bsr_tdo,
   output logic        bist_request_toggle,
-  input  logic [15:0] bist_result
+  input  logic [15:0] bist_result,
+  input  logic [3:0]  idcode_version
 );
 
-  localparam logic [31:0] IDCODE = 32'h15D47001;
+  // version field from the revision ties (sd_revision), the rest fixed
+  localparam logic [27:0] IDCODE_PART = 28'h5D47001;
   localparam logic [3:0]  IR_CAPTURE = 4'b0101;
 
   localparam logic [3:0] OP_EXTEST = 4'b0000;
@@ -149,7 +151,7 @@ module sd_tap (
 
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR && select_idcode) begin
-      idcode_q <= IDCODE;
+      idcode_q <= {idcode_version, IDCODE_PART};
     end else if (state == SHIFT_DR && select_idcode) begin
       idcode_q <= {tdi, idcode_q[31:1]};
     end

@@ -95,6 +95,15 @@ module sundial_core #(
   logic        bist_request_toggle;
   logic [15:0] bist_result;
 
+  // revision number from tie cells that a metal change can swap
+  logic [3:0] idcode_version;
+  logic [7:0] id_revision;
+
+  sd_revision u_revision (
+    .idcode_version (idcode_version),
+    .id_revision    (id_revision)
+  );
+
   sd_tap u_tap (
     .tck                 (tck),
     .trst_n              (trst_n),
@@ -109,7 +118,8 @@ module sundial_core #(
     .bsr_tdi             (bsr_tdi),
     .bsr_tdo             (bsr_tdo),
     .bist_request_toggle (bist_request_toggle),
-    .bist_result         (bist_result)
+    .bist_result         (bist_result),
+    .idcode_version      (idcode_version)
   );
 
   // event receivers; the boundary register runs tdi, lane 1, clk cell, lane 0, tdo
@@ -574,6 +584,7 @@ module sundial_core #(
     .spectrum_read_done    (spectrum_read_done),
     .bist_busy             (bist_busy),
     .bist_result           (bist_result),
+    .id_revision           (id_revision),
     .drain_busy            (drain_busy),
     .swap_pending          (swap_pending)
   );
