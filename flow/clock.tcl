@@ -4,6 +4,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set report_dir [flow_env REPORT_DIR build/cts]
 keep_scan_tail
+keep_spares
 file mkdir $report_dir
 note_area clock_start
 

@@ -9,6 +9,7 @@ set output_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
 set output_netlist [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]
 file mkdir $report_dir
 keep_scan_tail
+keep_spares
 set started [clock seconds]
 
 # modes

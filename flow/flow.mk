@@ -8,6 +8,7 @@
 #   place            build/place/sundial_chip.def            placement with stitched scan chains
 #                    build/place/sundial_chip.v              its netlist, for equivalence
 #                    build/place/*.rpt, summary.txt          timing, congestion and size
+#   spares           build/spares/sundial_chip.def, .v       spare cell groups and the revision ties placed
 #   cts              build/cts/sundial_chip.def, .v          clock tree, setup and hold repair
 #   clock-report     build/cts/clock_CORNER.txt              insertion delay and port register skew
 #   route            build/route/sundial_chip.def, .v        global and detailed route, fillers
@@ -77,14 +78,23 @@ build/place/sundial_chip.def: build/place/inputs.sha256
 
 build/place/sundial_chip.v: build/place/sundial_chip.def
 
+# spare cells and the revision ties side by side, on free sites of the placement
+build/spares/inputs.sha256: build/place/sundial_chip.def $(LAYOUT_SETUP) flow/spares.tcl FORCE
+	$(input_sums)
+
+build/spares/sundial_chip.def: build/spares/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=build/place/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) REPORT_DIR=$(@D),flow/spares.tcl)
+
+build/spares/sundial_chip.v: build/spares/sundial_chip.def
+
 # clock tree, with the shift constraints for the scan paths' hold
 SHIFT_SDC ?= constraints/shift.sdc
 
-build/cts/inputs.sha256: build/place/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/clock.tcl FORCE
+build/cts/inputs.sha256: build/spares/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/clock.tcl FORCE
 	$(input_sums)
 
 build/cts/sundial_chip.def: build/cts/inputs.sha256
-	$(call run_layout_step,DESIGN_DEF=build/place/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/clock.tcl)
+	$(call run_layout_step,DESIGN_DEF=build/spares/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/clock.tcl)
 
 build/cts/sundial_chip.v: build/cts/sundial_chip.def
 
@@ -237,12 +247,13 @@ doc/layout.png: build/final/sundial_chip.def flow/picture.tcl flow/views_read.tc
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place cts route eco gds views clock-report route-clock-report check-floorplan
+.PHONY: floorplan scan grid place spares cts route eco gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture
 floorplan: build/floorplan/sundial_chip.def
 scan: build/scan/sundial_chip.def
 grid: build/grid/sundial_chip.def
 place: build/place/sundial_chip.def
+spares: build/spares/sundial_chip.def
 cts: build/cts/sundial_chip.def
 route: build/route/sundial_chip.def
 eco: build/eco/sundial_chip.def

@@ -13,6 +13,7 @@ if {![check_setup -unconstrained_endpoints -no_clock]} {
 }
 
 keep_scan_tail
+keep_revision_ties
 note_area place_start
 
 # Routing capacity as the router will see it, so that the placer spreads

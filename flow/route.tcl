@@ -4,6 +4,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set report_dir [flow_env REPORT_DIR build/route]
 keep_scan_tail
+keep_spares
 file mkdir $report_dir
 note_area route_start
 set_propagated_clock [all_clocks]

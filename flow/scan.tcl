@@ -74,9 +74,10 @@ foreach gate [$block getInsts] {
 }
 puts "SCAN tied $opened clock gate test enables to test_mode"
 
-# tie cells left without a load
+# tie cells left without a load, but for the revision ties, whose open half
+# is kept for a metal change (rtl/sd_revision.sv)
 foreach tie [$block getInsts] {
-  if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+  if {![string match sg13g2_tie* [[$tie getMaster] getName]] || [is_revision_tie $tie]} {
     continue
   }
   set net NULL

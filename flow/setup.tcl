@@ -197,6 +197,56 @@ proc keep_scan_tail {} {
   }
 }
 
+# The revision ties (rtl/sd_revision.sv): two tie cells a bit, one driving
+# it and one open. No repair may clone, move to its loads or remove either,
+# and their nets keep their single driver, so that a metal change can move a
+# bit's net from one to the other. Every step from placement on sets the
+# mark again, since the DEF keeps none.
+proc is_revision_tie {inst} {
+  return [regexp {u_revision[./]g_bit\\?\[[0-9]+\\?\][./]u_(high|low)$} [$inst getName]]
+}
+
+proc keep_revision_ties {} {
+  set ties 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_revision_tie $inst]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr ties
+    }
+  }
+  if {$ties != 24} {
+    flow_fail "expected 24 revision tie cells, found $ties"
+  }
+}
+
+# Spare cells (flow/spares.tcl). Every step after the spares' sets the mark
+# again: no repair may size, buffer or remove a spare or its tie-off nets. A
+# step that finds no spares stops, since they were lost.
+proc keep_spares {} {
+  keep_revision_ties
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr spares
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_g*_tieoff_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  if {$spares == 0} {
+    flow_fail "no spare cells in the layout"
+  }
+  puts "SPARES kept: $spares spare cells and 24 revision ties"
+}
+
 # Pad ring cells without logic (bond pads, corners, fillers), which the
 # netlists leave out
 proc ring_cells {} {

@@ -1,0 +1,417 @@
+# Spare cells for later metal-only fixes, and the revision ties side by side
+#
+# Groups of spare cells go among each unit's own registers, as many to a unit
+# as its share of the registers asks, with at least one beside the register
+# file, the TAP, each gate unit, the pulse tracker, the fitter and each bank's
+# control (doc/plan.rst, Spare cells). Each group is put on the free sites
+# nearest a centre found by clustering the unit's registers. Every spare input
+# is tied low by a tie cell of the group, every output is left open, no spare
+# joins a scan chain or the clock tree (a spare flop's clock pin is tied low
+# too), and every spare is fixed in place and kept from sizing and removal by
+# every later step (keep_spares in flow/setup.tcl).
+#
+# Names: spare_g<NN>_<kind>_<k> for the spares, spare_g<NN>_tieoff_<k> for
+# the tie cells that hold their inputs and for the nets that these drive.
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir [flow_env REPORT_DIR build/spares]
+file mkdir $report_dir
+
+# One group: the kinds a late fix in this design needs, smallest strengths.
+# The list is ordered as the cells go down, largest first, so that the
+# group stays compact.
+set group_cells {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_mux2_1    1
+  sg13g2_xor2_1    1
+  sg13g2_buf_4     1
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_nand3_1   1
+  sg13g2_and2_1    1
+  sg13g2_or2_1     1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_buf_1     1
+  sg13g2_inv_1     2
+  sg13g2_tiehi     1
+  sg13g2_tielo     1
+}
+# inputs that one tie-off cell holds: below the kit's fanout limit of 8
+set tieoff_fanout 7
+
+# Units and their least number of groups. A unit is found by the names of its
+# registers, which synthesis keeps.
+set units {
+  u_regs     1
+  u_fitter   1
+  u_bank0    1
+  u_bank1    1
+  u_bank2    1
+  u_bank3    1
+  u_tracker  1
+  u_gate0    1
+  u_gate1    1
+  u_tap      1
+  u_spectrum 0
+  u_xbar     0
+  u_spi      0
+  u_rx0      0
+  u_rx1      0
+  u_mbist    0
+}
+set total_groups [flow_env SPARE_GROUPS 24]
+
+# registers of each unit, by query
+set unit_points [dict create]
+foreach unit [dict keys $units] {
+  dict set unit_points $unit {}
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || ![$master isSequential]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_core\.(u_[a-z0-9]+)\.} $name -> unit] || ![dict exists $units $unit]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend unit_points $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups to each unit: its least number, then the rest by largest remainder
+# of its share of the registers.
+set register_total 0
+dict for {unit points} $unit_points {
+  if {[llength $points] == 0} {
+    flow_fail "no registers found for unit $unit"
+  }
+  incr register_total [llength $points]
+}
+set floor_total 0
+dict for {unit least} $units {
+  incr floor_total $least
+}
+set groups_of [dict create]
+set remainders {}
+set given 0
+dict for {unit points} $unit_points {
+  set share [expr {double([llength $points]) * $total_groups / $register_total}]
+  set whole [expr {max([dict get $units $unit], int(floor($share)))}]
+  dict set groups_of $unit $whole
+  incr given $whole
+  lappend remainders [list $unit [expr {$share - floor($share)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= $total_groups} {
+    break
+  }
+  set unit [lindex $entry 0]
+  dict incr groups_of $unit
+  incr given
+}
+
+# Centres: k-means over the unit's registers, started from points spread
+# along the unit's longer side, so that the result repeats exactly.
+proc cluster_centres {points count} {
+  set xs [lmap p $points {lindex $p 0}]
+  set ys [lmap p $points {lindex $p 1}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set n [llength $sorted]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $sorted [expr {int(($k + 0.5) * $n / $count)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set sum_x [lrepeat $count 0.0]
+    set sum_y [lrepeat $count 0.0]
+    set members [lrepeat $count 0]
+    foreach p $points {
+      lassign $p x y
+      set best 0
+      set best_distance Inf
+      for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $centres $k] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+      }
+      lset sum_x $best [expr {[lindex $sum_x $best] + $x}]
+      lset sum_y $best [expr {[lindex $sum_y $best] + $y}]
+      lset members $best [expr {[lindex $members $best] + 1}]
+    }
+    set moved {}
+    for {set k 0} {$k < $count} {incr k} {
+      set m [lindex $members $k]
+      if {$m == 0} {
+        lappend moved [lindex $centres $k]
+      } else {
+        lappend moved [list [expr {round([lindex $sum_x $k] / $m)}] [expr {round([lindex $sum_y $k] / $m)}]]
+      }
+    }
+    set centres $moved
+  }
+  return $centres
+}
+
+# Free sites, by query. Rows are cut around the macros, so the rows at one
+# height make a level: its free sites are the rows' spans less every placed
+# cell and every placement blockage that reaches into it, all counted in
+# sites from the leftmost row's origin.
+set levels [dict create]
+set grid_x {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  if {$grid_x eq "" || [$box xMin] < $grid_x} {
+    set grid_x [$box xMin]
+  }
+  dict lappend levels [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$row getOrient] $site_width]
+}
+set level_ys [lsort -integer [dict keys $levels]]
+set level_count [llength $level_ys]
+set row_base [lindex $level_ys 0]
+set first_row [lindex [dict get $levels $row_base] 0]
+set row_height [expr {[lindex $first_row 2] - $row_base}]
+set site_width [lindex $first_row 4]
+
+# each level: {y0 y1 orient {free site ranges}}
+set level_info {}
+foreach y $level_ys {
+  set spans {}
+  foreach segment [dict get $levels $y] {
+    lassign $segment x0 x1 y1 orient width
+    if {$width != $site_width || ($x0 - $grid_x) % $site_width != 0 || $y1 - $y != $row_height} {
+      flow_fail "row at [microns $x0] [microns $y] um is off the common site grid"
+    }
+    lappend spans [list [expr {($x0 - $grid_x) / $site_width}] [expr {($x1 - $grid_x) / $site_width}]]
+  }
+  lappend level_info [list $y $y1 $orient [lsort -integer -index 0 $spans]]
+}
+
+# cut the range [s0, s1) out of a level's free ranges
+proc take_sites {level s0 s1} {
+  global level_info
+  set free {}
+  foreach range [lindex $level_info $level 3] {
+    lassign $range f0 f1
+    if {$s1 <= $f0 || $s0 >= $f1} {
+      lappend free $range
+      continue
+    }
+    if {$f0 < $s0} {
+      lappend free [list $f0 $s0]
+    }
+    if {$s1 < $f1} {
+      lappend free [list $s1 $f1]
+    }
+  }
+  lset level_info $level 3 $free
+}
+
+proc mark_taken {x_min y_min x_max y_max} {
+  global level_count row_height row_base grid_x site_width
+  set first [expr {max(0, ($y_min - $row_base) / $row_height)}]
+  set last [expr {min($level_count - 1, ($y_max - 1 - $row_base) / $row_height)}]
+  set s0 [expr {int(floor(double($x_min - $grid_x) / $site_width))}]
+  set s1 [expr {int(ceil(double($x_max - $grid_x) / $site_width))}]
+  for {set level $first} {$level <= $last} {incr level} {
+    take_sites $level $s0 $s1
+  }
+}
+
+# The free place nearest (x, y) for a cell of the given width in sites,
+# searched over the levels within a window of the centre and widened until
+# one is found. Returns {level site}.
+proc nearest_free {x y width_sites} {
+  global level_info level_count row_height row_base grid_x site_width
+  set centre [expr {max(0, min($level_count - 1, ($y - $row_base) / $row_height))}]
+  for {set window 8} {$window < 2 * $level_count} {set window [expr {$window * 2}]} {
+    set best {}
+    set best_distance Inf
+    for {set level [expr {max(0, $centre - $window)}]} {$level <= min($level_count - 1, $centre + $window)} {incr level} {
+      lassign [lindex $level_info $level] y0 y1 orient free
+      set dy [expr {abs(($y0 + $y1) / 2.0 - $y)}]
+      if {$dy >= $best_distance} {
+        continue
+      }
+      foreach range $free {
+        lassign $range s0 s1
+        if {$s1 - $s0 < $width_sites} {
+          continue
+        }
+        set want [expr {round(double($x - $grid_x) / $site_width - $width_sites / 2.0)}]
+        set site [expr {max($s0, min($s1 - $width_sites, $want))}]
+        set cx [expr {$grid_x + ($site + $width_sites / 2.0) * $site_width}]
+        set distance [expr {abs($cx - $x) + $dy}]
+        if {$distance < $best_distance} {
+          set best [list $level $site]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  flow_fail "no free site for a cell of $width_sites sites near [microns $x] [microns $y] um"
+}
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    flow_fail "no cell $name in the libraries"
+  }
+  return $master
+}
+
+proc width_sites {master} {
+  global site_width
+  return [expr {([$master getWidth] + $site_width - 1) / $site_width}]
+}
+
+proc place_at {inst level site} {
+  global level_info grid_x site_width
+  lassign [lindex $level_info $level] y0 y1 orient
+  $inst setOrient $orient
+  $inst setLocation [expr {$grid_x + $site * $site_width}] $y0
+  $inst setPlacementStatus FIRM
+  take_sites $level $site [expr {$site + [width_sites [$inst getMaster]]}]
+}
+
+proc drives_loads {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+# Revision ties: each bit's open tie cell goes beside the one that drives
+# the bit, so that a metal change can move the bit's net across.
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_revision\.g_bit\[([0-9]+)\]\.u_(high|low)$} $name -> bit side]} {
+    dict set pairs $bit $side $inst
+  }
+}
+if {[dict size $pairs] != 12} {
+  flow_fail "expected 12 revision bits, found [dict size $pairs]"
+}
+set open_ties {}
+foreach bit [lsort -integer [dict keys $pairs]] {
+  set high [dict get $pairs $bit high]
+  set low [dict get $pairs $bit low]
+  set high_used [drives_loads [$high findITerm L_HI]]
+  set low_used [drives_loads [$low findITerm L_LO]]
+  if {$high_used == $low_used} {
+    flow_fail "revision bit $bit: exactly one of its tie cells must drive it"
+  }
+  dict set pairs $bit value $high_used
+  dict set pairs $bit used [expr {$high_used ? $high : $low}]
+  dict set pairs $bit open [expr {$high_used ? $low : $high}]
+  lappend open_ties [expr {$high_used ? $low : $high}]
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || $inst in $open_ties} {
+    continue
+  }
+  set box [$inst getBBox]
+  mark_taken [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  mark_taken [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set revision_report {}
+foreach bit [lsort -integer [dict keys $pairs]] {
+  set used [dict get $pairs $bit used]
+  set open [dict get $pairs $bit open]
+  set box [$used getBBox]
+  lassign [nearest_free [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+             [width_sites [$open getMaster]]] level site
+  place_at $open $level $site
+  $used setPlacementStatus FIRM
+  lassign [$used getLocation] ux uy
+  lassign [$open getLocation] ox oy
+  lappend revision_report [format "bit %2d value %d driven by %s at %.2f %.2f, open %s at %.2f %.2f" \
+    $bit [dict get $pairs $bit value] [[$used getMaster] getName] [microns $ux] [microns $uy] \
+    [[$open getMaster] getName] [microns $ox] [microns $oy]]
+}
+
+# Spare groups
+set tielo [master_of sg13g2_tielo]
+set group_index 0
+set group_report {}
+foreach unit [dict keys $units] {
+  set count [dict get $groups_of $unit]
+  if {$count == 0} {
+    continue
+  }
+  foreach centre [cluster_centres [dict get $unit_points $unit] $count] {
+    lassign $centre cx cy
+    set prefix [format "spare_g%02d" $group_index]
+    set spares {}
+    foreach {kind number} $group_cells {
+      set master [master_of $kind]
+      set short [string map {sg13g2_ {}} $kind]
+      for {set k 0} {$k < $number} {incr k} {
+        set inst [odb::dbInst_create $block $master ${prefix}_${short}_$k]
+        lassign [nearest_free $cx $cy [width_sites $master]] level site
+        place_at $inst $level $site
+        lappend spares $inst
+      }
+    }
+    # inputs, tied low a few at a time
+    set inputs {}
+    foreach inst $spares {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    set tieoffs [expr {([llength $inputs] + $tieoff_fanout - 1) / $tieoff_fanout}]
+    for {set t 0} {$t < $tieoffs} {incr t} {
+      set tie [odb::dbInst_create $block $tielo ${prefix}_tieoff_$t]
+      lassign [nearest_free $cx $cy [width_sites $tielo]] level site
+      place_at $tie $level $site
+      set net [odb::dbNet_create $block ${prefix}_tieoff_$t]
+      [$tie findITerm L_LO] connect $net
+      foreach iterm [lrange $inputs [expr {$t * $tieoff_fanout}] [expr {($t + 1) * $tieoff_fanout - 1}]] {
+        $iterm connect $net
+      }
+    }
+    lappend group_report [format "%s unit %-10s centre %8.1f %8.1f um, %d spares, %d inputs on %d tie-offs" \
+      $prefix $unit [microns $cx] [microns $cy] [llength $spares] [llength $inputs] $tieoffs]
+    incr group_index
+  }
+}
+
+connect_supplies
+keep_spares
+check_placement
+check_supplies
+
+set channel [open $report_dir/spares.txt w]
+puts $channel "# spare groups: [dict size $groups_of] units, $group_index groups"
+foreach line $group_report {
+  puts $channel $line
+}
+puts $channel "# revision ties"
+foreach line $revision_report {
+  puts $channel $line
+}
+close $channel
+puts "SPARES $group_index groups placed"
+
+write_def [flow_env OUTPUT_DEF $report_dir/sundial_chip.def]
+write_verilog -remove_cells [ring_cells] [flow_env OUTPUT_NETLIST $report_dir/sundial_chip.v]
