@@ -205,11 +205,13 @@ if {$status_arrival > 2.35 || $capture_arrival - $status_arrival > 0.45 || $stat
 
 # Repairs at both corners
 # The hold margin of 0.1 ns is kept for what routing and extraction add to
-# the tree, the inputs of the SRAMs above all.
+# the tree, the inputs of the SRAMs above all. Setup aims 0.3 ns above zero,
+# since a repair that stops at zero left the gate units' binning at +0.18 ns
+# after routing, under the release's +0.20 ns.
 estimate_parasitics -placement
 repair_design
 note_area clock_func_electrical
-repair_timing -setup
+repair_timing -setup -setup_margin 0.3
 note_area clock_func_setup
 repair_timing -hold -hold_margin 0.1
 note_area clock_func_hold

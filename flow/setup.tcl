@@ -237,7 +237,7 @@ proc keep_spares {} {
     }
   }
   foreach net [[ord::get_db_block] getNets] {
-    if {[string match spare_g*_tieoff_* [$net getName]]} {
+    if {[string match spare_g*_tie_* [$net getName]]} {
       $net setDoNotTouch 1
     }
   }

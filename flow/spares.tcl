@@ -1,9 +1,10 @@
 # Spare cells for later metal-only fixes, and the revision ties side by side
 #
 # Groups of spare cells go among each unit's own registers, as many to a unit
-# as its share of the registers asks, with at least one beside the register
-# file, the TAP, each gate unit, the pulse tracker, the fitter and each bank's
-# control (doc/plan.rst, Spare cells). Each group is put on the free sites
+# as its share of the registers asks and at least one to every unit, so that
+# the register file, the TAP, each gate unit, the pulse tracker, the fitter,
+# each bank's control and the receivers at the die's edges all have one
+# beside them (doc/plan.rst, Spare cells). Each group is put on the free sites
 # nearest a centre found by clustering the unit's registers. Every spare input
 # is tied low by a tie cell of the group, every output is left open, no spare
 # joins a scan chain or the clock tree (a spare flop's clock pin is tied low
@@ -11,7 +12,9 @@
 # every later step (keep_spares in flow/setup.tcl).
 #
 # Names: spare_g<NN>_<kind>_<k> for the spares, spare_g<NN>_tieoff_<k> for
-# the tie cells that hold their inputs and for the nets that these drive.
+# the tie cells that hold their inputs, and spare_g<NN>_tie_<k> for the nets
+# that these drive. A net must not share its name with a cell, or the
+# parasitics reader loses the net's loads.
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -42,31 +45,15 @@ set group_cells {
 # inputs that one tie-off cell holds: below the kit's fanout limit of 8
 set tieoff_fanout 7
 
-# Units and their least number of groups. A unit is found by the names of its
+# Units, each with at least one group. A unit is found by the names of its
 # registers, which synthesis keeps.
-set units {
-  u_regs     1
-  u_fitter   1
-  u_bank0    1
-  u_bank1    1
-  u_bank2    1
-  u_bank3    1
-  u_tracker  1
-  u_gate0    1
-  u_gate1    1
-  u_tap      1
-  u_spectrum 0
-  u_xbar     0
-  u_spi      0
-  u_rx0      0
-  u_rx1      0
-  u_mbist    0
-}
-set total_groups [flow_env SPARE_GROUPS 24]
+set units {u_regs u_fitter u_bank0 u_bank1 u_bank2 u_bank3 u_tracker u_gate0 u_gate1 u_tap
+           u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist}
+set total_groups [flow_env SPARE_GROUPS 28]
 
 # registers of each unit, by query
 set unit_points [dict create]
-foreach unit [dict keys $units] {
+foreach unit $units {
   dict set unit_points $unit {}
 }
 foreach inst [$block getInsts] {
@@ -75,15 +62,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_core\.(u_[a-z0-9]+)\.} $name -> unit] || ![dict exists $units $unit]} {
+  if {![regexp {^u_core\.(u_[a-z0-9]+)\.} $name -> unit] || $unit ni $units} {
     continue
   }
   set box [$inst getBBox]
   dict lappend unit_points $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups to each unit: its least number, then the rest by largest remainder
-# of its share of the registers.
+# Groups to each unit: one, or its share of the registers where that is more,
+# then the rest by largest remainder.
 set register_total 0
 dict for {unit points} $unit_points {
   if {[llength $points] == 0} {
@@ -91,19 +78,15 @@ dict for {unit points} $unit_points {
   }
   incr register_total [llength $points]
 }
-set floor_total 0
-dict for {unit least} $units {
-  incr floor_total $least
-}
 set groups_of [dict create]
 set remainders {}
 set given 0
 dict for {unit points} $unit_points {
   set share [expr {double([llength $points]) * $total_groups / $register_total}]
-  set whole [expr {max([dict get $units $unit], int(floor($share)))}]
+  set whole [expr {max(1, int(floor($share)))}]
   dict set groups_of $unit $whole
   incr given $whole
-  lappend remainders [list $unit [expr {$share - floor($share)}]]
+  lappend remainders [list $unit [expr {$share - $whole}]]
 }
 foreach entry [lsort -real -decreasing -index 1 $remainders] {
   if {$given >= $total_groups} {
@@ -351,7 +334,7 @@ foreach bit [lsort -integer [dict keys $pairs]] {
 set tielo [master_of sg13g2_tielo]
 set group_index 0
 set group_report {}
-foreach unit [dict keys $units] {
+foreach unit $units {
   set count [dict get $groups_of $unit]
   if {$count == 0} {
     continue
@@ -384,7 +367,7 @@ foreach unit [dict keys $units] {
       set tie [odb::dbInst_create $block $tielo ${prefix}_tieoff_$t]
       lassign [nearest_free $cx $cy [width_sites $tielo]] level site
       place_at $tie $level $site
-      set net [odb::dbNet_create $block ${prefix}_tieoff_$t]
+      set net [odb::dbNet_create $block ${prefix}_tie_$t]
       [$tie findITerm L_LO] connect $net
       foreach iterm [lrange $inputs [expr {$t * $tieoff_fanout}] [expr {($t + 1) * $tieoff_fanout - 1}]] {
         $iterm connect $net
