@@ -351,14 +351,29 @@ def report(args):
         return False
 
     # ties of every spare
+    # A spare whose output drives a net has been used by a fix: its pins are
+    # the fix's, and it no longer counts as free.
     inputs = 0
     outputs = 0
+    used = []
     for name, (group, kind) in sorted(spares.items()):
         if kind == "tieoff":
             continue
         pins = cells[components[name][0]]["pins"]
         if not pins:
             raise ReadError(f"{args.liberty}: no pins for {components[name][0]}")
+        driven = [pin for pin, data in pins.items() if data["direction"] == "output"
+                  and net_of.get((name, pin)) is not None and len(nets[net_of[(name, pin)]]["pins"]) > 1]
+        if driven:
+            for pin in driven:
+                net_name = net_of[(name, pin)]
+                drivers = [(component, other) for component, other in nets[net_name]["pins"]
+                           if component not in ("PIN", "*")
+                           and cells.get(components[component][0], {}).get("pins", {}).get(other, {}).get("direction") == "output"]
+                if len(drivers) > 1:
+                    faults.append(f"FAIL {name} output {pin} is connected to net {net_name}")
+            used.append(name)
+            continue
         for pin, data in sorted(pins.items()):
             net_name = net_of.get((name, pin), net_of.get(("*", pin)))
             if data["direction"] == "input":
@@ -386,9 +401,16 @@ def report(args):
         return cells[components[name][0]]["leakage"]
 
     by_kind = defaultdict(list)
+    used_by_kind = defaultdict(int)
     for name, (group, kind) in spares.items():
-        by_kind[kind].append(name)
+        if name in used:
+            used_by_kind[kind] += 1
+        else:
+            by_kind[kind].append(name)
     spare_names = [name for name, (group, kind) in spares.items() if kind != "tieoff"]
+    for kind in used_by_kind:
+        if not by_kind[kind]:
+            faults.append(f"FAIL no free spare {kind} is left")
     tieoff_names = by_kind["tieoff"]
     all_spares = list(spares)
     standard_area = sum(area(name) for name in standard)
@@ -449,9 +471,11 @@ def report(args):
     lines.append(f"p{PERCENTILE} distance to a group um: {typical:.1f}")
     lines.append(f"spare inputs checked: {inputs}")
     lines.append(f"spare outputs checked: {outputs}")
+    lines.append(f"used spares: {len(used)}" + (f" ({', '.join(name.replace(chr(92), '') for name in used)})" if used else ""))
     lines.append("")
 
-    lines.append("Distances are Manhattan, from a logic cell's centre to the centre of the nearest group")
+    lines.append("The table counts the free spares. Distances are Manhattan, from a logic cell's centre to the")
+    lines.append("centre of the nearest group")
     lines.append(f"that holds the kind. The p{PERCENTILE} figure is by nearest rank over {len(logic)} logic cells.")
     header = f"{'kind':<12} {'cells':>6} {'groups':>6} {'area_um2':>9} {'leakage_nW':>10} {'max_um':>7} {'p' + str(PERCENTILE) + '_um':>7}"
     lines.append(header)
