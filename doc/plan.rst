@@ -362,6 +362,95 @@ the whole core, fed from a core ring joined to the five VDD and five VSS
 pads. Over each macro, Metal5 straps cross the macro's Metal4 supply pins and
 join TopMetal1.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later fix can be made in
+Metal1 to Metal5 alone. A fix in this design most often adds a term to an
+enable, a refusal or a read select, inverts a condition, holds a value for one
+more cycle or changes a constant. Each group holds the cells that such fixes
+need:
+
+=====================================  ======  ===========================================================
+cell                                   count   use in a fix
+=====================================  ======  ===========================================================
+NAND2, NOR2 (``sg13g2_nand2_1``,       2 each  any small function, and one to spare when a fix needs a
+``sg13g2_nor2_1``)                             pair
+inverter (``sg13g2_inv_1``)            2       a polarity, or a gate's missing complement
+NAND3, AND2, OR2                       1 each  one or two more terms into an existing condition
+AOI21, OAI21                           1 each  a term into the AND-OR logic that synthesis builds for
+                                               enables and read paths
+2-to-1 mux (``sg13g2_mux2_1``)         1       a choice between the old and the new value
+XOR2                                   1       compares, toggles and parity
+buffers x1 and x4                      1 each  a new wire across a unit (x4 for the few hundred um
+                                               between groups), slew or hold
+resettable scan flop                   1       a missing state or pipeline bit, reset like every other
+(``sg13g2_sdfrbpq_1``)                         register; it can join a chain in the same fix
+tie-high, tie-low                      1 each  a changed constant
+delay cell (``sg13g2_dlygate4sd3_1``)  1       hold on a new short path
+=====================================  ======  ===========================================================
+
+A group is 19 cells and six tie-low cells that hold the 36 inputs, at most
+seven each, under the kit's fanout limit of 8. Every input is tied low, every output
+is left open, and the flop's clock pin is tied low too, so that the spares
+stay off the scan chains and out of the clock tree.
+
+The count follows the design's size. The usual share is 1% to 2% of the
+standard cells, and the spread below asks for at least one group in each of
+the 18 units, clock and reset and the status pins included. Every unit gets
+its share of 24 groups by its registers, which keep their unit's name
+through synthesis, and at least one, which comes to 29 groups. That is 551
+spares, 1.9% of the 29,053 cells after synthesis. Each group goes to the
+register of its unit nearest the centre of a cluster of the unit's
+registers (k-means, one cluster a group), so that a unit with several groups
+has them spread over its own area, and a centre that falls inside a macro
+moves to the unit's logic. The group is then placed on the free sites
+nearest that point, and the step stops if a group lands more than 60 um
+from it. The register file gets seven groups, the fitter six, and each
+bank, gate unit, receiver and the other units one each.
+
+=========================================  ==========================================
+figure (revision 1 layout)                 value
+=========================================  ==========================================
+groups, spares                             29, 551 (1.9% of the cells after synthesis)
+tie-off cells                              174
+spare and tie-off area                     8,051 um2 (1.1% of the standard-cell area)
+leakage at the typical corner              1.08% of the standard cells'
+largest distance to a group                841 um
+95th percentile of that distance           295 um
+=========================================  ==========================================
+
+Distances run from each logic cell's centre to the centre of the nearest
+group (Manhattan). Every group holds every kind, so the figures hold for each
+kind. The report fails a layout in which any kind lies farther than 1,000 um
+from a logic cell, or farther than 350 um from 5% of them. A fix that far
+from its group takes a buffer x4 of the group onto the long wire. The figures come from ``make spare-report`` on the
+revision 1 layout (runs/revision1_1.rst).
+
+The spares stage (flow/spares.tcl) runs between placement and the clock
+tree, finds the units and the free sites by query, and fixes the spares in
+place. Every later step sets a do-not-touch mark on them and on their
+tie-off nets, because a DEF keeps none, and stops if a group has lost a
+cell. Spares are named
+``spare_g<NN>_<kind>_<k>``, their tie-offs ``spare_g<NN>_tieoff_<k>`` and the
+tie-off nets ``spare_g<NN>_tie_<k>``. A net must not share its name with a
+cell, because sign-off's parasitics reader and netlist reader then lose it.
+``make spare-report`` reports the spares from the routed layout
+(scripts/spare_report.py) and ``make spare-report-faults`` shows it failing
+on a layout without spares and on a miswired spare. doc/spares.png shows the
+groups.
+
+Revision number
+---------------
+
+The low byte of ``ID`` and the IDCODE version field come from tie cells in
+``sd_revision``, two a bit: one drives the bit and the other, of the opposite
+value, stands open beside it. A metal change moves the bit's net from one
+output to the other. The spares stage places each open tie cell on the free
+site nearest its partner (1.9 to 3.8 um away), and synthesis and the repairs keep
+both, since the tie cells are instances of the RTL and carry a do-not-touch
+mark in the layout. Revision 1 reads ``0x5D01`` and ``0x15D47001``.
+
 RTL freeze
 ----------
 
@@ -394,3 +483,15 @@ on the free-running tree (runs/power_7.rst, review rows R27 and R28). In the sam
 first falling edge of their reset like the other assertions, and the gate
 unit gained ``stage_load_requests_lane_clock``. The synthesized netlist did
 not change with the assertions.
+
+For release 1.2 the freeze was reopened twice. Revision 1 added
+``sd_revision``, because the revision number must come from tie cells that a
+metal change can swap. Revision 2 then refuses a skew-table access while a
+BIST starts or runs and lets a table access through once the controller's
+run has fallen, because such an access was dropped without a flag (review
+row R23). That change is made on the revision 1 base in metal alone, and the
+base is still built from revision 1's RTL, kept in ``rtl/revision1`` for the
+five files that revision 2 changed. Synthesis of the same files gives the
+same netlist, and the flow then gives the same GDS, whose checksum
+``make check-base`` compares with runs/base_1.sha256. Nothing outside the
+checkout is read.

@@ -87,8 +87,12 @@ proc failing_ends {scene side {limit 0}} {
 }
 
 # Hold counts as failing below a target above zero, since extraction and
-# sign-off differ by a few picoseconds and the release holds 0.05 ns.
+# sign-off differ by a few picoseconds and the release holds 0.05 ns. Setup
+# counts as failing below 0.25 ns, since the release holds 0.20 ns and the
+# global routes misjudge the long wires of weak cells (a clock gate's enable
+# came out at +0.12 ns).
 set hold_target [flow_env ECO_HOLD_TARGET 0.06]
+set setup_target [flow_env ECO_SETUP_TARGET 0.25]
 
 # Every mode at both corners: worst setup and hold, failing ends and broken
 # limits, one line each. Returns the number of violations and keeps them by
@@ -105,7 +109,7 @@ proc report_modes {stage} {
       report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} > ${prefix}_hold.rpt
       set setup [worst_slack -max -scene $scene]
       set hold [worst_slack -min -scene $scene]
-      set setup_ends [failing_ends $scene max]
+      set setup_ends [failing_ends $scene max $::setup_target]
       set hold_ends [failing_ends $scene min $::hold_target]
       set limits [limit_violators $scene ${prefix}_limits.rpt]
       set line [format "ECO %s %s %s: setup %.3f ns (%d failing), hold %.3f ns (%d under target), slew %d, cap %d, fanout %d" \
@@ -188,7 +192,7 @@ if {$failing(limits) > 0} {
   repair_design
 }
 if {$failing(setup) > 0} {
-  repair_timing -setup {*}$::eco_repair_options
+  repair_timing -setup -setup_margin [expr {$setup_target + 0.05}] {*}$::eco_repair_options
 }
 if {[worst_slack -min] < 0} {
   repair_timing -hold -hold_margin [flow_env ECO_HOLD_MARGIN 0.05] {*}$::eco_repair_options

@@ -230,10 +230,17 @@ proc keep_revision_ties {} {
 proc keep_spares {} {
   keep_revision_ties
   set spares 0
+  set group_cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_g* [$inst getName]]} {
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName]  -> group]} {
       $inst setDoNotTouch 1
+      dict incr group_cells $group
       incr spares
+    }
+  }
+  dict for {group count} $group_cells {
+    if {$count != 25} {
+      flow_fail "spare group $group holds $count cells, not the 19 spares and 6 tie-offs it was given"
     }
   }
   foreach net [[ord::get_db_block] getNets] {

@@ -39,6 +39,7 @@ set group_cells {
   sg13g2_nor2_1    2
   sg13g2_buf_1     1
   sg13g2_inv_1     2
+  sg13g2_dlygate4sd3_1 1
   sg13g2_tiehi     1
   sg13g2_tielo     1
 }
@@ -48,8 +49,8 @@ set tieoff_fanout 7
 # Units, each with at least one group. A unit is found by the names of its
 # registers, which synthesis keeps.
 set units {u_regs u_fitter u_bank0 u_bank1 u_bank2 u_bank3 u_tracker u_gate0 u_gate1 u_tap
-           u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist}
-set total_groups [flow_env SPARE_GROUPS 28]
+           u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist u_clkrst u_status}
+set total_groups [flow_env SPARE_GROUPS 24]
 
 # registers of each unit, by query
 set unit_points [dict create]
@@ -145,6 +146,23 @@ proc cluster_centres {points count} {
   return $centres
 }
 
+# A cluster's mean can fall inside a macro, away from every register of the
+# unit, so each group goes to the unit's register nearest it.
+proc nearest_point {points centre} {
+  lassign $centre cx cy
+  set best {}
+  set best_distance Inf
+  foreach point $points {
+    lassign $point x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Free sites, by query. Rows are cut around the macros, so the rows at one
 # height make a level: its free sites are the rows' spans less every placed
 # cell and every placement blockage that reaches into it, all counted in
@@ -213,7 +231,7 @@ proc mark_taken {x_min y_min x_max y_max} {
 
 # The free place nearest (x, y) for a cell of the given width in sites,
 # searched over the levels within a window of the centre and widened until
-# one is found. Returns {level site}.
+# no level outside the window can hold a nearer one. Returns {level site}.
 proc nearest_free {x y width_sites} {
   global level_info level_count row_height row_base grid_x site_width
   set centre [expr {max(0, min($level_count - 1, ($y - $row_base) / $row_height))}]
@@ -241,9 +259,13 @@ proc nearest_free {x y width_sites} {
         }
       }
     }
-    if {$best ne ""} {
+    # a site in a farther level can still be nearer than one found so far
+    if {$best ne "" && $best_distance <= $window * $row_height} {
       return $best
     }
+  }
+  if {$best ne ""} {
+    return $best
   }
   flow_fail "no free site for a cell of $width_sites sites near [microns $x] [microns $y] um"
 }
@@ -340,7 +362,7 @@ foreach unit $units {
     continue
   }
   foreach centre [cluster_centres [dict get $unit_points $unit] $count] {
-    lassign $centre cx cy
+    lassign [nearest_point [dict get $unit_points $unit] $centre] cx cy
     set prefix [format "spare_g%02d" $group_index]
     set spares {}
     foreach {kind number} $group_cells {
@@ -373,8 +395,21 @@ foreach unit $units {
         $iterm connect $net
       }
     }
-    lappend group_report [format "%s unit %-10s centre %8.1f %8.1f um, %d spares, %d inputs on %d tie-offs" \
-      $prefix $unit [microns $cx] [microns $cy] [llength $spares] [llength $inputs] $tieoffs]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $spares {
+      set box [$inst getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set placed_x [expr {$sum_x / [llength $spares]}]
+    set placed_y [expr {$sum_y / [llength $spares]}]
+    set offset [microns [expr {abs($placed_x - $cx) + abs($placed_y - $cy)}]]
+    if {$offset > 60.0} {
+      flow_fail [format "%s landed %.0f um from its centre" $prefix $offset]
+    }
+    lappend group_report [format "%s unit %-10s centre %8.1f %8.1f um, placed %8.1f %8.1f um, %d spares, %d inputs on %d tie-offs" \
+      $prefix $unit [microns $cx] [microns $cy] [microns $placed_x] [microns $placed_y] [llength $spares] [llength $inputs] $tieoffs]
     incr group_index
   }
 }

@@ -323,7 +323,10 @@ def check_chains(report, layout, masters):
             pin_net[(inst, pin)] = name
             loads[name].append((inst, pin))
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    # spare flops stay off the chains until a fix uses them (their Q gets a load)
+    spare_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf") and name.startswith("spare_g")
+                   and len(loads.get(pin_net.get((name, "Q")), [])) <= 1}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")} - spare_flops
 
     # The next stop of a chain: the scan input of a scan flop or the chain's
     # tail buffer, reached through the buffers and inverters that repair put
@@ -381,7 +384,8 @@ def check_chains(report, layout, masters):
         spread = max(lengths) - min(lengths)
         report.check("scan chain balance", spread <= max(2, max(lengths) // 100), f"lengths {lengths}")
     off = len(scan_flops - seen)
-    report.check("scan flops on chains", off == 0, f"{len(scan_flops)} scan flops, {off} on no chain")
+    report.check("scan flops on chains", off == 0, f"{len(scan_flops)} scan flops, {off} on no chain"
+                 + (f", {len(spare_flops)} free spare flops left off" if spare_flops else ""))
 
 
 def main():

@@ -42,7 +42,9 @@ def main():
         print(f"FAIL clock-gate share: cells without a Liberty view {sorted(design.unknown)[:5]}")
         return 1
 
-    flops = [name for name in design.instances if design.kind(name) == "flop"]
+    # free spare flops have their clock tied off and take no edge
+    spares = [name for name in design.instances if design.kind(name) == "flop" and design.free_spare(name)]
+    flops = [name for name in design.instances if design.kind(name) == "flop" and name not in spares]
     if not flops:
         print(f"FAIL clock-gate share: no flops in {args.netlist}")
         return 1
@@ -67,7 +69,7 @@ def main():
     gate_count = sum(1 for name in design.instances if design.kind(name) == "clock_gate")
     share = 100.0 * gated / len(flops)
     print(f"netlist {args.netlist}")
-    print(f"flops {len(flops)}, clock gates {gate_count}, gates tied open {len(open_gates)}")
+    print(f"flops {len(flops)}, clock gates {gate_count}, gates tied open {len(open_gates)}, free spare flops left out {len(spares)}")
     print(f"behind a clock gate {gated}, of which behind a root gate {root_gated}")
     for source, count in sources.most_common():
         print(f"clock source {source}: {count} flops, {ungated_sources[source]} of them ungated")

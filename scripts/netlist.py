@@ -172,6 +172,14 @@ class Netlist:
         nets = self.instances[name][1].get(pin, [])
         return nets[0] if len(nets) == 1 else None
 
+    def free_spare(self, name):
+        """A spare cell that no fix has used yet: none of its outputs has a load."""
+        if not name.lstrip("\\").startswith("spare_g"):
+            return False
+        cell = self.cells.get(self.master(name))
+        outputs = cell.outputs if cell else set()
+        return all(not self.loads.get(self.net(name, pin)) for pin in outputs)
+
     def is_buffer(self, name):
         """A one-input cell whose output is its input or its complement."""
         cell = self.cells.get(self.master(name))

@@ -74,6 +74,8 @@ def main():
 
     design = netlist.Netlist(args.netlist, netlist.read_liberty(netlist.liberty_files()))
     scan_flops = {name for name in design.instances if design.kind(name) == "flop" and "SCD" in design.instances[name][1]}
+    spares = {name for name in scan_flops if design.free_spare(name)}
+    scan_flops -= spares
     print(f"netlist {args.netlist}: {len(scan_flops)} scan flops")
 
     failed = False
@@ -113,7 +115,7 @@ def main():
 
     spread = max(lengths) - min(lengths)
     off = len(scan_flops - on_chains)
-    print(f"{len(on_chains)} scan flops on the chains, {off} on none")
+    print(f"{len(on_chains)} scan flops on the chains, {off} on none, {len(spares)} free spare flops left off")
     balanced = spread <= MAX_SPREAD
     print(f"{'PASS' if balanced else 'FAIL'} scan chain balance: lengths {lengths}, spread {spread} (at most {MAX_SPREAD})")
     failed |= not balanced

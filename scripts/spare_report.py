@@ -466,6 +466,11 @@ def report(args):
     lines.append(f"revision tie cells: {revision_ties} (counted as logic, not as spares)")
     lines.append(f"logic cells: {len(logic)}")
     largest, typical, farthest = reach[all_groups]
+    for kind, names in by_kind.items():
+        kind_largest, kind_typical, _ = reach[frozenset(spares[name][0] for name in names)]
+        if kind_largest > args.max_um or kind_typical > args.p95_um:
+            faults.append(f"FAIL {kind}: a logic cell lies {kind_largest:.1f} um from the nearest group with one "
+                          f"(p{PERCENTILE} {kind_typical:.1f} um), over the bounds of {args.max_um:.0f} and {args.p95_um:.0f} um")
     farthest = farthest.replace("\\", "")
     lines.append(f"largest distance to a group um: {largest:.1f} ({farthest})")
     lines.append(f"p{PERCENTILE} distance to a group um: {typical:.1f}")
@@ -507,6 +512,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--groups", help="group report of the spares step")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-um", type=float, default=1000.0, help="bound on the distance from any logic cell to a group")
+    parser.add_argument("--p95-um", type=float, default=350.0, help="bound on that distance for 95%% of the logic cells")
     args = parser.parse_args()
     try:
         lines, passed = report(args)

@@ -19,7 +19,8 @@ build/spares/report.txt: build/spares/layout.stamp scripts/spare_report.py
 	$(spare_report) --def $(SPARE_DEF) --report $@.new
 	mv $@.new $@
 
-# Faults: a layout without spares, and one with a spare input moved from
+# Faults: a bound on the distance to a group that the layout misses, a
+# layout without spares, and one with a spare input moved from
 # its tie-off net to the core clock behind its pad and a spare output
 # joined to the net of a tie-off cell.
 # Every one must be reported, and the report must fail.
@@ -46,6 +47,9 @@ spare-report-faults: build/spares/layout.stamp scripts/spare_report.py
 	  || { echo "miswired: input on the clock not reported"; exit 1; }
 	grep -q "^FAIL spare_g12_inv_1_0 output Y is connected to net [^ ]*$$" $(SPARE_FAULT_DIR)/miswired.txt \
 	  || { echo "miswired: connected output not reported"; exit 1; }
+	! $(spare_report) --def $(SPARE_DEF) --max-um 100 --report $(SPARE_FAULT_DIR)/far.txt > /dev/null
+	grep -q "^FAIL nand2_1: a logic cell lies .* over the bounds of 100 and 350 um$$" $(SPARE_FAULT_DIR)/far.txt \
+	  || { echo "far: a group farther than the bound not reported"; exit 1; }
 	@echo "spare report failed on every planted fault"
 
 # Highlights need the GUI, offscreen here. Under the GUI the script's exit
