@@ -233,7 +233,7 @@ after it.
 ===============  ===========  ======  ===========  ==============================================================
 address          name         access  reset        fields
 ===============  ===========  ======  ===========  ==============================================================
-``0x0000``       ``ID``       R       ``0x5D01``   chip identifier
+``0x0000``       ``ID``       R       ``0x5D02``   chip identifier: 15:8 ``0x5D``, 7:0 the revision
 ``0x0001``       ``CTRL``     RW      0            0 ``LANE0_EN``, 1 ``LANE1_EN``
 ``0x0002``       ``COMMAND``  W       0            0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
                                                    15 ``SOFT_RESET``; bits act once and read 0
@@ -270,12 +270,15 @@ word returns that copy, so a low-then-high pair is consistent. ``CLEAR_COUNTERS`
 sets all five to 0, and an event counted in the same cycle is lost from the
 count.
 
-A skew table can be read or written only while its lane is disabled. An
-access to an enabled lane's table is refused: a write is dropped, a read
-returns 0, and ``FLAGS.TABLE_REFUSED`` is set. The tables are not cleared by
-reset. The host must not access a skew table while ``STATUS.BIST_BUSY`` is 1,
-because the BIST engine holds the macro then: a write is dropped without
-``FLAGS.TABLE_REFUSED``, and a read returns whatever the engine last read.
+A skew table can be read or written only while its lane is disabled and no
+BIST holds the macros. An access is refused when, in the cycle in which it is
+taken, its lane is enabled, ``STATUS.BIST_BUSY`` is 1, or a BIST request is
+accepted (so that ``BIST_BUSY`` rises at the edge that ends that cycle). A
+refused write is dropped, a refused read returns 0, and
+``FLAGS.TABLE_REFUSED`` is set. An access taken in the first cycle after
+``BIST_BUSY`` falls is carried out. The tables are not cleared by reset, and
+a BIST overwrites them. Revision 1 behaves otherwise during BIST (see
+Revisions).
 
 A read of ``SPECTRUM`` part 0 reads column ``c`` from the spectrum store,
 returns bits 15:0 and keeps bits 47:16 in a holding register. Parts 1 and 2
@@ -327,8 +330,9 @@ opcode        instruction  data register
 other         BYPASS       bypass, 1 bit
 ============  ===========  ================================================
 
-The IDCODE is ``0x15D47001``: version 1, part number ``0x5D47``,
-manufacturer field 0 (unassigned) and the mandatory 1 in bit 0.
+The IDCODE is ``0x25D47001``: version 2 (the revision, see Revisions), part
+number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
+bit 0.
 
 The boundary register has one cell on each of the 40 event data pins and an
 observe-only cell on ``clk``. Bit 0 is nearest to ``tdo``, and ``tdi`` shifts
@@ -389,7 +393,9 @@ rate through their BIST ports and takes about 11,000 cycles. It is refused
 unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
 the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
-result stays readable until that reset.
+result stays readable until that reset. A reset of the ``clk`` domain during
+a BIST ends the run at once. ``BIST_BUSY`` then reads 0, and the macros keep
+whatever the test had written. ``trst_n`` does not end a run.
 
 Resets
 ------
@@ -430,6 +436,10 @@ Where requests meet
   after it.
 * A skew table access and the lane's enable: the enable at the cycle the access
   is taken decides.
+* A skew table access and the start of a BIST in one cycle: the access is
+  refused, and the table is left as it was.
+* A skew table access in the first cycle after ``BIST_BUSY`` falls: the access
+  is carried out.
 * A swap request and a running drain or clear: the swap waits.
 * A BIST request and a running frame: the request is refused.
 
@@ -443,3 +453,22 @@ while ``scan_en`` is 1 at up to 25 MHz. The TAP and the boundary cells are not
 on the chains. While ``test_mode`` is 1 the event-pin boundary cells capture
 0 in Capture-DR instead of their pins, so SAMPLE/PRELOAD and EXTEST must run
 with ``test_mode`` at 0.
+
+Revisions
+---------
+
+The revision number stands in the low byte of ``ID`` and in the version field
+of the IDCODE (bits 31:28). Host software tells the revisions apart by either.
+A later revision is made by a change of the metal layers alone.
+
+========  ==========  ==============  =========================================================
+revision  ``ID``      IDCODE          skew table access during BIST
+========  ==========  ==============  =========================================================
+1         ``0x5D01``  ``0x15D47001``  not refused: a write is dropped without
+                                      ``FLAGS.TABLE_REFUSED``, and a read returns whatever the
+                                      engine last read. An access that meets the start of a
+                                      BIST or the cycles just after its end is dropped in the
+                                      same way. The host must not access a table while
+                                      ``STATUS.BIST_BUSY`` is 1.
+2         ``0x5D02``  ``0x25D47001``  refused as an enabled lane's access is (see Registers)
+========  ==========  ==============  =========================================================
