@@ -82,9 +82,12 @@ module sd_gate_unit (
   logic [7:0] ram_address;
 
   // Functional accesses stop while the engine holds the macro, so that BIST_EN
-  // never changes next to one.
+  // never changes next to one. The register file refuses every table access
+  // from the cycle that starts a run to the one where the run ends, and the
+  // engine has dropped BIST_EN two cycles before that, so a table access may
+  // go on while the engine winds down.
   assign event_read   = in_valid & ~bist_hold;
-  assign table_access = table_request & ~bist_hold;
+  assign table_access = table_request & ~bist_run;
   assign ram_read     = event_read | (table_access & ~table_write);
   assign ram_write    = table_access & table_write;
   assign ram_address  = table_request ? table_address : in_col;

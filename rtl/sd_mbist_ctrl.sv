@@ -16,6 +16,7 @@ module sd_mbist_ctrl (
   output logic        run,
   output logic        busy,
   output logic        refused,
+  output logic        starting,
   output logic [15:0] result,
   output logic        clock_request
 );
@@ -99,6 +100,7 @@ module sd_mbist_ctrl (
   end
 
   assign busy = run;
+  assign starting = start;
   assign result = {run, done, pass, refused, 1'b0, fail};
 
 endmodule

@@ -64,6 +64,7 @@ module sd_regfile (
   input  logic        spectrum_read_done,
 
   input  logic        bist_busy,
+  input  logic        bist_starting,
   input  logic [15:0] bist_result,
   input  logic [7:0]  id_revision,
 
@@ -159,6 +160,7 @@ module sd_regfile (
   logic [2:0]  counter_index;
   logic        table_lane;
   logic        table_lane_enabled;
+  logic        table_blocked;
   logic [1:0]  spectrum_part;
 
   assign host_write = take && host_kind == KIND_WRITE;
@@ -180,6 +182,10 @@ module sd_regfile (
   assign counter_index = address[3:1];
   assign table_lane = address[8];
   assign table_lane_enabled = table_lane ? lane1_enable : lane0_enable;
+
+  // A BIST holds every macro from the edge that starts it, so an access taken
+  // in that cycle is refused as well as one taken while it runs.
+  assign table_blocked = table_lane_enabled || bist_busy || bist_starting;
   assign spectrum_part = address[1:0];
 
   // writes
@@ -358,7 +364,7 @@ module sd_regfile (
   logic [1:0] read_address_missed;
   logic [1:0] read_table_refused;
 
-  assign table_refused = (host_write || host_read) && is_table && table_lane_enabled;
+  assign table_refused = (host_write || host_read) && is_table && table_blocked;
   assign address_missed = (host_write || host_read) && !in_map;
 
   // A read burst fetches ahead, and a fetched word that the host never shifts
@@ -392,7 +398,7 @@ module sd_regfile (
   logic table_start;
   logic table_read_pending;
 
-  assign table_start = (host_write || host_read) && is_table && !table_lane_enabled;
+  assign table_start = (host_write || host_read) && is_table && !table_blocked;
 
   always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
@@ -521,7 +527,7 @@ module sd_regfile (
   logic table_response;
   logic spectrum_response;
 
-  assign immediate_read = host_read && !(is_table && !table_lane_enabled) && !spectrum_start;
+  assign immediate_read = host_read && !(is_table && !table_blocked) && !spectrum_start;
   assign table_response = table_read_pending && table_done != 2'b00;
   assign spectrum_response = spectrum_read_pending && spectrum_read_done;
 

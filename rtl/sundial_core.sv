@@ -528,6 +528,7 @@ module sundial_core #(
   );
 
   logic bist_busy;
+  logic bist_starting;
   logic drain_busy;
   logic swap_pending;
 
@@ -583,6 +584,7 @@ module sundial_core #(
     .spectrum_read_data    (spectrum_read_data),
     .spectrum_read_done    (spectrum_read_done),
     .bist_busy             (bist_busy),
+    .bist_starting         (bist_starting),
     .bist_result           (bist_result),
     .id_revision           (id_revision),
     .drain_busy            (drain_busy),
@@ -603,6 +605,7 @@ module sundial_core #(
     .run                 (bist_run),
     .busy                (bist_busy),
     .refused             (),
+    .starting            (bist_starting),
     .result              (bist_result),
     .clock_request       (bist_clock_request)
   );
