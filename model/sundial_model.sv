@@ -51,7 +51,10 @@ package sundial_model;
   localparam int ADDR_SKEW1 = 'h1100;
   localparam int ADDR_SPECTRUM = 'h2000;
 
-  localparam int CHIP_ID = 'h5D01;
+  // revision 2: the low byte of ID and the IDCODE version field
+  localparam int REVISION = 2;
+  localparam int CHIP_ID = 'h5D00 | REVISION;
+  localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), 16'h5D47, 11'h000, 1'b1};
 
   // COMMAND bits
   localparam int CMD_SWAP = 0;
@@ -64,6 +67,11 @@ package sundial_model;
   localparam int FLAG_TABLE_REFUSED = 1;
   localparam int FLAG_SPI_COMMAND = 2;
   localparam int FLAG_ADDRESS = 3;
+
+  // outcomes of a skew table access
+  localparam int TABLE_DONE = 0;
+  localparam int TABLE_REFUSED = 1;
+  localparam int TABLE_EITHER = 2;
 
   typedef struct {
     longint cycle;
@@ -133,6 +141,7 @@ package sundial_model;
     int      spectrum_frame;
     int      bist_result;
     bit      bist_busy;
+    bit      bist_unsure;
     bit      ready;
     bit      draining;
     bit      swap_held;
@@ -213,6 +222,7 @@ package sundial_model;
       spectrum_frame = 0;
       bist_result = 0;
       bist_busy = 0;
+      bist_unsure = 0;
       ready = 0;
       draining = 0;
       swap_held = 0;
@@ -286,6 +296,19 @@ package sundial_model;
 
     function bit lane_enabled(int lane);
       return ctrl[lane];
+    endfunction
+
+    // A table access is refused while its lane is enabled or a BIST holds
+    // the macros. Near the start or the end of a BIST the testbench may not
+    // know the cycle, and then either outcome stands.
+    function int table_outcome(int lane);
+      if (lane_enabled(lane)) return TABLE_REFUSED;
+      if (bist_unsure) return TABLE_EITHER;
+      return bist_busy ? TABLE_REFUSED : TABLE_DONE;
+    endfunction
+
+    function void table_flag_unknown();
+      if (!flags[FLAG_TABLE_REFUSED]) flags_unknown |= 1 << FLAG_TABLE_REFUSED;
     endfunction
 
     function int skew_value(int lane, int column);
@@ -767,12 +790,17 @@ package sundial_model;
         address >= ADDR_SKEW0 && address < ADDR_SKEW1 + COLUMNS: begin
           int lane = (address >= ADDR_SKEW1);
           int column = address & 'hFF;
-          if (lane_enabled(lane)) begin
-            flags |= 1 << FLAG_TABLE_REFUSED;
-          end else begin
-            skew[lane][column] = data;
-            skew_known[lane][column] = 1;
-          end
+          case (table_outcome(lane))
+            TABLE_REFUSED: flags |= 1 << FLAG_TABLE_REFUSED;
+            TABLE_EITHER: begin
+              table_flag_unknown();
+              skew_known[lane][column] = 0;
+            end
+            default: begin
+              skew[lane][column] = data;
+              skew_known[lane][column] = 1;
+            end
+          endcase
         end
         mapped(address): begin
           if (readonly_write_flags) flags |= 1 << FLAG_ADDRESS;
@@ -806,6 +834,15 @@ package sundial_model;
         store[c].delete();
       end
       ready = 0;
+      bist_busy = 0;
+      bist_unsure = 0;
+    endfunction
+
+    // The testbench saw BIST_BUSY at 1. The engines write from their first
+    // cycles, so the macros' contents are lost even if a reset ends the run.
+    function void bist_started();
+      bist_ran();
+      bist_busy = 1;
     endfunction
 
     // An SPI frame with a command byte other than read or write.
@@ -835,6 +872,7 @@ package sundial_model;
         address == ADDR_COMMAND: value = 0;
         address == ADDR_STATUS: begin
           value = ready | (draining << 1) | (swap_held << 2) | ((frame_count & 1) << 3) | (bist_busy << 4);
+          if (bist_unsure) care &= ~'h11;
         end
         address == ADDR_FLAGS: begin
           if (loss_certain()) flags |= 1 << FLAG_EVENT_LOST;
@@ -861,13 +899,20 @@ package sundial_model;
         address >= ADDR_SKEW0 && address < ADDR_SKEW1 + COLUMNS: begin
           int lane = (address >= ADDR_SKEW1);
           int column = address & 'hFF;
-          if (lane_enabled(lane)) begin
-            flags |= 1 << FLAG_TABLE_REFUSED;
-            value = 0;
-          end else begin
-            value = skew[lane][column];
-            if (!skew_known[lane][column]) care = 0;
-          end
+          case (table_outcome(lane))
+            TABLE_REFUSED: begin
+              flags |= 1 << FLAG_TABLE_REFUSED;
+              value = 0;
+            end
+            TABLE_EITHER: begin
+              table_flag_unknown();
+              care = 0;
+            end
+            default: begin
+              value = skew[lane][column];
+              if (!skew_known[lane][column]) care = 0;
+            end
+          endcase
         end
         address >= ADDR_SPECTRUM && address < ADDR_SPECTRUM + 4 * COLUMNS: begin
           care = ((address & 3) == 3) ? 'hFFFF : 0;

@@ -32,7 +32,7 @@ package sundial_bench;
   localparam logic [3:0] OP_SAMPLE = 4'b0010;
   localparam logic [3:0] OP_MBIST = 4'b1000;
   localparam logic [3:0] OP_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h15D47001;
+  localparam logic [31:0] IDCODE = CHIP_IDCODE;
 
   // scripted event patterns
   localparam int SCRIPT_WORD = 1;
