@@ -87,7 +87,8 @@
       "+test=masks",
       "+test=tap",
       "+test=idle",
-      "+test=partial"
+      "+test=partial",
+      "+test=bist_table"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,6 +46,11 @@ package sundial_bench;
   // epochs of the tracker run, in reference photons as a power of two
   localparam int TRACKER_EPOCH_LOG2 = 2;
 
+  // accesses that the BIST probes make
+  localparam int PROBE_STATUS = 0;
+  localparam int PROBE_READ = 1;
+  localparam int PROBE_WRITE = 2;
+
   // longest scan chain that the testbench can find, and bits compared after it
   localparam int SCAN_LONGEST = 4096;
   localparam int SCAN_COMPARED = 256;
@@ -394,10 +399,17 @@ package sundial_bench;
       pins.spi_sclk = 1'b0;
     endtask
 
-    task automatic spi_begin();
+    // spi_cs_n falls at a random time within a period, or at `select_at`
+    task automatic spi_begin(input realtime select_at = -1);
       wait (!spi_active);
       spi_active = 1;
-      #(random_real(spi_period_ns));
+      if (select_at < 0) begin
+        #(random_real(spi_period_ns));
+      end else if (select_at < $realtime) begin
+        fail($sformatf("an SPI frame due at %0t could only start at %0t", select_at, $realtime));
+      end else begin
+        #(select_at - $realtime);
+      end
       spi_rises = 0;
       spi_select_time = $realtime;
       pins.spi_cs_n = 1'b0;
@@ -420,8 +432,9 @@ package sundial_bench;
     endtask
 
     // A write burst; each word reaches the model at its last rising edge.
-    task automatic spi_write(input int address, input int words[$], input int extra_bits = 0);
-      spi_begin();
+    task automatic spi_write(input int address, input int words[$], input int extra_bits = 0,
+                             input realtime select_at = -1);
+      spi_begin(select_at);
       spi_shift('h02, 8, 1);
       spi_shift(address, 16, 1);
       foreach (words[i]) begin
@@ -449,13 +462,14 @@ package sundial_bench;
     endtask
 
     // A read burst; every word is compared with the model where it can know it.
-    task automatic spi_read(input int address, input int count, output int words[$], input bit compare = 1);
+    task automatic spi_read(input int address, input int count, output int words[$], input bit compare = 1,
+                            input realtime select_at = -1);
       bit in_bit;
       int word;
       int expected;
       int care;
       words.delete();
-      spi_begin();
+      spi_begin(select_at);
       spi_shift('h03, 8, 1);
       spi_shift(address, 16, 1);
       spi_shift(0, 8, 1);
@@ -602,10 +616,16 @@ package sundial_bench;
       if (tap_state == TAP_UPDATE_DR) update_dr_cycle = cycle;
     endtask
 
-    task automatic tap_begin();
+    task automatic tap_begin(input realtime start_at = -1);
       wait (!tap_active);
       tap_active = 1;
-      #(random_real(tck_period_ns));
+      if (start_at < 0) begin
+        #(random_real(tck_period_ns));
+      end else if (start_at < $realtime) begin
+        fail($sformatf("a TAP shift due at %0t could only start at %0t", start_at, $realtime));
+      end else begin
+        #(start_at - $realtime);
+      end
     endtask
 
     task automatic tap_end();
@@ -649,10 +669,10 @@ package sundial_bench;
     // Shifts `width` bits through the selected data register, bit 0 first.
     // With `stop_after` set, the shift ends in Shift-DR after that many bits.
     task automatic tap_dr(input logic [63:0] data_in, input int width, output logic [63:0] data_out,
-                          input int stop_after = 0, input bit end_in_update = 0);
+                          input int stop_after = 0, input bit end_in_update = 0, input realtime start_at = -1);
       bit bit_out;
       data_out = '0;
-      tap_begin();
+      tap_begin(start_at);
       if (tap_state == TAP_RESET) tap_step(0, 0, bit_out);
       tap_step(1, 0, bit_out);
       tap_step(0, 0, bit_out);
@@ -916,8 +936,9 @@ package sundial_bench;
       wait_until_ready("start");
     endtask
 
-    task automatic pulse_rst_n(input int length);
-      #(random_real(period_ns));
+    task automatic pulse_rst_n(input int length, input realtime fall_at = -1);
+      if (fall_at < 0) #(random_real(period_ns));
+      else if (fall_at > $realtime) #(fall_at - $realtime);
       monitor_on = 0;
       phase_known = 0;
       pins.rst_n = 1'b0;
@@ -2267,6 +2288,470 @@ package sundial_bench;
     endtask
 
 
+    // BIST and the skew tables
+
+    // Each probe makes its BIST request and its SPI access at this fraction
+    // of a clk period after a rising edge. Both crossings then take the same
+    // edges in every probe, so offsets between them count whole cycles.
+    real     probe_phase = 0.3;
+    int      probe_lead = 200;
+
+    // Writes of the start sweep are cut by rst_n this many cycles after the
+    // request, once the FLAGS read after the write has ended (51 SPI periods)
+    // and before the first march element reaches the column.
+    int      start_cut = 0;
+    int      start_column = -1;
+    int      end_column = 128;
+    int      after_bist[2][256];
+    int      busy_from = 0;
+    int      busy_until = 0;
+    int      probe_resets = 0;
+
+    function automatic realtime probe_time(int cycles);
+      return posedge_time + (cycles + probe_phase) * period_ns;
+    endfunction
+
+    // a table word that differs from `other` and from both solid backgrounds
+    function automatic int table_word(int other = -1);
+      int value;
+      do value = random_range(1, 'hFFFE); while (value == other);
+      return value;
+    endfunction
+
+    function automatic int table_address(int lane, int column);
+      return ADDR_SKEW0 + 256 * lane + column;
+    endfunction
+
+    function automatic string probe_name(int kind, int lane);
+      string access = "write";
+      if (kind == PROBE_STATUS) return "STATUS read";
+      if (kind == PROBE_READ) access = "read";
+      return $sformatf("%s of lane %0d's table", access, lane);
+    endfunction
+
+    function automatic string outcome_name(bit refused);
+      string name = "carried out";
+      if (refused) name = "refused";
+      return name;
+    endfunction
+
+    // The MBIST register requests a run at the falling tck edge in
+    // Update-DR, twenty periods after a shift starts from Run-Test/Idle or
+    // Update-DR.
+    task automatic bist_request_at(input realtime update_at);
+      logic [63:0] out;
+      if (tap_state != TAP_IDLE && tap_state != TAP_UPDATE_DR) fail($sformatf("BIST request from TAP state %s", tap_state.name()));
+      tap_dr(64'h1, 16, out, 0, 1, update_at - 20 * tck_period_ns);
+    endtask
+
+    // One access whose last command bit, edge 24 of a read or edge 40 of a
+    // write, comes at `at`. A read returns its word.
+    task automatic timed_access(input int kind, input int address, input int data, input realtime at,
+                                output int value);
+      int words[$];
+      value = 0;
+      if (kind == PROBE_WRITE) begin
+        words.push_back(data);
+        spi_write(address, words, 0, at - 39.5 * spi_period_ns);
+      end else begin
+        spi_read(address, 1, words, 0, at - 23.5 * spi_period_ns);
+        value = words[0];
+      end
+    endtask
+
+    // A BIST request and one access `offset` cycles after its Update-DR
+    // edge, then FLAGS. The model takes either outcome until the next reset.
+    task automatic bist_probe(input int kind, input int address, input int data, input int offset,
+                              output int value, output int flags, output realtime request_at);
+      request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      fork
+        bist_request_at(request_at);
+        timed_access(kind, address, data, request_at + offset * period_ns, value);
+      join
+      read_register(ADDR_FLAGS, flags, 0);
+    endtask
+
+    // rst_n and SOFT_RESET in turn
+    task automatic probe_reset();
+      probe_resets++;
+      if (probe_resets % 2 == 0) soft_reset();
+      else pulse_rst_n(4);
+    endtask
+
+    // 0 carried out, 1 refused, -1 neither. `seen` is the word read, or the
+    // word read back after a write, and `kept` what the table held before.
+    function automatic int access_result(int kind, int seen, int flags, int kept, int written);
+      int refused_flag = 1 << FLAG_TABLE_REFUSED;
+      if (kind == PROBE_READ) begin
+        if (seen == kept && flags == 0) return 0;
+        if (seen == 0 && flags == refused_flag) return 1;
+      end else begin
+        if (seen == written && flags == 0) return 0;
+        if (seen == kept && flags == refused_flag) return 1;
+      end
+      return -1;
+    endfunction
+
+    function automatic void judge_access(string what, int kind, int lane, int offset, int result, bit refuse,
+                                         int seen, int flags, int kept, int written);
+      string detail;
+      if (kind == PROBE_READ) detail = $sformatf("read %04h, FLAGS %04h, table held %04h", seen, flags, kept);
+      else detail = $sformatf("wrote %04h, read back %04h, FLAGS %04h, table held %04h", written, seen, flags, kept);
+      if (result < 0) begin
+        fail($sformatf("%s: %s at offset %0d neither carried out nor refused (%s)", what, probe_name(kind, lane), offset, detail));
+      end else if (result != refuse) begin
+        fail($sformatf("%s: %s at offset %0d %s, expected %s (%s)", what, probe_name(kind, lane), offset,
+                       outcome_name(result[0]), outcome_name(refuse), detail));
+      end else if (verbose) begin
+        note($sformatf("%s: %s at offset %0d %s", what, probe_name(kind, lane), offset, outcome_name(refuse)));
+      end
+    endfunction
+
+    // The first march element writes one end of a table before the other.
+    // A BIST cut at the start sweep's cut edge shows which end it has not
+    // reached, and the sweep's column lies there.
+    task automatic find_start_column();
+      int words[$];
+      int low[2][$];
+      int high[2][$];
+      int value;
+      bit kept_low = 1;
+      bit kept_high = 1;
+      realtime request_at;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < 8; i++) begin
+          low[lane].push_back(table_word());
+          high[lane].push_back(table_word());
+        end
+        spi_write(table_address(lane, 0), low[lane]);
+        spi_write(table_address(lane, 248), high[lane]);
+      end
+      wait_until_ready("before the first BIST");
+      request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      fork
+        bist_request_at(request_at);
+        timed_access(PROBE_STATUS, ADDR_STATUS, 0, request_at + 50 * period_ns, value);
+      join
+      if (!value[4]) fail($sformatf("BIST_BUSY reads 0 fifty cycles after a BIST request (STATUS %04h)", value));
+      model.bist_started();
+      pulse_rst_n(4, request_at + start_cut * period_ns);
+      for (int lane = 0; lane < 2; lane++) begin
+        spi_read(table_address(lane, 0), 8, words, 0);
+        foreach (words[i]) if (words[i] != low[lane][i]) kept_low = 0;
+        spi_read(table_address(lane, 248), 8, words, 0);
+        foreach (words[i]) if (words[i] != high[lane][i]) kept_high = 0;
+      end
+      if (kept_high) start_column = 250;
+      else if (kept_low) start_column = 5;
+      else fail($sformatf("a BIST cut after %0d cycles changed both ends of a skew table", start_cut));
+      note($sformatf("a BIST cut after %0d cycles leaves columns %0d to %0d, so the start sweep uses column %0d",
+                     start_cut, kept_high ? 248 : 0, kept_high ? 255 : 7, start_column));
+      wait_until_ready("after a cut BIST");
+    endtask
+
+    // Around the start: STATUS reads show the first offset with BIST_BUSY at
+    // 1, and a table access must be refused from the offset before it, the
+    // cycle that accepts the request.
+    task automatic sweep_bist_start();
+      int busy[$];
+      int value;
+      int flags;
+      int seen;
+      realtime request_at;
+      int first = -6;
+      start_cut = int'(51.0 * spi_period_ns / period_ns) + 12;
+      find_start_column();
+
+      for (int k = first; k <= 6; k++) begin
+        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, k, value, flags, request_at);
+        busy.push_back(value[4]);
+        pulse_rst_n(4);
+        wait_until_ready("start sweep");
+      end
+      busy_from = 999;
+      foreach (busy[i]) begin
+        if (busy[i] && busy_from == 999) busy_from = first + i;
+        if (!busy[i] && busy_from != 999) fail($sformatf("start sweep: BIST_BUSY read 0 at offset %0d after 1 at %0d", first + i, busy_from));
+      end
+      if (busy_from == 999 || busy_from == first) begin
+        fail($sformatf("start sweep: BIST_BUSY did not rise inside offsets %0d to 6", first));
+        return;
+      end
+      note($sformatf("start sweep: BIST_BUSY reads 1 from offset %0d", busy_from));
+
+      for (int kind_index = 0; kind_index < 4; kind_index++) begin
+        int lane = kind_index & 1;
+        int kind = (kind_index < 2) ? PROBE_READ : PROBE_WRITE;
+        int address = table_address(lane, start_column);
+        for (int k = busy_from - 4; k <= busy_from + 1; k++) begin
+          int kept = table_word();
+          int written = table_word(kept);
+          write_register(address, kept);
+          bist_probe(kind, address, written, k, value, flags, request_at);
+          if (kind == PROBE_WRITE) begin
+            if (request_at + start_cut * period_ns < $realtime) fail("start sweep: the FLAGS read ended after the cut");
+            pulse_rst_n(4, request_at + start_cut * period_ns);
+            read_register(address, seen, 0);
+          end else begin
+            pulse_rst_n(4);
+            seen = value;
+          end
+          judge_access("start sweep", kind, lane, k, access_result(kind, seen, flags, kept, written), k >= busy_from - 1,
+                       seen, flags, kept, written);
+          wait_until_ready("start sweep");
+        end
+      end
+    endtask
+
+    // Waits for a BIST to finish and checks its result.
+    task automatic wait_bist_done(input string what);
+      int value;
+      int polls = 0;
+      do begin
+        repeat (400) @(posedge pins.clk);
+        read_register(ADDR_BIST_RESULT, value, 0);
+        polls++;
+      end while (!value[14] && polls < 100);
+      if (value != 'h6000) fail($sformatf("%s: BIST_RESULT %04h, expected 6000 (done, pass)", what, value));
+      model.bist_result = value;
+      model.bist_ran();
+    endtask
+
+    // A whole BIST with no table access and a STATUS read in every frame
+    // time. It brackets the end and shows what a BIST leaves in the tables.
+    task automatic reference_bist(output int last_busy, output int first_idle);
+      int value;
+      int words[$];
+      int step = int'(50.0 * spi_period_ns / period_ns) + 1;
+      realtime request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      last_busy = -1;
+      first_idle = -1;
+      for (int m = step / 2 + 10; m < 20000 && first_idle < 0; m += step) begin
+        timed_access(PROBE_STATUS, ADDR_STATUS, 0, request_at + m * period_ns, value);
+        if (value[4]) last_busy = m;
+        else first_idle = m;
+      end
+      if (last_busy < 0 || first_idle < 0) begin
+        if (last_busy < 0) fail("reference BIST: BIST_BUSY never read 1");
+        else fail("reference BIST: BIST_BUSY did not fall in 20,000 cycles");
+        return;
+      end
+      note($sformatf("reference BIST: BIST_BUSY falls between offsets %0d and %0d", last_busy, first_idle));
+      read_register(ADDR_BIST_RESULT, value, 0);
+      if (value != 'h6000) fail($sformatf("reference BIST: BIST_RESULT %04h, expected 6000 (done, pass)", value));
+      model.bist_result = value;
+      model.bist_ran();
+      pulse_rst_n(4);
+      for (int lane = 0; lane < 2; lane++) begin
+        spi_read(table_address(lane, end_column - 8), 16, words, 0);
+        foreach (words[i]) after_bist[lane][end_column - 8 + i] = words[i];
+      end
+      note($sformatf("reference BIST: columns %0d to %0d of lane 0 read %04h to %04h", end_column - 8, end_column + 7,
+                     after_bist[0][end_column - 8], after_bist[0][end_column + 7]));
+      wait_until_ready("after the reference BIST");
+    endtask
+
+    // a table around the end column, against what a whole BIST leaves
+    task automatic check_after_bist(input string what, input int lane, input int first, input int count);
+      int words[$];
+      spi_read(table_address(lane, first), count, words, 0);
+      foreach (words[i]) begin
+        if (words[i] != after_bist[lane][first + i]) begin
+          fail($sformatf("%s: lane %0d column %0d reads %04h, expected %04h", what, lane, first + i, words[i],
+                         after_bist[lane][first + i]));
+        end
+      end
+    endtask
+
+    // Accesses in the middle of a BIST while events arrive, each refused and
+    // flagged on its own. trst_n does not end the run.
+    task automatic bist_mid_run();
+      int value;
+      logic [63:0] out;
+      logic [3:0] captured;
+      realtime request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (20) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      if (!value[4]) fail($sformatf("mid-BIST: STATUS %04h after a request", value));
+      model.bist_started();
+      read_register(ADDR_STATUS, value);
+
+      for (int lane = 0; lane < 2; lane++) begin
+        int column = end_column + 2 + 3 * lane;
+        write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+        write_register(table_address(lane, column), table_word(after_bist[lane][column]));
+        read_register(ADDR_FLAGS, value);
+        if (!value[FLAG_TABLE_REFUSED]) fail($sformatf("a write to lane %0d's table during BIST was not flagged", lane));
+        write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+        read_register(table_address(lane, column - 1), value);
+        read_register(ADDR_FLAGS, value);
+        if (!value[FLAG_TABLE_REFUSED]) fail($sformatf("a read of lane %0d's table during BIST was not flagged", lane));
+      end
+
+      // trst_n, IDCODE, and the run still holds the tables
+      #(random_real(tck_period_ns));
+      pins.trst_n = 1'b0;
+      tap_state = TAP_RESET;
+      #(tck_period_ns * 2);
+      pins.trst_n = 1'b1;
+      check_idcode("trst_n during BIST");
+      write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+      write_register(table_address(1, end_column), table_word(after_bist[1][end_column]));
+      read_register(table_address(0, end_column), value);
+      read_register(ADDR_FLAGS, value);
+      read_register(ADDR_STATUS, value);
+      tap_ir(OP_MBIST, captured);
+      tap_dr(64'h0, 16, out);
+      if (!out[15] || out[14]) fail($sformatf("MBIST register %04h after trst_n during BIST, expected busy", out[15:0]));
+      wait_bist_done("BIST across trst_n");
+      read_register(ADDR_STATUS, value);
+
+      // the first accesses after a soft reset that follows the BIST
+      soft_reset();
+      for (int lane = 0; lane < 2; lane++) check_after_bist("after a BIST with refused writes", lane, end_column - 8, 16);
+      wait_until_ready("after a BIST with refused writes");
+    endtask
+
+    // Around the end: STATUS reads find the first offset with BIST_BUSY at 0
+    // by bisection, and a table access must be carried out from there on.
+    task automatic sweep_bist_end(input int last_busy, input int first_idle);
+      int value;
+      int flags;
+      int seen;
+      realtime request_at;
+      int low = last_busy;
+      int high = first_idle;
+      while (high - low > 1) begin
+        int middle = (low + high) / 2;
+        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, middle, value, flags, request_at);
+        if (value[4]) low = middle;
+        else high = middle;
+        pulse_rst_n(4);
+        wait_until_ready("end search");
+      end
+      busy_until = high;
+      note($sformatf("end sweep: BIST_BUSY reads 0 from offset %0d", busy_until));
+
+      for (int step = 0; step < 2; step++) begin
+        int k = busy_until + (step ? 1 : -2);
+        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, k, value, flags, request_at);
+        if (value[4] != (k < busy_until)) fail($sformatf("end sweep: BIST_BUSY reads %0d at offset %0d", value[4], k));
+        pulse_rst_n(4);
+        wait_until_ready("end sweep");
+      end
+
+      for (int kind_index = 0; kind_index < 4; kind_index++) begin
+        int lane = kind_index & 1;
+        int kind = (kind_index < 2) ? PROBE_READ : PROBE_WRITE;
+        int address = table_address(lane, end_column);
+        int kept = after_bist[lane][end_column];
+        for (int k = busy_until - 2; k <= busy_until + 1; k++) begin
+          int written = table_word(kept);
+          bist_probe(kind, address, written, k, value, flags, request_at);
+          probe_reset();
+          if (kind == PROBE_WRITE) begin
+            int words[$];
+            spi_read(address - 1, 3, words, 0);
+            seen = words[1];
+            if (words[0] != after_bist[lane][end_column - 1] || words[2] != after_bist[lane][end_column + 1]) begin
+              fail($sformatf("end sweep: a write at offset %0d changed a neighbour of its column (%04h %04h)", k,
+                             words[0], words[2]));
+            end
+          end else begin
+            seen = value;
+          end
+          judge_access("end sweep", kind, lane, k, access_result(kind, seen, flags, kept, written), k < busy_until,
+                       seen, flags, kept, written);
+          wait_until_ready("end sweep");
+        end
+      end
+    endtask
+
+    // A BIST cut by rst_n or SOFT_RESET, then the first accesses after the reset
+    task automatic bist_cut(input bit by_soft_reset);
+      int value;
+      string what = "rst_n during BIST";
+      int column = end_column - 6;
+      realtime request_at = probe_time(probe_lead);
+      if (by_soft_reset) what = "SOFT_RESET during BIST";
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (random_range(1500, 3000)) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      if (!value[4]) fail($sformatf("%s: STATUS %04h before the reset", what, value));
+      model.bist_started();
+      if (by_soft_reset) soft_reset();
+      else pulse_rst_n(random_range(3, 8));
+      for (int lane = 0; lane < 2; lane++) write_register(table_address(lane, column + lane), table_word());
+      for (int lane = 0; lane < 2; lane++) read_register(table_address(lane, column + lane), value);
+      read_register(ADDR_STATUS, value, 0);
+      if (value[4]) fail($sformatf("%s: STATUS %04h after the reset", what, value));
+      read_register(ADDR_BIST_RESULT, value);
+      read_register(ADDR_FLAGS, value);
+      wait_until_ready(what);
+    endtask
+
+    // A BIST request that meets a soft reset waits for its end and is
+    // refused there, because READY is 0. Taken just before the reset, it
+    // would start a run that the reset ends, which leaves BIST_RESULT at 0.
+    task automatic bist_request_in_reset();
+      int value;
+      realtime written_at = probe_time(probe_lead);
+      int words[$];
+      words.push_back(1 << CMD_SOFT_RESET);
+      status_sync = 1;
+      fork
+        spi_write(ADDR_COMMAND, words, 0, written_at - 39.5 * spi_period_ns);
+        bist_request_at(written_at + 6 * period_ns);
+      join
+      reset_cycle = spi_rise_cycle;
+      write_register(table_address(0, end_column - 3), table_word());
+      read_register(table_address(0, end_column - 3), value);
+      read_register(ADDR_STATUS, value, 0);
+      if (value[4]) fail($sformatf("BIST request during a soft reset: STATUS %04h", value));
+      read_register(ADDR_BIST_RESULT, value, 0);
+      if (value != 'h1000 && value != 'h0000) fail($sformatf("BIST request during a soft reset: BIST_RESULT %04h", value));
+      note($sformatf("BIST request during a soft reset: BIST_RESULT %04h", value));
+      model.bist_result = value;
+      read_register(ADDR_FLAGS, value);
+      wait_until_ready("BIST request during a soft reset");
+    endtask
+
+    task automatic run_bist_table();
+      int words[$];
+      logic [3:0] captured;
+      int last_busy;
+      int first_idle;
+
+      // revision 2 in both identifiers
+      spi_read(ADDR_ID, 1, words);
+      check_idcode("revision 2");
+
+      // events at the pins throughout, with both lanes disabled
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      sweep_bist_start();
+      reference_bist(last_busy, first_idle);
+      if (first_idle < 0) return;
+      bist_mid_run();
+      sweep_bist_end(last_busy, first_idle);
+      bist_cut(0);
+      bist_cut(1);
+      bist_request_in_reset();
+
+      generator = GEN_OFF;
+      repeat (20) @(posedge pins.clk);
+      read_counters("BIST and tables");
+      spi_read(ADDR_ID, 1, words);
+    endtask
+
+
     function new(virtual sundial_pins chip_pins);
       pins = chip_pins;
     endfunction
@@ -2309,6 +2794,7 @@ package sundial_bench;
         "tap": run_tap();
         "idle": run_idle();
         "partial": run_partial();
+        "bist_table": run_bist_table();
         default: fail($sformatf("no run named %s", test_name));
       endcase
 

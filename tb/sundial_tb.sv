@@ -95,10 +95,12 @@ module sundial_tb;
     end
   end
 
-  // watchdog
+  // watchdog, longer for the run of some thirty BISTs
   real watchdog_us = 4000.0;
+  string test_name;
 
   initial begin
+    if ($value$plusargs("test=%s", test_name) && test_name == "bist_table") watchdog_us = 8000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("BENCH FAIL watchdog after %0.0f us", watchdog_us);
