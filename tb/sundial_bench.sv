@@ -102,10 +102,12 @@ package sundial_bench;
     endfunction
 
     // reporting
+    int     max_failures = 20;
+
     function automatic void fail(string text);
       failures++;
       $display("BENCH FAIL %s: %s", test_name, text);
-      if (failures > 20) $fatal(1, "BENCH FAIL %s: too many failures", test_name);
+      if (failures > max_failures) $fatal(1, "BENCH FAIL %s: too many failures", test_name);
     endfunction
 
     function automatic void note(string text);
@@ -2771,6 +2773,7 @@ package sundial_bench;
       if (!$value$plusargs("tck_period_ns=%f", tck_period_ns)) tck_period_ns = 50.3;
       drive_delay_ns = period_ns * 0.25;
       verbose = $test$plusargs("verbose");
+      void'($value$plusargs("max_failures=%d", max_failures));
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
       repeat (4) void'(random32());
       model = new();
