@@ -22,6 +22,7 @@ include scripts/views.mk
 include scripts/reports.mk
 include scripts/drc_extra.mk
 include scripts/antenna_strict.mk
+include scripts/bench_netlist.mk
 
 .DEFAULT_GOAL := place
 
