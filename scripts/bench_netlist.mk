@@ -1,4 +1,5 @@
-# Top-level testbench runs outside the sign-off: one run on a given netlist
+# Top-level testbench runs outside the sign-off: one run on a given netlist,
+# and the bist_table run on RTL copies with a planted refusal fault
 
 # make bench-netlist BENCH_NETLIST=path BENCH_RUN=name, and BENCH_ARGS for
 # more plusargs (+max_failures=200 lists every failing check of a run)
@@ -11,7 +12,7 @@ BENCH_NETLIST_DIR ?= build/bench_netlist
 # rev1_candidate), so that runs on two netlists keep apart.
 BENCH_NETLIST_OUT := $(BENCH_NETLIST_DIR)/$(notdir $(patsubst %/,%,$(dir $(abspath $(BENCH_NETLIST)))))
 
-.PHONY: bench-netlist
+.PHONY: bench-netlist refusal-faults
 
 # The bond pads carry no logic and have no simulation model.
 $(BENCH_NETLIST_OUT)/netlist.v: $(BENCH_NETLIST)
@@ -36,3 +37,44 @@ $(BENCH_NETLIST_OUT)/%.pass: $(BENCH_NETLIST_OUT)/netlist.f $(BENCH_FILES) tools
 	  fi
 
 bench-netlist: $(BENCH_NETLIST_OUT)/$(BENCH_RUN).pass
+
+# Planted faults of the table refusal. Each sed edits a copy of one RTL file,
+# and the target passes only when the bist_table run fails on every copy and
+# passes on the copy that no sed touched. Fields: sed case, edited module.
+REFUSAL_FAULT_DIR := build/refusal_faults
+REFUSAL_FAULTS := \
+  refusal_no_busy,sd_regfile \
+  refusal_no_starting,sd_regfile \
+  refusal_gate_hold,sd_gate_unit
+REFUSAL_SIM := sh tools/hooks/random_start_sim.sh $(SIM)
+
+refusal-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/refusal_*.sed) tools/hooks/random_start_sim.sh
+	@missed=0; \
+	for fault in unchanged,- $(REFUSAL_FAULTS); do \
+	  set -- $$(echo $$fault | tr ',' ' '); \
+	  dir=$(REFUSAL_FAULT_DIR)/$$1; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $$dir/rtl/; \
+	  if [ $$2 != - ]; then \
+	    sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
+	    if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
+	      missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
+	    fi; \
+	  fi; \
+	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \
+	  $(REFUSAL_SIM) sundial_tb $$dir/files.f 1 $$dir/run.log +test=bist_table > /dev/null; status=$$?; \
+	  passed=0; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$dir/run.log && ! grep -q '^BENCH FAIL' $$dir/run.log; then passed=1; fi; \
+	  if [ $$2 = - ]; then \
+	    if [ $$passed -eq 1 ]; then echo "PASS bist_table on the unchanged RTL"; \
+	    else missed=$$((missed + 1)); echo "FAIL bist_table on the unchanged RTL, log $$dir/run.log"; fi; \
+	  elif [ $$passed -eq 1 ]; then \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the run passed"; \
+	  elif grep -q '^BENCH FAIL' $$dir/run.log; then \
+	    echo "CAUGHT $$1: $$(grep -m 1 '^BENCH FAIL' $$dir/run.log)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the run failed with no BENCH FAIL line, log $$dir/run.log"; \
+	  fi; \
+	done; \
+	echo "$$missed of $(words x $(REFUSAL_FAULTS)) refusal runs went wrong"; \
+	test $$missed -eq 0
