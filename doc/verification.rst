@@ -25,6 +25,8 @@ file                        contents
 The core clock runs at ``+period_ns`` (10 ns when it is absent). The SPI host
 uses mode 0 at 40.1 ns and the TAP host runs at 50.3 ns. Both start each
 transfer at a random phase, so the three clocks never keep a fixed relation.
+The BIST probes of the ``bist_table`` run are the one exception (see BIST and
+the skew tables below).
 Every SPI frame raises ``spi_cs_n`` half a period after its last rising edge,
 which is the earliest time the specification allows. Event pins change 2.5 ns
 after a rising ``clk`` edge. All random choices come from the testbench's own
@@ -39,7 +41,10 @@ from random flop values drives ``spi_miso`` outside the data bits.
 The model takes every event that the testbench drives and every register word
 that it writes. It keeps the register map, the skew tables, the tracker with
 its n+8 rule, the frame settings, the counters and the spectrum store, and it
-predicts every register read, counter and spectrum word. It does not predict
+predicts every register read, counter and spectrum word. It also knows when a
+BIST holds the macros, and then refuses a skew table access as it refuses one
+to an enabled lane. ``ID`` and the IDCODE come from its revision number, 2.
+It does not predict
 when a swap happens. The testbench tells it each swap as it sees ``status[1]``
 rise at update edge u, and the model keeps every split edge from u-8 to u
 (section Frames) until spectrum words rule them out. A swap with events inside
@@ -61,89 +66,99 @@ reset, because the histogram clear comes before it.
 Runs
 ----
 
-Eleven runs are selected by ``+test=NAME``. Each ends with ``BENCH PASS`` as
+Twelve runs are selected by ``+test=NAME``. Each ends with ``BENCH PASS`` as
 its last line or prints ``BENCH FAIL`` with the reason.
 
-============  ==============================================================  ==============  ==============================
-run           cases                                                           review, rule    figures
-============  ==============================================================  ==============  ==============================
-``workload``  both lanes offer an event every cycle at independent uniform    R3, R7, R9,     ``events_per_kcycle``,
-              columns, every event inside the window of random edges;         R13, Frames     ``frame_cycles``,
-              weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
-              counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
-              sides of the swap
-``onebank``   every bank in turn takes both lanes for 1,000 cycles, lane 0    R7, R13         ``onebank_events_per_kcycle``
-              on its even columns and lane 1 on its odd ones; a full queue
-              frees one place a cycle and lane 0 comes first, so lane 1 may
-              lose events and lane 0 never does; a swap while the third
-              bank's queue is full, so that queued events meet it; binned
-              plus lost equals offered, some loss and ``EVENT_LOST``; with
-              the gate over all 32 bins the gate fields of both frames add
-              up to ``CNT_BINNED``, and lane 0's columns are exact; 1,007
-              events binned per 1,000 cycles
-``samebin``   alternating bins of one word; one bin every cycle; both lanes   R2, R13         none
-              on one bin, and on both halves of one word, in one cycle; two
-              words of one bank in turn; a random mix; over 65,535 hits on a
-              gate bin and on the top tail bin (weight 255); the counter
-              holding register across a change of the high word; one bin on
-              consecutive edges across a swap; a later frame in the reused
-              buffer
-``resets``    each reset alone in mid-traffic: ``spi_cs_n`` at the earliest   R4, R5, R8,     none
-              time after a swap command (taken once), a write read back at    Resets
-              once and a partial word; a soft reset while a drain runs, then
-              the next frames at once, events across READY, skew and
-              spectrum kept; ``rst_n`` over a write on the wire (discarded)
-              and over an IDCODE shift (the TAP is untouched); ``trst_n`` in
-              a shift, then IDCODE; Test-Logic-Reset right after a BIST
-              request (runs once); ``trst_n`` right after a BIST request
-              (runs once or not at all); a reset, new skew tables and exact
-              spectra after BIST
-``host``      reset values of the whole map to ``0x007F``; unmapped words     R1, R14,        none
-              read 0 and set ``ADDRESS``; a word fetched ahead and not        Registers,
-              shifted out has no effect; every writable field, reserved       Frames
-              bits, sign extension of ``EDGE``, writes to read-only
-              registers; an unknown command byte; skew table writes and
-              reads refused and flagged while the lane is enabled;
-              ``CLEAR_COUNTERS`` and ``CLEAR_FLAGS``; single events far
-              apart; the frame timer; a held swap with ``status[2]``, two
-              merged requests and the collecting frame taking events until
-              the swap is taken
-``frames``    settings double-buffered, the fitter taking the finished        R1, R12,        none
-              frame's edges, weights and window, spectrum reads while the     Frames
-              fitter writes (each word whole, old or new),
-              ``SPECTRUM_FRAME``
-``tracker``   epochs of four reference photons with filter shift 1, both      Pulse tracker,  none
-              lanes, lane 0 first; after each epoch end a probe event at      Resets
-              edges n+6 to n+9, each in its own column, whose gate
-              membership differs between the old and the new centroid;
-              background events every cycle; ``CENTROID``; tracking off and
-              on again; rounding towards minus infinity; a soft reset while
-              epochs are under way; an ``rst_n`` pulse shorter than a cycle
-              at each edge from n to n+9 after an epoch's last photon, after
-              which ``CENTROID`` keeps its reset value
-``masks``     bank 2 masked, then unmasked while bank 1 is masked at one      R8, R12,        none
-              swap, then every bank unmasked; events of an unmasked bank      Frames
-              counted as masked until its clear ends; a masked bank's
-              finished frame written as zeros; a newly masked bank's
-              finished frame drained
-``tap``       IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
-              and an unused opcode, the IDCODE register's length, shifts      access port,
-              paused halfway; SAMPLE captures the pins in the documented      Scan
-              order; EXTEST feeds the core from the update stage and not
-              from the pins, into bins one unit wide, first with a pattern,
-              then with its complement and then with ref set, so that every
-              data cell updates to both values; BIST refused with either
-              lane enabled; BIST through the MBIST register (``0x6000``,
-              also over SPI); a scan shift in test mode in which each status
-              pin repeats its scan input after a fixed delay (0 in RTL, the
-              chain's length in a netlist); a reset and exact spectra after
-              it
-``idle``      lanes enabled and no events, with a window as long as a drain   R9, power       ``idle_start_ns``,
-              measured in the same run                                        targets         ``idle_end_ns``
-``partial``   banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
-              cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
-              as long as a drain of an unmasked frame
-============  ==============================================================  ==============  ==============================
+==============  ==============================================================  ==============  ==============================
+run             cases                                                           review, rule    figures
+==============  ==============================================================  ==============  ==============================
+``workload``    both lanes offer an event every cycle at independent uniform    R3, R7, R9,     ``events_per_kcycle``,
+                columns, every event inside the window of random edges;         R13, Frames     ``frame_cycles``,
+                weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
+                counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
+                sides of the swap
+``onebank``     every bank in turn takes both lanes for 1,000 cycles, lane 0    R7, R13         ``onebank_events_per_kcycle``
+                on its even columns and lane 1 on its odd ones; a full queue
+                frees one place a cycle and lane 0 comes first, so lane 1 may
+                lose events and lane 0 never does; a swap while the third
+                bank's queue is full, so that queued events meet it; binned
+                plus lost equals offered, some loss and ``EVENT_LOST``; with
+                the gate over all 32 bins the gate fields of both frames add
+                up to ``CNT_BINNED``, and lane 0's columns are exact; 1,007
+                events binned per 1,000 cycles
+``samebin``     alternating bins of one word; one bin every cycle; both lanes   R2, R13         none
+                on one bin, and on both halves of one word, in one cycle; two
+                words of one bank in turn; a random mix; over 65,535 hits on a
+                gate bin and on the top tail bin (weight 255); the counter
+                holding register across a change of the high word; one bin on
+                consecutive edges across a swap; a later frame in the reused
+                buffer
+``resets``      each reset alone in mid-traffic: ``spi_cs_n`` at the earliest   R4, R5, R8,     none
+                time after a swap command (taken once), a write read back at    Resets
+                once and a partial word; a soft reset while a drain runs, then
+                the next frames at once, events across READY, skew and
+                spectrum kept; ``rst_n`` over a write on the wire (discarded)
+                and over an IDCODE shift (the TAP is untouched); ``trst_n`` in
+                a shift, then IDCODE; Test-Logic-Reset right after a BIST
+                request (runs once); ``trst_n`` right after a BIST request
+                (runs once or not at all); a reset, new skew tables and exact
+                spectra after BIST
+``host``        reset values of the whole map to ``0x007F``; unmapped words     R1, R14,        none
+                read 0 and set ``ADDRESS``; a word fetched ahead and not        Registers,
+                shifted out has no effect; every writable field, reserved       Frames
+                bits, sign extension of ``EDGE``, writes to read-only
+                registers; an unknown command byte; skew table writes and
+                reads refused and flagged while the lane is enabled;
+                ``CLEAR_COUNTERS`` and ``CLEAR_FLAGS``; single events far
+                apart; the frame timer; a held swap with ``status[2]``, two
+                merged requests and the collecting frame taking events until
+                the swap is taken
+``frames``      settings double-buffered, the fitter taking the finished        R1, R12,        none
+                frame's edges, weights and window, spectrum reads while the     Frames
+                fitter writes (each word whole, old or new),
+                ``SPECTRUM_FRAME``
+``tracker``     epochs of four reference photons with filter shift 1, both      Pulse tracker,  none
+                lanes, lane 0 first; after each epoch end a probe event at      Resets
+                edges n+6 to n+9, each in its own column, whose gate
+                membership differs between the old and the new centroid;
+                background events every cycle; ``CENTROID``; tracking off and
+                on again; rounding towards minus infinity; a soft reset while
+                epochs are under way; an ``rst_n`` pulse shorter than a cycle
+                at each edge from n to n+9 after an epoch's last photon, after
+                which ``CENTROID`` keeps its reset value
+``masks``       bank 2 masked, then unmasked while bank 1 is masked at one      R8, R12,        none
+                swap, then every bank unmasked; events of an unmasked bank      Frames
+                counted as masked until its clear ends; a masked bank's
+                finished frame written as zeros; a newly masked bank's
+                finished frame drained
+``tap``         IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
+                and an unused opcode, the IDCODE register's length, shifts      access port,
+                paused halfway; SAMPLE captures the pins in the documented      Scan
+                order; EXTEST feeds the core from the update stage and not
+                from the pins, into bins one unit wide, first with a pattern,
+                then with its complement and then with ref set, so that every
+                data cell updates to both values; BIST refused with either
+                lane enabled; BIST through the MBIST register (``0x6000``,
+                also over SPI); a scan shift in test mode in which each status
+                pin repeats its scan input after a fixed delay (0 in RTL, the
+                chain's length in a netlist); a reset and exact spectra after
+                it
+``idle``        lanes enabled and no events, with a window as long as a drain   R9, power       ``idle_start_ns``,
+                measured in the same run                                        targets         ``idle_end_ns``
+``partial``     banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
+                cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
+                as long as a drain of an unmasked frame
+``bist_table``  ``ID`` and IDCODE of revision 2; a read and a write of each     R23,            none
+                lane's table in the middle of a BIST, each refused and          Registers,
+                flagged, while events arrive at both lanes' pins; ``trst_n``    Resets,
+                during a BIST, which goes on to ``0x6000``, with IDCODE and     Where requests
+                refused accesses after it; sweeps of one access per BIST        meet,
+                around the start and around the end of a BIST (below);          Revisions
+                BISTs ended by ``rst_n`` and by ``SOFT_RESET`` with table
+                writes and reads carried out at once after them; a BIST
+                request that meets a soft reset; every table read back after
+                its refused writes; no event counted
+==============  ==============================================================  ==============  ==============================
 
 The full-load window runs from the update edge at which ``status[1]`` rises
 after the workload's second swap to the one at which it falls, with both lanes
@@ -160,6 +175,106 @@ collecting buffer's macro wrapper writes, and the new count. The latency is
 counted in edges from the capture edge, numbered 1, to the edge at which port
 A takes the write. ``FIGURE latency_cycles`` is the worst event, and the goal
 is 9.
+
+BIST and the skew tables
+------------------------
+
+A BIST takes the skew tables for about 11,000 cycles, and revision 2 refuses
+a table access when, in the cycle that takes it, a BIST is running or its
+request is accepted. The cycle in which the TAP's request is accepted cannot
+be seen at the pins, so the ``bist_table`` run finds the start and the end of
+a BIST by sweeping. Each probe is a BIST of its own with one SPI access in it.
+Its Update-DR falling ``tck`` edge and the last command bit of its access
+(edge 24 of a read, edge 40 of a write) both come 3 ns after a rising ``clk``
+edge, and the offset of a probe is the number of ``clk`` periods from the one
+to the other. Both crossings then take the same edges in every probe, so one
+offset more is one cycle later.
+
+A STATUS read at offset k returns ``BIST_BUSY`` of the cycle that takes it.
+At the start, the first offset at which it reads 1 is s, so the request was
+accepted in the cycle that an access at s-1 is taken in. A table access must
+be carried out up to s-2 and refused from s-1. At the end, the first offset
+at which STATUS reads 0 is e, and a table access must be refused up to e-1
+and carried out from e. Every access must be whole, one way or the other.
+
+======  ===========================================  ====================================
+access  carried out                                  refused
+======  ===========================================  ====================================
+read    returns the table word, ``FLAGS`` 0          returns 0, ``FLAGS`` ``0x0002``
+write   the new word reads back, ``FLAGS`` 0         the old word reads back, ``FLAGS``
+                                                     ``0x0002``
+======  ===========================================  ====================================
+
+Any other outcome fails as neither. The four accesses are a read and a write
+of each lane's table.
+
+=======  ================================================  ======================================
+sweep    STATUS reads                                      table accesses (each a BIST of its own)
+=======  ================================================  ======================================
+start    offsets -6 to 6                                   four kinds at s-4 to s+1 (24 BISTs)
+end      bisection from the reference BIST's 202-cycle     four kinds at e-2 to e+1 (16 BISTs)
+         bracket (8 BISTs), then e-2 and e+1
+=======  ================================================  ======================================
+
+Because a BIST overwrites the tables, "unchanged" needs care. In the start
+sweep we write the column just before each probe and cut the BIST with
+``rst_n`` 217 cycles after Update-DR (51 SPI periods and 12 cycles), once the
+FLAGS read has ended. March C-
+makes one access a cycle and its first element writes one end of a table
+before the other, so a calibration BIST cut at the same edge shows which end
+is still untouched (columns 248 to 255 here). The sweep uses column 250. The
+specification does not say what a whole BIST leaves in a table. The run reads
+it after a reference BIST with no table access (``0x0000`` in every column
+read) and holds every later BIST to it, both in the end sweep and in the
+16 columns of each table around the mid-run accesses.
+
+In the RTL the sweeps give s = 0 and e = 10,251. After a whole BIST every
+word reads 0, which is also the engine's last read, so a read in the end
+sweep that the chip drops looks like one carried out. The writes of the same
+sweep catch such a drop. In the sign-off's simulator the run takes about
+4.5 s, and the twelve runs take 14 to 16 s together against 10.9 s for the
+eleven before it. Our simulator takes about 11 s for the run.
+
+``make bench-netlist BENCH_NETLIST=path BENCH_RUN=name`` runs one run on a
+gate-level netlist with the kit's models, and ``BENCH_ARGS=+max_failures=200``
+lists every failing check. On revision 2's synthesized netlist ``bist_table``,
+``host`` and ``tap`` pass (``bist_table`` in 30 s). On revision 1's final
+netlist ``bist_table`` fails with 37 failures, as it must:
+
+==========================================  ==========================================================
+check                                       revision 1
+==========================================  ==========================================================
+``ID``, IDCODE                              ``0x5D01`` (read twice), ``0x15D47001`` (shifted twice)
+start sweep, offsets -4 to -2               carried out, as expected
+start sweep, offsets -1, 0 and 1            every kind neither: reads return 0 and writes are dropped,
+                                            with ``FLAGS`` 0 (12 failures)
+mid-run accesses, and after ``trst_n``      ``TABLE_REFUSED`` missing from all five FLAGS reads, which
+                                            the model and four checks by name report, and two reads
+                                            return ``0xFFFF`` (11 failures)
+end sweep, offsets e-2 and e-1              reads return 0 with ``FLAGS`` 0, taken as carried out
+                                            (4 failures), writes dropped with ``FLAGS`` 0 (4 failures)
+end sweep, offset e                         writes dropped with ``FLAGS`` 0 (2 failures), reads pass
+end sweep, offset e+1                       carried out, as expected
+accesses after ``rst_n``, ``SOFT_RESET``    carried out, as expected
+==========================================  ==========================================================
+
+On the same netlist the ``host`` run fails only on its five ``ID`` reads and
+the ``tap`` run only on its three IDCODE checks, and ``frames`` passes.
+
+``make refusal-faults`` plants three faults of the refusal in copies of the
+RTL and passes only when ``bist_table`` fails on each copy and passes on an
+unchanged copy, in our simulator from an unknown start. It takes about 35 s.
+
+==========================  ==================================================  ==========================================
+case                        fault                                               first failure
+==========================  ==================================================  ==========================================
+``refusal_no_busy``         the register file does not refuse while             start sweep, read of lane 0 at offset 0
+                            ``BIST_BUSY`` is 1                                  neither carried out nor refused
+``refusal_no_starting``     the register file does not refuse in the cycle      start sweep, read of lane 0 at offset -1
+                            that accepts the request                            neither carried out nor refused
+``refusal_gate_hold``       the gate unit holds a table access back until its   end sweep, write of lane 0 at offset e
+                            engine is idle, not only while the run is 1         neither carried out nor refused
+==========================  ==================================================  ==========================================
 
 Assertions before the first reset
 ---------------------------------
@@ -327,18 +442,30 @@ member                    value  case
                                  read-only register
 ``timer_tolerance``       2      swaps of the frame timer lie ``FRAME_LEN`` edges apart to
                                  within 2 edges, as the status pins show them
+``probe_phase``           0.3    a probe's Update-DR edge and the last command bit of its
+                                 access come 0.3 of a ``clk`` period after a rising edge,
+                                 and a read and a write whose last bits come at one phase
+                                 are taken in the same cycle
+``start_cut``             217    the start sweep's BISTs are cut 51 SPI periods and 12
+                                 cycles after Update-DR, before the first march element
+                                 reaches column 248
+``after_bist``            read   what a whole BIST leaves in a table is read after a
+                                 reference BIST, not taken from the specification
 ========================  =====  ==========================================================
 
 An EXTEST update stage that holds ``valid`` at 1 is taken as one event at every
 ``clk`` edge. The first swap after ``FRAME_LEN`` is set is not checked, because
 the specification does not say from which edge the timer counts when it is
-started.
+started. A BIST request timed into a soft reset may be taken before it (and
+the reset then ends the run) or after it (and is refused), because the
+specification gives no delay for the TAP's crossing, so ``BIST_RESULT`` may
+read ``0x0000`` or ``0x1000`` then. The RTL gives ``0x1000``.
 
 Not covered
 -----------
 
-* A skew-table access while BIST runs (review row R23). The specification
-  forbids it and gives the outcome, but no run makes one.
+* A read in the end sweep that the chip drops, since it returns the same 0
+  as one carried out. The writes of that sweep cover the cycle.
 * A command that arrives during the eight cycles of a soft reset. A 16-bit
   word takes 640 ns at 25 MHz, so no SPI command can reach the chip in those
   cycles. The run checks the next frame that the host can send.
@@ -362,9 +489,11 @@ Not covered
 Mutants
 -------
 
-The mutation check of sign-off runs every run against each mutant. Two
-mutants around the pulse tracker change nothing at the pins, so no run can
-catch them.
+The mutation check of sign-off runs every run against each mutant. With the
+twelve runs it catches 29 of the 30 mutants drawn over all modules (96.7%)
+and all 20 in control logic, and coverage reaches 99.65% of lines (1,145 of
+1,149) and 98.73% of branches (544 of 551). Two mutants around the pulse
+tracker change nothing at the pins, so no run can catch them.
 
 * The test enable of the tracker's root clock gate held at 1, so that the
   tracker's clock never stops. Every tracker register changes only in a cycle
@@ -382,3 +511,37 @@ catch them.
   photon, which covers every cycle in which the flag is 1, and passes with
   this mutant. The same pulses catch a tracker delay line that loses its
   reset.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.1's design commit is 3d47359. Since then the model and the
+testbench have changed as follows (``git diff 3d47359 -- model tb
+design.json``).
+
+==========================  ========================================================================
+file                        change
+==========================  ========================================================================
+``model/sundial_model.sv``  ``REVISION`` 2 gives ``CHIP_ID`` ``0x5D02`` (was ``0x5D01``) and
+                            ``CHIP_IDCODE`` ``0x25D47001``. ``table_outcome`` refuses a table access
+                            while ``bist_busy`` is 1 as well as for an enabled lane, or allows either
+                            outcome while ``bist_unsure`` is 1, and STATUS then leaves ``READY`` and
+                            ``BIST_BUSY`` unchecked. ``bist_started`` marks the tables and the
+                            spectrum store unknown, and ``bist_ran`` also clears the BIST state.
+``tb/sundial_bench.sv``     IDCODE is the model's (was ``0x15D47001`` in the testbench).
+                            ``spi_begin``, ``spi_write``, ``spi_read``, ``tap_begin`` and ``tap_dr``
+                            take an optional start time and ``pulse_rst_n`` a falling time. Without
+                            them they draw the same random delays as before. ``+max_failures`` (20
+                            by default) and the ``bist_table`` run with its tasks are new.
+``tb/sundial_tb.sv``        the watchdog is 8,000 us for ``bist_table`` and 4,000 us for the other
+                            runs, as before
+``tb/sundial_pins.sv``      unchanged
+``design.json``             ``+test=bist_table`` added to the runs (and ``rtl/sd_revision.sv`` to the
+                            RTL files, with the revision ties)
+==========================  ========================================================================
+
+No earlier case, check or window was weakened or removed. The lines that the
+diff takes out are the revision 1 identifiers and the old forms of the tasks
+above, whose defaults behave as before, so the eleven earlier runs drive the
+same stimulus and make the same checks.
+
