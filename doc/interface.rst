@@ -389,13 +389,15 @@ when the reset ends (and is then refused, because ``READY`` is 0). Because
 Update-DR acts on bit 0, a host that reads the result shifts a 0 into bit 0.
 
 A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
-rate through their BIST ports and takes about 11,000 cycles. It is refused
+rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles. It is refused
 unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
 the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
-result stays readable until that reset. A reset of the ``clk`` domain during
-a BIST ends the run at once. ``BIST_BUSY`` then reads 0, and the macros keep
-whatever the test had written. ``trst_n`` does not end a run.
+result stays readable until that reset. ``READY`` reads 0 from the start of a
+run. A run that ends by itself leaves every word of every macro at 0, the
+skew tables included. A reset of the ``clk`` domain during a BIST ends the
+run at once. ``BIST_BUSY`` then reads 0, and the macros keep whatever the
+test had written. ``trst_n`` does not end a run.
 
 Resets
 ------
