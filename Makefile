@@ -23,6 +23,7 @@ include scripts/reports.mk
 include scripts/drc_extra.mk
 include scripts/antenna_strict.mk
 include scripts/spares.mk
+include scripts/bench_netlist.mk
 
 .DEFAULT_GOAL := place
 
