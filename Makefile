@@ -6,6 +6,14 @@ CONFIG := signoff/$(DESIGN).toml
 
 # RTL file list from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# The base layers are revision 1's and are built from its RTL: rtl/revision1
+# holds the files that revision 2 changed, as they stood in revision 1.
+BASE_RTL_DIR := rtl/revision1
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
+
+# the released layout: revision 2, the metal fix on the base
+RELEASE_DIR := build/rev2/final
 SYNTH_SDC := constraints/func.sdc
 EQUIV_NETLIST := build/place/$(DESIGN).v
 SIGNOFF_JOBS ?= 4
@@ -14,6 +22,7 @@ PLACED_DEF := build/place/$(DESIGN).def
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/revision2.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
@@ -27,8 +36,14 @@ include scripts/bench_netlist.mk
 
 .DEFAULT_GOAL := place
 
-# the file list is rewritten only when it changes, so synthesis reruns only then
+# the file lists are rewritten only when they change, so synthesis reruns only then
 build/synth/rtl.f: $(wildcard design.json) FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BASE_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/rev2/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $@.new
@@ -41,15 +56,18 @@ synth: build/synth/$(DESIGN).v
 
 equiv: build/equiv/result.txt
 
+equiv-rev2: build/rev2/equiv/result.txt
+
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# The chip from synthesis to the GDS and the hand-off views, then every
+# The base from synthesis to its GDS, checked against its recorded
+# checksum, then revision 2's metal fix, its GDS and hand-off views, every
 # sign-off check, the project's own checks and the latency testbench. Run
 # outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: views
+signoff: check-base rev2-synth views
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
 

@@ -393,8 +393,8 @@ rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles. It i
 unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
 the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
-result stays readable until that reset. ``READY`` reads 0 from the start of a
-run. A run that ends by itself leaves every word of every macro at 0, the
+result stays readable until that reset. ``READY`` reads 0 from the second
+cycle of a run on. A run that ends by itself leaves every word of every macro at 0, the
 skew tables included. A reset of the ``clk`` domain during a BIST ends the
 run at once. ``BIST_BUSY`` then reads 0, and the macros keep whatever the
 test had written. ``trst_n`` does not end a run.
@@ -411,7 +411,8 @@ reset                  outcome
 ``rst_n``              Resets the ``clk`` domain: registers to their reset values, counters, flags,
                        frames (buffer 0 collects, ``FRAME_COUNT`` 0), tracker, fitter, status phase.
                        The histogram buffers are then cleared (1,024 cycles) before ``READY``.
-                       An SPI command taken before ``rst_n`` falls has acted. One not yet taken is
+                       An SPI command taken before ``rst_n`` falls has acted, except a skew table
+                       write taken in the cycle before, which may be dropped. One not yet taken is
                        discarded, and the host must not start a frame while ``rst_n`` is low.
 ``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running
                        and a held SPI command is kept: a command that arrives during the soft reset
@@ -439,11 +440,24 @@ Where requests meet
 * A skew table access and the lane's enable: the enable at the cycle the access
   is taken decides.
 * A skew table access and the start of a BIST in one cycle: the access is
-  refused, and the table is left as it was.
+  refused, and the write does not reach the table (which the BIST then
+  overwrites).
 * A skew table access in the first cycle after ``BIST_BUSY`` falls: the access
   is carried out.
 * A swap request and a running drain or clear: the swap waits.
 * A BIST request and a running frame: the request is refused.
+* A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
+  one cycle: the BIST starts, and the lane's events are dropped without
+  ``EVENT_LOST`` until it ends. The host must not enable a lane while a BIST
+  request may be taken.
+* A ``SPECTRUM`` read while ``BIST_BUSY`` is 1, in the cycle that accepts a
+  BIST request or in the first cycle after ``BIST_BUSY`` falls: the read
+  returns undefined data and sets no flag, in both revisions. The host must
+  not read the spectrum store then.
+* ``trst_n`` asserted in the cycle in which a BIST request is accepted: the
+  request may be taken or discarded, and a skew table access taken in that
+  cycle may be dropped without a flag. The host must not reset the TAP while
+  a request it has made may still be taken.
 
 Scan
 ----
@@ -469,7 +483,7 @@ revision  ``ID``      IDCODE          skew table access during BIST
 1         ``0x5D01``  ``0x15D47001``  not refused: a write is dropped without
                                       ``FLAGS.TABLE_REFUSED``, and a read returns whatever the
                                       engine last read. An access that meets the start of a
-                                      BIST or the cycles just after its end is dropped in the
+                                      BIST or the first cycle after its end is dropped in the
                                       same way. The host must not access a table while
                                       ``STATUS.BIST_BUSY`` is 1.
 2         ``0x5D02``  ``0x25D47001``  refused as an enabled lane's access is (see Registers)

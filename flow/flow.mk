@@ -16,7 +16,8 @@
 #   eco              build/eco/sundial_chip.def, .v          repair on extracted wires in every mode
 #                    build/eco/*_summary.txt, *.rpt          what violates before and after it
 #   gds              build/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
-#   views            build/views/                            hand-off: GDS, LEF, Liberty and SPEF by corner, netlist, SDC
+#   views            build/views/                            hand-off views of the release layout (revision 2):
+#                                                            GDS, LEF, Liberty and SPEF by corner, netlist, SDC
 #   check-floorplan  build/place/check_floorplan.txt         the placement held to the floorplan
 #   check-floorplan-faults                                   the same check fails on a faulty floorplan
 #   check-layout-faults                                      placement stops on each fault it must catch
@@ -160,24 +161,29 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
              $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
-build/final/inputs.sha256: build/eco/sundial_chip.def build/eco/sundial_chip.v flow/gds.py flow/fill.py FORCE
-	$(input_sums)
+# The stream step, for the base (build/eco to build/final) and for a metal
+# fix on it.
+define gds_rule
+$(2)/inputs.sha256: $(1)/sundial_chip.def $(1)/sundial_chip.v flow/gds.py flow/fill.py FORCE
+	$$(input_sums)
 
-build/final/sundial_chip.gds: build/final/inputs.sha256
-	$(PYTHON_EXE) flow/gds.py --def build/eco/sundial_chip.def $(addprefix --lef ,$(GDS_LEFS)) \
-	  $(addprefix --gds ,$(GDS_CELLS)) --out $(@D)/unsealed.gds > $(@D)/gds.log 2>&1 \
-	  || { rm -f $@; grep -v "No mapping" $(@D)/gds.log | tail -n 20; exit 1; }
-	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' build/eco/sundial_chip.def); \
-	cd $(@D) && $(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$$side -rd height=$$side -rd input=unsealed.gds -rd output=sealed.gds > seal.log 2>&1 \
+$(2)/sundial_chip.gds: $(2)/inputs.sha256
+	$$(PYTHON_EXE) flow/gds.py --def $(1)/sundial_chip.def $$(addprefix --lef ,$$(GDS_LEFS)) \
+	  $$(addprefix --gds ,$$(GDS_CELLS)) --out $$(@D)/unsealed.gds > $$(@D)/gds.log 2>&1 \
+	  || { rm -f $$@; grep -v "No mapping" $$(@D)/gds.log | tail -n 20; exit 1; }
+	side=$$$$(awk '/^DIEAREA/ {print $$$$7 / 1000; exit}' $(1)/sundial_chip.def); \
+	cd $$(@D) && $$(KIT_KLAYOUT_RUN) -r $$(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$$$side -rd height=$$$$side -rd input=unsealed.gds -rd output=sealed.gds > seal.log 2>&1 \
 	  || { rm -f sundial_chip.gds; tail -n 20 seal.log; exit 1; }
-	$(PYTHON_EXE) flow/fill.py --in $(@D)/sealed.gds --out $(@D)/filled.gds > $(@D)/fill.log 2>&1 \
-	  || { tail -n 20 $(@D)/fill.log; exit 1; }
-	cp build/eco/sundial_chip.def $(@D)/sundial_chip.def
-	cp build/eco/sundial_chip.v $(@D)/sundial_chip.v
-	mv $(@D)/filled.gds $@
+	$$(PYTHON_EXE) flow/fill.py --in $$(@D)/sealed.gds --out $$(@D)/filled.gds > $$(@D)/fill.log 2>&1 \
+	  || { tail -n 20 $$(@D)/fill.log; exit 1; }
+	cp $(1)/sundial_chip.def $$(@D)/sundial_chip.def
+	cp $(1)/sundial_chip.v $$(@D)/sundial_chip.v
+	mv $$(@D)/filled.gds $$@
 
-build/final/sundial_chip.def build/final/sundial_chip.v: build/final/sundial_chip.gds
+$(2)/sundial_chip.def $(2)/sundial_chip.v: $(2)/sundial_chip.gds
+endef
+$(eval $(call gds_rule,build/eco,build/final))
 
 # Hand-off views. Parasitics and the timing model are written at each
 # corner in a session of its own; the abstract comes from the typical one.
@@ -187,9 +193,9 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),build/views/sundial_chip_$(corner
               $(foreach mode,func shift bist,build/views/sundial_chip_$(mode).sdc)
 
 define view_rule
-build/views/sundial_chip_$(1).lib: build/final/sundial_chip.gds flow/views.tcl flow/views_read.tcl flow/extract.tcl constraints/func.sdc
+build/views/sundial_chip_$(1).lib: $(RELEASE_DIR)/sundial_chip.gds flow/views.tcl flow/views_read.tcl flow/extract.tcl constraints/func.sdc
 	mkdir -p $$(@D)
-	VIEW_CORNER=$(1) VIEW_DIR=$$(@D) VIEW_DEF=build/final/sundial_chip.def VIEW_SDC=constraints/func.sdc \
+	VIEW_CORNER=$(1) VIEW_DIR=$$(@D) VIEW_DEF=$(RELEASE_DIR)/sundial_chip.def VIEW_SDC=constraints/func.sdc \
 	  $(PNR) -exit -no_init -threads 4 flow/views.tcl > $$(@D)/views_$(1).log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $$(@D)/views_$(1).log; exit 1; }
 build/views/sundial_chip_$(1).spef: build/views/sundial_chip_$(1).lib
@@ -198,7 +204,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 
 build/views/sundial_chip.lef: build/views/sundial_chip_typ.lib
 
-build/views/sundial_chip.gds build/views/sundial_chip.v: build/views/%: build/final/%
+build/views/sundial_chip.gds build/views/sundial_chip.v: build/views/%: $(RELEASE_DIR)/%
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -243,9 +249,9 @@ doc/layout_placed.png: build/place/sundial_chip.def flow/picture.tcl flow/views_
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
 
-doc/layout.png: build/final/sundial_chip.def flow/picture.tcl flow/views_read.tcl
+doc/layout.png: $(RELEASE_DIR)/sundial_chip.def flow/picture.tcl flow/views_read.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
-	  > build/final/picture.log 2>&1 || { tail -n 20 build/final/picture.log; exit 1; }
+	  > $(RELEASE_DIR)/picture.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/picture.log; exit 1; }
 
 .PHONY: floorplan scan grid place spares cts route eco gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture

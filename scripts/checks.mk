@@ -4,7 +4,7 @@ CHECK_DIR ?= build/checks
 FAULT_DIR := $(CHECK_DIR)/faults
 
 # The final netlist once the flow writes it, else the routed or the placed one.
-CHECK_NETLIST ?= $(firstword $(wildcard build/final/sundial_chip.v build/route/sundial_chip.v) build/place/sundial_chip.v)
+CHECK_NETLIST ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.v build/final/sundial_chip.v build/route/sundial_chip.v) build/place/sundial_chip.v)
 
 # Kit models for the simulator: cells, pads and the three SRAMs with their cores
 CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -77,7 +77,7 @@ check-mbist: $(CHECK_DIR)/mbist.log
 # Power: the bench runs once on the netlist for its window and once more
 # with the activity dumped over that window, which sta then reads.
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-CHECK_DEF ?= $(firstword $(wildcard build/final/sundial_chip.def build/route/sundial_chip.def) build/place/sundial_chip.def)
+CHECK_DEF ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.def build/final/sundial_chip.def build/route/sundial_chip.def) build/place/sundial_chip.def)
 # The typical hand-off SPEF is extracted as sign-off extracts. Without it
 # the power script extracts the routed layout itself, which read 60% of
 # the switching power (runs/power_4.rst).

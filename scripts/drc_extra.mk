@@ -14,7 +14,7 @@ $(DRC_EXTRA_CONFIG): $(CONFIG) FORCE
 
 .PHONY: drc-extra
 drc-extra: $(DRC_EXTRA_CONFIG)
-	@for file in build/final/$(DESIGN).gds build/final/$(DESIGN).def; do \
+	@for file in $(RELEASE_DIR)/$(DESIGN).gds $(RELEASE_DIR)/$(DESIGN).def; do \
 	  test -s $$file || { echo "FAIL drc-extra: no $$file, run make gds"; exit 1; }; \
 	done
 	signoff run $(DRC_EXTRA_CONFIG) -j 4 --only drc --out $(DRC_EXTRA_DIR)/signoff

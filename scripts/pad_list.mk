@@ -1,7 +1,7 @@
 # Pad list of the final layout, held to the interface and the RTL
 
 PAD_LIST_DIR ?= build/pad_list
-PAD_LIST_DEF ?= build/final/sundial_chip.def
+PAD_LIST_DEF ?= $(RELEASE_DIR)/sundial_chip.def
 PAD_LIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 PAD_LIST := python3 -B scripts/pad_list.py --lef $(PAD_LIST_LEFS)
 

@@ -74,8 +74,8 @@ KIT_LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: gds-summary gds-summary-fault
 gds-summary: scripts/gds_summary.py
-	@test -s build/final/$(DESIGN).gds || { echo "FAIL gds summary: no build/final/$(DESIGN).gds, run make gds"; exit 1; }
-	$(PYTHON_EXE) -B scripts/gds_summary.py build/final/$(DESIGN).gds --lyp $(KIT_LYP)
+	@test -s $(RELEASE_DIR)/$(DESIGN).gds || { echo "FAIL gds summary: no $(RELEASE_DIR)/$(DESIGN).gds, run make gds"; exit 1; }
+	$(PYTHON_EXE) -B scripts/gds_summary.py $(RELEASE_DIR)/$(DESIGN).gds --lyp $(KIT_LYP)
 
 # A GDS with a layer that the kit does not name must fail.
 gds-summary-fault: scripts/gds_summary.py

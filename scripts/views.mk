@@ -2,7 +2,7 @@
 
 VIEW_CHECK_DIR ?= build/check_views
 VIEW_CHECK_CORNERS := slow typ fast
-VIEW_CHECK_DEF ?= build/final/sundial_chip.def
+VIEW_CHECK_DEF ?= $(RELEASE_DIR)/sundial_chip.def
 SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
 
 # A port path through the model may read at most 0.1 ns better than at

@@ -1,11 +1,21 @@
 include = "signoff/sundial_chip.limits.toml"
 design = "design.json"
 
+# Revision 2, the release: the metal fix on the revision 1 base. Equivalence
+# and the RTL check judge it against the revision 2 RTL, synthesized anew.
 [files]
-synth = "build/synth/sundial_chip.v"
-# the routed layout, with its stream, seal ring and fill
-def = "build/final/sundial_chip.def"
-gds = "build/final/sundial_chip.gds"
+synth = "build/rev2/synth/sundial_chip.v"
+# the routed layout after the fix, with its stream, seal ring and fill
+def = "build/rev2/final/sundial_chip.def"
+gds = "build/rev2/final/sundial_chip.gds"
+
+# The base layers and the top metal are revision 1's, so that the fix needs
+# only the masks of Metal1 to Metal5 and their vias.
+[frozen]
+start = "build/final/sundial_chip.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+reason = "revision 2 joins spare cells and moves pins in metal on the signed-off revision 1 layout, and routes only the nets it touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
