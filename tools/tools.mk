@@ -21,13 +21,17 @@ SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
-# synthesis
-build/synth/sundial_chip.v: tools/synth.tcl build/synth/rtl.f $(RTL_FILES) $(SYNTH_SDC)
-	rm -rf $(@D)/stages $(@D)/hints
-	$(SYNTH) tools/synth.tcl $(@D) build/synth/rtl.f $(SYNTH_SDC) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 \
-	  || { tail -n 30 $(@D)/synth.log; exit 1; }
-	grep -h "SEQ-011\|FLOW-040" $(@D)/synth.log
-	cat $(@D)/cells.txt
+# synthesis: the base from revision 1's RTL, revision 2 from the design's
+define synth_rule
+$(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
+	rm -rf $$(@D)/stages $$(@D)/hints
+	$$(SYNTH) tools/synth.tcl $$(@D) $(1)/rtl.f $$(SYNTH_SDC) $$(SYNTH_THREADS) > $$(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	grep -h "SEQ-011\|FLOW-040" $$(@D)/synth.log
+	cat $$(@D)/cells.txt
+endef
+$(eval $(call synth_rule,build/synth,$(BASE_RTL_FILES)))
+$(eval $(call synth_rule,build/rev2/synth,$(RTL_FILES)))
 
 # Equivalence of the placed netlist with the RTL. The checker refuses a path
 # through a symbolic link and inputs in its own folder, so it runs in the real
@@ -36,17 +40,24 @@ build/synth/sundial_chip.v: tools/synth.tcl build/synth/rtl.f $(RTL_FILES) $(SYN
 EQUIV_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
-build/equiv/result.txt: $(EQUIV_NETLIST) build/synth/sundial_chip.v $(RTL_FILES) tools/equiv_pads.v tools/hooks/equiv_job.sh
-	rm -rf $(@D)
-	mkdir -p $(@D)/in
-	$(SYNTH) ref --top sundial_chip $(addprefix --lib ,$(SLOW_LIBS)) --findings $(@D)/in/reference.findings \
-	  -o $(@D)/in/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
-	awk '/^ *bondpad_70x70 /{skip=1} skip{if (/;/) skip=0; next} {print}' $(EQUIV_NETLIST) > $(@D)/in/netlist.v
-	cp tools/equiv_pads.v $(@D)/in/pads.v
-	cp -r build/synth/hints $(@D)/in/hints
-	sh tools/hooks/equiv_job.sh $(EQUIV_BUDGET_S) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(@D)/job.yaml
-	cd -P $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$status" > result.txt; test $$status -eq 0
+# The base's placed netlist against revision 1's RTL, and revision 2's ECO
+# netlist against the design's RTL. The ECO netlist keeps the base's names,
+# so both take the base's synthesis hints.
+define equiv_rule
+$(1)/result.txt: $(2) build/synth/sundial_chip.v $(3) tools/equiv_pads.v tools/hooks/equiv_job.sh
+	rm -rf $$(@D)
+	mkdir -p $$(@D)/in
+	$$(SYNTH) ref --top sundial_chip $$(addprefix --lib ,$$(SLOW_LIBS)) --findings $$(@D)/in/reference.findings \
+	  -o $$(@D)/in/reference.v $(3) > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
+	awk '/^ *bondpad_70x70 /{skip=1} skip{if (/;/) skip=0; next} {print}' $(2) > $$(@D)/in/netlist.v
+	cp tools/equiv_pads.v $$(@D)/in/pads.v
+	cp -r build/synth/hints $$(@D)/in/hints
+	sh tools/hooks/equiv_job.sh $$(EQUIV_BUDGET_S) $$(EQUIV_THREADS) $$(EQUIV_LIBS) > $$(@D)/job.yaml
+	cd -P $$(@D) && $$(EQUIV) --config job.yaml > equiv.log 2>&1; \
+	  status=$$$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$$$status" > result.txt; test $$$$status -eq 0
+endef
+$(eval $(call equiv_rule,build/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
+$(eval $(call equiv_rule,build/rev2/equiv,build/rev2/eco/sundial_chip.v,$(RTL_FILES)))
 
 # Latency testbench of one lane and one bank, in the simulator with the kit's
 # cell and SRAM models. It passes only when the last line of the bench,
