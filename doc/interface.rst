@@ -233,7 +233,7 @@ after it.
 ===============  ===========  ======  ===========  ==============================================================
 address          name         access  reset        fields
 ===============  ===========  ======  ===========  ==============================================================
-``0x0000``       ``ID``       R       ``0x5D01``   chip identifier
+``0x0000``       ``ID``       R       ``0x5D02``   chip identifier: 15:8 ``0x5D``, 7:0 the revision
 ``0x0001``       ``CTRL``     RW      0            0 ``LANE0_EN``, 1 ``LANE1_EN``
 ``0x0002``       ``COMMAND``  W       0            0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
                                                    15 ``SOFT_RESET``; bits act once and read 0
@@ -270,12 +270,15 @@ word returns that copy, so a low-then-high pair is consistent. ``CLEAR_COUNTERS`
 sets all five to 0, and an event counted in the same cycle is lost from the
 count.
 
-A skew table can be read or written only while its lane is disabled. An
-access to an enabled lane's table is refused: a write is dropped, a read
-returns 0, and ``FLAGS.TABLE_REFUSED`` is set. The tables are not cleared by
-reset. The host must not access a skew table while ``STATUS.BIST_BUSY`` is 1,
-because the BIST engine holds the macro then: a write is dropped without
-``FLAGS.TABLE_REFUSED``, and a read returns whatever the engine last read.
+A skew table can be read or written only while its lane is disabled and no
+BIST holds the macros. An access is refused when, in the cycle in which it is
+taken, its lane is enabled, ``STATUS.BIST_BUSY`` is 1, or a BIST request is
+accepted (so that ``BIST_BUSY`` rises at the edge that ends that cycle). A
+refused write is dropped, a refused read returns 0, and
+``FLAGS.TABLE_REFUSED`` is set. An access taken in the first cycle after
+``BIST_BUSY`` falls is carried out. The tables are not cleared by reset, and
+a BIST overwrites them. Revision 1 behaves otherwise during BIST (see
+Revisions).
 
 A read of ``SPECTRUM`` part 0 reads column ``c`` from the spectrum store,
 returns bits 15:0 and keeps bits 47:16 in a holding register. Parts 1 and 2
@@ -327,8 +330,9 @@ opcode        instruction  data register
 other         BYPASS       bypass, 1 bit
 ============  ===========  ================================================
 
-The IDCODE is ``0x15D47001``: version 1, part number ``0x5D47``,
-manufacturer field 0 (unassigned) and the mandatory 1 in bit 0.
+The IDCODE is ``0x25D47001``: version 2 (the revision, see Revisions), part
+number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
+bit 0.
 
 The boundary register has one cell on each of the 40 event data pins and an
 observe-only cell on ``clk``. Bit 0 is nearest to ``tdo``, and ``tdi`` shifts
@@ -385,11 +389,15 @@ when the reset ends (and is then refused, because ``READY`` is 0). Because
 Update-DR acts on bit 0, a host that reads the result shifts a 0 into bit 0.
 
 A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
-rate through their BIST ports and takes about 11,000 cycles. It is refused
+rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles. It is refused
 unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
 the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
-result stays readable until that reset.
+result stays readable until that reset. ``READY`` reads 0 from the second
+cycle of a run on. A run that ends by itself leaves every word of every macro at 0, the
+skew tables included. A reset of the ``clk`` domain during a BIST ends the
+run at once. ``BIST_BUSY`` then reads 0, and the macros keep whatever the
+test had written. ``trst_n`` does not end a run.
 
 Resets
 ------
@@ -403,7 +411,8 @@ reset                  outcome
 ``rst_n``              Resets the ``clk`` domain: registers to their reset values, counters, flags,
                        frames (buffer 0 collects, ``FRAME_COUNT`` 0), tracker, fitter, status phase.
                        The histogram buffers are then cleared (1,024 cycles) before ``READY``.
-                       An SPI command taken before ``rst_n`` falls has acted. One not yet taken is
+                       An SPI command taken before ``rst_n`` falls has acted, except a skew table
+                       write taken in the cycle before, which may be dropped. One not yet taken is
                        discarded, and the host must not start a frame while ``rst_n`` is low.
 ``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running
                        and a held SPI command is kept: a command that arrives during the soft reset
@@ -430,8 +439,25 @@ Where requests meet
   after it.
 * A skew table access and the lane's enable: the enable at the cycle the access
   is taken decides.
+* A skew table access and the start of a BIST in one cycle: the access is
+  refused, and the write does not reach the table (which the BIST then
+  overwrites).
+* A skew table access in the first cycle after ``BIST_BUSY`` falls: the access
+  is carried out.
 * A swap request and a running drain or clear: the swap waits.
 * A BIST request and a running frame: the request is refused.
+* A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
+  one cycle: the BIST starts, and the lane's events are dropped without
+  ``EVENT_LOST`` until it ends. The host must not enable a lane while a BIST
+  request may be taken.
+* A ``SPECTRUM`` read while ``BIST_BUSY`` is 1, in the cycle that accepts a
+  BIST request or in the first cycle after ``BIST_BUSY`` falls: the read
+  returns undefined data and sets no flag, in both revisions. The host must
+  not read the spectrum store then.
+* ``trst_n`` asserted in the cycle in which a BIST request is accepted: the
+  request may be taken or discarded, and a skew table access taken in that
+  cycle may be dropped without a flag. The host must not reset the TAP while
+  a request it has made may still be taken.
 
 Scan
 ----
@@ -443,3 +469,22 @@ while ``scan_en`` is 1 at up to 25 MHz. The TAP and the boundary cells are not
 on the chains. While ``test_mode`` is 1 the event-pin boundary cells capture
 0 in Capture-DR instead of their pins, so SAMPLE/PRELOAD and EXTEST must run
 with ``test_mode`` at 0.
+
+Revisions
+---------
+
+The revision number stands in the low byte of ``ID`` and in the version field
+of the IDCODE (bits 31:28). Host software tells the revisions apart by either.
+A later revision is made by a change of the metal layers alone.
+
+========  ==========  ==============  =========================================================
+revision  ``ID``      IDCODE          skew table access during BIST
+========  ==========  ==============  =========================================================
+1         ``0x5D01``  ``0x15D47001``  not refused: a write is dropped without
+                                      ``FLAGS.TABLE_REFUSED``, and a read returns whatever the
+                                      engine last read. An access that meets the start of a
+                                      BIST or the first cycle after its end is dropped in the
+                                      same way. The host must not access a table while
+                                      ``STATUS.BIST_BUSY`` is 1.
+2         ``0x5D02``  ``0x25D47001``  refused as an enabled lane's access is (see Registers)
+========  ==========  ==============  =========================================================
