@@ -73,10 +73,24 @@ proc expect_driver {net_name inst_name master} {
   return $net
 }
 
+# A pin must be on the named net, or behind buffers on it, since the repair
+# buffers' names change with every layout.
 proc expect_pin {inst_name pin net_name} {
   set net [[[find_inst $inst_name] findITerm $pin] getNet]
+  for {set depth 0} {$net ne "NULL" && [$net getName] ne $net_name && $depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
   if {$net eq "NULL" || [$net getName] ne $net_name} {
-    flow_fail "ECO: $inst_name/$pin is not on net $net_name in this base"
+    flow_fail "ECO: $inst_name/$pin is not on net $net_name, nor behind buffers on it, in this base"
   }
 }
 

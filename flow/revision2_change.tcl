@@ -11,8 +11,8 @@
 #   _08818_   ~bist_starting (~u_mbist.start)             or4 _30056_
 #   _04259_   ~table_access of gate unit 0, from          or2 _25501_, pin B
 #             table_request and bist_hold (_04258_)
-#   _04301_   the same for gate unit 1, pin B on net462   or2 _25543_
-#             (bist_hold through load_slew28)
+#   _04301_   the same for gate unit 1, pin B on _04300_  or2 _25543_
+#             (bist_hold) behind a repair buffer
 #
 # The loads of ~table_lane_enabled move to ~table_blocked, made by a spare
 # NAND3 of the three enables and a spare inverter. Each gate unit's OR2 takes
@@ -25,7 +25,7 @@ set run [expect_driver {u_core.u_mbist.run} {u_core.u_mbist.run$_DFFE_PP0P_} sg1
 expect_driver _04259_ _25501_ sg13g2_or2_1
 expect_driver _04301_ _25543_ sg13g2_or2_1
 expect_pin _25501_ B _04258_
-expect_pin _25543_ B net462
+expect_pin _25543_ B _04300_
 
 # register file: refusal during BIST
 set loads [loads_of $lane_open]
