@@ -11,7 +11,9 @@ clock and gating changes for partial-load power (the clock gates held at the
 clock entry, and the gate units' stage gates), and R24 to R26 from the
 review of a change to the receivers' capture flops, which was then dropped.
 R27 and R28 came from the review of the crossbar's move off the
-free-running clock. Each row
+free-running clock. R29 to R41 came from the review of release 1.2's
+spare-cell plan, the revision 2 specification and RTL, and the gate-level
+change of the metal fix, made before that change was committed. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -258,9 +260,13 @@ test or run that covers it. Runs of the top-level testbench are named as
        ``TABLE_REFUSED`` and a read returns the engine's read data. The
        specification gave no outcome.
      - low
-     - The specification now gives this outcome and tells the host not to
-       access a table while ``BIST_BUSY`` is 1.
-     - Not covered by a run; listed in doc/verification.rst.
+     - Fixed in revision 2 (release 1.2), in metal on the revision 1 base:
+       an access while ``BIST_BUSY`` is 1 or in the cycle that accepts a
+       BIST request is refused, and one in the first cycle after
+       ``BIST_BUSY`` falls is carried out.
+     - ``+test=bist_table`` (passes on the revision 2 RTL and netlists,
+       fails on revision 1's final netlist), ``make refusal-faults``,
+       runs/eco_2.rst.
    * - R24
      - The proposed capture line loaded ``to_core[19:1]`` into
        ``{ev_ref, ev_col, ev_ts}``, which scrambles the fields.
@@ -302,3 +308,103 @@ test or run that covers it. Runs of the top-level testbench are named as
      - The gain is measured on the rebuilt layout before the change is
        kept.
      - runs/power_7.rst.
+   * - R29
+     - Revision 2 could not be rebuilt or signed off: the fix edited rtl/
+       with no stage, configuration or frozen table for the metal
+       change.
+     - high
+     - The base builds from rtl/revision1, ``make check-base`` compares its
+       GDS with runs/base_1.sha256, the ECO stage streams
+       build/rev2/final, and signoff/sundial_chip.toml judges revision
+       2 with a ``[frozen]`` table on the base.
+     - ``make signoff`` (runs/eco_2.rst).
+   * - R30
+     - The group search stopped at the first window with a free site, so the
+       bank 1 and crossbar groups landed over 300 um from their
+       centres, and a centre could fall inside a macro.
+     - medium
+     - Each centre moves to its unit's nearest register, the search widens
+       until no farther level can be nearer, and the step stops above
+       60 um. Every group now lies within 10 um of its point.
+     - build/spares/spares.txt (placed against planned centres),
+       runs/revision1_1.rst.
+   * - R31
+     - Clock and reset and the status registers had no group, and the
+       distance bound was not enforced.
+     - medium
+     - Both units get a group. The spare report fails beyond 1,000 um, or 350
+       um for 5% of the logic cells. A tighter bound needs more groups
+       and was not taken.
+     - ``make spare-report``, ``make spare-report-faults`` (the far case).
+   * - R32
+     - The own checks counted the spare flops as off-chain and ungated, which
+       took the clock-gate share to 96.9%.
+     - medium
+     - The checks leave out only free spare flops, whose Q has no load, so a
+       used one is judged like any flop.
+     - runs/revision1_1.rst (97.4%, chains 6,413 flops, none off).
+   * - R33
+     - A spectrum read during BIST, in the accepting cycle or just after
+       BIST_BUSY falls returns the engine's data with no flag, in both
+       revisions.
+     - medium
+     - Specified: undefined data, no flag, the host must not read then. Not
+       fixed.
+     - None; listed in doc/verification.rst.
+   * - R34
+     - The ECO stage wrote its slack but never failed on it, and the new path
+       from the run flop lost 0.37 ns in a trial.
+     - medium
+     - The stage fails below +0.20 ns setup or +0.05 ns hold or on a limit
+       miss, and reports the paths through every touched net. Gate
+       unit 1 gets the run from a spare inverter near it, not a wire
+       across the die.
+     - build/rev2/eco/summary.txt and touched_paths.rpt.
+   * - R35
+     - The change script named a wrong net in its header and checked no input
+       pin.
+     - low
+     - Header corrected; every rewired pin's old net is checked, through
+       repair buffers.
+     - A base whose net changed stopped the stage (seen once on a rebuilt
+       base).
+   * - R36
+     - The spare choice weighs only the loads and the driver of one net, not
+       every pin the spare joins.
+     - low
+     - None for revision 2, whose timing is met.
+     - runs/eco_2.rst (distances from the pins).
+   * - R37
+     - The router moved the wire of an untouched net beside a used spare, and
+       the change record does not list it.
+     - low
+     - Sign-off's frozen check gives the nets rerouted from the layouts
+       themselves.
+     - ``frozen`` figures in runs/eco_2.rst.
+   * - R38
+     - ``trst_n`` in the cycle that accepts a BIST request can leave the run
+       set while the register file took a table access, or the
+       reverse.
+     - low
+     - Specified under Where requests meet. Not fixed.
+     - Sign-off crossings on revision 2; no directed run.
+   * - R39
+     - A skew-table write taken in the cycle before ``rst_n`` falls is
+       dropped.
+     - low
+     - Specified under Resets.
+     - None.
+   * - R40
+     - A ``CTRL`` write that enables a lane in the accepting cycle starts a
+       BIST with the lane enabled, and its events are dropped without
+       ``EVENT_LOST``.
+     - low
+     - Specified under Where requests meet. Not fixed.
+     - None.
+   * - R41
+     - READY still reads 1 in the first cycle of a run, the start-cycle
+       bullet claimed the table is left as it was, and the revision 1
+       row spoke of cycles after the end.
+     - low
+     - Wording corrected in the specification.
+     - ``+test=bist_table`` sweeps.

@@ -485,6 +485,12 @@ Not covered
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.
+* A spectrum read during a BIST, in the cycle that accepts a BIST request or
+  in the first cycle after ``BIST_BUSY`` falls, which returns undefined data
+  in both revisions (review row R33).
+* ``trst_n`` in the cycle that accepts a BIST request, a ``CTRL`` write that
+  enables a lane in that cycle, and a table write taken one cycle before
+  ``rst_n`` falls (review rows R38 to R40).
 
 Mutants
 -------
