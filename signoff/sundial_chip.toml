@@ -10,11 +10,12 @@ def = "build/rev2/final/sundial_chip.def"
 gds = "build/rev2/final/sundial_chip.gds"
 
 # The base layers and the top metal are revision 1's, so that the fix needs
-# only the masks of Metal1 to Metal5 and their vias.
+# only the masks of Metal1 to Metal5 and Via1 to Via4. The check holds the
+# layers that it names unchanged, so these are the TopMetal grid's.
 [frozen]
 start = "build/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 reason = "revision 2 joins spare cells and moves pins in metal on the signed-off revision 1 layout, and routes only the nets it touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
