@@ -81,11 +81,14 @@ flops run from ``scan_in[i]`` to ``status[i]`` and shift on ``clk`` at up to
 boundary cells are off the chains.
 
 Boundary scan. The TAP has a 4-bit instruction register with EXTEST
-(``0000``), IDCODE (``0001``, ``0x15D47001``), SAMPLE/PRELOAD (``0010``),
+(``0000``), IDCODE (``0001``, ``0x25D47001`` in revision 2 and
+``0x15D47001`` in revision 1), SAMPLE/PRELOAD (``0010``),
 MBIST (``1000``) and BYPASS (``1111`` and every other code). The boundary
 register has 41 cells, one on each of the 40 event pins and an observe-only
 cell on ``clk``, and is described in the interface document and in the
-BSDL file doc/sundial_chip.bsdl. The boundary-scan simulation of the final
+BSDL file doc/sundial_chip.bsdl, which gives revision 2's IDCODE. A board
+test of revision 1 parts takes the same file with the version field 1. The
+boundary-scan simulation of the final
 netlist takes its register order, opcodes and IDCODE from that file
 (runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at 0.
 
@@ -119,6 +122,38 @@ The timing models leave out the constraints' path exceptions with
 ``-through`` or ``-to``, so they time the status outputs as one-cycle paths.
 A board-level check must give the status ports the same two-cycle
 multicycle path as the chip's own constraints.
+
+Revisions and later metal fixes
+-------------------------------
+
+Revision 2 is the release. It differs from revision 1 only in Metal1 to
+Metal5 and their vias: a skew-table access while a BIST starts or runs is
+refused with ``FLAGS.TABLE_REFUSED`` (revision 1 dropped a write silently
+and returned the engine's data), and the revision reads 2. Host software
+tells the revisions apart by the low byte of ``ID`` (``0x01`` or ``0x02``) or
+by the IDCODE version field, and with revision 1 must not access a table
+while ``STATUS.BIST_BUSY`` is 1.
+
+A later fix is made the same way, on the routed base:
+
+1. Write the change as a Tcl file like flow/revision2_change.tcl. It names
+   the base's nets, checks each one's driver and each rewired pin's net,
+   takes the nearest free spare of each kind (``take_spare``) and joins pins
+   (``join_pin``). ``swap_revision_bit`` moves a revision bit's net to the
+   open tie cell beside it.
+2. Run flow/metal_eco.tcl on build/final/sundial_chip.def with that file
+   (``ECO_CHANGE``). It routes only the touched nets, proves that no cell was
+   added, removed, moved or resized, and fails on a timing or limit miss.
+3. Sign off with a ``[frozen]`` table whose start is the base's DEF, keeping
+   placement, base layers, clock tree, pins, pin order and outline, with
+   ``layers`` naming only Metal1 to Metal5 and Via1 to Via4, and with
+   files.synth the fixed RTL synthesized anew.
+
+``make spare-report SPARE_DEF=build/rev2/final/sundial_chip.def`` lists the
+spares that revision 2 used and those left. After revision 2 every group
+still holds every kind. Revision 2 used three of the 551: a NAND3 and an
+inverter of group 0, beside the register file, and an inverter of group 19,
+beside gate unit 1.
 
 Open items
 ----------

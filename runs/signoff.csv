@@ -13,12 +13,12 @@ sundial_chip,core_area_um2,5.70713e+06
 sundial_chip,die_area_um2,9.70322e+06
 sundial_chip,excepted_endpoints,988
 sundial_chip,exceptions,16
-sundial_chip,hold_slack_ns,0.074192
+sundial_chip,hold_slack_ns,0.074208
 sundial_chip,max_delays_ns,10
 sundial_chip,multicycles,3
 sundial_chip,period_ns,10
-sundial_chip,power_mw,83.5036
+sundial_chip,power_mw,83.5049
 sundial_chip,setup_slack_ns,0.315643
-sundial_chip,synth_cells,29026
+sundial_chip,synth_cells,29022
 sundial_chip,timed_endpoints,57849
-sundial_chip,wire_length_um,2.85299e+06
+sundial_chip,wire_length_um,2.85365e+06
