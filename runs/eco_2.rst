@@ -111,9 +111,33 @@ revision 2 GDS              f002e2f1e8c1892a09d9e501d98d2d52608ec8ef068caf454358
 spares (``spare_g00_nand3_1_0``, ``spare_g00_inv_1_0``,
 ``spare_g19_inv_1_0``), 548 free, every group still with every kind.
 
+Fresh clone and release
+-----------------------
+
+In a fresh clone of commit 6c42474 with an empty build folder,
+``make signoff SIGNOFF_JOBS=8`` rebuilt the base from committed files, with
+the same GDS checksum as runs/base_1.sha256, made the fix and gave the same
+revision 2 GDS (f002e2f1...) as the working tree. The release run followed
+in the same clone::
+
+  make signoff (34 minutes):
+  base GDS equals its record: 40ab97e5f425d6f558b357967e293f2f66c6ad7e65423802ee059430c056e316
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS sundial_chip: 30 passed; not applicable: lock, rebuilt, levels, faults
+  0 of 8 netlist checks failed
+  FIGURE latency_cycles 9
+
+  signoff run signoff/sundial_chip.toml -j 8 --release (23 minutes):
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS sundial_chip: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``lock`` is not applicable in a clone, which has no copy of the locked
+limits; the working-tree runs and CI compare them.
+
 Not run
 -------
 
-The release run (``signoff run --release``), the kit's extra DRC rules and
-the stricter antenna deck were not run on revision 2, and neither revision's
-sign-off ran in a fresh clone.
+The kit's extra DRC rules and the stricter antenna deck were not run on
+either revision. Revision 1's own sign-off ran in the working tree, not in a
+fresh clone; the fresh clone's base build matched its checksum.

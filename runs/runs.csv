@@ -44,3 +44,5 @@ drc_extra_2,drc with the extra rules,,,,,0,,,runs/release_2.rst
 antenna_strict_2,stricter antenna deck,,,,,0,,,runs/release_2.rst
 revision1_1,sign-off of the revision 1 base (spares),0.316,0,0.074,0,0,741940,53.5,runs/revision1_1.rst
 eco_2,revision 2: the metal fix on the base,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
+signoff_10,sign-off (fresh clone of release 1.2),0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
+release_3,release run,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst

@@ -31,7 +31,7 @@ their vias changed (runs/eco_2.rst). `make` still rebuilds the base from
 
 | target of release 1.2 | goal | revision 1 | revision 2 |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass (29 checks) | pass (30 checks, frozen included) |
+| sign-off | `SIGNOFF PASS` | pass (29 checks) | pass (30 checks, frozen included), release run pass |
 | frozen: cells added, removed, resized, moved | 0 | - | 0, 4, 0, 0 (the 4 are the tie cells left open, see Open) |
 | nets routed again | reported | - | 17 |
 | spares | 1% to 2% of the cells, every unit | 551 (1.9%), 29 groups, 18 units | 548 free, 3 used |
@@ -55,7 +55,7 @@ their vias changed (runs/eco_2.rst). `make` still rebuilds the base from
 | 1.0 | d46b8a0 | 5376cc3 | - | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
 | 1.1 | 3d47359 | 7639739 | 0098cdd7... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
 | 1.2, revision 1 | 49d0dc6 | 49d0dc6 | 40ab97e5... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/revision1_1.rst) |
-| 1.2, revision 2 | 84b5c3a | see runs/eco_2.rst | f002e2f1... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/eco_2.rst); release run not made |
+| 1.2, revision 2 | 84b5c3a | see runs/eco_2.rst | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
 
 Each release builds from its design commit with `make signoff`. Later commits
 change only documents and records.
@@ -159,8 +159,9 @@ Open and thin:
   layers it names unchanged. With the base layers kept, only Metal1 to
   Metal5 and Via1 to Via4 may differ, which is the intent of naming those
   layers as the ones that change.
-* The release run, the kit's extra DRC rules and the stricter antenna deck
-  were not run on release 1.2, and neither sign-off ran in a fresh clone.
+* The kit's extra DRC rules and the stricter antenna deck were not run on
+  release 1.2. Revision 1's own sign-off ran in the working tree; a fresh
+  clone rebuilt its GDS to the recorded checksum.
 * Cases specified but not run: a spectrum read, `trst_n`, a lane enable and
   a table write before `rst_n` that meet a BIST start (review rows R33, R38
   to R40).
