@@ -55,7 +55,7 @@ their vias changed (runs/eco_2.rst). `make` still rebuilds the base from
 | 1.0 | d46b8a0 | 5376cc3 | - | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
 | 1.1 | 3d47359 | 7639739 | 0098cdd7... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
 | 1.2, revision 1 | 49d0dc6 | 49d0dc6 | 40ab97e5... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/revision1_1.rst) |
-| 1.2, revision 2 | 84b5c3a | see runs/eco_2.rst | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
+| 1.2, revision 2 | 84b5c3a | 6c42474, fbb987c | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
 
 Each release builds from its design commit with `make signoff`. Later commits
 change only documents and records.
