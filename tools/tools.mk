@@ -30,8 +30,8 @@ $(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
 	grep -h "SEQ-011\|FLOW-040" $$(@D)/synth.log
 	cat $$(@D)/cells.txt
 endef
-$(eval $(call synth_rule,build/synth,$(BASE_RTL_FILES)))
-$(eval $(call synth_rule,build/rev2/synth,$(RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/synth,$(BASE_RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/rev2/synth,$(RTL_FILES)))
 
 # Equivalence of the placed netlist with the RTL. The checker refuses a path
 # through a symbolic link and inputs in its own folder, so it runs in the real
@@ -44,20 +44,20 @@ EQUIV_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # netlist against the design's RTL. The ECO netlist keeps the base's names,
 # so both take the base's synthesis hints.
 define equiv_rule
-$(1)/result.txt: $(2) build/synth/sundial_chip.v $(3) tools/equiv_pads.v tools/hooks/equiv_job.sh
+$(1)/result.txt: $(2) $(BUILD)/synth/sundial_chip.v $(3) tools/equiv_pads.v tools/hooks/equiv_job.sh
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
 	$$(SYNTH) ref --top sundial_chip $$(addprefix --lib ,$$(SLOW_LIBS)) --findings $$(@D)/in/reference.findings \
 	  -o $$(@D)/in/reference.v $(3) > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
 	awk '/^ *bondpad_70x70 /{skip=1} skip{if (/;/) skip=0; next} {print}' $(2) > $$(@D)/in/netlist.v
 	cp tools/equiv_pads.v $$(@D)/in/pads.v
-	cp -r build/synth/hints $$(@D)/in/hints
+	cp -r $(BUILD)/synth/hints $$(@D)/in/hints
 	sh tools/hooks/equiv_job.sh $$(EQUIV_BUDGET_S) $$(EQUIV_THREADS) $$(EQUIV_LIBS) > $$(@D)/job.yaml
 	cd -P $$(@D) && $$(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$$$status" > result.txt; test $$$$status -eq 0
 endef
-$(eval $(call equiv_rule,build/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
-$(eval $(call equiv_rule,build/rev2/equiv,build/rev2/eco/sundial_chip.v,$(RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/rev2/equiv,$(BUILD)/rev2/eco/sundial_chip.v,$(RTL_FILES)))
 
 # Latency testbench of one lane and one bank, in the simulator with the kit's
 # cell and SRAM models. It passes only when the last line of the bench,
@@ -69,7 +69,7 @@ LATENCY_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/verilog/$(master).v)
 
-build/latency/latency.log: tb/latency_tb.sv $(RTL_FILES)
+$(BUILD)/latency/latency.log: tb/latency_tb.sv $(RTL_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(LATENCY_MODELS) $(RTL_FILES) tb/latency_tb.sv > $(@D)/latency.f
 	$(SIM) sim -f $(@D)/latency.f -DFUNCTIONAL -nospecify --top latency_tb --seed 1 > $@.new 2>&1 \
@@ -79,4 +79,4 @@ build/latency/latency.log: tb/latency_tb.sv $(RTL_FILES)
 	mv $@.new $@
 
 .PHONY: latency
-latency: build/latency/latency.log
+latency: $(BUILD)/latency/latency.log
