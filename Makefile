@@ -2,27 +2,55 @@
 # scratch disk; every path here is relative so that the link is followed.
 
 DESIGN := sundial_chip
-CONFIG := signoff/$(DESIGN).toml
 
 # RTL file list from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+SIGNOFF_JOBS ?= 4
+
+# GRADE picks the part that the build makes. Empty: the 100 MHz part, whose
+# release is revision 2, a metal fix on the revision 1 base. 111: the
+# 111 MHz speed grade, built whole from revision 2's RTL in a folder of its
+# own with its own constraints (doc/plan.rst, The 111 MHz grade).
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+CONFIG := signoff/$(DESIGN).toml
+SDC_DIR := constraints
+DOC_DIR := doc
 # The base layers are revision 1's and are built from its RTL: rtl/revision1
 # holds the files that revision 2 changed, as they stood in revision 1.
 BASE_RTL_DIR := rtl/revision1
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
-
 # the released layout: revision 2, the metal fix on the base
-RELEASE_DIR := build/rev2/final
-SYNTH_SDC := constraints/func.sdc
-EQUIV_NETLIST := build/place/$(DESIGN).v
-SIGNOFF_JOBS ?= 4
+RELEASE_DIR := $(BUILD)/rev2/final
+else ifeq ($(GRADE),111)
+BUILD := build/g111
+CONFIG := signoff/$(DESIGN)_111.toml
+SDC_DIR := constraints/grade111
+DOC_DIR := doc/grade111
+BASE_RTL_FILES := $(RTL_FILES)
+RELEASE_DIR := $(BUILD)/final
+# The grade's layout settings. The layout steps read them from the
+# environment and fall back to the 100 MHz part's, so the 100 MHz build is
+# the same with or without them (doc/plan.rst, The 111 MHz grade).
+LAYOUT_SETTINGS := CORE_SIDE_UM=2388.96 CTS_SETUP_MARGIN=0.6
+# the bench's core clock
+CHECK_PLUSARGS := +period_ns=9.0
+else
+$(error GRADE is empty for the 100 MHz part or 111 for its speed grade, not $(GRADE))
+endif
+
+SYNTH_SDC := $(SDC_DIR)/func.sdc
+EQUIV_NETLIST := $(BUILD)/place/$(DESIGN).v
 SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-PLACED_DEF := build/place/$(DESIGN).def
+PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 
 include tools/tools.mk
 include flow/flow.mk
+ifeq ($(GRADE),)
 include flow/revision2.mk
+endif
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
@@ -33,17 +61,18 @@ include scripts/drc_extra.mk
 include scripts/antenna_strict.mk
 include scripts/spares.mk
 include scripts/bench_netlist.mk
+include scripts/parts.mk
 
 .DEFAULT_GOAL := place
 
 # the file lists are rewritten only when they change, so synthesis reruns only then
-build/synth/rtl.f: $(wildcard design.json) FORCE
+$(BUILD)/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BASE_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/rev2/synth/rtl.f: $(wildcard design.json) FORCE
+$(BUILD)/rev2/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) > $@.new
@@ -52,33 +81,47 @@ build/rev2/synth/rtl.f: $(wildcard design.json) FORCE
 .PHONY: synth equiv early signoff ci clean FORCE
 FORCE:
 
-synth: build/synth/$(DESIGN).v
+synth: $(BUILD)/synth/$(DESIGN).v
 
-equiv: build/equiv/result.txt
+equiv: $(BUILD)/equiv/result.txt
 
-equiv-rev2: build/rev2/equiv/result.txt
+equiv-rev2: $(BUILD)/rev2/equiv/result.txt
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The base from synthesis to its GDS, checked against its recorded
-# checksum, then revision 2's metal fix, its GDS and hand-off views, every
-# sign-off check, the project's own checks and the latency testbench. Run
-# outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The 100 MHz part: the base from synthesis to its GDS, checked against its
+# recorded checksum, then revision 2's metal fix, its GDS and hand-off views,
+# every sign-off check, the project's own checks and the latency testbench.
+# With GRADE=111: the speed grade from synthesis to its views, then the same
+# checks. Run outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ifeq ($(GRADE),)
 signoff: check-base rev2-synth views
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+else
+signoff: views
+endif
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
+
+# The 111 MHz grade from synthesis to its sign-off, in build/g111.
+.PHONY: signoff-111 grade-111
+signoff-111:
+	$(MAKE) --no-print-directory GRADE=111 signoff
+
+# its layout and views alone
+grade-111:
+	$(MAKE) --no-print-directory GRADE=111 views
 
 # CI steps. Each runs on its own, and the closing line counts them.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
-FLOW_LOGS = build/floorplan/floorplan.log build/scan/scan.log build/grid/grid.log build/place/place.log
+FLOW_LOGS = $(BUILD)/floorplan/floorplan.log $(BUILD)/scan/scan.log $(BUILD)/grid/grid.log $(BUILD)/place/place.log
 
 .PHONY: ci-bench ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
-	$(SIGNOFF) --only $(CI_CHECKS) --out build/signoff/ci_bench
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_bench
 
 ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
@@ -115,4 +158,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/floorplan build/scan build/grid build/place build/equiv build/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/place $(BUILD)/equiv $(BUILD)/signoff

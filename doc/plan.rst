@@ -495,3 +495,116 @@ five files that revision 2 changed. Synthesis of the same files gives the
 same netlist, and the flow then gives the same GDS, whose checksum
 ``make check-base`` compares with runs/base_1.sha256. Nothing outside the
 checkout is read.
+
+The 111 MHz grade
+-----------------
+
+A sensor variant forwards a 111 MHz clock, and the 111 MHz grade is the
+drop-in part beside it: revision 2's RTL unchanged, the same package and
+bond order, so the same die (3,115 um), pad ring, pad order, pin shapes,
+keep-out and grid plan as the 100 MHz part. ID and IDCODE are revision 2's.
+The 100 MHz part keeps building from the same head to its recorded
+checksums; the grade is built whole from synthesis in ``build/g111`` by
+``make GRADE=111 ...`` (``make signoff-111`` for its sign-off), and signed off
+as ``sundial_chip_111`` (signoff/sundial_chip_111.toml, design_111.json).
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints are constraints/grade111/func.sdc, shift.sdc and
+bist.sdc. They differ from the 100 MHz part's only where the specification's
+limits of the grade differ:
+
+======================================  ==================  ==================
+item                                    100 MHz part        111 MHz grade
+======================================  ==================  ==================
+core period, ``func`` and ``bist``      10.0 ns             9.0 ns
+event inputs after ``clk`` at its pin   1.0 / 4.5 ns        0.9 / 4.1 ns
+status outputs, output delay (max)      12.0 ns             10.0 ns
+crossings and asynchronous inputs       10 ns               9 ns (one period)
+scan shift, SPI, TCK                    25, 25, 20 MHz      unchanged
+uncertainty, derates, board loads       unchanged           unchanged
+======================================  ==================  ==================
+
+The status outputs keep 8 ns of clock-to-output into 10 pF on the two-cycle
+path (18 - 10 = 20 - 12), so their budget does not move with the period. The
+bench runs with its core clock at 9.0 ns (``+period_ns=9.0``; signoff takes
+it from design_111.json).
+
+Closure plan
+~~~~~~~~~~~~
+
+The plan was made from release 1.2's slow-corner sign-off at 10 ns and from a
+first placement and tree of the grade, made with the 100 MHz flow and the
+grade's constraints (synthesis, placement and tree only; nothing was routed).
+scripts/path_classes.tcl reports the worst path of each class; on release
+1.2's sign-off parasitics it gives the sign-off's own figures.
+
+=============================  ===========  ===========  =====================
+class                          1.2 signed   grade after  path make-up
+                               off, 10 ns   tree, 9 ns
+                                            (estimate)
+=============================  ===========  ===========  =====================
+clock-gate enables             +0.600       +0.981       frame controller flop
+                                                         at a leaf (2.73 ns)
+                                                         to a gate behind an
+                                                         entry gate (2.07 ns)
+register file                  +0.333       +0.331       read mux after the
+``response_data``                                        refusal term
+gate units ``correct_time`` to +0.406       +0.718       14 one-x buffers on
+``out_bin``                                              the ``correct_time``
+                                                         fan-out, 33-edge compare
+skew table read into           +1.030       +0.397       5.0 ns macro read
+``correct_time``
+bank macro read into the BIST  +1.366       +0.323       7.45 ns macro read
+compare
+status outputs                 +0.316       +0.666       pad 4.4 ns into 10 pF
+register to register (worst)   +0.333       +0.323
+endpoints under 1.5 ns         370          582
+=============================  ===========  ===========  =====================
+
+What each class gets, in the order of the flow:
+
+1. Synthesis for 9.0 ns. The grade's own netlist is synthesized against
+   constraints/grade111/func.sdc, so every class starts from logic mapped
+   for the shorter period (28,915 cells against 29,053 at 10 ns).
+
+2. Clock-gate enables. On release 1.2 the worst enable left the frame
+   controller's ``clear_one`` at a leaf and crossed the die to an inferred
+   gate behind the register file's settings gate, whose clock comes 0.66 ns
+   earlier than the launch; on the way, an ``nand2_1`` took 1.41 ns into
+   0.14 pF and an ``inv_1`` 0.82 ns into 0.10 pF. At 10 ns the repair never
+   looked at it, since it had more than its margin. At 9 ns the repair's
+   margin covers it, and after the tree it reads +0.98 ns. If routing takes
+   it under +0.10 ns, the launching frame-controller flops get an earlier
+   clock tap (useful skew), as the status registers have; the gates stay at
+   the clock entry, since moving them off it costs idle power.
+
+3. ``response_data``. The register file's read mux ends in an ``nand4_1``
+   that took 1.52 ns into 0.09 pF on release 1.2. It is a sizing and wire
+   case: it lost 0.8 ns between the tree's estimate and sign-off at 10 ns,
+   where the repair left it alone above its margin. The grade repairs it
+   after the tree, after routing and in the ECO with the margins as they are
+   (0.3 ns, 0.3 ns, 0.25 ns), so it is repaired on extracted wires too.
+
+4. ``correct_time`` to ``out_bin``. Each ``correct_time`` bit feeds the 33
+   edge compares through a chain of one-x buffers that the repairs strung
+   (4 ns on release 1.2's worst path). If it misses after routing, the chains
+   are taken out before the repair after the tree, so that the repair buffers
+   the fan-out again as a tree of stronger buffers.
+
+5. Macro reads (skew table into ``correct_time``, bank reads into the BIST
+   compare). Both are bound by the macros' clock-to-output (5.0 and 7.45 ns
+   at the slow corner), which no repair shortens. The lever is useful skew:
+   a macro's clock pin moved up its branch by one or more buffer levels
+   clocks the read earlier, while the macro's address and write inputs have
+   several nanoseconds to give and gain hold. The macros keep their places
+   unless the tree cannot give the skew.
+
+6. Status outputs. The budget is the 100 MHz part's, and the status
+   registers keep their early clock; the class needs nothing new as long as
+   the tree's insertion delay stays within the 2.35 ns of the I/O budgets.
+
+Each class is read at placement, after the tree and at sign-off
+(scripts/path_classes.tcl, ``make GRADE=111 path-classes``), and the grade's
+record gives what each class needed.

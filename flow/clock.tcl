@@ -211,7 +211,7 @@ if {$status_arrival > 2.35 || $capture_arrival - $status_arrival > 0.45 || $stat
 estimate_parasitics -placement
 repair_design
 note_area clock_func_electrical
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin [flow_env CTS_SETUP_MARGIN 0.3]
 note_area clock_func_setup
 repair_timing -hold -hold_margin 0.1
 note_area clock_func_hold

@@ -102,6 +102,16 @@ set io_offset [expr {70.0 + 70.0}]
 set pad_depth 180.0
 set ring_space 40.0
 set core_side [expr {ceil(max($area_side, $layout_side) / $core_step) * $core_step}]
+
+# A part that must keep another part's die names its core side.
+set fixed_side [flow_env CORE_SIDE_UM ""]
+if {$fixed_side ne ""} {
+  if {$fixed_side < max($area_side, $layout_side)} {
+    flow_fail [format "core side %.2f um is under the %.1f um that the area and macros need" $fixed_side [expr {max($area_side, $layout_side)}]]
+  }
+  puts [format "FLOORPLAN core side held at %.2f um, %.2f um by the area and macros" $fixed_side $core_side]
+  set core_side $fixed_side
+}
 set core_origin [expr {ceil(($io_offset + $pad_depth + $ring_space) / $core_step) * $core_step}]
 set core_right [expr {$core_origin + $core_side}]
 set die_side [expr {ceil(2 * $core_origin + $core_side)}]

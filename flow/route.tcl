@@ -38,7 +38,7 @@ if {$global_setup < $least_setup} {
 global_route -start_incremental
 repair_design
 note_area route_func_electrical
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin [flow_env ROUTE_SETUP_MARGIN 0.3]
 note_area route_func_setup
 repair_timing -hold -hold_margin 0.1
 note_area route_func_hold

@@ -6,7 +6,7 @@
 # absolute from the GDS's folder, and exits with 0 after an error.
 
 ANTENNA_GDS ?= $(RELEASE_DIR)/$(DESIGN).gds
-ANTENNA_DIR := build/antenna_strict
+ANTENNA_DIR := $(BUILD)/antenna_strict
 ANTENNA_THREADS ?= 4
 KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 

@@ -3,10 +3,10 @@
 
 # make bench-netlist BENCH_NETLIST=path BENCH_RUN=name, and BENCH_ARGS for
 # more plusargs (+max_failures=200 lists every failing check of a run)
-BENCH_NETLIST ?= build/synth/sundial_chip.v
+BENCH_NETLIST ?= $(BUILD)/synth/sundial_chip.v
 BENCH_RUN ?= bist_table
 BENCH_ARGS ?=
-BENCH_NETLIST_DIR ?= build/bench_netlist
+BENCH_NETLIST_DIR ?= $(BUILD)/bench_netlist
 
 # Logs go to a folder named after the netlist's own folder (synth,
 # rev1_candidate), so that runs on two netlists keep apart.
@@ -41,7 +41,7 @@ bench-netlist: $(BENCH_NETLIST_OUT)/$(BENCH_RUN).pass
 # Planted faults of the table refusal. Each sed edits a copy of one RTL file,
 # and the target passes only when the bist_table run fails on every copy and
 # passes on the copy that no sed touched. Fields: sed case, edited module.
-REFUSAL_FAULT_DIR := build/refusal_faults
+REFUSAL_FAULT_DIR := $(BUILD)/refusal_faults
 REFUSAL_FAULTS := \
   refusal_no_busy,sd_regfile \
   refusal_no_starting,sd_regfile \

@@ -1,10 +1,10 @@
 # The project's own checks on the chip netlist
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(BUILD)/checks
 FAULT_DIR := $(CHECK_DIR)/faults
 
 # The final netlist once the flow writes it, else the routed or the placed one.
-CHECK_NETLIST ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.v build/final/sundial_chip.v build/route/sundial_chip.v) build/place/sundial_chip.v)
+CHECK_NETLIST ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.v $(BUILD)/final/sundial_chip.v $(BUILD)/route/sundial_chip.v) $(BUILD)/place/sundial_chip.v)
 
 # Kit models for the simulator: cells, pads and the three SRAMs with their cores
 CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -77,11 +77,11 @@ check-mbist: $(CHECK_DIR)/mbist.log
 # Power: the bench runs once on the netlist for its window and once more
 # with the activity dumped over that window, which sta then reads.
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
-CHECK_DEF ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.def build/final/sundial_chip.def build/route/sundial_chip.def) build/place/sundial_chip.def)
+CHECK_DEF ?= $(firstword $(wildcard $(RELEASE_DIR)/sundial_chip.def $(BUILD)/final/sundial_chip.def $(BUILD)/route/sundial_chip.def) $(BUILD)/place/sundial_chip.def)
 # The typical hand-off SPEF is extracted as sign-off extracts. Without it
 # the power script extracts the routed layout itself, which read 60% of
 # the switching power (runs/power_4.rst).
-CHECK_SPEF ?= $(wildcard build/views/sundial_chip_typ.spef)
+CHECK_SPEF ?= $(wildcard $(BUILD)/views/sundial_chip_typ.spef)
 POWER_DIR := $(CHECK_DIR)/power
 window_workload := full_load_start_ns full_load_end_ns
 window_idle := idle_start_ns idle_end_ns
@@ -89,7 +89,7 @@ window_partial := partial_start_ns partial_end_ns
 
 $(POWER_DIR)/bench_%.log: $(CHECK_DIR)/netlist.f $(BENCH_FILES) tools/hooks/netlist_sim.sh
 	mkdir -p $(@D)
-	$(NETLIST_SIM) sundial_tb $< $(CHECK_DIR) $@.new $(BENCH_FILES) +test=$* || { tail -n 20 $@.new; exit 1; }
+	$(NETLIST_SIM) sundial_tb $< $(CHECK_DIR) $@.new $(BENCH_FILES) +test=$* $(CHECK_PLUSARGS) || { tail -n 20 $@.new; exit 1; }
 	grep -q '^BENCH PASS' $@.new || { echo "the $* run fails on the netlist"; exit 1; }
 	mv $@.new $@
 
@@ -98,7 +98,7 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/bench_%.log scripts/power_dump.sv scripts/vcd_i
 	end=$$(sed -n 's/^FIGURE $(word 2,$(window_$*)) //p' $<); \
 	test -n "$$start" -a -n "$$end" || { echo "no FIGURE $(window_$*) in $<"; exit 1; }; \
 	$(NETLIST_SIM) power_dump $(CHECK_DIR)/netlist.f $(CHECK_DIR) $(POWER_DIR)/dump_$*.log $(BENCH_FILES) scripts/power_dump.sv \
-	  +test=$* +dump_from_ns=$$start +dump_to_ns=$$end +dump_file=$@.new || { tail -n 20 $(POWER_DIR)/dump_$*.log; exit 1; }
+	  +test=$* $(CHECK_PLUSARGS) +dump_from_ns=$$start +dump_to_ns=$$end +dump_file=$@.new || { tail -n 20 $(POWER_DIR)/dump_$*.log; exit 1; }
 	python3 -B scripts/vcd_ids.py $@.new
 	mv $@.new $@
 
@@ -108,8 +108,8 @@ $(CHECK_DIR)/layout.stamp: FORCE
 	@ls -l --time-style=full-iso $(CHECK_DEF) $(CHECK_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.tcl flow/views_read.tcl constraints/func.sdc
-	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.tcl flow/views_read.tcl $(SDC_DIR)/func.sdc
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(SDC_DIR)/func.sdc POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/power.tcl > $(POWER_DIR)/power_$*.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/power_$*.log; exit 1; }
 	mv $@.new $@
@@ -117,7 +117,7 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power.t
 # Split of the three windows by unit and by clock gate, for the run records.
 # It has no limit, so it is not one of the checks.
 $(POWER_DIR)/%.cells: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp scripts/power_cells.tcl scripts/power.tcl
-	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut \
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(SDC_DIR)/func.sdc POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut \
 	  POWER_REPORT=$(POWER_DIR)/cells_$*.rpt POWER_CELLS=$@.new \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/power_cells.tcl > $(POWER_DIR)/cells_$*.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/cells_$*.log; exit 1; }
@@ -157,7 +157,7 @@ check-macro-enables: $(CHECK_DIR)/macro_enables.txt
 # netlist that enters placement is held to the target, and the layout that
 # the checks read is reported beside it. The other items are the floorplan
 # target's, so they are only counted here.
-START_DEF ?= build/grid/sundial_chip.def
+START_DEF ?= $(BUILD)/grid/sundial_chip.def
 
 $(CHECK_DIR)/floorplan.txt: $(CHECK_DIR)/layout.stamp scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --start-def $(START_DEF) --report $@.new > /dev/null; \

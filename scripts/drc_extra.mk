@@ -3,7 +3,7 @@
 # a copy of the sign-off configuration that differs only in
 # decks.extra_rules, and takes over an hour on one core.
 
-DRC_EXTRA_DIR := build/drc_extra
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
 DRC_EXTRA_CONFIG := $(DRC_EXTRA_DIR)/$(DESIGN).toml
 
 $(DRC_EXTRA_CONFIG): $(CONFIG) FORCE

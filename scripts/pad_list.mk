@@ -1,6 +1,6 @@
 # Pad list of the final layout, held to the interface and the RTL
 
-PAD_LIST_DIR ?= build/pad_list
+PAD_LIST_DIR ?= $(BUILD)/pad_list
 PAD_LIST_DEF ?= $(RELEASE_DIR)/sundial_chip.def
 PAD_LIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 PAD_LIST := python3 -B scripts/pad_list.py --lef $(PAD_LIST_LEFS)
@@ -15,10 +15,10 @@ $(PAD_LIST_DIR)/layout.sha256: FORCE
 	@sha256sum $(PAD_LIST_DEF) $(PAD_LIST_LEFS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-doc/pads.rst: $(PAD_LIST_DIR)/layout.sha256 scripts/pad_list.py doc/interface.rst rtl/sundial_chip.sv
+$(DOC_DIR)/pads.rst: $(PAD_LIST_DIR)/layout.sha256 scripts/pad_list.py doc/interface.rst rtl/sundial_chip.sv
 	$(PAD_LIST) --def $(PAD_LIST_DEF) --output $@
 
-pad-list: doc/pads.rst
+pad-list: $(DOC_DIR)/pads.rst
 
 # Each planted fault is an edit of a copy of the layout, which must change
 # it, and the generator must refuse the copy with the expected complaint.

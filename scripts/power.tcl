@@ -23,7 +23,7 @@ read_physical_views
 read_timing_views typ
 
 read_def $layout_def
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/func.sdc"}]
 
 # Parasitics: a SPEF when given, else the router's extraction of a routed
 # layout, else estimates from the placement.

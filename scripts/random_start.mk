@@ -1,6 +1,6 @@
 # RTL runs of the power-up testbench from random start states
 
-RANDOM_START_DIR ?= build/random_start
+RANDOM_START_DIR ?= $(BUILD)/random_start
 RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 
 # Every register of the chip starts random, the synchronizers' included.

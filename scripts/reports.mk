@@ -6,7 +6,7 @@ REPORT_DIR := $(CHECK_DIR)/reports
 # reads the hand-off SPEF at the typical corner, which is what the sign-off
 # reads too. Without it the power script extracts in the router, and that
 # gives 60% of the switching power (runs/power_4.rst).
-REPORT_SPEF ?= build/views/sundial_chip_typ.spef
+REPORT_SPEF ?= $(BUILD)/views/sundial_chip_typ.spef
 
 $(REPORT_DIR)/spef.stamp: FORCE
 	@mkdir -p $(@D)
@@ -14,15 +14,15 @@ $(REPORT_DIR)/spef.stamp: FORCE
 	@ls -l --time-style=full-iso $(REPORT_SPEF) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(REPORT_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp $(REPORT_DIR)/spef.stamp scripts/power.tcl flow/views_read.tcl constraints/func.sdc
-	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(REPORT_SPEF) POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
+$(REPORT_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp $(REPORT_DIR)/spef.stamp scripts/power.tcl flow/views_read.tcl $(SDC_DIR)/func.sdc
+	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(REPORT_SPEF) POWER_SDC=$(SDC_DIR)/func.sdc POWER_VCD=$< POWER_SCOPE=power_dump/bench/dut POWER_REPORT=$@.new \
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/power.tcl > $(REPORT_DIR)/power_$*.log 2>&1 \
 	  || { tail -n 20 $(REPORT_DIR)/power_$*.log; exit 1; }
 	mv $@.new $@
 
-SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
 
-doc/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).rpt) scripts/power_report.py scripts/power_ratios.py FORCE
+$(DOC_DIR)/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).rpt) scripts/power_report.py scripts/power_ratios.py FORCE
 	@test -s $(SIGNOFF_REPORT) || { echo "FAIL power report: no $(SIGNOFF_REPORT), run make signoff"; exit 1; }
 	python3 -B scripts/power_report.py --full $(REPORT_DIR)/workload.rpt $(POWER_DIR)/bench_workload.log $(window_workload) \
 	  --idle $(REPORT_DIR)/idle.rpt $(POWER_DIR)/bench_idle.log $(window_idle) \
@@ -31,18 +31,18 @@ doc/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).r
 
 # IR drop from the sign-off's own output, so this runs after make signoff.
 # Missing files fail here on purpose, since make would otherwise keep an old table.
-IR_DIR := build/signoff/$(DESIGN)/ir
+IR_DIR := $(BUILD)/signoff/$(DESIGN)/ir
 IR_FILES := $(foreach rail,VDD VSS,$(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).current.csv)
 
-doc/ir_report.rst: scripts/ir_report.py FORCE
+$(DOC_DIR)/ir_report.rst: scripts/ir_report.py FORCE
 	@for file in $(IR_FILES) $(SIGNOFF_REPORT) $(CHECK_DEF); do \
 	  test -s $$file || { echo "FAIL ir report: no $$file, run make signoff"; exit 1; }; \
 	done
-	python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir $(IR_DIR) --report $(SIGNOFF_REPORT) --table $@ --pictures doc
+	python3 -B scripts/ir_report.py --def $(CHECK_DEF) --ir $(IR_DIR) --report $(SIGNOFF_REPORT) --table $@ --pictures $(DOC_DIR)
 
 .PHONY: power-report ir-report power-report-fault ir-report-fault
-power-report: doc/power_report.rst
-ir-report: doc/ir_report.rst
+power-report: $(DOC_DIR)/power_report.rst
+ir-report: $(DOC_DIR)/ir_report.rst
 
 # The idle report is a core with its clock left running ungated, and a
 # partial report without its clock row must fail too rather than be skipped.
@@ -79,8 +79,8 @@ gds-summary: scripts/gds_summary.py
 
 # A GDS with a layer that the kit does not name must fail.
 gds-summary-fault: scripts/gds_summary.py
-	@mkdir -p build/checks/faults
+	@mkdir -p $(BUILD)/checks/faults
 	$(PYTHON_EXE) -c 'import klayout.db as k; l = k.Layout(); c = l.create_cell("odd"); \
-	  c.shapes(l.layer(255, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("build/checks/faults/odd_layer.gds")'
-	! $(PYTHON_EXE) -B scripts/gds_summary.py build/checks/faults/odd_layer.gds --lyp $(KIT_LYP)
+	  c.shapes(l.layer(255, 0)).insert(k.Box(0, 0, 1000, 1000)); l.write("$(BUILD)/checks/faults/odd_layer.gds")'
+	! $(PYTHON_EXE) -B scripts/gds_summary.py $(BUILD)/checks/faults/odd_layer.gds --lyp $(KIT_LYP)
 	@echo "gds summary failed on the unnamed layer"

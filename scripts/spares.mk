@@ -1,21 +1,21 @@
 # Spare cells of the routed layout: report, its fault cases and a picture
 
-SPARE_DEF ?= build/final/$(DESIGN).def
-SPARE_GROUPS ?= build/spares/spares.txt
+SPARE_DEF ?= $(BUILD)/final/$(DESIGN).def
+SPARE_GROUPS ?= $(BUILD)/spares/spares.txt
 SPARE_LIBERTY := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SPARE_FAULT_DIR := build/faults/spares
+SPARE_FAULT_DIR := $(BUILD)/faults/spares
 spare_report = python3 -B scripts/spare_report.py $(addprefix --lef ,$(GDS_LEFS)) --liberty $(SPARE_LIBERTY) --groups $(SPARE_GROUPS)
 
 # The report reads the layout as it stands and never rebuilds it, so it
 # depends on a stamp of the DEF rather than on the DEF's own rule.
-build/spares/layout.stamp: FORCE
+$(BUILD)/spares/layout.stamp: FORCE
 	@mkdir -p $(@D)
 	@test -s $(SPARE_DEF) || { echo "FAIL spare report: no layout $(SPARE_DEF)"; exit 1; }
 	@test -s $(SPARE_GROUPS) || { echo "FAIL spare report: no group report $(SPARE_GROUPS)"; exit 1; }
 	@ls -l --time-style=full-iso $(SPARE_DEF) $(SPARE_GROUPS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/spares/report.txt: build/spares/layout.stamp scripts/spare_report.py
+$(BUILD)/spares/report.txt: $(BUILD)/spares/layout.stamp scripts/spare_report.py
 	$(spare_report) --def $(SPARE_DEF) --report $@.new
 	mv $@.new $@
 
@@ -24,7 +24,7 @@ build/spares/report.txt: build/spares/layout.stamp scripts/spare_report.py
 # its tie-off net to the core clock behind its pad and a spare output
 # joined to the net of a tie-off cell.
 # Every one must be reported, and the report must fail.
-spare-report-faults: build/spares/layout.stamp scripts/spare_report.py
+spare-report-faults: $(BUILD)/spares/layout.stamp scripts/spare_report.py
 	mkdir -p $(SPARE_FAULT_DIR)
 	awk 'FNR == NR { if (/^(COMPONENTS|NETS) /) section = $$1; else if (/^END /) section = ""; \
 	                 if (section != "" && /^    - spare_g/) removed[section]++; next } \
@@ -55,13 +55,13 @@ spare-report-faults: build/spares/layout.stamp scripts/spare_report.py
 # Highlights need the GUI, offscreen here. Under the GUI the script's exit
 # status is lost and an image that could not be written gives only a
 # warning, so the log and the file are checked.
-doc/spares.png: build/spares/layout.stamp flow/spares_picture.tcl flow/views_read.tcl
+$(DOC_DIR)/spares.png: $(BUILD)/spares/layout.stamp flow/spares_picture.tcl flow/views_read.tcl
 	rm -f $@
 	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -threads 4 \
-	  flow/spares_picture.tcl > build/spares/picture.log 2>&1 || { tail -n 20 build/spares/picture.log; exit 1; }
-	! grep "^ERROR\|GUI-0078" build/spares/picture.log
-	test -s $@ || { tail -n 20 build/spares/picture.log; echo "FAIL spares picture: no $@"; exit 1; }
+	  flow/spares_picture.tcl > $(BUILD)/spares/picture.log 2>&1 || { tail -n 20 $(BUILD)/spares/picture.log; exit 1; }
+	! grep "^ERROR\|GUI-0078" $(BUILD)/spares/picture.log
+	test -s $@ || { tail -n 20 $(BUILD)/spares/picture.log; echo "FAIL spares picture: no $@"; exit 1; }
 
 .PHONY: spare-report spare-report-faults spares-picture
-spare-report: build/spares/report.txt
-spares-picture: doc/spares.png
+spare-report: $(BUILD)/spares/report.txt
+spares-picture: $(DOC_DIR)/spares.png

@@ -1,7 +1,7 @@
 # BSDL of the chip and the TAP runs on the final netlist
 
 BSDL := doc/sundial_chip.bsdl
-TAP_RUN_DIR := build/tap
+TAP_RUN_DIR := $(BUILD)/tap
 
 # register order, opcodes and IDCODE for the TAP testbench
 $(TAP_DIR)/bsdl.svh: $(BSDL) scripts/bsdl_svh.py

@@ -1,9 +1,9 @@
 # Hand-off views read back by an integrator's tools, one corner a session
 
-VIEW_CHECK_DIR ?= build/check_views
+VIEW_CHECK_DIR ?= $(BUILD)/check_views
 VIEW_CHECK_CORNERS := slow typ fast
 VIEW_CHECK_DEF ?= $(RELEASE_DIR)/sundial_chip.def
-SIGNOFF_TIMING ?= build/signoff/$(DESIGN)/timing
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(DESIGN)/timing
 
 # A port path through the model may read at most 0.1 ns better than at
 # sign-off, under half the least port margin, and at most 0.5 ns worse
@@ -12,8 +12,8 @@ VIEW_SLACK_TOLERANCE ?= 0.1
 VIEW_PESSIMISM_TOLERANCE ?= 0.5
 VIEW_UNBUDGETED_PORTS ?= rst_n trst_n
 
-VIEW_CHECK_INPUTS := build/views/sundial_chip.lef build/views/sundial_chip.v build/views/sundial_chip_func.sdc \
-                     $(foreach corner,$(VIEW_CHECK_CORNERS),build/views/sundial_chip_$(corner).lib) $(VIEW_CHECK_DEF)
+VIEW_CHECK_INPUTS := $(BUILD)/views/sundial_chip.lef $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc \
+                     $(foreach corner,$(VIEW_CHECK_CORNERS),$(BUILD)/views/sundial_chip_$(corner).lib) $(VIEW_CHECK_DEF)
 
 # The check reads the views as they stand and never rebuilds them. Their
 # checksums change only with the views, so that only then it runs again.
@@ -32,7 +32,7 @@ endef
 
 # A corner's result stays only when it passes, so that a failed one runs again.
 $(VIEW_CHECK_DIR)/views_%.txt: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc
-	$(call run_view_check,$*,build/views,$(VIEW_CHECK_DEF),$@.new); status=$$?; \
+	$(call run_view_check,$*,$(BUILD)/views,$(VIEW_CHECK_DEF),$@.new); status=$$?; \
 	  if test -s $@.new; then grep -v "^# " $@.new; else tail -n 20 $(basename $@.new).log; fi; test $$status -eq 0
 	mv $@.new $@
 
@@ -41,8 +41,8 @@ VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
 
 check-views-faults: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc tests/cases/views_pin_moved.sed
 	mkdir -p $(VIEW_FAULT_DIR)
-	cp build/views/sundial_chip.v build/views/sundial_chip_func.sdc build/views/sundial_chip_slow.lib $(VIEW_FAULT_DIR)/
-	sed -f tests/cases/views_pin_moved.sed build/views/sundial_chip.lef > $(VIEW_FAULT_DIR)/sundial_chip.lef
+	cp $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc $(BUILD)/views/sundial_chip_slow.lib $(VIEW_FAULT_DIR)/
+	sed -f tests/cases/views_pin_moved.sed $(BUILD)/views/sundial_chip.lef > $(VIEW_FAULT_DIR)/sundial_chip.lef
 	! $(call run_view_check,slow,$(VIEW_FAULT_DIR),$(VIEW_CHECK_DEF),$(VIEW_FAULT_DIR)/views_slow.txt)
 	grep "^FAIL pin status\[3\] at (2975.000 1548.000) lies on IO_BOND_pad_spi_sclk" $(VIEW_FAULT_DIR)/views_slow.txt
 	grep "^FAIL bond pad IO_BOND_pad_status_3 has no pin" $(VIEW_FAULT_DIR)/views_slow.txt
