@@ -34,7 +34,10 @@ RELEASE_DIR := $(BUILD)/final
 # The grade's layout settings. The layout steps read them from the
 # environment and fall back to the 100 MHz part's, so the 100 MHz build is
 # the same with or without them (doc/plan.rst, The 111 MHz grade).
-LAYOUT_SETTINGS := CORE_SIDE_UM=2388.96 CTS_SETUP_MARGIN=0.6
+LAYOUT_SETTINGS := CORE_SIDE_UM=2388.96 CTS_SETUP_MARGIN=0.6 SPARE_PAD_SIDES=east
+# the east pads' group goes in after the tree, and routing starts from there
+ROUTE_FROM := $(BUILD)/padspares
+SPARE_GROUPS := $(BUILD)/padspares/spares.txt
 # the bench's core clock
 CHECK_PLUSARGS := +period_ns=9.0
 else
@@ -119,9 +122,13 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = $(BUILD)/floorplan/floorplan.log $(BUILD)/scan/scan.log $(BUILD)/grid/grid.log $(BUILD)/place/place.log
 
-.PHONY: ci-bench ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-bench-111 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_bench
+
+# the 111 MHz grade's lock, design and bench, the bench at 9.0 ns
+ci-bench-111:
+	signoff run signoff/$(DESIGN)_111.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/g111/signoff/ci_bench
 
 ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
@@ -142,7 +149,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-bench ci-bench-111 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

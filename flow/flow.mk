@@ -108,12 +108,23 @@ $(BUILD)/cts/sundial_chip.def: $(BUILD)/cts/inputs.sha256
 
 $(BUILD)/cts/sundial_chip.v: $(BUILD)/cts/sundial_chip.def
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/route.tcl FORCE
+# Spare groups on the pad sides that a part names (SPARE_PAD_SIDES), added
+# after the tree so that they cannot change it. A part without them routes
+# the tree's layout.
+$(BUILD)/padspares/inputs.sha256: $(BUILD)/cts/sundial_chip.def $(BUILD)/spares/sundial_chip.def $(LAYOUT_SETUP) flow/spares.tcl FORCE
+	$(input_sums)
+
+$(BUILD)/padspares/sundial_chip.def: $(BUILD)/padspares/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=$(BUILD)/cts/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SPARE_PAD_ONLY=1 SPARE_PREVIOUS_REPORT=$(BUILD)/spares/spares.txt REPORT_DIR=$(@D),flow/spares.tcl)
+
+ROUTE_FROM ?= $(BUILD)/cts
+
+$(BUILD)/route/inputs.sha256: $(ROUTE_FROM)/sundial_chip.def $(LAYOUT_SETUP) $(SHIFT_SDC) flow/route.tcl FORCE
 	$(input_sums)
 
 $(BUILD)/route/sundial_chip.def: private LAYOUT_THREADS = 8
 $(BUILD)/route/sundial_chip.def: $(BUILD)/route/inputs.sha256
-	$(call run_layout_step,DESIGN_DEF=$(BUILD)/cts/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/route.tcl)
+	$(call run_layout_step,DESIGN_DEF=$(ROUTE_FROM)/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) SHIFT_SDC=$(SHIFT_SDC) REPORT_DIR=$(@D),flow/route.tcl)
 
 $(BUILD)/route/sundial_chip.v: $(BUILD)/route/sundial_chip.def
 

@@ -52,6 +52,13 @@ set units {u_regs u_fitter u_bank0 u_bank1 u_bank2 u_bank3 u_tracker u_gate0 u_g
            u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist u_clkrst u_status}
 set total_groups [flow_env SPARE_GROUPS 24]
 
+# A run after the clock tree adds only the pad sides' groups (below), so that
+# they cannot change the tree.
+set pad_only [flow_env SPARE_PAD_ONLY 0]
+if {$pad_only} {
+  set units {}
+}
+
 # registers of each unit, by query
 set unit_points [dict create]
 foreach unit $units {
@@ -299,29 +306,31 @@ proc drives_loads {iterm} {
 
 # Revision ties: each bit's open tie cell goes beside the one that drives
 # the bit, so that a metal change can move the bit's net across.
-set pairs [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {u_revision\.g_bit\[([0-9]+)\]\.u_(high|low)$} $name -> bit side]} {
-    dict set pairs $bit $side $inst
-  }
-}
-if {[dict size $pairs] != 12} {
-  flow_fail "expected 12 revision bits, found [dict size $pairs]"
-}
 set open_ties {}
-foreach bit [lsort -integer [dict keys $pairs]] {
-  set high [dict get $pairs $bit high]
-  set low [dict get $pairs $bit low]
-  set high_used [drives_loads [$high findITerm L_HI]]
-  set low_used [drives_loads [$low findITerm L_LO]]
-  if {$high_used == $low_used} {
-    flow_fail "revision bit $bit: exactly one of its tie cells must drive it"
+if {!$pad_only} {
+  set pairs [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {u_revision\.g_bit\[([0-9]+)\]\.u_(high|low)$} $name -> bit side]} {
+      dict set pairs $bit $side $inst
+    }
   }
-  dict set pairs $bit value $high_used
-  dict set pairs $bit used [expr {$high_used ? $high : $low}]
-  dict set pairs $bit open [expr {$high_used ? $low : $high}]
-  lappend open_ties [expr {$high_used ? $low : $high}]
+  if {[dict size $pairs] != 12} {
+    flow_fail "expected 12 revision bits, found [dict size $pairs]"
+  }
+  foreach bit [lsort -integer [dict keys $pairs]] {
+    set high [dict get $pairs $bit high]
+    set low [dict get $pairs $bit low]
+    set high_used [drives_loads [$high findITerm L_HI]]
+    set low_used [drives_loads [$low findITerm L_LO]]
+    if {$high_used == $low_used} {
+      flow_fail "revision bit $bit: exactly one of its tie cells must drive it"
+    }
+    dict set pairs $bit value $high_used
+    dict set pairs $bit used [expr {$high_used ? $high : $low}]
+    dict set pairs $bit open [expr {$high_used ? $low : $high}]
+    lappend open_ties [expr {$high_used ? $low : $high}]
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -337,24 +346,72 @@ foreach blockage [$block getBlockages] {
 }
 
 set revision_report {}
-foreach bit [lsort -integer [dict keys $pairs]] {
-  set used [dict get $pairs $bit used]
-  set open [dict get $pairs $bit open]
-  set box [$used getBBox]
-  lassign [nearest_free [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-             [width_sites [$open getMaster]]] level site
-  place_at $open $level $site
-  $used setPlacementStatus FIRM
-  lassign [$used getLocation] ux uy
-  lassign [$open getLocation] ox oy
-  lappend revision_report [format "bit %2d value %d driven by %s at %.2f %.2f, open %s at %.2f %.2f" \
-    $bit [dict get $pairs $bit value] [[$used getMaster] getName] [microns $ux] [microns $uy] \
-    [[$open getMaster] getName] [microns $ox] [microns $oy]]
+if {!$pad_only} {
+  foreach bit [lsort -integer [dict keys $pairs]] {
+    set used [dict get $pairs $bit used]
+    set open [dict get $pairs $bit open]
+    set box [$used getBBox]
+    lassign [nearest_free [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+               [width_sites [$open getMaster]]] level site
+    place_at $open $level $site
+    $used setPlacementStatus FIRM
+    lassign [$used getLocation] ux uy
+    lassign [$open getLocation] ox oy
+    lappend revision_report [format "bit %2d value %d driven by %s at %.2f %.2f, open %s at %.2f %.2f" \
+      $bit [dict get $pairs $bit value] [[$used getMaster] getName] [microns $ux] [microns $uy] \
+      [[$open getMaster] getName] [microns $ox] [microns $oy]]
+  }
+}
+
+# Pad sides with a group of their own
+# The input pads' buffers and hold chains sit at the core's edge beside the
+# pads, and a layout can pull every unit's registers away from a side. In a
+# run after the tree, each side named gets one more group on the core's edge,
+# level with the middle of its signal pads.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach side [expr {$pad_only ? [flow_env SPARE_PAD_SIDES ""] : {}}] {
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_IOPad(In|Out30mA|TriOut16mA)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edges [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                           south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set nearest [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+    if {$nearest ne $side} {
+      continue
+    }
+    set inset [dbu 20.0]
+    switch $side {
+      west {lappend points [list [expr {[$core xMin] + $inset}] $y]}
+      east {lappend points [list [expr {[$core xMax] - $inset}] $y]}
+      south {lappend points [list $x [expr {[$core yMin] + $inset}]]}
+      north {lappend points [list $x [expr {[$core yMax] - $inset}]]}
+      default {flow_fail "no pad side $side"}
+    }
+  }
+  if {[llength $points] == 0} {
+    flow_fail "no signal pads on the $side side"
+  }
+  set points [lsort -integer -index [expr {$side in {west east} ? 1 : 0}] $points]
+  set middle [lindex $points [expr {[llength $points] / 2}]]
+  lappend units pads_$side
+  dict set unit_points pads_$side [list $middle]
+  dict set groups_of pads_$side 1
 }
 
 # Spare groups
 set tielo [master_of sg13g2_tielo]
 set group_index 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g([0-9]+)_} [$inst getName] -> number]} {
+    set group_index [expr {max($group_index, [scan $number %d] + 1)}]
+  }
+}
 set group_report {}
 foreach unit $units {
   set count [dict get $groups_of $unit]
@@ -421,6 +478,16 @@ check_supplies
 
 set channel [open $report_dir/spares.txt w]
 puts $channel "# spare groups: [dict size $groups_of] units, $group_index groups"
+set previous [flow_env SPARE_PREVIOUS_REPORT ""]
+if {$previous ne ""} {
+  set earlier [open $previous]
+  foreach line [split [read $earlier] "\n"] {
+    if {[string match "spare_g*" $line]} {
+      puts $channel $line
+    }
+  }
+  close $earlier
+}
 foreach line $group_report {
   puts $channel $line
 }
