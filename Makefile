@@ -108,10 +108,14 @@ endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
 
-# The 111 MHz grade from synthesis to its sign-off, in build/g111.
+# The 111 MHz grade from synthesis to its sign-off, in build/g111, then its
+# pad list and LEF pins against the 100 MHz part's, whose views make signoff
+# builds.
 .PHONY: signoff-111 grade-111
 signoff-111:
 	$(MAKE) --no-print-directory GRADE=111 signoff
+	$(MAKE) --no-print-directory GRADE=111 pad-list
+	$(MAKE) --no-print-directory check-parts check-parts-fault
 
 # its layout and views alone
 grade-111:

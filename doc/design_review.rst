@@ -13,7 +13,9 @@ review of a change to the receivers' capture flops, which was then dropped.
 R27 and R28 came from the review of the crossbar's move off the
 free-running clock. R29 to R41 came from the review of release 1.2's
 spare-cell plan, the revision 2 specification and RTL, and the gate-level
-change of the metal fix, made before that change was committed. Each row
+change of the metal fix, made before that change was committed. R42 to R58
+came from the review of the 111 MHz grade's closure plan, made before the
+grade's first full layout. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -408,3 +410,121 @@ test or run that covers it. Runs of the top-level testbench are named as
      - low
      - Wording corrected in the specification.
      - ``+test=bist_table`` sweeps.
+   * - R42
+     - The clock-gate enables read +0.98 ns after the tree, above the tree
+       step's 0.3 ns margin, so the repair there leaves them alone, and at 10
+       ns the class lost 0.45 ns on the way to sign-off.
+     - high
+     - The grade's tree step repairs setup to 0.6 ns (``CTS_SETUP_MARGIN``).
+       Early clock taps were kept in reserve and not needed.
+     - Grade sign-off ``slack``; ``make GRADE=111 path-classes``: +0.772 ns.
+   * - R43
+     - An early clock tap for the frame controller's flops would need about
+       0.66 ns and would take setup from their inputs and hold from their
+       fan-out and scan links.
+     - medium
+     - Not used, since the enables met without it (R42).
+     - Grade sign-off ``slack`` hold in every mode: +0.067 ns.
+   * - R44
+     - ``response_data`` reads +0.33 ns after the tree, above the margin, and
+       lost 0.80 ns between the tree and sign-off at 10 ns. Its worst path at
+       9 ns starts at the core reset synchronizer.
+     - high
+     - The 0.6 ns tree margin (R42).
+     - Path classes on the grade's sign-off: +0.601 ns.
+   * - R45
+     - ``correct_time`` to ``out_bin`` projects to about +0.18 ns, and
+       removing buffer chains with an empty or unmatched list would strip
+       every buffer, the clock tree too.
+     - medium
+     - The 0.6 ns tree margin. No buffers were removed.
+     - Path classes: +0.607 ns. ``make GRADE=111 route-clock-report``: no
+       clock net without a tree.
+   * - R46
+     - The macro reads need no useful skew, and an earlier macro clock would
+       take setup from every input pin of a bank, which no class measured.
+     - medium
+     - No skew on the macros.
+     - Path classes: +0.386 and +0.274 ns. Sign-off ``slack`` covers the
+       macros' input pins.
+   * - R47
+     - The status registers sit 0.428 ns before the capture flops after the
+       tree, against the clock step's 0.45 ns stop and sign-off's 0.5 ns
+       window.
+     - medium
+     - None; re-read after routing.
+     - ``make GRADE=111 route-clock-report``: 0.442 ns. Grade sign-off
+       ``clocks``.
+   * - R48
+     - Classes were missing: the event inputs, paths into the early status
+       registers, the crossings and resets at 9 ns.
+     - low
+     - Event inputs added to the path classes. The others are held by sign-
+       off's own checks.
+     - Path classes: event inputs +1.518 ns. Sign-off ``constrained``,
+       ``crossings``.
+   * - R49
+     - The path classes measured setup at one corner only, and not at global
+       route or after the ECO.
+     - low
+     - Hold by mode comes from sign-off. Classes are read after the tree and
+       on the final layout.
+     - Grade sign-off ``slack``; runs/grade111_1.rst.
+   * - R50
+     - Synthesis at 9 ns gave nearly the same netlist as at 10 ns, so the
+       plan's claim that it maps for the shorter period does not hold.
+     - low
+     - The plan now says so: the layout's repairs close the grade.
+     - build/g111/synth/cells.txt against build/rev2/synth/cells.txt.
+   * - R51
+     - The grade's flow changes edit scripts that the 100 MHz build runs,
+       with no way to keep them out of it.
+     - high
+     - Grade settings are read from the environment with the 100 MHz values
+       as defaults, and listed in a file that every layout step takes as an
+       input, empty for the 100 MHz part.
+     - A clean clone of 13d5559: base GDS equal to runs/base_1.sha256,
+       revision 2 GDS f002e2f1... . ``make signoff`` in the release clone.
+   * - R52
+     - The floorplan derives the die from the netlist's area, so the grade
+       keeps 3,115 um only by chance.
+     - medium
+     - ``CORE_SIDE_UM`` holds the grade's core side, and the floorplan stops
+       if the area needs more.
+     - ``make check-parts`` (outline and pins), seen to fail on a moved pin
+       (``make check-parts-fault``).
+   * - R53
+     - The specification gave ``clk`` as 100 MHz and the status pins as
+       stable for 20 ns only.
+     - medium
+     - Interface, Speed grades.
+     - Sign-off ``design`` on the grade.
+   * - R54
+     - The grade's constraints match its limits, with 4.05 ns taken as 4.1
+       ns.
+     - note
+     - None.
+     - Sign-off ``sdc``, ``constrained``, ``exceptions``.
+   * - R55
+     - Stale figures in the plan (the status pad's delay, the cell count at
+       10 ns).
+     - low
+     - Corrected in the plan.
+     - None.
+   * - R56
+     - One core period is enough for the crossings.
+     - note
+     - None.
+     - Sign-off ``crossings`` and ``constrained`` on the grade.
+   * - R57
+     - Partial load has two points to spare at 10 ns, so added buffers can
+       cost it.
+     - note
+     - None.
+     - Grade power check (``make GRADE=111 checks``).
+   * - R58
+     - The rule of no macro access a cycle either side of ``BIST_EN`` counts
+       cycles, which are 9 ns in the grade.
+     - note
+     - None; the macros' timing is in ns and met at 9 ns.
+     - ``+test=bist_table`` at 9 ns in the grade's bench.

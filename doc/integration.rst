@@ -64,7 +64,7 @@ ports            mode    budget at the pin                                signed
                          updated every other cycle
 ``spi_*`` in     func    0 to 40% of the SCLK period                      release 1.1
 ``spi_miso``     all     0 to 40% of the SCLK period, into 9.5 pF         release 1.1
-``tms``, ``tdi`` all     0 to 25% of the TCK period                       release 1.1
+``tms`` ``tdi``  all     0 to 25% of the TCK period                       release 1.1
 ``tdo``          all     0 to 25% of the TCK period, into 9.5 pF          release 1.1
 scan pins,       shift   0 to 40% of the 40 ns period each way            +1.856 ns setup
 events, status
@@ -165,3 +165,41 @@ Open items
   (runs/release_2.rst).
 * The clock tree's insertion delay is 2.375 ns at the slow corner. The
   timing models carry it, so a board-level check needs nothing more.
+
+The 111 MHz grade
+-----------------
+
+The 111 MHz grade is a drop-in part for a sensor that forwards a 111 MHz
+clock: the same die, pad ring, bond order and pin shapes, and the same
+function and register map (revision 2). A board takes it with the same
+package, supplies and bonding. What differs is the timing at the pins
+(interface, Speed grades), signed off for the grade on its own layout:
+
+===============  ======  ===============================================  ===============
+ports            mode    budget at the pin                                worst slack
+===============  ======  ===============================================  ===============
+``ev0_*``,       func    valid from 0.9 ns to 4.1 ns after ``clk`` rises  +1.518 ns setup,
+``ev1_*``                                                                 +1.042 ns hold
+``status[3:0]``  func    valid 8 ns after ``clk`` rises, into 10 pF,      +0.500 ns setup
+                         updated every other cycle, so the receiver
+                         has 10 ns of the 18 ns between updates
+``spi_*``        all     as the 100 MHz part                              +1.845 ns setup,
+                                                                          +0.135 ns hold
+TAP pins         all     as the 100 MHz part                              +3.987 ns setup,
+                                                                          +0.395 ns hold
+scan pins,       shift   as the 100 MHz part (25 MHz)                     +14.355 ns setup,
+events, status                                                            +0.142 ns hold
+===============  ======  ===============================================  ===============
+
+Every figure is from the grade's sign-off at its worst corner. The core
+draws more at 111 MHz: the grade's full-load power and drop are in
+doc/grade111/power_report.rst and doc/grade111/ir_report.rst, and its pad
+list, doc/grade111/pads.rst, equals doc/pads.rst line for line.
+
+Nothing readable at the pins tells the grades apart, since ``ID`` and the
+IDCODE are revision 2's in both. A board tells them by the package marking
+and ordering code of the part it is built with. A tester tells them by the
+part number it is given: each grade has its own scan patterns, because the
+chains are stitched by placement and so differ in order between the two
+layouts, and the grade's test program runs its functional and BIST tests
+with ``clk`` at 9.0 ns. The 100 MHz part is not specified at 9.0 ns.

@@ -42,7 +42,7 @@ Ports
 =================  =====  ===========  =================================================================
 port               dir    clock        function
 =================  =====  ===========  =================================================================
-``clk``            in     (clock)      forwarded sensor clock, 100 MHz, core clock
+``clk``            in     (clock)      forwarded sensor clock, core clock, 100 MHz (111 MHz grade: 111 MHz)
 ``ev0_valid``      in     ``clk``      lane 0 event present
 ``ev0_ref``        in     ``clk``      lane 0 event is a reference-laser photon
 ``ev0_col[7:0]``   in     ``clk``      lane 0 column
@@ -294,9 +294,10 @@ Status pins
 -----------
 
 The status pins are registers that load on every other ``clk`` edge. Between
-two update edges they are stable for 20 ns, and the budget at the pins is
-8 ns clock-to-output. ``status[3]`` toggles at every update edge, so a receiver
-finds the update edges from it and samples the others in between.
+two update edges they are stable for two ``clk`` periods (20 ns, or 18 ns in
+the 111 MHz grade), and the budget at the pins is 8 ns clock-to-output.
+``status[3]`` toggles at every update edge, so a receiver finds the update
+edges from it and samples the others in between.
 
 ==============  ===========================================================
 pin             function
@@ -488,3 +489,23 @@ revision  ``ID``      IDCODE          skew table access during BIST
                                       ``STATUS.BIST_BUSY`` is 1.
 2         ``0x5D02``  ``0x25D47001``  refused as an enabled lane's access is (see Registers)
 ========  ==========  ==============  =========================================================
+
+Speed grades
+------------
+
+The chip comes in two speed grades with the same pads, bond order, pin
+shapes and function. The 111 MHz grade is revision 2 built for a sensor that
+forwards a 111 MHz clock. Only the timing at the pins differs:
+
+==============================================  ==============  ==============
+item                                            100 MHz part    111 MHz grade
+==============================================  ==============  ==============
+``clk`` period (functional and BIST)            10.0 ns         9.0 ns
+event inputs valid after ``clk`` rises          1.0 to 4.5 ns   0.9 to 4.1 ns
+status pins stable between update edges         20 ns           18 ns
+status clock-to-output into 10 pF               8 ns            8 ns
+scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
+==============================================  ==============  ==============
+
+``ID`` and the IDCODE are revision 2's in both grades, so no register tells
+them apart.

@@ -125,13 +125,13 @@ four.
 Clocks and modes
 ----------------
 
-=============  ===========  ==================================  ============================================
-clock          port         period                              domain
-=============  ===========  ==================================  ============================================
-``clk``        ``clk``      10 ns (func, bist), 40 ns (shift)   everything but SPI framing and the TAP
-``spi_sclk``   ``spi_sclk`` 40 ns                               SPI framing and held commands
-``tck``        ``tck``      50 ns                               TAP and boundary register
-=============  ===========  ==================================  ============================================
+=============  ============  ==================================  ============================================
+clock          port          period                              domain
+=============  ============  ==================================  ============================================
+``clk``        ``clk``       10 ns (func, bist), 40 ns (shift)   everything but SPI framing and the TAP
+``spi_sclk``   ``spi_sclk``  40 ns                               SPI framing and held commands
+``tck``        ``tck``       50 ns                               TAP and boundary register
+=============  ============  ==================================  ============================================
 
 The three clocks are asynchronous. A register or table access crosses from
 ``spi_sclk`` to ``clk`` as a held command with a toggled request, and the
@@ -195,15 +195,15 @@ values, and a column's number loads once a column. A lane whose pipeline
 is empty puts a masked bank's zero words straight into its result queue,
 so a masked bank takes about 70 cycles instead of about 290.
 
-=========  ====================  ==============================================
-mode       constraints           what is timed
-=========  ====================  ==============================================
-``func``   constraints/func.sdc  100 MHz, ``test_mode`` = 0, ``scan_en`` = 0
-``shift``  constraints/shift.sdc 25 MHz on ``clk``, ``test_mode`` = 1,
-                                 ``scan_en`` free, so shift and capture are
-                                 both timed
-``bist``   constraints/bist.sdc  100 MHz through the macros' BIST ports
-=========  ====================  ==============================================
+=========  =====================  ==============================================
+mode       constraints            what is timed
+=========  =====================  ==============================================
+``func``   constraints/func.sdc   100 MHz, ``test_mode`` = 0, ``scan_en`` = 0
+``shift``  constraints/shift.sdc  25 MHz on ``clk``, ``test_mode`` = 1,
+                                  ``scan_en`` free, so shift and capture are
+                                  both timed
+``bist``   constraints/bist.sdc   100 MHz through the macros' BIST ports
+=========  =====================  ==============================================
 
 In ``shift`` mode ``scan_en`` is left free because a capture cycle runs with
 ``test_mode`` = 1 and ``scan_en`` = 0. The SPI framing flops are then on
@@ -551,60 +551,109 @@ clock-gate enables             +0.600       +0.981       frame controller flop
                                                          entry gate (2.07 ns)
 register file                  +0.333       +0.331       read mux after the
 ``response_data``                                        refusal term
-gate units ``correct_time`` to +0.406       +0.718       14 one-x buffers on
+gate unit ``correct_time`` to  +0.406       +0.718       14 one-x buffers on
 ``out_bin``                                              the ``correct_time``
                                                          fan-out, 33-edge compare
 skew table read into           +1.030       +0.397       5.0 ns macro read
 ``correct_time``
 bank macro read into the BIST  +1.366       +0.323       7.45 ns macro read
 compare
-status outputs                 +0.316       +0.666       pad 4.4 ns into 10 pF
+status outputs                 +0.316       +0.666       pad about 4.3 ns into
+                                                         10 pF
 register to register (worst)   +0.333       +0.323
 endpoints under 1.5 ns         370          582
 =============================  ===========  ===========  =====================
 
-What each class gets, in the order of the flow:
+The plan went to review before the first full layout of the grade
+(doc/design_review.rst, rows R42 to R58). The review found that the two
+classes expected to need repair, the clock-gate enables and
+``response_data``, read above the tree step's setup margin of 0.3 ns, so the
+repair after the tree would leave them alone just as at 10 ns, and that at
+10 ns they then lost 0.45 and 0.80 ns on the way to sign-off. It also found
+that nothing kept the grade's flow changes out of the 100 MHz build and that
+the die came from the netlist's area rather than from the 100 MHz part. The
+plan was changed before the first layout:
 
-1. Synthesis for 9.0 ns. The grade's own netlist is synthesized against
-   constraints/grade111/func.sdc, so every class starts from logic mapped
-   for the shorter period (28,915 cells against 29,053 at 10 ns).
+* The tree step repairs setup to 0.6 ns for the grade (``CTS_SETUP_MARGIN``),
+  so that every class with less than that after the tree is sized and
+  buffered while the placement can still move. The route and ECO steps keep
+  their 0.3 and 0.25 ns.
+* The grade's core side is held at the 100 MHz part's 2,388.96 um
+  (``CORE_SIDE_UM``), and the floorplan step stops if the area or the macros
+  need more.
+* Early clock taps for the frame controller and useful skew on the macros
+  were kept in reserve, to be used only if a class missed +0.10 ns at
+  sign-off. The buffer chains on ``correct_time`` likewise.
 
-2. Clock-gate enables. On release 1.2 the worst enable left the frame
-   controller's ``clear_one`` at a leaf and crossed the die to an inferred
-   gate behind the register file's settings gate, whose clock comes 0.66 ns
-   earlier than the launch; on the way, an ``nand2_1`` took 1.41 ns into
-   0.14 pF and an ``inv_1`` 0.82 ns into 0.10 pF. At 10 ns the repair never
-   looked at it, since it had more than its margin. At 9 ns the repair's
-   margin covers it, and after the tree it reads +0.98 ns. If routing takes
-   it under +0.10 ns, the launching frame-controller flops get an earlier
-   clock tap (useful skew), as the status registers have; the gates stay at
-   the clock entry, since moving them off it costs idle power.
+What each class needed, from the grade's sign-off (slow corner, ``func``;
+``make GRADE=111 path-classes`` on sign-off's parasitics):
 
-3. ``response_data``. The register file's read mux ends in an ``nand4_1``
-   that took 1.52 ns into 0.09 pF on release 1.2. It is a sizing and wire
-   case: it lost 0.8 ns between the tree's estimate and sign-off at 10 ns,
-   where the repair left it alone above its margin. The grade repairs it
-   after the tree, after routing and in the ECO with the margins as they are
-   (0.3 ns, 0.3 ns, 0.25 ns), so it is repaired on extracted wires too.
+=============================  ============  ==================================
+class                          signed off    what it needed
+=============================  ============  ==================================
+clock-gate enables             +0.772 ns     repair after the tree at 0.6 ns;
+                                             still the frame controller's
+                                             ``clear_one`` into a bank's root
+                                             gate
+register file                  +0.601 ns     the same repair
+``response_data``
+``correct_time`` to            +0.607 ns     the same repair, no chain removal
+``out_bin``
+skew table read into           +0.386 ns     nothing beyond synthesis at 9 ns
+``correct_time``                             and the repair, no skew
+bank macro read into the BIST  +0.274 ns     nothing, no skew; bound by the
+compare                                      7.45 ns read, the grade's worst
+                                             path
+status outputs                 +0.500 ns     nothing new (early status clock
+                                             as in the 100 MHz part)
+event inputs                   +1.518 ns     nothing
+register to register (worst)   +0.274 ns     fmax 114.6 MHz (9.0 ns less
+                                             0.274 ns)
+endpoints under 1.5 ns         605
+=============================  ============  ==================================
 
-4. ``correct_time`` to ``out_bin``. Each ``correct_time`` bit feeds the 33
-   edge compares through a chain of one-x buffers that the repairs strung
-   (4 ns on release 1.2's worst path). If it misses after routing, the chains
-   are taken out before the repair after the tree, so that the repair buffers
-   the fan-out again as a tree of stronger buffers.
+Synthesis at 9.0 ns gave nearly the netlist of 10 ns (28,915 cells against
+29,049 for revision 2's RTL, area within 0.1%): the estimate of both missed
+its clock by about 2.4 ns on long wires, so synthesis mapped the same paths
+for delay either way, and it is the repairs in layout that close the grade.
 
-5. Macro reads (skew table into ``correct_time``, bank reads into the BIST
-   compare). Both are bound by the macros' clock-to-output (5.0 and 7.45 ns
-   at the slow corner), which no repair shortens. The lever is useful skew:
-   a macro's clock pin moved up its branch by one or more buffer levels
-   clocks the read earlier, while the macro's address and write inputs have
-   several nanoseconds to give and gain hold. The macros keep their places
-   unless the tree cannot give the skew.
+Flow settings of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-6. Status outputs. The budget is the 100 MHz part's, and the status
-   registers keep their early clock; the class needs nothing new as long as
-   the tree's insertion delay stays within the 2.35 ns of the I/O budgets.
+The grade runs the 100 MHz part's flow. Its differences are layout settings
+that each step reads from its environment and that fall back to the 100 MHz
+part's values: ``make GRADE=111`` passes them to every layout step and keeps
+them in build/g111/layout_settings.txt, which is an input of every step. A
+clean clone of the commit that added them rebuilt the 100 MHz base and
+revision 2 to their recorded checksums.
 
-Each class is read at placement, after the tree and at sign-off
-(scripts/path_classes.tcl, ``make GRADE=111 path-classes``), and the grade's
-record gives what each class needed.
+====================  ==========  =========  ==================================
+setting               100 MHz     grade      why
+====================  ==========  =========  ==================================
+``CORE_SIDE_UM``      from area   2,388.96   same die, pads and pin shapes as
+                                             the 100 MHz part
+``CTS_SETUP_MARGIN``  0.3 ns      0.6 ns     repair the classes that lose on
+                                             real wires before routing
+``SPARE_PAD_SIDES``   none        east       a spare group beside the east
+                                             pads, added after the tree
+====================  ==========  =========  ==================================
+
+The grade's placement pulled the TAP's, the SPI target's and the status
+groups inwards, which left the east pads' input buffers and hold chains up to
+1,270 um from a spare group, over the 1,000 um bound of the spare report. A
+group beside the east pads cures that (largest distance 840 um, 95th
+percentile 332 um). Placed together with the units' groups it changed the
+clock tree, which came out 0.4 ns deeper and put the status registers at
+2.40 ns, over the I/O budget's 2.35 ns. The group is therefore placed by a
+second run of the spares step after the tree (``SPARE_PAD_ONLY``), on free
+sites, and routing starts from there.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+After routing, the grade's tree reaches the ``clk`` registers at 2.240 ns on
+average at the slow corner (1.798 to 2.361 ns), against 2.375 ns for the
+100 MHz part, and the status registers sit 0.442 ns before the other port
+registers, inside sign-off's 0.5 ns window (``make GRADE=111
+route-clock-report``). The status path keeps the same 2.35 ns bound on
+insertion delay as at 10 ns, since its two-cycle budget is the same.

@@ -46,3 +46,4 @@ revision1_1,sign-off of the revision 1 base (spares),0.316,0,0.074,0,0,741940,53
 eco_2,revision 2: the metal fix on the base,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
 signoff_10,sign-off (fresh clone of release 1.2),0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
 release_3,release run,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
+grade111_1,sign-off of the 111 MHz grade (9.0 ns),0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst

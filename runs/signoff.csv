@@ -22,3 +22,26 @@ sundial_chip,setup_slack_ns,0.315643
 sundial_chip,synth_cells,29022
 sundial_chip,timed_endpoints,57849
 sundial_chip,wire_length_um,2.85365e+06
+sundial_chip_111,bench_events_per_kcycle,2000
+sundial_chip_111,bench_frame_cycles,1042
+sundial_chip_111,bench_full_load_end_ns,428480
+sundial_chip_111,bench_full_load_start_ns,419102
+sundial_chip_111,bench_idle_end_ns,32507
+sundial_chip_111,bench_idle_start_ns,23165
+sundial_chip_111,bench_onebank_events_per_kcycle,1007
+sundial_chip_111,bench_partial_end_ns,428822
+sundial_chip_111,bench_partial_start_ns,419480
+sundial_chip_111,cell_area_um2,745472
+sundial_chip_111,core_area_um2,5.70713e+06
+sundial_chip_111,die_area_um2,9.70322e+06
+sundial_chip_111,excepted_endpoints,1036
+sundial_chip_111,exceptions,16
+sundial_chip_111,hold_slack_ns,0.066609
+sundial_chip_111,max_delays_ns,9
+sundial_chip_111,multicycles,3
+sundial_chip_111,period_ns,9
+sundial_chip_111,power_mw,92.3553
+sundial_chip_111,setup_slack_ns,0.274285
+sundial_chip_111,synth_cells,28888
+sundial_chip_111,timed_endpoints,57825
+sundial_chip_111,wire_length_um,2.86043e+06

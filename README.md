@@ -12,9 +12,67 @@ the eleven SRAMs.
 
 It is one IHP SG13G2 die of 3.1 x 3.1 mm with 77 pads, about 29,000 cells
 and eleven SRAM macros, built from RTL to a sealed, filled GDS and its
-hand-off views by the scripts in this repository.
+hand-off views by the scripts in this repository. It comes in two speed
+grades with the same package and bond order: the 100 MHz part and the
+111 MHz grade.
 
 ![routed chip](doc/layout.png)
+
+## Release 1.3
+
+Release 1.3 adds the 111 MHz speed grade, a drop-in part for a sensor that
+forwards a 111 MHz clock (9.0 ns). It is revision 2's RTL unchanged, on the
+100 MHz part's die, pad ring, pad order and pin shapes, with revision 2's
+ID and IDCODE. It is built whole from synthesis in build/g111 by
+`make GRADE=111 ...` and signed off as `sundial_chip_111`
+(signoff/sundial_chip_111.toml, constraints/grade111). The 100 MHz part is
+unchanged: `make signoff` still rebuilds its base and revision 2 to their
+recorded checksums. doc/plan.rst (The 111 MHz grade) gives the grade's
+constraints, its closure plan class by class and what each class needed;
+runs/grade111_1.rst is its record.
+
+| target of release 1.3 | goal | 111 MHz grade | 100 MHz part (release 1.2) |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass (29 checks) | pass (30 checks) |
+| setup, slow, func and bist | at least +0.10 ns | +0.274 ns (bank read into the BIST compare) | +0.316 ns at 10 ns |
+| setup, slow, shift | met | +1.458 ns | +1.856 ns |
+| hold, fast, func, shift and bist | at least +0.05 ns | +0.067 ns | +0.074 ns |
+| register-to-register fmax, slow | reported | 114.6 MHz (9.0 ns less 0.274 ns) | 103.4 MHz |
+| latency | 9 cycles | 9 | 9 |
+| throughput, one bank, frame | as the 100 MHz part | 2,000 and 1,007, 1,042 cycles | 2,000 and 1,007, 1,040 cycles |
+| coverage, lines and branches | as the 100 MHz part | 99.65%, 98.55%, **branches 0.18 points under** | 99.65%, 98.73% |
+| mutants | as the 100 MHz part | 96.7%, 100% in control | 96.7%, 100% |
+| full-load power | reported | 92.36 mW (standard cells 25.84 mW) | 83.50 mW |
+| idle / full, standard cells | at most 15% | 6.1% | 7.1% |
+| partial / full, standard cells | at most 50% | 47.5% | 48.0% |
+| flops behind a clock gate | at least 90% | 97.4% | 97.4% |
+| macro enables in idle and masked banks | none | none | none |
+| IR drop, VDD and VSS | at most 1.6% | 0.971%, 0.927% | 0.879%, 0.867% |
+| utilization entering placement | against 52% | 51.7% | 51.7% to 51.9% |
+| die, pad list, LEF pins | equal to the 100 MHz part | 3,115 um, equal (`make check-parts`) | 3,115 um |
+| spares, distance max and 95% | at most 1,000 and 350 um | 570 in 30 groups, 840 and 332 um | 551 in 29 groups, 841 and 295 um |
+| own netlist checks, boundary scan, BIST, X check | pass | 0 of 8 failed | 0 of 8 failed |
+| `make check-views` at three corners | pass | typ and fast pass, **slow fails** on `spi_mosi` hold (see Open) | pass |
+| insertion delay, slow, mean | reported | 2.240 ns | 2.375 ns |
+| GDS SHA-256 | recorded | 9146f23c... | f002e2f1... |
+
+The figures of the grade are from `make GRADE=111 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record signoff` in the working tree at b800a86
+(runs/grade111_1.rst). The fresh-clone runs of the release are recorded in
+the commit that follows its design commit.
+
+Open in release 1.3:
+
+* `make GRADE=111 check-views` fails at the slow corner on one pin:
+  `spi_mosi` hold reads 0.587 ns worse through the timing model than at
+  sign-off, over the check's 0.5 ns. The model is pessimistic, so it is
+  safe for a board, but the cause was not looked into.
+* Branch coverage of the grade's bench is 98.55%, 0.18 points under the
+  100 MHz part's, with the same RTL; the unvisited branches were not listed.
+* Hold at the fast corner is +0.067 ns, thin as in the 100 MHz part.
+* `make drc-extra` and `make antenna-strict` on revision 2 passed (drc with
+  the extra rules 3 of 3, 2,750 s; strict antenna deck no marker in 31
+  rules); on the grade they are recorded with the release.
 
 ## Release 1.2
 
@@ -159,9 +217,10 @@ Open and thin:
   layers it names unchanged. With the base layers kept, only Metal1 to
   Metal5 and Via1 to Via4 may differ, which is the intent of naming those
   layers as the ones that change.
-* The kit's extra DRC rules and the stricter antenna deck were not run on
-  release 1.2. Revision 1's own sign-off ran in the working tree; a fresh
-  clone rebuilt its GDS to the recorded checksum.
+* The kit's extra DRC rules and the stricter antenna deck were run on
+  revision 2 in release 1.3's session and passed (see Release 1.3).
+  Revision 1's own sign-off ran in the working tree; a fresh clone rebuilt
+  its GDS to the recorded checksum.
 * Cases specified but not run: a spectrum read, `trst_n`, a lane enable and
   a table write before `rst_n` that meet a BIST start (review rows R33, R38
   to R40).
@@ -210,6 +269,11 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
 | `make power-report` | power at idle, partial and full load with the limits, doc/power_report.rst |
 | `make ir-report` | static IR drop and pad currents from the sign-off's output, doc/ir_report.rst and the drop maps |
+| `make GRADE=111 TARGET` | any target above for the 111 MHz grade, in build/g111, with its constraints and docs in doc/grade111 |
+| `make signoff-111` | the 111 MHz grade from synthesis to its views, its whole sign-off, own checks and latency testbench, its pad list, and `check-parts` |
+| `make check-parts` | the two parts' pad lists and LEF pins compared, after both are built |
+| `make check-parts-fault` | the same check fails on a copy of the grade's LEF with one pin moved |
+| `make path-classes` | worst path of each timing class after the tree and on the sign-off's parasitics (`GRADE=111` for the grade) |
 | `make ci` | the test command below |
 | `make signoff` | the base from synthesis to its GDS and its checksum, revision 2's fix, GDS and views, the whole sign-off of revision 2, the own checks and the latency testbench |
 | `make drc-extra` | the drc check with the kit's extra rules on the final GDS, over 45 minutes |
@@ -217,7 +281,8 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make gds-summary` | checksum, cell and layer counts of the final GDS |
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`, the
+`signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`,
+the 111 MHz grade's lock, design and bench (the bench at 9.0 ns), the
 latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
