@@ -103,6 +103,22 @@ moved one pad up. The spare report gives 30 groups, 570 spares and 180
 tie-offs (1.94% of the cells), largest distance 840 um and 95th percentile
 332 um.
 
+Extra rule decks
+----------------
+
+Run once on each release layout, outside the sign-off run:
+
+=========================  ============================  ============================
+run                        revision 2 (GDS f002e2f1...)  grade (GDS 9146f23c...)
+=========================  ============================  ============================
+``make drc-extra``         ``PASS drc 3 of 3``, 2,750 s  ``PASS drc 3 of 3``, 2,674 s
+``make antenna-strict``    no marker in 31 rules         no marker in 31 rules
+=========================  ============================  ============================
+
+Both DRC runs leave the kit's black boxes (SRAMs, pads, bond pads, fillers)
+unchecked inside and do not count the 846 markers where a bond pad meets
+its I/O cell, as sign-off's notes say.
+
 What failed or was not met
 --------------------------
 

@@ -70,9 +70,11 @@ Open in release 1.3:
 * Branch coverage of the grade's bench is 98.55%, 0.18 points under the
   100 MHz part's, with the same RTL; the unvisited branches were not listed.
 * Hold at the fast corner is +0.067 ns, thin as in the 100 MHz part.
-* `make drc-extra` and `make antenna-strict` on revision 2 passed (drc with
-  the extra rules 3 of 3, 2,750 s; strict antenna deck no marker in 31
-  rules); on the grade they are recorded with the release.
+
+`make drc-extra` and `make antenna-strict`, left open in release 1.2, were
+run once on revision 2 and once on the grade's final layout, and all four
+passed: the extra rules 3 of 3 items (2,750 s and 2,674 s) and the strict
+antenna deck with no marker in 31 rules (runs/grade111_1.rst).
 
 ## Release 1.2
 
