@@ -133,3 +133,33 @@ What failed or was not met
   likely cause. Which branches went unvisited was not looked into.
 * Synthesis at 9.0 ns gave nearly the 10 ns netlist, so the period's effect
   on mapping is small; the layout's repairs close the grade.
+
+Fresh clone of the release
+--------------------------
+
+In a fresh clone of 626350b with an empty build folder, on 8 jobs:
+
+===============================================  ================================  ========
+run                                              result                            minutes
+===============================================  ================================  ========
+``make signoff`` (the 100 MHz part)              base GDS 40ab97e5... equal to     42
+                                                 its record, revision 2 GDS
+                                                 f002e2f1..., ``SIGNOFF PASS``
+                                                 (30 passed, record 25 of 25),
+                                                 own checks 0 of 8 failed,
+                                                 latency 9
+``make signoff-111``                             grade GDS 9146f23c..., the same   34
+                                                 as the working tree's,
+                                                 ``SIGNOFF PASS`` (29 passed,
+                                                 record 25 of 25), own checks 0
+                                                 of 8 failed, latency 9, pad
+                                                 lists and LEF pins equal, the
+                                                 moved pin caught
+``signoff run signoff/sundial_chip_111.toml``    ``SIGNOFF PASS`` (29 passed,      32
+``--release``                                    record 25 of 25)
+===============================================  ================================  ========
+
+``lock`` reads N/A in the clone, which has no copy of the locked files
+beside it. In the working tree ``signoff run ... --only lock`` passes 3 of 3
+for both configurations.
+

@@ -47,3 +47,5 @@ eco_2,revision 2: the metal fix on the base,0.316,0,0.074,0,0,741940,53.5,runs/e
 signoff_10,sign-off (fresh clone of release 1.2),0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
 release_3,release run,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
 grade111_1,sign-off of the 111 MHz grade (9.0 ns),0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst
+signoff_11,sign-off of the 111 MHz grade (fresh clone of 626350b),0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst
+release_4,release run of the 111 MHz grade,0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst

@@ -58,8 +58,25 @@ runs/grade111_1.rst is its record.
 
 The figures of the grade are from `make GRADE=111 SIGNOFF_JOBS=8
 SIGNOFF_FLAGS=--record signoff` in the working tree at b800a86
-(runs/grade111_1.rst). The fresh-clone runs of the release are recorded in
-the commit that follows its design commit.
+(runs/grade111_1.rst). In a fresh clone of the release commit 626350b,
+`make signoff` rebuilt the 100 MHz base and revision 2 to their recorded
+checksums and gave `SIGNOFF PASS`, `make signoff-111` gave `SIGNOFF PASS`
+for the grade with the same GDS as the working tree and equal pad lists and
+LEF pins, and `signoff run signoff/sundial_chip_111.toml --release` gave
+`SIGNOFF PASS`, each with record 25 of 25.
+
+| version | design | records | GDS | verdict |
+|---|---|---|---|---|
+| 1.0 | d46b8a0 | 5376cc3 | - | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
+| 1.1 | 3d47359 | 7639739 | 0098cdd7... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
+| 1.2, revision 1 | 49d0dc6 | 49d0dc6 | 40ab97e5... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/revision1_1.rst) |
+| 1.2, revision 2 | 84b5c3a | 6c42474, fbb987c | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
+| 1.3, 100 MHz part | 84b5c3a (layout unchanged) | 6c241ab | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 626350b |
+| 1.3, 111 MHz grade | 626350b | 6c241ab | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` and `signoff run signoff/sundial_chip_111.toml --release` in a fresh clone of 626350b (runs/grade111_1.rst) |
+
+Each release builds from its design commit with `make signoff` (`make
+signoff-111` for the grade). Later commits change only documents and
+records.
 
 Open in release 1.3:
 
@@ -109,16 +126,6 @@ their vias changed (runs/eco_2.rst). `make` still rebuilds the base from
 | mutants | at least 96.7%, 100% in control | 96.7%, 100% | 96.7%, 100% |
 | utilization entering placement | reported | 51.8% without spares, 51.9% with | same cells |
 | GDS SHA-256 | recorded | 40ab97e5... (runs/base_1.sha256) | f002e2f1... |
-
-| version | design | records | GDS | verdict |
-|---|---|---|---|---|
-| 1.0 | d46b8a0 | 5376cc3 | - | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_1.rst) |
-| 1.1 | 3d47359 | 7639739 | 0098cdd7... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
-| 1.2, revision 1 | 49d0dc6 | 49d0dc6 | 40ab97e5... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/revision1_1.rst) |
-| 1.2, revision 2 | 84b5c3a | 6c42474, fbb987c | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
-
-Each release builds from its design commit with `make signoff`. Later commits
-change only documents and records.
 
 ## Release 1.1
 
@@ -288,6 +295,6 @@ the 111 MHz grade's lock, design and bench (the bench at 9.0 ns), the
 latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
-takes about 9 minutes (7 of 7 steps passed in a clean clone of commit 84b5c3a with an empty home).
+takes about 10 to 15 minutes (8 of 8 steps passed in 14 minutes in a clean clone of commit 626350b with an empty home, beside other runs).
 
 Run records are in runs/, with their table in runs/runs.csv.
