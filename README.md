@@ -71,8 +71,8 @@ LEF pins, and `signoff run signoff/sundial_chip_111.toml --release` gave
 | 1.1 | 3d47359 | 7639739 | 0098cdd7... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` (runs/release_2.rst) |
 | 1.2, revision 1 | 49d0dc6 | 49d0dc6 | 40ab97e5... | `SIGNOFF PASS` from `make signoff` in the working tree (runs/revision1_1.rst) |
 | 1.2, revision 2 | 84b5c3a | 6c42474, fbb987c | f002e2f1... | `SIGNOFF PASS` from `make signoff` and `signoff run --release` in a fresh clone of 6c42474 (runs/eco_2.rst) |
-| 1.3, 100 MHz part | 84b5c3a (layout unchanged) | 6c241ab | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 626350b |
-| 1.3, 111 MHz grade | 626350b | 6c241ab | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` and `signoff run signoff/sundial_chip_111.toml --release` in a fresh clone of 626350b (runs/grade111_1.rst) |
+| 1.3, 100 MHz part | 84b5c3a (layout unchanged) | 6c241ab, 60d186c | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 626350b |
+| 1.3, 111 MHz grade | 626350b | 6c241ab, 60d186c | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` and `signoff run signoff/sundial_chip_111.toml --release` in a fresh clone of 626350b (runs/grade111_1.rst) |
 
 Each release builds from its design commit with `make signoff` (`make
 signoff-111` for the grade). Later commits change only documents and
