@@ -15,7 +15,9 @@ free-running clock. R29 to R41 came from the review of release 1.2's
 spare-cell plan, the revision 2 specification and RTL, and the gate-level
 change of the metal fix, made before that change was committed. R42 to R58
 came from the review of the 111 MHz grade's closure plan, made before the
-grade's first full layout. Each row
+grade's first full layout. R59 to R68 came from the review of the compact
+part's plan (doc/plan.rst, The compact part), made on its first placement
+and before its first full layout. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -528,3 +530,98 @@ test or run that covers it. Runs of the top-level testbench are named as
      - note
      - None; the macros' timing is in ns and met at 9 ns.
      - ``+test=bist_table`` at 9 ns in the grade's bench.
+   * - R59
+     - The channel budget pooled both mouths of a channel. Traffic does not
+       split evenly, and the lower channels are 117.4 um high, not 120 um
+       (377 tracks a mouth with Metal3 at 0.5). On the first placement 612
+       nets left bank 1's channel, 345 of them through its east mouth (91%),
+       many of them the register file's frame settings placed inside it, and
+       global routing overflowed by 104 tracks, 63 of them there.
+     - must-fix
+     - Each mouth is budgeted on its own (``make PART=compact
+       channel-report``). Placing for routability made it worse (805 tracks).
+       Giving the router 0.3 of Metal3 in place of 0.5, as the compact part's
+       setting, raised a mouth to 433 tracks and brought bank 1's east mouth
+       to 77% and the overflow at placement to 13 tracks (runs/compact_1.rst).
+     - The route step's global route, which refuses overflow, and the
+       channel report on the compact placement.
+   * - R60
+     - The band table gave the fitter (four lanes) and the frame settings,
+       the two largest logic units, no place. The strip south of the spine is
+       133 um high after halos, and on the first placement the fitter's lanes
+       went to the east band and the spine, the frame settings to the strip,
+       the spine and bank 1's channel.
+     - must-fix
+     - The plan now gives each unit's place as placement gives it, with its
+       area: each fitter lane by the mouth of the bank it drains, the frame
+       settings along the strip between the gate units and the fitter. No
+       placement region is set, since routing and timing close without one;
+       a region stays the next step if a mouth goes over its budget.
+     - The channel report's area by unit, the overflow as in R59, and the
+       timing classes at placement and at sign-off.
+   * - R61
+     - The requirements ask for a square core at 52% starting utilization,
+       and the compact part starts at 70.4%. At 52% the die would be
+       3,109 um, so the die limit and the 52% cannot both be met, and the
+       floorplan check would fail the part.
+     - must-fix
+     - The check takes the part's target (70% +- 1) from the compact part's
+       settings, and signoff/pending lists the requirements' 52% as unmet on
+       the compact part, with its figure.
+     - ``make PART=compact check-floorplan`` and ``check-utilization``.
+   * - R62
+     - Insertion delay and the status budget were not derived for the compact
+       part. The fitter lanes' gates sit up to 2 mm from the clock entry, and
+       on the first tree the status registers came out at 2.442 ns against
+       the 2.35 ns budget (capture flops at 2.751 ns).
+     - should-fix
+     - The status registers' buffer hangs four buffers above their leaves
+       on the compact part (``CTS_STATUS_EARLY_LEVELS``), which brought them
+       to 2.319 ns, 0.432 ns before the capture flops.
+     - The clock step's status check, ``make PART=compact
+       route-clock-report`` and sign-off ``slack`` on ``status`` in ``func``.
+   * - R63
+     - ``trst_n`` lies wholly beside the keep-out and ``tdo`` straddles its
+       south edge, so their wires run south in the 43.8 um between the core
+       and the pad cells, which the core ring shares.
+     - should-fix
+     - The floorplan check lets east signal pads reach at most 100 um past
+       the keep-out's south edge on the compact part, and its keep-out wire
+       check holds every signal wire out of the keep-out on the routed
+       layout.
+     - ``make PART=compact check-floorplan`` on the routed layout, sign-off
+       ``drc``.
+   * - R64
+     - The bond pad pitch falls to 84 to 89 um and the east bond pads stand
+       14 um apart, and no package or bonding rule was written down.
+     - note
+     - The compact part's pad list and its integration notes give the pitch,
+       the bond pad coordinates and what a package must give.
+     - ``make PART=compact pad-list`` and sign-off ``drc``.
+   * - R65
+     - The grid section expected less drop on the smaller core. With the same
+       strap pitch and nearly the same current, about the 100 MHz part's drop
+       is expected.
+     - note
+     - Corrected in the plan.
+     - Sign-off ``ir`` on the compact part.
+   * - R66
+     - The plan gave no spare coverage figures for the compact part.
+     - note
+     - None before layout.
+     - ``make PART=compact spare-report`` on the routed layout.
+   * - R67
+     - I/O and hold with the pads moved: lane 1's pads face the south row of
+       macros and lane 0's column bits run 1.0 to 1.6 mm to its table, and
+       ``tdo`` runs about 2.9 mm to its pad.
+     - note
+     - None; the budgets hold by estimate.
+     - Sign-off ``slack`` in ``func`` and ``shift`` at the slow corner, hold
+       at the fast corner.
+   * - R68
+     - The outline has no headroom: 2,056.32 um is the largest core on the
+       30.24 um grid under a 2,800 um die, so the netlist that enters
+       placement can grow by about 3.7% before the floorplan stops.
+     - note
+     - Stated in the plan.
+     - The compact part's floorplan log, sign-off ``die_area_um2``.

@@ -657,3 +657,148 @@ average at the slow corner (1.798 to 2.361 ns), against 2.375 ns for the
 registers, inside sign-off's 0.5 ns window (``make GRADE=111
 route-clock-report``). The status path keeps the same 2.35 ns bound on
 insertion delay as at 10 ns, since its two-cycle budget is the same.
+
+The compact part
+----------------
+
+The compact part is the 100 MHz design on a smaller die, for a lower cost
+per die: revision 2's RTL unchanged, the same ports, constraints, ID and
+IDCODE, and the same pad order on every side, on a die of at most 2,800 um
+square. It is built whole from synthesis in ``build/compact`` by ``make
+PART=compact ...`` (``make signoff-compact`` for its sign-off) and signed off
+as ``sundial_chip_compact`` (signoff/sundial_chip_compact.toml). Its only
+flow settings are the core side and the macro arrangement, which the layout
+steps read from their environment (``CORE_SIDE_UM``,
+``FLOORPLAN_ARRANGEMENT``), so the other parts build as before.
+
+Area budget
+~~~~~~~~~~~
+
+The pad ring, core ring and spacing take 362.88 um a side, so a die of
+2,800 um leaves a core of at most 2,074 um, or 2,056.32 um on the 30.24 um
+grid (die 2,783 um, 7.745 mm2). Over that core less the keep-out, the
+netlist that enters placement and the macros come to 70.4%:
+
+===========================================  ============  ============
+item                                         compact       100 MHz part
+===========================================  ============  ============
+core side                                    2,056.32 um   2,388.96 um
+core less the 350 x 350 um keep-out          4,105,952 um2 5,584,630 um2
+cells after synthesis                        557,389 um2   same
+scan flops swapped in                        93,086 um2    same
+cells entering placement                     650,475 um2   same
+macros                                       2,240,442 um2 same
+utilization entering placement               70.4%         51.7%
+macro halos (10 um), about                   200,000 um2   same
+free for cells, less halos                   1.67 mm2      3.14 mm2
+cells after the tree and repairs (+13%)      about 735,000 um2
+cell density over the free area, routed      about 44%     about 23%
+===========================================  ============  ============
+
+The sum behind the core side is the floorplan script's own: at a target of
+71% over the core less the keep-out the area needs 2,048.0 um, and the macro
+arrangement below needs 2,021 um, so the core side of 2,056.32 um is held
+by ``CORE_SIDE_UM`` and checked against both. The tree and the repairs added
+13.0% of cell area on the 100 MHz part, and that growth comes out of the free
+area, which is why the logic, not the macros, sets how full the channels get.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Three columns of banks would need 2,056.5 um of macro width alone, four
+pairs in a row 2,742 um, and no macro is turned by 90 degrees, so the bank
+array stays the 100 MHz part's: two columns of bank pairs, each pair with its
+pin edges facing a 120 um channel, pair rows back to back, and the 200 um
+spine between the columns (1,571.0 x 1,785.3 um). Both lanes' events reach
+the banks through the broadcast root at the array's southwest corner and the
+spine, and the fitter drains the idle buffers through the same channels, so
+the array keeps its channels and spine whole and the bands round it shrink.
+
+================  =========================  ======================================
+band              size                       holds
+================  =========================  ======================================
+north             none                       the array flush with the core's north
+                                             edge, where only supply pads sit
+west              95.3 um x 1,785 um         lane 0's receiver and the wires from
+                                             its pads, a corridor only
+east              390 um wide                the 350 um keep-out and 40 um beside
+                                             it; SPI, registers, TAP, BIST control
+                                             and status under the keep-out
+south             271.1 um x 2,056 um        the skew tables and the spectrum
+                                             store in one row on the core's south
+                                             edge, pins up, and a 152.3 um strip of
+                                             logic between them and the array
+================  =========================  ======================================
+
+In the south row, lane 0's skew table sits in the southwest corner, at the
+south end of its timestamp pads and below the broadcast root. Lane 1's table
+is centred on its column pads, as on the 100 MHz part (554.2 um from the
+core's west edge). The spectrum store would sit centred under the spine, but
+there it would overlap lane 1's table, so it moves east by two halos and a
+20 um gap (831.0 um), under the spine's south mouth and the east column,
+which keeps the fitter's writes short and brings the host's reads towards
+the register file in the east band. The floorplan script computes every one
+of these places from the macros' sizes and the pads' positions, and fails if
+the strip under the array falls under 100 um.
+
+Routing budget of the pin channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel takes the pin edges of one bank pair, 182 signal pins and 198
+tied pins a macro. Macros block Metal1 to Metal4, so every signal that leaves
+a channel does so through its two mouths on Metal3 and Metal5 (horizontal), or
+over the macros on Metal5. Over a 120 um mouth there are 285 Metal3 and 285
+Metal5 tracks; with the router's capacity adjustments (0.5 on Metal3, 0.15 on
+Metal5) 143 and 242, or 385 a mouth. Along the channel, Metal2 and Metal4
+give 1,428 vertical tracks each over the 685.5 um of a bank's pin edge.
+
+The macro grid takes Metal5 straps of 2 um at 2 um spacing every 110 um over
+the banks and every 80 um over the tables, which is 3.6% and 5% of Metal5 over
+those strips. The rest of Metal5 over the macros carries signals.
+
+Signals that leave each channel, counted on the first placement of the
+arrangement (runs/compact_1.rst), stand against the 770 tracks of both mouths
+of a channel. The count is the figure to watch: nets of other units that the
+placer puts into a channel must leave it too.
+
+Pad ring
+~~~~~~~~
+
+The pad order of every side is the 100 MHz part's, spread evenly over the
+smaller die's rows of 2,143 um between the corner cells:
+
+======  ====  ==============  ================================================
+side    pads  bond pad pitch  notes
+======  ====  ==============  ================================================
+west    25    85 to 86 um     lane 0 and ``clk``, 5.5 um between I/O cells
+south   24    88 to 89 um     lane 1
+east    24    84 um           the 22 pads from ``iovss_e0`` to ``trst_n`` at
+                              4 um gaps, then the two supplies north of the
+                              keep-out
+north   4     362 um          supplies only, west of the keep-out
+======  ====  ==============  ================================================
+
+On the 100 MHz part the east signal pads stay south of the keep-out. The 22
+pads up to ``trst_n`` need 1,852 um with 4 um gaps, and the row has only
+1,729 um south of the keep-out's clearance, so the top ones (``tdo``,
+``trst_n``) sit beside its south edge and their wires reach the core through
+the 44 um gap between the pad ring and the core, south of it. No signal wire
+enters the keep-out. Bond pads are 70 um squares, so the closest stand 14 um
+apart on the east side.
+
+Grid
+~~~~
+
+The grid is the 100 MHz part's over the smaller core: a TopMetal1 and
+TopMetal2 ring joined to the five VDD and five VSS pads, straps of 2.2 um every
+75.6 um on both top metals (27 a direction instead of 31), Metal1 rails, and
+Metal5 straps over the macros. With nearly the same power and a shorter path
+from the pads to the middle of the core, the drop should stay under the 100
+MHz part's (0.88% VDD), against the specification's 1.6%.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups and the revision ties are placed by the same step as on the
+100 MHz part (Spare cells), on the compact placement, and the spare report
+holds them to the same bounds.
