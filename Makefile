@@ -12,8 +12,12 @@ SIGNOFF_JOBS ?= 4
 # release is revision 2, a metal fix on the revision 1 base. 111: the
 # 111 MHz speed grade, built whole from revision 2's RTL in a folder of its
 # own with its own constraints (doc/plan.rst, The 111 MHz grade).
+# PART=compact: the compact part, the 100 MHz design from revision 2's RTL
+# on a die of at most 2,800 um square (doc/plan.rst, The compact part).
+# GRADE=111 is the same as PART=111.
 GRADE ?=
-ifeq ($(GRADE),)
+PART ?= $(GRADE)
+ifeq ($(PART),)
 BUILD := build
 CONFIG := signoff/$(DESIGN).toml
 SDC_DIR := constraints
@@ -24,7 +28,7 @@ BASE_RTL_DIR := rtl/revision1
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
 # the released layout: revision 2, the metal fix on the base
 RELEASE_DIR := $(BUILD)/rev2/final
-else ifeq ($(GRADE),111)
+else ifeq ($(PART),111)
 BUILD := build/g111
 CONFIG := signoff/$(DESIGN)_111.toml
 SDC_DIR := constraints/grade111
@@ -40,8 +44,23 @@ ROUTE_FROM := $(BUILD)/padspares
 SPARE_GROUPS := $(BUILD)/padspares/spares.txt
 # the bench's core clock
 CHECK_PLUSARGS := +period_ns=9.0
+# the grade's GDS must equal its record
+PART_RECORD := runs/grade111_1.sha256
+else ifeq ($(PART),compact)
+BUILD := build/compact
+CONFIG := signoff/$(DESIGN)_compact.toml
+SDC_DIR := constraints
+DOC_DIR := doc/compact
+BASE_RTL_FILES := $(RTL_FILES)
+RELEASE_DIR := $(BUILD)/final
+# The compact part's layout settings: its core side and its own macro
+# arrangement (doc/plan.rst, The compact part).
+LAYOUT_SETTINGS := CORE_SIDE_UM=2056.32 FLOORPLAN_ARRANGEMENT=compact ROUTE_METAL3_ADJUSTMENT=0.3 CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6
+# The die limit sets the starting utilization at about 70%, and the top
+# east signal pads stand beside the keep-out's south edge.
+FLOORPLAN_CHECK_OPTIONS := --target-utilization 70 --east-pad-reach 100
 else
-$(error GRADE is empty for the 100 MHz part or 111 for its speed grade, not $(GRADE))
+$(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade or compact for the compact part, not $(PART))
 endif
 
 SYNTH_SDC := $(SDC_DIR)/func.sdc
@@ -51,7 +70,7 @@ PLACED_DEF := $(BUILD)/place/$(DESIGN).def
 
 include tools/tools.mk
 include flow/flow.mk
-ifeq ($(GRADE),)
+ifeq ($(PART),)
 include flow/revision2.mk
 endif
 include scripts/checks.mk
@@ -100,8 +119,10 @@ early: $(PLACED_DEF)
 # With GRADE=111: the speed grade from synthesis to its views, then the same
 # checks. Run outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ifeq ($(GRADE),)
+ifeq ($(PART),)
 signoff: check-base rev2-synth views
+else ifneq ($(PART_RECORD),)
+signoff: check-part-record views
 else
 signoff: views
 endif
@@ -109,8 +130,8 @@ endif
 	$(MAKE) --no-print-directory checks latency
 
 # The 111 MHz grade from synthesis to its sign-off, in build/g111, then its
-# pad list and LEF pins against the 100 MHz part's, whose views make signoff
-# builds.
+# pad list and LEF pins against the 100 MHz part's, whose views check-parts
+# builds first.
 .PHONY: signoff-111 grade-111
 signoff-111:
 	$(MAKE) --no-print-directory GRADE=111 signoff
@@ -121,18 +142,41 @@ signoff-111:
 grade-111:
 	$(MAKE) --no-print-directory GRADE=111 views
 
+# The compact part from synthesis to its sign-off, in build/compact, then
+# its pad list.
+.PHONY: signoff-compact compact
+signoff-compact:
+	$(MAKE) --no-print-directory PART=compact signoff
+	$(MAKE) --no-print-directory PART=compact pad-list
+
+compact:
+	$(MAKE) --no-print-directory PART=compact views
+
+# A part's GDS against its recorded checksum (the grade's, PART_RECORD).
+.PHONY: check-part-record
+check-part-record: $(RELEASE_DIR)/sundial_chip.gds $(PART_RECORD)
+	@test -n "$(PART_RECORD)" || { echo "FAIL this part has no recorded GDS checksum"; exit 1; }
+	sha256sum $< | awk '{print $$1}' > $(BUILD)/gds_record.txt.new
+	cmp -s $(BUILD)/gds_record.txt.new $(PART_RECORD) || { echo "FAIL GDS $$(cat $(BUILD)/gds_record.txt.new), recorded $$(cat $(PART_RECORD))"; rm $(BUILD)/gds_record.txt.new; exit 1; }
+	mv $(BUILD)/gds_record.txt.new $(BUILD)/gds_record.txt
+	@echo "GDS equals its record: $$(cat $(BUILD)/gds_record.txt)"
+
 # CI steps. Each runs on its own, and the closing line counts them.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = $(BUILD)/floorplan/floorplan.log $(BUILD)/scan/scan.log $(BUILD)/grid/grid.log $(BUILD)/place/place.log
 
-.PHONY: ci-bench ci-bench-111 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_bench
 
 # the 111 MHz grade's lock, design and bench, the bench at 9.0 ns
 ci-bench-111:
 	signoff run signoff/$(DESIGN)_111.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/g111/signoff/ci_bench
+
+# the compact part's lock, design and bench
+ci-bench-compact:
+	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/compact/signoff/ci_bench
 
 ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
@@ -153,7 +197,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -92,7 +92,7 @@ proc clock_parent_net {net} {
   }
   return ""
 }
-set early_levels 3
+set early_levels [flow_env CTS_STATUS_EARLY_LEVELS 3]
 set status_registers {}
 set left_nets {}
 set ancestors {}

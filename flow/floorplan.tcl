@@ -57,7 +57,11 @@ lassign [macro_size [lindex $spectrum_macros 0 0]] spectrum_width spectrum_heigh
 
 # Core size: the larger of what the area needs at the target utilization
 # (with the keep-out on top) and what the macro arrangement needs.
-set target_utilization 0.52
+set arrangement [flow_env FLOORPLAN_ARRANGEMENT standard]
+if {$arrangement ni {standard compact}} {
+  flow_fail "unknown macro arrangement $arrangement"
+}
+set target_utilization [expr {$arrangement eq "compact" ? 0.71 : 0.52}]
 set channel 120.0
 set spine 200.0
 set pair_gap 3.78
@@ -94,6 +98,16 @@ set needed_area [expr {($start_cell_area + $macro_area) / $target_utilization + 
 set area_side [expr {sqrt($needed_area)}]
 set layout_side [expr {max($west_band_least + $array_width + $east_band_least, \
   $array_height + $skew_height + $lane_band_least + $spectrum_height + $fitter_band_least)}]
+
+# The compact part lines the skew tables and the spectrum store up along the
+# south edge under the array, so its height needs one macro row and a logic
+# strip. The west band is only a corridor for lane 0's pads.
+set compact_west_least 60.0
+set compact_strip_least 100.0
+if {$arrangement eq "compact"} {
+  set layout_side [expr {max($compact_west_least + $array_width + $east_band_least, \
+    $array_height + max($skew_height, $spectrum_height) + $compact_strip_least)}]
+}
 
 # core corner and side in steps of 30.24 um, the least common multiple of
 # the site (0.48), the row (3.78) and the track pitches (0.48, 0.42)
@@ -137,6 +151,9 @@ source flow/pads.tcl
 # is R0 on top and buffer 1 is MX below, so both pin edges face the channel.
 set spare_width [expr {$core_side - $array_width}]
 set east_band [expr {max($east_band_least, $spare_width / 2)}]
+if {$arrangement eq "compact"} {
+  set east_band $east_band_least
+}
 set west_band [expr {$spare_width - $east_band}]
 set array_west [expr {$core_origin + $west_band}]
 set array_south [expr {$core_right - $array_height}]
@@ -156,28 +173,32 @@ foreach entry $bank_macros {
   }
 }
 
-# Skew tables sit on the edge beside their lane's pads, at the end nearer
-# the broadcast root at the array's southwest corner: lane 0's beside its
-# timestamp pads on the west edge with its pins down, lane 1's beside its
-# column pads on the south edge with its pins up. The read (5.3 ns) and the
-# subtraction after it make the lane's longest path, and the gate logic
-# gathers towards the root.
-foreach entry $skew_macros {
-  lassign $entry inst lane
-  if {$lane == 0} {
-    set y [expr {[pad_centre pad_ev0_ts_* y] - $skew_height / 2}]
-    place_flow_macro $inst $core_origin $y R0
-  } else {
-    set x [expr {[pad_centre pad_ev1_col_* x] - $skew_width / 2}]
-    place_flow_macro $inst [expr {max($core_origin, $x)}] $core_origin MX
+if {$arrangement eq "compact"} {
+  source flow/floorplan_compact.tcl
+} else {
+  # Skew tables sit on the edge beside their lane's pads, at the end nearer
+  # the broadcast root at the array's southwest corner: lane 0's beside its
+  # timestamp pads on the west edge with its pins down, lane 1's beside its
+  # column pads on the south edge with its pins up. The read (5.3 ns) and the
+  # subtraction after it make the lane's longest path, and the gate logic
+  # gathers towards the root.
+  foreach entry $skew_macros {
+    lassign $entry inst lane
+    if {$lane == 0} {
+      set y [expr {[pad_centre pad_ev0_ts_* y] - $skew_height / 2}]
+      place_flow_macro $inst $core_origin $y R0
+    } else {
+      set x [expr {[pad_centre pad_ev1_col_* x] - $skew_width / 2}]
+      place_flow_macro $inst [expr {max($core_origin, $x)}] $core_origin MX
+    }
   }
-}
 
-# The spectrum store sits south of the spine with its pins up to the fitter,
-# halfway between lane 1's skew table and the bank array.
-set spine_centre [expr {$array_west + $bank_width + $spine / 2}]
-set spectrum_y [expr {($core_origin + $skew_height + $array_south - $spectrum_height) / 2}]
-place_flow_macro [lindex $spectrum_macros 0 0] [expr {$spine_centre - $spectrum_width / 2}] $spectrum_y MX
+  # The spectrum store sits south of the spine with its pins up to the fitter,
+  # halfway between lane 1's skew table and the bank array.
+  set spine_centre [expr {$array_west + $bank_width + $spine / 2}]
+  set spectrum_y [expr {($core_origin + $skew_height + $array_south - $spectrum_height) / 2}]
+  place_flow_macro [lindex $spectrum_macros 0 0] [expr {$spine_centre - $spectrum_width / 2}] $spectrum_y MX
+}
 
 # Halos keep cells off the macro edges, and the rows beneath macros go.
 set halo 10.0

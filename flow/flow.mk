@@ -234,7 +234,7 @@ $(BUILD)/views/sundial_chip_%.sdc: $(SDC_DIR)/%.sdc $(SDC_DIR)/func.sdc
 	awk '/^source .*func\.sdc/ {while ((getline line < "$(SDC_DIR)/func.sdc") > 0) print line; next} {print}' $< > $@
 
 $(BUILD)/place/check_floorplan.txt: $(BUILD)/place/sundial_chip.def $(BUILD)/grid/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
-	python3 scripts/check_floorplan.py --def $< --start-def $(BUILD)/grid/sundial_chip.def --report $@.new
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) --def $< --start-def $(BUILD)/grid/sundial_chip.def --report $@.new
 	mv $@.new $@
 
 # Every fault planted in the case must be reported, and the check must fail.
@@ -269,12 +269,34 @@ $(DOC_DIR)/layout_placed.png: $(BUILD)/place/sundial_chip.def flow/picture.tcl f
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > $(BUILD)/place/picture.log 2>&1 || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
 
+# Signals through each bank channel's mouths on the placement, against the
+# tracks that the global router gives a mouth
+METAL3_ADJUSTMENT := $(or $(patsubst ROUTE_METAL3_ADJUSTMENT=%,%,$(filter ROUTE_METAL3_ADJUSTMENT=%,$(LAYOUT_SETTINGS))),0.5)
+
+$(BUILD)/place/channels.txt: $(BUILD)/place/sundial_chip.def scripts/channel_report.py
+	python3 -B scripts/channel_report.py --def $< --metal3-adjustment $(METAL3_ADJUSTMENT) \
+	  --lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --report $@
+
+# Congestion map of the global route of the layout that enters routing
+CONGESTION_DIR := $(BUILD)/congestion
+CONGESTION_LEFS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+
+$(DOC_DIR)/congestion.png: $(ROUTE_FROM)/sundial_chip.def flow/congestion_map.tcl scripts/congestion_map.py $(LAYOUT_SETUP)
+	mkdir -p $(CONGESTION_DIR)
+	rm -f $(CONGESTION_DIR)/heatmap.csv
+	$(LAYOUT_SETTINGS) DESIGN_DEF=$< MODE_SDC=$(LAYOUT_SDC) PNR_SETTINGS= HEATMAP_DIR=$(CONGESTION_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -threads 4 flow/congestion_map.tcl > $(CONGESTION_DIR)/congestion_map.log 2>&1 \
+	  || { tail -n 20 $(CONGESTION_DIR)/congestion_map.log; exit 1; }
+	grep "GRT-9038\|GRT-0018" $(CONGESTION_DIR)/congestion_map.log | tail -n 2
+	python3 -B scripts/congestion_map.py --heatmap $(CONGESTION_DIR)/heatmap.csv --def $< $(addprefix --lef ,$(CONGESTION_LEFS)) \
+	  --core-margin 362.88 --out $@
+
 $(DOC_DIR)/layout.png: $(RELEASE_DIR)/sundial_chip.def flow/picture.tcl flow/views_read.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > $(RELEASE_DIR)/picture.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/picture.log; exit 1; }
 
 .PHONY: floorplan scan grid place spares cts route eco gds views clock-report route-clock-report check-floorplan
-.PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture
+.PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture congestion-picture channel-report
 floorplan: $(BUILD)/floorplan/sundial_chip.def
 scan: $(BUILD)/scan/sundial_chip.def
 grid: $(BUILD)/grid/sundial_chip.def
@@ -289,6 +311,8 @@ clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/cts/clock_$(corner).txt
 route-clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/route/clock_$(corner).txt)
 check-floorplan: $(BUILD)/place/check_floorplan.txt
 layout-picture: $(DOC_DIR)/layout_placed.png $(DOC_DIR)/layout.png
+congestion-picture: $(DOC_DIR)/congestion.png
+channel-report: $(BUILD)/place/channels.txt
 
 # Worst setup path of each timing class at the slow corner: after the tree
 # on estimated wires, and on the released layout with sign-off's parasitics.
@@ -306,6 +330,14 @@ $(BUILD)/path_classes/final.txt: $(RELEASE_DIR)/sundial_chip.def $(CLASS_SIGNOFF
 	  $(OPENROAD) -exit -no_init -threads 4 scripts/path_classes.tcl > $(@D)/final.log 2>&1 || { tail -n 20 $(@D)/final.log; exit 1; }
 	mv $@.new $@
 
-.PHONY: path-classes path-classes-cts
+# the same on the placement with ideal clocks, to judge a floorplan
+$(BUILD)/path_classes/place.txt: $(BUILD)/place/sundial_chip.def scripts/path_classes.tcl $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	PNR_SETTINGS=$(PNR_SETTINGS) CLASS_IDEAL=1 CLASS_DEF=$< CLASS_SDC=$(LAYOUT_SDC) CLASS_REPORT=$@.new \
+	  $(PNR) -exit -no_init -threads 4 scripts/path_classes.tcl > $(@D)/place.log 2>&1 || { tail -n 20 $(@D)/place.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: path-classes path-classes-cts path-classes-place
+path-classes-place: $(BUILD)/path_classes/place.txt
 path-classes-cts: $(BUILD)/path_classes/cts.txt
 path-classes: $(BUILD)/path_classes/cts.txt $(BUILD)/path_classes/final.txt

@@ -57,8 +57,19 @@ spread_pads IO_SOUTH $south_pads $row_start $row_end
 # The northeast keep-out takes no signal wire, so east signal pads stay
 # south of it and north pads west of it. The last two east pads are supplies.
 set keepout_clearance 20.0
-spread_pads IO_EAST [lrange $east_pads 0 end-2] $row_start [expr {$keepout_south - $keepout_clearance}]
-spread_pads IO_EAST [lrange $east_pads end-1 end] $keepout_south $row_end
+set east_signal_pads [lrange $east_pads 0 end-2]
+set east_signal_end [expr {$keepout_south - $keepout_clearance}]
+
+# On a small die the east pads do not fit south of the keep-out, so they
+# close up to 4 um gaps and the top ones reach the core through the gap
+# between the pad ring and the core, south of the keep-out.
+set east_least_gap 4.0
+set east_signal_least [expr {$row_start + [llength $east_signal_pads] * ($pad_width + $east_least_gap) + $east_least_gap}]
+if {$east_signal_end < $east_signal_least} {
+  set east_signal_end $east_signal_least
+}
+spread_pads IO_EAST $east_signal_pads $row_start $east_signal_end
+spread_pads IO_EAST [lrange $east_pads end-1 end] [expr {max($keepout_south, $east_signal_end)}] $row_end
 spread_pads IO_NORTH $north_pads $row_start [expr {$keepout_west - $keepout_clearance}]
 
 place_corners sg13g2_Corner

@@ -19,7 +19,7 @@ note_area place_start
 # Routing capacity as the router will see it, so that the placer spreads
 # where the estimate is crowded. Metal2 carries most pin access.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 [flow_env ROUTE_METAL3_ADJUSTMENT 0.5]
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_placement -timing_driven -density [flow_env PLACE_DENSITY 0.6]

@@ -11,8 +11,11 @@ set_propagated_clock [all_clocks]
 
 # Metal2 carries most of the pin access, so the global router leaves it a
 # third of its tracks free. Metal5 shares the macros' area with their straps.
+# Half of Metal3 is held back to speed up detailed routing where there is
+# room; the compact part's bank channels need more of it
+# (ROUTE_METAL3_ADJUSTMENT).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 [flow_env ROUTE_METAL3_ADJUSTMENT 0.5]
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Global route: no overflow is accepted.

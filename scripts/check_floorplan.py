@@ -170,10 +170,10 @@ def utilization_of(layout, masters, core):
 
 # The core is sized for the netlist that enters placement, scan flops
 # included. What the clock tree and the repairs add later is only reported.
-def check_utilization(report, start, layout, masters, core):
+def check_utilization(report, start, layout, masters, core, target):
     utilization, cell_area, macro_area, core_area = utilization_of(start, masters, core)
-    report.check("utilization at the start", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of the core less the keep-out (target {TARGET_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}); "
+    report.check("utilization at the start", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of the core less the keep-out (target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}); "
                  f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     utilization, cell_area, _, _ = utilization_of(layout, masters, core)
     report.note(f"utilization of this layout {utilization:.1f}%, cells {cell_area:.0f} um2")
@@ -207,7 +207,7 @@ def check_keepout(report, layout, masters, keepout):
                  f"{len(crossing)} signal nets wired in the keep-out" + (f", such as {crossing[0]}" if crossing else ""))
 
 
-def check_pads(report, layout, masters, rtl_path, keepout):
+def check_pads(report, layout, masters, rtl_path, keepout, east_reach):
     die = layout["die"]
     expected = rtl_pad_sides(rtl_path)
     placed = defaultdict(list)
@@ -244,8 +244,11 @@ def check_pads(report, layout, masters, rtl_path, keepout):
                 if gap < 1.0 - 1e-3:
                     report.check(f"pad filler {left} {right}", False, f"supply pad abuts a pad ({gap:.2f} um apart)")
 
-    east_signal = [name for _, name, box in placed["east"] if not re.match(r"pad_(io)?v(dd|ss)_", name) and box[3] > keepout[1]]
-    report.check("east signal pads south of the keep-out", not east_signal, f"{len(east_signal)} east signal pads reach past it {east_signal[:3]}")
+    # A small die lets the top east signal pads reach a little past the
+    # keep-out's south edge; their wires must still stay out of it.
+    east_signal = [name for _, name, box in placed["east"] if not re.match(r"pad_(io)?v(dd|ss)_", name) and box[3] > keepout[1] + east_reach]
+    where = "south of the keep-out" if east_reach == 0 else f"within {east_reach:.0f} um of the keep-out's south edge"
+    report.check(f"east signal pads {where}", not east_signal, f"{len(east_signal)} east signal pads reach past it {east_signal[:3]}")
     north = [name for _, name, box in placed["north"] if box[2] > keepout[0]]
     report.check("north pads west of the keep-out", not north, f"{len(north)} north pads reach past it {north[:3]}")
 
@@ -395,6 +398,10 @@ def main():
     parser.add_argument("--rtl", default="rtl/sundial_chip.sv")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--report")
+    parser.add_argument("--target-utilization", type=float, default=TARGET_UTILIZATION,
+                        help="starting utilization of the part's floorplan, in percent")
+    parser.add_argument("--east-pad-reach", type=float, default=0.0,
+                        help="how far, in um, east signal pads may reach past the keep-out's south edge")
     args = parser.parse_args()
 
     masters = read_masters(lef_files())
@@ -413,9 +420,9 @@ def main():
     keepout = (core[2] - KEEPOUT_SIDE, core[3] - KEEPOUT_SIDE, core[2], core[3])
     report.note(f"core {core[0]:.2f} {core[1]:.2f} {core[2]:.2f} {core[3]:.2f} um, keep-out from {keepout[0]:.2f} {keepout[1]:.2f}")
 
-    check_utilization(report, start, layout, masters, core)
+    check_utilization(report, start, layout, masters, core, args.target_utilization)
     check_keepout(report, layout, masters, keepout)
-    check_pads(report, layout, masters, args.rtl, keepout)
+    check_pads(report, layout, masters, args.rtl, keepout, args.east_pad_reach)
     check_macros(report, layout, masters, core)
     check_layers(report, layout, args.flow)
     check_chains(report, layout, masters)

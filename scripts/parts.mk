@@ -1,6 +1,7 @@
 # The 111 MHz grade against the 100 MHz part, which share the package and
-# bond order: the pad lists and the LEF pins must be equal. Both parts'
-# views must be built (make views, make GRADE=111 views).
+# bond order: the pad lists and the LEF pins must be equal. The check
+# builds both parts' views first (the 100 MHz part's with revision 2's metal
+# fix on the base), so that it runs alone in a fresh clone.
 
 PARTS_PADS := doc/pads.rst doc/grade111/pads.rst
 PARTS_LEFS := build/views/sundial_chip.lef build/g111/views/sundial_chip.lef
@@ -8,10 +9,13 @@ PARTS_FAULT_DIR := build/faults/parts
 
 .PHONY: check-parts check-parts-fault
 check-parts: scripts/compare_parts.py
+	$(MAKE) --no-print-directory PART= GRADE= views
+	$(MAKE) --no-print-directory PART=111 views
 	python3 -B scripts/compare_parts.py --pads $(PARTS_PADS) --lef $(PARTS_LEFS)
 
 # status[3] moved one pad up in a copy of the grade's LEF must fail on that pin.
 check-parts-fault: scripts/compare_parts.py tests/cases/views_pin_moved.sed
+	$(MAKE) --no-print-directory PART=111 views
 	mkdir -p $(PARTS_FAULT_DIR)
 	sed -f tests/cases/views_pin_moved.sed $(word 2,$(PARTS_LEFS)) > $(PARTS_FAULT_DIR)/moved.lef
 	! cmp -s $(word 2,$(PARTS_LEFS)) $(PARTS_FAULT_DIR)/moved.lef

@@ -32,9 +32,14 @@ if {[catch {
   exit 1
 }
 read_def $::env(CLASS_DEF)
-set ::clock_tree_built 1
+# A placement has no tree yet, so it is judged with ideal clocks
+# (CLASS_IDEAL=1), as the placement's own report is.
+set ideal [expr {[info exists ::env(CLASS_IDEAL)] && $::env(CLASS_IDEAL) eq "1"}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(CLASS_SDC)
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
 # on-chip variation with the common part of the launch and capture clock
 # paths credited back
 if {[info commands sta::set_analysis_type_cmd] ne ""} {
@@ -71,7 +76,7 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
 set period [get_property [get_clocks clk] period]
 set lines {}
 set failures 0
-lappend lines [format "corner %s, parasitics %s, clk period %.2f ns" $corner $parasitics $period]
+lappend lines [format "corner %s, parasitics %s, clk period %.2f ns%s" $corner $parasitics $period [expr {$ideal ? ", clocks ideal" : ""}]]
 
 proc pins_of {pattern} {
   set pins [get_pins -quiet -hierarchical $pattern]
