@@ -204,11 +204,15 @@ if {[llength $signoff_dirs] != 1 || ![file readable [lindex $signoff_dirs 0]/sta
 }
 set ports [lmap port [get_ports *] {get_full_name $port}]
 set signoff {}
+set listed {}
 set facts [open [lindex $signoff_dirs 0]/sta.tsv]
 while {[gets $facts line] >= 0} {
   set fields [split $line \t]
   if {[lindex $fields 0] ne "slack"} continue
   lassign $fields -> side role is_port slack endpoint startpoint
+  if {![dict exists $listed $endpoint $side] || $slack < [lindex [dict get $listed $endpoint $side] 0]} {
+    dict set listed $endpoint $side [list $slack $startpoint]
+  }
   foreach port [list $endpoint $startpoint] {
     if {$port ni $ports} continue
     if {![dict exists $signoff $port $side] || $slack < [dict get $signoff $port $side]} {
@@ -222,6 +226,18 @@ if {[dict size $signoff] == 0} {
   exit 1
 }
 
+# Each port's worst path in the session that wrote the model, with its endpoint
+set flat {}
+if {[catch {open $view_dir/ports_$corner.tsv} paths_file]} {
+  puts "FAIL views $corner: $paths_file"
+  exit 1
+}
+while {[gets $paths_file line] >= 0} {
+  lassign [split $line \t] port side slack endpoint
+  dict set flat $port $side [list $slack $endpoint]
+}
+close $paths_file
+
 # port paths through the model
 set compared 0
 lappend lines [format "%-12s %9s %9s %7s %9s %9s %7s" port setup_so setup_vw delta hold_so hold_vw delta]
@@ -234,6 +250,7 @@ foreach port [lsort $ports] {
   }
   set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
   set row [format "%-12s" $port]
+  set notes {}
   foreach side {max min} {
     set paths [find_timing_paths $direction [get_ports $port] -path_delay $side -group_path_count 1]
     set model ""
@@ -243,26 +260,60 @@ foreach port [lsort $ports] {
         set model $slack
       }
     }
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
     set reference [expr {[dict exists $signoff $port $side] ? [dict get $signoff $port $side] : ""}]
-    if {$model eq "" || $reference eq ""} {
+
+    # Sign-off lists only the worst path of each endpoint. Where the one at
+    # the end of the port's worst path starts elsewhere, sign-off's figure
+    # for the port comes from another endpoint and can only be higher. The
+    # model is then held to it for optimism alone, and for pessimism to the
+    # timing of the session that wrote it.
+    set hidden ""
+    if {$direction eq "-from" && $model ne "" && [dict exists $flat $port $side]} {
+      lassign [dict get $flat $port $side] own endpoint
+      if {[dict exists $listed $endpoint $side]} {
+        lassign [dict get $listed $endpoint $side] worse start
+        if {$start ne $port} {
+          set hidden $own
+          lappend notes [format "INFO %s %s: sign-off lists %s at %.3f ns from %s, the model reads %.3f ns and its layout %.3f ns" \
+            $port $check $endpoint $worse $start $model $own]
+        }
+      }
+    }
+
+    if {$model eq "" || ($reference eq "" && $hidden eq "")} {
       append row [format " %9s %9s %7s" [expr {$reference eq "" ? "-" : [format %.3f $reference]}] \
         [expr {$model eq "" ? "-" : [format %.3f $model]}] -]
       if {$reference ne ""} {
-        fail "$port [expr {$side eq "max" ? "setup" : "hold"}]: sign-off times it, the model does not"
+        fail "$port $check: sign-off times it, the model does not"
       }
       continue
     }
-    set delta [expr {$model - $reference}]
-    append row [format " %9.3f %9.3f %+7.3f" $reference $model $delta]
     incr compared
-    if {$delta > $tolerance || -$delta > $pessimism} {
-      fail [format "%s %s slack %.3f ns through the views, %.3f ns at sign-off" $port \
-        [expr {$side eq "max" ? "setup" : "hold"}] $model $reference]
+    if {$hidden eq ""} {
+      set delta [expr {$model - $reference}]
+      append row [format " %9.3f %9.3f %+7.3f" $reference $model $delta]
+      if {$delta > $tolerance || -$delta > $pessimism} {
+        fail [format "%s %s slack %.3f ns through the views, %.3f ns at sign-off" $port $check $model $reference]
+      }
+      continue
+    }
+    set delta [expr {$model - $hidden}]
+    if {$reference eq ""} {
+      append row [format " %9s %9.3f %+6.3f*" - $model $delta]
+    } else {
+      append row [format " %9.3f %9.3f %+6.3f*" $reference $model $delta]
+    }
+    if {$reference ne "" && $model - $reference > $tolerance} {
+      fail [format "%s %s slack %.3f ns through the views, %.3f ns at sign-off" $port $check $model $reference]
+    }
+    if {-$delta > $pessimism} {
+      fail [format "%s %s slack %.3f ns through the views, %.3f ns in the layout it was written from" $port $check $model $hidden]
     }
   }
-  lappend lines $row
+  lappend lines $row {*}$notes
 }
-lappend lines "INFO $compared port slacks compared with sign-off, at most $tolerance ns better or $pessimism ns worse"
+lappend lines "INFO $compared port slacks compared with sign-off, at most $tolerance ns better or $pessimism ns worse (* against the layout's own timing)"
 
 # result
 set status [expr {[llength $failures] ? "FAIL" : "PASS"}]

@@ -13,7 +13,7 @@ VIEW_PESSIMISM_TOLERANCE ?= 0.5
 VIEW_UNBUDGETED_PORTS ?= rst_n trst_n
 
 VIEW_CHECK_INPUTS := $(BUILD)/views/sundial_chip.lef $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc \
-                     $(foreach corner,$(VIEW_CHECK_CORNERS),$(BUILD)/views/sundial_chip_$(corner).lib) $(VIEW_CHECK_DEF)
+                     $(foreach corner,$(VIEW_CHECK_CORNERS),$(BUILD)/views/sundial_chip_$(corner).lib $(BUILD)/views/ports_$(corner).tsv) $(VIEW_CHECK_DEF)
 
 # The check reads the views as they stand and never rebuilds them. Their
 # checksums change only with the views, so that only then it runs again.
@@ -41,7 +41,7 @@ VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
 
 check-views-faults: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc tests/cases/views_pin_moved.sed
 	mkdir -p $(VIEW_FAULT_DIR)
-	cp $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc $(BUILD)/views/sundial_chip_slow.lib $(VIEW_FAULT_DIR)/
+	cp $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc $(BUILD)/views/sundial_chip_slow.lib $(BUILD)/views/ports_slow.tsv $(VIEW_FAULT_DIR)/
 	sed -f tests/cases/views_pin_moved.sed $(BUILD)/views/sundial_chip.lef > $(VIEW_FAULT_DIR)/sundial_chip.lef
 	! $(call run_view_check,slow,$(VIEW_FAULT_DIR),$(VIEW_CHECK_DEF),$(VIEW_FAULT_DIR)/views_slow.txt)
 	grep "^FAIL pin status\[3\] at (2975.000 1548.000) lies on IO_BOND_pad_spi_sclk" $(VIEW_FAULT_DIR)/views_slow.txt
