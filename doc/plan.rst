@@ -679,21 +679,21 @@ The pad ring, core ring and spacing take 362.88 um a side, so a die of
 grid (die 2,783 um, 7.745 mm2). Over that core less the keep-out, the
 netlist that enters placement and the macros come to 70.4%:
 
-===========================================  ============  ============
-item                                         compact       100 MHz part
-===========================================  ============  ============
-core side                                    2,056.32 um   2,388.96 um
-core less the 350 x 350 um keep-out          4,105,952 um2 5,584,630 um2
-cells after synthesis                        557,389 um2   same
-scan flops swapped in                        93,086 um2    same
-cells entering placement                     650,475 um2   same
-macros                                       2,240,442 um2 same
-utilization entering placement               70.4%         51.7%
-macro halos (10 um), about                   200,000 um2   same
-free for cells, less halos                   1.67 mm2      3.14 mm2
-cells after the tree and repairs (+13%)      about 735,000 um2
-cell density over the free area, routed      about 44%     about 23%
-===========================================  ============  ============
+=============================================  ==============  ==============
+item                                           compact         100 MHz part
+=============================================  ==============  ==============
+core side                                      2,056.32 um     2,388.96 um
+core less the 350 x 350 um keep-out            4,105,952 um2   5,584,630 um2
+cells after synthesis                          557,389 um2     same
+scan flops swapped in                          93,086 um2      same
+cells entering placement                       650,475 um2     same
+macros                                         2,240,442 um2   same
+utilization entering placement                 70.4%           51.7%
+macro halos (10 um), about                     200,000 um2     same
+free for cells, less halos                     1.67 mm2        3.14 mm2
+cells after the tree and repairs (+13%)        735,000 um2     735,000 um2
+cell density over the free area, routed        about 44%       about 23%
+=============================================  ==============  ==============
 
 The sum behind the core side is the floorplan script's own: at a target of
 71% over the core less the keep-out the area needs 2,048.0 um, and the macro
@@ -752,14 +752,64 @@ Metal5 tracks; with the router's capacity adjustments (0.5 on Metal3, 0.15 on
 Metal5) 143 and 242, or 385 a mouth. Along the channel, Metal2 and Metal4
 give 1,428 vertical tracks each over the 685.5 um of a bank's pin edge.
 
+Where the units sit
+~~~~~~~~~~~~~~~~~~~
+
+Placement puts each unit where its connections pull it. On the compact part
+the two largest logic units go where there is room next to the banks and
+the strip:
+
+====================  ===============  ==========================================
+unit                  named cells      place on the signed-off layout
+====================  ===============  ==========================================
+register file         138,000 um2      the strip under the east column, with the
+                                       frame settings spread towards the spine
+fitter (four lanes)   115,000 um2      the east band beside the east column's
+                                       mouths, lane 0 in the spine
+bank logic            28,400 um2 each  its channel, spilling onto the spine and
+                                       the east band
+tracker               12,100 um2       the southwest, by lane 0's table and the
+                                       broadcast root
+gate units            8,200 um2 each   beside their lanes' tables
+SPI, TAP, status      under 6,000 um2  the east band, the status registers beside
+                                       their pads
+====================  ===============  ==========================================
+
+The areas count only the cells that keep their unit's name (registers and
+the cells that synthesis names after them). The fitter's lanes take data
+from the banks' channels and write the spectrum store, and the store sits
+between the spine's mouth and the east band, so its writes come from the
+east band and the spine alike. No placement region holds a unit: the
+layout routes and meets timing without one (runs/compact_1.rst), and a
+region is the next step if a mouth goes over its budget.
+
 The macro grid takes Metal5 straps of 2 um at 2 um spacing every 110 um over
 the banks and every 80 um over the tables, which is 3.6% and 5% of Metal5 over
 those strips. The rest of Metal5 over the macros carries signals.
 
-Signals that leave each channel, counted on the first placement of the
-arrangement (runs/compact_1.rst), stand against the 770 tracks of both mouths
-of a channel. The count is the figure to watch: nets of other units that the
-placer puts into a channel must leave it too.
+Traffic does not split evenly between the two mouths, so each mouth is
+budgeted on its own, with the channel's real height (117.4 um for the lower
+pair row and 121.2 um for the upper, on the row grid). ``make PART=compact
+channel-report`` counts, on a placement, the signals that leave each channel
+by the mouth they head for. Nets of other units that the placer puts into a
+channel must leave it too, and on the first placement the register file's
+frame settings and two fitter lanes did so in bank 1's channel, whose east
+mouth then carried 345 signals against 377 tracks (91%) and where global
+routing overflowed. The router holds back half of Metal3 on the 100 MHz part
+to speed up detailed routing. The compact part gives it 0.3 of Metal3
+instead, which makes 433 tracks a mouth of the lower row:
+
+=========  =========  ==========  ==========  ===============
+channel    height     west mouth  east mouth  fullest mouth
+=========  =========  ==========  ==========  ===============
+bank 0     117.4 um   37          163         38% of 433
+bank 1     117.4 um   260         335         77% of 433
+bank 2     121.2 um   0           151         34% of 447
+bank 3     121.2 um   173         175         39% of 447
+=========  =========  ==========  ==========  ===============
+
+The counts come from the placement of the signed-off layout
+(runs/compact_1.rst, run 6).
 
 Pad ring
 ~~~~~~~~
@@ -792,9 +842,10 @@ Grid
 The grid is the 100 MHz part's over the smaller core: a TopMetal1 and
 TopMetal2 ring joined to the five VDD and five VSS pads, straps of 2.2 um every
 75.6 um on both top metals (27 a direction instead of 31), Metal1 rails, and
-Metal5 straps over the macros. With nearly the same power and a shorter path
-from the pads to the middle of the core, the drop should stay under the 100
-MHz part's (0.88% VDD), against the specification's 1.6%.
+Metal5 straps over the macros. The drop of such a mesh follows the total
+current more than the core's size, and the current is nearly the same, so
+about the 100 MHz part's drop (0.88% on VDD) is expected, against the
+specification's 1.6%.
 
 Spare cells
 ~~~~~~~~~~~
@@ -802,3 +853,46 @@ Spare cells
 The spare groups and the revision ties are placed by the same step as on the
 100 MHz part (Spare cells), on the compact placement, and the spare report
 holds them to the same bounds.
+
+Clock tree and the status path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The status outputs keep the 100 MHz part's budget of 2.35 ns of insertion
+delay (I/O budgets). The fitter lanes' gates sit in the east band up to 2 mm
+from the clock entry, and the first tree of the compact part put the capture
+flops at 2.751 ns and the status registers, clocked three buffers above
+their leaves, at 2.442 ns. Two settings of the compact part bring them
+inside the budget. The status registers' buffer hangs four buffers above
+their leaves (``CTS_STATUS_EARLY_LEVELS``), and each status register is
+placed just inside the core level with its pad (``PLACE_STATUS_AT_PADS``),
+since the placer had left them up to 570 um south of their pads. The tree
+step then gives 2.077 ns for the status registers and 2.514 ns for the
+capture flops, 0.437 ns apart, inside the step's 0.45 ns and sign-off's
+0.5 ns window.
+
+Flow settings of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================  ==========  =========  ================================
+setting                      100 MHz     compact    why
+===========================  ==========  =========  ================================
+``CORE_SIDE_UM``             from area   2,056.32   the largest core on the grid
+                                                    under a 2,800 um die
+``FLOORPLAN_ARRANGEMENT``    standard    compact    the south row of tables and the
+                                                    spectrum store
+``ROUTE_METAL3_ADJUSTMENT``  0.5         0.3        tracks for the bank channels'
+                                                    mouths
+``CTS_SETUP_MARGIN``         0.3 ns      0.6 ns     global routing read the register
+                                                    file's read path 0.5 ns slower
+                                                    than the tree step
+``CTS_STATUS_EARLY_LEVELS``  3           4          the status budget on a deeper tree
+``PLACE_STATUS_AT_PADS``     no          yes        the status registers by their pads
+===========================  ==========  =========  ================================
+
+The floorplan check holds the compact part to a starting utilization of
+70% +- 1 and lets its east signal pads reach up to 100 um past the
+keep-out's south edge. The requirements ask for 52% at the start, which the
+die limit rules out on this part (at 52% the die would be 3,109 um), so the
+item stands in signoff/pending. The core has no headroom: the next core step
+would make a 2,813 um die, so the netlist that enters placement can grow by
+only about 3.7% at 71% before the floorplan stops.

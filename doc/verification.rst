@@ -492,6 +492,73 @@ Not covered
   enables a lane in that cycle, and a table write taken one cycle before
   ``rst_n`` falls (review rows R38 to R40).
 
+Coverage of the 111 MHz grade
+-----------------------------
+
+The 111 MHz grade runs the same twelve runs on the same RTL, with
+``+period_ns=9`` taken from ``design_111.json``. The SPI and TAP hosts keep
+their 40.1 ns and 50.3 ns clocks, so every host transfer lasts about 11% more
+core cycles than at 10 ns. The figures come from
+``signoff run signoff/sundial_chip.toml --only coverage`` and the same run of
+``signoff/sundial_chip_111.toml``.
+
+=======  ===========================  =========================
+part     lines                        branches
+=======  ===========================  =========================
+100 MHz  99.65% (1,145 of 1,149)      98.73% (544 of 551)
+111 MHz  99.65% (1,145 of 1,149)      98.55% (543 of 551)
+=======  ===========================  =========================
+
+Both parts leave the same four lines and the same seven branches unreached.
+The 111 MHz grade misses one branch more, and no branch is reached at 111 MHz
+alone.
+
+====================  ====  ==============================  ==========================================
+file                  line  condition                       why
+====================  ====  ==============================  ==========================================
+``rtl/sd_fitter.sv``  124   ``else`` of ``write_free``, a   No spectrum read of the ``frames`` run
+                            spectrum word held because the  lands on an edge where the fitter writes.
+                            store is not ready              At 10 ns its first read lands on the
+                                                            fourth write of a group and holds that
+                                                            word (column 197) for one edge.
+====================  ====  ==============================  ==========================================
+
+The fitter has four lanes, one a bank, and each reads the 16 words of a
+column back to back. The four words of a column are therefore ready on the
+same edge, and the writer passes them to the store on four consecutive edges.
+During a drain ``spectrum_write`` is high on edges 0 to 3 of every 16, counted
+from the first write, and a drain takes 1,012 edges at both periods. The store
+has one port, which a host read takes first (``write_ready`` is
+``~read & ~shut``), so the branch is reached only when ``spectrum_read`` falls
+on one of those four edges.
+
+The ``frames`` run is the only one that reads the spectrum during a drain. It
+aims each read at the column that the fitter is writing, not at a write edge.
+Every read of one column gives two store reads, because the SPI target fetches
+the next column's first part ahead. They are requested at the 24th and the 80th
+rising SCLK edge of the frame, 2.25 us apart. The first frame starts four cycles after
+the testbench sees the swap, plus a random delay of under one SCLK period
+(0 to 4 core cycles). Its first store read therefore follows the swap by about
+1 us of SCLK, while the first write follows it by a fixed number of core
+cycles. The store reads with the sign-off seed fell on these drain edges.
+
+=====  ===============================  ==================================
+clock  store reads (drain edge)         writes held
+=====  ===============================  ==================================
+10 ns  83, 308, 471, 696, 859           1 (edge 83, group at 80 to 83)
+9 ns   94, 343, 525, 775, 956           0 (next group at 96 to 99)
+=====  ===============================  ==================================
+
+Over seeds 1 to 8 the first store read fell on drain edges 81 to 84 at 10 ns,
+inside the group at 80 to 83 in seven runs, and on edges 92 to 95 at 9 ns,
+just ahead of the group at 96. A
+write was held in 7 of the 8 ``frames`` runs at 10 ns and in 2 of 8 at 9 ns,
+where only the later frames reached a group. The missing branch is a matter
+of phase between the SPI host and the fitter's 16-cycle rhythm. Nothing in
+the RTL changes with the period. The seed sweep and the drain edges were
+counted with a monitor bound into ``sd_spectrum_store`` in a copy of the
+bench outside the repository. Sign-off runs seed 1 alone.
+
 Mutants
 -------
 

@@ -93,6 +93,25 @@ repair_design
 note_area place_electrical
 repair_timing -setup
 note_area place_setup
+
+# On the compact part the placer left the status registers up to 570 um
+# south of their pads, and the status outputs have the least margin of any
+# port path, so PLACE_STATUS_AT_PADS puts each register just inside the core
+# level with its pad.
+if {[flow_env PLACE_STATUS_AT_PADS 0]} {
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![regexp {u_status[./]status_q\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+      continue
+    }
+    set pad [$block findInst pad_status_$bit]
+    set pad_box [$pad getBBox]
+    set x [expr {[$core xMax] - [dbu 30.0]}]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    $inst setLocation $x $y
+    puts [format "PLACE %s at %.1f %.1f um, beside pad_status_%s" [$inst getName] [microns $x] [microns $y] $bit]
+  }
+}
 connect_supplies
 detailed_placement
 check_placement

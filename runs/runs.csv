@@ -49,3 +49,9 @@ release_3,release run,0.316,0,0.074,0,0,741940,53.5,runs/eco_2.rst
 grade111_1,sign-off of the 111 MHz grade (9.0 ns),0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst
 signoff_11,sign-off of the 111 MHz grade (fresh clone of 626350b),0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst
 release_4,release run of the 111 MHz grade,0.274,0,0.067,0,0,745472,53.5,runs/grade111_1.rst
+compact_1,placement (compact arrangement),1.499,0,-0.350,104,,688030,71.3,runs/compact_1.rst
+compact_2,placement (placed for routability),1.464,0,-0.373,805,,687736,71.3,runs/compact_1.rst
+compact_3,tree (Metal3 at 0.3; status clock over budget),0.169,0,0.100,13,,743681,72.7,runs/compact_1.rst
+compact_4,global route (setup under the route step's floor),-0.363,,0.055,0,,743273,72.7,runs/compact_1.rst
+compact_5,ECO (tree margin 0.6 ns),0.093,0,0.060,0,0,752261,72.9,runs/compact_1.rst
+compact_6,ECO (status registers at their pads),0.178,0,0.072,0,0,745016,72.7,runs/compact_1.rst

@@ -1,0 +1,114 @@
+Compact part 1: from the first placement to a routed layout
+===========================================================
+
+The compact part's floorplan (doc/plan.rst, The compact part) was placed as
+planned, with the 100 MHz part's flow, in ``build/compact`` (``make
+PART=compact place``). Each run below changed one cause that the run before
+showed, judged at placement, after the tree or at global route. All runs
+used 8 threads.
+
+======  =====================================  ==========  ============  ===============================
+run     change                                 stage       setup, slow   result
+======  =====================================  ==========  ============  ===============================
+1       floorplan as planned                   placement   +1.499 ns     104 tracks over capacity on 100
+                                                           (ideal)       gcell edges, 63 of them in bank
+                                                                         1's channel
+2       1, placed for routability              placement   +1.464 ns     805 tracks on 734 edges, 293
+                                                                         edges short of tracks; dropped
+3       1, Metal3 at 0.3 for the router        tree        +0.169 ns     13 tracks at placement, none
+                                                                         short; status registers at
+                                                                         2.442 ns, over 2.35 ns
+4       3, status clock four levels up         global      -0.363 ns     stopped under the route step's
+                                               route                     floor of -0.3 ns
+5       4, tree repair at 0.6 ns               ECO         +0.093 ns     routed, 0 router markers; the
+                                                                         status outputs under +0.10 ns
+6       5, status registers at their pads      ECO         +0.178 ns     routed, 0 router markers, hold
+                                                                         +0.072 ns
+======  =====================================  ==========  ============  ===============================
+
+Run 6 is the compact part's layout, signed off as recorded in
+runs/signoff.csv (rows of ``sundial_chip_compact``).
+
+Bank 1's channel
+----------------
+
+The first placement put the register file's frame settings and two fitter
+lanes into and beside bank 1's channel, the lower one of the east column,
+whose east mouth faces the east band and whose west mouth faces the spine.
+``make PART=compact channel-report`` counts the signals that leave each
+channel by the mouth they head for, against the horizontal tracks of a
+mouth (Metal3 and Metal5 over the channel's height, less the router's
+adjustments)::
+
+  channel   height   cells   nets out   west mouth   east mouth   tracks a mouth   fullest mouth
+  bank1     117.4 um   1932       612         267          345           377           91%      (run 1)
+  bank1     117.4 um   1890       595         260          335           433           77%      (run 6)
+
+The other channels stay under 50%. The router holds back half of Metal3 to
+speed up detailed routing, which the 100 MHz part can afford. Placing for
+routability (run 2) spread the cells but moved more of the register file
+into the strip under the array, and the overflow grew eightfold. Giving the
+router 0.3 of Metal3 instead (``ROUTE_METAL3_ADJUSTMENT``, run 3) took the
+same placement's global route from 104 tracks to 2, and the placement that
+the setting then gave to 13. After the tree the route step's global route
+ends with 52 gcell edges over the adjusted capacity by one track each, all of
+them with free tracks, so nothing is short of real tracks, and detailed
+routing ended with no marker.
+
+Status clock and the status registers
+-------------------------------------
+
+The tree came out deeper than on the 100 MHz part, since the fitter lanes'
+gates sit in the east band up to 2 mm from the clock entry, and the tree
+step stopped on the status budget::
+
+  CLOCK status registers at 2.442 ns, capture flops at 2.751 ns, slow corner
+  FLOW-ERROR: status clock at 2.442 ns against the capture flops' 2.751 ns
+
+Hanging the status registers' buffer four buffers above their leaves
+instead of three (``CTS_STATUS_EARLY_LEVELS``) brought them to 2.319 ns,
+0.432 ns before the capture flops, inside the step's 0.45 ns. Routed, the
+status outputs then had +0.093 ns at the slow corner, because the placer
+had left the registers up to 570 um south of their pads. Run 6 puts each
+register just inside the core level with its pad
+(``PLACE_STATUS_AT_PADS``). The whole tree came out 0.24 ns shallower as
+well, which we did not trace further::
+
+  CLOCK status registers at 2.077 ns, capture flops at 2.514 ns, slow corner
+
+and the status outputs gained 0.085 ns.
+
+Global route setup
+------------------
+
+With the tree repaired to 0.3 ns, as on the 100 MHz part, global routing
+read the register file's read multiplexer 0.5 ns slower than the tree
+step's estimate, where small gates drive long wires across the spread
+register file::
+
+  1.06    8.81 ^ _31255_/Y (sg13g2_a22oi_1)      0.10 pF, 1.29 ns slew
+  1.82   10.63 v _31256_/Y (sg13g2_nand4_1)      0.09 pF, 1.68 ns slew
+         12.36 v u_core.u_regs.response_data[7]$_DFFE_PP0P_/D
+         -0.36   slack (VIOLATED)
+
+The tree step's setup repair at 0.6 ns, as on the 111 MHz grade
+(``CTS_SETUP_MARGIN``), gave +0.143 ns at global route in run 5 and
++0.053 ns in run 6, and the route step's repairs took it to +0.338 ns.
+
+=============================  ==========  ==========
+figure (slow corner)           run 5       run 6
+=============================  ==========  ==========
+tree step, setup               +0.295 ns   +0.389 ns
+global route, setup            +0.143 ns   +0.053 ns
+after the route step's repair  +0.206 ns   +0.338 ns
+ECO, func setup                +0.093 ns   +0.178 ns
+ECO, fast hold                 +0.060 ns   +0.072 ns
+cells after the ECO            752,261     745,016 um2
+=============================  ==========  ==========
+
+Not done here
+-------------
+
+No placement region or partial blockage was tried: runs 3 to 6 routed and
+timed without one. The fitter lanes stay in the east band and the frame
+settings in the strip, as placement left them.
