@@ -55,7 +55,8 @@ BASE_RTL_FILES := $(RTL_FILES)
 RELEASE_DIR := $(BUILD)/final
 # The compact part's layout settings: its core side and its own macro
 # arrangement (doc/plan.rst, The compact part).
-LAYOUT_SETTINGS := CORE_SIDE_UM=2056.32 FLOORPLAN_ARRANGEMENT=compact ROUTE_METAL3_ADJUSTMENT=0.3 CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_AT_PADS=1
+LAYOUT_SETTINGS := CORE_SIDE_UM=2056.32 FLOORPLAN_ARRANGEMENT=compact ROUTE_METAL3_ADJUSTMENT=0.3 CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_AT_PADS=1 \
+  FILL_DEVICE_PATTERN=checkerboard FILL_SEAL_CLEARANCE=1.0
 # The die limit sets the starting utilization at about 70%, and the top
 # east signal pads stand beside the keep-out's south edge.
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 70 --east-pad-reach 100

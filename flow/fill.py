@@ -1,6 +1,7 @@
 """Density fill on the device layers and every metal, inside the seal ring."""
 
 import argparse
+import os
 
 import klayout.db as db
 
@@ -19,7 +20,15 @@ ACTIV_FILL = (1, 22)
 ACTIV_SQUARES = [(0.5, 0.5), (5.5, 0.5), (0.5, 5.5)]
 ACTIV_SIDE = 4.0
 GATPOLY_FILL = (5, 22)
-GATPOLY_SQUARE = (5.6, 5.6, 9.4, 9.4)
+GATPOLY_SQUARES = [(5.6, 5.6, 9.4, 9.4)]
+
+# The compact part's core is full of cells, so only the ring between the
+# seal ring and the core takes fill, and the die's GatPoly reads 13.4% with
+# the tile above. Its tile puts two Activ squares of 3.8 um and two GatPoly
+# squares of 4 um in a checkerboard, each 1.1 um from the other layer in this
+# tile and the next, for 32% GatPoly and 29% Activ in the tile.
+CHECKERBOARD_ACTIV = [(0.6, 0.6, 4.4, 4.4), (5.6, 5.6, 9.4, 9.4)]
+CHECKERBOARD_GATPOLY = [(5.5, 0.5, 9.5, 4.5), (0.5, 5.5, 4.5, 9.5)]
 
 # Metal fill: drawn layer, fill layer, clearance to drawn metal, and
 # rectangles from the largest down as (width, height, spacing). The small
@@ -57,6 +66,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--in", dest="input", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--device-pattern", choices=["squares", "checkerboard"],
+                        default=os.environ.get("FILL_DEVICE_PATTERN", "squares"))
+    parser.add_argument("--seal-clearance", type=float, default=float(os.environ.get("FILL_SEAL_CLEARANCE", "0")),
+                        help="device fill kept this far inside the seal ring, um")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -85,12 +98,19 @@ def main():
     # devices
     outlines = db.Region([instance.bbox() for instance in placed])
     outlines.merge()
-    region = inside - outlines.sized(round(DEVICE_KEEP_OUT * unit))
+    device_inside = inside.sized(-round(args.seal_clearance * unit)) if args.seal_clearance > 0 else inside
+    region = device_inside - outlines.sized(round(DEVICE_KEEP_OUT * unit))
     tile = layout.create_cell("sundial_fill_device")
-    for x, y in ACTIV_SQUARES:
-        tile.shapes(layout.layer(*ACTIV_FILL)).insert(
-            db.DBox(x, y, x + ACTIV_SIDE, y + ACTIV_SIDE).to_itype(layout.dbu))
-    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.DBox(*GATPOLY_SQUARE).to_itype(layout.dbu))
+    if args.device_pattern == "checkerboard":
+        activ = CHECKERBOARD_ACTIV
+        gatpoly = CHECKERBOARD_GATPOLY
+    else:
+        activ = [(x, y, x + ACTIV_SIDE, y + ACTIV_SIDE) for x, y in ACTIV_SQUARES]
+        gatpoly = GATPOLY_SQUARES
+    for box in activ:
+        tile.shapes(layout.layer(*ACTIV_FILL)).insert(db.DBox(*box).to_itype(layout.dbu))
+    for box in gatpoly:
+        tile.shapes(layout.layer(*GATPOLY_FILL)).insert(db.DBox(*box).to_itype(layout.dbu))
     top.fill_region(region, tile.cell_index(), db.Box(0, 0, round(DEVICE_TILE * unit), round(DEVICE_TILE * unit)), None)
     print(f"FILL Activ and GatPoly: {count_tiles(top, tile)} tiles in {region.area() / unit ** 2 / 1e6:.3f} mm2")
 

@@ -184,7 +184,7 @@ KIT_KLAYOUT_RUN := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13
 # The stream step, for the base ($(BUILD)/eco to $(BUILD)/final) and for a metal
 # fix on it.
 define gds_rule
-$(2)/inputs.sha256: $(1)/sundial_chip.def $(1)/sundial_chip.v flow/gds.py flow/fill.py FORCE
+$(2)/inputs.sha256: $(1)/sundial_chip.def $(1)/sundial_chip.v flow/gds.py flow/fill.py $(BUILD)/layout_settings.txt FORCE
 	$$(input_sums)
 
 $(2)/sundial_chip.gds: $(2)/inputs.sha256
@@ -195,7 +195,7 @@ $(2)/sundial_chip.gds: $(2)/inputs.sha256
 	cd $$(@D) && $$(KIT_KLAYOUT_RUN) -r $$(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$$$side -rd height=$$$$side -rd input=unsealed.gds -rd output=sealed.gds > seal.log 2>&1 \
 	  || { rm -f sundial_chip.gds; tail -n 20 seal.log; exit 1; }
-	$$(PYTHON_EXE) flow/fill.py --in $$(@D)/sealed.gds --out $$(@D)/filled.gds > $$(@D)/fill.log 2>&1 \
+	$$(LAYOUT_SETTINGS) $$(PYTHON_EXE) flow/fill.py --in $$(@D)/sealed.gds --out $$(@D)/filled.gds > $$(@D)/fill.log 2>&1 \
 	  || { tail -n 20 $$(@D)/fill.log; exit 1; }
 	cp $(1)/sundial_chip.def $$(@D)/sundial_chip.def
 	cp $(1)/sundial_chip.v $$(@D)/sundial_chip.v
