@@ -57,6 +57,8 @@ RELEASE_DIR := $(BUILD)/final
 # arrangement (doc/plan.rst, The compact part).
 LAYOUT_SETTINGS := CORE_SIDE_UM=2056.32 FLOORPLAN_ARRANGEMENT=compact ROUTE_METAL3_ADJUSTMENT=0.3 CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_AT_PADS=1 \
   FILL_DEVICE_PATTERN=checkerboard FILL_SEAL_CLEARANCE=1.0
+# the compact part's GDS must equal its record
+PART_RECORD := runs/compact_1.sha256
 # The die limit sets the starting utilization at about 70%, and the top
 # east signal pads stand beside the keep-out's south edge.
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 70 --east-pad-reach 100
@@ -153,7 +155,8 @@ signoff-compact:
 compact:
 	$(MAKE) --no-print-directory PART=compact views
 
-# A part's GDS against its recorded checksum (the grade's, PART_RECORD).
+# A part's GDS against its recorded checksum (PART_RECORD of the grade and of
+# the compact part).
 .PHONY: check-part-record
 check-part-record: $(RELEASE_DIR)/sundial_chip.gds $(PART_RECORD)
 	@test -n "$(PART_RECORD)" || { echo "FAIL this part has no recorded GDS checksum"; exit 1; }
