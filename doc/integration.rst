@@ -203,3 +203,67 @@ part number it is given: each grade has its own scan patterns, because the
 chains are stitched by placement and so differ in order between the two
 layouts, and the grade's test program runs its functional and BIST tests
 with ``clk`` at 9.0 ns. The 100 MHz part is not specified at 9.0 ns.
+
+The compact part
+----------------
+
+The compact part is the 100 MHz part on a smaller die, for a lower cost per
+die: the same RTL (revision 2), function, register map, constraints and pad
+order, on a die of 2,783 x 2,783 um (7.75 mm2 against 9.70 mm2). Its pads
+sit closer together, so it needs its own package or lead frame and its own
+bond diagram, and a board built for the 100 MHz part's package does not take
+it unchanged. Its pad list with the bond pad coordinates is
+doc/compact/pads.rst.
+
+=================  ================  ================  ===========================
+item               100 MHz part      compact part      what a package must give
+=================  ================  ================  ===========================
+die                3,115 um square   2,783 um square   a cavity or paddle for the
+                                                       smaller die
+bond pads          70 x 70 um        70 x 70 um        the same wire and ball size
+bond pad pitch,    98 to 99 um       85 to 86 um       fingers at the pitch of each
+west (lane 0)                                          side, in the sensor's bond
+                                                       order
+south (lane 1)     102 to 103 um     88 to 89 um
+east               93 um, 191 um     84 um, 14 um      the tightest bonding, on the
+                   past the keep-    between pads      host and test side
+                   out
+north              supplies only     supplies only
+=================  ================  ================  ===========================
+
+The pad order of every side is the 100 MHz part's. On the east side the 22
+pads from ``iovss_e0`` to ``trst_n`` stand at an 84 um pitch, and ``tdo``
+and ``trst_n`` now sit beside the process monitor's keep-out; their wires
+reach the core south of it, and no wire enters it. The sensor's bond order
+on the west and south sides is kept, so the sensor die is bonded in the same
+sequence over a shorter row.
+
+The compact part was signed off on its own layout:
+
+===============  ======  ===============================================  ==========================
+ports            mode    budget at the pin                                worst slack
+===============  ======  ===============================================  ==========================
+``ev0_*``,       func    valid from 1.0 ns to 4.5 ns after ``clk`` rises  +1.965 ns setup,
+``ev1_*``                                                                 +1.132 ns hold
+``status[3:0]``  func    valid 8 ns after ``clk`` rises, into 10 pF,      +0.181 ns setup
+                         updated every other cycle
+``spi_*``        all     as the 100 MHz part                              +1.860 ns setup,
+                                                                          +0.207 ns hold
+TAP pins         all     as the 100 MHz part                              +3.794 ns setup,
+                                                                          +0.704 ns hold
+scan pins,       shift   as the 100 MHz part (25 MHz)                     +13.147 ns setup,
+events, status                                                            +0.132 ns hold
+===============  ======  ===============================================  ==========================
+
+The status outputs keep less margin than on the 100 MHz part (+0.417 ns),
+because the compact part's clock tree is deeper and its status registers
+had to be clocked earlier and placed beside their pads (doc/plan.rst, The
+compact part). Full-load power is 83.3 mW at the typical corner, as on the
+100 MHz part, and the static drop on each core rail is 0.75%
+(doc/compact/power_report.rst, doc/compact/ir_report.rst).
+
+``ID`` and the IDCODE are revision 2's on both parts, so nothing readable at
+the pins tells them apart. A board tells them by the package and its
+marking. A tester tells them by the part number it is given, since the scan
+chains are stitched by placement and differ in order between the two
+layouts, so each part has its own scan patterns.

@@ -287,7 +287,6 @@ $(DOC_DIR)/congestion.png: $(ROUTE_FROM)/sundial_chip.def flow/congestion_map.tc
 	$(LAYOUT_SETTINGS) DESIGN_DEF=$< MODE_SDC=$(LAYOUT_SDC) PNR_SETTINGS= HEATMAP_DIR=$(CONGESTION_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init -threads 4 flow/congestion_map.tcl > $(CONGESTION_DIR)/congestion_map.log 2>&1 \
 	  || { tail -n 20 $(CONGESTION_DIR)/congestion_map.log; exit 1; }
-	grep "GRT-9038\|GRT-0018" $(CONGESTION_DIR)/congestion_map.log | tail -n 2
 	python3 -B scripts/congestion_map.py --heatmap $(CONGESTION_DIR)/heatmap.csv --def $< $(addprefix --lef ,$(CONGESTION_LEFS)) \
 	  --core-margin 362.88 --out $@
 

@@ -24,9 +24,11 @@ run     change                                 stage       setup, slow   result
                                                                          status outputs under +0.10 ns
 6       5, status registers at their pads      ECO         +0.178 ns     routed, 0 router markers, hold
                                                                          +0.072 ns
+7       6, denser device fill                  sign-off    +0.181 ns     ``SIGNOFF PASS``, hold
+                                                                         +0.067 ns
 ======  =====================================  ==========  ============  ===============================
 
-Run 6 is the compact part's layout, signed off as recorded in
+Run 7 is the compact part's layout, signed off as recorded in
 runs/signoff.csv (rows of ``sundial_chip_compact``).
 
 Bank 1's channel
@@ -51,9 +53,12 @@ into the strip under the array, and the overflow grew eightfold. Giving the
 router 0.3 of Metal3 instead (``ROUTE_METAL3_ADJUSTMENT``, run 3) took the
 same placement's global route from 104 tracks to 2, and the placement that
 the setting then gave to 13. After the tree the route step's global route
-ends with 52 gcell edges over the adjusted capacity by one track each, all of
-them with free tracks, so nothing is short of real tracks, and detailed
-routing ended with no marker.
+ends with 48 gcell edges over the adjusted capacity by 50 tracks, all of
+them with free tracks, so no edge is short of real tracks, and detailed
+routing ended with no marker::
+
+  [INFO GRT-9010] 48 gcell edges exceed the adjusted capacity by 50 tracks; all have free tracks.
+  Total          3148253        431543           13.71%             2 /  3 / 50
 
 Status clock and the status registers
 -------------------------------------
@@ -105,6 +110,42 @@ ECO, func setup                +0.093 ns   +0.178 ns
 ECO, fast hold                 +0.060 ns   +0.072 ns
 cells after the ECO            752,261     745,016 um2
 =============================  ==========  ==========
+
+Sign-off
+--------
+
+The first sign-off of run 6 (``make PART=compact SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record signoff``) passed 28 checks and failed ``drc`` on the
+device fill::
+
+  fail rule/GFil.d: 267 of 'Min. GatPoly:filler space to Activ, ... is 1.1 um' at (1390.70, 2746.20) ...
+  fail rule/GFil.g: 1 of 'Min. global GatPoly density [%]: 15.00.'
+
+The fill tiles are laid out from the edge of each free area, and on the
+2,783 um die the top row of tiles ended 0.2 um under the seal ring's Activ,
+which put their GatPoly 0.8 um from it. And with the core full of cells, fill
+only goes into the ring between the seal ring and the core: the die read
+11.7% GatPoly from the cells and macros and 13.4% with fill, against 15%. The
+compact part's fill (``FILL_DEVICE_PATTERN``, ``FILL_SEAL_CLEARANCE``) keeps
+the device fill 1 um inside the seal ring and uses a checkerboard tile with
+two 4 um GatPoly squares and two 3.8 um Activ squares, each 1.1 um from the
+other layer. The die then reads 15.2% GatPoly and 36.8% Activ (own count of
+the merged layers in the GDS), and the other parts keep their tile.
+
+The second sign-off of the same layout with the new fill gave ``SIGNOFF PASS
+sundial_chip_compact: 29 passed``, and the project's own checks 0 of 8
+failed, latency 9 cycles. Its GDS checksum, 25be2ef6..., is recorded in
+runs/compact_1.sha256. Worst path of each class at the slow corner on
+sign-off's parasitics (``make PART=compact path-classes``)::
+
+  clock_gate_enables          0.762 ns  u_core.u_regs.address[2] -> u_core.u_regs.u_frame.u_settings_gate.u_cell/GATE
+  response_data               0.747 ns  u_core.u_regs.address[0] -> u_core.u_regs.response_data[4]
+  correct_time_to_out_bin     0.780 ns  u_core.u_gate1.correct_time[5] -> u_core.u_gate1.out_bin[4]
+  skew_table_read             0.799 ns  u_core.u_gate0.u_skew.u_macro/A_DOUT[0] -> u_core.u_gate0.correct_time[11]
+  bank_read_to_bist           1.340 ns  u_core.u_bank2.u_buf1.u_macro/B_DOUT[2] -> u_core.u_bank2.u_bist.check_data[34]
+  status_outputs              0.181 ns  u_core.u_status.status_q[3] -> status[3]
+  event_inputs                1.965 ns  ev1_ref -> u_core.u_rx1.ev_ref
+  fmax_register_to_register 108.1 MHz (period 10.00 ns less 0.747 ns)
 
 Not done here
 -------------

@@ -55,3 +55,4 @@ compact_3,tree (Metal3 at 0.3; status clock over budget),0.169,0,0.100,13,,74368
 compact_4,global route (setup under the route step's floor),-0.363,,0.055,0,,743273,72.7,runs/compact_1.rst
 compact_5,ECO (tree margin 0.6 ns),0.093,0,0.060,0,0,752261,72.9,runs/compact_1.rst
 compact_6,ECO (status registers at their pads),0.178,0,0.072,0,0,745016,72.7,runs/compact_1.rst
+compact_7,sign-off of the compact part,0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst

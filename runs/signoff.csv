@@ -45,3 +45,26 @@ sundial_chip_111,setup_slack_ns,0.274285
 sundial_chip_111,synth_cells,28888
 sundial_chip_111,timed_endpoints,57825
 sundial_chip_111,wire_length_um,2.86043e+06
+sundial_chip_compact,bench_events_per_kcycle,2000
+sundial_chip_compact,bench_frame_cycles,1040
+sundial_chip_compact,bench_full_load_end_ns,433589
+sundial_chip_compact,bench_full_load_start_ns,423189
+sundial_chip_compact,bench_idle_end_ns,35739
+sundial_chip_compact,bench_idle_start_ns,25359
+sundial_chip_compact,bench_onebank_events_per_kcycle,1007
+sundial_chip_compact,bench_partial_end_ns,433989
+sundial_chip_compact,bench_partial_start_ns,423609
+sundial_chip_compact,cell_area_um2,745016
+sundial_chip_compact,core_area_um2,4.22845e+06
+sundial_chip_compact,die_area_um2,7.74509e+06
+sundial_chip_compact,excepted_endpoints,1068
+sundial_chip_compact,exceptions,16
+sundial_chip_compact,hold_slack_ns,0.067393
+sundial_chip_compact,max_delays_ns,10
+sundial_chip_compact,multicycles,3
+sundial_chip_compact,period_ns,10
+sundial_chip_compact,power_mw,83.3284
+sundial_chip_compact,setup_slack_ns,0.181246
+sundial_chip_compact,synth_cells,29022
+sundial_chip_compact,timed_endpoints,57825
+sundial_chip_compact,wire_length_um,3.14129e+06

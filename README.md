@@ -10,13 +10,107 @@ host reads the 256-word spectrum, the registers and the tables over SPI. An
 IEEE 1149.1 TAP gives boundary scan over the event pins and memory BIST of
 the eleven SRAMs.
 
-It is one IHP SG13G2 die of 3.1 x 3.1 mm with 77 pads, about 29,000 cells
-and eleven SRAM macros, built from RTL to a sealed, filled GDS and its
-hand-off views by the scripts in this repository. It comes in two speed
-grades with the same package and bond order: the 100 MHz part and the
-111 MHz grade.
+It is one IHP SG13G2 die with 77 pads, about 29,000 cells and eleven SRAM
+macros, built from RTL to a sealed, filled GDS and its hand-off views by the
+scripts in this repository. It comes as three parts from the same RTL: the
+100 MHz part on a 3.1 x 3.1 mm die, its 111 MHz speed grade on the same die,
+package and bond order, and the compact part, the 100 MHz design on a
+2.8 x 2.8 mm die.
 
 ![routed chip](doc/layout.png)
+
+## Release 1.4
+
+Release 1.4 adds the compact part, a cost-down part with 20% less die area:
+revision 2's RTL, ports, constraints, ID and IDCODE, with the 100 MHz part's
+pad order on every side, on a die of 2,783 um square (at most 2,800 um). The
+bank array stays whole, with its channels and spine, flush with the north
+edge; the skew tables and the spectrum store move into one row along the
+south edge, and the east pads close up to an 84 um pitch beside the
+keep-out. It is built whole from synthesis in build/compact by
+`make PART=compact ...` and signed off as `sundial_chip_compact`
+(signoff/sundial_chip_compact.toml) by `make signoff-compact`, which also
+holds its GDS to runs/compact_1.sha256. doc/plan.rst (The compact part) gives
+its area budget, macro arrangement, channel budgets, pad pitch and flow
+settings, reviewed before its first full layout (doc/design_review.rst, rows
+R59 to R68); runs/compact_1.rst records the seven runs from the first
+placement to sign-off. The other parts are unchanged: `make signoff` still
+rebuilds the 100 MHz base and revision 2 to their recorded checksums, and
+`make signoff-111` now holds the grade's GDS to runs/grade111_1.sha256 and
+builds the 100 MHz part's views before it compares the two.
+
+![compact part](doc/compact/layout.png)
+
+| target of release 1.4 | goal | compact part | 100 MHz part (release 1.2) |
+|---|---|---|---|
+| sign-off | `SIGNOFF PASS` | pass (29 checks) | pass (30 checks) |
+| die | at most 2,800 um square (7,840,000 um2) | 2,783 um, 7,745,089 um2 | 3,115 um, 9,703,225 um2 |
+| core side | reported | 2,056.32 um | 2,388.96 um |
+| utilization, core less keep-out: entering placement, placed, routed | reported | 70.4%, 71.3%, 72.7% | 51.7%, 52.4%, 53.2% |
+| global route: edges short of tracks, Metal2 to Metal5 use | no overflow | 0 (48 edges over the router's reserve by 50 tracks, all with free tracks), 13.7% (Metal2 22.1%) | 0, 9.3% (Metal2 14.7%) |
+| setup, slow, func and bist | at least +0.10 ns | +0.181 ns, +0.181 ns (`status[3]`) | +0.316 ns |
+| setup, slow, shift | met | +1.860 ns | +1.856 ns |
+| hold, fast, func, shift and bist | at least +0.05 ns | +0.067, +0.067, +0.067 ns | +0.074 ns |
+| register-to-register fmax, slow | reported | 108.1 MHz (10 ns less 0.747 ns) | 103.4 MHz |
+| latency | 9 cycles | 9 | 9 |
+| throughput, one bank, frame | as the 100 MHz part | 2,000 and 1,007, 1,040 cycles | 2,000 and 1,007, 1,040 cycles |
+| coverage, lines and branches | as the 100 MHz part | 99.65%, 98.73% | 99.65%, 98.73% |
+| mutants | as the 100 MHz part | 96.7%, 100% in control | 96.7%, 100% |
+| full-load power | reported | 83.33 mW (standard cells 23.22 mW) | 83.50 mW |
+| idle / full, standard cells | at most 15% | 6.8% | 7.1% |
+| partial / full, standard cells | at most 50% | 48.2% | 48.0% |
+| flops behind a clock gate | at least 90% | 97.4% | 97.4% |
+| macro enables in idle and masked banks | none | none | none |
+| IR drop, VDD and VSS | at most 1.6% | 0.749%, 0.748% | 0.879%, 0.867% |
+| own netlist checks, boundary scan, BIST, X check | pass | 0 of 8 failed | 0 of 8 failed |
+| `make check-views` at three corners | pass | pass | pass |
+| `make drc-extra`, `make antenna-strict` | pass, once | DRCEXTRA | pass (release 1.3) |
+| spares, distance max and 95% | at most 1,000 and 350 um | 551 in 29 groups, 591 and 274 um | 551 in 29 groups, 841 and 295 um |
+| insertion delay, slow, mean (routed) | reported | 2.465 ns, status registers 2.052 ns | 2.375 ns, 2.082 ns |
+| GDS SHA-256 | recorded | 25be2ef6... (runs/compact_1.sha256) | f002e2f1... |
+
+Worst path of each class at the slow corner on sign-off's parasitics
+(`make PART=compact path-classes`): clock-gate enables +0.762 ns,
+`response_data` +0.747 ns, `correct_time` to `out_bin` +0.780 ns, the skew
+table read +0.799 ns, the bank read into the BIST compare +1.340 ns, status
+outputs +0.181 ns, event inputs +1.965 ns. The compact part's figures come
+from `make PART=compact SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff` in the
+working tree at commit 91c48e2, whose layout the design commit 44205de
+rebuilds; the 100 MHz part's from release 1.2. FRESHCLONES
+
+| version | design | records | GDS | verdict |
+|---|---|---|---|---|
+| 1.4, compact part | 44205de | RECORDS | 25be2ef6... | `SIGNOFF PASS` from `make signoff-compact` and `signoff run signoff/sundial_chip_compact.toml --release` in a fresh clone of 44205de (runs/compact_1.rst) |
+| 1.4, 100 MHz part | 84b5c3a (layout unchanged) | RECORDS | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 44205de |
+| 1.4, 111 MHz grade | 626350b (layout unchanged) | RECORDS | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` in a fresh clone of 44205de |
+
+Open in release 1.4:
+
+* The requirements ask for a square core at 52% starting utilization. The
+  compact part's die limit leaves a core of at most 2,056.32 um, so it
+  starts at 70.4% (at 52% the die would be 3,109 um). The item stands in
+  signoff/pending, and the floorplan check holds the compact part to 70%.
+* The compact part's status outputs lead setup with +0.181 ns, against
+  +0.417 ns on the 100 MHz part, and hold is +0.067 ns at the fast corner.
+* The compact part's core has no headroom: the netlist can grow by about
+  3.7% before its floorplan stops.
+* The view check now judges a port whose worst path sign-off does not list
+  against the timing of the session that wrote the model, not against
+  sign-off's extraction (runs/views_2.rst).
+* The 111 MHz grade's bench leaves one branch of the fitter unvisited that
+  the 100 MHz part's visits, by the phase of the SPI host against the
+  fitter's writes (doc/verification.rst, Coverage of the 111 MHz grade); the
+  bench is locked, so the branch stays uncovered at 9.0 ns.
+* Carried from release 1.3: one tracker mutant argued equivalent, the
+  router's repair of routed layouts stops with an internal error, scan chains
+  not grouped by clock gate, cases R33 and R38 to R40 not run.
+
+The release 1.3 items are closed: `make signoff-111` now builds the
+100 MHz part's views that `check-parts` compares against, `make GRADE=111
+check-views` passes at all three corners (sign-off lists a register's own
+loop at the end of `spi_mosi`'s worst hold path, so the check compared the
+model with another path; runs/views_2.rst), and the grade's missing branch
+is listed with its cause.
 
 ## Release 1.3
 
@@ -78,14 +172,13 @@ Each release builds from its design commit with `make signoff` (`make
 signoff-111` for the grade). Later commits change only documents and
 records.
 
-Open in release 1.3:
+Open in release 1.3 (the first two were closed in release 1.4):
 
-* `make GRADE=111 check-views` fails at the slow corner on one pin:
-  `spi_mosi` hold reads 0.587 ns worse through the timing model than at
-  sign-off, over the check's 0.5 ns. The model is pessimistic, so it is
-  safe for a board, but the cause was not looked into.
+* `make GRADE=111 check-views` failed at the slow corner on one pin:
+  `spi_mosi` hold read 0.587 ns worse through the timing model than at
+  sign-off, over the check's 0.5 ns.
 * Branch coverage of the grade's bench is 98.55%, 0.18 points under the
-  100 MHz part's, with the same RTL; the unvisited branches were not listed.
+  100 MHz part's, with the same RTL.
 * Hold at the fast corner is +0.067 ns, thin as in the 100 MHz part.
 
 `make drc-extra` and `make antenna-strict`, left open in release 1.2, were
@@ -189,7 +282,7 @@ SDC by mode) read back at each corner, equivalence of the netlist with the
 RTL, the project's own netlist checks, the deliverables of the hand-off
 (pad list, power and IR reports, BSDL with boundary-scan and BIST runs,
 integration notes in doc/integration.rst), the sign-off of the chip and the
-release, and CI. signoff/pending is empty.
+release, and CI. signoff/pending holds one row: the requirements' 52% starting utilization, which the compact part's die limit rules out (see Release 1.4).
 
 Release 1.1 changed the clock tree and reopened the RTL freeze once, for
 partial-load power (doc/plan.rst, RTL freeze). The clock step holds the root
@@ -278,9 +371,14 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 | `make check-bsdl-fault` | the boundary-scan run fails on a copy of the BSDL with two cells swapped |
 | `make power-report` | power at idle, partial and full load with the limits, doc/power_report.rst |
 | `make ir-report` | static IR drop and pad currents from the sign-off's output, doc/ir_report.rst and the drop maps |
-| `make GRADE=111 TARGET` | any target above for the 111 MHz grade, in build/g111, with its constraints and docs in doc/grade111 |
-| `make signoff-111` | the 111 MHz grade from synthesis to its views, its whole sign-off, own checks and latency testbench, its pad list, and `check-parts` |
-| `make check-parts` | the two parts' pad lists and LEF pins compared, after both are built |
+| `make GRADE=111 TARGET` | any target above for the 111 MHz grade, in build/g111, with its constraints and docs in doc/grade111 (`PART=111` is the same) |
+| `make PART=compact TARGET` | any target above for the compact part, in build/compact, with its docs in doc/compact |
+| `make signoff-compact` | the compact part from synthesis to its views, its GDS against runs/compact_1.sha256, its whole sign-off, own checks and latency testbench, and its pad list |
+| `make channel-report` | signals through each bank channel's mouths on the placement, against the mouths' tracks, and cell area by unit |
+| `make congestion-picture` | congestion map of the global route of the layout that enters routing, doc/.../congestion.png |
+| `make path-classes-place` | worst path of each timing class on the placement, clocks ideal |
+| `make signoff-111` | the 111 MHz grade from synthesis to its views, its GDS against runs/grade111_1.sha256, its whole sign-off, own checks and latency testbench, its pad list, and `check-parts` |
+| `make check-parts` | both 3.1 mm parts' views built, then their pad lists and LEF pins compared |
 | `make check-parts-fault` | the same check fails on a copy of the grade's LEF with one pin moved |
 | `make path-classes` | worst path of each timing class after the tree and on the sign-off's parasitics (`GRADE=111` for the grade) |
 | `make ci` | the test command below |
@@ -292,7 +390,7 @@ does not contain. Only its verdict `SIGNOFF PASS` counts as signed off.
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run signoff/sundial_chip.toml --only lock,design,bench,mutants,coverage`,
 the 111 MHz grade's lock, design and bench (the bench at 9.0 ns), the
-latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
+compact part's lock, design and bench, the latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
 takes about 10 to 15 minutes (8 of 8 steps passed in 14 minutes in a clean clone of commit 626350b with an empty home, beside other runs).
