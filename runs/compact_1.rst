@@ -153,3 +153,9 @@ Not done here
 No placement region or partial blockage was tried: runs 3 to 6 routed and
 timed without one. The fitter lanes stay in the east band and the frame
 settings in the strip, as placement left them.
+
+``make check-views-faults`` was not run on the compact part: its planted
+fault moves ``status[3]`` to the 3.1 mm die's coordinates of the
+``spi_sclk`` bond pad, which lie elsewhere on the compact die, so the case
+does not apply there as written. The check itself ran on the compact part's
+views at all three corners and passed.
