@@ -147,6 +147,45 @@ sign-off's parasitics (``make PART=compact path-classes``)::
   event_inputs                1.965 ns  ev1_ref -> u_core.u_rx1.ev_ref
   fmax_register_to_register 108.1 MHz (period 10.00 ns less 0.747 ns)
 
+Release 1.4 in fresh clones
+---------------------------
+
+Each part was rebuilt in a fresh clone with an empty build folder and an
+empty home, at 5 jobs, the three side by side:
+
+=================================  ==========  ===============================  =================================
+command                            clone of    GDS                              verdict
+=================================  ==========  ===============================  =================================
+``make signoff``                   44205de     base 40ab97e5..., revision 2     ``SIGNOFF PASS sundial_chip``, 30
+                                               f002e2f1..., both as recorded    passed, record 25 of 25, own
+                                                                                checks 0 of 8 failed, latency 9;
+                                                                                52 min
+``make signoff-111``               44205de     9146f23c..., as recorded         ``SIGNOFF PASS sundial_chip_111``,
+                                                                                29 passed, record 25 of 25, own
+                                                                                checks 0 of 8 failed; the 100
+                                                                                MHz part's views
+                                                                                built and pad lists, 65 LEF pins
+                                                                                and outline equal; 64 min
+``make signoff-compact``           21b8c70     25be2ef6..., as recorded         ``SIGNOFF PASS
+                                                                                sundial_chip_compact``, 29
+                                                                                passed, record 25 of 25, own
+                                                                                checks 0 of 8 failed, latency 9;
+                                                                                48 min
+release run of the compact part    21b8c70     the same                         ``SIGNOFF PASS
+                                                                                sundial_chip_compact``, 29
+                                                                                passed, record 25 of 25
+=================================  ==========  ===============================  =================================
+
+21b8c70 adds only documents and the compact part's rows of runs/signoff.csv
+to 44205de, so the layouts are the same. The grade's clone also matched its
+record, 25 of 25 items, against its rows of release 1.3.
+
+On the working tree's compact layout, ``make PART=compact drc-extra`` passed
+3 of 3 items with the kit's extra rules (2,087 s), and ``make PART=compact
+antenna-strict`` found no marker in 31 rules (23 min). The release run is
+``signoff run signoff/sundial_chip_compact.toml --release``, in the same
+clone after ``make signoff-compact``.
+
 Not done here
 -------------
 

@@ -56,3 +56,7 @@ compact_4,global route (setup under the route step's floor),-0.363,,0.055,0,,743
 compact_5,ECO (tree margin 0.6 ns),0.093,0,0.060,0,0,752261,72.9,runs/compact_1.rst
 compact_6,ECO (status registers at their pads),0.178,0,0.072,0,0,745016,72.7,runs/compact_1.rst
 compact_7,sign-off of the compact part,0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst
+signoff_12,sign-off of the 100 MHz part (fresh clone of 44205de),0.316,0,0.074,0,0,741940,53.5,runs/compact_1.rst
+signoff_13,sign-off of the 111 MHz grade (fresh clone of 44205de),0.274,0,0.067,0,0,745472,53.5,runs/compact_1.rst
+signoff_14,sign-off of the compact part (fresh clone of 21b8c70),0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst
+release_5,release run of the compact part (fresh clone of 21b8c70),0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst

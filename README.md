@@ -64,7 +64,7 @@ builds the 100 MHz part's views before it compares the two.
 | IR drop, VDD and VSS | at most 1.6% | 0.749%, 0.748% | 0.879%, 0.867% |
 | own netlist checks, boundary scan, BIST, X check | pass | 0 of 8 failed | 0 of 8 failed |
 | `make check-views` at three corners | pass | pass | pass |
-| `make drc-extra`, `make antenna-strict` | pass, once | DRCEXTRA | pass (release 1.3) |
+| `make drc-extra`, `make antenna-strict` | pass, once | pass: extra rules 3 of 3 (2,087 s), strict antenna deck no marker in 31 rules | pass (release 1.3) |
 | spares, distance max and 95% | at most 1,000 and 350 um | 551 in 29 groups, 591 and 274 um | 551 in 29 groups, 841 and 295 um |
 | insertion delay, slow, mean (routed) | reported | 2.465 ns, status registers 2.052 ns | 2.375 ns, 2.082 ns |
 | GDS SHA-256 | recorded | 25be2ef6... (runs/compact_1.sha256) | f002e2f1... |
@@ -76,11 +76,21 @@ table read +0.799 ns, the bank read into the BIST compare +1.340 ns, status
 outputs +0.181 ns, event inputs +1.965 ns. The compact part's figures come
 from `make PART=compact SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record signoff` in the
 working tree at commit 91c48e2, whose layout the design commit 44205de
-rebuilds; the 100 MHz part's from release 1.2. FRESHCLONES
+rebuilds; the 100 MHz part's from release 1.2. In fresh clones with empty
+build folders (runs/compact_1.rst), `make signoff` on 44205de rebuilt the
+100 MHz base and revision 2 to their recorded checksums and gave `SIGNOFF
+PASS` (30 passed, record 25 of 25); `make signoff-111` on 44205de, run alone,
+made the grade's recorded GDS, gave `SIGNOFF PASS` (29 passed, record 25 of
+25) and found the two parts' pad lists, LEF pins and outline equal; and on
+21b8c70, which adds only documents and the compact part's rows of
+runs/signoff.csv, `make signoff-compact` made the compact part's recorded GDS
+and gave `SIGNOFF PASS` (29 passed, record 25 of 25, own checks 0 of 8
+failed, latency 9), and `signoff run signoff/sundial_chip_compact.toml
+--release` gave `SIGNOFF PASS` (record 25 of 25).
 
 | version | design | records | GDS | verdict |
 |---|---|---|---|---|
-| 1.4, compact part | 44205de | RECORDS | 25be2ef6... | `SIGNOFF PASS` from `make signoff-compact` and `signoff run signoff/sundial_chip_compact.toml --release` in a fresh clone of 44205de (runs/compact_1.rst) |
+| 1.4, compact part | 44205de | 21b8c70, RECORDS | 25be2ef6... | `SIGNOFF PASS` from `make signoff-compact` and `signoff run signoff/sundial_chip_compact.toml --release` in a fresh clone of 21b8c70 (runs/compact_1.rst) |
 | 1.4, 100 MHz part | 84b5c3a (layout unchanged) | RECORDS | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 44205de |
 | 1.4, 111 MHz grade | 626350b (layout unchanged) | RECORDS | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` in a fresh clone of 44205de |
 
