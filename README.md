@@ -90,9 +90,9 @@ failed, latency 9), and `signoff run signoff/sundial_chip_compact.toml
 
 | version | design | records | GDS | verdict |
 |---|---|---|---|---|
-| 1.4, compact part | 44205de | 21b8c70, RECORDS | 25be2ef6... | `SIGNOFF PASS` from `make signoff-compact` and `signoff run signoff/sundial_chip_compact.toml --release` in a fresh clone of 21b8c70 (runs/compact_1.rst) |
-| 1.4, 100 MHz part | 84b5c3a (layout unchanged) | RECORDS | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 44205de |
-| 1.4, 111 MHz grade | 626350b (layout unchanged) | RECORDS | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` in a fresh clone of 44205de |
+| 1.4, compact part | 44205de | 21b8c70, 8a09471 | 25be2ef6... | `SIGNOFF PASS` from `make signoff-compact` and `signoff run signoff/sundial_chip_compact.toml --release` in a fresh clone of 21b8c70 (runs/compact_1.rst) |
+| 1.4, 100 MHz part | 84b5c3a (layout unchanged) | 8a09471 | f002e2f1... | `SIGNOFF PASS` from `make signoff` in a fresh clone of 44205de |
+| 1.4, 111 MHz grade | 626350b (layout unchanged) | 8a09471 | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` in a fresh clone of 44205de |
 
 Open in release 1.4:
 
@@ -111,6 +111,8 @@ Open in release 1.4:
   the 100 MHz part's visits, by the phase of the SPI host against the
   fitter's writes (doc/verification.rst, Coverage of the 111 MHz grade); the
   bench is locked, so the branch stays uncovered at 9.0 ns.
+* The view check's planted fault is written for the 3.1 mm die's pad
+  coordinates and was not run on the compact part; its three corners were.
 * Carried from release 1.3: one tracker mutant argued equivalent, the
   router's repair of routed layouts stops with an internal error, scan chains
   not grouped by clock gate, cases R33 and R38 to R40 not run.
@@ -179,8 +181,9 @@ LEF pins, and `signoff run signoff/sundial_chip_111.toml --release` gave
 | 1.3, 111 MHz grade | 626350b | 6c241ab, 60d186c | 9146f23c... | `SIGNOFF PASS` from `make signoff-111` and `signoff run signoff/sundial_chip_111.toml --release` in a fresh clone of 626350b (runs/grade111_1.rst) |
 
 Each release builds from its design commit with `make signoff` (`make
-signoff-111` for the grade). Later commits change only documents and
-records.
+signoff-111` for the grade, `make signoff-compact` for the compact part).
+Later commits change only documents and records, and after 44205de also the
+congestion picture's recipe, which no layout step reads.
 
 Open in release 1.3 (the first two were closed in release 1.4):
 
@@ -403,6 +406,6 @@ the 111 MHz grade's lock, design and bench (the bench at 9.0 ns), the
 compact part's lock, design and bench, the latency testbench, the power-up testbench from random start states and from X, the flow through placement with its log checks, the
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF and the floorplan check, and ends with a line `N passed, N failed`. It
-takes about 10 to 15 minutes (8 of 8 steps passed in 14 minutes in a clean clone of commit 626350b with an empty home, beside other runs).
+takes about 10 to 15 minutes (9 of 9 steps passed in 8 minutes in a clean clone of commit befa023 with an empty home, beside other runs).
 
 Run records are in runs/, with their table in runs/runs.csv.
