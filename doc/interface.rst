@@ -39,9 +39,9 @@ north  west to east         VSS, VDD, VSS, VDD (4 pads, west of the process-moni
 Ports
 -----
 
-=================  =====  ===========  =================================================================
+=================  =====  ============ =================================================================
 port               dir    clock        function
-=================  =====  ===========  =================================================================
+=================  =====  ============ =================================================================
 ``clk``            in     (clock)      forwarded sensor clock, core clock, 100 MHz (111 MHz grade: 111 MHz)
 ``ev0_valid``      in     ``clk``      lane 0 event present
 ``ev0_ref``        in     ``clk``      lane 0 event is a reference-laser photon
@@ -62,7 +62,7 @@ port               dir    clock        function
 ``scan_en``        in     ``clk``      1 to shift the scan chains
 ``scan_in[3:0]``   in     ``clk``      scan chain inputs
 ``status[3:0]``    out    ``clk``      status pins, or the scan chain outputs while ``test_mode`` is 1
-=================  =====  ===========  =================================================================
+=================  =====  ============ =================================================================
 
 Events
 ------
@@ -230,39 +230,40 @@ shadow registers that take effect at the next swap, and a read returns the
 shadow. A write taken at the same edge as a swap takes effect at the swap
 after it.
 
-===============  ===========  ======  ===========  ==============================================================
-address          name         access  reset        fields
-===============  ===========  ======  ===========  ==============================================================
-``0x0000``       ``ID``       R       ``0x5D02``   chip identifier: 15:8 ``0x5D``, 7:0 the revision
-``0x0001``       ``CTRL``     RW      0            0 ``LANE0_EN``, 1 ``LANE1_EN``
-``0x0002``       ``COMMAND``  W       0            0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
-                                                   15 ``SOFT_RESET``; bits act once and read 0
-``0x0003``       ``STATUS``   R       \-           0 ``READY``, 1 ``DRAIN_BUSY``, 2 ``SWAP_PENDING``,
-                                                   3 ``BUFFER`` (collecting buffer), 4 ``BIST_BUSY``
-``0x0004``       ``FLAGS``    R       0            sticky: 0 ``EVENT_LOST``, 1 ``TABLE_REFUSED``,
-                                                   2 ``SPI_COMMAND``, 3 ``ADDRESS``
-``0x0005``       ``FRAME_LEN_LO``  RW  0           frame length in cycles, bits 15:0 (0 turns the timer off)
-``0x0006``       ``FRAME_LEN_HI``  RW  0           bits 31:16
-``0x0007``       ``FRAME_COUNT``   R   0           swaps since reset, wraps
-``0x0008``       ``SPECTRUM_FRAME`` R  0           ``FRAME_COUNT`` of the frame now in the spectrum store
-``0x0009``       ``BANK_MASK``     RW  0           frame: bit k masks bank k
-``0x000A``       ``BANK_MASK_NOW`` R   0           the current frame's mask
-``0x000B``       ``GATE_WINDOW``   RW  ``0x0F08``  frame: 4:0 ``GATE_FIRST``, 12:8 ``GATE_LAST``
-``0x000C``       ``TRK_CTRL``      RW  ``0x0240``  0 ``TRACK_EN``, 7:4 ``EPOCH_LOG2``, 10:8 ``FILTER_SHIFT``
-``0x000D``       ``CENTROID_INIT`` RW  0           9:0
-``0x000E``       ``CENTROID``      R   0           9:0, the published centroid
-``0x000F``       ``BIST_RESULT``   R   0           the BIST register's capture value (see below)
-``0x0010``       ``CNT_BINNED``    R   0           pairs of words, low word first
-``0x0012``       ``CNT_GATED``     R   0
-``0x0014``       ``CNT_MASKED``    R   0
-``0x0016``       ``CNT_LOST``      R   0
-``0x0018``       ``CNT_REF``       R   0
-``0x0020``       ``EDGE[0..32]``   RW  ``16*i``    frame: 12:0 signed, read sign-extended
-``0x0060``       ``WEIGHT[0..31]`` RW  0           frame: 7:0, weight ``w/256`` of a tail bin
-``0x1000``       ``SKEW0[0..255]`` RW  \-          lane 0 skew table, 16 bits, 11:0 used as a signed skew
-``0x1100``       ``SKEW1[0..255]`` RW  \-          lane 1 skew table
-``0x2000``       ``SPECTRUM``      R   \-          ``0x2000 + 4c + k``: column ``c``, part ``k``
-===============  ===========  ======  ===========  ==============================================================
+==========  ==================  ======  ==========  ===========================================================
+address     name                access  reset       fields
+==========  ==================  ======  ==========  ===========================================================
+``0x0000``  ``ID``              R       ``0x5D03``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
+``0x0001``  ``CTRL``            RW      0           0 ``LANE0_EN``, 1 ``LANE1_EN``
+``0x0002``  ``COMMAND``         W       0           0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
+                                                    15 ``SOFT_RESET``; bits act once and read 0
+``0x0003``  ``STATUS``          R       \-          0 ``READY``, 1 ``DRAIN_BUSY``, 2 ``SWAP_PENDING``,
+                                                    3 ``BUFFER`` (collecting buffer), 4 ``BIST_BUSY``
+``0x0004``  ``FLAGS``           R       0           sticky: 0 ``EVENT_LOST``, 1 ``TABLE_REFUSED`` (a skew table
+                                                    access or a ``SPECTRUM`` read refused), 2 ``SPI_COMMAND``,
+                                                    3 ``ADDRESS``
+``0x0005``  ``FRAME_LEN_LO``    RW      0           frame length in cycles, bits 15:0 (0 turns the timer off)
+``0x0006``  ``FRAME_LEN_HI``    RW      0           bits 31:16
+``0x0007``  ``FRAME_COUNT``     R       0           swaps since reset, wraps
+``0x0008``  ``SPECTRUM_FRAME``  R       0           ``FRAME_COUNT`` of the frame now in the spectrum store
+``0x0009``  ``BANK_MASK``       RW      0           frame: bit k masks bank k
+``0x000A``  ``BANK_MASK_NOW``   R       0           the current frame's mask
+``0x000B``  ``GATE_WINDOW``     RW      ``0x0F08``  frame: 4:0 ``GATE_FIRST``, 12:8 ``GATE_LAST``
+``0x000C``  ``TRK_CTRL``        RW      ``0x0240``  0 ``TRACK_EN``, 7:4 ``EPOCH_LOG2``, 10:8 ``FILTER_SHIFT``
+``0x000D``  ``CENTROID_INIT``   RW      0           9:0
+``0x000E``  ``CENTROID``        R       0           9:0, the published centroid
+``0x000F``  ``BIST_RESULT``     R       0           the BIST register's capture value (see below)
+``0x0010``  ``CNT_BINNED``      R       0           pairs of words, low word first
+``0x0012``  ``CNT_GATED``       R       0
+``0x0014``  ``CNT_MASKED``      R       0
+``0x0016``  ``CNT_LOST``        R       0
+``0x0018``  ``CNT_REF``         R       0
+``0x0020``  ``EDGE[0..32]``     RW      ``16*i``    frame: 12:0 signed, read sign-extended
+``0x0060``  ``WEIGHT[0..31]``   RW      0           frame: 7:0, weight ``w/256`` of a tail bin
+``0x1000``  ``SKEW0[0..255]``   RW      \-          lane 0 skew table, 16 bits, 11:0 used as a signed skew
+``0x1100``  ``SKEW1[0..255]``   RW      \-          lane 1 skew table
+``0x2000``  ``SPECTRUM``        R       \-          ``0x2000 + 4c + k``: column ``c``, part ``k``
+==========  ==================  ======  ==========  ===========================================================
 
 Counters are 32 bits and wrap. Reading the low word (even address) copies
 the high word into a holding register, and the following read of the high
@@ -286,6 +287,14 @@ return bits 31:16 and 47:32 of that copy, and part 3 reads 0. Reading parts
 0, 1 and 2 in one burst gives one consistent word even while the fitter
 writes the store, either the word of the last frame or the one before. The
 store is not cleared by reset.
+
+A BIST holds the spectrum store as it holds the tables. A part 0 read is
+refused when, in the cycle in which it is taken, ``STATUS.BIST_BUSY`` is 1 or
+a BIST request is accepted: it does not read the store, returns 0 and sets
+``FLAGS.TABLE_REFUSED``, and it leaves the holding register as it was, so
+that parts 1 and 2 then return the word of the last read that was carried
+out. A part 0 read taken in the first cycle after ``BIST_BUSY`` falls is
+carried out. Revisions 1 and 2 behave otherwise (see Revisions).
 
 ``SOFT_RESET`` resets the ``clk`` domain as ``rst_n`` does, with the
 exceptions listed under Resets, for eight cycles after it is taken.
@@ -331,7 +340,7 @@ opcode        instruction  data register
 other         BYPASS       bypass, 1 bit
 ============  ===========  ================================================
 
-The IDCODE is ``0x25D47001``: version 2 (the revision, see Revisions), part
+The IDCODE is ``0x35D47001``: version 3 (the revision, see Revisions), part
 number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
 bit 0.
 
@@ -376,8 +385,9 @@ bits       meaning
 =========  ===========================================================
 10:0       failing macros: bit ``2k+b`` is bank ``k`` buffer ``b``, 8 and 9
            the skew tables of lanes 0 and 1, 10 the spectrum store
-12         ``REFUSED``: the last request came while a lane was enabled,
-           a drain was running or the clear had not ended
+12         ``REFUSED``: the last request came while a lane was enabled or
+           a ``CTRL`` write taken in the same cycle enabled one, a drain
+           was running or the clear had not ended
 13         ``PASS``: done and no failing macro
 14         ``DONE``
 15         ``BUSY``
@@ -391,7 +401,8 @@ Update-DR acts on bit 0, a host that reads the result shifts a 0 into bit 0.
 
 A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
 rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles. It is refused
-unless both lanes are disabled, no drain is running and ``READY`` is 1. BIST
+unless both lanes are disabled, no ``CTRL`` write taken in the accepting cycle
+enables a lane, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
 the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
 result stays readable until that reset. ``READY`` reads 0 from the second
@@ -412,15 +423,21 @@ reset                  outcome
 ``rst_n``              Resets the ``clk`` domain: registers to their reset values, counters, flags,
                        frames (buffer 0 collects, ``FRAME_COUNT`` 0), tracker, fitter, status phase.
                        The histogram buffers are then cleared (1,024 cycles) before ``READY``.
-                       An SPI command taken before ``rst_n`` falls has acted, except a skew table
-                       write taken in the cycle before, which may be dropped. One not yet taken is
-                       discarded, and the host must not start a frame while ``rst_n`` is low.
+                       An SPI command taken before ``rst_n`` falls has acted. A skew table write
+                       taken in the cycle before ``rst_n`` falls (at the last ``clk`` edge before the
+                       fall) reaches the table whole at the next ``clk`` edge, in reset or not, since
+                       the table port's request registers have no reset (revisions 1 and 2: see
+                       Revisions). One not yet taken is discarded, and the host must not start a
+                       frame while ``rst_n`` is low.
 ``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running
                        and a held SPI command is kept: a command that arrives during the soft reset
                        is executed in the first cycle after it ends, exactly once.
 ``spi_cs_n`` high      Resets the SPI framing only (bit counter, shift register). A complete command
                        and its request survive and are executed exactly once.
-``trst_n``             Resets the TAP to Test-Logic-Reset and discards a BIST request not yet taken.
+``trst_n``             Resets the TAP to Test-Logic-Reset. It reaches the ``clk`` domain at the first
+                       ``clk`` edge after it falls, or at the second when it falls within a flop's
+                       setup time of the first: a BIST request taken at or before that edge runs,
+                       and one not yet taken then is discarded.
 Test-Logic-Reset       Selects IDCODE. A BIST request already made is kept and runs exactly once.
 =====================  ==============================================================================
 
@@ -448,17 +465,20 @@ Where requests meet
 * A swap request and a running drain or clear: the swap waits.
 * A BIST request and a running frame: the request is refused.
 * A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
-  one cycle: the BIST starts, and the lane's events are dropped without
-  ``EVENT_LOST`` until it ends. The host must not enable a lane while a BIST
-  request may be taken.
-* A ``SPECTRUM`` read while ``BIST_BUSY`` is 1, in the cycle that accepts a
-  BIST request or in the first cycle after ``BIST_BUSY`` falls: the read
-  returns undefined data and sets no flag, in both revisions. The host must
-  not read the spectrum store then.
-* ``trst_n`` asserted in the cycle in which a BIST request is accepted: the
-  request may be taken or discarded, and a skew table access taken in that
-  cycle may be dropped without a flag. The host must not reset the TAP while
-  a request it has made may still be taken.
+  one cycle: the request is refused (``REFUSED`` reads 1 in the MBIST
+  register), no BIST starts, and the lane is enabled and counts its events
+  as usual. The start condition reads the lane enables as they will be after
+  that edge, so no lane is ever enabled while a BIST runs.
+* A ``SPECTRUM`` part 0 read while ``BIST_BUSY`` is 1 or in the cycle that
+  accepts a BIST request: the read is refused, returns 0 and sets
+  ``FLAGS.TABLE_REFUSED``. A part 0 read in the first cycle after
+  ``BIST_BUSY`` falls is carried out.
+* ``trst_n`` falling in the cycle in which a BIST request is accepted: the
+  request is taken and the BIST runs, and a skew table access or a
+  ``SPECTRUM`` part 0 read taken in that cycle is refused, since ``trst_n``
+  reaches the request's synchronizer only after that edge (see Resets).
+* A skew table write taken in the cycle before ``rst_n`` falls: the write
+  reaches the table (see Resets).
 
 Scan
 ----
@@ -479,22 +499,42 @@ of the IDCODE (bits 31:28). Host software tells the revisions apart by either.
 A later revision is made by a change of the metal layers alone.
 
 ========  ==========  ==============  =========================================================
-revision  ``ID``      IDCODE          skew table access during BIST
+revision  ``ID``      IDCODE          how it differs from the revision after it
 ========  ==========  ==============  =========================================================
-1         ``0x5D01``  ``0x15D47001``  not refused: a write is dropped without
-                                      ``FLAGS.TABLE_REFUSED``, and a read returns whatever the
-                                      engine last read. An access that meets the start of a
-                                      BIST or the first cycle after its end is dropped in the
-                                      same way. The host must not access a table while
-                                      ``STATUS.BIST_BUSY`` is 1.
-2         ``0x5D02``  ``0x25D47001``  refused as an enabled lane's access is (see Registers)
+1         ``0x5D01``  ``0x15D47001``  A skew table access during BIST is not refused: a write
+                                      is dropped without ``FLAGS.TABLE_REFUSED``, and a read
+                                      returns whatever the engine last read. An access that
+                                      meets the start of a BIST or the first cycle after its
+                                      end is dropped in the same way. The host must not access
+                                      a table while ``STATUS.BIST_BUSY`` is 1. Otherwise as
+                                      revision 2.
+2         ``0x5D02``  ``0x25D47001``  A ``SPECTRUM`` part 0 read while ``BIST_BUSY`` is 1, in
+                                      the cycle that accepts a BIST request or in the first
+                                      cycle after ``BIST_BUSY`` falls returns the engine's data
+                                      and sets no flag: the host must not read the store then.
+                                      A ``CTRL`` write that enables a lane in the accepting
+                                      cycle does not stop the BIST, and the lane's events are
+                                      then dropped without ``EVENT_LOST``: the host must not
+                                      enable a lane while a BIST request may be taken.
+                                      ``trst_n`` in the accepting cycle may leave the run set
+                                      while a table access taken in that cycle went ahead, or
+                                      the reverse: the host must not reset the TAP while a
+                                      request it made may still be taken. A skew table write
+                                      taken in the cycle before ``rst_n`` falls may be dropped
+                                      or written in part: the host rewrites the tables after
+                                      such a reset.
+3         ``0x5D03``  ``0x35D47001``  the release: as this specification gives
 ========  ==========  ==============  =========================================================
+
+Revision 3 leaves the host no rule of its own beyond those of the sections
+above: each rule that revision 2 needed is gone, because the case that it
+covered now has the one outcome given under Where requests meet and Resets.
 
 Speed grades
 ------------
 
 The chip comes in two speed grades with the same pads, bond order, pin
-shapes and function. The 111 MHz grade is revision 2 built for a sensor that
+shapes and function. The 111 MHz grade is revision 3 built for a sensor that
 forwards a 111 MHz clock. Only the timing at the pins differs:
 
 ==============================================  ==============  ==============
@@ -507,5 +547,5 @@ status clock-to-output into 10 pF               8 ns            8 ns
 scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
 ==============================================  ==============  ==============
 
-``ID`` and the IDCODE are revision 2's in both grades, so no register tells
+``ID`` and the IDCODE are revision 3's in both grades, so no register tells
 them apart.
