@@ -21,7 +21,8 @@ SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
-# synthesis: the base from revision 1's RTL, revision 2 from the design's
+# synthesis: each part's base (revision 1's RTL for the 100 MHz part,
+# revision 2's for the others), revision 2 and revision 3, the design's RTL
 define synth_rule
 $(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
 	rm -rf $$(@D)/stages $$(@D)/hints
@@ -31,7 +32,8 @@ $(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
 	cat $$(@D)/cells.txt
 endef
 $(eval $(call synth_rule,$(BUILD)/synth,$(BASE_RTL_FILES)))
-$(eval $(call synth_rule,$(BUILD)/rev2/synth,$(RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/rev2/synth,$(REV2_RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/rev3/synth,$(RTL_FILES)))
 
 # Equivalence of the placed netlist with the RTL. The checker refuses a path
 # through a symbolic link and inputs in its own folder, so it runs in the real
@@ -40,9 +42,9 @@ $(eval $(call synth_rule,$(BUILD)/rev2/synth,$(RTL_FILES)))
 EQUIV_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
-# The base's placed netlist against revision 1's RTL, and revision 2's ECO
-# netlist against the design's RTL. The ECO netlist keeps the base's names,
-# so both take the base's synthesis hints.
+# The base's placed netlist against its RTL, and each metal fix's netlist
+# against its revision's RTL. The fix's netlist keeps the base's names, so
+# all take the base's synthesis hints.
 define equiv_rule
 $(1)/result.txt: $(2) $(BUILD)/synth/sundial_chip.v $(3) tools/equiv_pads.v tools/hooks/equiv_job.sh
 	rm -rf $$(@D)
@@ -57,7 +59,8 @@ $(1)/result.txt: $(2) $(BUILD)/synth/sundial_chip.v $(3) tools/equiv_pads.v tool
 	  status=$$$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$$$status" > result.txt; test $$$$status -eq 0
 endef
 $(eval $(call equiv_rule,$(BUILD)/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
-$(eval $(call equiv_rule,$(BUILD)/rev2/equiv,$(BUILD)/rev2/eco/sundial_chip.v,$(RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/rev2/equiv,$(BUILD)/rev2/eco/sundial_chip.v,$(REV2_RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/rev3/equiv,$(BUILD)/rev3/eco/sundial_chip.v,$(RTL_FILES)))
 
 # Latency testbench of one lane and one bank, in the simulator with the kit's
 # cell and SRAM models. It passes only when the last line of the bench,
