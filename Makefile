@@ -87,6 +87,7 @@ include scripts/antenna_strict.mk
 include scripts/spares.mk
 include scripts/bench_netlist.mk
 include scripts/parts.mk
+include scripts/grade_constraints.mk
 
 .DEFAULT_GOAL := place
 
@@ -201,7 +202,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints
 
 ci:
 	@passed=0; failed=0; \

@@ -36,16 +36,21 @@ $(VIEW_CHECK_DIR)/views_%.txt: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_vie
 	  if test -s $@.new; then grep -v "^# " $@.new; else tail -n 20 $(basename $@.new).log; fi; test $$status -eq 0
 	mv $@.new $@
 
-# A copy of the views with one pin moved off its pad must fail on that pin.
+# A copy of the views with status[3] moved onto its nearest signal
+# neighbour's pad must fail on exactly that pin and the two pads. The pads
+# are looked up in each part's own LEF and final DEF.
 VIEW_FAULT_DIR := $(VIEW_CHECK_DIR)/faults
 
-check-views-faults: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc tests/cases/views_pin_moved.sed
+check-views-faults: $(VIEW_CHECK_DIR)/inputs.sha256 scripts/check_views.tcl scripts/views_board.sdc scripts/views_fault.py
 	mkdir -p $(VIEW_FAULT_DIR)
 	cp $(BUILD)/views/sundial_chip.v $(BUILD)/views/sundial_chip_func.sdc $(BUILD)/views/sundial_chip_slow.lib $(BUILD)/views/ports_slow.tsv $(VIEW_FAULT_DIR)/
-	sed -f tests/cases/views_pin_moved.sed $(BUILD)/views/sundial_chip.lef > $(VIEW_FAULT_DIR)/sundial_chip.lef
+	python3 -B scripts/views_fault.py --lef $(BUILD)/views/sundial_chip.lef --def $(VIEW_CHECK_DEF) --pin 'status[3]' \
+	  --output $(VIEW_FAULT_DIR)/sundial_chip.lef --expected $(VIEW_FAULT_DIR)/expected.txt
+	! cmp -s $(BUILD)/views/sundial_chip.lef $(VIEW_FAULT_DIR)/sundial_chip.lef
 	! $(call run_view_check,slow,$(VIEW_FAULT_DIR),$(VIEW_CHECK_DEF),$(VIEW_FAULT_DIR)/views_slow.txt)
-	grep "^FAIL pin status\[3\] at (2975.000 1548.000) lies on IO_BOND_pad_spi_sclk" $(VIEW_FAULT_DIR)/views_slow.txt
-	grep "^FAIL bond pad IO_BOND_pad_status_3 has no pin" $(VIEW_FAULT_DIR)/views_slow.txt
+	grep "^FAIL " $(VIEW_FAULT_DIR)/views_slow.txt | grep -v "^FAIL views " | sort > $(VIEW_FAULT_DIR)/failures.txt
+	sort $(VIEW_FAULT_DIR)/expected.txt | diff - $(VIEW_FAULT_DIR)/failures.txt
+	grep "^FAIL views slow: 3 failures" $(VIEW_FAULT_DIR)/views_slow.txt
 	@echo "view check failed on the moved pin"
 
 .PHONY: check-views check-views-faults
