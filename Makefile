@@ -6,6 +6,13 @@ DESIGN := sundial_chip
 # RTL file list from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# Earlier revisions' RTL: rtl/revisionN holds each file that a later revision
+# changed, as it stood in revision N. A revision's file list takes each file
+# from the oldest folder at or after that revision that holds it.
+rtl_of = $(foreach file,$(RTL_FILES),$(firstword $(wildcard $(addsuffix /$(notdir $(file)),$(1))) $(file)))
+REV2_RTL_FILES := $(call rtl_of,rtl/revision2)
+REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2)
+
 SIGNOFF_JOBS ?= 4
 
 # GRADE picks the part that the build makes. Empty: the 100 MHz part, whose
@@ -24,17 +31,13 @@ SDC_DIR := constraints
 DOC_DIR := doc
 # The base layers are revision 1's and are built from its RTL: rtl/revision1
 # holds the files that revision 2 changed, as they stood in revision 1.
-BASE_RTL_DIR := rtl/revision1
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(BASE_RTL_DIR)/$(notdir $(file)),$(file)))
-# the released layout: revision 2, the metal fix on the base
-RELEASE_DIR := $(BUILD)/rev2/final
+BASE_RTL_FILES := $(REV1_RTL_FILES)
 else ifeq ($(PART),111)
 BUILD := build/g111
 CONFIG := signoff/$(DESIGN)_111.toml
 SDC_DIR := constraints/grade111
 DOC_DIR := doc/grade111
-BASE_RTL_FILES := $(RTL_FILES)
-RELEASE_DIR := $(BUILD)/final
+BASE_RTL_FILES := $(REV2_RTL_FILES)
 # The grade's layout settings. The layout steps read them from the
 # environment and fall back to the 100 MHz part's, so the 100 MHz build is
 # the same with or without them (doc/plan.rst, The 111 MHz grade).
@@ -51,8 +54,7 @@ BUILD := build/compact
 CONFIG := signoff/$(DESIGN)_compact.toml
 SDC_DIR := constraints
 DOC_DIR := doc/compact
-BASE_RTL_FILES := $(RTL_FILES)
-RELEASE_DIR := $(BUILD)/final
+BASE_RTL_FILES := $(REV2_RTL_FILES)
 # The compact part's layout settings: its core side and its own macro
 # arrangement (doc/plan.rst, The compact part).
 LAYOUT_SETTINGS := CORE_SIDE_UM=2056.32 FLOORPLAN_ARRANGEMENT=compact ROUTE_METAL3_ADJUSTMENT=0.3 CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_AT_PADS=1 \
@@ -66,6 +68,10 @@ else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade or compact for the compact part, not $(PART))
 endif
 
+# Every part's release is revision 3, the same metal fix on its revision 2
+# layout (doc/plan.rst, Revision 3).
+RELEASE_DIR := $(BUILD)/rev3/final
+
 SYNTH_SDC := $(SDC_DIR)/func.sdc
 EQUIV_NETLIST := $(BUILD)/place/$(DESIGN).v
 SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
@@ -76,6 +82,7 @@ include flow/flow.mk
 ifeq ($(PART),)
 include flow/revision2.mk
 endif
+include flow/revision3.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
@@ -101,7 +108,7 @@ $(BUILD)/synth/rtl.f: $(wildcard design.json) FORCE
 $(BUILD)/rev2/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
+	@printf '%s\n' $(REV2_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: synth equiv early signoff ci clean FORCE
@@ -117,18 +124,18 @@ equiv-rev2: $(BUILD)/rev2/equiv/result.txt
 early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# The 100 MHz part: the base from synthesis to its GDS, checked against its
-# recorded checksum, then revision 2's metal fix, its GDS and hand-off views,
-# every sign-off check, the project's own checks and the latency testbench.
-# With GRADE=111: the speed grade from synthesis to its views, then the same
-# checks. Run outside CI; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The 100 MHz part: the base from synthesis to its GDS and revision 2's
+# metal fix, each checked against its recorded checksum, then revision 3's
+# fix, its GDS and hand-off views, every sign-off check, the project's own
+# checks and the latency testbench. With GRADE=111 or PART=compact: that
+# part's revision 2 from synthesis to its recorded GDS, then revision 3 and
+# the same checks. Run outside CI; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ifeq ($(PART),)
-signoff: check-base rev2-synth views
-else ifneq ($(PART_RECORD),)
-signoff: check-part-record views
+signoff: check-base check-rev2 rev3-synth views
 else
-signoff: views
+signoff: check-rev2 rev3-synth views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
@@ -156,10 +163,10 @@ signoff-compact:
 compact:
 	$(MAKE) --no-print-directory PART=compact views
 
-# A part's GDS against its recorded checksum (PART_RECORD of the grade and of
-# the compact part).
+# A part's revision 2 GDS against its recorded checksum (PART_RECORD of the
+# grade and of the compact part).
 .PHONY: check-part-record
-check-part-record: $(RELEASE_DIR)/sundial_chip.gds $(PART_RECORD)
+check-part-record: $(BUILD)/final/sundial_chip.gds $(PART_RECORD)
 	@test -n "$(PART_RECORD)" || { echo "FAIL this part has no recorded GDS checksum"; exit 1; }
 	sha256sum $< | awk '{print $$1}' > $(BUILD)/gds_record.txt.new
 	cmp -s $(BUILD)/gds_record.txt.new $(PART_RECORD) || { echo "FAIL GDS $$(cat $(BUILD)/gds_record.txt.new), recorded $$(cat $(PART_RECORD))"; rm $(BUILD)/gds_record.txt.new; exit 1; }

@@ -496,6 +496,71 @@ same netlist, and the flow then gives the same GDS, whose checksum
 ``make check-base`` compares with runs/base_1.sha256. Nothing outside the
 checkout is read.
 
+For release 1.5 the freeze was reopened for revision 3, because review rows
+R33, R38, R39 and R40 left host software four rules that exist only because
+of defects where a host request meets a BIST or a reset. The register file
+refuses a ``SPECTRUM`` part 0 read while a BIST starts or runs, a
+lane-enabling ``CTRL`` write refuses a BIST request taken in the same cycle,
+the spectrum store takes a read once the run has fallen, and the TAP reset,
+the core reset and the hard reset reach their domains only at a ``clk``
+edge, their second synchronizer stage losing its reset. ``rtl/revision2``
+keeps revision 2's copies of the seven files that revision 3 changed, and
+each part's revision 2 layout is built from them and compared with its
+record before the fix is made on it (Revision 3).
+
+Revision 3
+----------
+
+Revision 3 is one change, written once in flow/revision3_change.tcl, and
+made by the metal-fix stage on the routed revision 2 database of each part:
+the 100 MHz part (itself revision 2 on the revision 1 base), the 111 MHz
+grade and the compact part. No cell is added, moved, resized or removed.
+The change finds its nets from the registers and macro pins that synthesis
+names (the BIST controller's registers, the lane enables, the spectrum read,
+``read_table_refused[0]`` and reset synchronizer registers, the store's
+``A_REN`` and ``A_MEN``), and takes the nearest free spare of each kind. Two
+nets have no such anchor and are named in the script per part, each checked
+against its driver: the BIST controller's ``~start`` (an OR4 on the 100 MHz
+and compact parts, a NAND4 on the grade), and on the 100 MHz part a copy of
+``~spectrum_start`` that feeds the pending flag.
+
+=====================================  ==========================================  ======================
+RTL term                               gates                                       spares
+=====================================  ==========================================  ======================
+``lanes_enabling`` in the start        ``~start | D0 | D1`` of the lane enables    2 OR2
+condition (R40)                        into the loads of ``~start`` that reach a
+                                       BIST controller register
+``bist_blocked = run | starting``      ``NAND2(~start, ~run)``, its complement,    NAND2, 2 INV
+                                       ``~run`` from beside the run register
+``spectrum_start`` gated (R33)         AND2 at the decode's logic net, the         AND2 (100 MHz part:
+                                       immediate read's loads kept on the raw      and OR2)
+                                       decode
+refused read into ``TABLE_REFUSED``    ``read_table_refused[0]`` D OR'ed with      A21OI, INV
+                                       ``spectrum_read_taken & bist_blocked``
+store read while the run is off        ``A_REN = read & ~run``,                    INV, AND2, OR2,
+                                       ``A_MEN = A_REN | old A_MEN``, each pin     2 BUF4
+                                       driven by a BUF4
+reset synchronizers (R38, R39)         ``RESET_B`` of the second stage of          TIEHI
+                                       ``u_tap_reset``, ``u_core_reset`` and
+                                       ``u_hard_reset`` to a spare tie-high
+revision 3                             ``ID`` bit 0 and IDCODE bit 28              revision ties
+=====================================  ==========================================  ======================
+
+A refused ``SPECTRUM`` read loads no response rather than 0. Synthesis left
+the response mux free for a part 0 read under an immediate read, since the
+RTL never had one, so a response of 0 would take a spare gate on each of the
+16 response bits beside the register file, and the first trial that forced
+the immediate read failed equivalence on the response bits.
+
+Each part's setup must stay within 0.05 ns of its revision 2 figure at the
+slow corner in the functional and BIST modes, and above +0.10 ns. The
+stage fails below that floor (``ECO_LEAST_SETUP``: +0.266 ns on the 100 MHz
+part, +0.224 ns on the grade and +0.131 ns on the compact part, from
++0.316, +0.274 and +0.181 ns) and below +0.05 ns of hold. Sign-off then
+holds each part's revision 3 layout to its revision 2 base with ``[frozen]``
+(for the 100 MHz part, to the revision 1 base), and the gate-level change of
+each part stands in runs/eco_3.rst.
+
 The 111 MHz grade
 -----------------
 

@@ -100,7 +100,10 @@ module sd_clock_reset (
   );
 
   // resets
-  sd_reset_sync u_core_reset (
+  // Revision 3: rst_n, as trst_n below, reaches its domain only at a clk
+  // edge, so that every register of the domain sees the same cycle's
+  // command and a table write taken before that edge completes.
+  sd_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_reset (
     .clk        (clk),
     .rst_in_n   (rst_n),
     .sync_reset (soft_reset),
@@ -108,7 +111,7 @@ module sd_clock_reset (
     .rst_out_n  (core_rst_n)
   );
 
-  sd_reset_sync u_hard_reset (
+  sd_reset_sync #(.SYNC_ASSERT(1'b1)) u_hard_reset (
     .clk        (clk),
     .rst_in_n   (rst_n),
     .sync_reset (1'b0),
@@ -124,7 +127,10 @@ module sd_clock_reset (
     .rst_out_n  (spi_command_rst_n)
   );
 
-  sd_reset_sync u_tap_reset (
+  // Revision 3: the TAP reset reaches the BIST request's synchronizer only at
+  // a clk edge, so that a request taken in the cycle in which trst_n falls
+  // starts its run in every unit.
+  sd_reset_sync #(.SYNC_ASSERT(1'b1)) u_tap_reset (
     .clk        (clk),
     .rst_in_n   (trst_n),
     .sync_reset (1'b0),

@@ -10,6 +10,7 @@ module sd_mbist_ctrl (
   input  logic        core_rst_n,
   input  logic        request_toggle,
   input  logic        lanes_idle,
+  input  logic        lanes_enabling,
   input  logic        core_idle,
   input  logic [10:0] engine_fail,
   input  logic [10:0] engine_done,
@@ -67,7 +68,13 @@ module sd_mbist_ctrl (
   logic        pass;
   logic [10:0] fail;
 
-  assign start = take & ~run & lanes_idle & core_idle;
+  logic        accept;
+
+  // A CTRL write that enables a lane in the accepting cycle refuses the
+  // request. The register file's refusals keep to the request alone: in
+  // that cycle the write is the command taken, so no access meets them.
+  assign accept = take & ~run & lanes_idle & core_idle;
+  assign start = accept & ~lanes_enabling;
   assign finish = run & (&engine_done);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -100,7 +107,7 @@ module sd_mbist_ctrl (
   end
 
   assign busy = run;
-  assign starting = start;
+  assign starting = accept;
   assign result = {run, done, pass, refused, 1'b0, fail};
 
 endmodule

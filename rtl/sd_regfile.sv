@@ -19,6 +19,7 @@ module sd_regfile (
 
   output logic        lane0_enable,
   output logic        lane1_enable,
+  output logic        lane_enabling,
   output logic        ready,
   output logic [12:0] edges [33],
   output logic        collect_buffer,
@@ -161,6 +162,7 @@ module sd_regfile (
   logic        table_lane;
   logic        table_lane_enabled;
   logic        table_blocked;
+  logic        bist_blocked;
   logic [1:0]  spectrum_part;
 
   assign host_write = take && host_kind == KIND_WRITE;
@@ -185,7 +187,8 @@ module sd_regfile (
 
   // A BIST holds every macro from the edge that starts it, so an access taken
   // in that cycle is refused as well as one taken while it runs.
-  assign table_blocked = table_lane_enabled || bist_busy || bist_starting;
+  assign bist_blocked = bist_busy || bist_starting;
+  assign table_blocked = table_lane_enabled || bist_blocked;
   assign spectrum_part = address[1:0];
 
   // writes
@@ -212,6 +215,10 @@ module sd_regfile (
       lane1_enable <= host_data[1];
     end
   end
+
+  // Revision 3: a CTRL write that enables a lane refuses a BIST request
+  // taken in the same cycle, so that no BIST starts with a lane enabled.
+  assign lane_enabling = control_write && address[6:0] == ADDRESS_CTRL && host_data[1:0] != 2'b00;
 
   always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
@@ -360,12 +367,23 @@ module sd_regfile (
   // flags
   logic [3:0] flags;
   logic       table_refused;
+  logic       spectrum_read_taken;
+  logic       spectrum_refused;
   logic       address_missed;
   logic [1:0] read_address_missed;
   logic [1:0] read_table_refused;
 
   assign table_refused = (host_write || host_read) && is_table && table_blocked;
   assign address_missed = (host_write || host_read) && !in_map;
+
+  // Revision 3: a SPECTRUM part 0 read, which reads the store, is refused
+  // while a BIST holds the macros or starts. It sets TABLE_REFUSED through
+  // the same read pipeline as a table read, and it loads no response, so
+  // the host reads the word of the read before it. The netlists' response
+  // mux leaves a part 0 read's immediate value free, so a response of 0
+  // would take a spare gate on each of the 16 response bits.
+  assign spectrum_read_taken = host_read && is_spectrum && spectrum_part == 2'd0;
+  assign spectrum_refused = spectrum_read_taken && bist_blocked;
 
   // A read burst fetches ahead, and a fetched word that the host never shifts
   // out must leave no flag. The SPI target fetches word n + 1 at the edge where
@@ -377,7 +395,7 @@ module sd_regfile (
       read_table_refused <= 2'b00;
     end else if (take) begin
       read_address_missed <= {host_read_next && read_address_missed[0], host_read && address_missed};
-      read_table_refused <= {host_read_next && read_table_refused[0], host_read && table_refused};
+      read_table_refused <= {host_read_next && read_table_refused[0], host_read && table_refused || spectrum_refused};
     end
   end
 
@@ -431,7 +449,7 @@ module sd_regfile (
   logic        spectrum_read_pending;
   logic [31:0] spectrum_high;
 
-  assign spectrum_start = host_read && is_spectrum && spectrum_part == 2'd0;
+  assign spectrum_start = spectrum_read_taken && !bist_blocked;
 
   always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
@@ -527,7 +545,7 @@ module sd_regfile (
   logic table_response;
   logic spectrum_response;
 
-  assign immediate_read = host_read && !(is_table && !table_blocked) && !spectrum_start;
+  assign immediate_read = host_read && !(is_table && !table_blocked) && !spectrum_read_taken;
   assign table_response = table_read_pending && table_done != 2'b00;
   assign spectrum_response = spectrum_read_pending && spectrum_read_done;
 

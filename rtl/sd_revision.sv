@@ -6,15 +6,15 @@
 // value into the logic that reads it. The layout places each bit's two cells
 // side by side (flow/spares.tcl).
 //
-// Revision 2: IDCODE version 0x2 (IDCODE 0x25D47001), ID low byte 0x02
-// (ID 0x5D02). Revision 1 had 0x1 and 0x01.
+// Revision 3: IDCODE version 0x3 (IDCODE 0x35D47001), ID low byte 0x03
+// (ID 0x5D03). Revision 2 had 0x2 and 0x02, revision 1 0x1 and 0x01.
 module sd_revision (
   output logic [3:0] idcode_version,
   output logic [7:0] id_revision
 );
 
-  localparam logic [3:0] IDCODE_VERSION = 4'h2;
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [3:0] IDCODE_VERSION = 4'h3;
+  localparam logic [7:0] ID_REVISION = 8'h03;
   localparam logic [11:0] VALUE = {IDCODE_VERSION, ID_REVISION};
 
   logic [11:0] value;

@@ -30,7 +30,10 @@ module sd_spectrum_store (
   logic [47:0] macro_read_data;
 
   assign shut = bist_run | bist_busy;
-  assign take_read = read & ~shut;
+  // Revision 3: a read waits only for the run, as a skew table access does,
+  // since the engine has dropped BIST_EN before the run ends; a read taken in
+  // the first cycle after BIST_BUSY falls reads the macro.
+  assign take_read = read & ~bist_run;
   assign write_ready = ~read & ~shut;
   assign take_write = write & write_ready;
 

@@ -529,6 +529,7 @@ module sundial_core #(
 
   logic bist_busy;
   logic bist_starting;
+  logic lane_enabling;
   logic drain_busy;
   logic swap_pending;
 
@@ -545,6 +546,7 @@ module sundial_core #(
     .soft_reset            (soft_reset),
     .lane0_enable          (lane0_enable),
     .lane1_enable          (lane1_enable),
+    .lane_enabling         (lane_enabling),
     .ready                 (ready),
     .edges                 (edges),
     .collect_buffer        (collect_buffer),
@@ -599,6 +601,7 @@ module sundial_core #(
     .core_rst_n          (core_rst_n),
     .request_toggle      (bist_request_toggle),
     .lanes_idle          (~lane0_enable & ~lane1_enable),
+    .lanes_enabling      (lane_enabling),
     .core_idle           (ready & ~fit_busy),
     .engine_fail         (bist_fail),
     .engine_done         (bist_done),

@@ -1,6 +1,6 @@
 # Spare cells of the routed layout: report, its fault cases and a picture
 
-SPARE_DEF ?= $(BUILD)/final/$(DESIGN).def
+SPARE_DEF ?= $(RELEASE_DIR)/$(DESIGN).def
 SPARE_GROUPS ?= $(BUILD)/spares/spares.txt
 SPARE_LIBERTY := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SPARE_FAULT_DIR := $(BUILD)/faults/spares

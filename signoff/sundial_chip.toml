@@ -1,22 +1,23 @@
 include = "signoff/sundial_chip.limits.toml"
 design = "design.json"
 
-# Revision 2, the release: the metal fix on the revision 1 base. Equivalence
-# and the RTL check judge it against the revision 2 RTL, synthesized anew.
+# Revision 3, the release: the metal fix on revision 2, itself a metal fix on
+# the revision 1 base. Equivalence and the RTL check judge it against the
+# revision 3 RTL, synthesized anew.
 [files]
-synth = "build/rev2/synth/sundial_chip.v"
+synth = "build/rev3/synth/sundial_chip.v"
 # the routed layout after the fix, with its stream, seal ring and fill
-def = "build/rev2/final/sundial_chip.def"
-gds = "build/rev2/final/sundial_chip.gds"
+def = "build/rev3/final/sundial_chip.def"
+gds = "build/rev3/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 1's, so that the fix needs
-# only the masks of Metal1 to Metal5 and Via1 to Via4. The check holds the
-# layers that it names unchanged, so these are the TopMetal grid's.
+# The base layers and the top metal are revision 1's, so that both fixes
+# need only the masks of Metal1 to Metal5 and Via1 to Via4. The check holds
+# the layers that it names unchanged, so these are the TopMetal grid's.
 [frozen]
 start = "build/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "revision 2 joins spare cells and moves pins in metal on the signed-off revision 1 layout, and routes only the nets it touched"
+reason = "revisions 2 and 3 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.

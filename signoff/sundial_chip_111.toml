@@ -1,13 +1,23 @@
 # The 111 MHz speed grade: revision 2's RTL built whole for a 9.0 ns core
-# clock on the 100 MHz part's die, pad ring and pad order.
+# clock on the 100 MHz part's die, pad ring and pad order, and revision 3,
+# its metal fix.
 include = "signoff/sundial_chip_111.limits.toml"
 design = "design_111.json"
 
 [files]
-synth = "build/g111/synth/sundial_chip.v"
-# the routed layout with its stream, seal ring and fill
-def = "build/g111/final/sundial_chip.def"
-gds = "build/g111/final/sundial_chip.gds"
+synth = "build/g111/rev3/synth/sundial_chip.v"
+# revision 3: the metal fix on revision 2's routed layout, with its stream,
+# seal ring and fill
+def = "build/g111/rev3/final/sundial_chip.def"
+gds = "build/g111/rev3/final/sundial_chip.gds"
+
+# The base layers and the top metal are revision 2's, so that the fix needs
+# only the masks of Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/g111/final/sundial_chip.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+reason = "revision 3 joins spare cells and moves pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and routes only the nets it touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.

@@ -1,13 +1,23 @@
 # The compact part: revision 2's RTL built whole for the 100 MHz clock on a
-# die of at most 2,800 um square, with the 100 MHz part's pad order.
+# die of at most 2,800 um square, with the 100 MHz part's pad order, and
+# revision 3, its metal fix.
 include = "signoff/sundial_chip_compact.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/compact/synth/sundial_chip.v"
-# the routed layout with its stream, seal ring and fill
-def = "build/compact/final/sundial_chip.def"
-gds = "build/compact/final/sundial_chip.gds"
+synth = "build/compact/rev3/synth/sundial_chip.v"
+# revision 3: the metal fix on revision 2's routed layout, with its stream,
+# seal ring and fill
+def = "build/compact/rev3/final/sundial_chip.def"
+gds = "build/compact/rev3/final/sundial_chip.gds"
+
+# The base layers and the top metal are revision 2's, so that the fix needs
+# only the masks of Metal1 to Metal5 and Via1 to Via4.
+[frozen]
+start = "build/compact/final/sundial_chip.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+reason = "revision 3 joins spare cells and moves pins in metal on the signed-off revision 2 layout of the compact part, and routes only the nets it touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
