@@ -69,9 +69,10 @@ Events
 
 Both lanes are sampled on every rising edge of ``clk``. An event is present
 when ``evN_valid`` is 1. A lane that is disabled (``CTRL``) ignores its pins
-and counts nothing. Until the histogram clear that follows every reset of the
-``clk`` domain has ended (``STATUS.READY`` is 0), every event is discarded
-and not counted.
+and counts nothing. While ``STATUS.READY`` is 0, which it is until the
+histogram clear that follows every reset of the ``clk`` domain has ended and
+from the second cycle of a BIST until the reset after it, every event is
+discarded and not counted.
 
 A reference event (``evN_ref`` = 1) is counted in ``CNT_REF`` and goes to the
 pulse tracker only. Every other event is corrected and binned:
@@ -240,7 +241,7 @@ address     name                access  reset       fields
 ``0x0003``  ``STATUS``          R       \-          0 ``READY``, 1 ``DRAIN_BUSY``, 2 ``SWAP_PENDING``,
                                                     3 ``BUFFER`` (collecting buffer), 4 ``BIST_BUSY``
 ``0x0004``  ``FLAGS``           R       0           sticky: 0 ``EVENT_LOST``, 1 ``TABLE_REFUSED`` (a skew table
-                                                    access or a ``SPECTRUM`` read refused), 2 ``SPI_COMMAND``,
+                                                    access or a ``SPECTRUM`` part 0 read refused), 2 ``SPI_COMMAND``,
                                                     3 ``ADDRESS``
 ``0x0005``  ``FRAME_LEN_LO``    RW      0           frame length in cycles, bits 15:0 (0 turns the timer off)
 ``0x0006``  ``FRAME_LEN_HI``    RW      0           bits 31:16
@@ -290,11 +291,14 @@ store is not cleared by reset.
 
 A BIST holds the spectrum store as it holds the tables. A part 0 read is
 refused when, in the cycle in which it is taken, ``STATUS.BIST_BUSY`` is 1 or
-a BIST request is accepted: it does not read the store, returns 0 and sets
-``FLAGS.TABLE_REFUSED``, and it leaves the holding register as it was, so
-that parts 1 and 2 then return the word of the last read that was carried
-out. A part 0 read taken in the first cycle after ``BIST_BUSY`` falls is
-carried out. Revisions 1 and 2 behave otherwise (see Revisions).
+a BIST request is accepted: it does not read the store, sets
+``FLAGS.TABLE_REFUSED`` and loads no response, so the word shifted out is
+the response of the read command taken before it (0 after a reset), which in
+a burst may be a word fetched ahead and never shifted out. It leaves the holding
+register as it was, so parts 1 and 2 then return the word of the last part 0
+read that was carried out (0 if none was since reset). A part 0 read taken in
+the first cycle after ``BIST_BUSY`` falls is carried out. Revisions 1 and 2
+behave otherwise (see Revisions).
 
 ``SOFT_RESET`` resets the ``clk`` domain as ``rst_n`` does, with the
 exceptions listed under Resets, for eight cycles after it is taken.
@@ -408,7 +412,7 @@ the ``clk`` domain (``rst_n`` or ``SOFT_RESET``) before it sends events. The
 result stays readable until that reset. ``READY`` reads 0 from the second
 cycle of a run on. A run that ends by itself leaves every word of every macro at 0, the
 skew tables included. A reset of the ``clk`` domain during a BIST ends the
-run at once. ``BIST_BUSY`` then reads 0, and the macros keep whatever the
+run at the edge at which the reset takes effect (see Resets). ``BIST_BUSY`` then reads 0, and the macros keep whatever the
 test had written. ``trst_n`` does not end a run.
 
 Resets
@@ -423,15 +427,19 @@ reset                  outcome
 ``rst_n``              Resets the ``clk`` domain: registers to their reset values, counters, flags,
                        frames (buffer 0 collects, ``FRAME_COUNT`` 0), tracker, fitter, status phase.
                        The histogram buffers are then cleared (1,024 cycles) before ``READY``.
-                       An SPI command taken before ``rst_n`` falls has acted. A skew table write
-                       taken in the cycle before ``rst_n`` falls (at the last ``clk`` edge before the
-                       fall) reaches the table whole at the next ``clk`` edge, in reset or not, since
-                       the table port's request registers have no reset (revisions 1 and 2: see
-                       Revisions). One not yet taken is discarded, and the host must not start a
-                       frame while ``rst_n`` is low.
-``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running
-                       and a held SPI command is kept: a command that arrives during the soft reset
-                       is executed in the first cycle after it ends, exactly once.
+                       The reset takes effect at the first ``clk`` edge after ``rst_n`` falls, or at
+                       the second when it falls within a flop's setup time of the first, and the
+                       whole domain sees it at that edge. An SPI command taken before that edge has
+                       acted: a skew table write taken at the edge before it reaches the table at
+                       that edge. A command taken at that edge is lost, and one not yet taken is
+                       discarded. A BIST request taken at that edge is used up, no BIST runs, and
+                       ``BIST_RESULT`` reads 0. The response register is cleared at that edge, so a
+                       word that the SPI target loads after it reads 0, and one loaded before it
+                       shifts out whole. The host must not start a frame while ``rst_n`` is low.
+``SOFT_RESET``         As ``rst_n`` for the ``clk`` domain, except that the status phase keeps running,
+                       the response register keeps its word and a held SPI command is kept: a
+                       command that arrives during the soft reset is executed in the first cycle
+                       after it ends, exactly once.
 ``spi_cs_n`` high      Resets the SPI framing only (bit counter, shift register). A complete command
                        and its request survive and are executed exactly once.
 ``trst_n``             Resets the TAP to Test-Logic-Reset. It reaches the ``clk`` domain at the first
@@ -467,18 +475,21 @@ Where requests meet
 * A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
   one cycle: the request is refused (``REFUSED`` reads 1 in the MBIST
   register), no BIST starts, and the lane is enabled and counts its events
-  as usual. The start condition reads the lane enables as they will be after
-  that edge, so no lane is ever enabled while a BIST runs.
+  as usual. A BIST therefore never starts with a lane enabled. A lane that a
+  ``CTRL`` write enables during a run discards its events, as every lane does
+  while ``READY`` is 0, until the reset that must follow the BIST.
 * A ``SPECTRUM`` part 0 read while ``BIST_BUSY`` is 1 or in the cycle that
-  accepts a BIST request: the read is refused, returns 0 and sets
-  ``FLAGS.TABLE_REFUSED``. A part 0 read in the first cycle after
-  ``BIST_BUSY`` falls is carried out.
+  accepts a BIST request: the read is refused, sets ``FLAGS.TABLE_REFUSED``
+  and loads no response (see Registers). A part 0 read in the first cycle
+  after ``BIST_BUSY`` falls is carried out.
 * ``trst_n`` falling in the cycle in which a BIST request is accepted: the
   request is taken and the BIST runs, and a skew table access or a
   ``SPECTRUM`` part 0 read taken in that cycle is refused, since ``trst_n``
   reaches the request's synchronizer only after that edge (see Resets).
 * A skew table write taken in the cycle before ``rst_n`` falls: the write
-  reaches the table (see Resets).
+  reaches the table, since the reset takes effect at the next edge at the
+  earliest. A write taken at the edge at which the reset takes effect is
+  lost (see Resets).
 
 Scan
 ----
@@ -510,8 +521,9 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
                                       revision 2.
 2         ``0x5D02``  ``0x25D47001``  A ``SPECTRUM`` part 0 read while ``BIST_BUSY`` is 1, in
                                       the cycle that accepts a BIST request or in the first
-                                      cycle after ``BIST_BUSY`` falls returns the engine's data
-                                      and sets no flag: the host must not read the store then.
+                                      cycle after ``BIST_BUSY`` falls returns whatever the macro
+                                      last read and sets no flag: the host must not read the
+                                      store then.
                                       A ``CTRL`` write that enables a lane in the accepting
                                       cycle does not stop the BIST, and the lane's events are
                                       then dropped without ``EVENT_LOST``: the host must not
@@ -521,8 +533,8 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
                                       the reverse: the host must not reset the TAP while a
                                       request it made may still be taken. A skew table write
                                       taken in the cycle before ``rst_n`` falls may be dropped
-                                      or written in part: the host rewrites the tables after
-                                      such a reset.
+                                      or written in part, since ``rst_n`` acts at once: the host
+                                      rewrites the tables after such a reset.
 3         ``0x5D03``  ``0x35D47001``  the release: as this specification gives
 ========  ==========  ==============  =========================================================
 
