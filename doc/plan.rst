@@ -567,7 +567,8 @@ The 111 MHz grade
 A sensor variant forwards a 111 MHz clock, and the 111 MHz grade is the
 drop-in part beside it: revision 2's RTL unchanged, the same package and
 bond order, so the same die (3,115 um), pad ring, pad order, pin shapes,
-keep-out and grid plan as the 100 MHz part. ID and IDCODE are revision 2's.
+keep-out and grid plan as the 100 MHz part. ID and IDCODE are revision 2's,
+and revision 3's after the metal fix of release 1.5 (Revision 3).
 The 100 MHz part keeps building from the same head to its recorded
 checksums; the grade is built whole from synthesis in ``build/g111`` by
 ``make GRADE=111 ...`` (``make signoff-111`` for its sign-off), and signed off
@@ -727,8 +728,8 @@ The compact part
 ----------------
 
 The compact part is the 100 MHz design on a smaller die, for a lower cost
-per die: revision 2's RTL unchanged, the same ports, constraints, ID and
-IDCODE, and the same pad order on every side, on a die of at most 2,800 um
+per die: revision 2's RTL unchanged (revision 3 since the metal fix of
+release 1.5), the same ports, constraints, ID and IDCODE, and the same pad order on every side, on a die of at most 2,800 um
 square. It is built whole from synthesis in ``build/compact`` by ``make
 PART=compact ...`` (``make signoff-compact`` for its sign-off) and signed off
 as ``sundial_chip_compact`` (signoff/sundial_chip_compact.toml). Its only

@@ -82,7 +82,7 @@ reason = "the flow swaps in scan flops and stitches the four chains from scan_in
 scheme = "reset"
 from = ["rst_n", "trst_n"]
 to = ["u_core.u_clkrst.u_*_reset.stage1_q", "u_core.u_clkrst.u_*_reset.stage2_q"]
-reason = "each reset pin clears two-flop reset synchronizers, which release on their own clock"
+reason = "each reset pin clears the first stage of two-flop reset synchronizers, which release on their own clock; in the clk domain the second stage has no reset (revision 3), so rst_n and trst_n also assert there at a clk edge"
 
 [[crossing]]
 scheme = "other"
