@@ -17,7 +17,11 @@ change of the metal fix, made before that change was committed. R42 to R58
 came from the review of the 111 MHz grade's closure plan, made before the
 grade's first full layout. R59 to R68 came from the review of the compact
 part's plan (doc/plan.rst, The compact part), made on its first placement
-and before its first full layout. Each row
+and before its first full layout. R69 to R78 came from the review of
+revision 3's specification, RTL and gate-level change, by a reviewer with no
+part in them, made on the change script and the outputs of its first trial
+metal-fix runs, before any revision 3 layout was committed or signed off.
+Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
 ``+test=NAME`` selects them.
@@ -349,12 +353,14 @@ test or run that covers it. Runs of the top-level testbench are named as
      - runs/revision1_1.rst (97.4%, chains 6,413 flops, none off).
    * - R33
      - A spectrum read during BIST, in the accepting cycle or just after
-       BIST_BUSY falls returns the engine's data with no flag, in both
-       revisions.
+       BIST_BUSY falls returns the engine's data with no flag, in revisions
+       1 and 2.
      - medium
-     - Specified: undefined data, no flag, the host must not read then. Not
-       fixed.
-     - None; listed in doc/verification.rst.
+     - Fixed in revision 3 (release 1.5), in metal on every part: a part 0
+       read while ``BIST_BUSY`` is 1 or in the accepting cycle is refused,
+       sets ``TABLE_REFUSED`` and loads no response, and the store takes a
+       read once the run has fallen (R72 for why no response of 0).
+     - ``+test=bist_spectrum``, ``make errata-faults``, runs/eco_3.rst.
    * - R34
      - The ECO stage wrote its slack but never failed on it, and the new path
        from the run flop lost 0.37 ns in a trial.
@@ -390,21 +396,27 @@ test or run that covers it. Runs of the top-level testbench are named as
        set while the register file took a table access, or the
        reverse.
      - low
-     - Specified under Where requests meet. Not fixed.
-     - Sign-off crossings on revision 2; no directed run.
+     - Fixed in revision 3: the TAP reset's second synchronizer stage has no
+       reset, so ``trst_n`` reaches the request's synchronizer at a ``clk``
+       edge and a request taken in that cycle runs in every unit.
+     - ``+test=bist_trst``, ``make errata-faults``, sign-off ``crossings``,
+       runs/eco_3.rst.
    * - R39
      - A skew-table write taken in the cycle before ``rst_n`` falls is
        dropped.
      - low
-     - Specified under Resets.
-     - None.
+     - Fixed in revision 3 (R70): the core and hard resets' second stages
+       have no reset, so ``rst_n`` takes effect at a ``clk`` edge, and a write
+       taken at the edge before reaches the table at that edge.
+     - ``+test=reset_table``, ``make errata-faults``, runs/eco_3.rst.
    * - R40
      - A ``CTRL`` write that enables a lane in the accepting cycle starts a
        BIST with the lane enabled, and its events are dropped without
        ``EVENT_LOST``.
      - low
-     - Specified under Where requests meet. Not fixed.
-     - None.
+     - Fixed in revision 3: the start condition takes the lane enables'
+       next state, so the request is refused and the lane counts as usual.
+     - ``+test=bist_lane``, ``make errata-faults``, runs/eco_3.rst.
    * - R41
      - READY still reads 1 in the first cycle of a run, the start-cycle
        bullet claimed the table is left as it was, and the revision 1
@@ -625,3 +637,90 @@ test or run that covers it. Runs of the top-level testbench are named as
      - note
      - Stated in the plan.
      - The compact part's floorplan log, sign-off ``die_area_um2``.
+   * - R69
+     - Revision 3 as first written took the reset off the skew-table request
+       registers (for R39). ``table_request`` feeds the enable of its own
+       command clock gate, so the four-state netlist simulation stayed at X:
+       the X check failed on all three parts with 11 of 1,309 control pins
+       unknown (the command gate, the lane and table-read gates, the skew
+       macros' enables). The RTL simulation cannot show it.
+     - high
+     - The table registers keep their reset, and R39 is fixed by R70's means
+       instead.
+     - ``make check-xprop`` on each part's revision 3 netlist: 0 of 1,317
+       and 0 of 1,309 control pins unknown.
+   * - R70
+     - R39 was not closed by registers without reset: ``take`` reads
+       ``core_rst_n`` and ``host_valid`` as levels, which fell at any time in
+       the cycle, and the 27 table-port registers took it through unequal
+       logic, so a write meeting the reset could reach the table with an
+       old or mixed address and data.
+     - high
+     - ``rst_n`` reaches the ``clk`` domain at an edge: ``SYNC_ASSERT`` on
+       ``u_core_reset`` and ``u_hard_reset``, whose second stage has no
+       reset, as ``u_tap_reset``'s. The specification gives the edge.
+     - ``+test=reset_table``; equivalence and the X check on each part.
+   * - R71
+     - Equivalence of the first revision 3 netlists was inconclusive, and the
+       change rests on nets named per part.
+     - high
+     - The refused read was changed (R72). Equivalence then passed.
+     - ``make equiv-rev3`` on each part, exit 0.
+   * - R72
+     - ``bist_blocked`` came late into the response mux's select through the
+       immediate read, which took the first trials below the setup floor
+       (down to -0.834 ns on the 100 MHz part) and needed per-part relief
+       buffers. Forcing an immediate read of 0 also failed equivalence,
+       because synthesis had left that value free.
+     - medium
+     - A refused part 0 read loads no response: the immediate read takes the
+       raw decode, and only the spectrum read, its pending flag and its
+       address clock gates take the gated one. The relief buffers and the
+       grade's input edit were dropped. The specification says that the host
+       reads the word of the previous read command again.
+     - The metal-fix stage's summaries (setup +0.276, +0.277 and +0.178 ns),
+       ``+test=bist_spectrum``.
+   * - R73
+     - "No lane is ever enabled while a BIST runs" was not true: a ``CTRL``
+       write during a run still enables a lane, which then takes no events
+       because ``READY`` is 0.
+     - low
+     - Specification corrected (Events, Where requests meet).
+     - ``+test=bist_lane``.
+   * - R74
+     - The TAP reset's second stage samples a first stage that ``trst_n``
+       clears at any time and can go metastable, with about one ``clk``
+       period less its clock-to-output, wire and recovery time to resolve
+       (about 9 ns at 100 MHz, 8 ns in the grade, an estimate). The core and
+       hard resets' stages are now alike. The crossings entry still spoke of
+       two-flop synchronizers cleared by the pin.
+     - low
+     - Crossings reason corrected in the three configurations. The
+       resolution time is an estimate, not a computed failure rate.
+     - Sign-off ``crossings`` on each part.
+   * - R75
+     - The 27 table pins on tie-high cells 45 to 205 um away formed long,
+       weakly held ``RESET_B`` nets.
+     - low
+     - Gone with R69: revision 3 ties only the three synchronizer stages,
+       on one tie cell beside them.
+     - The distances in each part's change record (runs/eco_3.rst).
+   * - R76
+     - The store edit only shows at the pins after a failing BIST, since
+       after a passing one the macro and its output hold zeros.
+     - low
+     - None in revision 3's runs beyond the planted fault of
+       ``make errata-faults``; a stuck store bit would show it.
+     - ``make errata-faults`` (``errata_store_read``).
+   * - R77
+     - Wording: the ``FLAGS`` row, the revision 2 row's "engine's data", the
+       holding register after reset, and reads that meet ``rst_n``.
+     - low
+     - Corrected in the specification.
+     - Reading of the text.
+   * - R78
+     - The plan's revision 3 table missed the per-part edits, and the
+       register file's nearest spare groups are now used up in part.
+     - note
+     - Plan updated. The spares left stand in each part's spare report.
+     - ``make spare-report`` on each part's revision 3 layout.

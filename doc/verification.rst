@@ -25,8 +25,8 @@ file                        contents
 The core clock runs at ``+period_ns`` (10 ns when it is absent). The SPI host
 uses mode 0 at 40.1 ns and the TAP host runs at 50.3 ns. Both start each
 transfer at a random phase, so the three clocks never keep a fixed relation.
-The BIST probes of the ``bist_table`` run are the one exception (see BIST and
-the skew tables below).
+The BIST probes of the ``bist_table`` run and of the four revision 3 runs are
+the one exception (see BIST and the skew tables, and Revision 3, below).
 Every SPI frame raises ``spi_cs_n`` half a period after its last rising edge,
 which is the earliest time the specification allows. Event pins change 2.5 ns
 after a rising ``clk`` edge. All random choices come from the testbench's own
@@ -43,8 +43,18 @@ that it writes. It keeps the register map, the skew tables, the tracker with
 its n+8 rule, the frame settings, the counters and the spectrum store, and it
 predicts every register read, counter and spectrum word. It also knows when a
 BIST holds the macros, and then refuses a skew table access as it refuses one
-to an enabled lane. ``ID`` and the IDCODE come from its revision number, 2.
-It does not predict
+to an enabled lane, and a ``SPECTRUM`` part 0 read with ``TABLE_REFUSED``.
+It keeps the response register, which every read command loads, the two
+that each burst fetches ahead included, and which a refused part 0 read
+returns again. Told that a BIST request is taken in a given cycle, it starts
+the run or refuses it by the rule of the MBIST register, a ``CTRL`` write
+taken in that cycle that enables a lane included, and it refuses every
+access reported after that for the same cycle. Told how many edges before
+the edge at which ``rst_n`` acts a write was taken, it keeps the write from
+one edge on and drops it otherwise. ``ID`` and the IDCODE come from its
+revision number, 3. The model cannot see cycles at the pins, so the testbench
+tells it the order in which a probe's request, access and reset met. It does
+not predict
 when a swap happens. The testbench tells it each swap as it sees ``status[1]``
 rise at update edge u, and the model keeps every split edge from u-8 to u
 (section Frames) until spectrum words rule them out. A swap with events inside
@@ -66,99 +76,137 @@ reset, because the histogram clear comes before it.
 Runs
 ----
 
-Twelve runs are selected by ``+test=NAME``. Each ends with ``BENCH PASS`` as
-its last line or prints ``BENCH FAIL`` with the reason.
+Sixteen runs are selected by ``+test=NAME``, and ``+test=A,B`` runs A and then
+B in one simulation, each from a reset of both domains. Each simulation ends
+with ``BENCH PASS`` as its last line or prints ``BENCH FAIL`` with the reason.
+The sign-off allows twelve runs, so its twelfth run is
+``+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table``. The later
+runs of a list reuse the offsets that the first of them measured.
 
-==============  ==============================================================  ==============  ==============================
-run             cases                                                           review, rule    figures
-==============  ==============================================================  ==============  ==============================
-``workload``    both lanes offer an event every cycle at independent uniform    R3, R7, R9,     ``events_per_kcycle``,
-                columns, every event inside the window of random edges;         R13, Frames     ``frame_cycles``,
-                weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
-                counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
-                sides of the swap
-``onebank``     every bank in turn takes both lanes for 1,000 cycles, lane 0    R7, R13         ``onebank_events_per_kcycle``
-                on its even columns and lane 1 on its odd ones; a full queue
-                frees one place a cycle and lane 0 comes first, so lane 1 may
-                lose events and lane 0 never does; a swap while the third
-                bank's queue is full, so that queued events meet it; binned
-                plus lost equals offered, some loss and ``EVENT_LOST``; with
-                the gate over all 32 bins the gate fields of both frames add
-                up to ``CNT_BINNED``, and lane 0's columns are exact; 1,007
-                events binned per 1,000 cycles
-``samebin``     alternating bins of one word; one bin every cycle; both lanes   R2, R13         none
-                on one bin, and on both halves of one word, in one cycle; two
-                words of one bank in turn; a random mix; over 65,535 hits on a
-                gate bin and on the top tail bin (weight 255); the counter
-                holding register across a change of the high word; one bin on
-                consecutive edges across a swap; a later frame in the reused
-                buffer
-``resets``      each reset alone in mid-traffic: ``spi_cs_n`` at the earliest   R4, R5, R8,     none
-                time after a swap command (taken once), a write read back at    Resets
-                once and a partial word; a soft reset while a drain runs, then
-                the next frames at once, events across READY, skew and
-                spectrum kept; ``rst_n`` over a write on the wire (discarded)
-                and over an IDCODE shift (the TAP is untouched); ``trst_n`` in
-                a shift, then IDCODE; Test-Logic-Reset right after a BIST
-                request (runs once); ``trst_n`` right after a BIST request
-                (runs once or not at all); a reset, new skew tables and exact
-                spectra after BIST
-``host``        reset values of the whole map to ``0x007F``; unmapped words     R1, R14,        none
-                read 0 and set ``ADDRESS``; a word fetched ahead and not        Registers,
-                shifted out has no effect; every writable field, reserved       Frames
-                bits, sign extension of ``EDGE``, writes to read-only
-                registers; an unknown command byte; skew table writes and
-                reads refused and flagged while the lane is enabled;
-                ``CLEAR_COUNTERS`` and ``CLEAR_FLAGS``; single events far
-                apart; the frame timer; a held swap with ``status[2]``, two
-                merged requests and the collecting frame taking events until
-                the swap is taken
-``frames``      settings double-buffered, the fitter taking the finished        R1, R12,        none
-                frame's edges, weights and window, spectrum reads while the     Frames
-                fitter writes (each word whole, old or new),
-                ``SPECTRUM_FRAME``
-``tracker``     epochs of four reference photons with filter shift 1, both      Pulse tracker,  none
-                lanes, lane 0 first; after each epoch end a probe event at      Resets
-                edges n+6 to n+9, each in its own column, whose gate
-                membership differs between the old and the new centroid;
-                background events every cycle; ``CENTROID``; tracking off and
-                on again; rounding towards minus infinity; a soft reset while
-                epochs are under way; an ``rst_n`` pulse shorter than a cycle
-                at each edge from n to n+9 after an epoch's last photon, after
-                which ``CENTROID`` keeps its reset value
-``masks``       bank 2 masked, then unmasked while bank 1 is masked at one      R8, R12,        none
-                swap, then every bank unmasked; events of an unmasked bank      Frames
-                counted as masked until its clear ends; a masked bank's
-                finished frame written as zeros; a newly masked bank's
-                finished frame drained
-``tap``         IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
-                and an unused opcode, the IDCODE register's length, shifts      access port,
-                paused halfway; SAMPLE captures the pins in the documented      Scan
-                order; EXTEST feeds the core from the update stage and not
-                from the pins, into bins one unit wide, first with a pattern,
-                then with its complement and then with ref set, so that every
-                data cell updates to both values; BIST refused with either
-                lane enabled; BIST through the MBIST register (``0x6000``,
-                also over SPI); a scan shift in test mode in which each status
-                pin repeats its scan input after a fixed delay (0 in RTL, the
-                chain's length in a netlist); a reset and exact spectra after
-                it
-``idle``        lanes enabled and no events, with a window as long as a drain   R9, power       ``idle_start_ns``,
-                measured in the same run                                        targets         ``idle_end_ns``
-``partial``     banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
-                cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
-                as long as a drain of an unmasked frame
-``bist_table``  ``ID`` and IDCODE of revision 2; a read and a write of each     R23,            none
-                lane's table in the middle of a BIST, each refused and          Registers,
-                flagged, while events arrive at both lanes' pins; ``trst_n``    Resets,
-                during a BIST, which goes on to ``0x6000``, with IDCODE and     Where requests
-                refused accesses after it; sweeps of one access per BIST        meet,
-                around the start and around the end of a BIST (below);          Revisions
-                BISTs ended by ``rst_n`` and by ``SOFT_RESET`` with table
-                writes and reads carried out at once after them; a BIST
-                request that meets a soft reset; every table read back after
-                its refused writes; no event counted
-==============  ==============================================================  ==============  ==============================
+=================  ==============================================================  ==============  ==============================
+run                cases                                                           review, rule    figures
+=================  ==============================================================  ==============  ==============================
+``workload``       both lanes offer an event every cycle at independent uniform    R3, R7, R9,     ``events_per_kcycle``,
+                   columns, every event inside the window of random edges;         R13, Frames     ``frame_cycles``,
+                   weights and gate are random; a swap while the lanes run; exact                  ``full_load_start_ns``,
+                   counters and all 256 spectrum words of the frames on both                       ``full_load_end_ns``
+                   sides of the swap
+``onebank``        every bank in turn takes both lanes for 1,000 cycles, lane 0    R7, R13         ``onebank_events_per_kcycle``
+                   on its even columns and lane 1 on its odd ones; a full queue
+                   frees one place a cycle and lane 0 comes first, so lane 1 may
+                   lose events and lane 0 never does; a swap while the third
+                   bank's queue is full, so that queued events meet it; binned
+                   plus lost equals offered, some loss and ``EVENT_LOST``; with
+                   the gate over all 32 bins the gate fields of both frames add
+                   up to ``CNT_BINNED``, and lane 0's columns are exact; 1,007
+                   events binned per 1,000 cycles
+``samebin``        alternating bins of one word; one bin every cycle; both lanes   R2, R13         none
+                   on one bin, and on both halves of one word, in one cycle; two
+                   words of one bank in turn; a random mix; over 65,535 hits on a
+                   gate bin and on the top tail bin (weight 255); the counter
+                   holding register across a change of the high word; one bin on
+                   consecutive edges across a swap; a later frame in the reused
+                   buffer
+``resets``         each reset alone in mid-traffic: ``spi_cs_n`` at the earliest   R4, R5, R8,     none
+                   time after a swap command (taken once), a write read back at    Resets
+                   once and a partial word; a soft reset while a drain runs, then
+                   the next frames at once, events across READY, skew and
+                   spectrum kept; ``rst_n`` over a write on the wire (discarded)
+                   and over an IDCODE shift (the TAP is untouched); ``trst_n`` in
+                   a shift, then IDCODE; Test-Logic-Reset right after a BIST
+                   request (runs once); ``trst_n`` right after a BIST request
+                   (runs once or not at all); a reset, new skew tables and exact
+                   spectra after BIST
+``host``           reset values of the whole map to ``0x007F``; unmapped words     R1, R14,        none
+                   read 0 and set ``ADDRESS``; a word fetched ahead and not        Registers,
+                   shifted out has no effect; every writable field, reserved       Frames
+                   bits, sign extension of ``EDGE``, writes to read-only
+                   registers; an unknown command byte; skew table writes and
+                   reads refused and flagged while the lane is enabled;
+                   ``CLEAR_COUNTERS`` and ``CLEAR_FLAGS``; single events far
+                   apart; the frame timer; a held swap with ``status[2]``, two
+                   merged requests and the collecting frame taking events until
+                   the swap is taken
+``frames``         settings double-buffered, the fitter taking the finished        R1, R12,        none
+                   frame's edges, weights and window, spectrum reads while the     Frames
+                   fitter writes (each word whole, old or new),
+                   ``SPECTRUM_FRAME``
+``tracker``        epochs of four reference photons with filter shift 1, both      Pulse tracker,  none
+                   lanes, lane 0 first; after each epoch end a probe event at      Resets
+                   edges n+6 to n+9, each in its own column, whose gate
+                   membership differs between the old and the new centroid;
+                   background events every cycle; ``CENTROID``; tracking off and
+                   on again; rounding towards minus infinity; a soft reset while
+                   epochs are under way; an ``rst_n`` pulse shorter than a cycle
+                   at each edge from n to n+9 after an epoch's last photon, after
+                   which ``CENTROID`` keeps its reset value
+``masks``          bank 2 masked, then unmasked while bank 1 is masked at one      R8, R12,        none
+                   swap, then every bank unmasked; events of an unmasked bank      Frames
+                   counted as masked until its clear ends; a masked bank's
+                   finished frame written as zeros; a newly masked bank's
+                   finished frame drained
+``tap``            IDCODE after ``trst_n``, instruction capture ``0101``, BYPASS   R8, R10, Test   none
+                   and an unused opcode, the IDCODE register's length, shifts      access port,
+                   paused halfway; SAMPLE captures the pins in the documented      Scan
+                   order; EXTEST feeds the core from the update stage and not
+                   from the pins, into bins one unit wide, first with a pattern,
+                   then with its complement and then with ref set, so that every
+                   data cell updates to both values; BIST refused with either
+                   lane enabled; BIST through the MBIST register (``0x6000``,
+                   also over SPI); a scan shift in test mode in which each status
+                   pin repeats its scan input after a fixed delay (0 in RTL, the
+                   chain's length in a netlist); a reset and exact spectra after
+                   it
+``idle``           lanes enabled and no events, with a window as long as a drain   R9, power       ``idle_start_ns``,
+                   measured in the same run                                        targets         ``idle_end_ns``
+``partial``        banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
+                   cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
+                   as long as a drain of an unmasked frame
+``bist_table``     ``ID`` and IDCODE of revision 3; a read and a write of each     R23,            none
+                   lane's table in the middle of a BIST, each refused and          Registers,
+                   flagged, while events arrive at both lanes' pins; ``trst_n``    Resets,
+                   during a BIST, which goes on to ``0x6000``, with IDCODE and     Where requests
+                   refused accesses after it; sweeps of one access per BIST        meet,
+                   around the start and around the end of a BIST (below);          Revisions
+                   BISTs ended by ``rst_n`` and by ``SOFT_RESET`` with table
+                   writes and reads carried out at once after them; a BIST
+                   request that meets a soft reset; every table read back after
+                   its refused writes; no event counted
+``bist_spectrum``  ``ID`` and IDCODE; a burst of ``SPECTRUM`` parts 0 to 2 whose   R33,            none
+                   part 0 is taken at offsets s-2 to s+1 and e-2 to e+1, each      Registers,
+                   after a frame that fills the store and a part 0 read that       Where requests
+                   loads the holding register: refused from s-1 to e-1 (part 0     meet,
+                   returns the response of the read before it, parts 1 and 2       Revisions
+                   the holding register, ``FLAGS`` ``0x0002``) and carried out
+                   otherwise; no flag from the part 0 read fetched ahead of each
+                   burst; bursts in the middle of a BIST and after ``trst_n`` in
+                   it, refused, with the MBIST register busy and then
+                   ``0x6000``; reads carried out at once after a soft reset that
+                   follows a whole BIST (every word 0) and after BISTs ended by
+                   ``rst_n`` and ``SOFT_RESET``; events at both lanes' pins
+                   throughout
+``bist_lane``      ``ID`` and IDCODE; a ``CTRL`` write with a BIST request, at     R40, Test       none
+                   s-2 (the lane already enabled refuses it), at s-1 with each of  access port,
+                   1, 2 and 3 (refused: ``REFUSED`` in the MBIST register and in   Where requests
+                   ``BIST_RESULT``, and the lanes count exactly while events       meet
+                   arrive at both), at s-1 with 0 and at s (the BIST runs, and a
+                   lane enabled in it counts nothing); lanes enabled after the
+                   reset that ended that run, with exact counters and spectra
+``bist_trst``      ``ID`` and IDCODE; ``trst_n`` falling in the cycle before the   R38, Resets,    none
+                   accepting cycle, in it and after it, while a read of lane 1's   Where requests
+                   table, a write of lane 0's table or a ``SPECTRUM`` part 0 read  meet
+                   is taken in the accepting cycle: the request discarded and the
+                   access carried out, then the BIST running and the access
+                   refused and flagged; ``BIST_BUSY``, the MBIST register and
+                   ``BIST_RESULT`` after each, and a whole run to ``0x6000`` with
+                   IDCODE when ``trst_n`` falls in the accepting cycle
+``reset_table``    ``ID`` and IDCODE; a skew table write of each lane with         R39, Resets,    none
+                   ``rst_n`` acting one edge before the edge that takes it         Where requests
+                   (discarded), at that edge (lost), one edge after it (written    meet, Status
+                   whole) and two edges after it, read back once READY shows; the  pins
+                   status pins change at the edge at which ``rst_n`` acts and not
+                   before; no event counted
+=================  ==============================================================  ==============  ==============================
 
 The full-load window runs from the update edge at which ``status[1]`` rises
 after the workload's second swap to the one at which it falls, with both lanes
@@ -179,8 +227,8 @@ is 9.
 BIST and the skew tables
 ------------------------
 
-A BIST takes the skew tables for about 11,000 cycles, and revision 2 refuses
-a table access when, in the cycle that takes it, a BIST is running or its
+A BIST takes the skew tables for about 11,000 cycles, and revisions 2 and 3
+refuse a table access when, in the cycle that takes it, a BIST is running or its
 request is accepted. The cycle in which the TAP's request is accepted cannot
 be seen at the pins, so the ``bist_table`` run finds the start and the end of
 a BIST by sweeping. Each probe is a BIST of its own with one SPI access in it.
@@ -275,6 +323,154 @@ case                        fault                                               
 ``refusal_gate_hold``       the gate unit holds a table access back until its   end sweep, write of lane 0 at offset e
                             engine is idle, not only while the run is 1         neither carried out nor refused
 ==========================  ==================================================  ==========================================
+
+Revision 3
+----------
+
+Revision 3 gives one outcome to four meetings that revision 2 left to the
+host (review rows R33 and R38 to R40), and each has a run of its own. They use
+the probes of ``bist_table``: every probe is a BIST of its own, with its
+Update-DR edge at offset 0 and its SPI access or reset pin placed a whole
+number of ``clk`` periods from it. E0 is the last ``clk`` edge before offset
+0. The accepting cycle cannot be seen at the pins, so each run first measures
+two numbers, and every probe then shows by its outcome that it met that cycle.
+
+* s, as in the start sweep. An access at offset s-1 is taken in the
+  accepting cycle.
+* The take delay d. An SPI command whose last bit comes at offset k is taken
+  at edge E0 + k + d. The specification ties a ``CENTROID_INIT`` write taken
+  at edge w to the events captured from w + 1 on, so we write it at offset 0
+  while lane 0 takes one event a cycle from E0 - 8 to E0 + 20, each in a
+  column of its own. Every event is binned with the old centroid and falls
+  below the window with the new one, so ``CNT_GATED`` gives w. The reset
+  after it clears the new centroid and the counters.
+
+A reset pin falls 0.4 of a period after an offset, 3 ns before the next edge,
+and both resets reach the ``clk`` domain at that edge. The request is
+accepted at E0 + s - 1 + d, so ``trst_n`` at offset s - 2 + d falls in the
+accepting cycle, and a write at offset 0 is taken at the last edge before an
+``rst_n`` fall at offset d. In the RTL, s = 0 and d = 4, at 10 ns and at 9 ns
+alike. The end of a run is taken from the specification, e = s + 10,251, and
+two STATUS probes confirm it (BIST_BUSY reads 1 at e-1 and 0 at e).
+
+The take delay is measured with lane 0 enabled and the skew of only its 29
+columns written. The event pins therefore stay quiet after the measurement
+until ``rst_n`` has fallen, and the random events resume after the reset.
+The first form of the run restarted them before the reset, so a ``clk`` edge
+in the random wait before the fall sent an event into a column of unknown
+skew, and the model stopped with ``lane 0 column 210 has no known skew``. That
+depends on the phase of the wait and not on the period. Over seeds 1 to 9 it
+happened with seeds 1, 3, 6 and 7 at 9 ns and with seeds 6, 7 and 9 at 10 ns,
+and the present form passes all of them at both periods.
+
+=================  ===================================================  ==============================================
+run                probe                                                what shows that it met the cycle
+=================  ===================================================  ==============================================
+``bist_spectrum``  ``SPECTRUM`` parts 0 to 2, part 0 taken at s-2 to    carried out at s-2 and refused at s-1, where
+                   s+1 and at e-2 to e+1                                a STATUS read still sees BIST_BUSY at 0
+``bist_lane``      ``CTRL`` write at s-2, s-1 and s                     at s-1 a write of 1, 2 or 3 refuses the
+                                                                        request and a write of 0 lets it start
+``bist_trst``      ``trst_n`` at s - 3 + d to s - 1 + d, an access      at s - 3 + d the request is discarded and the
+                   taken at s-1                                         access carried out, one offset later the run
+                                                                        starts and the access is refused
+``reset_table``    ``rst_n`` at d-2 to d+1 after a table write at       lost at d-1 and written whole at d, and the
+                   offset 0                                             status pins change at the edge after the fall
+=================  ===================================================  ==============================================
+
+The ``bist_trst`` probes give an outcome that the take delay predicts from a
+different rule, so they also check the calibration: a take delay one edge
+off moves the first refused access to another offset.
+
+A BIST overwrites the spectrum store, so each ``SPECTRUM`` probe first
+collects a frame of 3,000 cycles into columns 137 and 201 (banks 2 and 3),
+with column 137 chosen twice as often and each lane at 40%, so that bank 2
+takes about one event in two cycles and its queue never overflows. A part 0
+read of column 137 then loads the holding register with a word that differs
+from column 201's in all three parts, and a read of ``BANK_MASK_NOW`` leaves
+``TRK_CTRL``'s ``0x0240`` in the response register, since the SPI target
+fetches two words ahead. The probe reads parts 0 to 2 of column 201 in one
+burst, and ``FLAGS`` after it.
+
+The counts are random, and two gate counts 256 apart still give the same
+part 1, which holds the low byte of the gate count and the top byte of the
+signal. Such a frame is collected again, up to three times, and the run fails
+if the two words never differ in every part.
+
+========  ===============================================  ==========================================
+probe     carried out                                      refused
+========  ===============================================  ==========================================
+parts     column 201's word (0 after a whole BIST), and    part 0 reads ``0x0240`` again, parts 1 and
+0 to 2    so parts 1 and 2 change with part 0              2 column 137's word from the holding
+                                                           register
+FLAGS     0                                                ``0x0002``
+========  ===============================================  ==========================================
+
+Each burst also fetches part 0 of column 202 ahead and never shifts it out.
+At s-2 that read meets the running BIST and is refused, and ``FLAGS`` must
+still read 0. The model predicts part 0 and ``FLAGS`` once the testbench has
+told it whether the request was taken before the read. In the ``bist_lane``
+run the events pause around the ``CTRL`` write, as for every guarded write,
+and arrive at both lanes from 12 cycles after its last bit on.
+
+On revision 2's RTL (the files of ``rtl/revision2`` in a copy of ``rtl``)
+every new run fails, and each one also on its own case and not only on
+``ID`` and IDCODE. The runs were made in the sign-off's simulator with
+``+max_failures=200``.
+
+=================  ========  ================================================================
+run                failures  besides the 2 ``ID`` reads and the IDCODE shifts
+=================  ========  ================================================================
+``bist_spectrum``  18        at s-1, s and s+1 part 0 returns the stored word with ``FLAGS`` 0;
+                             mid-run bursts return the engine's data in every part and leave
+                             ``FLAGS`` at 0, also after ``trst_n``; at e-2 and e-1 the reads
+                             are carried out
+``bist_lane``      16        with 1, 2 and 3 at s-1 the BIST starts: STATUS shows BIST_BUSY,
+                             ``BIST_RESULT`` and the MBIST register read ``0x8000``, no event
+                             is counted (four checks each)
+``bist_trst``      13        with ``trst_n`` at s - 2 + d the request is discarded: the table
+                             read, the table write and the ``SPECTRUM`` read are carried out,
+                             BIST_BUSY stays 0 and the MBIST register and ``BIST_RESULT`` read
+                             ``0x0000``; one offset later the ``SPECTRUM`` read is carried out
+                             (R33)
+``reset_table``    22        the write taken at the last edge before ``rst_n`` falls is dropped
+                             in both lanes, and at all eight falls the status pins change at
+                             once (two checks each)
+=================  ========  ================================================================
+
+At e and e+1 the ``SPECTRUM`` reads pass on revision 2 as well, which is
+expected (see Not covered). The same list at the 111 MHz grade's 9 ns clock
+fails on revision 2 with the same counts, as one simulation with
+``+max_failures=200``, in our simulator from an unknown start and in the
+sign-off's simulator. ``bist_table`` fails there only on its 4 ``ID`` and
+IDCODE checks.
+
+``make errata-faults`` plants one fault in each new RTL term and runs the
+four runs as one list, in our simulator from an unknown start, as
+``refusal-faults`` does. It passes only when the runs fail on every fault
+and pass on an unchanged copy, and on the ``errata_store_read`` copy, which
+no pin can tell from the unchanged one. It takes about a minute.
+
+==========================  ==================================================  ==========================================
+case                        fault                                               first failure
+==========================  ==================================================  ==========================================
+``errata_spectrum_gate``    the register file reads the store for a part 0      part 0 at s-1 returns the stored word
+                            read during BIST, though it still flags it
+``errata_spectrum_flag``    a refused part 0 read sets no flag                  part 0 at s-1 refused with ``FLAGS`` 0
+``errata_lane_enabling``    the enabling ``CTRL`` write does not refuse the     STATUS shows BIST_BUSY after a write of 1
+                            request                                             at s-1
+``errata_store_read``       the store holds a read back until its engine is     none, the runs pass (see Not covered)
+                            idle, as in revision 2
+``errata_tap_reset``        ``trst_n`` reaches the request's synchronizer at    table read at s-1 carried out with
+                            once, as in revision 2                              ``trst_n`` in the accepting cycle
+``errata_core_reset``       ``rst_n`` reaches the domain's registers at once,   the write of lane 0 taken at the last edge
+                            as in revision 2                                    before ``rst_n`` falls is dropped
+``errata_hard_reset``       ``rst_n`` reaches the command hand-over, the        the status pins change as ``rst_n`` falls
+                            response and the status pins at once
+==========================  ==================================================  ==========================================
+
+In the sign-off's simulator the list of five runs takes 5.1 s of processor
+time, and the twelve sign-off runs 14.4 s together. The four new runs alone
+take about 3.5 s in it and about 7 s in our simulator.
 
 Assertions before the first reset
 ---------------------------------
@@ -446,6 +642,8 @@ member                    value  case
                                  access come 0.3 of a ``clk`` period after a rising edge,
                                  and a read and a write whose last bits come at one phase
                                  are taken in the same cycle
+``fall_time``             0.4    a probe's ``rst_n`` or ``trst_n`` falls 0.4 of a ``clk``
+                                 period after an offset, 3 ns before the next edge
 ``start_cut``             217    the start sweep's BISTs are cut 51 SPI periods and 12
                                  cycles after Update-DR, before the first march element
                                  reaches column 248
@@ -485,12 +683,23 @@ Not covered
 * Fitter widths other than the one built.
 * The spectrum words of lane 1's columns in the one-bank run, which depend
   on which events a full queue loses.
-* A spectrum read during a BIST, in the cycle that accepts a BIST request or
-  in the first cycle after ``BIST_BUSY`` falls, which returns undefined data
-  in both revisions (review row R33).
-* ``trst_n`` in the cycle that accepts a BIST request, a ``CTRL`` write that
-  enables a lane in that cycle, and a table write taken one cycle before
-  ``rst_n`` falls (review rows R38 to R40).
+* Whether a ``SPECTRUM`` part 0 read taken in the first cycle after
+  ``BIST_BUSY`` falls reads the macro (revision 3) or returns the macro's
+  output register (revision 2). After a whole BIST both hold 0, and a reset
+  that ends a run also stops the engine, so no pin shows the difference. The
+  end sweep checks that the read is not refused (no flag, and the holding
+  register changes), and ``errata_store_read`` passes.
+* ``trst_n`` or ``rst_n`` falling within a flop's setup time of a ``clk``
+  edge, which the specification lets act one edge later. The simulation has
+  no setup time, and the probes' reset pins fall 3 ns before an edge.
+* The response register in the part of a cycle between an ``rst_n`` fall and
+  the edge at which it acts. ``errata_hard_reset`` is caught through the
+  status pins instead.
+* The response register after a soft reset. The RTL keeps it, and the
+  specification does not say, so the model does not know it then.
+* A ``CTRL`` write that enables a lane while a BIST runs. The ``bist_lane``
+  run takes one in the first cycle of a run and checks only that the run goes
+  on and that the next reset ends it.
 
 Coverage of the 111 MHz grade
 -----------------------------
@@ -499,17 +708,17 @@ The 111 MHz grade runs the same twelve runs on the same RTL, with
 ``+period_ns=9`` taken from ``design_111.json``. The SPI and TAP hosts keep
 their 40.1 ns and 50.3 ns clocks, so every host transfer lasts about 11% more
 core cycles than at 10 ns. The figures come from
-``signoff run signoff/sundial_chip.toml --only coverage`` and the same run of
-``signoff/sundial_chip_111.toml``.
+``signoff run signoff/sundial_chip.toml -j 4 --only coverage,mutants`` and the
+same run of ``signoff/sundial_chip_111.toml``.
 
 =======  ===========================  =========================
 part     lines                        branches
 =======  ===========================  =========================
-100 MHz  99.65% (1,145 of 1,149)      98.73% (544 of 551)
-111 MHz  99.65% (1,145 of 1,149)      98.55% (543 of 551)
+100 MHz  99.65% (1,150 of 1,154)      98.73% (546 of 553)
+111 MHz  99.65% (1,150 of 1,154)      98.55% (545 of 553)
 =======  ===========================  =========================
 
-Both parts leave the same four lines and the same seven branches unreached.
+Both rows are revision 3's, with the list run. Both parts leave the same four lines and the same seven branches unreached.
 The 111 MHz grade misses one branch more, and no branch is reached at 111 MHz
 alone.
 
@@ -562,18 +771,48 @@ bench outside the repository. Sign-off runs seed 1 alone.
 Mutants
 -------
 
-The mutation check of sign-off runs every run against each mutant. With the
-twelve runs it catches 29 of the 30 mutants drawn over all modules (96.7%)
-and all 20 in control logic, and coverage reaches 99.65% of lines (1,145 of
-1,149) and 98.73% of branches (544 of 551). Two mutants around the pulse
-tracker change nothing at the pins, so no run can catch them.
+The mutation check of sign-off runs every run against each mutant. On
+revision 3, with the list run, it catches 29 of the 30 mutants drawn over all
+modules (96.7%) and all 20 in control logic, at 100 MHz and at the 111 MHz
+grade alike, with the same draw at both (the two runs of Coverage of the
+111 MHz grade). Revision 2 gave 29 of 30. The one survivor is
+``mean0_valid`` without its reset, below. The test enable of the tracker's
+clock gate held at 1, also below, is proved equivalent in these runs, but an
+earlier run of the same draw left it undecided, reported it as a survivor and
+gave 28 of 30. Neither changes anything at the pins, so no run can catch
+them. Among the mutants drawn in revision 3's new terms, ``accept`` of the
+BIST controller stuck at 1, ``spectrum_read_taken`` stuck at 0 and the hard
+reset synchronizer's output stuck at 1 are caught, and the spectrum store's
+``take_read`` without its ``~bist_run`` term is proved equivalent, because the
+register file never sends the store a read while the run is 1.
 
-* The test enable of the tracker's root clock gate held at 1, so that the
-  tracker's clock never stops. Every tracker register changes only in a cycle
-  in which the tracker requests its clock, so the extra edges load the values
-  that the registers already hold. Sign-off proves this mutant equivalent, but
-  the proof can run out of time on a loaded machine, and the mutant is then
-  reported as a survivor.
+* The test enable (``SCE``) of the tracker's root clock gate
+  (``u_gate_tracker`` in ``sd_clock_reset``) held at 1, so that the tracker
+  is clocked at every ``clk`` edge and not only when it requests its clock.
+  The extra edges load nothing new. Every tracker register but ``tracking``
+  is either loaded only under one of the terms of ``clock_request`` (a
+  reference event taken, ``centroid_init_load``, or the valid flag of a
+  later stage) or is such a valid flag, whose next value is 0 in a cycle
+  without a request. ``tracking`` follows ``TRACK_EN`` at every edge.
+  ``TRACK_EN`` changes only at the edge that takes a ``TRK_CTRL`` write, and
+  that edge also raises ``centroid_init_load``, so the tracker's next edge is
+  requested and brings ``tracking`` up to date. One reset clears both. The
+  tracker's outputs ``centroid`` and ``centroid_load`` therefore take the same
+  value in every cycle as without the mutant, and in scan mode the gate is
+  open in both. Only power differs. The tracker's 191 flops then take a clock
+  edge in every cycle, where the workload run gives them 2 in all. The
+  tracker's row of ``make power-units``, or sign-off's power report, on a
+  netlist with this pin tied high would show it, and no functional test can.
+
+  We checked the argument with a monitor bound into ``sd_pulse_tracker`` in a
+  copy of the bench outside the repository. With the mutant every run passed
+  at 10 ns and at 9 ns, and after the first reset the tracker's state did not
+  change at any edge without a request (177,842 such edges in the workload
+  run and 687,556 in the list run at 10 ns). Sign-off's proof of this mutant
+  takes about 15 s of its 18 s processor limit (15.4 s at 100 MHz and 15.2 s
+  at 111 MHz in the runs above), so it can end undecided, as it did in the
+  earlier run.
+
 * ``mean0_valid`` without its reset. Its next value is ``total0_valid``,
   which the reset clears, and it is itself one of the tracker's clock
   requests, so its gate stays open. Every ``clk``-domain reset holds the
@@ -617,4 +856,34 @@ No earlier case, check or window was weakened or removed. The lines that the
 diff takes out are the revision 1 identifiers and the old forms of the tasks
 above, whose defaults behave as before, so the eleven earlier runs drive the
 same stimulus and make the same checks.
+
+Revision 3 changed the model and the testbench as follows.
+
+==========================  ========================================================================
+file                        change
+==========================  ========================================================================
+``model/sundial_model.sv``  ``REVISION`` 3 gives ``CHIP_ID`` ``0x5D03`` and ``CHIP_IDCODE``
+                            ``0x35D47001``. ``table_outcome`` takes the BIST part from the new
+                            ``bist_hold_outcome``, which ``spectrum_outcome`` shares. The response
+                            register is new (``response``, ``fetched``), and a refused
+                            ``SPECTRUM`` part 0 read returns it and sets ``TABLE_REFUSED``.
+                            ``bist_accept``, ``bist_finished`` and ``write_before_reset`` are new,
+                            and ``macros_overwritten`` is taken out of ``bist_ran``, which behaves
+                            as before.
+``tb/sundial_bench.sv``     ``spi_write`` takes an optional ``to_model`` (1 by default), and
+                            ``spi_read`` tells the model of the two words that it fetched ahead.
+                            ``status_changed`` keeps the times of the last 16 changes. The STATUS
+                            part of ``sweep_bist_start`` is now ``find_busy_from``, with the same
+                            stimulus and messages. ``+test`` takes a list of runs. The four
+                            revision 3 runs and their tasks are new.
+``tb/sundial_tb.sv``        the watchdog adds 8,000 us for ``bist_table`` and 4,000 us for each other
+                            run of a list, so a single run keeps its limit
+``tb/sundial_pins.sv``      unchanged
+``design.json``             the last run is the list of ``bist_table`` and the four new runs
+==========================  ========================================================================
+
+Again no earlier case, check or window was weakened or removed. On the
+revision 3 RTL the eleven other runs, and ``bist_table`` at the head of the
+list, print the same notes at the same simulation times as the testbench of
+revision 2, which fails there only on ``ID`` and IDCODE.
 

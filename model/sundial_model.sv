@@ -51,8 +51,8 @@ package sundial_model;
   localparam int ADDR_SKEW1 = 'h1100;
   localparam int ADDR_SPECTRUM = 'h2000;
 
-  // revision 2: the low byte of ID and the IDCODE version field
-  localparam int REVISION = 2;
+  // revision 3: the low byte of ID and the IDCODE version field
+  localparam int REVISION = 3;
   localparam int CHIP_ID = 'h5D00 | REVISION;
   localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), 16'h5D47, 11'h000, 1'b1};
 
@@ -149,6 +149,11 @@ package sundial_model;
     bit [15:0] skew[2][COLUMNS];
     bit        skew_known[2][COLUMNS];
 
+    // The response register holds the word of the last read command that
+    // loaded it, shifted out or only fetched ahead, and rst_n clears it.
+    int      response;
+    int      response_care;
+
     // tracker
     int      track_sum;
     int      track_count;
@@ -210,6 +215,9 @@ package sundial_model;
       gate_window = 'h0F08;
       trk_ctrl = 'h0240;
       centroid_init = 0;
+      // The soft reset is not said to spare the response, and the RTL keeps it.
+      response = 0;
+      response_care = is_soft ? 0 : 'hFFFF;
       for (int i = 0; i < 33; i++) begin
         edges[i] = 16 * i;
       end
@@ -298,13 +306,27 @@ package sundial_model;
       return ctrl[lane];
     endfunction
 
-    // A table access is refused while its lane is enabled or a BIST holds
-    // the macros. Near the start or the end of a BIST the testbench may not
-    // know the cycle, and then either outcome stands.
-    function int table_outcome(int lane);
-      if (lane_enabled(lane)) return TABLE_REFUSED;
+    // A BIST holds the macros from the cycle that accepts its request to the
+    // last cycle of BIST_BUSY. Near the start or the end of a BIST the
+    // testbench may not know the cycle, and then either outcome stands.
+    function int bist_hold_outcome();
       if (bist_unsure) return TABLE_EITHER;
       return bist_busy ? TABLE_REFUSED : TABLE_DONE;
+    endfunction
+
+    // A table access is refused while its lane is enabled or a BIST holds
+    // the macros.
+    function int table_outcome(int lane);
+      if (lane_enabled(lane)) return TABLE_REFUSED;
+      return bist_hold_outcome();
+    endfunction
+
+    // A SPECTRUM part 0 read is refused while a BIST holds the store. It
+    // loads no response, so it returns the word of the read command before
+    // it, and it keeps the holding register, which parts 1 and 2 read.
+    function int spectrum_outcome(int address);
+      if ((address & 3) != 0) return TABLE_DONE;
+      return bist_hold_outcome();
     endfunction
 
     function void table_flag_unknown();
@@ -827,12 +849,16 @@ package sundial_model;
 
     // A BIST run overwrites every macro: the skew tables and the spectrum
     // store no longer hold what was written to them.
-    function void bist_ran();
+    function void macros_overwritten();
       for (int c = 0; c < COLUMNS; c++) begin
         skew_known[0][c] = 0;
         skew_known[1][c] = 0;
         store[c].delete();
       end
+    endfunction
+
+    function void bist_ran();
+      macros_overwritten();
       ready = 0;
       bist_busy = 0;
       bist_unsure = 0;
@@ -843,6 +869,46 @@ package sundial_model;
     function void bist_started();
       bist_ran();
       bist_busy = 1;
+    endfunction
+
+    // A BIST request taken in the cycle that the testbench names, in which a
+    // CTRL write of `control_written` may be taken too (-1 for none). The
+    // start reads the lane enables of that cycle, so a write taken with it
+    // must not have reached `ctrl` yet. Returns 1 when the run starts.
+    // Every access that the testbench reports after this for the same cycle
+    // is refused, as are those of the run.
+    function bit bist_accept(int control_written = -1);
+      bit enabling = control_written >= 0 && (control_written & 3) != 0;
+      bist_unsure = 0;
+      if (bist_busy || ctrl != 0 || enabling || draining || !ready) begin
+        bist_result |= 1 << 12;
+        return 0;
+      end
+      bist_started();
+      bist_result = 'h8000;
+      return 1;
+    endfunction
+
+    // BIST_BUSY fell at the end of a run that no reset cut: every word of
+    // every macro reads 0, and READY stays 0 until the next reset.
+    function void bist_finished();
+      bist_ran();
+      for (int c = 0; c < COLUMNS; c++) begin
+        skew[0][c] = 0;
+        skew[1][c] = 0;
+        skew_known[0][c] = 1;
+        skew_known[1][c] = 1;
+      end
+      bist_result = 'h6000;
+    endfunction
+
+    // A write whose last bit came before rst_n fell, taken `lead` edges
+    // before the edge at which the reset takes effect. From one edge before
+    // it has acted, and a skew table write taken there reaches the table
+    // whole at that edge. Taken at that edge (lead 0) it is lost, and one not
+    // yet taken is discarded.
+    function void write_before_reset(longint cycle, int address, int data, int lead);
+      if (lead >= 1) write(cycle, address, data);
     endfunction
 
     // An SPI frame with a command byte other than read or write.
@@ -862,6 +928,7 @@ package sundial_model;
     // host reads: the expected value and the bits that can be known
 
     function void read(longint cycle, int address, output int value, output int care);
+      bit kept_response = 0;
       value = 0;
       care = 'hFFFF;
       if (cycle > now) now = cycle;
@@ -916,9 +983,35 @@ package sundial_model;
         end
         address >= ADDR_SPECTRUM && address < ADDR_SPECTRUM + 4 * COLUMNS: begin
           care = ((address & 3) == 3) ? 'hFFFF : 0;
+          case (spectrum_outcome(address))
+            TABLE_REFUSED: begin
+              flags |= 1 << FLAG_TABLE_REFUSED;
+              value = response;
+              care = response_care;
+              kept_response = 1;
+            end
+            TABLE_EITHER: table_flag_unknown();
+            default: ;
+          endcase
         end
         default: flags |= 1 << FLAG_ADDRESS;
       endcase
+      if (!kept_response) begin
+        response = value;
+        response_care = care;
+      end
+    endfunction
+
+    // A read command that the SPI target fetched ahead and never shifted
+    // out. It loads the response register as any read does, and sets no flag.
+    function void fetched(int address);
+      int saved_flags = flags;
+      int saved_unknown = flags_unknown;
+      int value;
+      int care;
+      read(now, address, value, care);
+      flags = saved_flags;
+      flags_unknown = saved_unknown;
     endfunction
 
   endclass

@@ -1,5 +1,6 @@
 # Top-level testbench runs outside the sign-off: one run on a given netlist,
-# and the bist_table run on RTL copies with a planted refusal fault
+# and runs on RTL copies with a planted fault of the table refusal or of
+# revision 3
 
 # make bench-netlist BENCH_NETLIST=path BENCH_RUN=name, and BENCH_ARGS for
 # more plusargs (+max_failures=200 lists every failing check of a run)
@@ -12,7 +13,7 @@ BENCH_NETLIST_DIR ?= $(BUILD)/bench_netlist
 # rev1_candidate), so that runs on two netlists keep apart.
 BENCH_NETLIST_OUT := $(BENCH_NETLIST_DIR)/$(notdir $(patsubst %/,%,$(dir $(abspath $(BENCH_NETLIST)))))
 
-.PHONY: bench-netlist refusal-faults
+.PHONY: bench-netlist refusal-faults errata-faults
 
 # The bond pads carry no logic and have no simulation model.
 $(BENCH_NETLIST_OUT)/netlist.v: $(BENCH_NETLIST)
@@ -77,4 +78,56 @@ refusal-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/refusal_*.sed
 	  fi; \
 	done; \
 	echo "$$missed of $(words x $(REFUSAL_FAULTS)) refusal runs went wrong"; \
+	test $$missed -eq 0
+
+# Planted faults of revision 3's terms, as refusal-faults does it, with the
+# four runs of revision 3 in one simulation. Fields: sed case, edited module,
+# and the outcome that the runs must give. errata_store_read changes the store
+# only in the two cycles after BIST_BUSY falls, when the macro and its output
+# register both hold the zeros of the whole BIST, so no pin can show it and
+# its copy must pass.
+ERRATA_FAULT_DIR := $(BUILD)/errata_faults
+ERRATA_RUNS := bist_spectrum,bist_lane,bist_trst,reset_table
+ERRATA_FAULTS := \
+  errata_spectrum_gate,sd_regfile,fail \
+  errata_spectrum_flag,sd_regfile,fail \
+  errata_lane_enabling,sundial_core,fail \
+  errata_store_read,sd_spectrum_store,pass \
+  errata_tap_reset,sd_clock_reset,fail \
+  errata_core_reset,sd_clock_reset,fail \
+  errata_hard_reset,sd_clock_reset,fail
+
+
+errata-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/errata_*.sed) tools/hooks/random_start_sim.sh
+	@missed=0; \
+	for fault in unchanged,-,pass $(ERRATA_FAULTS); do \
+	  set -- $$(echo $$fault | tr ',' ' '); \
+	  dir=$(ERRATA_FAULT_DIR)/$$1; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $$dir/rtl/; \
+	  if [ $$2 != - ]; then \
+	    sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
+	    if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
+	      missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
+	    fi; \
+	  fi; \
+	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \
+	  $(REFUSAL_SIM) sundial_tb $$dir/files.f 1 $$dir/run.log +test=$(ERRATA_RUNS) > /dev/null; status=$$?; \
+	  passed=0; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$dir/run.log && ! grep -q '^BENCH FAIL' $$dir/run.log; then passed=1; fi; \
+	  if [ $$2 = - ]; then \
+	    if [ $$passed -eq 1 ]; then echo "PASS $(ERRATA_RUNS) on the unchanged RTL"; \
+	    else missed=$$((missed + 1)); echo "FAIL $(ERRATA_RUNS) on the unchanged RTL, log $$dir/run.log"; fi; \
+	  elif [ $$3 = pass ]; then \
+	    if [ $$passed -eq 1 ]; then echo "UNSEEN $$1: the runs passed, as they must, since no pin shows it"; \
+	    else missed=$$((missed + 1)); echo "FAIL $$1: the runs failed on a fault that no pin shows, log $$dir/run.log"; fi; \
+	  elif [ $$passed -eq 1 ]; then \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the runs passed"; \
+	  elif grep -q '^BENCH FAIL' $$dir/run.log; then \
+	    echo "CAUGHT $$1: $$(grep -m 1 '^BENCH FAIL' $$dir/run.log)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the runs failed with no BENCH FAIL line, log $$dir/run.log"; \
+	  fi; \
+	done; \
+	echo "$$missed of $(words x $(ERRATA_FAULTS)) errata runs went wrong"; \
 	test $$missed -eq 0

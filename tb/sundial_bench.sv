@@ -55,6 +55,21 @@ package sundial_bench;
   localparam int SCAN_LONGEST = 4096;
   localparam int SCAN_COMPARED = 256;
 
+  typedef string name_list_t[$];
+
+  // the runs of a +test value, separated by commas
+  function automatic name_list_t test_list(string text);
+    name_list_t names;
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
   class chip_bench;
 
     virtual sundial_pins pins;
@@ -198,7 +213,11 @@ package sundial_bench;
     endfunction
 
     // status pins may change only right after an update edge
+    realtime status_change_times[$];
+
     function automatic void status_changed(logic [3:0] value);
+      status_change_times.push_back($realtime);
+      if (status_change_times.size() > 16) void'(status_change_times.pop_front());
       if (verbose) note($sformatf("status %b at edge %0d", value, cycle));
       if (monitor_on && phase_known && !pins.test_mode) begin
         if (!update_edge(cycle)) begin
@@ -434,14 +453,15 @@ package sundial_bench;
     endtask
 
     // A write burst; each word reaches the model at its last rising edge.
+    // With `to_model` clear the caller tells the model itself.
     task automatic spi_write(input int address, input int words[$], input int extra_bits = 0,
-                             input realtime select_at = -1);
+                             input realtime select_at = -1, input bit to_model = 1);
       spi_begin(select_at);
       spi_shift('h02, 8, 1);
       spi_shift(address, 16, 1);
       foreach (words[i]) begin
         spi_shift(words[i], 16, 1);
-        if (pins.rst_n === 1'b1) model.write(spi_rise_cycle, (address + i) & 'hFFFF, words[i]);
+        if (pins.rst_n === 1'b1 && to_model) model.write(spi_rise_cycle, (address + i) & 'hFFFF, words[i]);
       end
       if (extra_bits > 0) spi_shift(random32(), extra_bits, 1);
       spi_end();
@@ -489,6 +509,13 @@ package sundial_bench;
                            word & 'hFFFF, expected & 'hFFFF, care));
           end
         end
+      end
+      // the two words fetched ahead load the response register
+      if (compare) begin
+        model.fetched((address + count) & 'hFFFF);
+        model.fetched((address + count + 1) & 'hFFFF);
+      end else begin
+        model.response_care = 0;
       end
       spi_end();
     endtask
@@ -2457,31 +2484,15 @@ package sundial_bench;
     // 1, and a table access must be refused from the offset before it, the
     // cycle that accepts the request.
     task automatic sweep_bist_start();
-      int busy[$];
       int value;
       int flags;
       int seen;
       realtime request_at;
-      int first = -6;
+      bit found;
       start_cut = int'(51.0 * spi_period_ns / period_ns) + 12;
       find_start_column();
-
-      for (int k = first; k <= 6; k++) begin
-        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, k, value, flags, request_at);
-        busy.push_back(value[4]);
-        pulse_rst_n(4);
-        wait_until_ready("start sweep");
-      end
-      busy_from = 999;
-      foreach (busy[i]) begin
-        if (busy[i] && busy_from == 999) busy_from = first + i;
-        if (!busy[i] && busy_from != 999) fail($sformatf("start sweep: BIST_BUSY read 0 at offset %0d after 1 at %0d", first + i, busy_from));
-      end
-      if (busy_from == 999 || busy_from == first) begin
-        fail($sformatf("start sweep: BIST_BUSY did not rise inside offsets %0d to 6", first));
-        return;
-      end
-      note($sformatf("start sweep: BIST_BUSY reads 1 from offset %0d", busy_from));
+      find_busy_from("start sweep", found);
+      if (!found) return;
 
       for (int kind_index = 0; kind_index < 4; kind_index++) begin
         int lane = kind_index & 1;
@@ -2505,6 +2516,34 @@ package sundial_bench;
           wait_until_ready("start sweep");
         end
       end
+    endtask
+
+    // STATUS reads at offsets -6 to 6, each in a BIST of its own, give s
+    // (busy_from), the first offset at which BIST_BUSY reads 1.
+    task automatic find_busy_from(input string what, output bit found);
+      int busy[$];
+      int value;
+      int flags;
+      realtime request_at;
+      int first = -6;
+      found = 0;
+      for (int k = first; k <= 6; k++) begin
+        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, k, value, flags, request_at);
+        busy.push_back(value[4]);
+        pulse_rst_n(4);
+        wait_until_ready(what);
+      end
+      busy_from = 999;
+      foreach (busy[i]) begin
+        if (busy[i] && busy_from == 999) busy_from = first + i;
+        if (!busy[i] && busy_from != 999) fail($sformatf("%s: BIST_BUSY read 0 at offset %0d after 1 at %0d", what, first + i, busy_from));
+      end
+      if (busy_from == 999 || busy_from == first) begin
+        fail($sformatf("%s: BIST_BUSY did not rise inside offsets %0d to 6", what, first));
+        return;
+      end
+      note($sformatf("%s: BIST_BUSY reads 1 from offset %0d", what, busy_from));
+      found = 1;
     endtask
 
     // Waits for a BIST to finish and checks its result.
@@ -2731,9 +2770,9 @@ package sundial_bench;
       int last_busy;
       int first_idle;
 
-      // revision 2 in both identifiers
+      // the revision in both identifiers
       spi_read(ADDR_ID, 1, words);
-      check_idcode("revision 2");
+      check_idcode($sformatf("revision %0d", REVISION));
 
       // events at the pins throughout, with both lanes disabled
       generator = GEN_UNIFORM;
@@ -2753,6 +2792,648 @@ package sundial_bench;
       spi_read(ADDR_ID, 1, words);
     endtask
 
+    // Revision 3 where a BIST request meets an access or a reset
+
+    // Each probe of these runs has its Update-DR edge at offset 0, as in the
+    // sweeps above, and E0 is the last clk edge before it. An SPI command
+    // whose last bit comes at offset k is taken at edge E0 + k + take_delay,
+    // so the request is accepted at E0 + s - 1 + take_delay. A reset pin that
+    // falls at offset j comes 0.3 of a period before edge E0 + j + 1, the
+    // first edge after it.
+    localparam int BIST_BUSY_CYCLES = 10251;
+    localparam int CALIBRATION_EVENTS = 29;
+    int      take_delay = 999;
+    bit      calibrated = 0;
+
+    function automatic realtime fall_time(realtime request_at, int offset);
+      return request_at + (offset + 0.4) * period_ns;
+    endfunction
+
+    // The status monitor has already told the model that READY fell with
+    // the run, so before the model hears of the accepting cycle it is put
+    // back as that cycle found it.
+    function automatic void restore_ready(bit was_ready);
+      model.bist_unsure = 0;
+      model.ready = was_ready;
+    endfunction
+
+    task automatic check_identifiers();
+      int words[$];
+      logic [3:0] captured;
+      tap_ir(OP_IDCODE, captured);
+      spi_read(ADDR_ID, 1, words);
+      check_idcode($sformatf("revision %0d", REVISION));
+    endtask
+
+    // A CENTROID_INIT write taken at edge w acts for the events captured
+    // from w + 1 on. One event a cycle on lane 0, each in a column of its
+    // own with skew 0, captured at edges E0 - 8 to E0 + 20, lies inside the
+    // window with the old centroid and below it with the new one, so
+    // CNT_GATED counts the events after w. The model hears of none of it,
+    // and a reset clears it all. The pins stay quiet until rst_n falls,
+    // because the model still has lane 0 enabled and knows only these
+    // columns' skew.
+    task automatic find_take_delay(input string what);
+      int words[$];
+      int zeros[$];
+      realtime request_at;
+      longint first;
+      int gated;
+      int traffic = generator;
+      for (int i = 0; i < CALIBRATION_EVENTS; i++) zeros.push_back(0);
+      spi_write(ADDR_SKEW0, zeros);
+      write_quiet(ADDR_CTRL, 1);
+      generator = GEN_HOLD;
+      request_at = probe_time(probe_lead);
+      first = cycle + probe_lead - 8;
+      words.push_back(300);
+      fork
+        spi_write(ADDR_CENTROID_INIT, words, 0, request_at - 39.5 * spi_period_ns, 0);
+        // driven as the edge loop drives, once it has counted the edge
+        begin
+          longint capture;
+          do begin
+            @(posedge pins.clk);
+            #(drive_delay_ns);
+            capture = cycle + 1;
+            pins.ev0_valid = capture >= first && capture < first + CALIBRATION_EVENTS;
+            pins.ev0_ref = 1'b0;
+            pins.ev0_col = 8'(capture - first);
+            pins.ev0_ts = 10'd200;
+          end while (capture < first + CALIBRATION_EVENTS);
+        end
+      join
+      repeat (20) @(posedge pins.clk);
+      spi_read(ADDR_COUNTERS, 4, words, 0);
+      gated = words[2];
+      if (words[0] + words[2] != CALIBRATION_EVENTS) begin
+        fail($sformatf("%s: %0d events binned and %0d gated, expected %0d in all", what, words[0], words[2],
+                       CALIBRATION_EVENTS));
+      end else begin
+        take_delay = CALIBRATION_EVENTS - 9 - gated;
+        note($sformatf("%s: an SPI command is taken %0d edges after the last edge before its last bit", what,
+                       take_delay));
+      end
+      pulse_rst_n(4);
+      generator = traffic;
+      wait_until_ready(what);
+    endtask
+
+    task automatic calibrate_bist(input string what);
+      bit found;
+      if (calibrated) return;
+      find_busy_from(what, found);
+      if (!found) return;
+      find_take_delay(what);
+      calibrated = take_delay != 999;
+    endtask
+
+    // A read of BANK_MASK_NOW fetches TRK_CTRL two words ahead, so that the
+    // response register holds TRK_CTRL's 0x0240, which a refused SPECTRUM
+    // part 0 read returns again.
+    task automatic load_response();
+      int value;
+      read_register(ADDR_BANK_MASK_NOW, value);
+      if (model.response_care != 'hFFFF) fail("the model does not know the response register after a read");
+    endtask
+
+    // SPECTRUM: the probe column, and the column read before each probe so
+    // that the holding register holds a known word
+    int      probe_column = 201;
+    int      kept_column = 137;
+    logic [47:0] kept_word;
+    logic [47:0] probe_word;
+
+    // One frame of events on both lanes into the two columns, the kept
+    // column twice as often, so that the two words differ in every part.
+    // The columns lie in banks 2 and 3, and at 40% a lane bank 2 takes about
+    // one event in two cycles, so that its queue never overflows. The counts
+    // are random and can still leave one part alike (gate counts 256 apart
+    // share bits 31:24), so such a frame is filled again, up to three times.
+    task automatic fill_store(input string what);
+      bit distinct = 0;
+      for (int attempt = 0; attempt < 3 && !distinct; attempt++) begin
+        columns.delete();
+        columns.push_back(kept_column);
+        columns.push_back(probe_column);
+        load_skew(20);
+        columns.push_back(kept_column);
+        write_quiet(ADDR_CTRL, 3);
+        generator = GEN_UNIFORM;
+        rate_percent = 40;
+        repeat (3000) @(posedge pins.clk);
+        write_quiet(ADDR_CTRL, 0);
+        rate_percent = 100;
+        swap_and_drain(what);
+        read_spectrum(kept_column, 1);
+        read_spectrum(probe_column, 1);
+        kept_word = spectrum_word[kept_column];
+        probe_word = spectrum_word[probe_column];
+        distinct = kept_word[15:0] != probe_word[15:0] && kept_word[31:16] != probe_word[31:16]
+                   && kept_word[47:32] != probe_word[47:32] && kept_word[31:16] != 0 && probe_word[15:0] != 0
+                   && probe_word[15:0] != 'h0240;
+      end
+      if (!distinct) begin
+        fail($sformatf("%s: columns %0d and %0d hold %012h and %012h, which do not differ in every part", what,
+                       kept_column, probe_column, kept_word, probe_word));
+      end
+    endtask
+
+    // A part 0 read of the kept column loads the holding register. The
+    // parts fetched ahead of it do not read the store.
+    task automatic load_holding(input string what);
+      int value;
+      read_register(ADDR_SPECTRUM + 4 * kept_column, value);
+      if (value != kept_word[15:0]) fail($sformatf("%s: kept column reads %04h, expected %04h", what, value, kept_word[15:0]));
+    endtask
+
+    // 0 carried out, 1 refused, -1 neither, from parts 0 to 2 of one burst.
+    // Carried out, they give the stored word. Refused, part 0 reads the
+    // response of the read before it, 0x0240 (load_response), and parts 1
+    // and 2 the holding register.
+    function automatic int spectrum_result(int words[$], int flags, logic [47:0] stored, logic [47:0] held);
+      logic [47:0] seen = {words[2][15:0], words[1][15:0], words[0][15:0]};
+      if (seen === stored && flags == 0) return 0;
+      if (seen === {held[47:16], 16'h0240} && flags == (1 << FLAG_TABLE_REFUSED)) return 1;
+      return -1;
+    endfunction
+
+    function automatic void judge_spectrum(string what, int offset, int result, bit refuse, int words[$], int flags,
+                                           logic [47:0] stored, logic [47:0] held);
+      string detail = $sformatf("parts %04h %04h %04h, FLAGS %04h, store %012h, holding %08h", words[0], words[1],
+                                words[2], flags, stored, held[47:16]);
+      if (result < 0) begin
+        fail($sformatf("%s: SPECTRUM read at offset %0d neither carried out nor refused (%s)", what, offset, detail));
+      end else if (result != refuse) begin
+        fail($sformatf("%s: SPECTRUM read at offset %0d %s, expected %s (%s)", what, offset, outcome_name(result[0]),
+                       outcome_name(refuse), detail));
+      end else begin
+        note($sformatf("%s: SPECTRUM read at offset %0d %s", what, offset, outcome_name(refuse)));
+      end
+    endfunction
+
+    // A BIST request, and a burst of parts 0 to 2 of the probe column whose
+    // part 0 is taken at `offset`, then FLAGS. The model hears of both after
+    // the fact, in the order of their cycles.
+    task automatic spectrum_probe(input int offset, input int accept_offset, input bit finished,
+                                  output int words[$], output int flags, output bit refuse);
+      realtime request_at = probe_time(probe_lead);
+      int expected;
+      int care;
+      bit was_ready = model.ready;
+      model.bist_unsure = 1;
+      fork
+        bist_request_at(request_at);
+        spi_read(ADDR_SPECTRUM + 4 * probe_column, 3, words, 0, request_at + offset * period_ns - 23.5 * spi_period_ns);
+      join
+      read_register(ADDR_FLAGS, flags, 0);
+      restore_ready(was_ready);
+      if (offset >= accept_offset && !model.bist_accept()) fail("the model refused a BIST request");
+      if (finished) model.bist_finished();
+      refuse = model.spectrum_outcome(ADDR_SPECTRUM + 4 * probe_column) == TABLE_REFUSED;
+      model.read(spi_rise_cycle, ADDR_SPECTRUM + 4 * probe_column, expected, care);
+      if (((words[0] ^ expected) & care) != 0) begin
+        fail($sformatf("SPECTRUM part 0 at offset %0d read %04h, the model gives %04h", offset, words[0], expected));
+      end
+      if (offset < accept_offset && !model.bist_accept()) fail("the model refused a BIST request");
+    endtask
+
+    // Around the start: carried out up to s - 2, refused from s - 1, the
+    // cycle that accepts the request, on. Each probe has a frame of its own,
+    // because the BIST overwrites the store.
+    task automatic spectrum_sweep_start();
+      int words[$];
+      int flags;
+      bit refuse;
+      for (int k = busy_from - 2; k <= busy_from + 1; k++) begin
+        fill_store("spectrum start sweep");
+        load_holding("spectrum start sweep");
+        load_response();
+        spectrum_probe(k, busy_from - 1, 0, words, flags, refuse);
+        judge_spectrum("spectrum start sweep", k, spectrum_result(words, flags, probe_word, kept_word), refuse, words,
+                       flags, probe_word, kept_word);
+        pulse_rst_n(4);
+        wait_until_ready("spectrum start sweep");
+      end
+    endtask
+
+    // Around the end: BIST_BUSY reads 1 at e - 1 and 0 at e = s + 10,251, and
+    // a part 0 read is refused up to e - 1 and carried out from e. A whole
+    // BIST leaves every word at 0, so a read carried out also replaces the
+    // holding register with 0.
+    task automatic spectrum_sweep_end();
+      int words[$];
+      int flags;
+      int value;
+      bit refuse;
+      realtime request_at;
+      int busy_end = busy_from + BIST_BUSY_CYCLES;
+      for (int k = busy_end - 1; k <= busy_end; k++) begin
+        bist_probe(PROBE_STATUS, ADDR_STATUS, 0, k, value, flags, request_at);
+        if (value[4] != (k < busy_end)) fail($sformatf("spectrum end sweep: BIST_BUSY reads %0d at offset %0d", value[4], k));
+        model.macros_overwritten();
+        probe_reset();
+        wait_until_ready("spectrum end sweep");
+      end
+      for (int k = busy_end - 2; k <= busy_end + 1; k++) begin
+        fill_store("spectrum end sweep");
+        load_holding("spectrum end sweep");
+        load_response();
+        spectrum_probe(k, busy_from - 1, k >= busy_end, words, flags, refuse);
+        judge_spectrum("spectrum end sweep", k, spectrum_result(words, flags, '0, kept_word), refuse, words, flags, '0,
+                       kept_word);
+        probe_reset();
+        wait_until_ready("spectrum end sweep");
+      end
+    endtask
+
+    // Parts 1 and 2 of a burst whose part 0 reads were refused hold the word
+    // of the kept column.
+    function automatic void check_held(string what, int words[$], int first);
+      for (int w = first; w + 2 < words.size(); w += 4) begin
+        if (words[w + 1] != kept_word[31:16] || words[w + 2] != kept_word[47:32]) begin
+          fail($sformatf("%s: parts 1 and 2 read %04h %04h, expected the holding register %04h %04h", what,
+                         words[w + 1], words[w + 2], kept_word[31:16], kept_word[47:32]));
+        end
+      end
+    endfunction
+
+    // Reads in the middle of a BIST while events arrive, across trst_n, and
+    // at once after a soft reset that follows the end of the run.
+    task automatic spectrum_mid_run();
+      int words[$];
+      int value;
+      logic [63:0] out;
+      logic [3:0] captured;
+      realtime request_at;
+      fill_store("mid-BIST spectrum");
+      load_holding("mid-BIST spectrum");
+      request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (20) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      if (!value[4]) fail($sformatf("mid-BIST spectrum: STATUS %04h after a request", value));
+      model.bist_started();
+      model.bist_result = 'h8000;
+
+      write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+      load_response();
+      spi_read(ADDR_SPECTRUM + 4 * probe_column, 8, words);
+      check_held("mid-BIST spectrum", words, 0);
+      read_register(ADDR_FLAGS, value);
+
+      // trst_n does not end the run, and the store stays held
+      #(random_real(tck_period_ns));
+      pins.trst_n = 1'b0;
+      tap_state = TAP_RESET;
+      #(tck_period_ns * 2);
+      pins.trst_n = 1'b1;
+      check_idcode("trst_n during a BIST");
+      write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+      load_response();
+      spi_read(ADDR_SPECTRUM + 4 * kept_column, 3, words);
+      check_held("spectrum after trst_n during a BIST", words, 0);
+      read_register(ADDR_FLAGS, value);
+      tap_ir(OP_MBIST, captured);
+      tap_dr(64'h0, 16, out);
+      if (out[15:0] !== model.bist_result) fail($sformatf("MBIST register %04h after trst_n during a BIST, expected %04h", out[15:0], model.bist_result));
+      wait_bist_done("BIST with refused SPECTRUM reads");
+      model.bist_finished();
+      tap_dr(64'h0, 16, out);
+      if (out[15:0] !== 16'h6000) fail($sformatf("MBIST register %04h after a BIST, expected 6000", out[15:0]));
+
+      // a soft reset just after the run, then a read carried out at once
+      soft_reset();
+      spi_read(ADDR_SPECTRUM + 4 * probe_column, 3, words);
+      if (words[0] != 0 || words[1] != 0 || words[2] != 0) begin
+        fail($sformatf("spectrum after a whole BIST reads %04h %04h %04h, expected 0", words[2], words[1], words[0]));
+      end
+      read_register(ADDR_FLAGS, value);
+      read_register(ADDR_STATUS, value);
+      wait_until_ready("after a BIST with refused SPECTRUM reads");
+    endtask
+
+    // A BIST ended by rst_n or SOFT_RESET, and a burst carried out at once
+    task automatic spectrum_after_cut(input bit by_soft_reset);
+      int value;
+      int words[$];
+      string what = "SPECTRUM after rst_n during BIST";
+      realtime request_at = probe_time(probe_lead);
+      if (by_soft_reset) what = "SPECTRUM after SOFT_RESET during BIST";
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (random_range(1500, 3000)) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      if (!value[4]) fail($sformatf("%s: STATUS %04h before the reset", what, value));
+      model.bist_started();
+      if (by_soft_reset) soft_reset();
+      else pulse_rst_n(random_range(3, 8));
+      spi_read(ADDR_SPECTRUM + 4 * probe_column, 4, words);
+      read_register(ADDR_FLAGS, value);
+      read_register(ADDR_BIST_RESULT, value);
+      wait_until_ready(what);
+    endtask
+
+    task automatic run_bist_spectrum();
+      logic [3:0] captured;
+      check_identifiers();
+
+      // events at the pins throughout, with both lanes disabled outside the frames
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("spectrum");
+      if (!calibrated) return;
+      spectrum_sweep_start();
+      spectrum_mid_run();
+      tap_ir(OP_MBIST, captured);
+      spectrum_sweep_end();
+      spectrum_after_cut(0);
+      spectrum_after_cut(1);
+
+      generator = GEN_OFF;
+      repeat (20) @(posedge pins.clk);
+      read_counters("BIST and spectrum");
+      check_identifiers();
+    endtask
+
+    // CTRL: a write of `lanes` taken at `offset` beside a BIST request. A
+    // write that enables a lane in the accepting cycle refuses the request,
+    // as an enabled lane does. The lanes then count as usual.
+    task automatic lane_probe(input int offset, input int lanes, input string what);
+      realtime request_at;
+      int words[$];
+      int value;
+      longint written_cycle;
+      bit started;
+      string outcome;
+      logic [63:0] out;
+      words.push_back(lanes);
+      pause = 1;
+      repeat (model.guard_before + 4) @(posedge pins.clk);
+      request_at = probe_time(probe_lead);
+      model.bist_unsure = 1;
+      fork
+        bist_request_at(request_at);
+        spi_write(ADDR_CTRL, words, 0, request_at + offset * period_ns - 39.5 * spi_period_ns, 0);
+      join
+      written_cycle = spi_rise_cycle;
+
+      // the model in the order of the cycles
+      model.bist_unsure = 0;
+      if (offset < busy_from - 1) begin
+        model.write(written_cycle, ADDR_CTRL, lanes);
+        started = model.bist_accept();
+      end else if (offset == busy_from - 1) begin
+        started = model.bist_accept(lanes);
+        model.write(written_cycle, ADDR_CTRL, lanes);
+      end else begin
+        started = model.bist_accept();
+        model.write(written_cycle, ADDR_CTRL, lanes);
+      end
+      repeat (model.guard_after + 4) @(posedge pins.clk);
+      pause = 0;
+      repeat (40) @(posedge pins.clk);
+
+      read_register(ADDR_STATUS, value);
+      read_register(ADDR_CTRL, value);
+      read_register(ADDR_BIST_RESULT, value);
+      tap_dr(64'h0, 16, out);
+      if (out[15:0] !== model.bist_result) begin
+        fail($sformatf("%s: MBIST register %04h, expected %04h", what, out[15:0], model.bist_result));
+      end
+      // Refused, the lanes count as usual. A lane enabled in the run
+      // discards its events while READY is 0.
+      if (!started || lanes != 0) begin
+        repeat (300) @(posedge pins.clk);
+        read_counters(what);
+        if (!started && lanes != 0 && counter_value[CNT_BINNED] == 0) fail($sformatf("%s: no event counted", what));
+        read_register(ADDR_FLAGS, value);
+      end
+      outcome = started ? "runs" : "is refused";
+      note($sformatf("%s: CTRL %0d at offset %0d, BIST %s", what, lanes, offset, outcome));
+      probe_reset();
+      wait_until_ready(what);
+      if (started) load_skew(20);
+    endtask
+
+    task automatic run_bist_lane();
+      logic [3:0] captured;
+      check_identifiers();
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("lane");
+      if (!calibrated) return;
+      columns_per_bank(4);
+      load_skew(20);
+
+      // a lane enabled before the request, then enabled in the accepting
+      // cycle (each lane and both), a write of 0 there, and a write that
+      // comes one cycle after it, in the run
+      lane_probe(busy_from - 2, random_range(1, 3), "CTRL before the accepting cycle");
+      for (int lanes = 1; lanes <= 3; lanes++) lane_probe(busy_from - 1, lanes, "CTRL in the accepting cycle");
+      lane_probe(busy_from - 1, 0, "CTRL of 0 in the accepting cycle");
+      lane_probe(busy_from, random_range(1, 3), "CTRL in the first cycle of the run");
+
+      // the reset after that run ended it: the lanes count at once, and bin
+      write_quiet(ADDR_CTRL, 3);
+      repeat (500) @(posedge pins.clk);
+      write_quiet(ADDR_CTRL, 0);
+      read_counters("lanes after a BIST cut by a reset");
+      swap_and_drain("lanes after a BIST cut by a reset");
+      read_spectrum_set();
+      check_identifiers();
+    endtask
+
+    // trst_n falls at offset `cut` (fall_time) while one access is taken in
+    // the accepting cycle, at offset s - 1. trst_n reaches the request at the
+    // first edge after its fall. At offset accepting_cut() that is the
+    // accepting edge itself, so the request runs and the access is refused.
+    // One offset earlier the request is discarded and the access carried out.
+    function automatic int accepting_cut();
+      return busy_from - 2 + take_delay;
+    endfunction
+
+    task automatic trst_probe(input int kind, input int address, input int data, input int cut,
+                              output int value, output int flags, output realtime request_at, output bit taken);
+      realtime fall_at;
+      bit was_ready = model.ready;
+      request_at = probe_time(probe_lead);
+      fall_at = fall_time(request_at, cut);
+      if (fall_at <= request_at) fail($sformatf("trst_n at offset %0d would fall before Update-DR", cut));
+      model.bist_unsure = 1;
+      fork
+        bist_request_at(request_at);
+        timed_access(kind, address, data, request_at + (busy_from - 1) * period_ns, value);
+        begin
+          #(fall_at - $realtime);
+          pins.trst_n = 1'b0;
+          tap_state = TAP_RESET;
+          #(tck_period_ns * 2);
+          pins.trst_n = 1'b1;
+        end
+      join
+      read_register(ADDR_FLAGS, flags, 0);
+      restore_ready(was_ready);
+      taken = cut >= accepting_cut();
+      if (taken && !model.bist_accept()) fail("the model refused a BIST request");
+    endtask
+
+    task automatic trst_sweep();
+      int value;
+      int flags;
+      int seen;
+      logic [3:0] captured;
+      logic [63:0] out;
+      realtime request_at;
+      bit taken;
+      bit refuse;
+      string outcome;
+      string access;
+      start_cut = int'(51.0 * spi_period_ns / period_ns) + 12;
+      find_start_column();
+      for (int kind_index = 0; kind_index < 3; kind_index++) begin
+        for (int cut = accepting_cut() - 1; cut <= accepting_cut() + 1; cut++) begin
+          int kept = table_word();
+          int written = table_word(kept);
+          int kind = (kind_index == 1) ? PROBE_WRITE : PROBE_READ;
+          int lane = (kind_index == 1) ? 0 : 1;
+          int address = table_address(lane, start_column);
+          if (kind_index == 2) address = ADDR_SPECTRUM + 4 * probe_column;
+          else write_register(address, kept);
+          if (kind_index == 2) load_response();
+          tap_ir(OP_MBIST, captured);
+          trst_probe(kind, address, written, cut, value, flags, request_at, taken);
+          if (kind_index == 2) refuse = model.spectrum_outcome(address) == TABLE_REFUSED;
+          else refuse = model.table_outcome(lane) == TABLE_REFUSED;
+
+          if (kind_index == 2) begin
+            // The store holds what the calibration BISTs left, so FLAGS
+            // tells a read carried out from one refused, which returns the
+            // response of the read before it. Then the run itself:
+            // BIST_BUSY, the MBIST register and the result.
+            int result = (value == 'h0240 && flags == 1 << FLAG_TABLE_REFUSED) ? 1 : (flags == 0) ? 0 : -1;
+            string detail = $sformatf("read %04h, FLAGS %04h", value, flags);
+            if (result < 0) fail($sformatf("trst_n sweep: SPECTRUM read with trst_n at offset %0d neither carried out nor refused (%s)", cut, detail));
+            else if (result != refuse) fail($sformatf("trst_n sweep: SPECTRUM read with trst_n at offset %0d %s, expected %s (%s)", cut,
+                                                      outcome_name(result[0]), outcome_name(refuse), detail));
+            read_register(ADDR_STATUS, value, 0);
+            if (value[4] != taken) fail($sformatf("trst_n sweep: STATUS %04h after trst_n at offset %0d", value, cut));
+            if (cut == accepting_cut()) check_idcode("trst_n in the accepting cycle");
+            tap_ir(OP_MBIST, captured);
+            tap_dr(64'h0, 16, out);
+            if (out[15:0] !== model.bist_result) begin
+              fail($sformatf("trst_n sweep: MBIST register %04h after trst_n at offset %0d, expected %04h", out[15:0],
+                             cut, model.bist_result));
+            end
+            if (cut == accepting_cut()) begin
+              wait_bist_done("BIST taken in the cycle of trst_n");
+              model.bist_finished();
+              tap_ir(OP_MBIST, captured);
+              tap_dr(64'h0, 16, out);
+              if (out[15:0] !== 16'h6000) fail($sformatf("MBIST register %04h after a BIST taken with trst_n", out[15:0]));
+            end else begin
+              read_register(ADDR_BIST_RESULT, value);
+            end
+            probe_reset();
+          end else if (kind == PROBE_WRITE) begin
+            if (request_at + start_cut * period_ns < $realtime) fail("trst_n sweep: the FLAGS read ended after the cut");
+            pulse_rst_n(4, request_at + start_cut * period_ns);
+            read_register(address, seen, 0);
+            judge_access("trst_n sweep", kind, lane, cut, access_result(kind, seen, flags, kept, written), refuse, seen,
+                         flags, kept, written);
+          end else begin
+            pulse_rst_n(4);
+            judge_access("trst_n sweep", kind, lane, cut, access_result(kind, value, flags, kept, written), refuse,
+                         value, flags, kept, written);
+          end
+          outcome = taken ? "taken" : "discarded";
+          access = (kind_index == 2) ? "SPECTRUM read" : probe_name(kind, lane);
+          note($sformatf("trst_n sweep: %s with trst_n at offset %0d, request %s", access, cut, outcome));
+          if (taken) model.macros_overwritten();
+          wait_until_ready("trst_n sweep");
+        end
+      end
+    endtask
+
+    task automatic run_bist_trst();
+      logic [3:0] captured;
+      check_identifiers();
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("trst_n");
+      if (!calibrated) return;
+      trst_sweep();
+      generator = GEN_OFF;
+      repeat (20) @(posedge pins.clk);
+      read_counters("trst_n and BIST");
+      check_identifiers();
+    endtask
+
+    // A skew table write whose last bit comes at offset 0 is taken at edge
+    // E0 + take_delay. rst_n falling at offset take_delay takes effect at the
+    // edge after that one, so the write reaches the table. One offset earlier
+    // the reset takes effect at the edge that takes the write, which is
+    // lost, and two offsets earlier the write is not taken at all. `lead`
+    // counts the edges from the take to the edge at which the reset acts.
+    task automatic reset_table_probe(input int lane, input int cut, input int lead);
+      int words[$];
+      int seen;
+      int column = random_range(0, 255);
+      int address = table_address(lane, column);
+      int kept = table_word();
+      int written = table_word(kept);
+      realtime request_at;
+      realtime fall_at;
+      realtime acting_edge;
+      bit seen_at_edge = 0;
+      string outcome = "dropped";
+      write_register(address, kept);
+      words.push_back(written);
+      request_at = probe_time(probe_lead);
+      fall_at = fall_time(request_at, cut);
+      acting_edge = fall_at + 0.3 * period_ns;
+      status_change_times.delete();
+      fork
+        spi_write(address, words, 0, request_at - 39.5 * spi_period_ns, 0);
+        pulse_rst_n(4, fall_at);
+      join
+      model.write_before_reset(spi_rise_cycle, address, written, lead);
+
+      // The whole domain, the status pins included, sees the reset at the
+      // first edge after the fall, where READY falls.
+      foreach (status_change_times[i]) begin
+        if (status_change_times[i] >= fall_at && status_change_times[i] < acting_edge - 0.01) begin
+          fail($sformatf("status pins changed %0.2f ns after rst_n fell, before the next clk edge",
+                         status_change_times[i] - fall_at));
+        end
+        if (status_change_times[i] >= acting_edge - 0.01 && status_change_times[i] <= acting_edge + 8.0) seen_at_edge = 1;
+      end
+      if (!seen_at_edge) fail("status pins did not change within 8 ns of the edge at which rst_n acts");
+      wait_until_ready("table write before rst_n");
+      read_register(address, seen);
+      if (seen == written) outcome = "written";
+      else if (seen != kept) outcome = "neither";
+      note($sformatf("table write taken %0d edges before rst_n acts: lane %0d column %0d %s", lead, lane, column, outcome));
+      read_register(ADDR_FLAGS, seen);
+    endtask
+
+    task automatic run_reset_table();
+      logic [3:0] captured;
+      check_identifiers();
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("table write before rst_n");
+      if (!calibrated) return;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int cut = take_delay - 2; cut <= take_delay + 1; cut++) reset_table_probe(lane, cut, cut - take_delay + 1);
+      end
+      generator = GEN_OFF;
+      repeat (20) @(posedge pins.clk);
+      read_counters("table writes before rst_n");
+      check_identifiers();
+    endtask
+
 
     function new(virtual sundial_pins chip_pins);
       pins = chip_pins;
@@ -2765,7 +3446,32 @@ package sundial_bench;
       join_none
     endtask
 
+    // Puts the testbench back as a run finds it, for the next run of a list.
+    task automatic next_run();
+      generator = GEN_OFF;
+      pause = 0;
+      rate_percent = 100;
+      gated_percent = 0;
+      one_bank = 0;
+      lane1_may_lose = 0;
+      pins_to_model = 1;
+      columns.delete();
+      avoid_bank = -1;
+      count_offered = 0;
+      exact_counters = 1;
+      follow_model = 1;
+      status_sync = 0;
+      script = 0;
+      for (int i = 0; i < 33; i++) edge_setting[i] = 16 * i;
+      for (int b = 0; b < 32; b++) weight_setting[b] = 0;
+      repeat (20) @(posedge pins.clk);
+      tap_state = TAP_RESET;
+      model = new();
+    endtask
+
     task automatic run();
+      string names[$];
+      int mismatches = 0;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 10.0;
@@ -2783,33 +3489,47 @@ package sundial_bench;
       note($sformatf("seed %0d, clk %0.2f ns, spi_sclk %0.2f ns, tck %0.2f ns", seed, period_ns, spi_period_ns,
                      tck_period_ns));
       start_monitors();
-      start_chip();
 
-      case (test_name)
-        "workload": run_workload();
-        "onebank": run_onebank();
-        "samebin": run_samebin();
-        "resets": run_resets();
-        "host": run_host();
-        "frames": run_frames();
-        "tracker": run_tracker();
-        "masks": run_masks();
-        "tap": run_tap();
-        "idle": run_idle();
-        "partial": run_partial();
-        "bist_table": run_bist_table();
-        default: fail($sformatf("no run named %s", test_name));
-      endcase
+      // +test=a,b runs a and then b, each from a reset of both domains
+      names = test_list(test_name);
+      foreach (names[i]) begin
+        if (i > 0) next_run();
+        test_name = names[i];
+        model.log_prefix = test_name;
+        start_chip();
 
-      repeat (10) @(posedge pins.clk);
-      if (model.skipped_columns > 0) begin
-        note($sformatf("%0d spectrum words could not be known exactly", model.skipped_columns));
+        case (test_name)
+          "workload": run_workload();
+          "onebank": run_onebank();
+          "samebin": run_samebin();
+          "resets": run_resets();
+          "host": run_host();
+          "frames": run_frames();
+          "tracker": run_tracker();
+          "masks": run_masks();
+          "tap": run_tap();
+          "idle": run_idle();
+          "partial": run_partial();
+          "bist_table": run_bist_table();
+          "bist_spectrum": run_bist_spectrum();
+          "bist_lane": run_bist_lane();
+          "bist_trst": run_bist_trst();
+          "reset_table": run_reset_table();
+          default: fail($sformatf("no run named %s", test_name));
+        endcase
+
+        repeat (10) @(posedge pins.clk);
+        if (model.skipped_columns > 0) begin
+          note($sformatf("%0d spectrum words could not be known exactly", model.skipped_columns));
+        end
+        mismatches += model.errors;
       end
-      if (failures == 0 && model.errors == 0) begin
+
+      if (failures == 0 && mismatches == 0) begin
         $display("BENCH PASS");
         $finish;
       end else begin
-        $display("BENCH FAIL %s: %0d failures, %0d model mismatches", test_name, failures, model.errors);
+        $display("BENCH FAIL %s: %0d failures, %0d model mismatches", test_name, failures, mismatches);
         $fatal(1, "BENCH FAIL");
       end
     endtask

@@ -95,12 +95,17 @@ module sundial_tb;
     end
   end
 
-  // watchdog, longer for the run of some thirty BISTs
+  // watchdog, longer for the run of some thirty BISTs, and added up over a list of runs
   real watchdog_us = 4000.0;
   string test_name;
 
   initial begin
-    if ($value$plusargs("test=%s", test_name) && test_name == "bist_table") watchdog_us = 8000.0;
+    name_list_t names;
+    if ($value$plusargs("test=%s", test_name)) begin
+      names = test_list(test_name);
+      watchdog_us = 0.0;
+      foreach (names[i]) watchdog_us += (names[i] == "bist_table") ? 8000.0 : 4000.0;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     $display("BENCH FAIL watchdog after %0.0f us", watchdog_us);
