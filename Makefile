@@ -133,9 +133,9 @@ early: $(PLACED_DEF)
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ifeq ($(PART),)
-signoff: check-base check-rev2 rev3-synth check-rev3-change views
+signoff: check-base check-rev2 rev3-synth check-rev3-change check-rev3 views
 else
-signoff: check-rev2 rev3-synth check-rev3-change views
+signoff: check-rev2 rev3-synth check-rev3-change check-rev3 views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency

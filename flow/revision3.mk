@@ -9,6 +9,7 @@
 #   rev3-gds      $(BUILD)/rev3/final/sundial_chip.gds     stream, seal ring and fill
 #   equiv-rev3    $(BUILD)/rev3/equiv/result.txt           the fix's netlist against the revision 3 RTL
 #   check-rev2    $(BUILD)/rev2_record.txt                 revision 2's GDS against its recorded checksum
+#   check-rev3    $(BUILD)/rev3_record.txt                 revision 3's GDS against its recorded checksum
 #   rev3-change-record, check-rev3-change                  the committed gate-level change of this part,
 #                                                          flow/revision3/change_<part>.txt, written or compared
 
@@ -66,6 +67,15 @@ $(BUILD)/rev2_record.txt: $(REV2_FINAL)/sundial_chip.gds $(REV2_RECORD)
 	mv $@.new $@
 	@echo "revision 2 GDS equals its record: $$(cat $@)"
 
+# revision 3's layout, the release, against its record
+REV3_RECORD := runs/rev3_$(REV3_RECORD_NAME).sha256
+
+$(BUILD)/rev3_record.txt: $(BUILD)/rev3/final/sundial_chip.gds $(REV3_RECORD)
+	sha256sum $< | awk '{print $$1}' > $@.new
+	cmp -s $@.new $(REV3_RECORD) || { echo "FAIL revision 3 GDS $$(cat $@.new), recorded $$(cat $(REV3_RECORD))"; rm $@.new; exit 1; }
+	mv $@.new $@
+	@echo "revision 3 GDS equals its record: $$(cat $@)"
+
 # the gate-level change, committed beside the change script
 REV3_CHANGE_RECORD := flow/revision3/change_$(REV3_RECORD_NAME).txt
 define rev3_change_text
@@ -82,9 +92,10 @@ check-rev3-change: $(BUILD)/rev3/eco/sundial_chip.def
 	  || { echo "FAIL the gate-level change differs from $(REV3_CHANGE_RECORD)"; exit 1; }
 	@echo "gate-level change equals $(REV3_CHANGE_RECORD)"
 
-.PHONY: rev3-synth rev3-eco rev3-gds equiv-rev3 check-rev2
+.PHONY: rev3-synth rev3-eco rev3-gds equiv-rev3 check-rev2 check-rev3
 rev3-synth: $(BUILD)/rev3/synth/sundial_chip.v
 rev3-eco: $(BUILD)/rev3/eco/sundial_chip.def
 rev3-gds: $(BUILD)/rev3/final/sundial_chip.gds
 equiv-rev3: $(BUILD)/rev3/equiv/result.txt
 check-rev2: $(BUILD)/rev2_record.txt
+check-rev3: $(BUILD)/rev3_record.txt
