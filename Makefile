@@ -126,16 +126,17 @@ early: $(PLACED_DEF)
 
 # The 100 MHz part: the base from synthesis to its GDS and revision 2's
 # metal fix, each checked against its recorded checksum, then revision 3's
-# fix, its GDS and hand-off views, every sign-off check, the project's own
+# fix, its change record, its GDS against its record, its equivalence with
+# the RTL and its hand-off views, every sign-off check, the project's own
 # checks and the latency testbench. With GRADE=111 or PART=compact: that
 # part's revision 2 from synthesis to its recorded GDS, then revision 3 and
 # the same checks. Run outside CI; SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ifeq ($(PART),)
-signoff: check-base check-rev2 rev3-synth check-rev3-change check-rev3 views
+signoff: check-base check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
 else
-signoff: check-rev2 rev3-synth check-rev3-change check-rev3 views
+signoff: check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency

@@ -880,6 +880,7 @@ file                        change
                             run of a list, so a single run keeps its limit
 ``tb/sundial_pins.sv``      unchanged
 ``design.json``             the last run is the list of ``bist_table`` and the four new runs
+``design_111.json``         the same list run for the 111 MHz grade
 ==========================  ========================================================================
 
 Again no earlier case, check or window was weakened or removed. On the

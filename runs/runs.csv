@@ -60,3 +60,6 @@ signoff_12,sign-off of the 100 MHz part (fresh clone of 44205de),0.316,0,0.074,0
 signoff_13,sign-off of the 111 MHz grade (fresh clone of 44205de),0.274,0,0.067,0,0,745472,53.5,runs/compact_1.rst
 signoff_14,sign-off of the compact part (fresh clone of 21b8c70),0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst
 release_5,release run of the compact part (fresh clone of 21b8c70),0.181,0,0.067,0,0,745016,72.7,runs/compact_1.rst
+eco_3_100mhz,revision 3 metal fix and sign-off of the 100 MHz part (working tree),0.315,0,0.072,0,0,741935,53.5,runs/eco_3.rst
+eco_3_grade111,revision 3 metal fix and sign-off of the 111 MHz grade (working tree),0.274,0,0.067,0,0,745472,53.5,runs/eco_3.rst
+eco_3_compact,revision 3 metal fix and sign-off of the compact part (working tree),0.181,0,0.067,0,0,745016,72.7,runs/eco_3.rst

@@ -11,17 +11,17 @@ sundial_chip,bench_partial_start_ns,423609
 sundial_chip,cell_area_um2,741935
 sundial_chip,core_area_um2,5.70713e+06
 sundial_chip,die_area_um2,9.70322e+06
-sundial_chip,excepted_endpoints,988
+sundial_chip,excepted_endpoints,976
 sundial_chip,exceptions,16
-sundial_chip,hold_slack_ns,0.074208
+sundial_chip,hold_slack_ns,0.072174
 sundial_chip,max_delays_ns,10
 sundial_chip,multicycles,3
 sundial_chip,period_ns,10
-sundial_chip,power_mw,83.5049
-sundial_chip,setup_slack_ns,0.315643
-sundial_chip,synth_cells,29022
-sundial_chip,timed_endpoints,57849
-sundial_chip,wire_length_um,2.85365e+06
+sundial_chip,power_mw,83.5085
+sundial_chip,setup_slack_ns,0.315393
+sundial_chip,synth_cells,31192
+sundial_chip,timed_endpoints,57843
+sundial_chip,wire_length_um,2.85704e+06
 sundial_chip_111,bench_events_per_kcycle,2000
 sundial_chip_111,bench_frame_cycles,1042
 sundial_chip_111,bench_full_load_end_ns,428480
@@ -34,17 +34,17 @@ sundial_chip_111,bench_partial_start_ns,419480
 sundial_chip_111,cell_area_um2,745472
 sundial_chip_111,core_area_um2,5.70713e+06
 sundial_chip_111,die_area_um2,9.70322e+06
-sundial_chip_111,excepted_endpoints,1036
+sundial_chip_111,excepted_endpoints,1024
 sundial_chip_111,exceptions,16
 sundial_chip_111,hold_slack_ns,0.066609
 sundial_chip_111,max_delays_ns,9
 sundial_chip_111,multicycles,3
 sundial_chip_111,period_ns,9
-sundial_chip_111,power_mw,92.3553
-sundial_chip_111,setup_slack_ns,0.274285
-sundial_chip_111,synth_cells,28888
-sundial_chip_111,timed_endpoints,57825
-sundial_chip_111,wire_length_um,2.86043e+06
+sundial_chip_111,power_mw,92.3623
+sundial_chip_111,setup_slack_ns,0.27427
+sundial_chip_111,synth_cells,30708
+sundial_chip_111,timed_endpoints,57819
+sundial_chip_111,wire_length_um,2.86645e+06
 sundial_chip_compact,bench_events_per_kcycle,2000
 sundial_chip_compact,bench_frame_cycles,1040
 sundial_chip_compact,bench_full_load_end_ns,433589
@@ -57,14 +57,14 @@ sundial_chip_compact,bench_partial_start_ns,423609
 sundial_chip_compact,cell_area_um2,745016
 sundial_chip_compact,core_area_um2,4.22845e+06
 sundial_chip_compact,die_area_um2,7.74509e+06
-sundial_chip_compact,excepted_endpoints,1068
+sundial_chip_compact,excepted_endpoints,1056
 sundial_chip_compact,exceptions,16
 sundial_chip_compact,hold_slack_ns,0.067393
 sundial_chip_compact,max_delays_ns,10
 sundial_chip_compact,multicycles,3
 sundial_chip_compact,period_ns,10
-sundial_chip_compact,power_mw,83.3284
-sundial_chip_compact,setup_slack_ns,0.181246
-sundial_chip_compact,synth_cells,29022
-sundial_chip_compact,timed_endpoints,57825
-sundial_chip_compact,wire_length_um,3.14129e+06
+sundial_chip_compact,power_mw,83.3327
+sundial_chip_compact,setup_slack_ns,0.181222
+sundial_chip_compact,synth_cells,31192
+sundial_chip_compact,timed_endpoints,57819
+sundial_chip_compact,wire_length_um,3.14588e+06
