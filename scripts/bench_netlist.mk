@@ -41,19 +41,24 @@ bench-netlist: $(BENCH_NETLIST_OUT)/$(BENCH_RUN).pass
 
 # Planted faults of the table refusal. Each sed edits a copy of one RTL file,
 # and the target passes only when the bist_table run fails on every copy and
-# passes on the copy that no sed touched. Fields: sed case, edited module.
+# passes on the copy that no sed touched. Fields: sed case, edited module,
+# and the outcome that the run must give.
 REFUSAL_FAULT_DIR := $(BUILD)/refusal_faults
 REFUSAL_FAULTS := \
-  refusal_no_busy,sd_regfile \
-  refusal_no_starting,sd_regfile \
-  refusal_gate_hold,sd_gate_unit
+  refusal_no_busy,sd_regfile,fail \
+  refusal_no_starting,sd_regfile,fail \
+  refusal_gate_hold,sd_gate_unit,fail
 REFUSAL_SIM := sh tools/hooks/random_start_sim.sh $(SIM)
 
-refusal-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/refusal_*.sed) tools/hooks/random_start_sim.sh
+# One simulation of the runs $(2) on each copy: the unchanged RTL must pass,
+# each planted fault must fail with a BENCH FAIL line, or pass where its
+# third field says that no pin can show it. $(1) is the folder, $(3) the
+# faults and $(4) the name of the kind in the closing line.
+define planted_faults
 	@missed=0; \
-	for fault in unchanged,- $(REFUSAL_FAULTS); do \
+	for fault in unchanged,-,pass $(3); do \
 	  set -- $$(echo $$fault | tr ',' ' '); \
-	  dir=$(REFUSAL_FAULT_DIR)/$$1; \
+	  dir=$(1)/$$1; \
 	  rm -rf $$dir; mkdir -p $$dir/rtl; \
 	  cp $(RTL_FILES) $$dir/rtl/; \
 	  if [ $$2 != - ]; then \
@@ -63,26 +68,32 @@ refusal-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/refusal_*.sed
 	    fi; \
 	  fi; \
 	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \
-	  $(REFUSAL_SIM) sundial_tb $$dir/files.f 1 $$dir/run.log +test=bist_table > /dev/null; status=$$?; \
+	  $(REFUSAL_SIM) sundial_tb $$dir/files.f 1 $$dir/run.log +test=$(2) > /dev/null; status=$$?; \
 	  passed=0; \
 	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$dir/run.log && ! grep -q '^BENCH FAIL' $$dir/run.log; then passed=1; fi; \
 	  if [ $$2 = - ]; then \
-	    if [ $$passed -eq 1 ]; then echo "PASS bist_table on the unchanged RTL"; \
-	    else missed=$$((missed + 1)); echo "FAIL bist_table on the unchanged RTL, log $$dir/run.log"; fi; \
+	    if [ $$passed -eq 1 ]; then echo "PASS $(2) on the unchanged RTL"; \
+	    else missed=$$((missed + 1)); echo "FAIL $(2) on the unchanged RTL, log $$dir/run.log"; fi; \
+	  elif [ $$3 = pass ]; then \
+	    if [ $$passed -eq 1 ]; then echo "UNSEEN $$1: the runs passed, as they must, since no pin shows it"; \
+	    else missed=$$((missed + 1)); echo "FAIL $$1: the runs failed on a fault that no pin shows, log $$dir/run.log"; fi; \
 	  elif [ $$passed -eq 1 ]; then \
-	    missed=$$((missed + 1)); echo "MISSED $$1: the run passed"; \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the runs passed"; \
 	  elif grep -q '^BENCH FAIL' $$dir/run.log; then \
 	    echo "CAUGHT $$1: $$(grep -m 1 '^BENCH FAIL' $$dir/run.log)"; \
 	  else \
-	    missed=$$((missed + 1)); echo "MISSED $$1: the run failed with no BENCH FAIL line, log $$dir/run.log"; \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the runs failed with no BENCH FAIL line, log $$dir/run.log"; \
 	  fi; \
 	done; \
-	echo "$$missed of $(words x $(REFUSAL_FAULTS)) refusal runs went wrong"; \
+	echo "$$missed of $(words x $(3)) $(4) runs went wrong"; \
 	test $$missed -eq 0
+endef
 
-# Planted faults of revision 3's terms, as refusal-faults does it, with the
-# four runs of revision 3 in one simulation. Fields: sed case, edited module,
-# and the outcome that the runs must give. errata_store_read changes the store
+refusal-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/refusal_*.sed) tools/hooks/random_start_sim.sh
+	$(call planted_faults,$(REFUSAL_FAULT_DIR),bist_table,$(REFUSAL_FAULTS),refusal)
+
+# Planted faults of revision 3's terms, with the four runs of revision 3 in
+# one simulation, and the same fields. errata_store_read changes the store
 # only in the two cycles after BIST_BUSY falls, when the macro and its output
 # register both hold the zeros of the whole BIST, so no pin can show it and
 # its copy must pass.
@@ -97,37 +108,5 @@ ERRATA_FAULTS := \
   errata_core_reset,sd_clock_reset,fail \
   errata_hard_reset,sd_clock_reset,fail
 
-
 errata-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/errata_*.sed) tools/hooks/random_start_sim.sh
-	@missed=0; \
-	for fault in unchanged,-,pass $(ERRATA_FAULTS); do \
-	  set -- $$(echo $$fault | tr ',' ' '); \
-	  dir=$(ERRATA_FAULT_DIR)/$$1; \
-	  rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $$dir/rtl/; \
-	  if [ $$2 != - ]; then \
-	    sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
-	    if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
-	      missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
-	    fi; \
-	  fi; \
-	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \
-	  $(REFUSAL_SIM) sundial_tb $$dir/files.f 1 $$dir/run.log +test=$(ERRATA_RUNS) > /dev/null; status=$$?; \
-	  passed=0; \
-	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$dir/run.log && ! grep -q '^BENCH FAIL' $$dir/run.log; then passed=1; fi; \
-	  if [ $$2 = - ]; then \
-	    if [ $$passed -eq 1 ]; then echo "PASS $(ERRATA_RUNS) on the unchanged RTL"; \
-	    else missed=$$((missed + 1)); echo "FAIL $(ERRATA_RUNS) on the unchanged RTL, log $$dir/run.log"; fi; \
-	  elif [ $$3 = pass ]; then \
-	    if [ $$passed -eq 1 ]; then echo "UNSEEN $$1: the runs passed, as they must, since no pin shows it"; \
-	    else missed=$$((missed + 1)); echo "FAIL $$1: the runs failed on a fault that no pin shows, log $$dir/run.log"; fi; \
-	  elif [ $$passed -eq 1 ]; then \
-	    missed=$$((missed + 1)); echo "MISSED $$1: the runs passed"; \
-	  elif grep -q '^BENCH FAIL' $$dir/run.log; then \
-	    echo "CAUGHT $$1: $$(grep -m 1 '^BENCH FAIL' $$dir/run.log)"; \
-	  else \
-	    missed=$$((missed + 1)); echo "MISSED $$1: the runs failed with no BENCH FAIL line, log $$dir/run.log"; \
-	  fi; \
-	done; \
-	echo "$$missed of $(words x $(ERRATA_FAULTS)) errata runs went wrong"; \
-	test $$missed -eq 0
+	$(call planted_faults,$(ERRATA_FAULT_DIR),$(ERRATA_RUNS),$(ERRATA_FAULTS),errata)
