@@ -4,7 +4,8 @@ module power_up_tb;
 
   localparam real PERIOD_NS = 10.0;
   localparam real SPI_PERIOD_NS = 40.1;
-  localparam logic [15:0] CHIP_ID = 16'h5D02;
+  // ID of revision 3 (the interface specification, Registers)
+  localparam logic [15:0] CHIP_ID = 16'h5D03;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
