@@ -15,12 +15,14 @@ REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2)
 
 SIGNOFF_JOBS ?= 4
 
-# GRADE picks the part that the build makes. Empty: the 100 MHz part, whose
-# release is revision 2, a metal fix on the revision 1 base. 111: the
-# 111 MHz speed grade, built whole from revision 2's RTL in a folder of its
-# own with its own constraints (doc/plan.rst, The 111 MHz grade).
-# PART=compact: the compact part, the 100 MHz design from revision 2's RTL
-# on a die of at most 2,800 um square (doc/plan.rst, The compact part).
+# GRADE picks the part that the build makes. Every part's release is
+# revision 3, a metal fix on its revision 2 layout. Empty: the 100 MHz part,
+# whose revision 2 is a metal fix on the revision 1 base. 111: the 111 MHz
+# speed grade, whose revision 2 is built whole from revision 2's RTL in a
+# folder of its own with its own constraints (doc/plan.rst, The 111 MHz
+# grade). PART=compact: the compact part, whose revision 2 is the 100 MHz
+# design from revision 2's RTL on a die of at most 2,800 um square
+# (doc/plan.rst, The compact part).
 # GRADE=111 is the same as PART=111.
 GRADE ?=
 PART ?= $(GRADE)

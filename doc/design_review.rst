@@ -702,9 +702,12 @@ test or run that covers it. Runs of the top-level testbench are named as
      - The 27 table pins on tie-high cells 45 to 205 um away formed long,
        weakly held ``RESET_B`` nets.
      - low
-     - Gone with R69: revision 3 ties only the three synchronizer stages,
-       on one tie cell beside them.
-     - The distances in each part's change record (runs/eco_3.rst).
+     - Reduced with R69: revision 3 ties only the three synchronizer
+       stages, on one tie cell, which stands 59 um from the pins' centre on
+       the 100 MHz part but 207 and 201 um on the grade and the compact
+       part, where no free tie-high is nearer. Not capped; listed as open.
+     - The distances in each part's change record
+       (flow/revision3/change_*.txt).
    * - R76
      - The store edit only shows at the pins after a failing BIST, since
        after a passing one the macro and its output hold zeros.

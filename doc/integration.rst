@@ -181,12 +181,13 @@ those kinds there takes it from a farther group.
 Open items
 ----------
 
-* Hold is met by +0.069 ns at the fast corner in every mode, and the status
-  outputs lead setup with +0.417 ns at the slow corner.
-* The release layout passes the kit's extra DRC rules and a stricter copy
-  of its antenna deck, but both were run apart from the release's sign-off
-  (runs/release_2.rst).
-* The clock tree's insertion delay is 2.375 ns at the slow corner. The
+* Hold is met by +0.072 ns at the fast corner in every mode, and the status
+  outputs lead setup with +0.315 ns at the slow corner (revision 3,
+  runs/eco_3.rst).
+* The kit's extra DRC rules and a stricter copy of its antenna deck passed
+  on each part's revision 3 layout, run apart from its sign-off in a fresh
+  clone (runs/eco_3.rst, Fresh clones).
+* The clock's mean arrival at the slow corner is 2.525 ns in sign-off. The
   timing models carry it, so a board-level check needs nothing more.
 
 The 111 MHz grade

@@ -1,6 +1,65 @@
 Sundial-TGH release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 3 of every part, a metal-only fix made once
+(flow/revision3_change.tcl) on each part's routed revision 2 layout. It
+gives one outcome to the four cases where a host request meets a BIST or a
+reset (review rows R33, R38, R39 and R40): a ``SPECTRUM`` part 0 read while a
+BIST starts or runs is refused with ``FLAGS.TABLE_REFUSED``, a lane-enabling
+``CTRL`` write refuses a BIST request taken in the same cycle, the spectrum
+store reads once the run has fallen, and ``rst_n`` and ``trst_n`` take effect
+at a ``clk`` edge. ``ID`` reads ``0x5D03`` and the IDCODE is ``0x35D47001``.
+The specification came first (doc/interface.rst), the RTL freeze was reopened
+for it (doc/plan.rst, RTL freeze and Revision 3), the bench gained four runs
+that pass on revision 3 and fail on revision 2, and the change went to a
+review (rows R69 to R78) that found the first form failing the X check and
+leaving R39 open. runs/eco_3.rst records the four trials, each part's
+gate-level change, equivalence, the netlist runs and each part's sign-off;
+the README gives the targets against the figures. The review of release 1.4
+also led to the short README with these notes, a colour scale on the
+compact part's congestion map, a view-check fault found by query on every
+part, and the grade's constraints generated from the 100 MHz files.
+
+Bench and model changes since release 1.4, by file (``git diff eced58f``);
+no earlier run, case, check or window was removed or weakened:
+
+=====================================  ==============================================
+file                                   change
+=====================================  ==============================================
+model/sundial_model.sv                 ``REVISION`` 3; a refused ``SPECTRUM`` part 0
+                                       read (``spectrum_outcome``), the BIST's
+                                       acceptance with a ``CTRL`` write in the same
+                                       cycle (``bist_accept``), the end of a run
+                                       (``bist_finished``) and a write taken before
+                                       ``rst_n`` falls (``write_before_reset``); the
+                                       outcome near a BIST's edges moved into
+                                       ``bist_hold_outcome`` unchanged
+tb/sundial_bench.sv                    the runs ``bist_spectrum``, ``bist_lane``,
+                                       ``bist_trst`` and ``reset_table``; the start
+                                       sweep's ``BIST_BUSY`` search moved into
+                                       ``find_busy_from``, unchanged, so that the new
+                                       runs share it; ``spi_write`` may leave the
+                                       model to its caller; the IDCODE and ``ID``
+                                       checks expect revision 3; a ``+test=`` list
+                                       runs each named run in turn
+tb/sundial_tb.sv                       the watchdog adds up the time of each run in
+                                       a ``+test=`` list (8,000 us for
+                                       ``bist_table``, 4,000 us for each other)
+tb/power_up_tb.sv                      expects ``ID`` ``0x5D03``: the release's
+                                       records left it at ``0x5D02``, and CI in a
+                                       clean clone of 04376e6 failed its eight
+                                       random-start runs on that read
+design.json, design_111.json           the sign-off's bench list runs ``bist_table``
+                                       with the four new runs
+tests/cases/errata_*.sed               planted faults of revision 3's terms
+                                       (``make errata-faults``)
+tests/cases/refusal_*.sed              the two table-refusal faults edit revision
+                                       3's ``table_blocked``
+=====================================  ==============================================
+
 Release 1.4
 -----------
 

@@ -16,7 +16,7 @@
 #   eco              $(BUILD)/eco/sundial_chip.def, .v          repair on extracted wires in every mode
 #                    $(BUILD)/eco/*_summary.txt, *.rpt          what violates before and after it
 #   gds              $(BUILD)/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
-#   views            $(BUILD)/views/                            hand-off views of the release layout (revision 2):
+#   views            $(BUILD)/views/                            hand-off views of the release layout (revision 3):
 #                                                            GDS, LEF, Liberty and SPEF by corner, netlist, SDC
 #   check-floorplan  $(BUILD)/place/check_floorplan.txt         the placement held to the floorplan
 #   check-floorplan-faults                                   the same check fails on a faulty floorplan

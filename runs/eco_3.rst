@@ -202,3 +202,87 @@ listed as open.
 GDS checksums of revision 3: runs/rev3_100mhz.sha256 (ebc6f158...),
 runs/rev3_grade111.sha256 (61598efd...) and runs/rev3_compact.sha256
 (30f17fd1...), compared by ``make check-rev3`` in every ``make signoff``.
+
+Fresh clones
+------------
+
+Three fresh clones of 04376e6 (the design of 154a618 with the records of
+5ae7619 and the planted-fault define), each with an empty build folder and
+an empty home (``env -i``), ran side by side at ``SIGNOFF_JOBS=5`` from
+07:01:
+
+=================================  ======================================  ======================================  ======================================
+step                               100 MHz part (``make signoff``)         111 MHz grade (``make signoff-111``)    compact part (``make signoff-compact``)
+=================================  ======================================  ======================================  ======================================
+base GDS                           equal to runs/base_1.sha256             (none)                                  (none)
+                                   (40ab97e5...)
+revision 2 GDS                     equal to runs/rev2_1.sha256             equal to runs/grade111_1.sha256         equal to runs/compact_1.sha256
+                                   (f002e2f1...)                           (9146f23c...)                           (25be2ef6...)
+gate-level change                  equal to change_100mhz.txt              equal to change_grade111.txt            equal to change_compact.txt
+revision 3 GDS                     equal to runs/rev3_100mhz.sha256        equal to runs/rev3_grade111.sha256      equal to runs/rev3_compact.sha256
+                                   (ebc6f158...)                           (61598efd...)                           (30f17fd1...)
+sign-off                           ``SIGNOFF PASS`` 30 passed, record 25   ``SIGNOFF PASS`` 30 passed, record 25   ``SIGNOFF PASS`` 30 passed, record 25
+                                   of 25                                   of 25                                   of 25
+own checks, latency                0 of 8 failed, 9 cycles                 0 of 8 failed, 9 cycles                 0 of 8 failed, 9 cycles
+pad list                           (not in this target)                    unchanged; ``check-parts`` equal (127   unchanged
+                                                                           lines, 65 LEF pins, outline) and its
+                                                                           fault case failing
+mutants                            29 of 30 (only 32 survives)             29 of 30                                29 of 30
+time                               63 min                                  75 min (with the 100 MHz views)         53 min
+``signoff run ... --release``      ``SIGNOFF PASS`` 30 passed, record 25   ``SIGNOFF PASS`` 30 passed, record 25   ``SIGNOFF PASS`` 30 passed, record 25
+                                   of 25, 47 min (second run, see below)   of 25, 50 min                           of 25, 46 min
+working tree after                 clean                                   clean                                   clean
+=================================  ======================================  ======================================  ======================================
+
+Each ``signoff`` line ends ``not applicable: lock, rebuilt, levels,
+faults``: a clone holds no copy of the locked limits to compare, as in
+release 1.2 (runs/eco_2.rst). Setup, hold, power and IR in every clone equal
+the working-tree figures above to the last digit given (100 MHz +0.31539 ns
+and +0.072174 ns, 83.509 mW; grade +0.27427 and +0.066609 ns, 92.362 mW;
+compact +0.18122 and +0.067393 ns, 83.333 mW). By mode, from each clone's
+sign-off timing:
+
+=======================  ==============  ==============  ==============
+worst slack (ns)         100 MHz part    111 MHz grade   compact part
+=======================  ==============  ==============  ==============
+setup, slow, func        +0.315          +0.274          +0.181
+setup, slow, bist        +0.315          +0.274          +0.181
+setup, slow, shift       +1.856          +1.458          +1.860
+hold, fast, func         +0.072          +0.067          +0.067
+hold, fast, bist         +0.072          +0.067          +0.067
+hold, fast, shift        +0.072          +0.067          +0.067
+=======================  ==============  ==============  ==============
+
+The 100 MHz part's first release run was killed by the kernel for want of
+memory at 08:33, after its rtl check, when two extra DRC runs (below) had
+started beside three sign-offs; it was run again in the same clone, once
+the grade's release run had ended (09:05 to 09:52). The release runs of the
+100 MHz and the compact part, each beside an extra DRC run, counted mutant
+17 as survived (28 of 30), as described under Sign-off; the grade's gave 29
+of 30.
+
+The kit's extra DRC rules (``make drc-extra``) and the stricter antenna
+deck (``make antenna-strict``) ran on each clone's revision 3 GDS after its
+release run:
+
+=======================  ========================  ========================  ========================
+check                    100 MHz part              111 MHz grade             compact part
+=======================  ========================  ========================  ========================
+``make drc-extra``       drc 3 of 3 passed, 57     drc 3 of 3 passed, 57     drc 3 of 3 passed, 38
+                         min                       min                       min
+``make antenna-strict``  no marker in 31 rules,    no marker in 31 rules,    no marker in 31 rules,
+                         33 min                    33 min                    29 min
+=======================  ========================  ========================  ========================
+
+Each extra DRC run leaves only the 846 markers inside the kit's pads, where
+a bond pad meets its I/O cell (``Pad.fR_*``), which the check notes and does
+not count, as on revision 2.
+
+
+Spares left after revision 3 (``make spare-report`` in the clones): 533 of
+551 on the 100 MHz part (18 used by revisions 2 and 3; the report passes,
+every kind's 95th percentile at most 315.9 um), 556 of 570 on the grade and 537 of 551 on
+the compact part. The grade's report fails on OR2 (27 left in 27 groups, 95th
+percentile 370.1 um) and the compact part's on BUF4 (27 left in 27 groups,
+402.2 um); every other kind's 95th percentile is at most 335.1 um on the
+grade and 308.4 um on the compact part.

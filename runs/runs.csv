@@ -63,3 +63,9 @@ release_5,release run of the compact part (fresh clone of 21b8c70),0.181,0,0.067
 eco_3_100mhz,revision 3 metal fix and sign-off of the 100 MHz part (working tree),0.315,0,0.072,0,0,741935,53.5,runs/eco_3.rst
 eco_3_grade111,revision 3 metal fix and sign-off of the 111 MHz grade (working tree),0.274,0,0.067,0,0,745472,53.5,runs/eco_3.rst
 eco_3_compact,revision 3 metal fix and sign-off of the compact part (working tree),0.181,0,0.067,0,0,745016,72.7,runs/eco_3.rst
+signoff_15,sign-off of the 100 MHz part revision 3 (fresh clone of 04376e6),0.315,0,0.072,0,0,741935,53.5,runs/eco_3.rst
+signoff_16,sign-off of the 111 MHz grade revision 3 (fresh clone of 04376e6),0.274,0,0.067,0,0,745472,53.5,runs/eco_3.rst
+signoff_17,sign-off of the compact part revision 3 (fresh clone of 04376e6),0.181,0,0.067,0,0,745016,72.7,runs/eco_3.rst
+release_6,release run of the 100 MHz part revision 3 (fresh clone of 04376e6),0.315,0,0.072,0,0,741935,53.5,runs/eco_3.rst
+release_7,release run of the 111 MHz grade revision 3 (fresh clone of 04376e6),0.274,0,0.067,0,0,745472,53.5,runs/eco_3.rst
+release_8,release run of the compact part revision 3 (fresh clone of 04376e6),0.181,0,0.067,0,0,745016,72.7,runs/eco_3.rst

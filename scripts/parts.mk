@@ -1,7 +1,8 @@
 # The 111 MHz grade against the 100 MHz part, which share the package and
 # bond order: the pad lists and the LEF pins must be equal. The check
-# builds both parts' views first (the 100 MHz part's with revision 2's metal
-# fix on the base), so that it runs alone in a fresh clone.
+# builds both parts' views first (each part's revision 3 layout, the 100 MHz
+# part's on its revision 2 and the revision 1 base), so that it runs alone in
+# a fresh clone.
 
 PARTS_PADS := doc/pads.rst doc/grade111/pads.rst
 PARTS_LEFS := build/views/sundial_chip.lef build/g111/views/sundial_chip.lef
