@@ -209,6 +209,6 @@ compact part's lock, design and bench, the latency testbench, the power-up testb
 equivalence check of the placed netlist, `signoff run --early` on the placed
 DEF, the floorplan check and the grade's constraints check, and ends with a
 line `N passed, N failed`. It
-takes about 10 to 15 minutes (9 of 9 steps passed in 8 minutes in a clean clone of commit befa023 with an empty home, beside other runs).
+takes about 10 to 15 minutes (10 of 10 steps passed in 9 minutes in a clean clone of commit 507d795 with an empty home).
 
 Run records are in runs/, with their table in runs/runs.csv.
