@@ -6,6 +6,12 @@ DESIGN := sundial_chip
 # RTL file list from the design description
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
+# The released parts build only from kept files: rtl/revision3 holds every
+# RTL file as revision 3 released it, and design.json and design_111.json
+# name those copies. rtl/ holds the RTL with the column count as a
+# parameter, proved equal to the kept copies at 256 columns (equiv-kept).
+RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+
 # Earlier revisions' RTL: rtl/revisionN holds each file that a later revision
 # changed, as it stood in revision N. A revision's file list takes each file
 # from the oldest folder at or after that revision that holds it.
@@ -175,6 +181,21 @@ check-part-record: $(BUILD)/final/sundial_chip.gds $(PART_RECORD)
 	cmp -s $(BUILD)/gds_record.txt.new $(PART_RECORD) || { echo "FAIL GDS $$(cat $(BUILD)/gds_record.txt.new), recorded $$(cat $(PART_RECORD))"; rm $(BUILD)/gds_record.txt.new; exit 1; }
 	mv $(BUILD)/gds_record.txt.new $(BUILD)/gds_record.txt
 	@echo "GDS equals its record: $$(cat $(BUILD)/gds_record.txt)"
+
+# Every released GDS against its record, for the part that PART names: the
+# 100 MHz part's base, revision 2 and revision 3, the other parts' revision 2
+# and revision 3. check-released does it for all three parts.
+.PHONY: check-records check-released
+ifeq ($(PART),)
+check-records: check-base check-rev2 check-rev3
+else
+check-records: check-rev2 check-rev3
+endif
+
+check-released:
+	$(MAKE) --no-print-directory check-records
+	$(MAKE) --no-print-directory PART=111 check-records
+	$(MAKE) --no-print-directory PART=compact check-records
 
 # CI steps. Each runs on its own, and the closing line counts them.
 CI_CHECKS ?= lock,design,bench,mutants,coverage

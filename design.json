@@ -1,38 +1,38 @@
 {
   "top": "sundial_chip",
   "files": [
-    "rtl/sd_sync.sv",
-    "rtl/sd_reset_sync.sv",
-    "rtl/sd_clock_gate.sv",
-    "rtl/sd_clock_mux.sv",
-    "rtl/sd_clock_reset.sv",
-    "rtl/sd_bank_queue.sv",
-    "rtl/sd_bin_count.sv",
-    "rtl/sd_boundary_cell.sv",
-    "rtl/sd_event_counters.sv",
-    "rtl/sd_event_rx.sv",
-    "rtl/sd_fitter.sv",
-    "rtl/sd_fitter_lane.sv",
-    "rtl/sd_frame_ctrl.sv",
-    "rtl/sd_gate_unit.sv",
-    "rtl/sd_hist_bank.sv",
-    "rtl/sd_hist_xbar.sv",
-    "rtl/sd_mbist_ctrl.sv",
-    "rtl/sd_mbist_engine.sv",
-    "rtl/sd_observe_cell.sv",
-    "rtl/sd_pulse_tracker.sv",
-    "rtl/sd_regfile.sv",
-    "rtl/sd_revision.sv",
-    "rtl/sd_scan_tail.sv",
-    "rtl/sd_spectrum_store.sv",
-    "rtl/sd_spi_target.sv",
-    "rtl/sd_sram_1p256x16.sv",
-    "rtl/sd_sram_1p256x48.sv",
-    "rtl/sd_sram_2p1024x32.sv",
-    "rtl/sd_status.sv",
-    "rtl/sd_tap.sv",
-    "rtl/sundial_core.sv",
-    "rtl/sundial_chip.sv"
+    "rtl/revision3/sd_sync.sv",
+    "rtl/revision3/sd_reset_sync.sv",
+    "rtl/revision3/sd_clock_gate.sv",
+    "rtl/revision3/sd_clock_mux.sv",
+    "rtl/revision3/sd_clock_reset.sv",
+    "rtl/revision3/sd_bank_queue.sv",
+    "rtl/revision3/sd_bin_count.sv",
+    "rtl/revision3/sd_boundary_cell.sv",
+    "rtl/revision3/sd_event_counters.sv",
+    "rtl/revision3/sd_event_rx.sv",
+    "rtl/revision3/sd_fitter.sv",
+    "rtl/revision3/sd_fitter_lane.sv",
+    "rtl/revision3/sd_frame_ctrl.sv",
+    "rtl/revision3/sd_gate_unit.sv",
+    "rtl/revision3/sd_hist_bank.sv",
+    "rtl/revision3/sd_hist_xbar.sv",
+    "rtl/revision3/sd_mbist_ctrl.sv",
+    "rtl/revision3/sd_mbist_engine.sv",
+    "rtl/revision3/sd_observe_cell.sv",
+    "rtl/revision3/sd_pulse_tracker.sv",
+    "rtl/revision3/sd_regfile.sv",
+    "rtl/revision3/sd_revision.sv",
+    "rtl/revision3/sd_scan_tail.sv",
+    "rtl/revision3/sd_spectrum_store.sv",
+    "rtl/revision3/sd_spi_target.sv",
+    "rtl/revision3/sd_sram_1p256x16.sv",
+    "rtl/revision3/sd_sram_1p256x48.sv",
+    "rtl/revision3/sd_sram_2p1024x32.sv",
+    "rtl/revision3/sd_status.sv",
+    "rtl/revision3/sd_tap.sv",
+    "rtl/revision3/sundial_core.sv",
+    "rtl/revision3/sundial_chip.sv"
   ],
   "inc": [],
   "clocks": [

@@ -233,8 +233,8 @@ $(BUILD)/views/sundial_chip_%.sdc: $(SDC_DIR)/%.sdc $(SDC_DIR)/func.sdc
 	mkdir -p $(@D)
 	awk '/^source .*func\.sdc/ {while ((getline line < "$(SDC_DIR)/func.sdc") > 0) print line; next} {print}' $< > $@
 
-$(BUILD)/place/check_floorplan.txt: $(BUILD)/place/sundial_chip.def $(BUILD)/grid/sundial_chip.def scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
-	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) --def $< --start-def $(BUILD)/grid/sundial_chip.def --report $@.new
+$(BUILD)/place/check_floorplan.txt: $(BUILD)/place/sundial_chip.def $(BUILD)/grid/sundial_chip.def scripts/check_floorplan.py $(RTL_DIR)/sundial_chip.sv flow/setup.tcl flow/grid.tcl
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) --rtl $(RTL_DIR)/sundial_chip.sv --def $< --start-def $(BUILD)/grid/sundial_chip.def --report $@.new
 	mv $@.new $@
 
 # Every fault planted in the case must be reported, and the check must fail.

@@ -59,12 +59,12 @@ define planted_faults
 	for fault in unchanged,-,pass $(3); do \
 	  set -- $$(echo $$fault | tr ',' ' '); \
 	  dir=$(1)/$$1; \
-	  rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $$dir/rtl/; \
+	  rm -rf $$dir; mkdir -p $$dir/$(RTL_DIR); \
+	  cp $(RTL_FILES) $$dir/$(RTL_DIR)/; \
 	  if [ $$2 != - ]; then \
-	    sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
-	    if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
-	      missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
+	    sed -f tests/cases/$$1.sed $(RTL_DIR)/$$2.sv > $$dir/$(RTL_DIR)/$$2.sv; \
+	    if cmp -s $(RTL_DIR)/$$2.sv $$dir/$(RTL_DIR)/$$2.sv; then \
+	      missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in $(RTL_DIR)/$$2.sv"; continue; \
 	    fi; \
 	  fi; \
 	  printf '%s\n' $(CELL_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \

@@ -159,8 +159,8 @@ check-macro-enables: $(CHECK_DIR)/macro_enables.txt
 # target's, so they are only counted here.
 START_DEF ?= $(BUILD)/grid/sundial_chip.def
 
-$(CHECK_DIR)/floorplan.txt: $(CHECK_DIR)/layout.stamp scripts/check_floorplan.py rtl/sundial_chip.sv flow/setup.tcl flow/grid.tcl
-	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) --def $(CHECK_DEF) --start-def $(START_DEF) --report $@.new > /dev/null; \
+$(CHECK_DIR)/floorplan.txt: $(CHECK_DIR)/layout.stamp scripts/check_floorplan.py $(RTL_DIR)/sundial_chip.sv flow/setup.tcl flow/grid.tcl
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_OPTIONS) --rtl $(RTL_DIR)/sundial_chip.sv --def $(CHECK_DEF) --start-def $(START_DEF) --report $@.new > /dev/null; \
 	  grep -E '^(PASS|FAIL) utilization|utilization of this layout' $@.new || echo "FAIL utilization: no utilization line in $@.new"; \
 	  others=$$(grep -v utilization $@.new | grep -c '^FAIL'); \
 	  test $$others -eq 0 || echo "note: $$others other floorplan items fail, listed in $@.new"; \

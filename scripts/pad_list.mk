@@ -3,7 +3,7 @@
 PAD_LIST_DIR ?= $(BUILD)/pad_list
 PAD_LIST_DEF ?= $(RELEASE_DIR)/sundial_chip.def
 PAD_LIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
-PAD_LIST := python3 -B scripts/pad_list.py --lef $(PAD_LIST_LEFS)
+PAD_LIST := python3 -B scripts/pad_list.py --rtl $(RTL_DIR)/sundial_chip.sv --lef $(PAD_LIST_LEFS)
 
 .PHONY: pad-list check-pad-list-faults
 
@@ -15,7 +15,7 @@ $(PAD_LIST_DIR)/layout.sha256: FORCE
 	@sha256sum $(PAD_LIST_DEF) $(PAD_LIST_LEFS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(DOC_DIR)/pads.rst: $(PAD_LIST_DIR)/layout.sha256 scripts/pad_list.py doc/interface.rst rtl/sundial_chip.sv
+$(DOC_DIR)/pads.rst: $(PAD_LIST_DIR)/layout.sha256 scripts/pad_list.py doc/interface.rst $(RTL_DIR)/sundial_chip.sv
 	$(PAD_LIST) --def $(PAD_LIST_DEF) --output $@
 
 pad-list: $(DOC_DIR)/pads.rst

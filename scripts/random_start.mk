@@ -88,11 +88,11 @@ random-start-faults: $(RTL_FILES) tb/power_up_tb.sv $(RANDOM_START_BENCH_FILES) 
 	for fault in $(RANDOM_START_FAULTS); do \
 	  set -- $$(echo $$fault | tr ',' ' '); \
 	  dir=$(RANDOM_START_FAULT_DIR)/$$1; \
-	  rm -rf $$dir; mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $$dir/rtl/; \
-	  sed -f tests/cases/$$1.sed rtl/$$2.sv > $$dir/rtl/$$2.sv; \
-	  if cmp -s rtl/$$2.sv $$dir/rtl/$$2.sv; then \
-	    missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in rtl/$$2.sv"; continue; \
+	  rm -rf $$dir; mkdir -p $$dir/$(RTL_DIR); \
+	  cp $(RTL_FILES) $$dir/$(RTL_DIR)/; \
+	  sed -f tests/cases/$$1.sed $(RTL_DIR)/$$2.sv > $$dir/$(RTL_DIR)/$$2.sv; \
+	  if cmp -s $(RTL_DIR)/$$2.sv $$dir/$(RTL_DIR)/$$2.sv; then \
+	    missed=$$((missed + 1)); echo "MISSED $$1: the sed changes nothing in $(RTL_DIR)/$$2.sv"; continue; \
 	  fi; \
 	  if [ $$3 = power_up_tb ]; then bench="tb/power_up_tb.sv"; args=""; \
 	  else bench="$(RANDOM_START_BENCH_FILES)"; args="+test=$$4 +seed=1"; fi; \

@@ -1,0 +1,40 @@
+// 256x48 single-port spectrum macro, whole-word writes
+module sd_sram_1p256x48 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic        read_enable,
+  input  logic [7:0]  address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write_enable,
+  input  logic        bist_read_enable,
+  input  logic [7:0]  bist_address,
+  input  logic [47:0] bist_write_data
+);
+
+  // Both clock pins share one net because the macro's read arcs start only at
+  // the functional clock pin.
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write_enable),
+    .A_REN       (read_enable),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (bist_write_enable),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({48{1'b1}})
+  );
+
+endmodule
