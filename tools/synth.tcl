@@ -1,8 +1,8 @@
 # Synthesis of sundial_chip at the slow corner
-lassign $argv out_dir file_list sdc_file threads
+lassign $argv out_dir file_list sdc_file threads defines
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macros {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
 set_thread_count $threads
 
@@ -37,7 +37,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 set channel [open $file_list]
 set files [split [string trim [read $channel]] "\n"]
 close $channel
-read_rtl -top sundial_chip {*}$files
+# the 512-column part sets the column count by a define
+set define_options {}
+foreach define $defines {
+  lappend define_options -define $define
+}
+read_rtl -top sundial_chip {*}$define_options {*}$files
 
 read_sdc $sdc_file
 

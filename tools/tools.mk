@@ -16,7 +16,7 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTERS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_MASTERS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist $(EXTRA_SRAM_MASTERS)
 SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_DIR)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
@@ -26,7 +26,7 @@ SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 define synth_rule
 $(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
 	rm -rf $$(@D)/stages $$(@D)/hints
-	$$(SYNTH) tools/synth.tcl $$(@D) $(1)/rtl.f $$(SYNTH_SDC) $$(SYNTH_THREADS) > $$(@D)/synth.log 2>&1 \
+	$$(SYNTH) tools/synth.tcl $$(@D) $(1)/rtl.f $$(SYNTH_SDC) $$(SYNTH_THREADS) "$$(SYNTH_DEFINES)" > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	grep -h "SEQ-011\|FLOW-040" $$(@D)/synth.log
 	cat $$(@D)/cells.txt
