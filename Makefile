@@ -3,8 +3,10 @@
 
 DESIGN := sundial_chip
 
-# RTL file list from the design description
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# RTL file list from the design description: the 512-column part's names
+# rtl/, the released parts' the kept copies
+DESIGN_JSON := $(if $(filter 512,$(or $(PART),$(GRADE))),design_512.json,design.json)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
 # The released parts build only from kept files: rtl/revision3 holds every
 # RTL file as revision 3 released it, and design.json and design_111.json
@@ -72,8 +74,17 @@ PART_RECORD := runs/compact_1.sha256
 # The die limit sets the starting utilization at about 70%, and the top
 # east signal pads stand beside the keep-out's south edge.
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 70 --east-pad-reach 100
+else ifeq ($(PART),512)
+BUILD := build/c512
+CONFIG := signoff/$(DESIGN)_512.toml
+SDC_DIR := constraints/part512
+DOC_DIR := doc/part512
+# the part's first version: one netlist from the RTL, no metal revision
+BASE_RTL_FILES := $(RTL_FILES)
+SYNTH_DEFINES := SUNDIAL_COLUMNS=512
+EXTRA_SRAM_MASTERS := RM_IHPSG13_1P_512x16_c2_bm_bist
 else
-$(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade or compact for the compact part, not $(PART))
+$(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
 
 # Every part's release is revision 3, the same metal fix on its revision 2
@@ -107,14 +118,14 @@ include scripts/grade_constraints.mk
 .DEFAULT_GOAL := place
 
 # the file lists are rewritten only when they change, so synthesis reruns only then
-$(BUILD)/synth/rtl.f: $(wildcard design.json) FORCE
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+$(BUILD)/synth/rtl.f: $(wildcard $(DESIGN_JSON)) FORCE
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BASE_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/rev2/synth/rtl.f: $(wildcard design.json) FORCE
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(REV2_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
