@@ -21,6 +21,9 @@ and before its first full layout. R69 to R78 came from the review of
 revision 3's specification, RTL and gate-level change, by a reviewer with no
 part in them, made on the change script and the outputs of its first trial
 metal-fix runs, before any revision 3 layout was committed or signed off.
+R79 to R83 came from the review of the plan's section on the 512-column part
+and of that part's locked limits, by a reviewer with no part in them, before
+any design work on the part.
 Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Runs of the top-level testbench are named as
@@ -727,3 +730,75 @@ test or run that covers it. Runs of the top-level testbench are named as
      - note
      - Plan updated. The spares left stand in each part's spare report.
      - ``make spare-report`` on each part's revision 3 layout.
+   * - R79
+     - The plan kept edge 9 free for a second broadcast register on the
+       larger array. The released RTL already gives the crossbar slot
+       register (edge 5) and the queue write (edge 6) an edge each, so port A
+       takes the write at edge 9 and the latency testbench prints 9 on all
+       three released parts. One more register would make it 10, over the
+       limit.
+     - high
+     - No second broadcast register. The path from the slot register to the
+       farthest bank's queue must close in one cycle, and if it cannot, the
+       broadcast takes the queue write's edge by loading the queue entries
+       straight from its register.
+     - The latency testbench built for 512 columns on bank 7 (at most 9), and
+       sign-off ``slack`` on the broadcast paths at the slow corner.
+   * - R80
+     - At 52% the core is about 3,205 um a side, and the released bank array
+       grown to eight pairs does not fit it: two columns of four pair rows
+       need 3,574 um of height and four columns 3,869 um of width. Three
+       columns leave 22 um across, and fit in height only if the skew tables
+       and both spectrum macros share one row on the south edge. The
+       broadcast from the southwest root then runs up to about 3.9 mm,
+       against about 2.1 mm on the released array.
+     - medium
+     - The plan takes three columns of pairs with two spines and one south
+       row of small macros, and its area sum checks that arrangement. The
+       empty ninth place is the northeast one, which brings the farthest
+       channel mouths to about 3.0 mm.
+     - ``make PART=512 check-floorplan`` at 52%, and the broadcast's worst
+       path at placement.
+   * - R81
+     - With 512 columns a ``SKEW0`` ending at ``0x11FF`` overlaps a ``SKEW1``
+       that still starts at ``0x1100``, so an address such as ``0x112C``
+       reaches two entries. Twenty fail bits do not fit a 16-bit
+       ``BIST_RESULT`` or MBIST register beside the status bits: buffer 1 of
+       bank 6 would land on ``PASS``. ``ID`` bits 7:0 come from the revision
+       ties, so the first 512-column part would read ``0x5D01`` like a
+       revision 1 part. A column-count field would have to read 0 at 256
+       columns to keep the released parts equivalent.
+     - medium
+     - ``SKEW1`` starts at ``0x1000`` plus the column count, the fail bits go
+       on in ``BIST_RESULT_HI`` at ``0x001A`` and a 24-bit MBIST register
+       with a BSDL of its own, and the part reads ``ID`` ``0x5E01`` and
+       IDCODE ``0x15D48001``. The high byte of ``ID`` tells the parts apart,
+       and no register holds a column count.
+     - Bench runs at 512 columns that write and read both tables across
+       ``0x1100`` to ``0x13FF``, a BIST with a stuck bit in bank 6's buffer 1
+       and in spectrum macro 1, and the ``ID`` and IDCODE reads. The
+       boundary-scan run takes its register from the part's BSDL.
+   * - R82
+     - Equivalence alone does not keep the released layouts. They are rebuilt
+       from synthesis and held to their GDS checksums, and a parameter in a
+       module renames what synthesis makes (a generate block around the skew
+       table renames ``u_skew``). A released GDS would then change while
+       equivalence still passes, and revision 3's change, which finds its
+       nets by their synthesized names, could miss them.
+     - medium
+     - Every RTL file as revision 3 released it is kept before the parameter
+       goes in, and the released parts build only from those copies. The
+       parameterized RTL at 256 columns is proved equivalent to the kept
+       revision 3.
+     - Every released GDS equal to its record in ``make signoff``,
+       ``make signoff-111`` and ``make signoff-compact``, and that
+       equivalence proof.
+   * - R83
+     - The comment on the 512-column part's locked cell count called 72,000
+       a ceiling, but sign-off lets synthesis reach 1.5 times the planned
+       size, which is 108,000 cells.
+     - low
+     - The comment now calls the figure the planned size at twice the
+       estimate. The value stays, as on the released parts.
+     - The first synthesis's cell count against the estimate of about
+       36,000, reported in the plan.

@@ -36,6 +36,21 @@ east   south to north       IOVSS, VSS, ``rst_n``, ``test_mode``, ``scan_en``, `
 north  west to east         VSS, VDD, VSS, VDD (4 pads, west of the process-monitor keep-out)
 =====  ===================  ==========================================================================================
 
+The 512-column part has 79 pads: 63 signal pads and the same supply pads.
+Each lane gains a pad for column bit 8, placed on the lane's own side
+directly after column bit 7, as the 512-column sensor bonds them. Its east
+and north sides are as above, and its west and south sides read:
+
+=====  ===================  ==========================================================================================
+side   direction of order   pads of the 512-column part
+=====  ===================  ==========================================================================================
+west   north to south       IOVSS, VSS, ``ev0_valid``, ``ev0_ref``, ``ev0_col[7]``, ``ev0_col[8]``,
+                            ``ev0_col[6]`` .. ``ev0_col[0]``, ``clk``, ``ev0_ts[9]`` .. ``ev0_ts[0]``, VDD, IOVDD
+                            (26 pads)
+south  west to east         IOVSS, VSS, ``ev1_valid``, ``ev1_ref``, ``ev1_col[7]``, ``ev1_col[8]``,
+                            ``ev1_col[6]`` .. ``ev1_col[0]``, ``ev1_ts[9]`` .. ``ev1_ts[0]``, VDD, IOVDD (25 pads)
+=====  ===================  ==========================================================================================
+
 Ports
 -----
 
@@ -45,7 +60,7 @@ port               dir    clock        function
 ``clk``            in     (clock)      forwarded sensor clock, core clock, 100 MHz (111 MHz grade: 111 MHz)
 ``ev0_valid``      in     ``clk``      lane 0 event present
 ``ev0_ref``        in     ``clk``      lane 0 event is a reference-laser photon
-``ev0_col[7:0]``   in     ``clk``      lane 0 column
+``ev0_col[7:0]``   in     ``clk``      lane 0 column (``ev0_col[8:0]`` on the 512-column part)
 ``ev0_ts[9:0]``    in     ``clk``      lane 0 timestamp against the laser sync
 ``ev1_*``          in     ``clk``      lane 1, the same fields
 ``rst_n``          in     async        reset of the ``clk`` domain, active low
@@ -85,7 +100,8 @@ pulse tracker only. Every other event is corrected and binned:
    than or equal to ``t``. With increasing edges this is the usual bin
    ``i`` with ``EDGE[i] <= t < EDGE[i+1]``. An event outside the window is
    counted in ``CNT_GATED`` and dropped.
-3. Bank ``col[7:6]`` takes the event. If the bank is masked in the current
+3. Bank ``col[7:6]`` takes the event (bank ``col[8:6]`` of eight on the
+   512-column part). If the bank is masked in the current
    frame, or is still clearing after an unmask, the event is counted in
    ``CNT_MASKED`` and dropped.
 4. If the bank queue is full, the event is counted in ``CNT_LOST`` and
@@ -180,6 +196,8 @@ value that ``FRAME_COUNT`` took at that frame's swap. The first frame after
 reset is collected while ``FRAME_COUNT`` is 0, and once its drain ends
 ``SPECTRUM_FRAME`` reads 1. With the planned two fitter
 lanes a drain takes about 2,100 cycles and never more than 4,200.
+The 512-column part drains twice the words with four fitter lanes, which
+also takes about 2,100 cycles and never more than 4,200.
 
 A bank that changes from masked to unmasked at a swap clears its new
 collecting buffer before it takes events, which takes 1,024 cycles. Its
@@ -266,6 +284,33 @@ address     name                access  reset       fields
 ``0x2000``  ``SPECTRUM``        R       \-          ``0x2000 + 4c + k``: column ``c``, part ``k``
 ==========  ==================  ======  ==========  ===========================================================
 
+The 512-column part's map differs in these entries, and every other entry is
+as above:
+
+==========  ==================  ======  ==========  ===========================================================
+address     name                access  reset       fields
+==========  ==================  ======  ==========  ===========================================================
+``0x0000``  ``ID``              R       ``0x5E01``  15:8 ``0x5E``, 7:0 the version
+``0x0009``  ``BANK_MASK``       RW      0           frame: bit k masks bank k, bits 7:0
+``0x000A``  ``BANK_MASK_NOW``   R       0           the current frame's mask, bits 7:0
+``0x000F``  ``BIST_RESULT``     R       0           15 ``BUSY``, 14 ``DONE``, 13 ``PASS``, 12 ``REFUSED``,
+                                                    11:0 fail bits 11:0
+``0x001A``  ``BIST_RESULT_HI``  R       0           7:0 fail bits 19:12
+``0x1000``  ``SKEW0[0..511]``   RW      \-          lane 0 skew table
+``0x1200``  ``SKEW1[0..511]``   RW      \-          lane 1 skew table
+``0x2000``  ``SPECTRUM``        R       \-          ``0x2000 + 4c + k`` for ``c`` up to 511, so up to ``0x27FF``
+==========  ==================  ======  ==========  ===========================================================
+
+``SKEW1`` starts at ``0x1000`` plus the column count on every part, so the two
+tables never share an address. ``BIST_RESULT_HI`` exists on the 512-column
+part only. On the 256-column parts ``0x001A`` is not in the map, so it reads 0
+and sets ``FLAGS.ADDRESS``. The fail bits and the status bits of both words
+are those of the MBIST register (see Test access port). The two words are
+read one at a time, and each shows the result in the cycle in which its read
+is taken. The result does not change from the edge at which ``DONE`` rises
+until the next accepted request or ``clk``-domain reset, so a host that reads
+``BIST_RESULT_HI`` after it has seen ``DONE`` gets the fail bits of that run.
+
 Counters are 32 bits and wrap. Reading the low word (even address) copies
 the high word into a holding register, and the following read of the high
 word returns that copy, so a low-then-high pair is consistent. ``CLEAR_COUNTERS``
@@ -346,7 +391,10 @@ other         BYPASS       bypass, 1 bit
 
 The IDCODE is ``0x35D47001``: version 3 (the revision, see Revisions), part
 number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
-bit 0.
+bit 0. The 512-column part has its own part number and version, so its
+IDCODE is ``0x15D48001`` (version 1, part number ``0x5D48``). Its boundary
+register has 43 bits and its MBIST register 24 bits. The opcodes are the same
+on every part.
 
 The boundary register has one cell on each of the 40 event data pins and an
 observe-only cell on ``clk``. Bit 0 is nearest to ``tdo``, and ``tdi`` shifts
@@ -366,6 +414,23 @@ bits        pins
 31 .. 40    ``ev1_ts[0]`` .. ``ev1_ts[9]``
 ==========  =====================================
 
+On the 512-column part each lane's column bit 8 takes the cell after its bit
+7, which moves every later cell up, and ``tdi`` shifts into bit 42:
+
+==========  =====================================
+bits        pins of the 512-column part
+==========  =====================================
+0           ``ev0_valid``
+1           ``ev0_ref``
+2 .. 10     ``ev0_col[0]`` .. ``ev0_col[8]``
+11 .. 20    ``ev0_ts[0]`` .. ``ev0_ts[9]``
+21          ``clk`` (observe only)
+22          ``ev1_valid``
+23          ``ev1_ref``
+24 .. 32    ``ev1_col[0]`` .. ``ev1_col[8]``
+33 .. 42    ``ev1_ts[0]`` .. ``ev1_ts[9]``
+==========  =====================================
+
 In Capture-DR under EXTEST or SAMPLE each cell captures its pin. Update-DR
 loads the cells' update stage. Under EXTEST the core receives the update
 stage of each data cell in place of the pin. Under every other instruction the
@@ -379,6 +444,8 @@ from taking events under EXTEST. The other signal pins have no cell and are
 declared linkage, and ``test_mode`` at 0 is the compliance pattern. The
 boundary-scan testbench takes its register order, opcodes and IDCODE from this
 file, so a netlist run also checks the file.
+``doc/part512/sundial_chip_512.bsdl`` does the same for the 512-column part,
+with the same cells, safe values and compliance pattern.
 
 The MBIST register shifts least significant bit first. Update-DR with bit 0
 set requests a BIST run, and the request crosses to the ``clk`` domain as a
@@ -397,6 +464,26 @@ bits       meaning
 15         ``BUSY``
 =========  ===========================================================
 
+On the 512-column part the register has 24 bits and the same behaviour.
+Bit 0 still requests a run at Update-DR, and the fields are:
+
+=========  ===========================================================
+bits       meaning on the 512-column part
+=========  ===========================================================
+15:0       failing bank macros: bit ``2k+b`` is bank ``k`` buffer ``b``,
+           for banks 0 to 7
+16, 17     the skew tables of lanes 0 and 1
+18         spectrum macro 0 (columns 0 to 255)
+19         spectrum macro 1 (columns 256 to 511)
+20         ``REFUSED``
+21         ``PASS``
+22         ``DONE``
+23         ``BUSY``
+=========  ===========================================================
+
+For example, a stuck bit in buffer 1 of bank 6 sets bit 13 of the MBIST
+register and bit 1 of ``BIST_RESULT_HI``, and ``PASS`` reads 0.
+
 An accepted request clears ``DONE``, ``PASS``, ``FAIL`` and ``REFUSED``. A
 refused request sets ``REFUSED`` and keeps the rest. A request made while a
 BIST runs is refused, and a request made during a ``clk``-domain reset is taken
@@ -414,6 +501,10 @@ cycle of a run on. A run that ends by itself leaves every word of every macro at
 skew tables included. A reset of the ``clk`` domain during a BIST ends the
 run at the edge at which the reset takes effect (see Resets). ``BIST_BUSY`` then reads 0, and the macros keep whatever the
 test had written. ``trst_n`` does not end a run.
+
+The 512-column part tests its twenty macros in parallel in the same way.
+``BIST_BUSY`` stays 1 for the same 10,251 cycles, because the 1024-word bank
+macros are still its longest.
 
 Resets
 ------
@@ -561,3 +652,61 @@ scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
 
 ``ID`` and the IDCODE are revision 3's in both grades, so no register tells
 them apart.
+
+The 512-column part
+-------------------
+
+The 512-column part is the same processor built for the 512-column sensor
+of the same family. That sensor forwards the same 100 MHz clock with 21-bit
+events, whose column has 9 bits, so the part keeps the 100 MHz part's timing
+at the pins, its reset outcomes and every rule of this specification except
+where a section names the 512-column part. Its first version has revision
+3's function, so the differences listed under Revisions for revisions 1 and
+2 do not apply to it. The sections above give each difference where it
+belongs, and this table collects them:
+
+=====================================  ============================  ===================================
+item                                   256-column parts              512-column part
+=====================================  ============================  ===================================
+pads                                   77, 61 signal                 79, 63 signal
+column pins                            ``ev*_col[7:0]``              ``ev*_col[8:0]``
+histogram banks of 64 columns          four, ``col[7:6]``            eight, ``col[8:6]``
+``SKEW1``                              ``0x1100`` .. ``0x11FF``      ``0x1200`` .. ``0x13FF``
+``SPECTRUM``                           ``0x2000`` .. ``0x23FF``      ``0x2000`` .. ``0x27FF``
+``BANK_MASK``, ``BANK_MASK_NOW``       bits 3:0                      bits 7:0
+macros under BIST, fail bits           11, in ``BIST_RESULT``        20, with ``BIST_RESULT_HI``
+MBIST register                         16 bits                       24 bits
+boundary register                      41 cells                      43 cells
+``ID``, IDCODE                         ``0x5D03``, ``0x35D47001``    ``0x5E01``, ``0x15D48001``
+frame drain                            at most 4,200 cycles          about 2,100, at most 4,200 cycles
+partial load for the power targets     two of four banks masked      four of eight banks masked
+=====================================  ============================  ===================================
+
+At partial load the host masks one half of the banks (``BANK_MASK`` =
+``0x0F`` or ``0xF0``) and the lanes offer events at half their full rate. A
+bank that is masked in both the current and the finished frame enables
+neither of its macros.
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No register holds the column count. A host reads ``ID`` and looks at bits
+15:8, which are ``0x5D`` on every 256-column part and ``0x5E`` on the
+512-column part. The low byte alone cannot tell them apart, because it holds
+a 256-column part's revision and the 512-column part's version, and both
+count from 1 (``0x5D01`` and ``0x5E01``). A host that reads ``0x5E01`` uses the
+512-column map: ``SKEW1`` at ``0x1200``, eight mask bits and
+``BIST_RESULT_HI``.
+
+A boundary-scan tester reads the IDCODE, which Test-Logic-Reset selects,
+before it shifts a boundary register, since the register's length depends on
+the part. The part number (bits 27:12) is ``0x5D47`` or ``0x5D48``, and the
+version field (bits 31:28) carries the revision or the version, as the low
+byte of ``ID`` does.
+
+==============================  ==========  ==============  ===========  ========  =====
+part                            ``ID``      IDCODE          part number  boundary  MBIST
+==============================  ==========  ==============  ===========  ========  =====
+256 columns, revision 3         ``0x5D03``  ``0x35D47001``  ``0x5D47``   41 cells  16
+512 columns, version 1          ``0x5E01``  ``0x15D48001``  ``0x5D48``   43 cells  24
+==============================  ==========  ==============  ===========  ========  =====

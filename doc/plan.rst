@@ -962,3 +962,258 @@ die limit rules out on this part (at 52% the die would be 3,109 um), so the
 item stands in signoff/pending. The core has no headroom: the next core step
 would make a 2,813 um die, so the netlist that enters placement can grow by
 only about 3.7% at 71% before the floorplan stops.
+
+The 512-column part
+-------------------
+
+The 512-column part is the processor for the 512-column sensor of the same
+family, which forwards the same 100 MHz clock with a 9-bit column in each
+event. It keeps the 100 MHz part's clocks, modes, I/O budgets, power ratios,
+IR bar, keep-out, side assignment and bond order, and only what the column
+count sizes changes. Its interface is given in the interface document (The
+512-column part).
+
+All parts build from one RTL. ``sundial_chip`` has the top parameter
+``COLUMNS``, 256 by default and set from the define ``SUNDIAL_COLUMNS`` where
+one is given, and the lower modules take their sizes from it. We use ``CB`` =
+log2(``COLUMNS``) for the column bits. design_512.json sets the define for the
+RTL and the bench, ``make PART=512 ...`` builds the part in ``build/c512``,
+and it is signed off as ``sundial_chip_512`` (signoff/sundial_chip_512.toml).
+The released parts keep building from their kept revision 3 files, and the
+parameterized RTL at 256 columns is proved equivalent to them, because their
+layouts are held to recorded checksums and a parameter can rename what
+synthesis makes.
+
+Units and memories
+~~~~~~~~~~~~~~~~~~
+
+=======================  ================================================================
+unit                     change at 512 columns
+=======================  ================================================================
+event receiver (x2)      ``ev_col[8:0]``, boundary cells on 42 data pins
+gate unit (x2)           a 512x16 skew table, read with the 9-bit column
+histogram crossbar       2-to-8, bank ``col[8:6]``
+histogram bank (x8)      unchanged: queue, increment loop, bypass, two 1024x32 macros
+fitter                   ``FITTER_LANES`` = 4, lane ``l`` drains banks ``l`` and ``l+4``
+spectrum store           two 256x48 macros, ``col[8]`` selects one and ``col[7:0]`` is
+                         the address
+register file            ``SKEW1`` at ``0x1000`` + ``COLUMNS``, 8 mask bits,
+                         ``BIST_RESULT_HI``
+TAP                      43-cell boundary register, 24-bit MBIST register, IDCODE
+                         ``0x15D48001``
+memory BIST              twenty macros in parallel, the same 10,251 cycles
+revision ties            ``0x01`` (version 1), with ``ID`` bits 15:8 at ``0x5E``
+=======================  ================================================================
+
+A frame holds 1,024 words a bank, 8,192 in all. Each of the four fitter lanes
+drains 2,048 of them at one word a cycle, so a frame turns around in about
+2,100 cycles, half of the 4,200 that the limits allow.
+
+The sizes are those of the macros' LEF views in the PDK:
+
+==============================  ======================================  =====  ====================  ============
+use                             macro                                   count  size, um              area, um2
+==============================  ======================================  =====  ====================  ============
+histogram, 8 banks x 2 frames   ``RM_IHPSG13_2P_1024x32_c2_bm_bist``    16     685.49 x 385.37       264,167 each
+skew table, one per lane        ``RM_IHPSG13_1P_512x16_c2_bm_bist``     2      236.80 x 191.34       45,309 each
+spectrum, 256 columns each      ``RM_IHPSG13_1P_256x48_c2_bm_bist``     2      596.48 x 118.78       70,850 each
+all                                                                     20                           4,458,995
+==============================  ======================================  =====  ====================  ============
+
+The 512x16 table is slower than the 256x16 one. Its Liberty gives 6.25 ns
+of clock-to-output at the slow corner against 5.0 ns, so the skew table read
+into ``correct_time``, which had +1.030 ns at release 1.2's sign-off of the
+100 MHz part, comes to about -0.3 ns by estimate (1.26 ns more, with 5%
+derate). The latency budget has no edge to spare for a register at the
+macro. We plan to clock the two skew macros about 0.5 ns early, taken from
+the slack of the path that brings them the column, and to place each table
+against its gate unit. The timing of the first placement decides how much
+of that is needed.
+
+Area budget
+~~~~~~~~~~~
+
+The core is sized as on the 100 MHz part (Floorplan), with 52% starting
+utilization over the core less the 350 x 350 um keep-out. The cell area is
+an estimate until the first synthesis: about 36,000 cells with their scan
+flops at the 100 MHz part's 22.5 um2 a cell give about 0.8 mm2. The
+netlist's own figure replaces it at the first synthesis, and the floorplan
+step repeats the sum from that netlist.
+
+=========================================  ========================  ==============
+item                                       512-column part           100 MHz part
+=========================================  ========================  ==============
+macros                                     4,458,995 um2             2,240,442 um2
+cells entering placement                   800,000 um2 (estimate)    649,180 um2
+at 52%, plus the 122,500 um2 keep-out      10,235,952 um2            5,679,466 um2
+side by area                               3,199.4 um                2,383.2 um
+side by macro arrangement (below)          2,971.1 um                2,297.8 um
+core side on the 30.24 um grid             3,205.44 um (106 steps)   2,388.96 um
+die side (362.88 um on each side)          3,932 um                  3,115 um
+utilization entering placement             51.8%                     51.7%
+=========================================  ========================  ==============
+
+The area sets the core, and the estimate sits close to a grid step. Cell
+area from 0.72 to 0.82 mm2 gives the 3,205.44 um core, less gives 3,175.20
+um, and more moves the core to 3,235.68 um and the die to 3,962 um. The core is about 1.8 times the 100 MHz part's in area. The die
+goal is locked from the first full layout, as the 100 MHz part's was.
+
+Bank array
+~~~~~~~~~~
+
+The bank pair keeps its form: the upper macro R0 and the lower MX, both pin
+edges facing a 120 um channel where the bank's logic sits, 890.7 um tall and
+685.5 um wide. Neither of the 100 MHz part's shapes grown to eight pairs
+fits the core. Two columns of four pair rows are 3,574 um tall, and four
+columns with two spines are 3,142 um wide before the west and east bands
+are added.
+
+We use three columns of pairs with a 200 um spine between each two columns,
+and fill eight of the nine places in three rows. Banks 0 to 2 take the south
+row from west to east, banks 3 to 5 the middle row, and banks 6 and 7 the
+west and middle places of the north row. The north place of the east column
+is left to logic. It is the place farthest from the broadcast root, and it
+lies next to the keep-out and the east band, whose units need the room. The
+skew tables and both spectrum macros stand in one row along the core's south
+edge, pins up, with a logic strip of at least 100 um between that row and the
+array:
+
+=========================================  ====================================  ==========
+direction                                  sum                                   um
+=========================================  ====================================  ==========
+across: west band, least                   a corridor for lane 0's wires         60.0
+across: three columns, two spines          3 x 685.49 + 2 x 200                  2,456.5
+across: east band                          keep-out + 40 um                      390.0
+across: total, left of 3,205.44 um                                               2,906.5, 298.9 left
+up: three pair rows                        6 x 385.37 + 3 x 120 + 2 x 3.78       2,679.8
+up: south row                              the 512x16 table's height             191.3
+up: strip                                                                        100.0
+up: total, left of 3,205.44 um                                                   2,971.1, 234.3 left
+=========================================  ====================================  ==========
+
+The south row is 1,666.6 um of macros out of 3,205 um. The 100 MHz part's
+order, with the tables, the lane band, the spectrum store and the fitter band
+stacked under the array, would need 3,239.9 um, which is 34.5 um too tall. The
+array and the east band leave 359 um across for the west band, where lane
+0's receiver and gate unit sit. Its least is a corridor, as on the compact
+part, but the released west band (the skew table's width plus 100 um) would
+also fit, with 22 um to spare. Lane 1's capture flops go into the gaps of
+the south row nearest their pads, so the few whose pad faces a spectrum
+macro sit up to about 300 um from it.
+
+The lanes still enter from the west and the south, so the broadcast root
+stays at the array's southwest corner and the broadcast runs up both spines.
+The farthest channels are those of banks 5 and 7, whose mouths are about
+3.0 mm of route from the root. A pair in the empty northeast place would be
+3.9 mm away, and the 100 MHz part's farthest channel is about 2.1 mm away.
+These are estimates before placement, measured from the root to the middle
+of the spine at the channel.
+
+Pad ring
+~~~~~~~~
+
+The side assignment and the order of every side are the 100 MHz part's, with
+``ev0_col[8]`` placed directly after ``ev0_col[7]`` on the west side and
+``ev1_col[8]`` directly after ``ev1_col[7]`` on the south. On the 3,932 um die
+each row has about 3,292 um between its corner cells.
+
+======  ======  ======  =====  ========================  =====================================
+side    signal  supply  total  supply pads               pad pitch, about
+======  ======  ======  =====  ========================  =====================================
+west    22      4       26     VDD, VSS, IOVDD, IOVSS    125 um
+south   21      4       25     VDD, VSS, IOVDD, IOVSS    130 um
+east    20      4       24     VDD, VSS, IOVDD, IOVSS    129 um for the 22 pads south of the
+                                                         keep-out (93 um on the 100 MHz part)
+north   0       4       4      2 VDD, 2 VSS              575 um, west of the keep-out
+all     63      16      79
+======  ======  ======  =====  ========================  =====================================
+
+Latency
+~~~~~~~
+
+The released RTL already spends nine edges from the pin to the macro's port
+A, and the latency testbench prints 9 on every released part. The crossbar
+register and the queue write each take an edge of their own, so there is no
+spare edge for a second broadcast register at 512 columns:
+
+=====  ======================================================  ==============
+edge   stage                                                   unit
+=====  ======================================================  ==============
+1      capture flops at the pads                               receiver
+2      skew table read, local centroid copy                    gate unit
+3      corrected time ``ts - skew - centroid``                 gate unit
+4      compare against the edges, bin and frame registered     gate unit
+5      crossbar slot register, mask check                      crossbar
+6      queue write                                             bank
+7      queue head issues the read on port B                    bank
+8      read data registered at the macro                       bank
+9      increment and bypass, write on port A                   bank
+=====  ======================================================  ==============
+
+The path from the crossbar slot register at edge 5 to the farthest bank's
+queue at edge 6 must therefore fit one 10 ns cycle over about 3.0 mm of
+route. If placement shows that it cannot, the queue stage gives its edge to
+the broadcast and the queue entries are written straight from the broadcast
+register, which keeps the count at 9. The latency testbench measures bank 7,
+one of the two farthest from the root.
+
+Clock tree, status outputs and event inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters at ``clk`` in the middle of lane 0's pads. On the larger
+core the free-running tree has to reach gates up to about 3 mm from the
+entry, against 1.5 mm on the 100 MHz part, so its insertion delay will grow
+beyond that part's 2.375 ns mean. The status registers on the east side are
+about 3.2 mm from the entry, and lane 1's capture flops are spread along the
+whole south edge. Repair after the
+tree cannot pull either group back into its budget, so both get a planned
+branch and a planned place:
+
+=========================  ===============================  =========================================
+registers                  budget (slow corner, pad         plan
+                           included unless noted)
+=========================  ===============================  =========================================
+status registers           insertion delay at most          a buffer of their own fed early from the
+                           2.35 ns, for 8 ns into 10 pF     tree (``CTS_STATUS_EARLY_LEVELS``, four
+                           (I/O budgets)                    levels as on the compact part to start)
+                                                            and each register placed against its pad
+                                                            (``PLACE_STATUS_AT_PADS``)
+event capture flops        within 0.45 ns of the status     placed by their pads (lane 1's in the
+                           registers at the tree step, so   south row's gaps), with lane 1's on a
+                           about 2.8 ns at most             branch of its own along the south edge
+event inputs, hold         data 1.0 ns at least after       hold repaired by delay on the data side,
+                           ``clk`` at its pin (fast         paid from the 5.2 ns setup window
+                           corner)
+=========================  ===============================  =========================================
+
+The 0.45 ns is the clock step's own bound, inside sign-off's 0.5 ns window on
+the port registers. The later the capture flops' clock, the more delay hold
+repair puts on each event input at the fast corner, so their branch is not
+allowed to drift late to balance the rest of the tree.
+
+Grid and IR
+~~~~~~~~~~~
+
+The grid is the 100 MHz part's over the larger core: the TopMetal1 and
+TopMetal2 ring joined to the same five VDD and five VSS core pads, straps of
+2.2 um every 75.6 um on both top metals (about 42 a direction), Metal1 rails,
+and Metal5 straps over the macros. The IR bar stays 1.6% at the full-load
+workload's own power.
+
+The core is about 1.8 times larger in area while the pad count stays, so each
+pad feeds a longer stretch of ring. We scale the 100 MHz part's drop (0.879%
+at 79.5 mW of core power on a 2,389 um core) with both the power and the
+core side, which is on the safe side for a mesh fed at the pads. That
+allows about 108 mW of core power at full load at 1.6%. Full load has the
+same macro accesses a cycle as on the 100 MHz part (two events and four
+fitter words), and about a quarter more cells,
+so we expect about 90 mW and 1.3%, an estimate until the first IR run. If the
+drop comes out over the bar, the top-metal straps are made denser first.
+
+Metal5 is shared. Over each of the sixteen bank macros and the four small
+macros it carries the grid's straps at the released pitch (2 um every 110 um
+over the banks, every 80 um over the tables and the store, 3.6% and 5% of
+the layer), and the broadcast and the fitter's drain use the rest where they
+leave the spines and channels over a macro. The straps are not made denser
+than the IR run asks for, since every track they take is a track the
+broadcast to the far banks cannot use.
