@@ -802,3 +802,143 @@ test or run that covers it. Runs of the top-level testbench are named as
        estimate. The value stays, as on the released parts.
      - The first synthesis's cell count against the estimate of about
        36,000, reported in the plan.
+   * - R84
+     - The port registers of the 512-column part sit much farther from the
+       clock pad. Measured pad to pad, the status pads are about 3.5 mm from
+       ``clk`` (2.7 mm on the 100 MHz part) and ``ev1_ts[0]`` near the
+       southeast corner about 4.7 mm (3.6 mm). The status registers must stay
+       at or under 2.35 ns and every port register within 0.45 ns of them, so
+       no capture flop may be later than about 2.8 ns. The released status
+       branch took 2.082 ns, which leaves 0.27 ns for 0.8 mm more, and the
+       released free-running trunk ran at about 0.7 ns a mm (1.035 ns over
+       1.5 mm), which puts the status registers near 2.6 ns. Lane 1's pads
+       span about 2.4 mm of the south edge, so a branch fed from its west end
+       spreads them by well over the window. The plan starts from the compact
+       part's four early levels, which were tuned for a 2.4 mm reach.
+     - high
+     - The plan derives both branches before the floorplan, from the kit's
+       clock buffers and the routed lengths. The status registers get a
+       buffered trunk of their own from the ``clk`` pad to the east band, and
+       lane 1's branch is fed at the middle of its pads. Both are built
+       before the rest of the tree and kept out of its balancing. The tree
+       step fails when a status register is over 2.35 ns or a port register
+       is outside the 0.45 ns window.
+     - The clock report of the first tree at 512 columns (status registers
+       and both lanes' capture flops), then sign-off ``slack`` on the status
+       outputs and the port-register skew in ``func`` at the slow corner,
+       and event-input hold at the fast corner.
+   * - R85
+     - The plan's figure for the 512x16 table (about -0.3 ns into
+       ``correct_time``, +0.2 ns with the macro clocked 0.5 ns early) holds
+       only with the table against its gate unit. The floorplan puts both
+       tables in the south row but lane 0's receiver and gate unit in the
+       west band, and lane 0's column pads stand 1.5 to 2.5 mm north of that
+       row. A gate unit beside its pads leaves over a millimetre of wire
+       between the table's outputs and the subtraction, which the 0.2 ns
+       cannot pay for. The table's output also feeds the host's table read,
+       and both spectrum macros' outputs now pass a select on column bit 8,
+       on their way to the register file in the east band about 3 mm away.
+       Its ``response_data`` was the released parts' tightest register path
+       (+0.333 ns), and the plan estimates neither path.
+     - medium
+     - The plan names the places. Lane 0's table stands at the west end of
+       the south row with the gate unit's subtract and bin stages beside it,
+       so that only the path from the capture flops to the table's address,
+       which has several ns of slack, crosses the distance. Lane 1's table
+       stands under its column pads. Host read data from the tables and the
+       spectrum macros is registered beside the macros, which the turnaround
+       byte allows, or the plan gives those paths a budget.
+     - The path-class report at the first placement at 512 columns, sign-off
+       ``slack`` in ``func`` and ``bist`` at the slow corner on the skew
+       table read and on ``response_data``, and a bench run that reads both
+       tables and columns on both sides of 256.
+   * - R86
+     - The plan lists the broadcast, the skew table read and the status path
+       as the 512-column part's timing risks, but not the clock-gate enables.
+       On the released parts that class came from the frame controller's flop
+       at a 2.73 ns leaf into a bank gate behind the clock entry at 2.07 ns,
+       with +0.600 ns at 10 ns, and the grade needed the tree step's 0.6 ns
+       repair margin for it. The frame controller stays in the east
+       band and the bank gates at the entry on the west, so the path grows by
+       about 0.8 mm with the core side, and the leaf gets later as the tree
+       deepens while the entry gates do not. With eight bank gates on
+       ``clear_one`` instead of four, the class comes to about zero before
+       the tree step's margin.
+     - medium
+     - The enable terms from the frame controller are retimed so that each
+       bank gate's last source is a register beside the entry, decided one
+       cycle earlier, or the frame controller moves next to the entry. The
+       512-column part's closure plan lists the class and repairs it after
+       the tree with the 0.6 ns margin, as the grade does.
+     - The path-class report at the first tree at 512 columns, and sign-off
+       ``slack`` on the clock-gate enables in ``func`` at the slow corner.
+   * - R87
+     - The requirements define partial load as two banks masked at half rate.
+       The plan and the specification take four of eight banks on the
+       512-column part (``BANK_MASK`` ``0x0F`` or ``0xF0``) without stating
+       this as a reading. With two of eight masked, six banks would take
+       events and six would be drained, against two of four on the released
+       parts, and the ratio would rise well above their 46.8% to 48.0%. Even
+       at four of eight the margin is thin. The free-running tree grows
+       with the core (about 1.8 times) and the load-dependent power with the
+       cells (about 1.25 times), which takes the released 48.0% (idle 7.1%)
+       to about 49.6%.
+     - medium
+     - The plan states the reading (half the banks, as two of four are on
+       the released parts) with its reason, and the README's target table
+       names the condition that was measured. The power plan estimates the
+       ratio for the larger tree and names the next measure for a first run
+       above 48%.
+     - The project's power script on the partial and full-load windows at
+       512 columns, with ``BANK_MASK`` ``0x0F`` and with ``0xF0``.
+   * - R88
+     - The specification's Revisions section still tells host software to
+       tell revisions apart by the low byte of ``ID`` or by the IDCODE's
+       version field. A host written to it reads ``0x5E01`` or version 1 on
+       the 512-column part as revision 1 of the 256-column part and uses the
+       256-column map. Its lane 1 table then goes to ``0x1100``, which on this
+       part is ``SKEW0[256..511]``, so lane 0's upper half is overwritten and
+       lane 1's table is never loaded, with no flag, since every address is
+       in the map.
+     - medium
+     - Revisions says that the low byte and the version field count the
+       revisions of the part that ``ID`` bits 15:8 and the IDCODE part number
+       name, and that a host reads those first, and its table lists the
+       512-column part. Version numbers that go on from 4 on the new part
+       would remove the ambiguity of either field alone.
+     - Reading of the text, and the bench's ``ID`` and IDCODE reads at both
+       sizes.
+   * - R89
+     - Fitter lane ``l`` drains banks ``l`` and ``l+4``, and the plan numbers
+       the eight places row by row (0 to 2 south, 3 to 5 middle, 6 and 7
+       north). Every lane then serves two channels in diagonal places about
+       1.8 mm apart, and lane 2 serves bank 2 in the southeast place and bank
+       6 in the northwest one, about 3.6 mm apart. The plan places no fitter
+       lane, so the drain's addresses, 32-bit read data and clear writes
+       cross the array on the spines and mouths that the broadcast needs.
+     - medium
+     - The places are numbered so that banks ``l`` and ``l+4`` stand next to
+       each other (0 to 2 in the south row, 4 to 6 in the middle row, 3 and 7
+       in the north row), which brings each lane's two channels within about
+       0.9 mm of each other, and each lane is placed beside them. Bank 7 stays one of
+       the two farthest places from the broadcast root. The plan gives the
+       drain's longest route and its share of the mouths.
+     - The floorplan check's macro places, ``make PART=512 channel-report``
+       on the first placement, and the drain's worst path at placement.
+   * - R90
+     - Three statements disagree with the 512-column sections that rest on
+       them. The plan's Pipeline and latency table still numbers edges 0 to 7
+       with no queue-write stage, while the 512-column Latency table and R79
+       count nine edges with one. The specification's Frames section gives
+       about 2,100 cycles for the planned two fitter lanes and says that the
+       512-column part also takes about 2,100, but the 256-column parts are
+       built with four lanes and drain in about 1,040. The BIST text says
+       that an accepted request clears ``FAIL``, which no word holds, so it is
+       open whether the fail bits of ``BIST_RESULT`` and ``BIST_RESULT_HI``
+       read 0 during a run.
+     - low
+     - The plan's table gets the nine edges, the Frames sentence the built
+       lane count, and the BIST text states that an accepted request clears
+       every fail bit of both words.
+     - Reading of the text, and a bench run at 512 columns that reads
+       ``BIST_RESULT_HI`` during a BIST that follows a failing one.
