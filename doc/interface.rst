@@ -194,8 +194,8 @@ its 64 columns are written as 0. ``DRAIN_BUSY`` falls after the last
 spectrum word of the frame is written, and ``SPECTRUM_FRAME`` then takes the
 value that ``FRAME_COUNT`` took at that frame's swap. The first frame after
 reset is collected while ``FRAME_COUNT`` is 0, and once its drain ends
-``SPECTRUM_FRAME`` reads 1. With the planned two fitter
-lanes a drain takes about 2,100 cycles and never more than 4,200.
+``SPECTRUM_FRAME`` reads 1. With four fitter lanes a drain takes about
+1,040 cycles and never more than 4,200.
 The 512-column part drains twice the words with four fitter lanes, which
 also takes about 2,100 cycles and never more than 4,200.
 
@@ -484,7 +484,7 @@ bits       meaning on the 512-column part
 For example, a stuck bit in buffer 1 of bank 6 sets bit 13 of the MBIST
 register and bit 1 of ``BIST_RESULT_HI``, and ``PASS`` reads 0.
 
-An accepted request clears ``DONE``, ``PASS``, ``FAIL`` and ``REFUSED``. A
+An accepted request clears ``DONE``, ``PASS``, the failing-macro bits and ``REFUSED``. A
 refused request sets ``REFUSED`` and keeps the rest. A request made while a
 BIST runs is refused, and a request made during a ``clk``-domain reset is taken
 when the reset ends (and is then refused, because ``READY`` is 0). Because
@@ -597,7 +597,11 @@ Revisions
 ---------
 
 The revision number stands in the low byte of ``ID`` and in the version field
-of the IDCODE (bits 31:28). Host software tells the revisions apart by either.
+of the IDCODE (bits 31:28). A revision number counts within one part, so
+host software first reads the part from ``ID`` bits 15:8 (``0x5D`` for the
+256-column parts, ``0x5E`` for the 512-column part) or from the IDCODE part
+number, and only then tells the revisions apart by either field. The table
+below is the 256-column parts'.
 A later revision is made by a change of the metal layers alone.
 
 ========  ==========  ==============  =========================================================
@@ -683,7 +687,11 @@ partial load for the power targets     two of four banks masked      four of eig
 =====================================  ============================  ===================================
 
 At partial load the host masks one half of the banks (``BANK_MASK`` =
-``0x0F`` or ``0xF0``) and the lanes offer events at half their full rate. A
+``0x0F`` or ``0xF0``) and the lanes offer events at half their full rate.
+The requirements' partial load masks two banks of the 256-column parts'
+four; on this part the same case is taken as half the banks, so that the
+ratio to full load compares like with like. Two of eight banks masked would
+be a lighter load than the requirements' case. A
 bank that is masked in both the current and the finished frame enables
 neither of its macros.
 

@@ -83,17 +83,19 @@ edge at which port A of the macro takes its write.
 =====  ==========================================================
 edge   stage
 =====  ==========================================================
-0      capture flops at the pads
-1      skew table read, local centroid copy
-2      corrected time ``ts - skew - centroid``
-3      compare against the edges, bin and frame registered
-4      crossbar register, mask check
-5      queue head issues the read on port B
-6      read data registered at the macro
-7      increment and bypass, write on port A
+1      capture flops at the pads
+2      skew table read, local centroid copy
+3      corrected time ``ts - skew - centroid``
+4      compare against the edges, bin and frame registered
+5      crossbar slot register, mask check
+6      queue write
+7      queue head issues the read on port B
+8      read data registered at the macro
+9      increment and bypass, write on port A
 =====  ==========================================================
 
-The requirement is at most 9 edges without contention. Each bank queue takes
+The requirement is at most 9 edges without contention, and the latency
+testbench measures 9, so no edge is spare. Each bank queue takes
 two events a cycle and issues one, and holds 8 entries. At uniform load a bank
 sees 0, 1 or 2 events a cycle with probabilities 9/16, 6/16 and 1/16, and 8
 entries lose nothing in 20,000 cycles. The one-bank case bins one event a
