@@ -49,16 +49,21 @@ define equiv_rule
 $(1)/result.txt: $(2) $(BUILD)/synth/sundial_chip.v $(3) tools/equiv_pads.v tools/hooks/equiv_job.sh
 	rm -rf $$(@D)
 	mkdir -p $$(@D)/in
-	$$(SYNTH) ref --top sundial_chip $$(addprefix --lib ,$$(SLOW_LIBS)) --findings $$(@D)/in/reference.findings \
+	$$(SYNTH) ref --top sundial_chip $$(addprefix -D ,$$(SYNTH_DEFINES)) $$(addprefix --lib ,$$(SLOW_LIBS)) --findings $$(@D)/in/reference.findings \
 	  -o $$(@D)/in/reference.v $(3) > $$(@D)/reference.log 2>&1 || { tail -n 20 $$(@D)/reference.log; exit 1; }
 	awk '/^ *bondpad_70x70 /{skip=1} skip{if (/;/) skip=0; next} {print}' $(2) > $$(@D)/in/netlist.v
 	cp tools/equiv_pads.v $$(@D)/in/pads.v
-	cp -r $(BUILD)/synth/hints $$(@D)/in/hints
+	cp -r $(if $(4),$(4),$(BUILD)/synth/hints) $$(@D)/in/hints
 	sh tools/hooks/equiv_job.sh $$(EQUIV_BUDGET_S) $$(EQUIV_THREADS) $$(EQUIV_LIBS) > $$(@D)/job.yaml
 	cd -P $$(@D) && $$(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$$$?; grep -h "Verdict" equiv.log | cut -c1-300; echo "exit $$$$status" > result.txt; test $$$$status -eq 0
 endef
 $(eval $(call equiv_rule,$(BUILD)/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
+
+# rtl/ at its default of 256 columns, synthesized with its own hints,
+# against the kept revision 3 RTL
+$(eval $(call synth_rule,$(BUILD)/kept/synth,$(PARAM_RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/kept/equiv,$(BUILD)/kept/synth/sundial_chip.v,$(KEPT_RTL_FILES),$(BUILD)/kept/synth/hints))
 $(eval $(call equiv_rule,$(BUILD)/rev2/equiv,$(BUILD)/rev2/eco/sundial_chip.v,$(REV2_RTL_FILES)))
 $(eval $(call equiv_rule,$(BUILD)/rev3/equiv,$(BUILD)/rev3/eco/sundial_chip.v,$(RTL_FILES)))
 
@@ -75,7 +80,7 @@ LATENCY_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 $(BUILD)/latency/latency.log: tb/latency_tb.sv $(RTL_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(LATENCY_MODELS) $(RTL_FILES) tb/latency_tb.sv > $(@D)/latency.f
-	$(SIM) sim -f $(@D)/latency.f -DFUNCTIONAL -nospecify --top latency_tb --seed 1 > $@.new 2>&1 \
+	$(SIM) sim -f $(@D)/latency.f -DFUNCTIONAL $(addprefix -D,$(SYNTH_DEFINES)) -nospecify --top latency_tb --seed 1 > $@.new 2>&1 \
 	  || { tail -n 20 $@.new; exit 1; }
 	grep "^FIGURE" $@.new
 	grep -v "^$(SIM): " $@.new | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $@.new; exit 1; }
