@@ -1,5 +1,7 @@
 // Root clock gates, reset synchronizers and the SPI framing clock mux, placed at the clock entry
-module sd_clock_reset (
+module sd_clock_reset #(
+  parameter int BANKS = 4
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       trst_n,
@@ -9,13 +11,13 @@ module sd_clock_reset (
   input  logic       soft_reset,
   input  logic       lane0_clock_request,
   input  logic       lane1_clock_request,
-  input  logic [3:0] bank_clock_request,
+  input  logic [BANKS-1:0] bank_clock_request,
   input  logic       tracker_clock_request,
   input  logic       fitter_clock_request,
   input  logic       bist_clock_request,
   output logic       clk_lane0,
   output logic       clk_lane1,
-  output logic [3:0] clk_bank,
+  output logic [BANKS-1:0] clk_bank,
   output logic       clk_tracker,
   output logic       clk_fitter,
   output logic       clk_bist,
@@ -69,6 +71,37 @@ module sd_clock_reset (
     .test_enable (test_mode),
     .gated_clk   (clk_bank[3])
   );
+
+  // banks 4 to 7 of the 512-column part
+  if (BANKS == 8) begin : g_upper
+    sd_clock_gate u_gate_bank4 (
+      .clk         (clk),
+      .enable      (bank_clock_request[4]),
+      .test_enable (test_mode),
+      .gated_clk   (clk_bank[4])
+    );
+
+    sd_clock_gate u_gate_bank5 (
+      .clk         (clk),
+      .enable      (bank_clock_request[5]),
+      .test_enable (test_mode),
+      .gated_clk   (clk_bank[5])
+    );
+
+    sd_clock_gate u_gate_bank6 (
+      .clk         (clk),
+      .enable      (bank_clock_request[6]),
+      .test_enable (test_mode),
+      .gated_clk   (clk_bank[6])
+    );
+
+    sd_clock_gate u_gate_bank7 (
+      .clk         (clk),
+      .enable      (bank_clock_request[7]),
+      .test_enable (test_mode),
+      .gated_clk   (clk_bank[7])
+    );
+  end
 
   sd_clock_gate u_gate_tracker (
     .clk         (clk),

@@ -3,13 +3,15 @@
 // The counters take their clock from a gate that opens only for an increment or
 // a clear, so they stay still in idle. Each counter's upper 24 bits load only
 // on a carry out of its low byte.
-module sd_event_counters (
+module sd_event_counters #(
+  parameter int BANKS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
-  input  logic [1:0]  bank_accepted [4],
-  input  logic [1:0]  bank_lost [4],
+  input  logic [1:0]  bank_accepted [BANKS],
+  input  logic [1:0]  bank_lost [BANKS],
   input  logic        lane0_gated,
   input  logic        lane1_gated,
   input  logic [1:0]  lane_masked,
@@ -25,22 +27,24 @@ module sd_event_counters (
   localparam int LOST   = 3;
   localparam int REF    = 4;
 
+  localparam int STEP_WIDTH = $clog2(2 * BANKS + 1);
+
   // increments
-  logic [3:0] increment [5];
+  logic [STEP_WIDTH-1:0] increment [5];
 
   always_comb begin
-    increment[BINNED] = 4'd0;
-    increment[LOST] = 4'd0;
-    for (int k = 0; k < 4; k++) begin
-      increment[BINNED] = increment[BINNED] + {3'd0, bank_accepted[k][0]} + {3'd0, bank_accepted[k][1]};
-      increment[LOST] = increment[LOST] + {3'd0, bank_lost[k][0]} + {3'd0, bank_lost[k][1]};
+    increment[BINNED] = '0;
+    increment[LOST] = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      increment[BINNED] = increment[BINNED] + STEP_WIDTH'(bank_accepted[k][0]) + STEP_WIDTH'(bank_accepted[k][1]);
+      increment[LOST] = increment[LOST] + STEP_WIDTH'(bank_lost[k][0]) + STEP_WIDTH'(bank_lost[k][1]);
     end
-    increment[GATED] = {3'd0, lane0_gated} + {3'd0, lane1_gated};
-    increment[MASKED] = {3'd0, lane_masked[0]} + {3'd0, lane_masked[1]};
-    increment[REF] = {3'd0, lane0_ref} + {3'd0, lane1_ref};
+    increment[GATED] = STEP_WIDTH'(lane0_gated) + STEP_WIDTH'(lane1_gated);
+    increment[MASKED] = STEP_WIDTH'(lane_masked[0]) + STEP_WIDTH'(lane_masked[1]);
+    increment[REF] = STEP_WIDTH'(lane0_ref) + STEP_WIDTH'(lane1_ref);
   end
 
-  assign event_lost = increment[LOST] != 4'd0;
+  assign event_lost = increment[LOST] != '0;
 
   // counter clock
   logic counting;
@@ -49,7 +53,7 @@ module sd_event_counters (
   always_comb begin
     counting = clear;
     for (int i = 0; i < 5; i++) begin
-      counting = counting | (increment[i] != 4'd0);
+      counting = counting | (increment[i] != '0);
     end
   end
 
@@ -66,7 +70,7 @@ module sd_event_counters (
     logic [23:0] count_high;
     logic [8:0]  low_sum;
 
-    assign low_sum = {1'b0, count_low} + {5'd0, increment[i]};
+    assign low_sum = {1'b0, count_low} + 9'(increment[i]);
     assign count[i] = {count_high, count_low};
 
     always_ff @(posedge clk_count or negedge rst_n) begin
@@ -74,7 +78,7 @@ module sd_event_counters (
         count_low <= 8'd0;
       end else if (clear) begin
         count_low <= 8'd0;
-      end else if (increment[i] != 4'd0) begin
+      end else if (increment[i] != '0) begin
         count_low <= low_sum[7:0];
       end
     end

@@ -3,10 +3,12 @@
 // Each of the LANES lanes takes every LANES-th bank and queues one spectrum word
 // per column. The writer here hands the queued words to the spectrum store, lowest
 // lane first, and holds each until the store takes it. The frame is done when the
-// 256th word has been taken. Each lane has its own clock gate, so a lane that
-// has finished its banks, or has only masked ones, stops while the others drain.
+// last column's word has been taken. Each lane has its own clock gate, so a lane
+// that has finished its banks, or has only masked ones, stops while the others drain.
 module sd_fitter #(
-  parameter int LANES = 2
+  parameter int LANES       = 2,
+  parameter int BANKS       = 4,
+  parameter int COLUMN_BITS = 8
 ) (
   input  logic        clk,
   input  logic        clk_free,
@@ -16,16 +18,16 @@ module sd_fitter #(
   input  logic [7:0]  weight [32],
   input  logic [4:0]  gate_first,
   input  logic [4:0]  gate_last,
-  input  logic [3:0]  mask,
+  input  logic [BANKS-1:0] mask,
   input  logic        buffer,
-  input  logic [3:0]  bank_old_busy,
-  output logic [3:0]  drain_valid,
-  output logic [9:0]  drain_address [4],
-  output logic [3:0]  drain_buffer,
-  input  logic [3:0]  drain_data_valid,
-  input  logic [31:0] drain_data [4],
+  input  logic [BANKS-1:0] bank_old_busy,
+  output logic [BANKS-1:0] drain_valid,
+  output logic [9:0]  drain_address [BANKS],
+  output logic [BANKS-1:0] drain_buffer,
+  input  logic [BANKS-1:0] drain_data_valid,
+  input  logic [31:0] drain_data [BANKS],
   output logic        spectrum_write,
-  output logic [7:0]  spectrum_address,
+  output logic [COLUMN_BITS-1:0] spectrum_address,
   output logic [47:0] spectrum_data,
   input  logic        spectrum_ready,
   output logic        busy,
@@ -33,12 +35,14 @@ module sd_fitter #(
   output logic        clock_request
 );
 
+  localparam int BANK_BITS = $clog2(BANKS);
+
   // lanes
-  logic        lane_issue_read [LANES];
-  logic [1:0]  lane_issue_bank [LANES];
-  logic [9:0]  lane_issue_address [LANES];
-  logic        lane_result_valid [LANES];
-  logic [7:0]  lane_result_address [LANES];
+  logic                   lane_issue_read [LANES];
+  logic [BANK_BITS-1:0]   lane_issue_bank [LANES];
+  logic [9:0]             lane_issue_address [LANES];
+  logic                   lane_result_valid [LANES];
+  logic [COLUMN_BITS-1:0] lane_result_address [LANES];
   logic [47:0] lane_result_data [LANES];
   logic        lane_result_pop [LANES];
   logic        lane_clock_request [LANES];
@@ -56,7 +60,8 @@ module sd_fitter #(
 
     sd_fitter_lane #(
       .LANES (LANES),
-      .LANE  (lane)
+      .LANE  (lane),
+      .BANKS (BANKS)
     ) u_lane (
       .clk              (lane_clk[lane]),
       .rst_n            (rst_n),
@@ -80,10 +85,10 @@ module sd_fitter #(
   end
 
   // drain ports, one lane per bank
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     localparam int OWNER = bank % LANES;
 
-    assign drain_valid[bank] = lane_issue_read[OWNER] & (lane_issue_bank[OWNER] == 2'(bank));
+    assign drain_valid[bank] = lane_issue_read[OWNER] & (lane_issue_bank[OWNER] == BANK_BITS'(bank));
     assign drain_address[bank] = lane_issue_address[OWNER];
     assign drain_buffer[bank] = buffer;
   end
@@ -91,7 +96,7 @@ module sd_fitter #(
   // writer
   logic        pick_valid;
   logic [1:0]  pick;
-  logic [7:0]  pick_address;
+  logic [COLUMN_BITS-1:0] pick_address;
   logic [47:0] pick_data;
   logic        write_free;
   logic        load;
@@ -134,9 +139,11 @@ module sd_fitter #(
   end
 
   // frame progress
-  logic       running;
-  logic       accepted;
-  logic [7:0] words_written;
+  localparam logic [COLUMN_BITS-1:0] LAST_COLUMN = '1;
+
+  logic                   running;
+  logic                   accepted;
+  logic [COLUMN_BITS-1:0] words_written;
 
   assign accepted = spectrum_write & spectrum_ready;
 
@@ -144,15 +151,15 @@ module sd_fitter #(
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;
-      words_written <= 8'd0;
+      words_written <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
         running <= 1'b1;
       end
       if (accepted) begin
-        words_written <= words_written + 8'd1;
-        if (words_written == 8'd255) begin
+        words_written <= words_written + 1'b1;
+        if (words_written == LAST_COLUMN) begin
           running <= 1'b0;
           done <= 1'b1;
         end

@@ -10,7 +10,10 @@
 // the datapath registers keep their values.
 module sd_fitter_lane #(
   parameter int LANES = 2,
-  parameter int LANE  = 0
+  parameter int LANE  = 0,
+  parameter int BANKS = 4,
+  localparam int BANK_BITS = $clog2(BANKS),
+  localparam int COLUMN_BITS = BANK_BITS + 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,31 +21,31 @@ module sd_fitter_lane #(
   input  logic [7:0]  weight [32],
   input  logic [4:0]  gate_first,
   input  logic [4:0]  gate_last,
-  input  logic [3:0]  mask,
-  input  logic [3:0]  bank_old_busy,
+  input  logic [BANKS-1:0] mask,
+  input  logic [BANKS-1:0] bank_old_busy,
   output logic        issue_read,
-  output logic [1:0]  issue_bank,
+  output logic [BANK_BITS-1:0] issue_bank,
   output logic [9:0]  issue_address,
-  input  logic [3:0]  drain_data_valid,
-  input  logic [31:0] drain_data [4],
+  input  logic [BANKS-1:0] drain_data_valid,
+  input  logic [31:0] drain_data [BANKS],
   output logic        result_valid,
-  output logic [7:0]  result_address,
+  output logic [COLUMN_BITS-1:0] result_address,
   output logic [47:0] result_data,
   input  logic        result_pop,
   output logic        clock_request
 );
 
-  localparam int BANKS_PER_LANE = 4 / LANES;
+  localparam int BANKS_PER_LANE = BANKS / LANES;
   localparam int QUEUE_DEPTH = 2;
 
   // issue counters
   logic       active;
-  logic [1:0] slot;
+  logic [BANK_BITS-1:0] slot;
   logic [5:0] column;
   logic [3:0] word;
   logic [1:0] outstanding;
 
-  logic [1:0] bank_now;
+  logic [BANK_BITS-1:0] bank_now;
   logic       zero_bank;
   logic       column_start;
   logic       room;
@@ -53,7 +56,7 @@ module sd_fitter_lane #(
   logic       last_word;
   logic       new_column;
 
-  assign bank_now = 2'(LANE + LANES * int'(slot));
+  assign bank_now = BANK_BITS'(LANE + LANES * int'(slot));
   assign zero_bank = mask[bank_now];
   assign column_start = word == 4'd0;
   assign room = outstanding < 2'(QUEUE_DEPTH);
@@ -66,12 +69,12 @@ module sd_fitter_lane #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      slot <= 2'd0;
+      slot <= '0;
       column <= 6'd0;
       word <= 4'd0;
     end else if (start) begin
       active <= 1'b1;
-      slot <= 2'd0;
+      slot <= '0;
       column <= 6'd0;
       word <= 4'd0;
     end else if (step) begin
@@ -79,7 +82,7 @@ module sd_fitter_lane #(
         word <= 4'd0;
         column <= column + 6'd1;
         if (column == 6'd63) begin
-          slot <= slot + 2'd1;
+          slot <= slot + 1'b1;
           if (int'(slot) == BANKS_PER_LANE - 1) begin
             active <= 1'b0;
           end
@@ -93,13 +96,13 @@ module sd_fitter_lane #(
   // issue register, which also drives the bank's drain port
   logic       issue_valid;
   logic       issue_zero;
-  logic [1:0] issue_slot;
+  logic [BANK_BITS-1:0] issue_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_zero <= 1'b0;
-      issue_slot <= 2'd0;
+      issue_slot <= '0;
       issue_address <= 10'd0;
     end else begin
       issue_valid <= issue;
@@ -112,16 +115,16 @@ module sd_fitter_lane #(
   end
 
   assign issue_read = issue_valid & ~issue_zero;
-  assign issue_bank = 2'(LANE + LANES * int'(issue_slot));
+  assign issue_bank = BANK_BITS'(LANE + LANES * int'(issue_slot));
 
   // wait for the bank's read and output registers
   logic       wait1_valid;
   logic       wait1_zero;
-  logic [1:0] wait1_slot;
+  logic [BANK_BITS-1:0] wait1_slot;
   logic [9:0] wait1_address;
   logic       wait2_valid;
   logic       wait2_zero;
-  logic [1:0] wait2_slot;
+  logic [BANK_BITS-1:0] wait2_slot;
   logic [9:0] wait2_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,14 +151,14 @@ module sd_fitter_lane #(
   end
 
   // capture the word with the weights and gate flags of its two bins
-  logic [1:0] wait2_bank;
+  logic [BANK_BITS-1:0] wait2_bank;
   logic [3:0] wait2_word;
   logic [4:0] bin_low;
   logic [4:0] bin_high;
   logic       gate_low;
   logic       gate_high;
 
-  assign wait2_bank = 2'(LANE + LANES * int'(wait2_slot));
+  assign wait2_bank = BANK_BITS'(LANE + LANES * int'(wait2_slot));
   assign wait2_word = wait2_address[3:0];
   assign bin_low = {wait2_word, 1'b0};
   assign bin_high = {wait2_word, 1'b1};
@@ -166,7 +169,7 @@ module sd_fitter_lane #(
   logic        capture_first;
   logic        capture_last;
   logic        capture_nonzero;
-  logic [7:0]  capture_column;
+  logic [COLUMN_BITS-1:0] capture_column;
   logic [15:0] count_low;
   logic [15:0] count_high;
   logic [7:0]  weight_low;
@@ -220,7 +223,7 @@ module sd_fitter_lane #(
   logic        product_first;
   logic        product_last;
   logic        product_nonzero;
-  logic [7:0]  product_column;
+  logic [COLUMN_BITS-1:0] product_column;
   logic [15:0] product_low_lsb;
   logic [15:0] product_low_msb;
   logic [15:0] product_high_lsb;
@@ -264,7 +267,7 @@ module sd_fitter_lane #(
   logic        pair_first;
   logic        pair_last;
   logic        pair_nonzero;
-  logic [7:0]  pair_column;
+  logic [COLUMN_BITS-1:0] pair_column;
   logic [24:0] tail_pair;
   logic [16:0] pair_gate;
 
@@ -299,7 +302,7 @@ module sd_fitter_lane #(
 
   // column sums
   logic        column_done;
-  logic [7:0]  sum_column;
+  logic [COLUMN_BITS-1:0] sum_column;
   logic [28:0] tail_sum;
   logic [20:0] gate_sum;
 
@@ -338,7 +341,7 @@ module sd_fitter_lane #(
   assign signal = 24'(gate_sum) - 24'(tail_sum[28:8]);
   assign column_word = {3'd0, gate_sum, signal};
 
-  logic [7:0]  queue_column [QUEUE_DEPTH];
+  logic [COLUMN_BITS-1:0] queue_column [QUEUE_DEPTH];
   logic [47:0] queue_word [QUEUE_DEPTH];
   logic        queue_write_pointer;
   logic        queue_read_pointer;

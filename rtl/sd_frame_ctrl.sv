@@ -5,7 +5,9 @@
 // swap. The settings take their clock from a gate that opens only for a
 // settings write or a swap, so that their many fine-grained gates stay still
 // between host commands.
-module sd_frame_ctrl (
+module sd_frame_ctrl #(
+  parameter int BANKS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -21,7 +23,7 @@ module sd_frame_ctrl (
   input  logic        swap_command,
 
   output logic [31:0] frame_len,
-  output logic [3:0]  bank_mask,
+  output logic [BANKS-1:0] bank_mask,
   output logic [4:0]  gate_first,
   output logic [4:0]  gate_last,
   output logic [12:0] edge_shadow [33],
@@ -31,17 +33,17 @@ module sd_frame_ctrl (
 
   output logic [12:0] edges [33],
   output logic        collect_buffer,
-  output logic [3:0]  frame_mask [2],
+  output logic [BANKS-1:0] frame_mask [2],
 
-  input  logic [3:0]  bank_clearing,
-  output logic [3:0]  clear_one,
+  input  logic [BANKS-1:0] bank_clearing,
+  output logic [BANKS-1:0] clear_one,
   output logic        clear_one_buffer,
 
   output logic        fit_start,
   output logic [7:0]  fit_weight [32],
   output logic [4:0]  fit_gate_first,
   output logic [4:0]  fit_gate_last,
-  output logic [3:0]  fit_mask,
+  output logic [BANKS-1:0] fit_mask,
   output logic        fit_buffer,
   input  logic        fit_busy,
   input  logic        fit_done,
@@ -62,7 +64,7 @@ module sd_frame_ctrl (
 
   assign timer_due = frame_len != 32'd0 && frame_age >= frame_len;
   assign swap_request = swap_command_q || timer_due || swap_pending;
-  assign swap = swap_request && !drain_busy && bank_clearing == 4'd0;
+  assign swap = swap_request && !drain_busy && bank_clearing == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,9 +135,9 @@ module sd_frame_ctrl (
   // shadow settings
   always_ff @(posedge clk_settings or negedge rst_n) begin
     if (!rst_n) begin
-      bank_mask <= 4'd0;
+      bank_mask <= '0;
     end else if (bank_mask_write) begin
-      bank_mask <= setting_data[3:0];
+      bank_mask <= setting_data[BANKS-1:0];
     end
   end
 
@@ -215,7 +217,7 @@ module sd_frame_ctrl (
   for (genvar b = 0; b < 2; b++) begin : g_frame_mask
     always_ff @(posedge clk_settings or negedge rst_n) begin
       if (!rst_n) begin
-        frame_mask[b] <= 4'd0;
+        frame_mask[b] <= '0;
       end else if (swap && collect_buffer != 1'(b)) begin
         frame_mask[b] <= bank_mask;
       end
@@ -240,10 +242,10 @@ module sd_frame_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_start <= 1'b0;
-      clear_one <= 4'd0;
+      clear_one <= '0;
     end else begin
       fit_start <= swap;
-      clear_one <= swap ? frame_mask[collect_buffer] & ~bank_mask : 4'd0;
+      clear_one <= swap ? frame_mask[collect_buffer] & ~bank_mask : '0;
     end
   end
 

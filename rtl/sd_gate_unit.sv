@@ -6,26 +6,28 @@
 // pulse when t lies outside EDGE[0] <= t < EDGE[32]. Host table accesses use
 // the same macro port while the lane is disabled, and the BIST engine takes
 // the macro over while bist_run is 1.
-module sd_gate_unit (
+module sd_gate_unit #(
+  parameter int COLUMN_BITS = 8
+) (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        in_valid,
-  input  logic [7:0]  in_col,
+  input  logic [COLUMN_BITS-1:0] in_col,
   input  logic [9:0]  in_ts,
   input  logic [9:0]  centroid,
   input  logic        centroid_load,
   input  logic [12:0] edges [33],
   input  logic        collect_buffer,
   output logic        out_valid,
-  output logic [7:0]  out_col,
+  output logic [COLUMN_BITS-1:0] out_col,
   output logic [4:0]  out_bin,
   output logic        out_frame,
   output logic        out_gated,
   input  logic        table_request,
   input  logic        table_write,
-  input  logic [7:0]  table_address,
+  input  logic [COLUMN_BITS-1:0] table_address,
   input  logic [15:0] table_write_data,
   output logic [15:0] table_read_data,
   output logic        table_done,
@@ -42,14 +44,14 @@ module sd_gate_unit (
   logic        bist_memory_enable;
   logic        bist_write;
   logic        bist_read;
-  logic [7:0]  bist_address;
+  logic [COLUMN_BITS-1:0] bist_address;
   logic [15:0] bist_write_data;
   logic [15:0] ram_read_data;
 
   // The engine gates the free-running clock itself, so that its registers sit
   // no deeper in the clock tree than the unit's own.
   sd_mbist_engine #(
-    .ADDRESS_WIDTH (8),
+    .ADDRESS_WIDTH (COLUMN_BITS),
     .DATA_WIDTH    (16),
     .PORTS         (1)
   ) u_bist (
@@ -79,7 +81,7 @@ module sd_gate_unit (
   logic       table_access;
   logic       ram_read;
   logic       ram_write;
-  logic [7:0] ram_address;
+  logic [COLUMN_BITS-1:0] ram_address;
 
   // Functional accesses stop while the engine holds the macro, so that BIST_EN
   // never changes next to one. The register file refuses every table access
@@ -92,20 +94,38 @@ module sd_gate_unit (
   assign ram_write    = table_access & table_write;
   assign ram_address  = table_request ? table_address : in_col;
 
-  sd_sram_1p256x16 u_skew (
-    .clk                (clk),
-    .read               (ram_read),
-    .write              (ram_write),
-    .address            (ram_address),
-    .write_data         (table_write_data),
-    .read_data          (ram_read_data),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
-    .bist_write         (bist_write),
-    .bist_read          (bist_read),
-    .bist_address       (bist_address),
-    .bist_write_data    (bist_write_data)
-  );
+  // one entry per column
+  if (COLUMN_BITS == 9) begin : g_skew_512
+    sd_sram_1p512x16 u_skew (
+      .clk                (clk),
+      .read               (ram_read),
+      .write              (ram_write),
+      .address            (ram_address),
+      .write_data         (table_write_data),
+      .read_data          (ram_read_data),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_address       (bist_address),
+      .bist_write_data    (bist_write_data)
+    );
+  end else begin : g_skew_256
+    sd_sram_1p256x16 u_skew (
+      .clk                (clk),
+      .read               (ram_read),
+      .write              (ram_write),
+      .address            (ram_address),
+      .write_data         (table_write_data),
+      .read_data          (ram_read_data),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_address       (bist_address),
+      .bist_write_data    (bist_write_data)
+    );
+  end
 
   // centroid copy
   logic [9:0] centroid_copy;
@@ -120,7 +140,7 @@ module sd_gate_unit (
 
   // lookup stage, edge e+1
   logic       lookup_valid;
-  logic [7:0] lookup_col;
+  logic [COLUMN_BITS-1:0] lookup_col;
   logic [9:0] lookup_ts;
   logic       table_pending;
 
@@ -156,7 +176,7 @@ module sd_gate_unit (
   logic [12:0] skew;
   logic [12:0] corrected;
   logic        correct_valid;
-  logic [7:0]  correct_col;
+  logic [COLUMN_BITS-1:0] correct_col;
   logic [12:0] correct_time;
 
   // The centroid is taken off first so that only one adder follows the

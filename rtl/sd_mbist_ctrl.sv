@@ -3,7 +3,11 @@
 // request that is taken starts a run if both lanes are disabled, the core is
 // idle and no run is going on, and is refused otherwise. The run is held for
 // every engine until all are done, and then the fail vector becomes the result.
-module sd_mbist_ctrl (
+// The result holds BUSY, DONE, PASS and REFUSED above the fail bits.
+module sd_mbist_ctrl #(
+  parameter int MACROS       = 11,
+  parameter int RESULT_WIDTH = 16
+) (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
@@ -12,15 +16,17 @@ module sd_mbist_ctrl (
   input  logic        lanes_idle,
   input  logic        lanes_enabling,
   input  logic        core_idle,
-  input  logic [10:0] engine_fail,
-  input  logic [10:0] engine_done,
+  input  logic [MACROS-1:0] engine_fail,
+  input  logic [MACROS-1:0] engine_done,
   output logic        run,
   output logic        busy,
   output logic        refused,
   output logic        starting,
-  output logic [15:0] result,
+  output logic [RESULT_WIDTH-1:0] result,
   output logic        clock_request
 );
+
+  localparam int FAIL_WIDTH = RESULT_WIDTH - 4;
 
   // request crossing from tck
   logic request_sync;
@@ -66,7 +72,7 @@ module sd_mbist_ctrl (
   logic        finish;
   logic        done;
   logic        pass;
-  logic [10:0] fail;
+  logic [MACROS-1:0] fail;
 
   logic        accept;
 
@@ -108,6 +114,6 @@ module sd_mbist_ctrl (
 
   assign busy = run;
   assign starting = accept;
-  assign result = {run, done, pass, refused, 1'b0, fail};
+  assign result = {run, done, pass, refused, FAIL_WIDTH'(fail)};
 
 endmodule

@@ -69,6 +69,19 @@ module sd_mbist_engine #(
   logic do_write;
   logic write_value;
   logic element_end;
+  logic [ADDRESS_WIDTH-1:0] address_up;
+  logic [ADDRESS_WIDTH-1:0] address_down;
+  logic at_first;
+  logic at_last;
+
+  // The steps and the end tests depend on the address alone, so that the
+  // element decode only selects among them at the end of the path.
+  always_comb begin
+    address_up   = address + 1'b1;
+    address_down = address - 1'b1;
+    at_first     = address == '0;
+    at_last      = address == LAST_ADDRESS;
+  end
 
   always_comb begin
     down           = (element == 3'd3) || (element == 3'd4);
@@ -76,7 +89,7 @@ module sd_mbist_engine #(
     do_read        = (state == MARCH) && (element != 3'd0) && !second;
     do_write       = (state == MARCH) && ((element == 3'd0) || second);
     write_value    = element[0];
-    element_end    = (!two_operations || second) && (address == (down ? '0 : LAST_ADDRESS));
+    element_end    = (!two_operations || second) && (down ? at_first : at_last);
   end
 
   // engine clock
@@ -137,7 +150,7 @@ module sd_mbist_engine #(
           end else begin
             second <= 1'b0;
             if (!element_end) begin
-              address <= down ? address - 1'b1 : address + 1'b1;
+              address <= down ? address_down : address_up;
             end else if (element == LAST_ELEMENT) begin
               state <= LEAVE;
             end else begin

@@ -3,8 +3,14 @@
 // its synchronized toggle differs from the toggle last seen, and executed at
 // the next edge outside the core reset. The hand-over, the response and the
 // soft reset generator run on the hard reset, so a soft reset neither loses
-// nor repeats a command.
-module sd_regfile (
+// nor repeats a command. The skew tables and the spectrum take COLUMNS
+// entries each, so their windows in the map grow with the column bits.
+module sd_regfile #(
+  parameter int          COLUMN_BITS       = 8,
+  parameter int          BANKS             = 4,
+  parameter int          BIST_RESULT_WIDTH = 16,
+  parameter logic [7:0]  CHIP_ID_HIGH      = 8'h5D
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hard_rst_n,
@@ -23,7 +29,7 @@ module sd_regfile (
   output logic        ready,
   output logic [12:0] edges [33],
   output logic        collect_buffer,
-  output logic [3:0]  frame_mask [2],
+  output logic [BANKS-1:0] frame_mask [2],
   output logic        track_enable,
   output logic [3:0]  epoch_log2,
   output logic [2:0]  filter_shift,
@@ -36,16 +42,16 @@ module sd_regfile (
   input  logic [1:0]  lane_masked,
   input  logic        lane0_ref,
   input  logic        lane1_ref,
-  input  logic [1:0]  bank_accepted [4],
-  input  logic [1:0]  bank_lost [4],
+  input  logic [1:0]  bank_accepted [BANKS],
+  input  logic [1:0]  bank_lost [BANKS],
 
-  input  logic [3:0]  bank_clearing,
-  output logic [3:0]  clear_one,
+  input  logic [BANKS-1:0] bank_clearing,
+  output logic [BANKS-1:0] clear_one,
   output logic        clear_one_buffer,
 
   output logic [1:0]  table_request,
   output logic        table_write,
-  output logic [7:0]  table_address,
+  output logic [COLUMN_BITS-1:0] table_address,
   output logic [15:0] table_write_data,
   input  logic [15:0] table_read_data [2],
   input  logic [1:0]  table_done,
@@ -54,19 +60,19 @@ module sd_regfile (
   output logic [7:0]  fit_weight [32],
   output logic [4:0]  fit_gate_first,
   output logic [4:0]  fit_gate_last,
-  output logic [3:0]  fit_mask,
+  output logic [BANKS-1:0] fit_mask,
   output logic        fit_buffer,
   input  logic        fit_busy,
   input  logic        fit_done,
 
   output logic        spectrum_read,
-  output logic [7:0]  spectrum_read_address,
+  output logic [COLUMN_BITS-1:0] spectrum_read_address,
   input  logic [47:0] spectrum_read_data,
   input  logic        spectrum_read_done,
 
   input  logic        bist_busy,
   input  logic        bist_starting,
-  input  logic [15:0] bist_result,
+  input  logic [BIST_RESULT_WIDTH-1:0] bist_result,
   input  logic [7:0]  id_revision,
 
   output logic        drain_busy,
@@ -77,8 +83,7 @@ module sd_regfile (
   localparam logic [1:0] KIND_BAD   = 2'd2;
   localparam logic [1:0] KIND_NEXT  = 2'd3;
 
-  // the low byte comes from the revision ties (sd_revision)
-  localparam logic [7:0] CHIP_ID_HIGH = 8'h5D;
+  // ID: CHIP_ID_HIGH above the low byte from the revision ties (sd_revision)
 
   localparam logic [6:0] ADDRESS_ID             = 7'h00;
   localparam logic [6:0] ADDRESS_CTRL           = 7'h01;
@@ -97,11 +102,19 @@ module sd_regfile (
   localparam logic [6:0] ADDRESS_CENTROID       = 7'h0E;
   localparam logic [6:0] ADDRESS_BIST_RESULT    = 7'h0F;
   localparam logic [6:0] ADDRESS_COUNTERS       = 7'h10;
+  localparam logic [6:0] ADDRESS_BIST_RESULT_HI = 7'h1A;
   localparam logic [6:0] ADDRESS_EDGES          = 7'h20;
   localparam logic [6:0] ADDRESS_WEIGHTS        = 7'h60;
 
   localparam int COUNTERS = 5;
   localparam int EDGES    = 33;
+
+  // SKEW0 and SKEW1 from 0x1000, SPECTRUM from 0x2000
+  localparam int TABLE_TOP    = 32'h1000 >> (COLUMN_BITS + 1);
+  localparam int SPECTRUM_TOP = 32'h2000 >> (COLUMN_BITS + 2);
+
+  // BIST_RESULT_HI holds fail bits 19:12 on a part with more than twelve macros.
+  localparam bit RESULT_HIGH = BIST_RESULT_WIDTH > 16;
 
   // command hand-over
   logic        clk_command;
@@ -155,6 +168,7 @@ module sd_regfile (
   logic        is_weight;
   logic        is_table;
   logic        is_spectrum;
+  logic        is_result_high;
   logic        in_map;
   logic [6:0]  edge_offset;
   logic [5:0]  setting_index;
@@ -175,14 +189,15 @@ module sd_regfile (
   assign edge_offset = address[6:0] - ADDRESS_EDGES;
   assign is_edge = low_page && address[6:0] >= ADDRESS_EDGES && edge_offset < 7'(EDGES);
   assign is_weight = low_page && address[6:5] == ADDRESS_WEIGHTS[6:5];
-  assign is_table = address[15:9] == 7'b0001_000;
-  assign is_spectrum = address[15:10] == 6'b0010_00;
+  assign is_table = address[15:COLUMN_BITS+1] == (15 - COLUMN_BITS)'(TABLE_TOP);
+  assign is_spectrum = address[15:COLUMN_BITS+2] == (14 - COLUMN_BITS)'(SPECTRUM_TOP);
+  assign is_result_high = RESULT_HIGH && low_page && address[6:0] == ADDRESS_BIST_RESULT_HI;
   assign in_map = (low_page && address[6:4] == 3'b000) || is_counter || is_edge || is_weight
-                  || is_table || is_spectrum;
+                  || is_table || is_spectrum || is_result_high;
 
   assign setting_index = is_edge ? edge_offset[5:0] : {1'b0, address[4:0]};
   assign counter_index = address[3:1];
-  assign table_lane = address[8];
+  assign table_lane = address[COLUMN_BITS];
   assign table_lane_enabled = table_lane ? lane1_enable : lane0_enable;
 
   // A BIST holds every macro from the edge that starts it, so an access taken
@@ -269,7 +284,7 @@ module sd_regfile (
 
   // frames
   logic [31:0] frame_len;
-  logic [3:0]  bank_mask;
+  logic [BANKS-1:0] bank_mask;
   logic [4:0]  gate_first;
   logic [4:0]  gate_last;
   logic [12:0] edge_shadow [33];
@@ -277,7 +292,9 @@ module sd_regfile (
   logic [15:0] frame_count;
   logic [15:0] spectrum_frame;
 
-  sd_frame_ctrl u_frame (
+  sd_frame_ctrl #(
+    .BANKS (BANKS)
+  ) u_frame (
     .clk                  (clk),
     .rst_n                (rst_n),
     .test_mode            (test_mode),
@@ -321,7 +338,9 @@ module sd_regfile (
   logic        event_lost;
   logic [15:0] count_high [5];
 
-  sd_event_counters u_counters (
+  sd_event_counters #(
+    .BANKS (BANKS)
+  ) u_counters (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
@@ -351,16 +370,19 @@ module sd_regfile (
 
   // ready
   logic clear_finished;
+  logic bist_done;
+
+  assign bist_done = bist_result[BIST_RESULT_WIDTH-2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_finished <= 1'b0;
       ready <= 1'b0;
     end else begin
-      if (bank_clearing == 4'd0) begin
+      if (bank_clearing == '0) begin
         clear_finished <= 1'b1;
       end
-      ready <= (clear_finished || bank_clearing == 4'd0) && !bist_busy && !bist_result[14];
+      ready <= (clear_finished || bank_clearing == '0) && !bist_busy && !bist_done;
     end
   end
 
@@ -422,13 +444,13 @@ module sd_regfile (
     if (!rst_n) begin
       table_request <= 2'b00;
       table_write <= 1'b0;
-      table_address <= 8'd0;
+      table_address <= '0;
       table_write_data <= 16'd0;
     end else begin
       table_request <= {table_start && table_lane, table_start && !table_lane};
       if (table_start) begin
         table_write <= host_write;
-        table_address <= address[7:0];
+        table_address <= address[COLUMN_BITS-1:0];
         table_write_data <= host_data;
       end
     end
@@ -454,12 +476,12 @@ module sd_regfile (
   always_ff @(posedge clk_command or negedge rst_n) begin
     if (!rst_n) begin
       spectrum_read <= 1'b0;
-      spectrum_read_address <= 8'd0;
+      spectrum_read_address <= '0;
       spectrum_read_pending <= 1'b0;
     end else begin
       spectrum_read <= spectrum_start;
       if (spectrum_start) begin
-        spectrum_read_address <= address[9:2];
+        spectrum_read_address <= address[COLUMN_BITS+1:2];
         spectrum_read_pending <= 1'b1;
       end else if (spectrum_read_done) begin
         spectrum_read_pending <= 1'b0;
@@ -500,6 +522,16 @@ module sd_regfile (
 
   assign weight_value = weight_shadow[setting_index[4:0]];
 
+  // BIST_RESULT keeps BUSY, DONE, PASS and REFUSED at 15:12 above fail bits
+  // 11:0, and BIST_RESULT_HI takes fail bits 19:12.
+  logic [23:0] bist_result_wide;
+  logic [15:0] bist_result_low;
+  logic [15:0] bist_result_high;
+
+  assign bist_result_wide = 24'(bist_result);
+  assign bist_result_low = {bist_result[BIST_RESULT_WIDTH-1 -: 4], bist_result_wide[11:0]};
+  assign bist_result_high = RESULT_HIGH ? {8'd0, bist_result_wide[19:12]} : 16'd0;
+
   logic [15:0] read_value;
 
   always_comb begin
@@ -526,13 +558,14 @@ module sd_regfile (
         ADDRESS_FRAME_LEN_HI:   read_value = frame_len[31:16];
         ADDRESS_FRAME_COUNT:    read_value = frame_count;
         ADDRESS_SPECTRUM_FRAME: read_value = spectrum_frame;
-        ADDRESS_BANK_MASK:      read_value = {12'd0, bank_mask};
-        ADDRESS_BANK_MASK_NOW:  read_value = {12'd0, frame_mask[collect_buffer]};
+        ADDRESS_BANK_MASK:      read_value = 16'(bank_mask);
+        ADDRESS_BANK_MASK_NOW:  read_value = 16'(frame_mask[collect_buffer]);
         ADDRESS_GATE_WINDOW:    read_value = {3'd0, gate_last, 3'd0, gate_first};
         ADDRESS_TRK_CTRL:       read_value = {5'd0, filter_shift, epoch_log2, 3'd0, track_enable};
         ADDRESS_CENTROID_INIT:  read_value = {6'd0, centroid_init};
         ADDRESS_CENTROID:       read_value = {6'd0, centroid};
-        ADDRESS_BIST_RESULT:    read_value = bist_result;
+        ADDRESS_BIST_RESULT:    read_value = bist_result_low;
+        ADDRESS_BIST_RESULT_HI: read_value = bist_result_high;
         default:                read_value = 16'd0;
       endcase
     end

@@ -1,25 +1,29 @@
 // Spectrum store: one 48-bit word per column, written by the fitter and read by the host
 //
-// The macro is driven straight from the requests, so a write is in the macro at
-// the edge that accepts it. A read takes the macro first and the fitter's write
-// waits. Read data is registered a cycle after the read. While the BIST runs the
+// Each 256 columns have their own macro, selected by column bit 8. The macros
+// are driven straight from the requests, so a write is in its macro at the edge
+// that accepts it. A read takes the port first and the fitter's write waits.
+// Read data is registered a cycle after the read. While the BIST runs the
 // functional port is shut, but a read still gets its read_done so that the
-// register file never hangs on it.
-module sd_spectrum_store (
+// register file never hangs on it. One engine tests every macro in parallel.
+module sd_spectrum_store #(
+  parameter int COLUMN_BITS = 8,
+  localparam int MACROS = 2 ** (COLUMN_BITS - 8)
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        write,
-  input  logic [7:0]  write_address,
+  input  logic [COLUMN_BITS-1:0] write_address,
   input  logic [47:0] write_data,
   output logic        write_ready,
   input  logic        read,
-  input  logic [7:0]  read_address,
+  input  logic [COLUMN_BITS-1:0] read_address,
   output logic [47:0] read_data,
   output logic        read_done,
   input  logic        bist_run,
-  output logic        bist_fail,
-  output logic        bist_done
+  output logic [MACROS-1:0] bist_fail,
+  output logic [MACROS-1:0] bist_done
 );
 
   // functional port
@@ -27,7 +31,7 @@ module sd_spectrum_store (
   logic        shut;
   logic        take_read;
   logic        take_write;
-  logic [47:0] macro_read_data;
+  logic [MACROS-1:0][47:0] macro_read_data;
 
   assign shut = bist_run | bist_busy;
   // Revision 3: a read waits only for the run, as a skew table access does,
@@ -38,6 +42,7 @@ module sd_spectrum_store (
   assign take_write = write & write_ready;
 
   // BIST engine
+  logic        bist_finished;
   logic        bist_enable;
   logic        bist_memory_enable;
   logic        bist_write_enable;
@@ -48,7 +53,8 @@ module sd_spectrum_store (
   sd_mbist_engine #(
     .ADDRESS_WIDTH (8),
     .DATA_WIDTH    (48),
-    .PORTS         (1)
+    .PORTS         (1),
+    .MACROS        (MACROS)
   ) u_bist (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -65,28 +71,45 @@ module sd_spectrum_store (
     .port_b_read    (),
     .port_b_address (),
     .read_data      (macro_read_data),
-    .done           (bist_done),
+    .done           (bist_finished),
     .fail           (bist_fail)
   );
 
-  sd_sram_1p256x48 u_ram (
-    .clk                (clk),
-    .enable             (take_read | take_write),
-    .write_enable       (take_write),
-    .read_enable        (take_read),
-    .address            (read ? read_address : write_address),
-    .write_data         (write_data),
-    .read_data          (macro_read_data),
-    .bist_enable        (bist_enable),
-    .bist_memory_enable (bist_memory_enable),
-    .bist_write_enable  (bist_write_enable),
-    .bist_read_enable   (bist_read_enable),
-    .bist_address       (bist_address),
-    .bist_write_data    (bist_write_data)
-  );
+  assign bist_done = {MACROS{bist_finished}};
+
+  logic [COLUMN_BITS-1:0] address;
+
+  assign address = read ? read_address : write_address;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    logic selected;
+
+    if (MACROS > 1) begin : g_select
+      assign selected = address[COLUMN_BITS-1:8] == (COLUMN_BITS - 8)'(m);
+    end else begin : g_single
+      assign selected = 1'b1;
+    end
+
+    sd_sram_1p256x48 u_ram (
+      .clk                (clk),
+      .enable             ((take_read | take_write) & selected),
+      .write_enable       (take_write & selected),
+      .read_enable        (take_read & selected),
+      .address            (address[7:0]),
+      .write_data         (write_data),
+      .read_data          (macro_read_data[m]),
+      .bist_enable        (bist_enable),
+      .bist_memory_enable (bist_memory_enable),
+      .bist_write_enable  (bist_write_enable),
+      .bist_read_enable   (bist_read_enable),
+      .bist_address       (bist_address),
+      .bist_write_data    (bist_write_data)
+    );
+  end
 
   // read data register
   logic read_issued;
+  logic [47:0] read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,9 +121,24 @@ module sd_spectrum_store (
     end
   end
 
+  // The macro that a read took is kept for the cycle in which its data returns.
+  if (MACROS > 1) begin : g_read_select
+    logic [COLUMN_BITS-9:0] read_macro;
+
+    always_ff @(posedge clk) begin
+      if (read) begin
+        read_macro <= read_address[COLUMN_BITS-1:8];
+      end
+    end
+
+    assign read_word = macro_read_data[read_macro];
+  end else begin : g_read_single
+    assign read_word = macro_read_data[0];
+  end
+
   always_ff @(posedge clk) begin
     if (read_issued) begin
-      read_data <= macro_read_data;
+      read_data <= read_word;
     end
   end
 

@@ -3,7 +3,10 @@
 // event receivers, and this module only sequences it. The controller moves on
 // the rising tck edge, while the current instruction, tdo and the MBIST request
 // toggle change on the falling edge, as do the boundary cells' update stages.
-module sd_tap (
+module sd_tap #(
+  parameter logic [27:0] IDCODE_PART = 28'h5D47001,
+  parameter int          MBIST_WIDTH = 16
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -17,13 +20,12 @@ module sd_tap (
   output logic        bsr_tdi,
   input  logic        bsr_tdo,
   output logic        bist_request_toggle,
-  input  logic [15:0] bist_result,
+  input  logic [MBIST_WIDTH-1:0] bist_result,
   input  logic [3:0]  idcode_version
 );
 
   // version field from the revision ties (sd_revision), the rest fixed
-  localparam logic [27:0] IDCODE_PART = 28'h5D47001;
-  localparam logic [3:0]  IR_CAPTURE = 4'b0101;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
   localparam logic [3:0] OP_EXTEST = 4'b0000;
   localparam logic [3:0] OP_IDCODE = 4'b0001;
@@ -139,7 +141,7 @@ module sd_tap (
   // bypass, IDCODE and MBIST registers
   logic        bypass_q;
   logic [31:0] idcode_q;
-  logic [15:0] mbist_q;
+  logic [MBIST_WIDTH-1:0] mbist_q;
 
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR && select_bypass) begin
@@ -163,7 +165,7 @@ module sd_tap (
     if (state == CAPTURE_DR && select_mbist) begin
       mbist_q <= bist_result;
     end else if (state == SHIFT_DR && select_mbist) begin
-      mbist_q <= {tdi, mbist_q[15:1]};
+      mbist_q <= {tdi, mbist_q[MBIST_WIDTH-1:1]};
     end
   end
 

@@ -1,13 +1,20 @@
 // Sundial-TGH chip: pad ring around the core
-module sundial_chip (
+`ifndef SUNDIAL_COLUMNS
+`define SUNDIAL_COLUMNS 256
+`endif
+
+module sundial_chip #(
+  parameter int COLUMNS = `SUNDIAL_COLUMNS,
+  localparam int COLUMN_BITS = $clog2(COLUMNS)
+) (
   input  logic       clk,
   input  logic       ev0_valid,
   input  logic       ev0_ref,
-  input  logic [7:0] ev0_col,
+  input  logic [COLUMN_BITS-1:0] ev0_col,
   input  logic [9:0] ev0_ts,
   input  logic       ev1_valid,
   input  logic       ev1_ref,
-  input  logic [7:0] ev1_col,
+  input  logic [COLUMN_BITS-1:0] ev1_col,
   input  logic [9:0] ev1_ts,
   input  logic       spi_sclk,
   input  logic       spi_cs_n,
@@ -28,11 +35,11 @@ module sundial_chip (
   logic       core_clk;
   logic       core_ev0_valid;
   logic       core_ev0_ref;
-  logic [7:0] core_ev0_col;
+  logic [COLUMN_BITS-1:0] core_ev0_col;
   logic [9:0] core_ev0_ts;
   logic       core_ev1_valid;
   logic       core_ev1_ref;
-  logic [7:0] core_ev1_col;
+  logic [COLUMN_BITS-1:0] core_ev1_col;
   logic [9:0] core_ev1_ts;
   logic       core_spi_sclk;
   logic       core_spi_cs_n;
@@ -51,7 +58,9 @@ module sundial_chip (
   logic [3:0] core_scan_in;
   logic [3:0] core_status;
 
-  sundial_core u_core (
+  sundial_core #(
+    .COLUMNS (COLUMNS)
+  ) u_core (
     .clk         (core_clk),
     .ev0_valid   (core_ev0_valid),
     .ev0_ref     (core_ev0_ref),
@@ -85,6 +94,9 @@ module sundial_chip (
   (* keep *) sg13g2_IOPadIn pad_ev0_valid (.pad(ev0_valid), .p2c(core_ev0_valid));
   (* keep *) sg13g2_IOPadIn pad_ev0_ref (.pad(ev0_ref), .p2c(core_ev0_ref));
   (* keep *) sg13g2_IOPadIn pad_ev0_col_7 (.pad(ev0_col[7]), .p2c(core_ev0_col[7]));
+  if (COLUMN_BITS > 8) begin : g_ev0_col_8
+    (* keep *) sg13g2_IOPadIn pad_ev0_col_8 (.pad(ev0_col[8]), .p2c(core_ev0_col[8]));
+  end
   (* keep *) sg13g2_IOPadIn pad_ev0_col_6 (.pad(ev0_col[6]), .p2c(core_ev0_col[6]));
   (* keep *) sg13g2_IOPadIn pad_ev0_col_5 (.pad(ev0_col[5]), .p2c(core_ev0_col[5]));
   (* keep *) sg13g2_IOPadIn pad_ev0_col_4 (.pad(ev0_col[4]), .p2c(core_ev0_col[4]));
@@ -112,6 +124,9 @@ module sundial_chip (
   (* keep *) sg13g2_IOPadIn pad_ev1_valid (.pad(ev1_valid), .p2c(core_ev1_valid));
   (* keep *) sg13g2_IOPadIn pad_ev1_ref (.pad(ev1_ref), .p2c(core_ev1_ref));
   (* keep *) sg13g2_IOPadIn pad_ev1_col_7 (.pad(ev1_col[7]), .p2c(core_ev1_col[7]));
+  if (COLUMN_BITS > 8) begin : g_ev1_col_8
+    (* keep *) sg13g2_IOPadIn pad_ev1_col_8 (.pad(ev1_col[8]), .p2c(core_ev1_col[8]));
+  end
   (* keep *) sg13g2_IOPadIn pad_ev1_col_6 (.pad(ev1_col[6]), .p2c(core_ev1_col[6]));
   (* keep *) sg13g2_IOPadIn pad_ev1_col_5 (.pad(ev1_col[5]), .p2c(core_ev1_col[5]));
   (* keep *) sg13g2_IOPadIn pad_ev1_col_4 (.pad(ev1_col[4]), .p2c(core_ev1_col[4]));

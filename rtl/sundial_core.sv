@@ -1,15 +1,17 @@
-// Sundial-TGH core: two event lanes, four histogram banks, fitter and host access
+// Sundial-TGH core: two event lanes, a histogram bank per 64 columns, fitter and host access
 module sundial_core #(
-  parameter int FITTER_LANES = 4
+  parameter int COLUMNS      = 256,
+  parameter int FITTER_LANES = 4,
+  localparam int COLUMN_BITS = $clog2(COLUMNS)
 ) (
   input  logic       clk,
   input  logic       ev0_valid,
   input  logic       ev0_ref,
-  input  logic [7:0] ev0_col,
+  input  logic [COLUMN_BITS-1:0] ev0_col,
   input  logic [9:0] ev0_ts,
   input  logic       ev1_valid,
   input  logic       ev1_ref,
-  input  logic [7:0] ev1_col,
+  input  logic [COLUMN_BITS-1:0] ev1_col,
   input  logic [9:0] ev1_ts,
   input  logic       spi_sclk,
   input  logic       spi_cs_n,
@@ -29,10 +31,33 @@ module sundial_core #(
   output logic [3:0] status
 );
 
+  // sizes that follow the column count
+  localparam int BANKS           = COLUMNS / 64;
+  localparam int SPECTRUM_MACROS = COLUMNS / 256;
+  localparam int BIST_MACROS     = 2 * BANKS + 2 + SPECTRUM_MACROS;
+  localparam int SKEW0_BIST      = 2 * BANKS;
+  localparam int SKEW1_BIST      = 2 * BANKS + 1;
+  localparam int SPECTRUM_BIST   = 2 * BANKS + 2;
+
+  // The 12 fail bits of BIST_RESULT and the 16-bit MBIST register hold the
+  // 256-column part's eleven macros. The 512-column part's twenty need the
+  // 24-bit register and BIST_RESULT_HI.
+  localparam int BIST_RESULT_WIDTH = (BIST_MACROS > 12) ? 24 : 16;
+
+  // part identity
+  localparam logic [7:0]  CHIP_ID_HIGH   = (COLUMNS == 512) ? 8'h5E : 8'h5D;
+  localparam logic [27:0] IDCODE_PART    = (COLUMNS == 512) ? 28'h5D48001 : 28'h5D47001;
+  localparam logic [3:0]  IDCODE_VERSION = (COLUMNS == 512) ? 4'h1 : 4'h3;
+  localparam logic [7:0]  ID_REVISION    = (COLUMNS == 512) ? 8'h01 : 8'h03;
+
+  if (COLUMNS != 256 && COLUMNS != 512) begin : g_columns_check
+    $error("sundial_core: COLUMNS must be 256 or 512, not %0d", COLUMNS);
+  end
+
   // clocks and resets
   logic       clk_lane0;
   logic       clk_lane1;
-  logic [3:0] clk_bank;
+  logic [BANKS-1:0] clk_bank;
   logic       clk_tracker;
   logic       clk_fitter;
   logic       clk_bist;
@@ -45,17 +70,19 @@ module sundial_core #(
 
   logic       lane0_clock_request;
   logic       lane1_clock_request;
-  logic [3:0] bank_clock_request;
+  logic [BANKS-1:0] bank_clock_request;
   logic       gate0_clock_request;
   logic       gate1_clock_request;
-  logic [3:0] bank_own_request;
-  logic [3:0] slot_request;
+  logic [BANKS-1:0] bank_own_request;
+  logic [BANKS-1:0] slot_request;
   logic       tracker_clock_request;
   logic       fitter_clock_request;
   logic       bist_clock_request;
   logic       soft_reset;
 
-  sd_clock_reset u_clkrst (
+  sd_clock_reset #(
+    .BANKS (BANKS)
+  ) u_clkrst (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .trst_n                (trst_n),
@@ -92,19 +119,25 @@ module sundial_core #(
   logic       bsr_link;
   logic       bsr_tdo;
 
-  logic        bist_request_toggle;
-  logic [15:0] bist_result;
+  logic                         bist_request_toggle;
+  logic [BIST_RESULT_WIDTH-1:0] bist_result;
 
   // revision number from tie cells that a metal change can swap
   logic [3:0] idcode_version;
   logic [7:0] id_revision;
 
-  sd_revision u_revision (
+  sd_revision #(
+    .IDCODE_VERSION (IDCODE_VERSION),
+    .ID_REVISION    (ID_REVISION)
+  ) u_revision (
     .idcode_version (idcode_version),
     .id_revision    (id_revision)
   );
 
-  sd_tap u_tap (
+  sd_tap #(
+    .IDCODE_PART  (IDCODE_PART),
+    .MBIST_WIDTH  (BIST_RESULT_WIDTH)
+  ) u_tap (
     .tck                 (tck),
     .trst_n              (trst_n),
     .tms                 (tms),
@@ -125,14 +158,17 @@ module sundial_core #(
   // event receivers; the boundary register runs tdi, lane 1, clk cell, lane 0, tdo
   logic       rx0_valid;
   logic       rx0_ref;
-  logic [7:0] rx0_col;
+  logic [COLUMN_BITS-1:0] rx0_col;
   logic [9:0] rx0_ts;
   logic       rx1_valid;
   logic       rx1_ref;
-  logic [7:0] rx1_col;
+  logic [COLUMN_BITS-1:0] rx1_col;
   logic [9:0] rx1_ts;
 
-  sd_event_rx #(.OBSERVE_CLOCK(1)) u_rx0 (
+  sd_event_rx #(
+    .COLUMN_BITS   (COLUMN_BITS),
+    .OBSERVE_CLOCK (1)
+  ) u_rx0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .pin_valid   (ev0_valid),
@@ -153,7 +189,10 @@ module sundial_core #(
     .ev_ts       (rx0_ts)
   );
 
-  sd_event_rx #(.OBSERVE_CLOCK(0)) u_rx1 (
+  sd_event_rx #(
+    .COLUMN_BITS   (COLUMN_BITS),
+    .OBSERVE_CLOCK (0)
+  ) u_rx1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .pin_valid   (ev1_valid),
@@ -180,7 +219,7 @@ module sundial_core #(
   logic        ready;
   logic [12:0] edges [33];
   logic        collect_buffer;
-  logic [3:0]  frame_mask [2];
+  logic [BANKS-1:0] frame_mask [2];
   logic        track_enable;
   logic [3:0]  epoch_log2;
   logic [2:0]  filter_shift;
@@ -210,28 +249,30 @@ module sundial_core #(
 
   // gate units with their skew tables
   logic       gate0_valid;
-  logic [7:0] gate0_col;
+  logic [COLUMN_BITS-1:0] gate0_col;
   logic [4:0] gate0_bin;
   logic       gate0_frame;
   logic       gate0_gated;
   logic       gate1_valid;
-  logic [7:0] gate1_col;
+  logic [COLUMN_BITS-1:0] gate1_col;
   logic [4:0] gate1_bin;
   logic       gate1_frame;
   logic       gate1_gated;
 
   logic [1:0]  table_request;
   logic        table_write;
-  logic [7:0]  table_address;
+  logic [COLUMN_BITS-1:0] table_address;
   logic [15:0] table_write_data;
   logic [15:0] table_read_data [2];
   logic [1:0]  table_done;
 
-  logic        bist_run;
-  logic [10:0] bist_fail;
-  logic [10:0] bist_done;
+  logic                   bist_run;
+  logic [BIST_MACROS-1:0] bist_fail;
+  logic [BIST_MACROS-1:0] bist_done;
 
-  sd_gate_unit u_gate0 (
+  sd_gate_unit #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_gate0 (
     .clk              (clk_lane0),
     .clk_free         (clk),
     .rst_n            (core_rst_n),
@@ -255,12 +296,14 @@ module sundial_core #(
     .table_read_data  (table_read_data[0]),
     .table_done       (table_done[0]),
     .bist_run         (bist_run),
-    .bist_fail        (bist_fail[8]),
-    .bist_done        (bist_done[8]),
+    .bist_fail        (bist_fail[SKEW0_BIST]),
+    .bist_done        (bist_done[SKEW0_BIST]),
     .clock_request    (gate0_clock_request)
   );
 
-  sd_gate_unit u_gate1 (
+  sd_gate_unit #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_gate1 (
     .clk              (clk_lane1),
     .clk_free         (clk),
     .rst_n            (core_rst_n),
@@ -284,20 +327,22 @@ module sundial_core #(
     .table_read_data  (table_read_data[1]),
     .table_done       (table_done[1]),
     .bist_run         (bist_run),
-    .bist_fail        (bist_fail[9]),
-    .bist_done        (bist_done[9]),
+    .bist_fail        (bist_fail[SKEW1_BIST]),
+    .bist_done        (bist_done[SKEW1_BIST]),
     .clock_request    (gate1_clock_request)
   );
 
   // broadcast to the banks
-  logic [3:0]  bank_clearing;
-  logic [1:0]  slot_valid   [4];
-  logic [9:0]  slot_address [4][2];
-  logic [1:0]  slot_half    [4];
-  logic [1:0]  slot_frame   [4];
-  logic [1:0]  lane_masked;
+  logic [BANKS-1:0] bank_clearing;
+  logic [1:0]       slot_valid   [BANKS];
+  logic [9:0]       slot_address [BANKS][2];
+  logic [1:0]       slot_half    [BANKS];
+  logic [1:0]       slot_frame   [BANKS];
+  logic [1:0]       lane_masked;
 
-  sd_hist_xbar u_xbar (
+  sd_hist_xbar #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_xbar (
     .clk_lane      ({clk_lane1, clk_lane0}),
     .clk_bank      (clk_bank),
     .rst_n         (core_rst_n),
@@ -325,16 +370,16 @@ module sundial_core #(
   assign bank_clock_request  = bank_own_request | slot_request;
 
   // histogram banks
-  logic [1:0]  bank_accepted [4];
-  logic [1:0]  bank_lost     [4];
-  logic [3:0]  bank_old_busy;
-  logic [3:0]  clear_one;
-  logic        clear_one_buffer;
-  logic [3:0]  drain_valid;
-  logic [9:0]  drain_address [4];
-  logic [3:0]  drain_buffer;
-  logic [3:0]  drain_data_valid;
-  logic [31:0] drain_data    [4];
+  logic [1:0]       bank_accepted [BANKS];
+  logic [1:0]       bank_lost     [BANKS];
+  logic [BANKS-1:0] bank_old_busy;
+  logic [BANKS-1:0] clear_one;
+  logic             clear_one_buffer;
+  logic [BANKS-1:0] drain_valid;
+  logic [9:0]       drain_address [BANKS];
+  logic [BANKS-1:0] drain_buffer;
+  logic [BANKS-1:0] drain_data_valid;
+  logic [31:0]      drain_data    [BANKS];
 
   sd_hist_bank u_bank0 (
     .clk               (clk_bank[0]),
@@ -444,25 +489,142 @@ module sundial_core #(
     .clock_request     (bank_own_request[3])
   );
 
+  // Banks 4 to 7 of the 512-column part. Banks 0 to 3 keep their released
+  // names, since the equivalence with the released RTL pairs their
+  // registers by name.
+  if (BANKS == 8) begin : g_upper
+    sd_hist_bank u_bank4 (
+      .clk               (clk_bank[4]),
+      .clk_free          (clk),
+      .rst_n             (core_rst_n),
+      .test_mode         (test_mode),
+      .slot_valid        (slot_valid[4]),
+      .slot_address      (slot_address[4]),
+      .slot_half         (slot_half[4]),
+      .slot_frame        (slot_frame[4]),
+      .accepted          (bank_accepted[4]),
+      .lost              (bank_lost[4]),
+      .collect_buffer    (collect_buffer),
+      .old_busy          (bank_old_busy[4]),
+      .clear_one         (clear_one[4]),
+      .clear_one_buffer  (clear_one_buffer),
+      .clearing          (bank_clearing[4]),
+      .drain_valid       (drain_valid[4]),
+      .drain_address     (drain_address[4]),
+      .drain_buffer      (drain_buffer[4]),
+      .drain_data_valid  (drain_data_valid[4]),
+      .drain_data        (drain_data[4]),
+      .bist_run          (bist_run),
+      .bist_fail         (bist_fail[9:8]),
+      .bist_done         (bist_done[9:8]),
+      .clock_request     (bank_own_request[4])
+    );
+
+    sd_hist_bank u_bank5 (
+      .clk               (clk_bank[5]),
+      .clk_free          (clk),
+      .rst_n             (core_rst_n),
+      .test_mode         (test_mode),
+      .slot_valid        (slot_valid[5]),
+      .slot_address      (slot_address[5]),
+      .slot_half         (slot_half[5]),
+      .slot_frame        (slot_frame[5]),
+      .accepted          (bank_accepted[5]),
+      .lost              (bank_lost[5]),
+      .collect_buffer    (collect_buffer),
+      .old_busy          (bank_old_busy[5]),
+      .clear_one         (clear_one[5]),
+      .clear_one_buffer  (clear_one_buffer),
+      .clearing          (bank_clearing[5]),
+      .drain_valid       (drain_valid[5]),
+      .drain_address     (drain_address[5]),
+      .drain_buffer      (drain_buffer[5]),
+      .drain_data_valid  (drain_data_valid[5]),
+      .drain_data        (drain_data[5]),
+      .bist_run          (bist_run),
+      .bist_fail         (bist_fail[11:10]),
+      .bist_done         (bist_done[11:10]),
+      .clock_request     (bank_own_request[5])
+    );
+
+    sd_hist_bank u_bank6 (
+      .clk               (clk_bank[6]),
+      .clk_free          (clk),
+      .rst_n             (core_rst_n),
+      .test_mode         (test_mode),
+      .slot_valid        (slot_valid[6]),
+      .slot_address      (slot_address[6]),
+      .slot_half         (slot_half[6]),
+      .slot_frame        (slot_frame[6]),
+      .accepted          (bank_accepted[6]),
+      .lost              (bank_lost[6]),
+      .collect_buffer    (collect_buffer),
+      .old_busy          (bank_old_busy[6]),
+      .clear_one         (clear_one[6]),
+      .clear_one_buffer  (clear_one_buffer),
+      .clearing          (bank_clearing[6]),
+      .drain_valid       (drain_valid[6]),
+      .drain_address     (drain_address[6]),
+      .drain_buffer      (drain_buffer[6]),
+      .drain_data_valid  (drain_data_valid[6]),
+      .drain_data        (drain_data[6]),
+      .bist_run          (bist_run),
+      .bist_fail         (bist_fail[13:12]),
+      .bist_done         (bist_done[13:12]),
+      .clock_request     (bank_own_request[6])
+    );
+
+    sd_hist_bank u_bank7 (
+      .clk               (clk_bank[7]),
+      .clk_free          (clk),
+      .rst_n             (core_rst_n),
+      .test_mode         (test_mode),
+      .slot_valid        (slot_valid[7]),
+      .slot_address      (slot_address[7]),
+      .slot_half         (slot_half[7]),
+      .slot_frame        (slot_frame[7]),
+      .accepted          (bank_accepted[7]),
+      .lost              (bank_lost[7]),
+      .collect_buffer    (collect_buffer),
+      .old_busy          (bank_old_busy[7]),
+      .clear_one         (clear_one[7]),
+      .clear_one_buffer  (clear_one_buffer),
+      .clearing          (bank_clearing[7]),
+      .drain_valid       (drain_valid[7]),
+      .drain_address     (drain_address[7]),
+      .drain_buffer      (drain_buffer[7]),
+      .drain_data_valid  (drain_data_valid[7]),
+      .drain_data        (drain_data[7]),
+      .bist_run          (bist_run),
+      .bist_fail         (bist_fail[15:14]),
+      .bist_done         (bist_done[15:14]),
+      .clock_request     (bank_own_request[7])
+    );
+  end
+
   // fitter and spectrum store
   logic        fit_start;
   logic [7:0]  fit_weight [32];
   logic [4:0]  fit_gate_first;
   logic [4:0]  fit_gate_last;
-  logic [3:0]  fit_mask;
+  logic [BANKS-1:0] fit_mask;
   logic        fit_buffer;
   logic        fit_busy;
   logic        fit_done;
   logic        spectrum_write;
-  logic [7:0]  spectrum_write_address;
+  logic [COLUMN_BITS-1:0] spectrum_write_address;
   logic [47:0] spectrum_write_data;
   logic        spectrum_write_ready;
   logic        spectrum_read;
-  logic [7:0]  spectrum_read_address;
+  logic [COLUMN_BITS-1:0] spectrum_read_address;
   logic [47:0] spectrum_read_data;
   logic        spectrum_read_done;
 
-  sd_fitter #(.LANES(FITTER_LANES)) u_fitter (
+  sd_fitter #(
+    .LANES       (FITTER_LANES),
+    .BANKS       (BANKS),
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_fitter (
     .clk              (clk_fitter),
     .clk_free         (clk),
     .rst_n            (core_rst_n),
@@ -488,7 +650,9 @@ module sundial_core #(
     .clock_request    (fitter_clock_request)
   );
 
-  sd_spectrum_store u_spectrum (
+  sd_spectrum_store #(
+    .COLUMN_BITS (COLUMN_BITS)
+  ) u_spectrum (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -501,8 +665,8 @@ module sundial_core #(
     .read_data     (spectrum_read_data),
     .read_done     (spectrum_read_done),
     .bist_run      (bist_run),
-    .bist_fail     (bist_fail[10]),
-    .bist_done     (bist_done[10])
+    .bist_fail     (bist_fail[SPECTRUM_BIST +: SPECTRUM_MACROS]),
+    .bist_done     (bist_done[SPECTRUM_BIST +: SPECTRUM_MACROS])
   );
 
   // host interface
@@ -533,7 +697,12 @@ module sundial_core #(
   logic drain_busy;
   logic swap_pending;
 
-  sd_regfile u_regs (
+  sd_regfile #(
+    .COLUMN_BITS       (COLUMN_BITS),
+    .BANKS             (BANKS),
+    .BIST_RESULT_WIDTH (BIST_RESULT_WIDTH),
+    .CHIP_ID_HIGH      (CHIP_ID_HIGH)
+  ) u_regs (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .hard_rst_n            (hard_rst_n),
@@ -594,7 +763,10 @@ module sundial_core #(
   );
 
   // memory BIST controller
-  sd_mbist_ctrl u_mbist (
+  sd_mbist_ctrl #(
+    .MACROS       (BIST_MACROS),
+    .RESULT_WIDTH (BIST_RESULT_WIDTH)
+  ) u_mbist (
     .clk                 (clk_bist),
     .clk_free            (clk),
     .rst_n               (tap_clk_rst_n),
