@@ -13,6 +13,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 # name those copies. rtl/ holds the RTL with the column count as a
 # parameter, proved equal to the kept copies at 256 columns (equiv-kept).
 RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+PARAM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_512.json"))["files"]))' 2>/dev/null)
+KEPT_RTL_FILES := $(addprefix rtl/revision3/,$(notdir $(filter-out %/sd_sram_1p512x16.sv,$(PARAM_RTL_FILES))))
 
 # Earlier revisions' RTL: rtl/revisionN holds each file that a later revision
 # changed, as it stood in revision N. A revision's file list takes each file
@@ -83,6 +85,18 @@ DOC_DIR := doc/part512
 BASE_RTL_FILES := $(RTL_FILES)
 SYNTH_DEFINES := SUNDIAL_COLUMNS=512
 EXTRA_SRAM_MASTERS := RM_IHPSG13_1P_512x16_c2_bm_bist
+# the layout steps read the 512x16 skew table's views from the environment
+export EXTRA_SRAM_MASTERS
+# pictures wide enough to show the cells of the 3,962 um die
+PICTURE_WIDTH := 1200
+export PICTURE_WIDTH
+# The part's floorplan (three columns of bank pairs and a south row of
+# tables) and its layout settings. The status registers stand beside their
+# pads from global placement on and get their clock buffer four levels above
+# their leaves, since the die is larger than the 100 MHz part's.
+FLOORPLAN_SCRIPT := flow/floorplan_512.tcl
+LAYOUT_SETTINGS := CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1
+FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
 else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
@@ -114,6 +128,7 @@ include scripts/spares.mk
 include scripts/bench_netlist.mk
 include scripts/parts.mk
 include scripts/grade_constraints.mk
+include scripts/part512_constraints.mk
 
 .DEFAULT_GOAL := place
 
@@ -124,13 +139,18 @@ $(BUILD)/synth/rtl.f: $(wildcard $(DESIGN_JSON)) FORCE
 	@printf '%s\n' $(BASE_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(BUILD)/kept/synth/rtl.f: design_512.json FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(PARAM_RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(BUILD)/rev2/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(REV2_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth equiv early signoff ci clean FORCE
+.PHONY: synth equiv early signoff ci clean equiv-kept FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -138,6 +158,9 @@ synth: $(BUILD)/synth/$(DESIGN).v
 equiv: $(BUILD)/equiv/result.txt
 
 equiv-rev2: $(BUILD)/rev2/equiv/result.txt
+
+# rtl/ at 256 columns equal to the kept revision 3 RTL
+equiv-kept: $(BUILD)/kept/equiv/result.txt
 
 # constraints and taps of the placed design in every mode and corner
 early: $(PLACED_DEF)
@@ -244,7 +267,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
 
 ci:
 	@passed=0; failed=0; \

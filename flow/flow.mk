@@ -62,11 +62,14 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pads.tcl FORCE
+# A part with a floorplan of its own names its script (FLOORPLAN_SCRIPT).
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+
+$(BUILD)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pads.tcl $(filter-out flow/floorplan.tcl,$(FLOORPLAN_SCRIPT)) FORCE
 	$(input_sums)
 
 $(BUILD)/floorplan/sundial_chip.def: $(BUILD)/floorplan/inputs.sha256
-	$(call run_layout_step,NETLIST=$(LAYOUT_NETLIST) MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,flow/floorplan.tcl)
+	$(call run_layout_step,NETLIST=$(LAYOUT_NETLIST) MODE_SDC=$(LAYOUT_SDC) OUTPUT_DEF=$@,$(FLOORPLAN_SCRIPT))
 
 $(BUILD)/scan/inputs.sha256: $(BUILD)/floorplan/sundial_chip.def $(LAYOUT_SETUP) flow/scan.tcl FORCE
 	$(input_sums)
@@ -87,6 +90,16 @@ $(BUILD)/place/sundial_chip.def: $(BUILD)/place/inputs.sha256
 	$(call run_layout_step,DESIGN_DEF=$(BUILD)/grid/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) REPORT_DIR=$(@D),flow/place.tcl)
 
 $(BUILD)/place/sundial_chip.v: $(BUILD)/place/sundial_chip.def
+
+# Setup of the placement in each mode at the slow corner, clocks ideal, and
+# the worst path of each class of the histogram data flow
+PLACE_REPORT_MODES := func shift bist
+
+$(BUILD)/place/modes/%.txt: $(BUILD)/place/sundial_chip.def $(SDC_DIR)/%.sdc $(SDC_DIR)/func.sdc flow/place_report.tcl $(LAYOUT_SETUP)
+	mkdir -p $(@D)
+	$(LAYOUT_SETTINGS) DESIGN_DEF=$< MODE_SDC=$(SDC_DIR)/$*.sdc REPORT_MODE=$* REPORT_DIR=$(@D) FLOW_THREADS=$(LAYOUT_THREADS) \
+	  PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/place_report.tcl > $(@D)/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@D)/$*.log; exit 1; }
 
 # spare cells and the revision ties side by side, on free sites of the placement
 $(BUILD)/spares/inputs.sha256: $(BUILD)/place/sundial_chip.def $(LAYOUT_SETUP) flow/spares.tcl FORCE
@@ -294,12 +307,13 @@ $(DOC_DIR)/layout.png: $(RELEASE_DIR)/sundial_chip.def flow/picture.tcl flow/vie
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > $(RELEASE_DIR)/picture.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place spares cts route eco gds views clock-report route-clock-report check-floorplan
+.PHONY: floorplan scan grid place place-report spares cts route eco gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture congestion-picture channel-report
 floorplan: $(BUILD)/floorplan/sundial_chip.def
 scan: $(BUILD)/scan/sundial_chip.def
 grid: $(BUILD)/grid/sundial_chip.def
 place: $(BUILD)/place/sundial_chip.def
+place-report: $(foreach mode,$(PLACE_REPORT_MODES),$(BUILD)/place/modes/$(mode).txt)
 spares: $(BUILD)/spares/sundial_chip.def
 cts: $(BUILD)/cts/sundial_chip.def
 route: $(BUILD)/route/sundial_chip.def

@@ -27,7 +27,11 @@ add_pdn_stripe -grid bank_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 110.
 add_pdn_connect -grid bank_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid bank_grid -layers {Metal5 TopMetal1}
 
-define_pdn_grid -name table_grid -macro -cells {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} -halo 10.0
+# A part's own tables (EXTRA_SRAM_MASTERS) share these straps. Over the
+# 512x16 macro, 191 um tall, they fall at 10, 90 and 170 um, so one crosses
+# the short supply pins whichever edge they are on.
+set table_masters [concat RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist [flow_env EXTRA_SRAM_MASTERS ""]]
+define_pdn_grid -name table_grid -macro -cells $table_masters -halo 10.0
 add_pdn_stripe -grid table_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 80.0 -offset 10.0 -starts_with POWER
 add_pdn_connect -grid table_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid table_grid -layers {Metal5 TopMetal1}

@@ -23,6 +23,25 @@ set east_pads [pad_names [concat \
   spi_sclk spi_cs_n spi_mosi spi_miso tck tms tdi tdo trst_n vdd_e0 iovdd_e0]]
 set north_pads [pad_names {vss_n0 vdd_n0 vss_n1 vdd_n1}]
 
+# The 512-column part's pads of the ninth column bit come out of synthesis
+# named after their generate blocks (g_ev0_col_8.pad_ev0_col_8). They take
+# their plain names here, so that the bond pads, the ring's checks and the
+# pad list find them as they find the others.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^g_\w+[./](pad_ev[01]_col_8)$} [string map {\\ {}} [$inst getName]] -> plain_name]} {
+    $inst rename $plain_name
+  }
+}
+
+# Bit 8 follows bit 7 in its lane's bond order. The west list runs against
+# the bond order, so there it goes ahead of bit 7.
+if {[[ord::get_db_block] findInst pad_ev0_col_8] ne "NULL"} {
+  set west_pads [linsert $west_pads [lsearch -exact $west_pads pad_ev0_col_7] pad_ev0_col_8]
+}
+if {[[ord::get_db_block] findInst pad_ev1_col_8] ne "NULL"} {
+  set south_pads [linsert $south_pads [expr {[lsearch -exact $south_pads pad_ev1_col_7] + 1}] pad_ev1_col_8]
+}
+
 # the ring's supplies join along it by abutment
 connect_supplies
 

@@ -16,6 +16,38 @@ keep_scan_tail
 keep_revision_ties
 note_area place_start
 
+# Each status register just inside the core, level with its pad
+proc place_status_at_pads {block} {
+  set core [$block getCoreArea]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {u_status[./]status_q\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+      continue
+    }
+    set pad [$block findInst pad_status_$bit]
+    set pad_box [$pad getBBox]
+    set x [expr {[$core xMax] - [dbu 30.0]}]
+    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    $inst setLocation $x $y
+    puts [format "PLACE %s at %.1f %.1f um, beside pad_status_%s" [$inst getName] [microns $x] [microns $y] $bit]
+    lappend placed $inst
+  }
+  return $placed
+}
+
+# PLACE_STATUS_BEFORE_GLOBAL puts the status registers beside their pads
+# before global placement and holds them there through it, so that the
+# placer draws their output muxes to the pads as well. Moved after
+# placement, each register left its mux where it had stood, and on the
+# 512-column part the status path lost 1.2 ns in the two long wires.
+set status_held {}
+if {[flow_env PLACE_STATUS_BEFORE_GLOBAL 0]} {
+  set status_held [place_status_at_pads $block]
+  foreach inst $status_held {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Routing capacity as the router will see it, so that the placer spreads
 # where the estimate is crowded. Metal2 carries most pin access.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -99,18 +131,10 @@ note_area place_setup
 # port path, so PLACE_STATUS_AT_PADS puts each register just inside the core
 # level with its pad.
 if {[flow_env PLACE_STATUS_AT_PADS 0]} {
-  set core [$block getCoreArea]
-  foreach inst [$block getInsts] {
-    if {![regexp {u_status[./]status_q\[([0-3])\]} [string map {\\ {}} [$inst getName]] -> bit]} {
-      continue
-    }
-    set pad [$block findInst pad_status_$bit]
-    set pad_box [$pad getBBox]
-    set x [expr {[$core xMax] - [dbu 30.0]}]
-    set y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-    $inst setLocation $x $y
-    puts [format "PLACE %s at %.1f %.1f um, beside pad_status_%s" [$inst getName] [microns $x] [microns $y] $bit]
-  }
+  place_status_at_pads $block
+}
+foreach inst $status_held {
+  $inst setPlacementStatus PLACED
 }
 connect_supplies
 detailed_placement

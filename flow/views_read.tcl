@@ -8,6 +8,11 @@ set sram_masters {
   RM_IHPSG13_1P_256x48_c2_bm_bist
 }
 
+# memories that only some parts hold, such as the 512-column part's skew tables
+if {[info exists ::env(EXTRA_SRAM_MASTERS)]} {
+  lappend sram_masters {*}$::env(EXTRA_SRAM_MASTERS)
+}
+
 proc read_physical_views {} {
   read_lef $::platform_dir/lef/sg13g2_tech.lef
   read_lef $::platform_dir/lef/sg13g2_stdcell.lef

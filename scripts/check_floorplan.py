@@ -43,7 +43,8 @@ def lef_files():
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     files = [os.path.join(platform, name) for name in ("sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
     files += [os.path.join(sram, name + ".lef") for name in (
-        "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")]
+        "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist",
+        "RM_IHPSG13_1P_256x48_c2_bm_bist")]
     return files
 
 
@@ -253,39 +254,48 @@ def check_pads(report, layout, masters, rtl_path, keepout, east_reach):
     report.check("north pads west of the keep-out", not north, f"{len(north)} north pads reach past it {north[:3]}")
 
 
-def check_macros(report, layout, masters, core):
+def check_macros(report, layout, masters, core, bank_count, columns):
     macros = {name: component for name, component in layout["components"].items() if masters[component["master"]][2] == "BLOCK"}
     turned = [f"{name} {ORIENTATION_NAME.get(c['orientation'], c['orientation'])}" for name, c in macros.items() if c["orientation"] in ROTATED]
     report.check("macro rotation", not turned, f"{len(macros)} macros, {len(turned)} turned by 90 degrees {turned[:2]}")
     fixed = [name for name, c in macros.items() if c["status"] not in ("FIXED", "FIRM", "COVER")]
     report.check("macros fixed", not fixed, f"{len(fixed)} macros not fixed {fixed[:2]}")
 
+    # Bank k is in pair column k % columns and pair row k // columns, counted
+    # from the southwest. Generated names carry the unit's number in brackets.
     banks = {}
     for name, component in macros.items():
-        match = re.search(r"u_bank([0-3])[./]u_buf([01])[./]u_macro$", name)
-        if match:
-            banks[(int(match.group(1)), int(match.group(2)))] = box_of(component, masters) + (component["orientation"],)
-    if len(banks) != 8:
-        report.check("bank pairs", False, f"{len(banks)} bank macros found, 8 expected")
+        match = re.search(r"bank\[?([0-9]+)\]?[./](.*[./])?u_buf([01])[./]u_macro$", name)
+        if match and int(match.group(1)) < bank_count:
+            banks[(int(match.group(1)), int(match.group(3)))] = box_of(component, masters) + (component["orientation"],)
+    if len(banks) != 2 * bank_count:
+        report.check("bank pairs", False, f"{len(banks)} bank macros found, {2 * bank_count} expected")
         return
-    for bank in range(4):
+    for bank in range(bank_count):
         upper, lower = banks[(bank, 0)], banks[(bank, 1)]
         channel = upper[1] - lower[3]
         good = upper[4] == "N" and lower[4] == "FS" and abs(upper[0] - lower[0]) < 1e-3 and CHANNEL_RANGE[0] <= channel <= CHANNEL_RANGE[1]
         report.check(f"bank {bank} pair", good,
                      f"buffer 0 {ORIENTATION_NAME[upper[4]]} over buffer 1 {ORIENTATION_NAME[lower[4]]}, channel {channel:.1f} um")
-    for column in (0, 1):
-        back = banks[(column + 2, 1)][1] - banks[(column, 0)][3]
-        report.check(f"pair rows back to back, column {column}", 0.0 <= back <= 10.0, f"{back:.2f} um between the pair rows")
-    spine = banks[(1, 0)][0] - banks[(0, 0)][2]
-    report.check("spine", SPINE_RANGE[0] <= spine <= SPINE_RANGE[1], f"{spine:.1f} um between the pair columns")
+    for bank in range(bank_count - columns):
+        back = banks[(bank + columns, 1)][1] - banks[(bank, 0)][3]
+        above = f" above bank {bank}" if bank >= columns else ""
+        report.check(f"pair rows back to back, column {bank % columns}{above}", 0.0 <= back <= 10.0,
+                     f"{back:.2f} um between the pair rows")
+    for column in range(columns - 1):
+        spine = banks[(column + 1, 0)][0] - banks[(column, 0)][2]
+        report.check("spine" if columns == 2 else f"spine {column}", SPINE_RANGE[0] <= spine <= SPINE_RANGE[1],
+                     f"{spine:.1f} um between the pair columns")
 
+    array_south = min(box[1] for box in banks.values())
+    spectrum = sorted(name for name in macros if re.search(r"u_spectrum[./](.*[./])?u_macro$", name))
     for name, component in macros.items():
         box = box_of(component, masters)
-        if re.search(r"u_spectrum[./]u_ram[./]u_macro$", name):
-            report.check("spectrum store", component["orientation"] == "FS" and box[3] <= banks[(0, 1)][1],
+        if name in spectrum:
+            label = "spectrum store" if len(spectrum) == 1 else f"spectrum store {spectrum.index(name)}"
+            report.check(label, component["orientation"] == "FS" and box[3] <= array_south,
                          f"{ORIENTATION_NAME[component['orientation']]} (pins up) south of the bank array")
-        lane = re.search(r"u_gate([01])[./]u_skew[./]u_macro$", name)
+        lane = re.search(r"gate\[?([01])\]?[./](.*[./])?u_macro$", name) if re.match(r"RM_IHPSG13_1P_\d+x16_", component["master"]) else None
         if lane:
             edge = abs(box[0] - core[0]) < 1e-3 if lane.group(1) == "0" else abs(box[1] - core[1]) < 1e-3
             report.check(f"skew table {lane.group(1)}", edge, "on the west edge" if lane.group(1) == "0" else "on the south edge")
@@ -402,6 +412,8 @@ def main():
                         help="starting utilization of the part's floorplan, in percent")
     parser.add_argument("--east-pad-reach", type=float, default=0.0,
                         help="how far, in um, east signal pads may reach past the keep-out's south edge")
+    parser.add_argument("--banks", type=int, default=4, help="histogram banks, each a pair of macros")
+    parser.add_argument("--bank-columns", type=int, default=2, help="columns of bank pairs in the array")
     args = parser.parse_args()
 
     masters = read_masters(lef_files())
@@ -423,7 +435,7 @@ def main():
     check_utilization(report, start, layout, masters, core, args.target_utilization)
     check_keepout(report, layout, masters, keepout)
     check_pads(report, layout, masters, args.rtl, keepout, args.east_pad_reach)
-    check_macros(report, layout, masters, core)
+    check_macros(report, layout, masters, core, args.banks, args.bank_columns)
     check_layers(report, layout, args.flow)
     check_chains(report, layout, masters)
 
