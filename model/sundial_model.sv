@@ -6,9 +6,19 @@
 // predicted: the testbench reports each one with the window of capture edges
 // in which its split edge must lie, and the model keeps every start edge that
 // is still consistent with the spectrum words read so far.
+`ifndef SUNDIAL_COLUMNS
+`define SUNDIAL_COLUMNS 256
+`endif
+
 package sundial_model;
 
-  localparam int COLUMNS = 256;
+  // column count of the part, and what it sizes
+  localparam int COLUMNS = `SUNDIAL_COLUMNS;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
+  localparam int BANKS = COLUMNS / 64;
+  localparam int ALL_BANKS = (1 << BANKS) - 1;
+  localparam int MACROS = 2 * BANKS + 2 + COLUMNS / 256;
+  localparam bit WIDE_PART = COLUMNS > 256;
   localparam int BINS = 32;
   localparam int BIN_MAX = 65535;
   localparam int CLEAR_CYCLES = 1024;
@@ -45,16 +55,29 @@ package sundial_model;
   localparam int ADDR_CENTROID = 'h000E;
   localparam int ADDR_BIST_RESULT = 'h000F;
   localparam int ADDR_COUNTERS = 'h0010;
+  localparam int ADDR_BIST_RESULT_HI = 'h001A;
   localparam int ADDR_EDGE = 'h0020;
   localparam int ADDR_WEIGHT = 'h0060;
   localparam int ADDR_SKEW0 = 'h1000;
-  localparam int ADDR_SKEW1 = 'h1100;
+  localparam int ADDR_SKEW1 = 'h1000 + COLUMNS;
   localparam int ADDR_SPECTRUM = 'h2000;
 
-  // revision 3: the low byte of ID and the IDCODE version field
-  localparam int REVISION = 3;
-  localparam int CHIP_ID = 'h5D00 | REVISION;
-  localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), 16'h5D47, 11'h000, 1'b1};
+  // The low byte of ID and the IDCODE version field give the revision:
+  // revision 3 of the 256-column parts, version 1 of the 512-column part.
+  localparam int REVISION = WIDE_PART ? 1 : 3;
+  localparam int CHIP_ID = (WIDE_PART ? 'h5E00 : 'h5D00) | REVISION;
+  localparam logic [15:0] PART_NUMBER = WIDE_PART ? 16'h5D48 : 16'h5D47;
+  localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), PART_NUMBER, 11'h000, 1'b1};
+
+  // MBIST data register: fail bits, then REFUSED, PASS, DONE and BUSY
+  localparam int MBIST_WIDTH = WIDE_PART ? 24 : 16;
+  localparam int MBIST_REFUSED = MBIST_WIDTH - 4;
+  localparam int MBIST_DONE = MBIST_WIDTH - 2;
+  localparam int MBIST_BUSY = MBIST_WIDTH - 1;
+
+  // boundary register: both lanes' data cells and the clk cell between them
+  localparam int LANE_CELLS = 2 + COLUMN_BITS + 10;
+  localparam int BOUNDARY_CELLS = 2 * LANE_CELLS + 1;
 
   // COMMAND bits
   localparam int CMD_SWAP = 0;
@@ -140,6 +163,7 @@ package sundial_model;
     int      frame_count;
     int      spectrum_frame;
     int      bist_result;
+    int      bist_result_high;
     bit      bist_busy;
     bit      bist_unsure;
     bit      ready;
@@ -229,6 +253,7 @@ package sundial_model;
       frame_count = 0;
       spectrum_frame = 0;
       bist_result = 0;
+      bist_result_high = 0;
       bist_busy = 0;
       bist_unsure = 0;
       ready = 0;
@@ -777,7 +802,7 @@ package sundial_model;
         address == ADDR_FRAME_LEN_LO: frame_len = (frame_len & 'hFFFF0000) | data;
         address == ADDR_FRAME_LEN_HI: frame_len = (frame_len & 'hFFFF) | (data << 16);
         address == ADDR_BANK_MASK: begin
-          bank_mask = data & 'hF;
+          bank_mask = data & ALL_BANKS;
           last_shadow_write = cycle;
         end
         address == ADDR_GATE_WINDOW: begin
@@ -811,7 +836,7 @@ package sundial_model;
         end
         address >= ADDR_SKEW0 && address < ADDR_SKEW1 + COLUMNS: begin
           int lane = (address >= ADDR_SKEW1);
-          int column = address & 'hFF;
+          int column = address - (lane ? ADDR_SKEW1 : ADDR_SKEW0);
           case (table_outcome(lane))
             TABLE_REFUSED: flags |= 1 << FLAG_TABLE_REFUSED;
             TABLE_EITHER: begin
@@ -886,6 +911,7 @@ package sundial_model;
       end
       bist_started();
       bist_result = 'h8000;
+      bist_result_high = 0;
       return 1;
     endfunction
 
@@ -900,6 +926,18 @@ package sundial_model;
         skew_known[1][c] = 1;
       end
       bist_result = 'h6000;
+      bist_result_high = 0;
+    endfunction
+
+    // The MBIST register's capture value from BIST_RESULT and, on the
+    // 512-column part, BIST_RESULT_HI.
+    static function logic [23:0] mbist_value(int result, int result_high);
+      if (!WIDE_PART) return 24'(result & 'hFFFF);
+      return {4'(result >> 12), 8'(result_high), 12'(result)};
+    endfunction
+
+    function logic [23:0] mbist_word();
+      return mbist_value(bist_result, bist_result_high);
     endfunction
 
     // A write whose last bit came before rst_n fell, taken `lead` edges
@@ -918,6 +956,7 @@ package sundial_model;
 
     static function bit mapped(int address);
       if (address <= 'h0019) return 1;
+      if (WIDE_PART && address == ADDR_BIST_RESULT_HI) return 1;
       if (address >= ADDR_EDGE && address <= ADDR_EDGE + 32) return 1;
       if (address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 32) return 1;
       if (address >= ADDR_SKEW0 && address < ADDR_SKEW1 + COLUMNS) return 1;
@@ -958,6 +997,7 @@ package sundial_model;
         address == ADDR_CENTROID_INIT: value = centroid_init;
         address == ADDR_CENTROID: value = published;
         address == ADDR_BIST_RESULT: value = bist_result;
+        WIDE_PART && address == ADDR_BIST_RESULT_HI: value = bist_result_high;
         address >= ADDR_COUNTERS && address < ADDR_COUNTERS + 10: care = 0;
         address >= ADDR_EDGE && address <= ADDR_EDGE + 32: begin
           value = sign13(edges[address - ADDR_EDGE]) & 'hFFFF;
@@ -965,7 +1005,7 @@ package sundial_model;
         address >= ADDR_WEIGHT && address < ADDR_WEIGHT + 32: value = weight[address - ADDR_WEIGHT];
         address >= ADDR_SKEW0 && address < ADDR_SKEW1 + COLUMNS: begin
           int lane = (address >= ADDR_SKEW1);
-          int column = address & 'hFF;
+          int column = address - (lane ? ADDR_SKEW1 : ADDR_SKEW0);
           case (table_outcome(lane))
             TABLE_REFUSED: begin
               flags |= 1 << FLAG_TABLE_REFUSED;

@@ -1,10 +1,30 @@
 `timescale 1ns/1ps
 // Latency of one lane into one bank, from the capture edge to the macro's port A write
+
+// The released parts' RTL has no column parameter, so the units get one only
+// when the build names the column count.
+`ifdef SUNDIAL_COLUMNS
+`define COLUMN_PARAMETER #(.COLUMN_BITS($clog2(`SUNDIAL_COLUMNS)))
+`define RECEIVER_PARAMETERS #(.COLUMN_BITS($clog2(`SUNDIAL_COLUMNS)), .OBSERVE_CLOCK(0))
+`else
+`define SUNDIAL_COLUMNS 256
+`define COLUMN_PARAMETER
+`define RECEIVER_PARAMETERS #(.OBSERVE_CLOCK(0))
+`endif
+
 module latency_tb;
 
   localparam real PERIOD_NS = 10.0;
   localparam int EVENTS = 200;
   localparam int LATENCY_GOAL = 9;
+
+  // Bank 0 on the 256-column parts, as released. On the 512-column part the
+  // last bank, whose channel is the farthest route from the broadcast root.
+  localparam int COLUMNS = `SUNDIAL_COLUMNS;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
+  localparam int BANKS = COLUMNS / 64;
+  localparam int BANK = (COLUMNS > 256) ? BANKS - 1 : 0;
+  localparam int FIRST_COLUMN = 64 * BANK;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -12,16 +32,16 @@ module latency_tb;
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // pins of lane 0
-  logic       pin_valid = 1'b0;
-  logic [7:0] pin_col = '0;
-  logic [9:0] pin_ts = '0;
+  logic                   pin_valid = 1'b0;
+  logic [COLUMN_BITS-1:0] pin_col = '0;
+  logic [9:0]             pin_ts = '0;
 
   // root clock gates as in the core
   logic lane_clock_request;
   logic bank_clock_request;
   logic gate_clock_request;
   logic bank_own_request;
-  logic [3:0] slot_request;
+  logic [BANKS-1:0] slot_request;
   logic clk_lane;
   logic clk_bank;
 
@@ -40,13 +60,13 @@ module latency_tb;
   );
 
   // receiver
-  logic       rx_valid;
-  logic       rx_ref;
-  logic [7:0] rx_col;
-  logic [9:0] rx_ts;
-  logic       bsr_out;
+  logic                   rx_valid;
+  logic                   rx_ref;
+  logic [COLUMN_BITS-1:0] rx_col;
+  logic [9:0]             rx_ts;
+  logic                   bsr_out;
 
-  sd_event_rx #(.OBSERVE_CLOCK(0)) u_rx (
+  sd_event_rx `RECEIVER_PARAMETERS u_rx (
     .clk         (clk),
     .rst_n       (rst_n),
     .pin_valid   (pin_valid),
@@ -71,13 +91,13 @@ module latency_tb;
   logic [12:0] edges [33];
   logic        centroid_load = 1'b0;
   logic        gate_valid;
-  logic [7:0]  gate_col;
+  logic [COLUMN_BITS-1:0] gate_col;
   logic [4:0]  gate_bin;
   logic        gate_frame;
   logic        gate_gated;
   logic        table_request = 1'b0;
   logic        table_write = 1'b0;
-  logic [7:0]  table_address = '0;
+  logic [COLUMN_BITS-1:0] table_address = '0;
   logic [15:0] table_write_data = '0;
   logic [15:0] table_read_data;
   logic        table_done;
@@ -88,7 +108,7 @@ module latency_tb;
     for (int i = 0; i < 33; i++) edges[i] = 13'(16 * i);
   end
 
-  sd_gate_unit u_gate (
+  sd_gate_unit `COLUMN_PARAMETER u_gate (
     .clk              (clk_lane),
     .clk_free         (clk),
     .rst_n            (rst_n),
@@ -118,29 +138,29 @@ module latency_tb;
   );
 
   // crossbar, lane 1 idle
-  logic [3:0] frame_mask [2];
-  logic [3:0] bank_clearing;
-  logic [1:0] slot_valid   [4];
-  logic [9:0] slot_address [4][2];
-  logic [1:0] slot_half    [4];
-  logic [1:0] slot_frame   [4];
-  logic [1:0] lane_masked;
-  logic       bank0_clearing;
+  logic [BANKS-1:0] frame_mask [2];
+  logic [BANKS-1:0] bank_clearing;
+  logic [1:0]       slot_valid   [BANKS];
+  logic [9:0]       slot_address [BANKS][2];
+  logic [1:0]       slot_half    [BANKS];
+  logic [1:0]       slot_frame   [BANKS];
+  logic [1:0]       lane_masked;
+  logic             bank_busy_clearing;
 
-  assign frame_mask[0] = 4'b0000;
-  assign frame_mask[1] = 4'b0000;
-  assign bank_clearing = {3'b000, bank0_clearing};
+  assign frame_mask[0] = '0;
+  assign frame_mask[1] = '0;
+  assign bank_clearing = BANKS'(bank_busy_clearing) << BANK;
 
-  sd_hist_xbar u_xbar (
+  sd_hist_xbar `COLUMN_PARAMETER u_xbar (
     .clk_lane      ({1'b0, clk_lane}),
-    .clk_bank      ({3'b000, clk_bank}),
+    .clk_bank      (BANKS'(clk_bank) << BANK),
     .rst_n         (rst_n),
     .lane0_valid   (gate_valid),
     .lane0_col     (gate_col),
     .lane0_bin     (gate_bin),
     .lane0_frame   (gate_frame),
     .lane1_valid   (1'b0),
-    .lane1_col     (8'd0),
+    .lane1_col     ('0),
     .lane1_bin     (5'd0),
     .lane1_frame   (1'b0),
     .frame_mask    (frame_mask),
@@ -155,9 +175,9 @@ module latency_tb;
 
   // as in the core
   assign lane_clock_request = gate_clock_request | lane_masked[0];
-  assign bank_clock_request = bank_own_request | slot_request[0];
+  assign bank_clock_request = bank_own_request | slot_request[BANK];
 
-  // bank 0, with no drain and no BIST
+  // the measured bank, with no drain and no BIST
   logic [1:0]  accepted;
   logic [1:0]  lost;
   logic        old_busy;
@@ -171,17 +191,17 @@ module latency_tb;
     .clk_free         (clk),
     .rst_n            (rst_n),
     .test_mode        (1'b0),
-    .slot_valid       (slot_valid[0]),
-    .slot_address     (slot_address[0]),
-    .slot_half        (slot_half[0]),
-    .slot_frame       (slot_frame[0]),
+    .slot_valid       (slot_valid[BANK]),
+    .slot_address     (slot_address[BANK]),
+    .slot_half        (slot_half[BANK]),
+    .slot_frame       (slot_frame[BANK]),
     .accepted         (accepted),
     .lost             (lost),
     .collect_buffer   (1'b0),
     .old_busy         (old_busy),
     .clear_one        (1'b0),
     .clear_one_buffer (1'b0),
-    .clearing         (bank0_clearing),
+    .clearing         (bank_busy_clearing),
     .drain_valid      (1'b0),
     .drain_address    (10'd0),
     .drain_buffer     (1'b1),
@@ -230,7 +250,7 @@ module latency_tb;
     #2.5;
     table_request = 1'b1;
     table_write = 1'b1;
-    table_address = 8'(column);
+    table_address = COLUMN_BITS'(FIRST_COLUMN + column);
     table_write_data = 16'(value);
     @(posedge clk);
     #2.5;
@@ -266,7 +286,7 @@ module latency_tb;
       write_skew(c, skew[c]);
       for (int b = 0; b < 32; b++) counts[c][b] = 0;
     end
-    wait (!bank0_clearing);
+    wait (!bank_busy_clearing);
     repeat (20) @(posedge clk);
     watching = 1;
 
@@ -280,7 +300,7 @@ module latency_tb;
       repeat (random_range(20, 60)) @(posedge clk);
       #2.5;
       pin_valid = 1'b1;
-      pin_col = 8'(column);
+      pin_col = COLUMN_BITS'(FIRST_COLUMN + column);
       pin_ts = 10'(t + skew[column]);
       capture = edge_now() + 1;
       write_edge = -1;
@@ -291,7 +311,7 @@ module latency_tb;
       counts[column][bin]++;
       if (write_edge < 0) begin
         failures++;
-        $display("BENCH FAIL latency: event %0d (column %0d, bin %0d) was never written", n, column, bin);
+        $display("BENCH FAIL latency: event %0d (column %0d, bin %0d) was never written", n, FIRST_COLUMN + column, bin);
         continue;
       end
       latency = int'(write_edge - capture) + 1;
@@ -302,11 +322,12 @@ module latency_tb;
                  {column[5:0], bin[4:1]});
       end else if (write_data[16 * bin[0] +: 16] != 16'(counts[column][bin])) begin
         failures++;
-        $display("BENCH FAIL latency: column %0d bin %0d written as %0d, expected %0d", column, bin,
+        $display("BENCH FAIL latency: column %0d bin %0d written as %0d, expected %0d", FIRST_COLUMN + column, bin,
                  write_data[16 * bin[0] +: 16], counts[column][bin]);
       end
     end
 
+    $display("latency of bank %0d, columns %0d to %0d", BANK, FIRST_COLUMN, FIRST_COLUMN + 63);
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_GOAL) begin
       failures++;

@@ -1,11 +1,16 @@
 `timescale 1ns/1ps
 // Power-up of the chip with the clock running before rst_n falls, then register reads over SPI
+`ifndef SUNDIAL_COLUMNS
+`define SUNDIAL_COLUMNS 256
+`endif
+
 module power_up_tb;
 
   localparam real PERIOD_NS = 10.0;
   localparam real SPI_PERIOD_NS = 40.1;
-  // ID of revision 3 (the interface specification, Registers)
-  localparam logic [15:0] CHIP_ID = 16'h5D03;
+  // ID of revision 3, or of the 512-column part's version 1 (the interface
+  // specification, Registers)
+  localparam logic [15:0] CHIP_ID = (`SUNDIAL_COLUMNS == 512) ? 16'h5E01 : 16'h5D03;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -27,11 +32,11 @@ module power_up_tb;
     .clk       (clk),
     .ev0_valid (1'b0),
     .ev0_ref   (1'b0),
-    .ev0_col   (8'd0),
+    .ev0_col   ('0),
     .ev0_ts    (10'd0),
     .ev1_valid (1'b0),
     .ev1_ref   (1'b0),
-    .ev1_col   (8'd0),
+    .ev1_col   ('0),
     .ev1_ts    (10'd0),
     .spi_sclk  (spi_sclk),
     .spi_cs_n  (spi_cs_n),

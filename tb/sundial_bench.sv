@@ -238,7 +238,7 @@ package sundial_bench;
     bit      pause = 0;
     bit      pins_to_model = 1;
     int      columns[$];
-    int      avoid_bank = -1;
+    int      avoid_banks = 0;
     longint  avoid_from = 0;
     longint  avoid_to = 0;
     longint  offered_cycles = 0;
@@ -293,8 +293,8 @@ package sundial_bench;
       for (int attempt = 0; attempt < 16; attempt++) begin
         if (generator == GEN_BANK) column = one_bank * 64 + 2 * random_range(0, 31) + lane;
         else if (columns.size() > 0) column = columns[random_range(0, columns.size() - 1)];
-        else column = random_range(0, 255);
-        if (avoid_bank < 0 || capture < avoid_from || capture > avoid_to || (column >> 6) != avoid_bank) begin
+        else column = random_range(0, COLUMNS - 1);
+        if (capture < avoid_from || capture > avoid_to || !avoid_banks[column >> 6]) begin
           return column;
         end
       end
@@ -338,7 +338,7 @@ package sundial_bench;
       lane_event_t e;
       e.valid = chance(60);
       e.is_ref = chance(10);
-      e.column = random_range(0, 255);
+      e.column = random_range(0, COLUMNS - 1);
       e.ts = random_range(0, 1023);
       e.may_lose = 0;
       return e;
@@ -377,11 +377,11 @@ package sundial_bench;
       pins.ev1_valid = e[1].valid;
       pins.ev1_ref = e[1].valid & e[1].is_ref;
       if (e[0].valid) begin
-        pins.ev0_col = e[0].column[7:0];
+        pins.ev0_col = e[0].column[COLUMN_BITS-1:0];
         pins.ev0_ts = e[0].ts[9:0];
       end
       if (e[1].valid) begin
-        pins.ev1_col = e[1].column[7:0];
+        pins.ev1_col = e[1].column[COLUMN_BITS-1:0];
         pins.ev1_ts = e[1].ts[9:0];
       end
 
@@ -562,7 +562,7 @@ package sundial_bench;
     endtask
 
     // spectrum words, parts 0 to 2 of each column in one burst
-    logic [47:0] spectrum_word[256];
+    logic [47:0] spectrum_word[COLUMNS];
 
     task automatic read_spectrum(input int first, input int count);
       int words[$];
@@ -721,17 +721,19 @@ package sundial_bench;
 
 
     // boundary register order, bit 0 nearest tdo
-    function automatic logic [40:0] boundary_vector(lane_event_t e0, bit clock_level, lane_event_t e1);
-      logic [40:0] v;
-      v[0] = e0.valid;
-      v[1] = e0.is_ref;
-      for (int i = 0; i < 8; i++) v[2 + i] = e0.column[i];
-      for (int i = 0; i < 10; i++) v[10 + i] = e0.ts[i];
-      v[20] = clock_level;
-      v[21] = e1.valid;
-      v[22] = e1.is_ref;
-      for (int i = 0; i < 8; i++) v[23 + i] = e1.column[i];
-      for (int i = 0; i < 10; i++) v[31 + i] = e1.ts[i];
+    function automatic logic [BOUNDARY_CELLS-1:0] boundary_vector(lane_event_t e0, bit clock_level, lane_event_t e1);
+      logic [BOUNDARY_CELLS-1:0] v;
+      lane_event_t lane_event[2];
+      lane_event[0] = e0;
+      lane_event[1] = e1;
+      for (int lane = 0; lane < 2; lane++) begin
+        int first = lane * (LANE_CELLS + 1);
+        v[first] = lane_event[lane].valid;
+        v[first + 1] = lane_event[lane].is_ref;
+        for (int i = 0; i < COLUMN_BITS; i++) v[first + 2 + i] = lane_event[lane].column[i];
+        for (int i = 0; i < 10; i++) v[first + 2 + COLUMN_BITS + i] = lane_event[lane].ts[i];
+      end
+      v[LANE_CELLS] = clock_level;
       return v;
     endfunction
 
@@ -791,21 +793,21 @@ package sundial_bench;
     // shifted on must come out whole, so every cell passes both values.
     task automatic boundary_shift_through();
       bit bit_out;
-      logic [40:0] pattern;
-      logic [40:0] seen;
-      pattern = {9'(random32()), random32()};
+      logic [BOUNDARY_CELLS-1:0] pattern;
+      logic [BOUNDARY_CELLS-1:0] seen;
+      pattern = BOUNDARY_CELLS'({random32(), random32()});
       pattern[1:0] = 2'b01;
-      pattern[40:39] = 2'b10;
+      pattern[BOUNDARY_CELLS-1 -: 2] = 2'b10;
       tap_begin();
       tap_step(1, 0, bit_out);
       tap_step(0, 0, bit_out);
       tap_step(0, 0, bit_out);
-      for (int i = 0; i < 41; i++) tap_step(i == 40, pattern[i], bit_out);
+      for (int i = 0; i < BOUNDARY_CELLS; i++) tap_step(i == BOUNDARY_CELLS - 1, pattern[i], bit_out);
       tap_step(0, 0, bit_out);
       tap_step(1, 0, bit_out);
       tap_step(0, 0, bit_out);
-      for (int i = 0; i < 41; i++) begin
-        tap_step(i == 40, ~pattern[i], bit_out);
+      for (int i = 0; i < BOUNDARY_CELLS; i++) begin
+        tap_step(i == BOUNDARY_CELLS - 1, ~pattern[i], bit_out);
         seen[i] = bit_out;
       end
       tap_step(1, 0, bit_out);
@@ -891,6 +893,21 @@ package sundial_bench;
         else note($sformatf("%s: chain %0d shifts through %0d flops", what, i, length));
       end
     endtask
+
+    // A planted fault in one macro (+stuck_macro=N, its fail bit) makes the
+    // BIST of the tap run end without PASS, with that bit alone set.
+    int      stuck_macro = -1;
+
+    function automatic int done_result();
+      if (stuck_macro < 0) return 'h6000;
+      if (stuck_macro < 12) return 'h4000 | (1 << stuck_macro);
+      return 'h4000;
+    endfunction
+
+    function automatic int done_result_high();
+      if (stuck_macro < 12) return 0;
+      return 1 << (stuck_macro - 12);
+    endfunction
 
     // waits
 
@@ -1019,7 +1036,7 @@ package sundial_bench;
     // column sets: `count` neighbouring columns in each bank
     function automatic void columns_per_bank(int count);
       columns.delete();
-      for (int bank = 0; bank < 4; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         int first = bank * 64 + random_range(0, 64 - count);
         for (int c = first; c < first + count; c++) columns.push_back(c);
       end
@@ -1027,7 +1044,7 @@ package sundial_bench;
 
     function automatic void all_columns();
       columns.delete();
-      for (int c = 0; c < 256; c++) columns.push_back(c);
+      for (int c = 0; c < COLUMNS; c++) columns.push_back(c);
     endfunction
 
     // skew entries of the columns in `columns`, both lanes, one burst per run
@@ -1043,13 +1060,13 @@ package sundial_bench;
           if (first >= 0 && sorted[i] == first + words.size()) begin
             words.push_back(random_skew(span));
           end else begin
-            if (first >= 0) spi_write(ADDR_SKEW0 + 256 * lane + first, words);
+            if (first >= 0) spi_write(table_address(lane, first), words);
             first = sorted[i];
             words.delete();
             words.push_back(random_skew(span));
           end
         end
-        if (first >= 0) spi_write(ADDR_SKEW0 + 256 * lane + first, words);
+        if (first >= 0) spi_write(table_address(lane, first), words);
       end
     endtask
 
@@ -1183,7 +1200,7 @@ package sundial_bench;
       if (chance(9) || (model.track_count == (1 << TRACKER_EPOCH_LOG2) - 1 && lane == 1 && ev0_ref_pending && chance(50))) begin
         e.valid = 1;
         e.is_ref = 1;
-        e.column = random_range(0, 255);
+        e.column = random_range(0, COLUMNS - 1);
         e.ts = reference_center + random_range(-6, 6);
         if (lane == 0) ev0_ref_pending = 1;
         return e;
@@ -1274,9 +1291,14 @@ package sundial_bench;
 
       expect_register(ADDR_FRAME_COUNT, 2, "workload");
       expect_register(ADDR_SPECTRUM_FRAME, 2, "workload");
-      read_spectrum(0, 256);
+      read_spectrum(0, COLUMNS);
       swap_and_drain("last frame");
-      read_spectrum(0, 256);
+
+      // On eight banks the last frame is read in the first half of each
+      // bank, which still shows where every bank split the frame and keeps
+      // the run short.
+      if (WIDE_PART) for (int bank = 0; bank < BANKS; bank++) read_spectrum(64 * bank, 32);
+      else read_spectrum(0, COLUMNS);
       expect_register(ADDR_SPECTRUM_FRAME, 3, "workload");
     endtask
 
@@ -1304,9 +1326,9 @@ package sundial_bench;
       generator = GEN_BANK;
       lane1_may_lose = 1;
       count_offered = 1;
-      first_bank = random_range(0, 3);
-      for (int k = 0; k < 4; k++) begin
-        one_bank = (first_bank + k) % 4;
+      first_bank = random_range(0, BANKS - 1);
+      for (int k = 0; k < BANKS; k++) begin
+        one_bank = (first_bank + k) % BANKS;
         bank_start = cycle;
         if (k == 2) begin
           // a swap while the queue is full, so that queued events meet it
@@ -1330,12 +1352,24 @@ package sundial_bench;
       read_register(ADDR_FLAGS, flags);
       if (flags[FLAG_EVENT_LOST] != (counter_value[CNT_LOST] > 0)) fail("FLAGS.EVENT_LOST does not follow CNT_LOST");
 
-      // both frames, with the gate over all 32 bins and no tail
+      // Both frames, with the gate over all 32 bins and no tail. On eight
+      // banks a frame is read only in the banks that took its events, since
+      // the sum of the gates would miss an event counted anywhere else.
       wait_drain(drains_before, "frame before the full-queue swap");
       for (int frame = 0; frame < 2; frame++) begin
+        int read_banks = ALL_BANKS;
         if (frame == 1) swap_and_drain("frame after the full-queue swap");
-        read_spectrum(0, 256);
-        for (int c = 0; c < 256; c++) begin
+        if (WIDE_PART) begin
+          read_banks = 0;
+          for (int k = 0; k < BANKS; k++) begin
+            if ((frame == 0 && k <= 2) || (frame == 1 && k >= 2)) read_banks |= 1 << ((first_bank + k) % BANKS);
+          end
+          for (int bank = 0; bank < BANKS; bank++) if (read_banks[bank]) read_spectrum(64 * bank, 64);
+        end else begin
+          read_spectrum(0, COLUMNS);
+        end
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (!read_banks[c >> 6]) continue;
           gate_sum += spectrum_word[c][47:24];
           if (spectrum_word[c][23:0] !== spectrum_word[c][47:24]) fail($sformatf("column %0d: signal differs from gate with no tail", c));
         end
@@ -1347,6 +1381,8 @@ package sundial_bench;
       int low_word;
       int high_word;
       int drains_before;
+      // the second column set lies in the last bank but one
+      int upper_start = COLUMNS - 128;
       random_edges(0, 10, 20);
       for (int b = 0; b < 32; b++) weight_setting[b] = (b >= 16) ? 1 + 8 * (b - 16) : 0;
       weight_setting[31] = 255;
@@ -1357,7 +1393,7 @@ package sundial_bench;
       request_swap("same-bin settings");
       columns.delete();
       for (int c = 64; c < 80; c++) columns.push_back(c);
-      for (int c = 128; c < 144; c++) columns.push_back(c);
+      for (int c = upper_start; c < upper_start + 16; c++) columns.push_back(c);
       load_skew(10);
       wait_drain(0, "first drain");
       write_quiet(ADDR_CTRL, 3);
@@ -1365,7 +1401,7 @@ package sundial_bench;
       // alternating bins of one word on lane 0, one bin every cycle on lane 1
       script_column[0] = 64;
       script_bin[0] = 2 * random_range(0, 15);
-      script_column[1] = 130;
+      script_column[1] = upper_start + 2;
       script_bin[1] = random_range(0, 31);
       generator = GEN_SCRIPT;
       script_start = cycle + 1;
@@ -1392,9 +1428,9 @@ package sundial_bench;
       script_bin[0] = random_range(0, 31);
       script_column[1] = 67;
       script_bin[1] = random_range(0, 31);
-      script_column[2] = 132;
+      script_column[2] = upper_start + 4;
       script_bin[2] = random_range(0, 31);
-      script_column[3] = 132;
+      script_column[3] = upper_start + 4;
       script_bin[3] = (script_bin[2] + 2) % 32;
       script_start = cycle + 1;
       script = SCRIPT_TWO_WORDS;
@@ -1404,7 +1440,7 @@ package sundial_bench;
       // top tail bin, a high half
       script_column[6] = 76;
       script_bin[6] = 2 * random_range(0, 7);
-      script_column[7] = 140;
+      script_column[7] = upper_start + 12;
       script_bin[7] = 31;
       script = SCRIPT_SATURATE;
       repeat (25000) @(posedge pins.clk);
@@ -1440,7 +1476,7 @@ package sundial_bench;
       read_spectrum_set();
       script_column[0] = 76;
       script_bin[0] = 2 * random_range(0, 15);
-      script_column[1] = 140;
+      script_column[1] = upper_start + 12;
       generator = GEN_SCRIPT;
       script_start = cycle + 1;
       script = SCRIPT_WORD;
@@ -1457,14 +1493,14 @@ package sundial_bench;
       int value;
       int swaps_before;
       logic [63:0] out;
-      int kept_skew[4];
-      int kept_column[4];
+      int kept_skew[BANKS];
+      int kept_column[BANKS];
 
       // events across READY are counted or not
       exact_counters = 0;
       columns_per_bank(16);
       load_skew(30);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < BANKS; i++) begin
         kept_column[i] = columns[16 * i + random_range(0, 15)];
         read_register(ADDR_SKEW0 + kept_column[i], kept_skew[i]);
       end
@@ -1523,6 +1559,13 @@ package sundial_bench;
       repeat (300) @(posedge pins.clk);
       read_counters("after rst_n");
 
+      // On eight banks the first frame after rst_n is read back. rst_n fell
+      // while buffer 0 collected, so a count that the clear missed shows.
+      if (WIDE_PART) begin
+        swap_and_drain("frame after rst_n");
+        read_spectrum_set();
+      end
+
       // the TAP is not reset by rst_n: an IDCODE shift spans a pulse
       fork
         check_idcode("IDCODE across rst_n");
@@ -1531,7 +1574,7 @@ package sundial_bench;
           pulse_rst_n(random_range(3, 10));
         end
       join
-      for (int i = 0; i < 4; i++) expect_register(ADDR_SKEW0 + kept_column[i], kept_skew[i], "skew kept by resets");
+      for (int i = 0; i < BANKS; i++) expect_register(ADDR_SKEW0 + kept_column[i], kept_skew[i], "skew kept by resets");
       write_quiet(ADDR_CTRL, 3);
       wait_until_ready("second rst_n");
       repeat (300) @(posedge pins.clk);
@@ -1555,7 +1598,7 @@ package sundial_bench;
       generator = GEN_OFF;
       repeat (20) @(posedge pins.clk);
       tap_ir(OP_MBIST, out[3:0]);
-      tap_dr(64'h1, 16, out, 0, 1);
+      tap_dr(64'h1, MBIST_WIDTH, out, 0, 1);
       tap_logic_reset();
       check_bist_runs_once("BIST request kept through Test-Logic-Reset", 1);
 
@@ -1563,7 +1606,7 @@ package sundial_bench;
       soft_reset();
       wait_until_ready("soft reset after BIST");
       tap_ir(OP_MBIST, out[3:0]);
-      tap_dr(64'h1, 16, out, 0, 1);
+      tap_dr(64'h1, MBIST_WIDTH, out, 0, 1);
       #1;
       pins.trst_n = 1'b0;
       tap_state = TAP_RESET;
@@ -1612,12 +1655,37 @@ package sundial_bench;
       model.bist_result = value;
       model.bist_ran();
       if (value != 'h6000) fail($sformatf("%s: BIST_RESULT %04h, expected 6000 (done, pass)", what, value));
+      if (WIDE_PART) check_result_high(what);
       repeat (30) begin
         read_register(ADDR_BIST_RESULT, value, 0);
         if (value[15]) busy_spells++;
       end
       if (busy_spells > 1) fail($sformatf("%s: BIST ran %0d times", what, busy_spells));
       note($sformatf("%s: BIST ran once", what));
+    endtask
+
+    // Both skew tables of the 512-column part in one burst from SKEW0[0] to
+    // SKEW1[511], every entry a word of its own, so that an entry that two
+    // addresses reach shows. The burst crosses 0x1100, where SKEW1 starts on
+    // the 256-column parts, and the read runs on past the tables' end.
+    task automatic check_table_map();
+      int written[$];
+      int words[$];
+      int value;
+      int first = random_range(0, 'hFFFF);
+      for (int i = 0; i < 2 * COLUMNS; i++) written.push_back((first + 37 * i) & 'hFFFF);
+      write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
+      spi_write(ADDR_SKEW0, written);
+      spi_read(ADDR_SKEW0, 2 * COLUMNS + 2, words);
+      foreach (written[i]) begin
+        if (words[i] != written[i]) begin
+          fail($sformatf("skew table word %04h reads %04h, written as %04h", ADDR_SKEW0 + i, words[i], written[i]));
+          break;
+        end
+      end
+      read_register(ADDR_FLAGS, value);
+      if (value[FLAG_ADDRESS] !== 1'b1) fail($sformatf("a read past SKEW1[%0d] did not set FLAGS.ADDRESS", COLUMNS - 1));
+      write_register(ADDR_COMMAND, 1 << CMD_CLEAR_FLAGS);
     endtask
 
     task automatic run_host();
@@ -1712,6 +1780,7 @@ package sundial_bench;
       spi_read(ADDR_SKEW0 + 11, 1, words);
       write_register(ADDR_CTRL, 0);
       read_register(ADDR_FLAGS, value);
+      if (WIDE_PART) check_table_map();
 
       // counters clear, with the lanes quiet around the clear
       columns_per_bank(4);
@@ -1796,7 +1865,7 @@ package sundial_bench;
       write_register(ADDR_GATE_WINDOW, 'h1408);
       write_register(ADDR_CENTROID_INIT, 60);
       request_swap("frame 1 settings");
-      columns_per_bank(16);
+      columns_per_bank(WIDE_PART ? 8 : 16);
       load_skew(40);
       wait_drain(0, "first drain");
 
@@ -1835,7 +1904,7 @@ package sundial_bench;
       // aim the reads near the column that the fitter writes, from the last drain's length
       drain_length = drain_end_edge[drain_end_edge.size() - 1] - swap_edge[swap_edge.size() - 2];
       while (drains_seen == drains_before) begin
-        int near = int'((cycle - start_edge) * 256 / drain_length);
+        int near = int'((cycle - start_edge) * COLUMNS / drain_length);
         int pick = columns[random_range(0, columns.size() - 1)];
         foreach (columns[i]) begin
           if (columns[i] >= near && columns[i] <= near + 8) pick = columns[i];
@@ -1860,6 +1929,9 @@ package sundial_bench;
     task automatic run_tracker();
       int value;
       int init = 300;
+      // On eight banks only the probe columns are read back, to keep the
+      // run's SPI time near the 256-column parts'.
+      int read_count = WIDE_PART ? 16 : 32;
       for (int i = 0; i < 33; i++) edge_setting[i] = 200 + i;
       write_edges();
       write_register(ADDR_GATE_WINDOW, 'h1F10);
@@ -1868,7 +1940,7 @@ package sundial_bench;
       probe_columns.delete();
       background_columns.delete();
       columns.delete();
-      for (int bank = 0; bank < 4; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         for (int c = 0; c < 16; c++) probe_columns.push_back(bank * 64 + c);
         for (int c = 16; c < 32; c++) background_columns.push_back(bank * 64 + c);
         for (int c = 0; c < 32; c++) columns.push_back(bank * 64 + c);
@@ -1904,9 +1976,9 @@ package sundial_bench;
       read_register(ADDR_CENTROID, value);
       note($sformatf("%0d epochs, centroid %0d", model.epochs, value));
       if (model.epochs < 20) fail($sformatf("only %0d epochs ended", model.epochs));
-      for (int bank = 0; bank < 4; bank++) read_spectrum(bank * 64, 32);
+      for (int bank = 0; bank < BANKS; bank++) read_spectrum(bank * 64, read_count);
       swap_and_drain("tracker frame 2 drain");
-      for (int bank = 0; bank < 4; bank++) read_spectrum(bank * 64, 32);
+      for (int bank = 0; bank < BANKS; bank++) read_spectrum(bank * 64, read_count);
 
       // tracking off gives CENTROID_INIT; on again starts from it
       write_register(ADDR_TRK_CTRL, (1 << 8) | (TRACKER_EPOCH_LOG2 << 4));
@@ -2000,26 +2072,29 @@ package sundial_bench;
       int swaps_before;
       int drains_before;
       longint s;
+      // on eight banks, banks 6 and 7 go with bank 2 and banks 4 and 5 with bank 1
+      int first_mask = WIDE_PART ? 'hC4 : 'h4;
+      int second_mask = WIDE_PART ? 'h32 : 'h2;
       random_edges(-10, 10, 18);
       random_weights(255);
       write_edges();
       write_weights();
       write_register(ADDR_GATE_WINDOW, 'h1306);
       write_register(ADDR_CENTROID_INIT, 40);
-      write_register(ADDR_BANK_MASK, 'h4);
+      write_register(ADDR_BANK_MASK, first_mask);
       request_swap("bank 2 masked");
-      columns_per_bank(16);
+      columns_per_bank(WIDE_PART ? 8 : 16);
       load_skew(30);
       wait_drain(0, "first drain");
-      expect_register(ADDR_BANK_MASK_NOW, 'h4, "masks");
+      expect_register(ADDR_BANK_MASK_NOW, first_mask, "masks");
 
       write_quiet(ADDR_CTRL, 3);
       generator = GEN_UNIFORM;
       gated_percent = 10;
       repeat (1000) @(posedge pins.clk);
-      write_register(ADDR_BANK_MASK, 'h2);
-      expect_register(ADDR_BANK_MASK, 'h2, "mask shadow");
-      expect_register(ADDR_BANK_MASK_NOW, 'h4, "mask of the frame");
+      write_register(ADDR_BANK_MASK, second_mask);
+      expect_register(ADDR_BANK_MASK, second_mask, "mask shadow");
+      expect_register(ADDR_BANK_MASK_NOW, first_mask, "mask of the frame");
       repeat (1000) @(posedge pins.clk);
 
       // unmask bank 2 and mask bank 1 at one swap
@@ -2028,7 +2103,7 @@ package sundial_bench;
       drains_before = drains_seen;
       request_swap("bank 2 unmasked, bank 1 masked");
       s = swap_edge[swap_edge.size() - 1];
-      avoid_bank = 2;
+      avoid_banks = first_mask;
       avoid_from = s - 8 + CLEAR_CYCLES - model.clear_early;
       avoid_to = s + CLEAR_CYCLES + model.clear_late;
       repeat (4) @(posedge pins.clk);
@@ -2043,7 +2118,7 @@ package sundial_bench;
       drains_before = drains_seen;
       request_swap("every bank unmasked");
       s = swap_edge[swap_edge.size() - 1];
-      avoid_bank = 1;
+      avoid_banks = second_mask;
       avoid_from = s - 8 + CLEAR_CYCLES - model.clear_early;
       avoid_to = s + CLEAR_CYCLES + model.clear_late;
       repeat (4) @(posedge pins.clk);
@@ -2066,19 +2141,24 @@ package sundial_bench;
       lane_event_t pin1;
       lane_event_t core0;
       lane_event_t core1;
-      logic [40:0] vector;
+      logic [BOUNDARY_CELLS-1:0] vector;
       longint binned;
       longint gate_total;
       int value;
       lane_event_t extest[4][2];
       longint update_edge_of[4];
       int extest_time;
+      logic [23:0] expected_word;
 
       // events at the edges of the EXTEST window are counted or not
       exact_counters = 0;
 
       // IDCODE straight after reset, instruction capture, BYPASS
       check_idcode("after trst_n");
+      if (WIDE_PART) begin
+        expect_register(ADDR_ID, 'h5E01, "ID of the 512-column part");
+        if (IDCODE !== 32'h15D4_8001) fail($sformatf("the testbench expects IDCODE %08h on the 512-column part", IDCODE));
+      end
       tap_ir(OP_BYPASS, captured);
       if (captured !== 4'b0101) fail($sformatf("instruction register captured %b", captured));
       tap_dr(64'h00000000_000000B5, 9, out);
@@ -2094,11 +2174,11 @@ package sundial_bench;
       // SAMPLE captures the pins; PRELOAD leaves both lanes idle in the update stage
       pin0.valid = 1;
       pin0.is_ref = 1;
-      pin0.column = random_range(0, 255);
+      pin0.column = random_range(0, COLUMNS - 1);
       pin0.ts = random_range(0, 1023);
       pin1.valid = 0;
       pin1.is_ref = 1;
-      pin1.column = random_range(0, 255);
+      pin1.column = random_range(0, COLUMNS - 1);
       pin1.ts = random_range(0, 1023);
       generator = GEN_HOLD;
       @(posedge pins.clk);
@@ -2106,11 +2186,11 @@ package sundial_bench;
       pins_to_model = 0;
       pins.ev0_valid = pin0.valid;
       pins.ev0_ref = pin0.is_ref;
-      pins.ev0_col = pin0.column[7:0];
+      pins.ev0_col = pin0.column[COLUMN_BITS-1:0];
       pins.ev0_ts = pin0.ts[9:0];
       pins.ev1_valid = pin1.valid;
       pins.ev1_ref = pin1.is_ref;
-      pins.ev1_col = pin1.column[7:0];
+      pins.ev1_col = pin1.column[COLUMN_BITS-1:0];
       pins.ev1_ts = pin1.ts[9:0];
       tap_ir(OP_SAMPLE, captured);
       core0.valid = 0;
@@ -2118,15 +2198,15 @@ package sundial_bench;
       core0.column = 0;
       core0.ts = 0;
       core1 = core0;
-      tap_dr({23'h0, boundary_vector(core0, 0, core1)}, 41, out);
+      tap_dr(64'(boundary_vector(core0, 0, core1)), BOUNDARY_CELLS, out);
       // the clk cell is compared only when clk was not switching at the capture
       vector = boundary_vector(pin0, capture_clk, pin1);
-      if (!capture_clk_clear) vector[20] = out[20];
-      if (out[40:0] !== vector) begin
-        fail($sformatf("SAMPLE captured %011h, pins are %011h", out[40:0], vector));
+      if (!capture_clk_clear) vector[LANE_CELLS] = out[LANE_CELLS];
+      if (out[BOUNDARY_CELLS-1:0] !== vector) begin
+        fail($sformatf("SAMPLE captured %011h, pins are %011h", out[BOUNDARY_CELLS-1:0], vector));
       end
       boundary_shift_through();
-      tap_dr({23'h0, boundary_vector(core0, 0, core1)}, 41, out);
+      tap_dr(64'(boundary_vector(core0, 0, core1)), BOUNDARY_CELLS, out);
       generator = GEN_OFF;
       pins_to_model = 1;
 
@@ -2144,10 +2224,10 @@ package sundial_bench;
       for (int lane = 0; lane < 2; lane++) begin
         extest[0][lane].valid = 1;
         extest[0][lane].is_ref = 0;
-        extest[0][lane].column = 128 * lane + random_range(0, 63);
+        extest[0][lane].column = COLUMNS / 2 * lane + random_range(0, 63);
         extest[0][lane].ts = random_range(0, 1023);
         extest[1][lane] = extest[0][lane];
-        extest[1][lane].column = 255 - extest[0][lane].column;
+        extest[1][lane].column = COLUMNS - 1 - extest[0][lane].column;
         extest[1][lane].ts = 1023 - extest[0][lane].ts;
         extest[2][lane] = extest[0][lane];
         extest[2][lane].is_ref = 1;
@@ -2164,7 +2244,7 @@ package sundial_bench;
           for (int w = 0; w < 2; w++) begin
             if (extest[w][lane].column == columns[i]) skew = extest[w][lane].ts - extest_time - model.centroid_at(cycle);
           end
-          write_register(ADDR_SKEW0 + 256 * lane + columns[i], skew & 'hFFF);
+          write_register(table_address(lane, columns[i]), skew & 'hFFF);
         end
       end
       tap_ir(OP_EXTEST, captured);
@@ -2172,7 +2252,7 @@ package sundial_bench;
       generator = GEN_NOISE;
       write_register(ADDR_CTRL, 3);
       for (int w = 0; w < 4; w++) begin
-        tap_dr({23'h0, boundary_vector(extest[w][0], 0, extest[w][1])}, 41, out);
+        tap_dr(64'(boundary_vector(extest[w][0], 0, extest[w][1])), BOUNDARY_CELLS, out);
         update_edge_of[w] = update_dr_cycle;
         if (w < 3) tap_idle(40);
       end
@@ -2222,10 +2302,10 @@ package sundial_bench;
       tap_ir(OP_MBIST, captured);
       for (int lanes = 1; lanes <= 3; lanes++) begin
         write_quiet(ADDR_CTRL, lanes);
-        tap_dr(64'h1, 16, out);
+        tap_dr(64'h1, MBIST_WIDTH, out);
         repeat (100) @(posedge pins.clk);
-        tap_dr(64'h0, 16, out);
-        if (!out[12] || out[15]) fail($sformatf("MBIST register %04h after a refused request", out[15:0]));
+        tap_dr(64'h0, MBIST_WIDTH, out);
+        if (!out[MBIST_REFUSED] || out[MBIST_BUSY]) fail($sformatf("MBIST register %0h after a refused request", out[MBIST_WIDTH-1:0]));
         read_register(ADDR_BIST_RESULT, value, 0);
         if (!value[12] || value[15]) fail($sformatf("BIST_RESULT %04h after a refused request", value));
       end
@@ -2238,13 +2318,18 @@ package sundial_bench;
 
       // BIST through the MBIST register, with the lanes disabled
       write_quiet(ADDR_CTRL, 0);
-      tap_dr(64'h1, 16, out);
+      tap_dr(64'h1, MBIST_WIDTH, out);
       repeat (12000) @(posedge pins.clk);
-      tap_dr(64'h0, 16, out);
-      if (out[15:0] !== 16'h6000) fail($sformatf("MBIST register %04h after a BIST, expected 6000", out[15:0]));
-      model.bist_result = out[15:0];
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      expected_word = chip_model::mbist_value(done_result(), done_result_high());
+      if (out[MBIST_WIDTH-1:0] !== expected_word[MBIST_WIDTH-1:0]) begin
+        fail($sformatf("MBIST register %0h after a BIST, expected %0h", out[MBIST_WIDTH-1:0], expected_word[MBIST_WIDTH-1:0]));
+      end
+      model.bist_result = done_result();
+      model.bist_result_high = done_result_high();
       model.bist_ran();
-      expect_register(ADDR_BIST_RESULT, 'h6000, "BIST result over SPI");
+      expect_register(ADDR_BIST_RESULT, done_result(), "BIST result over SPI");
+      if (WIDE_PART) expect_register(ADDR_BIST_RESULT_HI, done_result_high(), "BIST result of macros 12 to 19 over SPI");
       if (seen_ready) fail("READY still shown after a BIST");
 
       // a scan shift with the macros already overwritten, then the reset that
@@ -2268,8 +2353,8 @@ package sundial_bench;
       read_spectrum_set();
       read_counters("after BIST and reset");
       tap_ir(OP_MBIST, captured);
-      tap_dr(64'h0, 16, out);
-      if (out[15:0] !== 16'h0000) fail($sformatf("MBIST register %04h after a reset", out[15:0]));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      if (out[MBIST_WIDTH-1:0] !== '0) fail($sformatf("MBIST register %0h after a reset", out[MBIST_WIDTH-1:0]));
     endtask
 
     task automatic run_idle();
@@ -2292,7 +2377,7 @@ package sundial_bench;
       write_edges();
       write_weights();
       write_register(ADDR_CENTROID_INIT, 70);
-      write_register(ADDR_BANK_MASK, 'hC);
+      write_register(ADDR_BANK_MASK, ALL_BANKS & ~(ALL_BANKS >> (BANKS / 2)));
       measure_drain("partial settings");
       all_columns();
       load_skew(50);
@@ -2301,7 +2386,7 @@ package sundial_bench;
       rate_percent = 50;
       repeat (2000) @(posedge pins.clk);
 
-      // two banks masked, half rate, the fitter draining the last frame
+      // half the banks masked, half rate, the fitter draining the last frame
       drains_before = drains_seen;
       request_swap("partial load");
       start = swap_time[swap_time.size() - 1];
@@ -2331,7 +2416,7 @@ package sundial_bench;
     int      start_cut = 0;
     int      start_column = -1;
     int      end_column = 128;
-    int      after_bist[2][256];
+    int      after_bist[2][COLUMNS];
     int      busy_from = 0;
     int      busy_until = 0;
     int      probe_resets = 0;
@@ -2348,7 +2433,7 @@ package sundial_bench;
     endfunction
 
     function automatic int table_address(int lane, int column);
-      return ADDR_SKEW0 + 256 * lane + column;
+      return ADDR_SKEW0 + COLUMNS * lane + column;
     endfunction
 
     function automatic string probe_name(int kind, int lane);
@@ -2365,12 +2450,12 @@ package sundial_bench;
     endfunction
 
     // The MBIST register requests a run at the falling tck edge in
-    // Update-DR, twenty periods after a shift starts from Run-Test/Idle or
-    // Update-DR.
+    // Update-DR, four periods more than its length (twenty or 28) after a
+    // shift starts from Run-Test/Idle or Update-DR.
     task automatic bist_request_at(input realtime update_at);
       logic [63:0] out;
       if (tap_state != TAP_IDLE && tap_state != TAP_UPDATE_DR) fail($sformatf("BIST request from TAP state %s", tap_state.name()));
-      tap_dr(64'h1, 16, out, 0, 1, update_at - 20 * tck_period_ns);
+      tap_dr(64'h1, MBIST_WIDTH, out, 0, 1, update_at - (MBIST_WIDTH + 4) * tck_period_ns);
     endtask
 
     // One access whose last command bit, edge 24 of a read or edge 40 of a
@@ -2454,7 +2539,7 @@ package sundial_bench;
           high[lane].push_back(table_word());
         end
         spi_write(table_address(lane, 0), low[lane]);
-        spi_write(table_address(lane, 248), high[lane]);
+        spi_write(table_address(lane, COLUMNS - 8), high[lane]);
       end
       wait_until_ready("before the first BIST");
       request_at = probe_time(probe_lead);
@@ -2469,14 +2554,14 @@ package sundial_bench;
       for (int lane = 0; lane < 2; lane++) begin
         spi_read(table_address(lane, 0), 8, words, 0);
         foreach (words[i]) if (words[i] != low[lane][i]) kept_low = 0;
-        spi_read(table_address(lane, 248), 8, words, 0);
+        spi_read(table_address(lane, COLUMNS - 8), 8, words, 0);
         foreach (words[i]) if (words[i] != high[lane][i]) kept_high = 0;
       end
-      if (kept_high) start_column = 250;
+      if (kept_high) start_column = COLUMNS - 6;
       else if (kept_low) start_column = 5;
       else fail($sformatf("a BIST cut after %0d cycles changed both ends of a skew table", start_cut));
       note($sformatf("a BIST cut after %0d cycles leaves columns %0d to %0d, so the start sweep uses column %0d",
-                     start_cut, kept_high ? 248 : 0, kept_high ? 255 : 7, start_column));
+                     start_cut, kept_high ? COLUMNS - 8 : 0, kept_high ? COLUMNS - 1 : 7, start_column));
       wait_until_ready("after a cut BIST");
     endtask
 
@@ -2556,9 +2641,23 @@ package sundial_bench;
         polls++;
       end while (!value[14] && polls < 100);
       if (value != 'h6000) fail($sformatf("%s: BIST_RESULT %04h, expected 6000 (done, pass)", what, value));
+      if (WIDE_PART) check_result_high(what);
       model.bist_result = value;
       model.bist_ran();
     endtask
+
+    // no fail bit of macros 12 to 19 after a run that passed
+    task automatic check_result_high(input string what);
+      int value;
+      read_register(ADDR_BIST_RESULT_HI, value, 0);
+      if (value != 0) fail($sformatf("%s: BIST_RESULT_HI %04h, expected 0", what, value));
+      model.bist_result_high = value;
+    endtask
+
+    // an MBIST register shifted out, against its capture value
+    function automatic bit mbist_is(logic [63:0] shifted, logic [23:0] expected);
+      return shifted[MBIST_WIDTH-1:0] === expected[MBIST_WIDTH-1:0];
+    endfunction
 
     // A whole BIST with no table access and a STATUS read in every frame
     // time. It brackets the end and shows what a BIST leaves in the tables.
@@ -2584,6 +2683,7 @@ package sundial_bench;
       note($sformatf("reference BIST: BIST_BUSY falls between offsets %0d and %0d", last_busy, first_idle));
       read_register(ADDR_BIST_RESULT, value, 0);
       if (value != 'h6000) fail($sformatf("reference BIST: BIST_RESULT %04h, expected 6000 (done, pass)", value));
+      if (WIDE_PART) check_result_high("reference BIST");
       model.bist_result = value;
       model.bist_ran();
       pulse_rst_n(4);
@@ -2648,8 +2748,8 @@ package sundial_bench;
       read_register(ADDR_FLAGS, value);
       read_register(ADDR_STATUS, value);
       tap_ir(OP_MBIST, captured);
-      tap_dr(64'h0, 16, out);
-      if (!out[15] || out[14]) fail($sformatf("MBIST register %04h after trst_n during BIST, expected busy", out[15:0]));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      if (!out[MBIST_BUSY] || out[MBIST_DONE]) fail($sformatf("MBIST register %0h after trst_n during BIST, expected busy", out[MBIST_WIDTH-1:0]));
       wait_bist_done("BIST across trst_n");
       read_register(ADDR_STATUS, value);
 
@@ -2858,7 +2958,7 @@ package sundial_bench;
             capture = cycle + 1;
             pins.ev0_valid = capture >= first && capture < first + CALIBRATION_EVENTS;
             pins.ev0_ref = 1'b0;
-            pins.ev0_col = 8'(capture - first);
+            pins.ev0_col = COLUMN_BITS'(capture - first);
             pins.ev0_ts = 10'd200;
           end while (capture < first + CALIBRATION_EVENTS);
         end
@@ -2898,18 +2998,20 @@ package sundial_bench;
     endtask
 
     // SPECTRUM: the probe column, and the column read before each probe so
-    // that the holding register holds a known word
-    int      probe_column = 201;
+    // that the holding register holds a known word. On the 512-column part
+    // the probe column lies in the second spectrum macro.
+    int      probe_column = COLUMNS - 55;
     int      kept_column = 137;
     logic [47:0] kept_word;
     logic [47:0] probe_word;
 
     // One frame of events on both lanes into the two columns, the kept
     // column twice as often, so that the two words differ in every part.
-    // The columns lie in banks 2 and 3, and at 40% a lane bank 2 takes about
-    // one event in two cycles, so that its queue never overflows. The counts
-    // are random and can still leave one part alike (gate counts 256 apart
-    // share bits 31:24), so such a frame is filled again, up to three times.
+    // The columns lie in bank 2 and the last bank, and at 40% a lane bank 2
+    // takes about one event in two cycles, so that its queue never
+    // overflows. The counts are random and can still leave one part alike
+    // (gate counts 256 apart share bits 31:24), so such a frame is filled
+    // again, up to three times.
     task automatic fill_store(input string what);
       bit distinct = 0;
       for (int attempt = 0; attempt < 3 && !distinct; attempt++) begin
@@ -3096,12 +3198,14 @@ package sundial_bench;
       check_held("spectrum after trst_n during a BIST", words, 0);
       read_register(ADDR_FLAGS, value);
       tap_ir(OP_MBIST, captured);
-      tap_dr(64'h0, 16, out);
-      if (out[15:0] !== model.bist_result) fail($sformatf("MBIST register %04h after trst_n during a BIST, expected %04h", out[15:0], model.bist_result));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      if (!mbist_is(out, model.mbist_word())) begin
+        fail($sformatf("MBIST register %0h after trst_n during a BIST, expected %0h", out[MBIST_WIDTH-1:0], model.mbist_word()));
+      end
       wait_bist_done("BIST with refused SPECTRUM reads");
       model.bist_finished();
-      tap_dr(64'h0, 16, out);
-      if (out[15:0] !== 16'h6000) fail($sformatf("MBIST register %04h after a BIST, expected 6000", out[15:0]));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      if (!mbist_is(out, chip_model::mbist_value('h6000, 0))) fail($sformatf("MBIST register %0h after a BIST, expected done and pass", out[MBIST_WIDTH-1:0]));
 
       // a soft reset just after the run, then a read carried out at once
       soft_reset();
@@ -3198,9 +3302,9 @@ package sundial_bench;
       read_register(ADDR_STATUS, value);
       read_register(ADDR_CTRL, value);
       read_register(ADDR_BIST_RESULT, value);
-      tap_dr(64'h0, 16, out);
-      if (out[15:0] !== model.bist_result) begin
-        fail($sformatf("%s: MBIST register %04h, expected %04h", what, out[15:0], model.bist_result));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      if (!mbist_is(out, model.mbist_word())) begin
+        fail($sformatf("%s: MBIST register %0h, expected %0h", what, out[MBIST_WIDTH-1:0], model.mbist_word()));
       end
       // Refused, the lanes count as usual. A lane enabled in the run
       // discards its events while READY is 0.
@@ -3321,17 +3425,17 @@ package sundial_bench;
             if (value[4] != taken) fail($sformatf("trst_n sweep: STATUS %04h after trst_n at offset %0d", value, cut));
             if (cut == accepting_cut()) check_idcode("trst_n in the accepting cycle");
             tap_ir(OP_MBIST, captured);
-            tap_dr(64'h0, 16, out);
-            if (out[15:0] !== model.bist_result) begin
-              fail($sformatf("trst_n sweep: MBIST register %04h after trst_n at offset %0d, expected %04h", out[15:0],
-                             cut, model.bist_result));
+            tap_dr(64'h0, MBIST_WIDTH, out);
+            if (!mbist_is(out, model.mbist_word())) begin
+              fail($sformatf("trst_n sweep: MBIST register %0h after trst_n at offset %0d, expected %0h", out[MBIST_WIDTH-1:0],
+                             cut, model.mbist_word()));
             end
             if (cut == accepting_cut()) begin
               wait_bist_done("BIST taken in the cycle of trst_n");
               model.bist_finished();
               tap_ir(OP_MBIST, captured);
-              tap_dr(64'h0, 16, out);
-              if (out[15:0] !== 16'h6000) fail($sformatf("MBIST register %04h after a BIST taken with trst_n", out[15:0]));
+              tap_dr(64'h0, MBIST_WIDTH, out);
+              if (!mbist_is(out, chip_model::mbist_value('h6000, 0))) fail($sformatf("MBIST register %0h after a BIST taken with trst_n", out[MBIST_WIDTH-1:0]));
             end else begin
               read_register(ADDR_BIST_RESULT, value);
             end
@@ -3379,7 +3483,7 @@ package sundial_bench;
     task automatic reset_table_probe(input int lane, input int cut, input int lead);
       int words[$];
       int seen;
-      int column = random_range(0, 255);
+      int column = random_range(0, COLUMNS - 1);
       int address = table_address(lane, column);
       int kept = table_word();
       int written = table_word(kept);
@@ -3456,7 +3560,7 @@ package sundial_bench;
       lane1_may_lose = 0;
       pins_to_model = 1;
       columns.delete();
-      avoid_bank = -1;
+      avoid_banks = 0;
       count_offered = 0;
       exact_counters = 1;
       follow_model = 1;
@@ -3480,6 +3584,8 @@ package sundial_bench;
       drive_delay_ns = period_ns * 0.25;
       verbose = $test$plusargs("verbose");
       void'($value$plusargs("max_failures=%d", max_failures));
+      void'($value$plusargs("stuck_macro=%d", stuck_macro));
+      if (stuck_macro >= MACROS) fail($sformatf("+stuck_macro=%0d, but the part has %0d macros", stuck_macro, MACROS));
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
       repeat (4) void'(random32());
       model = new();

@@ -1,14 +1,20 @@
 // Input pins of the chip as the testbench drives them
+`ifndef SUNDIAL_COLUMNS
+`define SUNDIAL_COLUMNS 256
+`endif
+
 interface sundial_pins;
+
+  localparam int COLUMN_BITS = $clog2(`SUNDIAL_COLUMNS);
 
   logic       clk = 1'b0;
   logic       ev0_valid = 1'b0;
   logic       ev0_ref = 1'b0;
-  logic [7:0] ev0_col = '0;
+  logic [COLUMN_BITS-1:0] ev0_col = '0;
   logic [9:0] ev0_ts = '0;
   logic       ev1_valid = 1'b0;
   logic       ev1_ref = 1'b0;
-  logic [7:0] ev1_col = '0;
+  logic [COLUMN_BITS-1:0] ev1_col = '0;
   logic [9:0] ev1_ts = '0;
   logic       spi_sclk = 1'b0;
   logic       spi_cs_n = 1'b1;

@@ -2,6 +2,8 @@
 // Top-level self-checking testbench of Sundial-TGH, from the chip's pins
 module sundial_tb;
 
+  import sundial_model::COLUMNS;
+  import sundial_model::COLUMN_BITS;
   import sundial_bench::*;
 
   sundial_pins pins ();
@@ -19,11 +21,11 @@ module sundial_tb;
   // a class method, the reset synchronizers' inputs were left stale in Verilator.
   logic ev0_valid = '0;
   logic ev0_ref = '0;
-  logic [7:0] ev0_col = '0;
+  logic [COLUMN_BITS-1:0] ev0_col = '0;
   logic [9:0] ev0_ts = '0;
   logic ev1_valid = '0;
   logic ev1_ref = '0;
-  logic [7:0] ev1_col = '0;
+  logic [COLUMN_BITS-1:0] ev1_col = '0;
   logic [9:0] ev1_ts = '0;
   logic spi_sclk = '0;
   logic spi_cs_n = 1'b1;
@@ -95,8 +97,10 @@ module sundial_tb;
     end
   end
 
-  // watchdog, longer for the run of some thirty BISTs, and added up over a list of runs
-  real watchdog_us = 4000.0;
+  // Watchdog, longer for the run of some thirty BISTs, added up over a list
+  // of runs, and doubled on the 512-column part, whose runs read twice the
+  // columns.
+  real watchdog_us = 4000.0 * COLUMNS / 256;
   string test_name;
 
   initial begin
@@ -104,7 +108,7 @@ module sundial_tb;
     if ($value$plusargs("test=%s", test_name)) begin
       names = test_list(test_name);
       watchdog_us = 0.0;
-      foreach (names[i]) watchdog_us += (names[i] == "bist_table") ? 8000.0 : 4000.0;
+      foreach (names[i]) watchdog_us += ((names[i] == "bist_table") ? 8000.0 : 4000.0) * COLUMNS / 256;
     end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
