@@ -11,7 +11,9 @@ shift 5
 
 # FUNCTIONAL selects the SRAM models' plain behaviour, without the wiring of
 # their timing checks.
-"$simulator" sim -f "$files" -DFUNCTIONAL -nospecify +incdir+"$includes" --top "$top" --threads 4 "$@" > "$log" 2>&1
+# SIM_DEFINES holds the part's defines (-DSUNDIAL_COLUMNS=512), empty for
+# the 256-column parts.
+"$simulator" sim -f "$files" -DFUNCTIONAL $SIM_DEFINES -nospecify +incdir+"$includes" --top "$top" --threads 4 "$@" > "$log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL) ' "$log"
 exit $status

@@ -30,7 +30,8 @@ if [ -n "$parts" ]; then
 fi
 
 # The kit's SRAM models run in their plain behaviour, without timing checks.
-"$simulator" sim -f "$files" -DFUNCTIONAL -nospecify --top "$top" --seed "$seed" \
+# SIM_DEFINES holds the part's defines, empty for the 256-column parts.
+"$simulator" sim -f "$files" -DFUNCTIONAL $SIM_DEFINES -nospecify --top "$top" --seed "$seed" \
   $start $plusargs > "$log" 2>&1
 status=$?
 
