@@ -110,3 +110,26 @@ ERRATA_FAULTS := \
 
 errata-faults: $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/cases/errata_*.sed) tools/hooks/random_start_sim.sh
 	$(call planted_faults,$(ERRATA_FAULT_DIR),$(ERRATA_RUNS),$(ERRATA_FAULTS),errata)
+
+# Memory BIST with one stuck bit planted in a copy of the 512-column
+# part's synthesized netlist (review C3): a bank 6 macro and spectrum macro 1.
+# The tap run must read exactly that fail bit with +stuck_macro, and must
+# fail on the same netlist without it. Fields: sed case, fail bit.
+STUCK_FAULTS := bist_stuck_bank6,13 bist_stuck_spectrum1,19
+
+.PHONY: bist-stuck-faults
+bist-stuck-faults: $(BENCH_NETLIST_OUT)/netlist.f $(BENCH_FILES) tools/hooks/netlist_sim.sh
+	@test "$(PART)" = 512 || { echo "FAIL bist-stuck-faults is for PART=512"; exit 1; }
+	@for fault in $(STUCK_FAULTS); do \
+	  set -- $$(echo $$fault | tr ',' ' '); \
+	  sed -f tests/cases/$$1.sed $(BENCH_NETLIST_OUT)/netlist.v > $(BENCH_NETLIST_OUT)/$$1.v; \
+	  if cmp -s $(BENCH_NETLIST_OUT)/netlist.v $(BENCH_NETLIST_OUT)/$$1.v; then echo "FAIL $$1: the sed matches nothing"; exit 1; fi; \
+	  printf '%s\n' $(CELL_MODELS) $(BENCH_NETLIST_OUT)/$$1.v > $(BENCH_NETLIST_OUT)/$$1.f; \
+	  $(NETLIST_SIM) sundial_tb $(BENCH_NETLIST_OUT)/$$1.f $(BENCH_NETLIST_OUT) $(BENCH_NETLIST_OUT)/$$1.log $(BENCH_FILES) +test=tap +stuck_macro=$$2 > /dev/null; \
+	  if [ $$? -ne 0 ] || ! grep -q '^BENCH PASS' $(BENCH_NETLIST_OUT)/$$1.log || grep -q '^BENCH FAIL' $(BENCH_NETLIST_OUT)/$$1.log; then \
+	    echo "FAIL $$1: the BIST did not read fail bit $$2 alone (log $(BENCH_NETLIST_OUT)/$$1.log)"; exit 1; fi; \
+	  $(NETLIST_SIM) sundial_tb $(BENCH_NETLIST_OUT)/$$1.f $(BENCH_NETLIST_OUT) $(BENCH_NETLIST_OUT)/$$1_plain.log $(BENCH_FILES) +test=tap > /dev/null; \
+	  if grep -q '^BENCH PASS' $(BENCH_NETLIST_OUT)/$$1_plain.log && ! grep -q '^BENCH FAIL' $(BENCH_NETLIST_OUT)/$$1_plain.log; then \
+	    echo "FAIL $$1: the tap run passes without the stuck bit expected"; exit 1; fi; \
+	  echo "PASS $$1: fail bit $$2 read alone, and the plain tap run fails on it"; \
+	done

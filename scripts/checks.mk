@@ -13,7 +13,7 @@ CELL_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/verilog/$(master).v)
-NETLIST_SIM := sh tools/hooks/netlist_sim.sh $(SIM)
+NETLIST_SIM := SIM_DEFINES="$(addprefix -D,$(SYNTH_DEFINES))" sh tools/hooks/netlist_sim.sh $(SIM)
 
 .PHONY: checks check-clock-gates check-xprop check-scan check-boundary check-mbist check-power \
         check-macro-enables check-utilization check-faults

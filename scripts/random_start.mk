@@ -5,7 +5,7 @@ RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
 
 # Every register of the chip starts random, the synchronizers' included.
 RANDOM_START_PARTS := power_up_tb.dut
-RANDOM_START_SIM := sh tools/hooks/random_start_sim.sh $(SIM)
+RANDOM_START_SIM := SIM_DEFINES="$(addprefix -D,$(SYNTH_DEFINES))" sh tools/hooks/random_start_sim.sh $(SIM)
 
 $(RANDOM_START_DIR)/files.f: $(RTL_FILES) tb/power_up_tb.sv FORCE
 	@mkdir -p $(@D)
