@@ -92,10 +92,12 @@ PICTURE_WIDTH := 1200
 export PICTURE_WIDTH
 # The part's floorplan (three columns of bank pairs and a south row of
 # tables) and its layout settings. The status registers stand beside their
-# pads from global placement on and get their clock buffer four levels above
-# their leaves, since the die is larger than the 100 MHz part's.
+# pads from global placement on. They and the capture flops get clock
+# branches of their own aimed at 2.1 and 2.3 ns, since the tree's leaves
+# reach 3.3 ns on this die. Spare groups are added where the units' own
+# groups leave logic out of reach.
 FLOORPLAN_SCRIPT := flow/floorplan_512.tcl
-LAYOUT_SETTINGS := CTS_STATUS_EARLY_LEVELS=4 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1
+LAYOUT_SETTINGS := CTS_PORT_TARGETS=2.1,2.3 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
 else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
@@ -236,7 +238,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = $(BUILD)/floorplan/floorplan.log $(BUILD)/scan/scan.log $(BUILD)/grid/grid.log $(BUILD)/place/place.log
 
-.PHONY: ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency-512 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_bench
 
@@ -247,6 +249,17 @@ ci-bench-111:
 # the compact part's lock, design and bench
 ci-bench-compact:
 	signoff run signoff/$(DESIGN)_compact.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/compact/signoff/ci_bench
+
+# the 512-column part's lock, design, bench, mutants and coverage, its
+# latency on the farthest bank, and rtl/ at 256 columns against the kept RTL
+ci-bench-512:
+	signoff run signoff/$(DESIGN)_512.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/c512/signoff/ci_bench
+
+ci-latency-512:
+	$(MAKE) --no-print-directory PART=512 latency
+
+ci-equiv-kept:
+	$(MAKE) --no-print-directory equiv-kept
 
 ci-latency:
 	$(MAKE) --no-print-directory $(LATENCY_TEST)
@@ -267,7 +280,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency ci-latency-512 ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
 
 ci:
 	@passed=0; failed=0; \
