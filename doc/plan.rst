@@ -1036,29 +1036,33 @@ Area budget
 ~~~~~~~~~~~
 
 The core is sized as on the 100 MHz part (Floorplan), with 52% starting
-utilization over the core less the 350 x 350 um keep-out. The cell area is
-an estimate until the first synthesis: about 36,000 cells with their scan
-flops at the 100 MHz part's 22.5 um2 a cell give about 0.8 mm2. The
-netlist's own figure replaces it at the first synthesis, and the floorplan
-step repeats the sum from that netlist.
+utilization over the core less the 350 x 350 um keep-out. Before the RTL the
+cell area was estimated at about 0.8 mm2 (about 36,000 cells at the 100 MHz
+part's 22.5 um2 a cell). The first synthesis of the 512-column RTL gave
+38,498 cells (36,609 of logic, 1,764 buffers, 26 ties) and 717,136 um2,
+7% over the estimate of cells. The scan step swaps 8,250 flops for scan
+flops (+119,750 um2), so 38,399 core cells and 837,090 um2 enter placement,
+and the floorplan step takes the sum from that figure:
 
 =========================================  ========================  ==============
 item                                       512-column part           100 MHz part
 =========================================  ========================  ==============
 macros                                     4,458,995 um2             2,240,442 um2
-cells entering placement                   800,000 um2 (estimate)    649,180 um2
-at 52%, plus the 122,500 um2 keep-out      10,235,952 um2            5,679,466 um2
-side by area                               3,199.4 um                2,383.2 um
+cells entering placement                   837,090 um2               649,180 um2
+at 52%, plus the 122,500 um2 keep-out      10,307,279 um2            5,679,466 um2
+side by area                               3,210.5 um                2,383.2 um
 side by macro arrangement (below)          2,971.1 um                2,297.8 um
-core side on the 30.24 um grid             3,205.44 um (106 steps)   2,388.96 um
-die side (362.88 um on each side)          3,932 um                  3,115 um
-utilization entering placement             51.8%                     51.7%
+core side on the 30.24 um grid             3,235.68 um (107 steps)   2,388.96 um
+die side (362.88 um on each side)          3,961.44 um               3,115 um
+utilization entering placement             51.2%                     51.7%
 =========================================  ========================  ==============
 
-The area sets the core, and the estimate sits close to a grid step. Cell
-area from 0.72 to 0.82 mm2 gives the 3,205.44 um core, less gives 3,175.20
-um, and more moves the core to 3,235.68 um and the die to 3,962 um. The core is about 1.8 times the 100 MHz part's in area. The die
-goal is locked from the first full layout, as the 100 MHz part's was.
+The netlist's area passes the 3,205.44 um grid step that the estimate
+gave, so the core is one step larger and the die 3,961.44 um, 15.69 mm2.
+The core is about 1.8 times the 100 MHz part's in area. The die goal is
+locked from the first full layout, as the 100 MHz part's was. The sums
+below were made for the 3,205.44 um core and leave 30.24 um more on the
+built one.
 
 Bank array
 ~~~~~~~~~~
