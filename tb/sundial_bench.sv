@@ -1593,14 +1593,24 @@ package sundial_bench;
       end
       read_counters("after trst_n");
 
-      // Test-Logic-Reset by tms right after a BIST request keeps the request
+      // Test-Logic-Reset by tms right after a BIST request keeps the request.
+      // On eight banks the run meets the clear of a bank unmasked just before.
       write_quiet(ADDR_CTRL, 0);
       generator = GEN_OFF;
       repeat (20) @(posedge pins.clk);
       tap_ir(OP_MBIST, out[3:0]);
-      tap_dr(64'h1, MBIST_WIDTH, out, 0, 1);
+      if (WIDE_PART) begin
+        realtime update_at;
+        unmask_before_bist(update_at);
+        bist_request_at(update_at);
+      end else begin
+        tap_dr(64'h1, MBIST_WIDTH, out, 0, 1);
+      end
       tap_logic_reset();
+      swaps_before = swaps_seen;
+      if (WIDE_PART) write_register(ADDR_COMMAND, 1 << CMD_SWAP);
       check_bist_runs_once("BIST request kept through Test-Logic-Reset", 1);
+      if (WIDE_PART) check_clear_after_bist(swaps_before);
 
       // trst_n right after a BIST request: it runs once or not at all
       soft_reset();
@@ -1662,6 +1672,50 @@ package sundial_bench;
       end
       if (busy_spells > 1) fail($sformatf("%s: BIST ran %0d times", what, busy_spells));
       note($sformatf("%s: BIST ran once", what));
+    endtask
+
+    // A swap unmasks bank 5 alone after a frame with every bank masked,
+    // whose drain ends well inside the bank's 1,024-cycle clear, and the BIST
+    // request is timed for word 64, 320, 576 or 832 of that clear, the first
+    // that a TAP shift can still reach. The clear either runs on through the
+    // BIST or waits for it, so the swap that it holds comes 1,024 cycles after
+    // the unmask or that plus the BIST's 10,251. A clear that skips words
+    // while it is held ends sooner.
+    localparam int UNMASKED_BANK = 5;
+    localparam int CLEAR_TOLERANCE = 32;
+    longint  unmask_edge = 0;
+
+    task automatic unmask_before_bist(output realtime update_at);
+      int drains_before;
+      longint lead = longint'((MBIST_WIDTH + 8) * tck_period_ns / period_ns);
+      longint word = 64;
+      write_register(ADDR_BANK_MASK, ALL_BANKS);
+      swap_and_drain("every bank masked");
+      write_register(ADDR_BANK_MASK, ALL_BANKS & ~(1 << UNMASKED_BANK));
+      drains_before = drains_seen;
+      request_swap($sformatf("bank %0d unmasked", UNMASKED_BANK));
+      unmask_edge = swap_edge[swap_edge.size() - 1];
+      wait_drain(drains_before, "frame with every bank masked");
+      while (unmask_edge + word < cycle + lead) word += 256;
+      if (word > CLEAR_CYCLES - 128) begin
+        fail($sformatf("the drain of a frame with every bank masked ended %0d cycles after its swap", cycle - unmask_edge));
+      end
+      update_at = posedge_time + (unmask_edge + word - cycle) * period_ns;
+    endtask
+
+    task automatic check_clear_after_bist(input int swaps_before);
+      longint delay;
+      wait_swap(swaps_before, "swap held by a clear and a BIST", 2 * CLEAR_CYCLES);
+      if (swaps_seen <= swaps_before) return;
+      delay = swap_edge[swaps_before] - unmask_edge;
+      note($sformatf("a swap held by the clear of bank %0d and a BIST came %0d cycles after the unmask", UNMASKED_BANK,
+                     delay));
+      if ((delay < CLEAR_CYCLES - CLEAR_TOLERANCE || delay > CLEAR_CYCLES + CLEAR_TOLERANCE)
+          && (delay < CLEAR_CYCLES + BIST_BUSY_CYCLES - CLEAR_TOLERANCE
+              || delay > CLEAR_CYCLES + BIST_BUSY_CYCLES + CLEAR_TOLERANCE)) begin
+        fail($sformatf("a swap held by the clear of bank %0d and a BIST came %0d cycles after the unmask, expected %0d or %0d",
+                       UNMASKED_BANK, delay, CLEAR_CYCLES, CLEAR_CYCLES + BIST_BUSY_CYCLES));
+      end
     endtask
 
     // Both skew tables of the 512-column part in one burst from SKEW0[0] to
