@@ -888,3 +888,93 @@ revision 3 RTL the eleven other runs, and ``bist_table`` at the head of the
 list, print the same notes at the same simulation times as the testbench of
 revision 2, which fails there only on ``ID`` and IDCODE.
 
+
+The 512-column part
+-------------------
+
+One model and one testbench serve every part. Both read the define
+``SUNDIAL_COLUMNS`` (256 when it is not given), which design_512.json sets to
+512 for the RTL and for the bench, and size the banks, the ``SKEW1`` base,
+the mask, the MBIST register, the boundary register, ``BIST_RESULT_HI``,
+``ID`` and the IDCODE from it. At 256 columns every run's log is line for
+line the released testbench's, and the released parts' sign-off of
+``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` still passes on
+the kept RTL (rtl/revision3).
+
+At 512 columns the twelve entries are the released ones, with the part's
+cases added to runs that already exist:
+
+==============  ====================================================================
+run             at 512 columns
+==============  ====================================================================
+``workload``    uniform load over 512 columns, two events a cycle; the full-load
+                frame is read whole
+``onebank``     every hit in one bank, each of the eight in turn; the gate sums of
+                each frame add up to ``CNT_BINNED``
+``samebin``     a second column set in bank 6
+``resets``      each reset alone in mid-traffic with an access in the first cycle
+                after it; the frame after ``rst_n`` is read back; bank 5 unmasked
+                alone during a swap and the next swap timed across a BIST that
+                meets its histogram clear
+``host``        the whole register map with ``0x001A``; both 512-entry tables
+                written in one burst across ``0x1100``, every word distinct, read
+                back, and ``FLAGS.ADDRESS`` set past the tables' end (review C3)
+``frames``      eight columns a bank
+``tracker``     probe columns in all eight banks
+``masks``       ``BANK_MASK`` 0xC4, then 0x32, then 0
+``tap``         43-cell SAMPLE, shift-through and EXTEST with column bit 8 and its
+                complement, the 24-bit MBIST register, ``ID`` 0x5E01 and IDCODE
+                0x15D48001 (review C3)
+``idle``        as released
+``partial``     ``BANK_MASK`` 0xF0 at half rate
+BIST list       twenty macros; ``BIST_RESULT_HI`` read after each passing run;
+                the spectrum probe column 457 lies in spectrum macro 1
+==============  ====================================================================
+
+The bench cannot plant a fault from the pins, and the kit's SRAM models have
+no fault hooks, so a BIST with a stuck bit (review C3) runs on a copy of the
+synthesized netlist, as the released netlist BIST run does. ``make PART=512
+bist-stuck-faults`` ties one BIST data bit low in a bank 6 macro (buffer 1,
+fail bit 13) and in spectrum macro 1 (fail bit 19). With ``+stuck_macro=N``
+the ``tap`` run then expects ``DONE``, no ``PASS`` and exactly fail bit N in
+the MBIST register, ``BIST_RESULT`` and ``BIST_RESULT_HI``, and the target
+also requires the plain ``tap`` run to fail on the same netlist. Both cases
+pass (MBIST register 0x402000 and 0x480000 in the plain runs).
+
+=======================================  ==============  ==============
+figure (sign-off's bench and checks)     256 columns     512 columns
+=======================================  ==============  ==============
+``events_per_kcycle``                    2,000           2,000
+``onebank_events_per_kcycle``            1,007           1,007
+``frame_cycles``                         1,040           2,062
+latency testbench (bank)                 9 (bank 0)      9 (bank 7)
+coverage, lines and branches             99.65%, 98.73%  99.66%, 98.93%
+mutants, all and control logic           29 of 30, 20    29 of 30, 19
+                                         of 20           of 20
+simulation time of all runs              15 to 17 s      27 to 32 s
+=======================================  ==============  ==============
+
+The 512-column figures are from ``signoff run signoff/sundial_chip_512.toml
+--only lock,design,bench,mutants,coverage`` on the RTL of commit 11fdf29 with
+the bench of this section. ``make PART=512 random-start`` passes from 24
+random starts and ``make PART=512 random-start-four-state`` from X.
+
+Two mutants survive at 512 columns, and neither can change a pin:
+
+* ``lost`` of bank 6 without its reset. The flop loads at every edge of the
+  bank's clock, and every reset raises ``clear_active``, which keeps that
+  clock running, and clears the slot valids, so the queue's lost signal is 0
+  and the flop holds 0 after the first edge inside the reset. A reset lasts
+  at least two edges (eight for the soft reset), and its readers, the
+  counters and ``FLAGS.EVENT_LOST``, are held in reset for those edges. A
+  trial run that flooded bank 6 with lost events and then reset it four
+  times read ``CNT_LOST`` and ``EVENT_LOST`` as 0 with the mutant on and off.
+* bank 7's clear target stuck at both buffers. The mutant only adds zero
+  writes to the buffer that is not being cleared. That buffer holds the
+  finished frame, in which bank 7 was masked, so it took no events, the drain
+  does not read it, and it is already zero from the clear behind its last
+  drain, the clear after reset or a BIST.
+
+The check added for the clear counter (``resets``) rests on our reading of
+the specification: a histogram clear that meets a BIST waits for it or ends
+on time, and the check accepts either, within 32 cycles.
