@@ -92,20 +92,28 @@ PICTURE_WIDTH := 1200
 export PICTURE_WIDTH
 # The part's floorplan (three columns of bank pairs and a south row of
 # tables) and its layout settings. The status registers stand beside their
-# pads from global placement on. They and the capture flops get clock
-# branches of their own aimed at 2.1 and 2.3 ns, since the tree's leaves
-# reach 3.3 ns on this die. Spare groups are added where the units' own
-# groups leave logic out of reach.
+# pads from global placement on. The tree's skew bound is 1.0 ns, since the
+# released 0.15 ns padded every leaf to the far banks, and the status
+# registers and the capture flops get clock branches of their own aimed at
+# 2.3 and 2.55 ns, inside both the status budget and the port window around
+# the mean. Spare groups are added where the units' own groups leave logic
+# out of reach.
 FLOORPLAN_SCRIPT := flow/floorplan_512.tcl
-LAYOUT_SETTINGS := CTS_PORT_TARGETS=2.1,2.3 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
+LAYOUT_SETTINGS := CTS_PORT_TARGETS=2.3,2.55 CTS_MAX_SKEW=1.0 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
+# no metal revision yet: the first full layout is the part's release
+RELEASE_DIR := $(BUILD)/final
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_512
+# the project's own checks that run at 512 columns as they stand
+PART_CHECKS := check-clock-gates check-xprop check-scan check-boundary check-mbist check-utilization
 else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
 
-# Every part's release is revision 3, the same metal fix on its revision 2
-# layout (doc/plan.rst, Revision 3).
-RELEASE_DIR := $(BUILD)/rev3/final
+# Every released part's release is revision 3, the same metal fix on its
+# revision 2 layout (doc/plan.rst, Revision 3).
+RELEASE_DIR ?= $(BUILD)/rev3/final
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 
 SYNTH_SDC := $(SDC_DIR)/func.sdc
 EQUIV_NETLIST := $(BUILD)/place/$(DESIGN).v
@@ -177,6 +185,16 @@ early: $(PLACED_DEF)
 # the same checks. Run outside CI; SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ifeq ($(PART),512)
+# The 512-column part: synthesis to its sealed and filled GDS, every
+# sign-off check, then the project's own checks that run at 512 columns
+# (PART_CHECKS). The checks run whatever the sign-off's verdict, and the
+# target fails if either fails.
+signoff: gds
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory checks CHECKS="$(PART_CHECKS)" || status=1; \
+	exit $$status
+else
 ifeq ($(PART),)
 signoff: check-base check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
 else
@@ -184,6 +202,7 @@ signoff: check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
+endif
 
 # The 111 MHz grade from synthesis to its sign-off, in build/g111, then its
 # pad list and LEF pins against the 100 MHz part's, whose views check-parts

@@ -101,6 +101,14 @@ $(BUILD)/place/modes/%.txt: $(BUILD)/place/sundial_chip.def $(SDC_DIR)/%.sdc $(S
 	  PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/place_report.tcl > $(@D)/$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(@D)/$*.log; exit 1; }
 
+# The same classes on the released layout, extracted as sign-off extracts
+# it with the tree built, and hold at the fast corner
+$(BUILD)/final/modes/%.txt: $(RELEASE_DIR)/sundial_chip.def $(SDC_DIR)/%.sdc $(SDC_DIR)/func.sdc flow/place_report.tcl flow/extract.tcl $(LAYOUT_SETUP)
+	mkdir -p $(@D)
+	$(LAYOUT_SETTINGS) DESIGN_DEF=$< MODE_SDC=$(SDC_DIR)/$*.sdc REPORT_MODE=$* REPORT_DIR=$(@D) REPORT_EXTRACT=1 FLOW_THREADS=$(LAYOUT_THREADS) \
+	  PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/place_report.tcl > $(@D)/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@D)/$*.log; exit 1; }
+
 # spare cells and the revision ties side by side, on free sites of the placement
 $(BUILD)/spares/inputs.sha256: $(BUILD)/place/sundial_chip.def $(LAYOUT_SETUP) flow/spares.tcl FORCE
 	$(input_sums)
@@ -307,13 +315,14 @@ $(DOC_DIR)/layout.png: $(RELEASE_DIR)/sundial_chip.def flow/picture.tcl flow/vie
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/picture.tcl \
 	  > $(RELEASE_DIR)/picture.log 2>&1 || { tail -n 20 $(RELEASE_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan scan grid place place-report spares cts route eco gds views clock-report route-clock-report check-floorplan
+.PHONY: floorplan scan grid place place-report final-report spares cts route eco gds views clock-report route-clock-report check-floorplan
 .PHONY: check-floorplan-faults check-layout-faults check-clock-report-faults layout-picture congestion-picture channel-report
 floorplan: $(BUILD)/floorplan/sundial_chip.def
 scan: $(BUILD)/scan/sundial_chip.def
 grid: $(BUILD)/grid/sundial_chip.def
 place: $(BUILD)/place/sundial_chip.def
 place-report: $(foreach mode,$(PLACE_REPORT_MODES),$(BUILD)/place/modes/$(mode).txt)
+final-report: $(foreach mode,$(PLACE_REPORT_MODES),$(BUILD)/final/modes/$(mode).txt)
 spares: $(BUILD)/spares/sundial_chip.def
 cts: $(BUILD)/cts/sundial_chip.def
 route: $(BUILD)/route/sundial_chip.def
@@ -329,7 +338,7 @@ channel-report: $(BUILD)/place/channels.txt
 
 # Worst setup path of each timing class at the slow corner: after the tree
 # on estimated wires, and on the released layout with sign-off's parasitics.
-CLASS_SIGNOFF_SPEF := $(BUILD)/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+CLASS_SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 $(BUILD)/path_classes/cts.txt: $(BUILD)/cts/sundial_chip.def scripts/path_classes.tcl $(LAYOUT_SDC)
 	mkdir -p $(@D)

@@ -6,7 +6,25 @@ set block [ord::get_db_block]
 set mode [flow_env REPORT_MODE func]
 set report_dir [flow_env REPORT_DIR build/place/modes]
 file mkdir $report_dir
-estimate_parasitics -placement
+
+# A routed layout (REPORT_EXTRACT=1) is timed on its wires extracted as
+# sign-off extracts them, with its tree, and then also reports hold at the
+# fast corner.
+set routed [flow_env REPORT_EXTRACT 0]
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  source flow/extract.tcl
+  extract_signoff_wires
+  foreach corner {slow fast} {
+    write_signoff_spef $report_dir/$mode.$corner.spef $corner
+    read_spef -corner $corner $report_dir/$mode.$corner.spef
+    file delete $report_dir/$mode.$corner.spef
+  }
+  set parasitics "extracted, clocks propagated"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated, clocks ideal"
+}
 
 # Cells of each bank unit, by the bank number in their names (u_bank3 or
 # g_upper.u_bank7)
@@ -43,9 +61,18 @@ set classes [list \
   clock_gate_enables {} [get_pins -hierarchical */GATE] \
 ]
 
-set lines [list [format "mode %s, corner slow, parasitics estimated, clocks ideal" $mode]]
+set lines [list [format "mode %s, corner slow, parasitics %s" $mode $parasitics]]
 lappend lines [format "setup_wns_ns %.3f" [sta::worst_slack -max]]
 lappend lines [format "setup_tns_ns %.3f" [sta::total_negative_slack -max]]
+if {$routed} {
+  lappend lines [format "fast hold_wns_ns %.3f" [sta::worst_slack -min]]
+  set path [lindex [find_timing_paths -path_delay min -from [get_ports {ev0_* ev1_*}] -group_path_count 1 -sort_by_slack] 0]
+  lappend lines [format "fast hold event_inputs %.3f ns  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  lappend lines [format "fast hold worst %.3f ns  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 set failing 0
 foreach pin [all_registers -data_pins] {
   set slack [get_property $pin slack_max]

@@ -47,9 +47,22 @@ set group_cells {
 set tieoff_fanout 7
 
 # Units, each with at least one group. A unit is found by the names of its
-# registers, which synthesis keeps.
-set units {u_regs u_fitter u_bank0 u_bank1 u_bank2 u_bank3 u_tracker u_gate0 u_gate1 u_tap
-           u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist u_clkrst u_status}
+# registers, which synthesis keeps. The banks are found by query, since a
+# part with more columns has more of them, and a generate block may stand
+# between the core and a unit (u_core.g_upper.u_bank4).
+set unit_pattern {^u_core\.(?:g_[a-z]+\.)?(u_[a-z0-9]+)\.}
+set banks {}
+foreach inst [$block getInsts] {
+  if {[regexp $unit_pattern [string map {\\ {}} [$inst getName]] -> unit] && [regexp {^u_bank[0-9]+$} $unit]} {
+    lappend banks $unit
+  }
+}
+set banks [lsort -unique -dictionary $banks]
+if {[llength $banks] < 4} {
+  flow_fail "expected at least 4 histogram banks, found [llength $banks]"
+}
+set units [list u_regs u_fitter {*}$banks u_tracker u_gate0 u_gate1 u_tap \
+           u_spectrum u_xbar u_spi u_rx0 u_rx1 u_mbist u_clkrst u_status]
 set total_groups [flow_env SPARE_GROUPS 24]
 
 # A run after the clock tree adds only the pad sides' groups (below), so that
@@ -70,7 +83,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_core\.(u_[a-z0-9]+)\.} $name -> unit] || $unit ni $units} {
+  if {![regexp $unit_pattern $name -> unit] || $unit ni $units} {
     continue
   }
   set box [$inst getBBox]
@@ -402,6 +415,111 @@ foreach side [expr {$pad_only ? [flow_env SPARE_PAD_SIDES ""] : {}}] {
   lappend units pads_$side
   dict set unit_points pads_$side [list $middle]
   dict set groups_of pads_$side 1
+}
+
+# Groups for the logic that no unit's group reaches
+# A unit's groups stand among its registers, but on a large die the pads'
+# buffers, repair buffers on long wires and the logic between units can lie
+# far from every one of them. SPARE_REACH_UM adds groups one at a time, each
+# where it brings the most of the cells still out of reach within that
+# distance, until 95% of the logic is within it, and then at the farthest
+# cell until none is farther than three times the distance.
+set reach_um [flow_env SPARE_REACH_UM 0]
+if {$reach_um > 0 && !$pad_only} {
+  set reach [dbu $reach_um]
+  set farthest_bound [expr {3 * $reach}]
+  set centres {}
+  foreach unit $units {
+    foreach centre [cluster_centres [dict get $unit_points $unit] [dict get $groups_of $unit]] {
+      lappend centres [nearest_point [dict get $unit_points $unit] $centre]
+    }
+  }
+  set logic {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set distances [lrepeat [llength $logic] Inf]
+  proc nearer {logic distances centre} {
+    lassign $centre cx cy
+    set index 0
+    foreach point $logic {
+      lassign $point x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$distance < [lindex $distances $index]} {
+        lset distances $index $distance
+      }
+      incr index
+    }
+    return $distances
+  }
+  foreach centre $centres {
+    set distances [nearer $logic $distances $centre]
+  }
+  set allowed [expr {int(0.05 * [llength $logic])}]
+  set bin [expr {$reach / 4}]
+  set span [expr {$reach / $bin}]
+  set added 0
+  while {1} {
+    set out {}
+    set farthest -1
+    set farthest_point {}
+    foreach point $logic distance $distances {
+      if {$distance > $reach} {
+        lappend out $point
+      }
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_point $point
+      }
+    }
+    if {[llength $out] > $allowed} {
+      # cells out of reach by bin, and the bin whose neighbourhood holds most
+      set counts [dict create]
+      foreach point $out {
+        dict incr counts "[expr {[lindex $point 0] / $bin}] [expr {[lindex $point 1] / $bin}]"
+      }
+      set best_score 0
+      set best_bin {}
+      foreach key [lsort -dictionary [dict keys $counts]] {
+        lassign $key bx by
+        set score 0
+        for {set dx -$span} {$dx <= $span} {incr dx} {
+          set rest [expr {$span - abs($dx)}]
+          for {set dy -$rest} {$dy <= $rest} {incr dy} {
+            set other "[expr {$bx + $dx}] [expr {$by + $dy}]"
+            if {[dict exists $counts $other]} {
+              incr score [dict get $counts $other]
+            }
+          }
+        }
+        if {$score > $best_score} {
+          set best_score $score
+          set best_bin $key
+        }
+      }
+      lassign $best_bin bx by
+      set centre [nearest_point $out [list [expr {$bx * $bin + $bin / 2}] [expr {$by * $bin + $bin / 2}]]]
+    } elseif {$farthest > $farthest_bound} {
+      set centre $farthest_point
+    } else {
+      break
+    }
+    incr added
+    if {$added > 40} {
+      flow_fail "40 groups for the logic out of reach were not enough for $reach_um um"
+    }
+    set unit logic_$added
+    lappend units $unit
+    dict set unit_points $unit [list $centre]
+    dict set groups_of $unit 1
+    set distances [nearer $logic $distances $centre]
+  }
+  puts [format "SPARES %d groups added for the logic, %d of %d cells beyond %.0f um" \
+    $added [llength $out] [llength $logic] $reach_um]
 }
 
 # Spare groups

@@ -20,7 +20,7 @@ $(REPORT_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(CHECK_DIR)/layout.stamp $(REPORT_DIR)/
 	  || { tail -n 20 $(REPORT_DIR)/power_$*.log; exit 1; }
 	mv $@.new $@
 
-SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT := $(SIGNOFF_OUT)/report.json
 
 $(DOC_DIR)/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$(run).rpt) scripts/power_report.py scripts/power_ratios.py FORCE
 	@test -s $(SIGNOFF_REPORT) || { echo "FAIL power report: no $(SIGNOFF_REPORT), run make signoff"; exit 1; }
@@ -31,7 +31,7 @@ $(DOC_DIR)/power_report.rst: $(foreach run,workload idle partial,$(REPORT_DIR)/$
 
 # IR drop from the sign-off's own output, so this runs after make signoff.
 # Missing files fail here on purpose, since make would otherwise keep an old table.
-IR_DIR := $(BUILD)/signoff/$(DESIGN)/ir
+IR_DIR := $(SIGNOFF_OUT)/ir
 IR_FILES := $(foreach rail,VDD VSS,$(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).current.csv)
 
 $(DOC_DIR)/ir_report.rst: scripts/ir_report.py FORCE
