@@ -105,7 +105,9 @@ FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
 RELEASE_DIR := $(BUILD)/final
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_512
 # the project's own checks that run at 512 columns as they stand
-PART_CHECKS := check-clock-gates check-xprop check-scan check-boundary check-mbist check-utilization
+PART_CHECKS := check-clock-gates check-xprop check-scan check-boundary check-mbist check-power check-macro-enables check-utilization
+MASKED_BANKS := 4 5 6 7
+MACRO_COLUMNS := 512
 else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif

@@ -145,9 +145,12 @@ $(CHECK_DIR)/power.txt: $(POWER_DIR)/workload.rpt $(POWER_DIR)/idle.rpt $(POWER_
 
 check-power: $(CHECK_DIR)/power.txt
 
-# The partial-load run masks banks 2 and 3 (BANK_MASK 0xC).
+# The partial-load run masks banks 2 and 3 (BANK_MASK 0xC), on the
+# 512-column part banks 4 to 7 (0xF0).
+MASKED_BANKS ?= 2 3
+MACRO_COLUMNS ?= 256
 $(CHECK_DIR)/macro_enables.txt: $(POWER_DIR)/idle.vcd $(POWER_DIR)/partial.vcd scripts/macro_enables.py
-	python3 -B scripts/macro_enables.py --idle $(POWER_DIR)/idle.vcd --partial $(POWER_DIR)/partial.vcd --masked 2 3 > $@.new; \
+	python3 -B scripts/macro_enables.py --columns $(MACRO_COLUMNS) --idle $(POWER_DIR)/idle.vcd --partial $(POWER_DIR)/partial.vcd --masked $(MASKED_BANKS) > $@.new; \
 	  status=$$?; cat $@.new; test $$status -eq 0
 	mv $@.new $@
 

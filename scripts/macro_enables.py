@@ -4,9 +4,29 @@
 import argparse
 import sys
 
-MACROS = [f"u_core.u_bank{bank}.u_buf{buffer}.u_macro" for bank in range(4) for buffer in range(2)]
-MACROS += ["u_core.u_gate0.u_skew.u_macro", "u_core.u_gate1.u_skew.u_macro", "u_core.u_spectrum.u_ram.u_macro"]
 ENABLES = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN")
+
+# macro instances by column count: banks 4 to 7 of the 512-column part stand
+# in a block of their own, and its tables and spectrum macros in generate blocks
+BANK_MACROS = {}
+MACROS = []
+
+
+def name_macros(columns):
+    banks = columns // 64
+    for bank in range(banks):
+        prefix = "u_core.g_upper." if bank >= 4 else "u_core."
+        BANK_MACROS[bank] = [f"{prefix}u_bank{bank}.u_buf{buffer}.u_macro" for buffer in range(2)]
+        MACROS.extend(BANK_MACROS[bank])
+    if columns == 256:
+        MACROS.extend(["u_core.u_gate0.u_skew.u_macro", "u_core.u_gate1.u_skew.u_macro", "u_core.u_spectrum.u_ram.u_macro"])
+    else:
+        MACROS.extend([f"u_core.u_gate{lane}.g_skew_{columns}.u_skew.u_macro" for lane in range(2)])
+        MACROS.extend([f"u_core.u_spectrum.g_macro[{index}].u_ram.u_macro" for index in range(columns // 256)])
+
+
+def bank_macros():
+    return [macro for bank in sorted(BANK_MACROS) for macro in BANK_MACROS[bank]]
 
 
 def enabled_macros(path, scope):
@@ -44,7 +64,7 @@ def enabled_macros(path, scope):
 
 def complete(pins):
     missing = [macro for macro in MACROS if not {"A_MEN", "A_BIST_MEN"} <= pins.get(macro, set())]
-    missing += [macro for macro in MACROS[:8] if not {"B_MEN", "B_BIST_MEN"} <= pins.get(macro, set())]
+    missing += [macro for macro in bank_macros() if not {"B_MEN", "B_BIST_MEN"} <= pins.get(macro, set())]
     return missing
 
 
@@ -58,7 +78,9 @@ def main():
     parser.add_argument("--partial", help="activity dump of the partial-load window")
     parser.add_argument("--masked", type=int, nargs="+", default=[], help="banks masked in the partial-load run")
     parser.add_argument("--scope", default="power_dump.bench.dut")
+    parser.add_argument("--columns", type=int, choices=(256, 512), default=256)
     args = parser.parse_args()
+    name_macros(args.columns)
 
     failed = False
     if not args.idle and not args.partial:
@@ -83,9 +105,9 @@ def main():
             return 1
         pins, active = enabled_macros(args.partial, args.scope)
         missing = complete(pins)
-        masked = [macro for macro in MACROS[:8] if int(macro[len("u_core.u_bank")]) in args.masked]
+        masked = [macro for bank in args.masked for macro in BANK_MACROS.get(bank, [])]
         busy = {macro: values for macro, values in active.items() if macro in masked}
-        working = [macro for macro in MACROS[:8] if macro not in masked and macro in active]
+        working = [macro for macro in bank_macros() if macro not in masked and macro in active]
         if missing:
             print(f"FAIL macro enables partial: enable pins of {len(missing)} macros not in {args.partial}, such as {missing[0]}")
             failed = True

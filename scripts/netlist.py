@@ -5,7 +5,8 @@ import re
 from collections import defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-SRAM_MASTERS = ("RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")
+SRAM_MASTERS = ("RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist",
+                "RM_IHPSG13_1P_256x48_c2_bm_bist")
 
 
 def liberty_files():
