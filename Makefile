@@ -108,6 +108,8 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_512
 PART_CHECKS := check-clock-gates check-xprop check-scan check-boundary check-mbist check-power check-macro-enables check-utilization
 MASKED_BANKS := 4 5 6 7
 MACRO_COLUMNS := 512
+PART_MACROS := 20
+BSDL := doc/part512/sundial_chip_512.bsdl
 else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif

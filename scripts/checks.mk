@@ -1,6 +1,7 @@
 # The project's own checks on the chip netlist
 
 CHECK_DIR ?= $(BUILD)/checks
+PART_MACROS ?= 11
 FAULT_DIR := $(CHECK_DIR)/faults
 
 # The final netlist once the flow writes it, else the routed or the placed one.
@@ -43,7 +44,7 @@ check-clock-gates: $(CHECK_DIR)/clock_gates.txt
 # control pins after reset, from all X
 $(CHECK_DIR)/xcheck/xcheck_probes.svh: $(CHECK_DIR)/netlist.v scripts/xcheck_probes.py scripts/netlist.py
 	mkdir -p $(@D)
-	python3 -B scripts/xcheck_probes.py $< --output $@
+	python3 -B scripts/xcheck_probes.py $< --macros $(PART_MACROS) --output $@
 
 $(CHECK_DIR)/xcheck.log: $(CHECK_DIR)/netlist.f $(CHECK_DIR)/xcheck/xcheck_probes.svh scripts/xcheck_tb.sv tools/hooks/netlist_sim.sh
 	$(NETLIST_SIM) xcheck_tb $< $(CHECK_DIR)/xcheck $@.new scripts/xcheck_tb.sv || { tail -n 20 $@.new; exit 1; }

@@ -1,10 +1,16 @@
 # BSDL of the chip and the TAP runs on the final netlist
 
-BSDL := doc/sundial_chip.bsdl
+BSDL ?= doc/sundial_chip.bsdl
 TAP_RUN_DIR := $(BUILD)/tap
 
 # register order, opcodes and IDCODE for the TAP testbench
-$(TAP_DIR)/bsdl.svh: $(BSDL) scripts/bsdl_svh.py
+# the header is made again when the part's BSDL is another file
+$(TAP_DIR)/bsdl.name: FORCE
+	@mkdir -p $(@D)
+	@echo $(BSDL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TAP_DIR)/bsdl.svh: $(BSDL) scripts/bsdl_svh.py $(TAP_DIR)/bsdl.name
 	mkdir -p $(@D)
 	python3 -B scripts/bsdl_svh.py $< --output $@
 

@@ -1,8 +1,14 @@
 `timescale 1ns/1ps
 // Boundary scan (+test=boundary) and memory BIST (+test=mbist) through the TAP of the chip netlist
+`ifndef SUNDIAL_COLUMNS
+`define SUNDIAL_COLUMNS 256
+`endif
 module tap_tb;
 
   localparam int SHIFT_BITS = 64;
+  localparam int COLUMN_BITS = $clog2(`SUNDIAL_COLUMNS);
+  localparam int BANKS = `SUNDIAL_COLUMNS / 64;
+  localparam int MACRO_COUNT = 2 * BANKS + 2 + `SUNDIAL_COLUMNS / 256;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
@@ -12,11 +18,11 @@ module tap_tb;
   logic       tdi = 1'b0;
   logic       ev0_valid = 1'b0;
   logic       ev0_ref = 1'b0;
-  logic [7:0] ev0_col = 8'h00;
+  logic [COLUMN_BITS-1:0] ev0_col = '0;
   logic [9:0] ev0_ts = 10'h000;
   logic       ev1_valid = 1'b0;
   logic       ev1_ref = 1'b0;
-  logic [7:0] ev1_col = 8'h00;
+  logic [COLUMN_BITS-1:0] ev1_col = '0;
   logic [9:0] ev1_ts = 10'h000;
   wire        spi_miso;
   wire        tdo;
@@ -236,15 +242,25 @@ module tap_tb;
   endtask
 
   // failing-macro bits of the MBIST register
-  localparam string MACROS [11] = '{"bank 0 buffer 0", "bank 0 buffer 1", "bank 1 buffer 0", "bank 1 buffer 1",
-                                    "bank 2 buffer 0", "bank 2 buffer 1", "bank 3 buffer 0", "bank 3 buffer 1",
-                                    "skew table 0", "skew table 1", "spectrum store"};
+  // fail bit k of the MBIST register
+  function automatic string macro_name(int index);
+    if (index < 2 * BANKS) return $sformatf("bank %0d buffer %0d", index / 2, index % 2);
+    if (index < 2 * BANKS + 2) return $sformatf("skew table %0d", index - 2 * BANKS);
+    if (`SUNDIAL_COLUMNS == 256) return "spectrum store";
+    return $sformatf("spectrum macro %0d", index - 2 * BANKS - 2);
+  endfunction
 
   string failing_macros = "";
 
   task automatic test_mbist();
+    // status bits at the top of the register: BUSY, DONE, PASS, REFUSED
+    localparam int BUSY = MBIST_BITS - 1;
+    localparam int DONE = MBIST_BITS - 2;
+    localparam int PASSED = MBIST_BITS - 3;
+    localparam int REFUSED = MBIST_BITS - 4;
+    localparam logic [MBIST_BITS-1:0] CLEAN = (MBIST_BITS'(1) << DONE) | (MBIST_BITS'(1) << PASSED);
     logic [SHIFT_BITS-1:0] out;
-    logic [15:0] result;
+    logic [MBIST_BITS-1:0] result;
     int cycles = 0;
     int limit = 30000;
 
@@ -260,33 +276,33 @@ module tap_tb;
     note($sformatf("READY after %0d cycles", cycles));
     load_instruction(OP_MBIST, "MBIST");
     tap_shift(1'b0, SHIFT_BITS'(1), MBIST_BITS, out);
-    if (out[15:0] !== 16'h0000) fail($sformatf("BIST register %04h before the first run", out[15:0]));
+    if (out[MBIST_BITS-1:0] !== '0) fail($sformatf("BIST register %h before the first run", out[MBIST_BITS-1:0]));
     cycles = 0;
     tap_shift(1'b0, '0, MBIST_BITS, out);
-    if (out[15] !== 1'b1) fail($sformatf("BIST register %04h just after the request, BUSY expected", out[15:0]));
-    note($sformatf("MBIST %b requested, register %04h", OP_MBIST, out[15:0]));
+    if (out[BUSY] !== 1'b1) fail($sformatf("BIST register %h just after the request, BUSY expected", out[MBIST_BITS-1:0]));
+    note($sformatf("MBIST %b requested, register %h", OP_MBIST, out[MBIST_BITS-1:0]));
 
-    while (out[14] !== 1'b1 && cycles < limit) begin
+    while (out[DONE] !== 1'b1 && cycles < limit) begin
       repeat (500) @(posedge clk);
       cycles += 500;
       tap_shift(1'b0, '0, MBIST_BITS, out);
     end
-    result = out[15:0];
-    note($sformatf("MBIST register %04h after %0d cycles", result, cycles));
-    if (result[14] !== 1'b1) begin
-      fail($sformatf("no DONE in %0d cycles, register %04h", cycles, result));
-    end else if (result !== 16'h6000) begin
-      fail($sformatf("BIST register %04h: PASS %b, REFUSED %b, failing macros %011b", result, result[13], result[12],
-                     result[10:0]));
-      foreach (MACROS[macro]) begin
+    result = out[MBIST_BITS-1:0];
+    note($sformatf("MBIST register %h after %0d cycles", result, cycles));
+    if (result[DONE] !== 1'b1) begin
+      fail($sformatf("no DONE in %0d cycles, register %h", cycles, result));
+    end else if (result !== CLEAN) begin
+      fail($sformatf("BIST register %h: PASS %b, REFUSED %b, failing macros %b", result, result[PASSED], result[REFUSED],
+                     result[MACRO_COUNT-1:0]));
+      for (int macro = 0; macro < MACRO_COUNT; macro++) begin
         if (result[macro] !== 1'b0) begin
-          failing_macros = {failing_macros, failing_macros == "" ? "" : ", ", MACROS[macro]};
-          $display("failing macro: %s (bit %0d is %b)", MACROS[macro], macro, result[macro]);
+          failing_macros = {failing_macros, failing_macros == "" ? "" : ", ", macro_name(macro)};
+          $display("failing macro: %s (bit %0d is %b)", macro_name(macro), macro, result[macro]);
         end
       end
     end else begin
-      $display("PASS memory BIST: register %04h (DONE, PASS, none of the %0d macros failing) within %0d cycles", result,
-               $size(MACROS), cycles);
+      $display("PASS memory BIST: register %h (DONE, PASS, none of the %0d macros failing) within %0d cycles", result,
+               MACRO_COUNT, cycles);
     end
   endtask
 

@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--macros", type=int, default=11, help="SRAM macros that the part has")
     args = parser.parse_args()
 
     design = netlist.Netlist(args.netlist, netlist.read_liberty(netlist.liberty_files()))
@@ -45,7 +46,7 @@ def main():
             gates += 1
             probes.append((reference(name, "GATE"), f"{name}/GATE"))
 
-    if macros != 11 or gates == 0:
+    if macros != args.macros or gates == 0:
         print(f"FAIL X check probes: {macros} macros and {gates} clock gates in {args.netlist}")
         return 1
 
