@@ -1223,3 +1223,24 @@ the layer), and the broadcast and the fitter's drain use the rest where they
 leave the spines and channels over a macro. The straps are not made denser
 than the IR run asks for, since every track they take is a track the
 broadcast to the far banks cannot use.
+
+First layout and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full layout of the part (runs/part512_1.rst) measured what this
+section estimated. The broadcast from the crossbar's slot registers reaches
+bank 7's queue with +4.9 ns at the slow corner, so one cycle is enough and
+the latency stays 9 (C1). The 512x16 table's read into the corrected time
+keeps +0.52 ns without an early macro clock, and the host read into
+``response_data`` +2.06 ns. Full-load power on the sign-off's window is
+61.8 mW against the 90 mW estimated above, and the drop 0.73% on VDD and
+0.70% on VSS. What failed at sign-off was the port window of the status
+registers and the capture flops, a matter of the tree (its skew bound), not
+of the RTL.
+
+No path or check of the first layout asks for an RTL change, so the
+512-column RTL is frozen at commit 11fdf29, with the column count set by
+design_512.json. The figures for the part's die-area goal follow from this
+netlist: a 3,961.44 um square die (15.69 mm2) at 51.2% starting
+utilization. Later changes of the part are layout work, or ECOs with their
+own configuration.
