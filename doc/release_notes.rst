@@ -1,6 +1,115 @@
 Sundial-TGH release notes
 =========================
 
+Release history
+---------------
+
+Every release with its design and record commits, the GDS checksum and its
+sign-off. Each builds from its design commit with ``make signoff`` (``make
+signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - part
+     - design
+     - records
+     - GDS SHA-256
+     - sign-off
+   * - 1.5
+     - 100 MHz part, revision 3
+     - 154a618
+     - 5ae7619
+     - ebc6f158d728ff265b653580b9f5d7d363281b2f38c1d4d9d5bccc95793dacb6 (runs/rev3_100mhz.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff`` and ``signoff run signoff/sundial_chip.toml --release`` in a fresh clone of 04376e6 (runs/eco_3.rst)
+   * - 1.5
+     - 111 MHz grade, revision 3
+     - 154a618
+     - 5ae7619
+     - 61598efd67463e3f931e40b63589febea664639de6a363547ec3c140970085b7 (runs/rev3_grade111.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` and ``signoff run signoff/sundial_chip_111.toml --release`` in a fresh clone of 04376e6 (runs/eco_3.rst)
+   * - 1.5
+     - compact part, revision 3
+     - 154a618
+     - 5ae7619
+     - 30f17fd1c63561a35e593b5f6eb247d5d242d1f7c505aa8b14516dde9cbe9c07 (runs/rev3_compact.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` and ``signoff run signoff/sundial_chip_compact.toml --release`` in a fresh clone of 04376e6 (runs/eco_3.rst)
+   * - 1.4
+     - compact part
+     - 44205de
+     - 21b8c70, 8a09471
+     - 25be2ef6ad4d0a2370b2550fb82367c20eb8d6e4eb4bff75b5c8a44700957066 (runs/compact_1.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` and ``signoff run signoff/sundial_chip_compact.toml --release`` in a fresh clone of 21b8c70 (runs/compact_1.rst)
+   * - 1.4
+     - 100 MHz part
+     - 84b5c3a (layout unchanged)
+     - 8a09471
+     - f002e2f1e8c1892a09d9e501d98d2d52608ec8ef068caf4543583cbf131bf5ae
+     - ``SIGNOFF PASS`` from ``make signoff`` in a fresh clone of 44205de
+   * - 1.4
+     - 111 MHz grade
+     - 626350b (layout unchanged)
+     - 8a09471
+     - 9146f23ccd9d3dea230f91a9a231a3aaffdaf85ab6bf247f3c0dfa094fe56d30
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in a fresh clone of 44205de
+   * - 1.3
+     - 100 MHz part
+     - 84b5c3a (layout unchanged)
+     - 6c241ab, 60d186c
+     - f002e2f1e8c1892a09d9e501d98d2d52608ec8ef068caf4543583cbf131bf5ae
+     - ``SIGNOFF PASS`` from ``make signoff`` in a fresh clone of 626350b
+   * - 1.3
+     - 111 MHz grade
+     - 626350b
+     - 6c241ab, 60d186c
+     - 9146f23ccd9d3dea230f91a9a231a3aaffdaf85ab6bf247f3c0dfa094fe56d30 (runs/grade111_1.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` and ``signoff run signoff/sundial_chip_111.toml --release`` in a fresh clone of 626350b (runs/grade111_1.rst)
+   * - 1.2
+     - revision 2, the 100 MHz part
+     - 84b5c3a
+     - 6c42474, fbb987c
+     - f002e2f1e8c1892a09d9e501d98d2d52608ec8ef068caf4543583cbf131bf5ae (runs/eco_2.rst)
+     - ``SIGNOFF PASS`` from ``make signoff`` and ``signoff run --release`` in a fresh clone of 6c42474 (runs/eco_2.rst)
+   * - 1.2
+     - revision 1, the base
+     - 49d0dc6
+     - 49d0dc6
+     - 40ab97e5f425d6f558b357967e293f2f66c6ad7e65423802ee059430c056e316 (runs/base_1.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree (runs/revision1_1.rst)
+   * - 1.1
+     - 100 MHz part
+     - 3d47359
+     - 7639739
+     - 0098cdd7579d4492987d2389e9d31966c93d05f6c71697dc836f852290250ffc (runs/release_2.rst)
+     - ``SIGNOFF PASS`` from ``make signoff`` and ``signoff run --release`` (runs/release_2.rst)
+   * - 1.0
+     - 100 MHz part
+     - d46b8a0
+     - 5376cc3
+     - none, it differed from one clone to the next (runs/release_1.rst)
+     - ``SIGNOFF PASS`` from ``make signoff`` and ``signoff run --release`` (runs/release_1.rst)
+
+The 512-column part
+-------------------
+
+The 512-column part is not released: it stands at its first full layout,
+with its RTL frozen at 11fdf29. The specification, the plan and a review of
+both (rows R79 to R90) came first. Every RTL file as revision 3 released it
+was kept in rtl/revision3 before the column count became a parameter, the
+released parts build only from those copies, and rtl/ at 256 columns is
+proved equivalent to them (runs/kept_1.rst). In fresh clones every released
+GDS, the 100 MHz part's base, revision 2 and revision 3 and the other parts'
+revision 2 and revision 3, rebuilt equal to its record.
+
+The part's model and bench are the released ones, sized by the define
+``SUNDIAL_COLUMNS``, with the review's C3 cases added (doc/verification.rst,
+The 512-column part). Its first full layout and sign-off are recorded in
+runs/part512_1.rst. The first whole sign-off failed on the port window of
+the status registers and the capture flops, and on the missing record row;
+the tree's skew bound was the cause, and the second layout's whole sign-off
+is given there and in the README.
+
 Release 1.5
 -----------
 
@@ -22,6 +131,143 @@ the README gives the targets against the figures. The review of release 1.4
 also led to the short README with these notes, a colour scale on the
 compact part's congestion map, a view-check fault found by query on every
 part, and the grade's constraints generated from the 100 MHz files.
+
+Targets of release 1.5 against each part's figures (moved here from the
+README when the 512-column part joined it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (revision 3)
+     - goal
+     - 100 MHz part
+     - 111 MHz grade
+     - compact part
+   * - sign-off
+     - ``SIGNOFF PASS``, ``[frozen]`` on the base
+     - pass (30 checks), frozen on revision 1's base
+     - pass (30 checks), frozen on revision 2
+     - pass (30 checks), frozen on revision 2
+   * - frozen: cells added, removed, resized, moved; nets rerouted
+     - base layers and placement unchanged
+     - 1, 4, 0, 0; 54
+     - 1, 2, 0, 0; 43
+     - 1, 2, 0, 0; 40
+   * - die
+     - at most 9,710,000 um2, compact part at most 2,800 um square
+     - 3,115 um, 9,703,225 um2
+     - 3,115 um, pad list and LEF pins equal to the 100 MHz part's
+     - 2,783 um, 7,745,089 um2
+   * - utilization entering placement, core less keep-out
+     - 52%
+     - 51.7%
+     - 51.7%
+     - 70.4%, *pending* (see Open)
+   * - setup, slow, func and bist
+     - at least +0.10 ns, at most 0.05 ns under revision 2
+     - +0.315 ns (rev. 2 +0.316)
+     - +0.274 ns at 9.0 ns (+0.274)
+     - +0.181 ns (+0.181)
+   * - setup, slow, shift
+     - met
+     - +1.856 ns
+     - +1.458 ns
+     - +1.860 ns
+   * - hold, fast, func, shift and bist
+     - at least +0.05 ns
+     - +0.072 ns
+     - +0.067 ns
+     - +0.067 ns
+   * - register-to-register fmax, slow
+     - reported
+     - 103.4 MHz
+     - 114.6 MHz
+     - 108.0 MHz
+   * - latency, capture to bank write
+     - at most 9 cycles
+     - 9
+     - 9
+     - 9
+   * - events per 1,000 cycles (uniform, one bank), frame
+     - 2,000 and 1,000, about 2,100 cycles or less
+     - 2,000 and 1,007, 1,040 cycles
+     - 2,000 and 1,007, 1,042 cycles
+     - 2,000 and 1,007, 1,040 cycles
+   * - coverage, lines and branches
+     - at least 90%, as revision 2
+     - 99.65%, 98.73%
+     - 99.65%, 98.55%
+     - 99.65%, 98.73%
+   * - mutants caught, all and control logic
+     - 26 of 30, 14 of 20; as revision 2
+     - 29 of 30, 20 of 20 (28 when mutant 17's proof runs out on a loaded machine)
+     - 29 of 30, 20 of 20 (28 loaded)
+     - 29 of 30, 20 of 20 (28 loaded)
+   * - full-load power, typical corner
+     - reported
+     - 83.51 mW
+     - 92.36 mW
+     - 83.33 mW
+   * - idle / full, standard cells
+     - at most 15%, within 0.3 points of revision 2
+     - 7.1%
+     - 6.1%
+     - 6.8%
+   * - partial / full, standard cells
+     - at most 50%, within 0.3 points of revision 2
+     - 48.0%
+     - 47.5%
+     - 48.2%
+   * - flops behind a clock gate
+     - at least 90%
+     - 97.4%
+     - 97.4%
+     - 97.4%
+   * - macro enables in idle and masked banks
+     - none
+     - none
+     - none
+     - none
+   * - IR drop, VDD and VSS
+     - at most 1.6%
+     - 0.879%, 0.867%
+     - 0.971%, 0.927%
+     - 0.749%, 0.748%
+   * - own netlist checks, boundary scan (IDCODE ``35d47001``), BIST, X check
+     - pass
+     - 0 of 8 failed
+     - 0 of 8 failed
+     - 0 of 8 failed
+   * - ``make check-views`` at three corners, its planted fault
+     - pass, fails as it must
+     - pass, fails
+     - pass, fails
+     - pass, fails
+   * - ``make drc-extra``, ``make antenna-strict``
+     - pass, once
+     - pass
+     - pass
+     - pass
+   * - revision 3 cases (R33, R38 to R40) on the final netlist
+     - pass on revision 3, fail on revision 2
+     - pass, 71 failures on revision 2
+     - pass at 9.0 ns, 63 on revision 2
+     - pass, 71 on revision 2
+   * - spares left
+     - every kind within 1,000 and 350 um (95%) of the logic
+     - pass, 533 free
+     - OR2 at 370 um (95%), *open*
+     - BUF4 at 402 um (95%), *open*
+   * - clock arrival, slow, mean
+     - reported
+     - 2.525 ns
+     - 2.376 ns
+     - 2.648 ns
+   * - figures from
+     - 
+     - ``make signoff`` in a fresh clone of 04376e6, equal to the working tree's at 154a618 but for mutants (runs/eco_3.rst)
+     - ``make signoff-111`` in a fresh clone of 04376e6, the same
+     - ``make signoff-compact`` in a fresh clone of 04376e6, the same
 
 Bench and model changes since release 1.4, by file (``git diff eced58f``);
 no earlier run, case, check or window was removed or weakened:

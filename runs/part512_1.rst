@@ -99,18 +99,51 @@ Sign-off's power on run 1's full-load window at the typical corner is
 which the clock tree takes 12.18 mW. IR drop is 0.731% on VDD and 0.704% on
 VSS against 1.6%.
 
+Run 2, whole sign-off
+---------------------
+
+Run 2's GDS was then signed off whole with ``--record`` (``signoff run
+signoff/sundial_chip_512.toml -j 5 --record``, 79 minutes), which wrote the
+part's row into runs/signoff.csv::
+
+  PASS  clocks       30 of 30 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          27 of 27 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS sundial_chip_512: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=================================  ==========================================
+figure (run 2, sign-off)           value
+=================================  ==========================================
+setup, slow, func and bist; shift  +0.275 ns; +1.393 ns
+hold, fast (all modes); worst      +0.065 ns; +0.062 ns at the slow corner
+port skew at ``clk``, slow         0.476 ns (at most 0.5), status registers
+                                   at 2.288 ns, mean 2.763 ns
+full-load power, typical           59.80 mW
+IR drop, VDD and VSS               0.697%, 0.671% (doc/part512/ir_report.rst)
+coverage; mutants                  99.66%, 98.93%; 29 of 30, 19 of 20
+utilization of the final layout    51.8%, 966,678 um2 of cells
+=================================  ==========================================
+
+The project's own checks ran on run 2's netlist after the checks learned
+the part (the boundary-scan and BIST testbench, the X check's macro count,
+the BSDL, the macro list of the enable check): clock gates 97.9% of 8,407
+flops, X check 0 of 1,539 control pins unknown, four scan chains of 2,062
+and 2,063 flops flushed, boundary scan over 43 cells with IDCODE
+``15d48001``, BIST register ``600000``, idle 6.3% and partial 46.2% of
+full-load standard-cell power, no macro enabled in idle or in a masked bank,
+and 51.2% utilization at the start: 0 of 8 failed, and each planted fault
+of the X check, boundary scan and BIST is caught. The power report of
+doc/part512 was not made, since it needs the part's hand-off views, which
+were not built.
+
 What failed or went unchecked
 -----------------------------
 
-- ``record``: runs/signoff.csv has no row for ``sundial_chip_512`` until a
-  run with ``--record``.
-- Run 2 was signed off for slack, clocks and electrical only. Its tree and
-  repairs differ from run 1, so DRC, LVS, IR and power must be run again on
-  it. The status registers sit 24 ps inside the window, so the next step is
+- Run 1 failed ``clocks`` and ``record``; run 2 passes both (above).
+- The status registers sit 24 ps inside the port window, so the next step is
   a tree that reaches the far banks sooner, which moves the mean down and
-  leaves the status registers room on both sides.
-- The project's own checks ran on run 1's netlist: clock gates, X check,
-  scan, boundary scan, memory BIST and utilization, 0 of 6 failed. The power
-  ratios and macro enables do not run at 512 columns yet (bench list of the
-  256-column part, banks 2 and 3 as the masked pair), and the latency bench
-  was not run here.
+  leaves the status registers room on both sides. Hold is +0.062 ns.
+- The part's hand-off views, pad list document, power report, the extra DRC
+  rules and the stricter antenna deck were not run on it. The latency
+  testbench (9 on bank 7) runs on the RTL in CI.

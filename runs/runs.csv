@@ -71,3 +71,4 @@ release_7,release run of the 111 MHz grade revision 3 (fresh clone of 04376e6),0
 release_8,release run of the compact part revision 3 (fresh clone of 04376e6),0.181,0,0.067,0,0,745016,72.7,runs/eco_3.rst
 part512_1,sign-off of the first GDS (port skew 1.258 ns),0.475,0,0.069,4,0,989467,52.0,runs/part512_1.rst
 part512_2,sign-off slack clocks electrical (tree skew bound 1.0 ns),0.275,0,0.062,8,0,966678,52.4,runs/part512_1.rst
+part512_3,whole sign-off of run 2 with --record: SIGNOFF PASS,0.275,0,0.062,8,0,966678,51.8,runs/part512_1.rst
