@@ -175,7 +175,7 @@ counts, the power-up testbench from random start states and from X, the
 flow through placement with its log checks, the placed netlist's
 equivalence, `signoff run --early`, the floorplan check and the grade's and
 512-column part's constraints checks, and ends with a line `N passed, N
-failed`. In a clean clone of b136141 with an empty home, 14 of 14 steps
-passed in 17 minutes.
+failed`. In a clean clone of bfe9aa4 with an empty home, 14 of 14 steps
+passed in 16 minutes.
 
 Run records are in runs/, with their table in runs/runs.csv.
