@@ -8,25 +8,27 @@ DESIGN := sundial_chip
 DESIGN_JSON := $(if $(filter 512,$(or $(PART),$(GRADE))),design_512.json,design.json)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-# The released parts build only from kept files: rtl/revision3 holds every
-# RTL file as revision 3 released it, and design.json and design_111.json
+# The released parts build only from kept files: rtl/revision4 holds every
+# RTL file as revision 4 released it, and design.json and design_111.json
 # name those copies. rtl/ holds the RTL with the column count as a
 # parameter, proved equal to the kept copies at 256 columns (equiv-kept).
 RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 PARAM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_512.json"))["files"]))' 2>/dev/null)
-KEPT_RTL_FILES := $(addprefix rtl/revision3/,$(notdir $(filter-out %/sd_sram_1p512x16.sv,$(PARAM_RTL_FILES))))
+KEPT_RTL_FILES := $(addprefix rtl/revision4/,$(notdir $(filter-out %/sd_sram_1p512x16.sv,$(PARAM_RTL_FILES))))
 
 # Earlier revisions' RTL: rtl/revisionN holds each file that a later revision
 # changed, as it stood in revision N. A revision's file list takes each file
 # from the oldest folder at or after that revision that holds it.
 rtl_of = $(foreach file,$(RTL_FILES),$(firstword $(wildcard $(addsuffix /$(notdir $(file)),$(1))) $(file)))
-REV2_RTL_FILES := $(call rtl_of,rtl/revision2)
-REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2)
+REV3_RTL_FILES := $(call rtl_of,rtl/revision3)
+REV2_RTL_FILES := $(call rtl_of,rtl/revision2 rtl/revision3)
+REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2 rtl/revision3)
 
 SIGNOFF_JOBS ?= 4
 
 # GRADE picks the part that the build makes. Every part's release is
-# revision 3, a metal fix on its revision 2 layout. Empty: the 100 MHz part,
+# revision 4, a metal fix on its revision 3 layout, itself a metal fix on
+# revision 2. Empty: the 100 MHz part,
 # whose revision 2 is a metal fix on the revision 1 base. 111: the 111 MHz
 # speed grade, whose revision 2 is built whole from revision 2's RTL in a
 # folder of its own with its own constraints (doc/plan.rst, The 111 MHz
@@ -114,9 +116,9 @@ else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
 
-# Every released part's release is revision 3, the same metal fix on its
-# revision 2 layout (doc/plan.rst, Revision 3).
-RELEASE_DIR ?= $(BUILD)/rev3/final
+# Every released part's release is revision 4, the same metal fix on its
+# revision 3 layout (doc/plan.rst, Revision 4).
+RELEASE_DIR ?= $(BUILD)/rev4/final
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 
 SYNTH_SDC := $(SDC_DIR)/func.sdc
@@ -130,6 +132,7 @@ ifeq ($(PART),)
 include flow/revision2.mk
 endif
 include flow/revision3.mk
+include flow/revision4.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/tap.mk
@@ -200,9 +203,9 @@ signoff: gds
 	exit $$status
 else
 ifeq ($(PART),)
-signoff: check-base check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
+signoff: check-base check-rev2 check-rev3-change check-rev3 rev4-synth check-rev4-change check-rev4 equiv-rev4 views
 else
-signoff: check-rev2 rev3-synth check-rev3-change check-rev3 equiv-rev3 views
+signoff: check-rev2 check-rev3-change check-rev3 rev4-synth check-rev4-change check-rev4 equiv-rev4 views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
@@ -242,13 +245,13 @@ check-part-record: $(BUILD)/final/sundial_chip.gds $(PART_RECORD)
 	@echo "GDS equals its record: $$(cat $(BUILD)/gds_record.txt)"
 
 # Every released GDS against its record, for the part that PART names: the
-# 100 MHz part's base, revision 2 and revision 3, the other parts' revision 2
-# and revision 3. check-released does it for all three parts.
+# 100 MHz part's base, revision 2, revision 3 and revision 4, the other
+# parts' revisions 2 to 4. check-released does it for all three parts.
 .PHONY: check-records check-released
 ifeq ($(PART),)
-check-records: check-base check-rev2 check-rev3
+check-records: check-base check-rev2 check-rev3 check-rev4
 else
-check-records: check-rev2 check-rev3
+check-records: check-rev2 check-rev3 check-rev4
 endif
 
 check-released:

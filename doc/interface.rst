@@ -156,8 +156,10 @@ drains the other. A frame swap exchanges the roles. A swap is requested by
 ``FRAME_LEN`` cycles after the previous swap (or after reset). The timer
 stops counting at its maximum, so a ``FRAME_LEN`` written more than
 ``FRAME_LEN`` cycles after the last swap requests a swap at once. A request is held while the
-previous frame is still being drained or a bank is still clearing, and
-``STATUS.SWAP_PENDING`` (and ``status[2]``) is then 1. Collection goes on in
+previous frame is still being drained, while a bank is still clearing, or
+while a BIST runs (from the cycle that accepts its request until
+``BIST_BUSY`` falls), and ``STATUS.SWAP_PENDING`` (and ``status[2]``) is then
+1. Collection goes on in
 the current buffers meanwhile. Requests that arrive while one is held merge
 with it. The timer restarts at each swap.
 
@@ -252,7 +254,7 @@ after it.
 ==========  ==================  ======  ==========  ===========================================================
 address     name                access  reset       fields
 ==========  ==================  ======  ==========  ===========================================================
-``0x0000``  ``ID``              R       ``0x5D03``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
+``0x0000``  ``ID``              R       ``0x5D04``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
 ``0x0001``  ``CTRL``            RW      0           0 ``LANE0_EN``, 1 ``LANE1_EN``
 ``0x0002``  ``COMMAND``         W       0           0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
                                                     15 ``SOFT_RESET``; bits act once and read 0
@@ -389,7 +391,7 @@ opcode        instruction  data register
 other         BYPASS       bypass, 1 bit
 ============  ===========  ================================================
 
-The IDCODE is ``0x35D47001``: version 3 (the revision, see Revisions), part
+The IDCODE is ``0x45D47001``: version 4 (the revision, see Revisions), part
 number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
 bit 0. The 512-column part has its own part number and version, so its
 IDCODE is ``0x15D48001`` (version 1, part number ``0x5D48``). Its boundary
@@ -491,7 +493,13 @@ when the reset ends (and is then refused, because ``READY`` is 0). Because
 Update-DR acts on bit 0, a host that reads the result shifts a 0 into bit 0.
 
 A BIST runs a March C- test on all eleven macros in parallel at the ``clk``
-rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles. It is refused
+rate through their BIST ports, and ``BIST_BUSY`` stays 1 for 10,251 cycles.
+At the edge that ends a run ``BUSY`` falls and ``PASS`` and the failing-macro
+bits take the run's outcome, and ``DONE`` rises one cycle later with no other
+bit but ``REFUSED`` changing. A Capture-DR that meets the first edge may read
+a mix of the two words with ``DONE`` still 0, so a tester polls until
+``DONE`` reads 1 and takes ``PASS`` and the failing-macro bits from that same
+capture. A BIST request is refused
 unless both lanes are disabled, no ``CTRL`` write taken in the accepting cycle
 enables a lane, no drain is running and ``READY`` is 1. BIST
 overwrites the macros, so after it ``READY`` stays 0 and the host must reset
@@ -562,6 +570,9 @@ Where requests meet
 * A skew table access in the first cycle after ``BIST_BUSY`` falls: the access
   is carried out.
 * A swap request and a running drain or clear: the swap waits.
+* A swap request and a running BIST, or the cycle that accepts a BIST
+  request: the swap waits until the run ends, and no drain or clear meets
+  the macros under test.
 * A BIST request and a running frame: the request is refused.
 * A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
   one cycle: the request is refused (``REFUSED`` reads 1 in the MBIST
@@ -630,18 +641,29 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
                                       taken in the cycle before ``rst_n`` falls may be dropped
                                       or written in part, since ``rst_n`` acts at once: the host
                                       rewrites the tables after such a reset.
-3         ``0x5D03``  ``0x35D47001``  the release: as this specification gives
+3         ``0x5D03``  ``0x35D47001``  A swap request (``COMMAND.SWAP`` or the frame timer) while
+                                      a BIST starts or runs is taken at once: the drain meets
+                                      the macros under test, runs past its limit of 4,200
+                                      cycles and leaves spectrum words other than 0 after the
+                                      run. The host keeps ``FRAME_LEN`` at 0 and writes no
+                                      ``SWAP`` from a BIST request until ``BIST_BUSY`` falls.
+                                      ``DONE`` rises at the edge that loads ``PASS`` and the
+                                      failing-macro bits, so a Capture-DR that meets that edge
+                                      may read ``DONE`` beside a stale ``PASS``: the tester
+                                      takes the result from a second capture after ``DONE``.
+4         ``0x5D04``  ``0x45D47001``  the release: as this specification gives
 ========  ==========  ==============  =========================================================
 
-Revision 3 leaves the host no rule of its own beyond those of the sections
-above: each rule that revision 2 needed is gone, because the case that it
-covered now has the one outcome given under Where requests meet and Resets.
+Revision 4 leaves the host no rule of its own beyond those of the sections
+above: each rule that an earlier revision needed is gone, because the case
+that it covered now has the one outcome given under Where requests meet,
+Resets and Test access port.
 
 Speed grades
 ------------
 
 The chip comes in two speed grades with the same pads, bond order, pin
-shapes and function. The 111 MHz grade is revision 3 built for a sensor that
+shapes and function. The 111 MHz grade is revision 4 built for a sensor that
 forwards a 111 MHz clock. Only the timing at the pins differs:
 
 ==============================================  ==============  ==============
@@ -654,7 +676,7 @@ status clock-to-output into 10 pF               8 ns            8 ns
 scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
 ==============================================  ==============  ==============
 
-``ID`` and the IDCODE are revision 3's in both grades, so no register tells
+``ID`` and the IDCODE are revision 4's in both grades, so no register tells
 them apart.
 
 The 512-column part
@@ -665,8 +687,8 @@ of the same family. That sensor forwards the same 100 MHz clock with 21-bit
 events, whose column has 9 bits, so the part keeps the 100 MHz part's timing
 at the pins, its reset outcomes and every rule of this specification except
 where a section names the 512-column part. Its first version has revision
-3's function, so the differences listed under Revisions for revisions 1 and
-2 do not apply to it. The sections above give each difference where it
+4's function, so the differences listed under Revisions for revisions 1 to
+3 do not apply to it. The sections above give each difference where it
 belongs, and this table collects them:
 
 =====================================  ============================  ===================================
@@ -681,7 +703,7 @@ histogram banks of 64 columns          four, ``col[7:6]``            eight, ``co
 macros under BIST, fail bits           11, in ``BIST_RESULT``        20, with ``BIST_RESULT_HI``
 MBIST register                         16 bits                       24 bits
 boundary register                      41 cells                      43 cells
-``ID``, IDCODE                         ``0x5D03``, ``0x35D47001``    ``0x5E01``, ``0x15D48001``
+``ID``, IDCODE                         ``0x5D04``, ``0x45D47001``    ``0x5E01``, ``0x15D48001``
 frame drain                            at most 4,200 cycles          about 2,100, at most 4,200 cycles
 partial load for the power targets     two of four banks masked      four of eight banks masked
 =====================================  ============================  ===================================
@@ -715,6 +737,6 @@ byte of ``ID`` does.
 ==============================  ==========  ==============  ===========  ========  =====
 part                            ``ID``      IDCODE          part number  boundary  MBIST
 ==============================  ==========  ==============  ===========  ========  =====
-256 columns, revision 3         ``0x5D03``  ``0x35D47001``  ``0x5D47``   41 cells  16
+256 columns, revision 4         ``0x5D04``  ``0x45D47001``  ``0x5D47``   41 cells  16
 512 columns, version 1          ``0x5E01``  ``0x15D48001``  ``0x5D48``   43 cells  24
 ==============================  ==========  ==============  ===========  ========  =====

@@ -510,6 +510,24 @@ keeps revision 2's copies of the seven files that revision 3 changed, and
 each part's revision 2 layout is built from them and compared with its
 record before the fix is made on it (Revision 3).
 
+For release 1.6 the freeze was reopened for revision 4, because two
+defects of the BIST broke the specification on every part. A frame swap,
+from ``COMMAND.SWAP`` or the frame timer, was taken while a BIST started or
+ran: the fitter then drained macros that the engines held, its lanes fitted
+stale read data, the drain outlived its limit of 4,200 cycles and the
+spectrum store wrote non-zero words once the run had ended. And the edge
+that ended a run raised ``DONE`` together with ``PASS`` and the fail bits,
+which cross into the TAP with no synchronizer, so a Capture-DR that met that
+edge could read ``DONE`` beside a stale ``PASS``. The frame controller now
+holds a swap while the register file's ``bist_blocked`` is 1, and the BIST
+controller raises ``DONE`` one edge after the run falls, from a register
+``ending`` that follows ``finish``, its gated clock opening for that edge
+too. ``rtl/revision3`` keeps revision 3's copies of the four files that
+revision 4 changed, and each part's revision 3 layout is built from the
+chain of its earlier revisions and compared with its record before the fix
+is made on it (Revision 4). The 512-column part takes the same RTL in its
+own layout run, since it has no released layout to fix.
+
 Revision 3
 ----------
 
@@ -562,6 +580,43 @@ part, +0.224 ns on the grade and +0.131 ns on the compact part, from
 holds each part's revision 3 layout to its revision 2 base with ``[frozen]``
 (for the 100 MHz part, to the revision 1 base), and the gate-level change of
 each part stands in runs/eco_3.rst.
+
+Revision 4
+----------
+
+Revision 4 is one change, flow/revision4_change.tcl, made by the same
+metal-fix stage on the routed revision 3 database of each released part.
+It starts from the net ``eco3_bist_blocked`` that revision 3 left, and from
+registers and a clock gate that synthesis names: ``drain_busy`` and
+``fit_start`` of the frame controller, ``done`` of the BIST controller and
+the BIST clock gate ``u_clkrst.u_gate_bist``. The swap logic's one pin that
+reads ``drain_busy`` ahead of ``fit_start`` takes ``drain_busy |
+bist_blocked``, so every load of the swap term follows. ``DONE``'s next
+state is ``(~start & done) | finish`` in one AO21 cell on every part; its
+``finish`` pin moves to a spare flop that takes ``finish`` on the
+controller's gated clock and core reset. That flop is the one cell that the
+fix adds to a clock net, and sign-off's ``[frozen]`` check lists it as the
+one exception to the clock tree it holds.
+
+=====================================  ==========================================  ======================
+RTL term                               gates                                       spares
+=====================================  ==========================================  ======================
+swap held by ``bist_blocked``          ``drain_busy | bist_blocked`` into the      OR2
+                                       swap logic's ``drain_busy`` pin
+``ending <= finish``                   spare flop on ``done``'s clock and reset    scan flop
+``done`` set by ``ending``             ``done``'s AO21 ``finish`` pin to           none
+                                       ``ending``
+``ending`` in the clock request        OR2 of the clock gate's enable and          OR2
+                                       ``ending``
+revision 4                             ``ID`` bits 0 to 2 and IDCODE bits 28 to    revision ties
+                                       30
+=====================================  ==========================================  ======================
+
+The floors are those of revision 3, taken from its figures: setup within
+0.05 ns of revision 3 at the slow corner and above +0.10 ns
+(``ECO_LEAST_SETUP`` +0.265 ns on the 100 MHz part, +0.224 ns on the grade
+and +0.131 ns on the compact part), and +0.05 ns of hold. The gate-level
+change of each part stands in runs/eco_4.rst.
 
 The 111 MHz grade
 -----------------

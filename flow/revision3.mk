@@ -1,5 +1,5 @@
 # Revision 3: the same metal-only fix on every part's revision 2 layout,
-# included by the top Makefile after the flow.
+# included by the top Makefile after the flow. Revision 4 builds on it.
 #
 #   target        output                                   step
 #   rev3-synth    $(BUILD)/rev3/synth/sundial_chip.v       synthesis of the revision 3 RTL, which the checks
@@ -57,7 +57,7 @@ $(eval $(call gds_rule,$(BUILD)/rev3/eco,$(BUILD)/rev3/final))
 $(BUILD)/rev3/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
+	@printf '%s\n' $(REV3_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # revision 2's layout, the base of revision 3, must be the released one

@@ -37,51 +37,6 @@ if {![dict exists $decode_edits $part] || ![dict exists $start_nets $part]} {
   flow_fail "ECO: no revision 3 mapping for part $part"
 }
 
-# registers by the name that synthesis gives them, whatever its suffix (the
-# database escapes their brackets)
-proc find_register {name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    set inst_name [string map {\\ {}} [$inst getName]]
-    if {$inst_name eq $name || [string first "${name}\$" $inst_name] == 0} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    flow_fail "ECO: [llength $found] registers named $name in this base"
-  }
-  return [lindex $found 0]
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    flow_fail "ECO: [$inst getName]/$pin has no net"
-  }
-  return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  flow_fail "ECO: net [$net getName] has no driver"
-}
-
-# the logic net behind repair buffers
-proc unbuffered {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [driver_of $net]
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [pin_net [$driver getInst] A]
-  }
-  flow_fail "ECO: more than eight buffers ahead of [$net getName]"
-}
-
 # The driver moves to a new net, and the old net, with every load and
 # buffer on it, is then driven by the cell that the change puts there.
 proc split_driver {net name} {

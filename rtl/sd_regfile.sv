@@ -328,6 +328,7 @@ module sd_regfile #(
     .fit_mask             (fit_mask),
     .fit_buffer           (fit_buffer),
     .fit_busy             (fit_busy),
+    .bist_blocked         (bist_blocked),
     .fit_done             (fit_done),
     .drain_busy           (drain_busy),
     .swap_pending         (swap_pending)

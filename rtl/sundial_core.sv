@@ -47,8 +47,8 @@ module sundial_core #(
   // part identity
   localparam logic [7:0]  CHIP_ID_HIGH   = (COLUMNS == 512) ? 8'h5E : 8'h5D;
   localparam logic [27:0] IDCODE_PART    = (COLUMNS == 512) ? 28'h5D48001 : 28'h5D47001;
-  localparam logic [3:0]  IDCODE_VERSION = (COLUMNS == 512) ? 4'h1 : 4'h3;
-  localparam logic [7:0]  ID_REVISION    = (COLUMNS == 512) ? 8'h01 : 8'h03;
+  localparam logic [3:0]  IDCODE_VERSION = (COLUMNS == 512) ? 4'h1 : 4'h4;
+  localparam logic [7:0]  ID_REVISION    = (COLUMNS == 512) ? 8'h01 : 8'h04;
 
   if (COLUMNS != 256 && COLUMNS != 512) begin : g_columns_check
     $error("sundial_core: COLUMNS must be 256 or 512, not %0d", COLUMNS);

@@ -1,23 +1,24 @@
 include = "signoff/sundial_chip.limits.toml"
 design = "design.json"
 
-# Revision 3, the release: the metal fix on revision 2, itself a metal fix on
-# the revision 1 base. Equivalence and the RTL check judge it against the
-# revision 3 RTL, synthesized anew.
+# Revision 4, the release: the metal fix on revision 3, which with revision 2
+# is a metal fix on the revision 1 base. Equivalence and the RTL check judge
+# it against the revision 4 RTL, synthesized anew.
 [files]
-synth = "build/rev3/synth/sundial_chip.v"
+synth = "build/rev4/synth/sundial_chip.v"
 # the routed layout after the fix, with its stream, seal ring and fill
-def = "build/rev3/final/sundial_chip.def"
-gds = "build/rev3/final/sundial_chip.gds"
+def = "build/rev4/final/sundial_chip.def"
+gds = "build/rev4/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 1's, so that both fixes
-# need only the masks of Metal1 to Metal5 and Via1 to Via4. The check holds
+# The base layers and the top metal are revision 1's, so that the three
+# fixes need only the masks of Metal1 to Metal5 and Via1 to Via4. Revision
+# 4 joins a spare flop to the BIST controller's gated clock. The check holds
 # the layers that it names unchanged, so these are the TopMetal grid's.
 [frozen]
 start = "build/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "revisions 2 and 3 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched"
+reason = "revisions 2 to 4 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
@@ -116,7 +117,7 @@ reason = "the read response is loaded at least eight SCLK periods before the SPI
 scheme = "other"
 from = ["u_core.u_mbist.run", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.refused", "u_core.u_mbist.fail"]
 to = ["u_core.u_tap.mbist_q"]
-reason = "the BIST result changes only when a run starts or ends, some 11,000 cycles apart, and a capture that meets one of those edges reads BUSY in either word"
+reason = "a run starts only while DONE is 0, since a result stands until a clk-domain reset and READY stays 0 until then; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
 
 [[crossing]]
 scheme = "other"

@@ -1,23 +1,23 @@
 # The 111 MHz speed grade: revision 2's RTL built whole for a 9.0 ns core
-# clock on the 100 MHz part's die, pad ring and pad order, and revision 3,
-# its metal fix.
+# clock on the 100 MHz part's die, pad ring and pad order, and revisions 3
+# and 4, its metal fixes.
 include = "signoff/sundial_chip_111.limits.toml"
 design = "design_111.json"
 
 [files]
-synth = "build/g111/rev3/synth/sundial_chip.v"
-# revision 3: the metal fix on revision 2's routed layout, with its stream,
+synth = "build/g111/rev4/synth/sundial_chip.v"
+# revision 4: the metal fix on revision 3's routed layout, with its stream,
 # seal ring and fill
-def = "build/g111/rev3/final/sundial_chip.def"
-gds = "build/g111/rev3/final/sundial_chip.gds"
+def = "build/g111/rev4/final/sundial_chip.def"
+gds = "build/g111/rev4/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 2's, so that the fix needs
+# The base layers and the top metal are revision 2's, so that the fixes need
 # only the masks of Metal1 to Metal5 and Via1 to Via4.
 [frozen]
 start = "build/g111/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "revision 3 joins spare cells and moves pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and routes only the nets it touched"
+reason = "revisions 3 and 4 join spare cells and move pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and route only the nets they touched"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
@@ -116,7 +116,7 @@ reason = "the read response is loaded at least eight SCLK periods before the SPI
 scheme = "other"
 from = ["u_core.u_mbist.run", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.refused", "u_core.u_mbist.fail"]
 to = ["u_core.u_tap.mbist_q"]
-reason = "the BIST result changes only when a run starts or ends, some 11,000 cycles apart, and a capture that meets one of those edges reads BUSY in either word"
+reason = "a run starts only while DONE is 0, since a result stands until a clk-domain reset and READY stays 0 until then; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
 
 [[crossing]]
 scheme = "other"

@@ -106,7 +106,7 @@ reason = "the read response is loaded at least eight SCLK periods before the SPI
 scheme = "other"
 from = ["u_core.u_mbist.run", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.refused", "u_core.u_mbist.fail"]
 to = ["u_core.u_tap.mbist_q"]
-reason = "the BIST result changes only when a run starts or ends, some 11,000 cycles apart, and a capture that meets one of those edges reads BUSY in either word"
+reason = "a run starts only while DONE is 0, since a result stands until a clk-domain reset and READY stays 0 until then; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
 
 [[crossing]]
 scheme = "other"

@@ -44,6 +44,7 @@ module sd_frame_ctrl (
   output logic [3:0]  fit_mask,
   output logic        fit_buffer,
   input  logic        fit_busy,
+  input  logic        bist_blocked,
   input  logic        fit_done,
 
   output logic        drain_busy,
@@ -62,7 +63,9 @@ module sd_frame_ctrl (
 
   assign timer_due = frame_len != 32'd0 && frame_age >= frame_len;
   assign swap_request = swap_command_q || timer_due || swap_pending;
-  assign swap = swap_request && !drain_busy && bank_clearing == 4'd0;
+  // A swap waits for a BIST to end, since the drain and the clears would
+  // meet macros that the BIST holds.
+  assign swap = swap_request && !drain_busy && !bist_blocked && bank_clearing == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -57,13 +57,10 @@ module sd_mbist_ctrl (
     end
   end
 
-  // The gated clock must tick at the edge that takes a request and at every
-  // edge of a run, since these flops change only then.
-  assign clock_request = take | run;
-
   // run and result
   logic        start;
   logic        finish;
+  logic        ending;
   logic        done;
   logic        pass;
   logic [10:0] fail;
@@ -80,21 +77,40 @@ module sd_mbist_ctrl (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       run <= 1'b0;
-      done <= 1'b0;
       pass <= 1'b0;
       fail <= '0;
     end else if (start) begin
       run <= 1'b1;
-      done <= 1'b0;
       pass <= 1'b0;
       fail <= '0;
     end else if (finish) begin
       run <= 1'b0;
-      done <= 1'b1;
       pass <= ~(|engine_fail);
       fail <= engine_fail;
     end
   end
+
+  // DONE rises one edge after the run falls and the verdict loads, so a TAP
+  // capture that meets the edge raising DONE finds PASS and the fail bits
+  // already settled.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ending <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      ending <= finish;
+      if (ending) begin
+        done <= 1'b1;
+      end else if (start) begin
+        done <= 1'b0;
+      end
+    end
+  end
+
+  // The gated clock must tick at the edge that takes a request, at every
+  // edge of a run and at the one that raises DONE, since these flops change
+  // only then.
+  assign clock_request = take | run | ending;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -6,15 +6,16 @@
 // value into the logic that reads it. The layout places each bit's two cells
 // side by side (flow/spares.tcl).
 //
-// Revision 3: IDCODE version 0x3 (IDCODE 0x35D47001), ID low byte 0x03
-// (ID 0x5D03). Revision 2 had 0x2 and 0x02, revision 1 0x1 and 0x01.
+// Revision 4: IDCODE version 0x4 (IDCODE 0x45D47001), ID low byte 0x04
+// (ID 0x5D04). Revision 3 had 0x3 and 0x03, revision 2 0x2 and 0x02,
+// revision 1 0x1 and 0x01.
 module sd_revision (
   output logic [3:0] idcode_version,
   output logic [7:0] id_revision
 );
 
-  localparam logic [3:0] IDCODE_VERSION = 4'h3;
-  localparam logic [7:0] ID_REVISION = 8'h03;
+  localparam logic [3:0] IDCODE_VERSION = 4'h4;
+  localparam logic [7:0] ID_REVISION = 8'h04;
   localparam logic [11:0] VALUE = {IDCODE_VERSION, ID_REVISION};
 
   logic [11:0] value;
