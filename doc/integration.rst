@@ -95,10 +95,11 @@ netlist takes its register order, opcodes and IDCODE from that file
 
 Memory BIST. The tester disables both lanes, shifts a 1 into bit 0 of the
 MBIST register and passes Update-DR. A March C- test then runs on all eleven
-SRAMs in parallel at the ``clk`` rate, after which Capture-DR loads ``DONE``, ``PASS`` and one failure bit
-a macro. On the final netlist the run over all eleven macros reported
-``DONE`` and ``PASS`` within 8,500 cycles, polled every 500 (runs/tap_1.rst).
-The SRAM contents are lost, so the host must reset the ``clk`` domain
+SRAMs in parallel at the ``clk`` rate, and ``BIST_BUSY`` stays 1 for 10,251
+cycles (102.5 us at 100 MHz, 92.3 us on the 111 MHz grade), after which
+Capture-DR loads ``DONE``, ``PASS`` and one failure bit a macro. The tester
+polls until ``DONE`` reads 1 and takes the result from that capture. The
+SRAM contents are lost, so the host must reset the ``clk`` domain
 afterwards.
 
 Views

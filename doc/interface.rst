@@ -87,7 +87,8 @@ when ``evN_valid`` is 1. A lane that is disabled (``CTRL``) ignores its pins
 and counts nothing. While ``STATUS.READY`` is 0, which it is until the
 histogram clear that follows every reset of the ``clk`` domain has ended and
 from the second cycle of a BIST until the reset after it, every event is
-discarded and not counted.
+discarded and not counted. A ``CTRL`` write taken at edge ``w`` acts on the
+events captured from edge ``w`` on.
 
 A reference event (``evN_ref`` = 1) is counted in ``CNT_REF`` and goes to the
 pulse tracker only. Every other event is corrected and binned:
@@ -105,7 +106,8 @@ pulse tracker only. Every other event is corrected and binned:
    frame, or is still clearing after an unmask, the event is counted in
    ``CNT_MASKED`` and dropped.
 4. If the bank queue is full, the event is counted in ``CNT_LOST`` and
-   ``FLAGS.EVENT_LOST`` is set.
+   ``FLAGS.EVENT_LOST`` is set. When both lanes bring an event to a bank
+   queue with one free place, lane 0's event takes it and lane 1's is lost.
 5. Otherwise it is counted in ``CNT_BINNED`` and the bin of its column in the
    bank's collecting buffer is incremented. Bins are 16 bits and saturate at
    65,535.
@@ -156,8 +158,8 @@ drains the other. A frame swap exchanges the roles. A swap is requested by
 ``FRAME_LEN`` cycles after the previous swap (or after reset). The timer
 stops counting at its maximum, so a ``FRAME_LEN`` written more than
 ``FRAME_LEN`` cycles after the last swap requests a swap at once. A request is held while the
-previous frame is still being drained, while a bank is still clearing, or
-while a BIST runs (from the cycle that accepts its request until
+previous frame is still being drained, while a bank is still clearing
+after an unmask or after a reset, or while a BIST runs (from the cycle that accepts its request until
 ``BIST_BUSY`` falls), and ``STATUS.SWAP_PENDING`` (and ``status[2]``) is then
 1. Collection goes on in
 the current buffers meanwhile. Requests that arrive while one is held merge
@@ -246,7 +248,8 @@ Registers
 
 Registers are 16 bits wide and addressed by word. Reserved bits read 0 and
 ignore writes. A read or write of an address that is not in the map is
-ignored, reads 0 and sets ``FLAGS.ADDRESS``. Settings marked *frame* are
+ignored, reads 0 and sets ``FLAGS.ADDRESS``. A write to a register whose
+access is R is ignored and sets no flag. Settings marked *frame* are
 shadow registers that take effect at the next swap, and a read returns the
 shadow. A write taken at the same edge as a swap takes effect at the swap
 after it.
@@ -257,7 +260,7 @@ address     name                access  reset       fields
 ``0x0000``  ``ID``              R       ``0x5D04``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
 ``0x0001``  ``CTRL``            RW      0           0 ``LANE0_EN``, 1 ``LANE1_EN``
 ``0x0002``  ``COMMAND``         W       0           0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
-                                                    15 ``SOFT_RESET``; bits act once and read 0
+                                                    15 ``SOFT_RESET``, written alone; bits act once and read 0
 ``0x0003``  ``STATUS``          R       \-          0 ``READY``, 1 ``DRAIN_BUSY``, 2 ``SWAP_PENDING``,
                                                     3 ``BUFFER`` (collecting buffer), 4 ``BIST_BUSY``
 ``0x0004``  ``FLAGS``           R       0           sticky: 0 ``EVENT_LOST``, 1 ``TABLE_REFUSED`` (a skew table
@@ -309,13 +312,14 @@ part only. On the 256-column parts ``0x001A`` is not in the map, so it reads 0
 and sets ``FLAGS.ADDRESS``. The fail bits and the status bits of both words
 are those of the MBIST register (see Test access port). The two words are
 read one at a time, and each shows the result in the cycle in which its read
-is taken. The result does not change from the edge at which ``DONE`` rises
+is taken. The result other than ``REFUSED`` does not change from the edge at which ``DONE`` rises
 until the next accepted request or ``clk``-domain reset, so a host that reads
 ``BIST_RESULT_HI`` after it has seen ``DONE`` gets the fail bits of that run.
 
 Counters are 32 bits and wrap. Reading the low word (even address) copies
 the high word into a holding register, and the following read of the high
-word returns that copy, so a low-then-high pair is consistent. ``CLEAR_COUNTERS``
+word returns that copy, so a low-then-high pair is consistent. Each
+counter has its own holding register, 0 after reset. ``CLEAR_COUNTERS``
 sets all five to 0, and an event counted in the same cycle is lost from the
 count.
 
@@ -458,9 +462,9 @@ bits       meaning
 =========  ===========================================================
 10:0       failing macros: bit ``2k+b`` is bank ``k`` buffer ``b``, 8 and 9
            the skew tables of lanes 0 and 1, 10 the spectrum store
-12         ``REFUSED``: the last request came while a lane was enabled or
-           a ``CTRL`` write taken in the same cycle enabled one, a drain
-           was running or the clear had not ended
+12         ``REFUSED``: the last request was refused (a lane was enabled
+           or a ``CTRL`` write taken in the same cycle enabled one, a BIST
+           or a drain was running, or the clear after reset had not ended)
 13         ``PASS``: done and no failing macro
 14         ``DONE``
 15         ``BUSY``
@@ -573,7 +577,7 @@ Where requests meet
 * A swap request and a running BIST, or the cycle that accepts a BIST
   request: the swap waits until the run ends, and no drain or clear meets
   the macros under test.
-* A BIST request and a running frame: the request is refused.
+* A BIST request and a running drain: the request is refused.
 * A ``CTRL`` write that enables a lane and the acceptance of a BIST request in
   one cycle: the request is refused (``REFUSED`` reads 1 in the MBIST
   register), no BIST starts, and the lane is enabled and counts its events

@@ -78,8 +78,11 @@ Not checked
 The BSDL was checked only by the project's own reader and by the netlist
 runs, not by a board tester's BSDL compiler. The runs have no timing, so
 TCK at 20 MHz and ``tdo`` on the falling edge are covered by sign-off's
-timing of the TAP, not here. DONE is polled every 500 cycles, so 8,500
-cycles is the run length to within 500. The stuck bit covers one macro of
+timing of the TAP, not here. The bench's cycle count adds up only the
+waits between polls and leaves out the ``clk`` cycles of each scan, so it is
+not the run length: DONE was read at 115.725 us for a request at 13.045 us,
+10,268 cycles of the 10 ns clock, against the 10,251 cycles of
+``BIST_BUSY`` that the interface gives. The stuck bit covers one macro of
 eleven, and a refused BIST request is covered by the top-level bench, not
 by these runs. The linkage pins have no cells and are not reached by
 EXTEST.
