@@ -612,11 +612,14 @@ revision 4                             ``ID`` bits 0 to 2 and IDCODE bits 28 to 
                                        30
 =====================================  ==========================================  ======================
 
-The floors are those of revision 3, taken from its figures: setup within
-0.05 ns of revision 3 at the slow corner and above +0.10 ns
-(``ECO_LEAST_SETUP`` +0.265 ns on the 100 MHz part, +0.224 ns on the grade
-and +0.131 ns on the compact part), and +0.05 ns of hold. The gate-level
-change of each part stands in runs/eco_4.rst.
+The floors follow revision 3's rule, setup within 0.05 ns of the layout
+that the fix starts from at the slow corner and above +0.10 ns, and +0.05 ns
+of hold. They are taken from revision 3's figures in the stage's own
+extraction (+0.276, +0.277 and +0.178 ns), since the stage is what compares
+against them, rather than from sign-off's (+0.315, +0.274 and +0.181 ns):
+``ECO_LEAST_SETUP`` is +0.226 ns on the 100 MHz part, +0.227 ns on the
+grade and +0.128 ns on the compact part. The gate-level change of each part
+stands in runs/eco_4.rst.
 
 The 111 MHz grade
 -----------------

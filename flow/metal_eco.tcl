@@ -139,6 +139,44 @@ proc unbuffered {net} {
   flow_fail "ECO: more than eight buffers ahead of [$net getName]"
 }
 
+proc is_combinational {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_* $master] && ![regexp {sdfrbp|dfrbp|dll|dlh|lgcp|tie|IOPad|antenna|fill|decap} $master]}]
+}
+
+# whether a pin's cell reaches any net of a set (a dict of names) through
+# logic alone
+proc reaches_any {iterm targets depth} {
+  set frontier [list [$iterm getInst]]
+  set seen {}
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      if {![is_combinational $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        set name [[$output getNet] getName]
+        if {[dict exists $targets $name]} {
+          return 1
+        }
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        foreach load [loads_of [$output getNet]] {
+          lappend next [$load getInst]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
 proc is_free_spare {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {

@@ -14,14 +14,15 @@
 
 REV4_CHANGE := flow/revision4_change.tcl
 
-# Each part's setup floor is its revision 3 figure less 0.05 ns, and never
-# under +0.10 ns (doc/plan.rst, Revision 4).
+# Each part's setup floor is its revision 3 figure in this stage's own
+# extraction less 0.05 ns, and never under +0.10 ns (doc/plan.rst,
+# Revision 4).
 ifeq ($(PART),)
-REV4_SETTINGS := ECO_PART=base ECO_LEAST_SETUP=0.265
+REV4_SETTINGS := ECO_PART=base ECO_LEAST_SETUP=0.226
 else ifeq ($(PART),111)
-REV4_SETTINGS := ECO_PART=grade ECO_LEAST_SETUP=0.224
+REV4_SETTINGS := ECO_PART=grade ECO_LEAST_SETUP=0.227
 else
-REV4_SETTINGS := ECO_PART=compact ECO_LEAST_SETUP=0.131
+REV4_SETTINGS := ECO_PART=compact ECO_LEAST_SETUP=0.128
 endif
 
 $(BUILD)/rev4/eco/settings.txt: FORCE

@@ -10,13 +10,11 @@
 #          fail bits and the next one DONE alone
 #   clock_request = take | run | ending
 #
-# Revision 3 left bist_blocked on the net eco3_bist_blocked. The swap logic
-# takes it where it reads drain_busy, since both hold a swap back. ending is
-# a spare flop on the BIST controller's gated clock.
+# Revision 3 left bist_blocked on the net eco3_bist_blocked. ending is a
+# spare flop on the BIST controller's gated clock.
 
 set blocked [find_net eco3_bist_blocked]
 set drain_busy [find_register u_core.u_regs.u_frame.drain_busy]
-set fit_start [find_register u_core.u_regs.u_frame.fit_start]
 set done [find_register u_core.u_mbist.done]
 set bist_gate [find_inst u_core.u_clkrst.u_gate_bist.u_cell]
 
@@ -32,48 +30,59 @@ proc buffered_copies {net} {
   return $nets
 }
 
-# input pins on any of the named nets in the logic cone ahead of a net
-proc cone_pins_on {net names depth} {
-  set found {}
-  set frontier [list [unbuffered $net]]
-  set seen {}
-  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
-    set next {}
-    foreach cone_net $frontier {
-      set inst [[driver_of $cone_net] getInst]
-      if {[dict exists $seen [$inst getName]] || [regexp {sdfrbp|dfrbp|lgcp|tie} [[$inst getMaster] getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        if {[[$iterm getNet] getName] in $names} {
-          lappend found $iterm
-        } else {
-          lappend next [$iterm getNet]
-        }
+# swap: each pin that reads drain_busy, or a copy of it behind buffers and
+# inverter pairs, and leads to fit_start (which takes swap itself) or to
+# swap_pending, reads drain_busy | bist_blocked instead. Some netlists
+# build the swap term and the pending flag's from two copies of
+# ~drain_busy & ~clearing, so every such pin moves, not one net.
+set targets [dict create]
+foreach name {fit_start swap_pending} {
+  dict set targets [[pin_net [find_register u_core.u_regs.u_frame.$name] D] getName] 1
+}
+set copies [dict create [[pin_net $drain_busy Q] getName] 0]
+set pending [list [pin_net $drain_busy Q]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+      set copy [pin_net $inst [expr {$kind eq "buf" ? "X" : "Y"}]]
+      if {![dict exists $copies [$copy getName]]} {
+        dict set copies [$copy getName] [expr {[dict get $copies [$net getName]] ^ ($kind eq "inv")}]
+        lappend pending $copy
       }
     }
-    set frontier $next
   }
-  return $found
 }
-
-# swap: the swap logic's drain_busy pin takes drain_busy | bist_blocked
-set drain_nets [buffered_copies [pin_net $drain_busy Q]]
-set swap_pins [cone_pins_on [pin_net $fit_start D] $drain_nets 4]
-if {[llength $swap_pins] != 1} {
-  flow_fail "ECO: [llength $swap_pins] pins read drain_busy ahead of fit_start, expected one"
+set swap_pins [dict create]
+dict for {name inverted} $copies {
+  foreach load [loads_of [find_net $name]] {
+    if {[regexp {^sg13g2_(buf|inv)_} [[[$load getInst] getMaster] getName]] || ![reaches_any $load $targets 5]} {
+      continue
+    }
+    if {$inverted} {
+      flow_fail "ECO: [[$load getInst] getName] takes ~drain_busy into the swap logic"
+    }
+    dict lappend swap_pins $name $load
+  }
 }
-set swap_pin [lindex $swap_pins 0]
-set swap_hold_cell [take_spare or2_1 [list $swap_pin [driver_of $blocked]]]
-set swap_hold [new_net eco4_swap_held]
-join_pin $swap_hold_cell A [$swap_pin getNet]
-join_pin $swap_hold_cell B $blocked
-join_pin $swap_hold_cell X $swap_hold
-join_pin [$swap_pin getInst] [[$swap_pin getMTerm] getName] $swap_hold
+if {[dict size $swap_pins] == 0} {
+  flow_fail "ECO: no pin takes drain_busy into the swap logic"
+}
+set index 0
+dict for {name loads} $swap_pins {
+  set hold_cell [take_spare or2_1 $loads]
+  set hold [new_net eco4_swap_held_$index]
+  incr index
+  join_pin $hold_cell A [find_net $name]
+  join_pin $hold_cell B $blocked
+  join_pin $hold_cell X $hold
+  foreach load $loads {
+    join_pin [$load getInst] [[$load getMTerm] getName] $hold
+  }
+}
 
 # DONE: its next state is (~start & done) | finish in one cell, whose finish
 # pin moves to the new ending flop

@@ -18,7 +18,8 @@ gds = "build/rev4/final/sundial_chip.gds"
 start = "build/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "revisions 2 to 4 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched"
+except = ["spare_g26_sdfrbpq_1_0"]
+reason = "revisions 2 to 4 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched; revision 4 joins one spare flop, spare_g26_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
