@@ -135,6 +135,7 @@ include flow/revision3.mk
 include flow/revision4.mk
 include scripts/checks.mk
 include scripts/random_start.mk
+include scripts/result_probe.mk
 include scripts/tap.mk
 include scripts/pad_list.mk
 include scripts/views.mk
@@ -264,7 +265,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 LATENCY_TEST ?= latency
 FLOW_LOGS = $(BUILD)/floorplan/floorplan.log $(BUILD)/scan/scan.log $(BUILD)/grid/grid.log $(BUILD)/place/place.log
 
-.PHONY: ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency-512 ci-latency ci-random-start ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency-512 ci-latency ci-random-start ci-result-probe ci-place ci-equiv ci-early ci-floorplan
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_bench
 
@@ -293,6 +294,11 @@ ci-latency:
 ci-random-start:
 	$(MAKE) --no-print-directory random-start random-start-four-state
 
+# the DONE check at the clk edge at both column counts, and its fault
+ci-result-probe:
+	$(MAKE) --no-print-directory result-probe result-probe-fault
+	$(MAKE) --no-print-directory PART=512 result-probe
+
 ci-place:
 	$(MAKE) --no-print-directory place
 	sh tools/hooks/check_flow_logs.sh $(FLOW_LOGS)
@@ -306,7 +312,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency ci-latency-512 ci-random-start ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency ci-latency-512 ci-random-start ci-result-probe ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
 
 ci:
 	@passed=0; failed=0; \

@@ -88,7 +88,7 @@
       "+test=tap",
       "+test=idle",
       "+test=partial",
-      "+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table"
+      "+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap"
     ]
   },
   "spec": "doc/interface.rst",

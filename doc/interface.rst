@@ -648,8 +648,8 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
 3         ``0x5D03``  ``0x35D47001``  A swap request (``COMMAND.SWAP`` or the frame timer) while
                                       a BIST starts or runs is taken at once: the drain meets
                                       the macros under test, runs past its limit of 4,200
-                                      cycles and leaves spectrum words other than 0 after the
-                                      run. The host keeps ``FRAME_LEN`` at 0 and writes no
+                                      cycles and can leave spectrum words other than 0 after
+                                      the run. The host keeps ``FRAME_LEN`` at 0 and writes no
                                       ``SWAP`` from a BIST request until ``BIST_BUSY`` falls.
                                       ``DONE`` rises at the edge that loads ``PASS`` and the
                                       failing-macro bits, so a Capture-DR that meets that edge

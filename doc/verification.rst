@@ -25,8 +25,9 @@ file                        contents
 The core clock runs at ``+period_ns`` (10 ns when it is absent). The SPI host
 uses mode 0 at 40.1 ns and the TAP host runs at 50.3 ns. Both start each
 transfer at a random phase, so the three clocks never keep a fixed relation.
-The BIST probes of the ``bist_table`` run and of the four revision 3 runs are
-the one exception (see BIST and the skew tables, and Revision 3, below).
+The BIST probes of the ``bist_table`` run, of the four revision 3 runs and of
+``bist_swap`` are the one exception (see BIST and the skew tables, Revision 3
+and Revision 4, below).
 Every SPI frame raises ``spi_cs_n`` half a period after its last rising edge,
 which is the earliest time the specification allows. Event pins change 2.5 ns
 after a rising ``clk`` edge. All random choices come from the testbench's own
@@ -52,9 +53,11 @@ taken in that cycle that enables a lane included, and it refuses every
 access reported after that for the same cycle. Told how many edges before
 the edge at which ``rst_n`` acts a write was taken, it keeps the write from
 one edge on and drops it otherwise. ``ID`` and the IDCODE come from its
-revision number, 3. The model cannot see cycles at the pins, so the testbench
-tells it the order in which a probe's request, access and reset met. It does
-not predict
+revision number, 4 on the 256-column parts. After a BIST that ended by itself
+it expects 0 in every word of the spectrum store and of the tables, and in
+every word that the drain of the frame collected during the run writes. The
+model cannot see cycles at the pins, so the testbench tells it the order in
+which a probe's request, access and reset met. It does not predict
 when a swap happens. The testbench tells it each swap as it sees ``status[1]``
 rise at update edge u, and the model keeps every split edge from u-8 to u
 (section Frames) until spectrum words rule them out. A swap with events inside
@@ -69,19 +72,21 @@ words it could not check.
 The status monitor learns the update parity from ``status[3]`` after
 ``rst_n`` and then samples the pins only on the edges between updates, as a
 receiver must. It fails when any pin moves off an update edge or more than
-8 ns after one, and when ``status[3]`` misses an update edge. The parity is
-kept across a soft reset. READY must stay low for 1,024 cycles after each
-reset, because the histogram clear comes before it.
+8 ns after one, and when ``status[3]`` misses an update edge. It also fails
+when ``status[1]`` stays high for more than 4,200 cycles, the longest drain
+that the specification allows. The parity is kept across a soft reset. READY
+must stay low for 1,024 cycles after each reset, because the histogram clear
+comes before it.
 
 Runs
 ----
 
-Sixteen runs are selected by ``+test=NAME``, and ``+test=A,B`` runs A and then
+Seventeen runs are selected by ``+test=NAME``, and ``+test=A,B`` runs A and then
 B in one simulation, each from a reset of both domains. Each simulation ends
 with ``BENCH PASS`` as its last line or prints ``BENCH FAIL`` with the reason.
 The sign-off allows twelve runs, so its twelfth run is
-``+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table``. The later
-runs of a list reuse the offsets that the first of them measured.
+``+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap``.
+The later runs of a list reuse the offsets that the first of them measured.
 
 =================  ==============================================================  ==============  ==============================
 run                cases                                                           review, rule    figures
@@ -162,7 +167,7 @@ run                cases                                                        
 ``partial``        banks 2 and 3 masked, each lane offers an event on half the     R9, power       ``partial_start_ns``,
                    cycles at uniform columns, a window from the start of a drain   targets         ``partial_end_ns``
                    as long as a drain of an unmasked frame
-``bist_table``     ``ID`` and IDCODE of revision 3; a read and a write of each     R23,            none
+``bist_table``     ``ID`` and IDCODE of the revision; a read and a write of each   R23,            none
                    lane's table in the middle of a BIST, each refused and          Registers,
                    flagged, while events arrive at both lanes' pins; ``trst_n``    Resets,
                    during a BIST, which goes on to ``0x6000``, with IDCODE and     Where requests
@@ -206,6 +211,15 @@ run                cases                                                        
                    whole) and two edges after it, read back once READY shows; the  pins
                    status pins change at the edge at which ``rst_n`` acts and not
                    before; no event counted
+``bist_swap``      ``ID`` and IDCODE; a BIST with both lanes disabled and          Frames, Where   none
+                   ``COMMAND.SWAP`` written 500 to 4,800 cycles after its          requests meet,
+                   request, then after a reset a BIST that starts inside the       Test access
+                   first period of a 1,500-cycle frame timer: the swap is held     port
+                   (``SWAP_PENDING`` 1, ``DRAIN_BUSY`` 0, ``FRAME_COUNT`` 0)
+                   until ``BIST_BUSY`` falls and taken within 16 edges after
+                   it; the MBIST register and ``BIST_RESULT`` in the cycles
+                   around the end; every ``SPECTRUM`` word and some table words
+                   0 after the run, the drain after it within 4,200 cycles
 =================  ==============================================================  ==============  ==============================
 
 The full-load window runs from the update edge at which ``status[1]`` rises
@@ -472,6 +486,136 @@ In the sign-off's simulator the list of five runs takes 5.1 s of processor
 time, and the twelve sign-off runs 14.4 s together. The four new runs alone
 take about 3.5 s in it and about 7 s in our simulator.
 
+Revision 4
+----------
+
+Revision 4 mends two faults that every earlier revision has (section
+Revisions of the Sundial-TGH interface specification). A frame swap
+requested while a BIST ran was taken at once, so its drain and clear met the
+macros under test. DONE rose at the edge at which BUSY fell and PASS and the
+fail bits loaded, so a Capture-DR that met that edge could read DONE beside a
+stale PASS. The ``bist_swap`` run checks both from the pins, and a monitor of
+the MBIST result checks the second at the end of every BIST of every run
+where the testbench may probe the RTL.
+
+``bist_swap`` comes last in the list and reuses its s and d (see Revision 3),
+or measures them when it runs alone. It makes two BISTs, each after a reset,
+with both lanes disabled and random events at both lanes' pins. In the first
+the host writes ``COMMAND.SWAP`` 500 to 4,800 cycles after Update-DR. In the
+second ``FRAME_LEN`` is written as 1,500 during the clear after ``rst_n``
+and the request follows as soon as READY shows, so the timer's first request
+falls inside the run whichever edge the timer counts from. BIST_BUSY falls at
+edge F = E0 + s - 1 + d + 10,251.
+
+Until 1,000 cycles before F the run reads STATUS about every 580 cycles, and
+each read must show BIST_BUSY and SWAP_PENDING at 1 and DRAIN_BUSY at 0.
+``FRAME_COUNT`` must still read 0 and ``status[1]`` must not rise. The held
+swap must show at ``status[1]`` within 16 edges after F and its drain must
+end within 4,200 cycles. The run then reads STATUS, ``BIST_RESULT``, every
+``SPECTRUM`` word, eight words of each table, ``FRAME_COUNT`` and
+``SPECTRUM_FRAME`` against the model, which expects 0 in every word. In the
+second case the timer keeps swapping until ``FRAME_LEN`` is written back to
+0, which drains both buffers of every bank, and each of those drains is held
+to the same limit.
+
+Around F one TAP capture and one ``BIST_RESULT`` read in each case are aimed
+at single cycles. A capture whose rising tck edge in Capture-DR comes at
+offset m sees the result after edge E0 + m. A read whose last command bit
+comes at offset k sees it after edge E0 + k + d - 1, in the cycle that takes
+it.
+
+======  ======================  =================  ======================================
+case    probe                   result after edge  expected (MBIST register at 512 columns)
+======  ======================  =================  ======================================
+SWAP    ``BIST_RESULT`` read    F - 1              ``0x8000``
+SWAP    MBIST capture           F                  ``0x2000`` (``0x200000``)
+timer   ``BIST_RESULT`` read    F                  ``0x2000``
+timer   MBIST capture           F + 1              ``0x6000`` (``0x600000``)
+======  ======================  =================  ======================================
+
+Together the two BISTs show BUSY up to F, PASS from F and DONE from F + 1.
+The first case sees BUSY at 1 after F - 1 and at 0 after F, so a calibration
+one edge off fails there and cannot pass a wrong DONE.
+
+The monitor samples the MBIST result as the ``clk`` domain holds it (the
+core's ``bist_result``, which the TAP captures) once between every two
+``clk`` edges. When DONE rises at an edge at which BUSY, PASS or a fail bit
+also changes, the testbench fails with a line such as ``DONE rose at edge
+700302 with a change of BUSY PASS, MBIST result 8000 then 6000``. The probe is
+compiled only with the define ``SUNDIAL_RESULT_PROBE``. The sign-off's design
+check refuses a bench that reaches into the design, and a netlist has no such
+path, so the sign-off and netlist runs leave the probe out. The last note of
+each simulation says whether it was there. Without it the ``bist_swap``
+probes are the only check of DONE. ``make result-probe`` runs the list of
+BIST runs with the probe on the design's RTL (with ``PART=512`` at 512
+columns) and fails unless the monitor saw DONE rise and never beside another
+change, and ``make result-probe-fault`` runs ``bist_table`` on revision 3's
+RTL, where the monitor must fail. CI runs all three.
+
+The runs were made on the RTL before the mend and after it, in the simulator
+with seed 1, a 10 ns clock, ``+max_failures=200`` and the probe. Before the
+mend the 256-column RTL is design.json's list with ``sd_frame_ctrl``,
+``sd_mbist_ctrl``, ``sd_regfile`` and ``sd_revision`` from rtl/revision3, and
+the 512-column RTL is rtl/ as commit 6389663 left it. After the mend both are
+the lists of design.json and design_512.json at commit 27d7432. The figures
+are from the list run of six, SWAP case first and timer case second.
+
+======================================  ===============================================  ===================================
+check                                   before the mend, 256 / 512 columns               after the mend
+======================================  ===============================================  ===================================
+``FRAME_COUNT`` in the run              1                                                0
+STATUS reads in the run                 DRAIN_BUSY 1 in every read, SWAP_PENDING 0 in    BIST_BUSY and SWAP_PENDING 1,
+                                        every read (SWAP) or in 1 of 15 (timer)          DRAIN_BUSY 0
+``status[1]`` rises                     8,745 / 8,071 and 10,033 / 10,031 cycles         3 edges after F
+                                        before F
+``status[1]`` high for                  9,758 / 10,108 and 11,046 / 12,068 cycles        1,038 / 2,062 cycles
+MBIST capture after F                   ``0x6000`` / ``0x600000``                        ``0x2000`` / ``0x200000``
+``BIST_RESULT`` read after F            ``0x6000``                                       ``0x2000``
+``check_read_answered`` (fitter lanes)  fails from the swap on, 288 reports              holds
+DONE beside another change (monitor)    at 38 of 38 BIST ends in the list run, and at    at none of the same 40
+                                        the one in ``resets`` and in ``tap``
+``SPECTRUM`` words after the run        0                                                0
+======================================  ===============================================  ===================================
+
+The first failures of the SWAP case before the mend, at 256 columns, read::
+
+    BENCH FAIL bist_swap: SWAP in a BIST: FRAME_COUNT reads 1 while the BIST runs
+    BENCH FAIL bist_swap: SWAP in a BIST: DRAIN_BUSY read 1 in 13 of 13 STATUS reads while BIST_BUSY was 1
+    BENCH FAIL bist_swap: SWAP in a BIST: status[1] rose at edge 691557, 8745 cycles before BIST_BUSY fell
+    BENCH FAIL bist_swap: DONE rose at edge 700302 with a change of BUSY PASS, MBIST result 8000 then 6000
+    BENCH FAIL bist_swap: SWAP in a BIST: MBIST register captured 6000 in the first cycle after the run, expected 2000
+    BENCH FAIL bist_swap: status[1] stayed high for 9758 cycles from edge 691557, longer than a drain may take (4200)
+
+and the timer case adds ``BIST_RESULT read 6000 in the first cycle after the
+run, expected 2000``. The 256-column RTL before the mend also fails on
+``ID`` ``0x5D03`` and IDCODE ``0x35D47001`` in every run that reads them. In
+the sign-off's simulator the same RTL stops at the first failure of
+``check_read_answered``, 272,249 ns into ``bist_swap`` run alone, and with the
+simulator's error limit raised the run prints the same lines. ``bist_swap``
+alone on the synthesized netlist of the revision 1 base, run as
+``bench-netlist`` runs it, fails with the same twelve lines of its two cases
+besides ``ID`` ``0x5D01`` and IDCODE ``0x15D47001``, so the probes need no
+path inside the design.
+
+On the RTL after the mend ``signoff run`` with ``--only design,bench``
+passes for signoff/sundial_chip.toml, signoff/sundial_chip_111.toml (9 ns)
+and signoff/sundial_chip_512.toml, with 17 of 17 bench items each. All runs
+take 15.3 s, 15.7 s and 24.7 s of simulation against 40 s. In the sign-off's
+simulator ``bist_swap`` adds about 1 s to the list run at 256 columns and
+3 s at 512, where the reads of every ``SPECTRUM`` word take most of it.
+``--only coverage,mutants`` on signoff/sundial_chip.toml gives lines 99.66%
+(1,157 of 1,161), branches 98.75% (551 of 558), and 29 of 30 and 20 of 20
+mutants.
+
+The specification's row for revision 3 says that the drain leaves
+``SPECTRUM`` words other than 0 after the run, but none was seen. With
+seeds 1 to 5 at 256 columns, and in a copy of the bench outside the
+repository with the swap fixed at 500, 1,000 and 4,800 cycles, the drain
+before the mend stalled until F, ended 1,013 cycles after it with the zeros
+that the BIST had left, and every word read 0. The run would fail on
+such a word, since the model expects 0, but on this RTL it fails on the
+other checks instead.
+
 Assertions before the first reset
 ---------------------------------
 
@@ -633,7 +777,9 @@ member                    value  case
                                  ``CLEAR_COUNTERS``
 ``guard_after``           8      to 8 edges after it
 ``held_window``           16     a held swap that shows only as ``status[2]`` falling
-                                 splits the frames somewhere in the 16 edges before
+                                 splits the frames somewhere in the 16 edges before, and
+                                 a swap held by a BIST shows within 16 edges after
+                                 ``BIST_BUSY`` falls
 ``readonly_write_flags``  0      ``FLAGS.ADDRESS`` is not checked after a write to a
                                  read-only register
 ``timer_tolerance``       2      swaps of the frame timer lie ``FRAME_LEN`` edges apart to

@@ -63,8 +63,8 @@ package sundial_model;
   localparam int ADDR_SPECTRUM = 'h2000;
 
   // The low byte of ID and the IDCODE version field give the revision:
-  // revision 3 of the 256-column parts, version 1 of the 512-column part.
-  localparam int REVISION = WIDE_PART ? 1 : 3;
+  // revision 4 of the 256-column parts, version 1 of the 512-column part.
+  localparam int REVISION = WIDE_PART ? 1 : 4;
   localparam int CHIP_ID = (WIDE_PART ? 'h5E00 : 'h5D00) | REVISION;
   localparam logic [15:0] PART_NUMBER = WIDE_PART ? 16'h5D48 : 16'h5D47;
   localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), PART_NUMBER, 11'h000, 1'b1};
@@ -131,6 +131,9 @@ package sundial_model;
     hit_t   hits[$];
     hit_t   window[$];
 
+    // A BIST that ended by itself left this frame's buffers at 0.
+    bit     zeroed;
+
     // bins of the hits known to be in this frame
     int     base_bins[COLUMNS][BINS];
     bit     base_inexact[COLUMNS];
@@ -164,6 +167,7 @@ package sundial_model;
     int      spectrum_frame;
     int      bist_result;
     int      bist_result_high;
+    int      bist_frame = -1;
     bit      bist_busy;
     bit      bist_unsure;
     bit      ready;
@@ -254,6 +258,7 @@ package sundial_model;
       spectrum_frame = 0;
       bist_result = 0;
       bist_result_high = 0;
+      bist_frame = -1;
       bist_busy = 0;
       bist_unsure = 0;
       ready = 0;
@@ -293,6 +298,7 @@ package sundial_model;
       f.start_hi = hi;
       f.starts.delete();
       f.base_valid = 0;
+      f.zeroed = 0;
       return f;
     endfunction
 
@@ -669,7 +675,7 @@ package sundial_model;
       frame_rec f = frames[fi];
       int counts[BINS];
       inexact = 0;
-      if (f.mask[column >> 6]) return '0;
+      if (f.mask[column >> 6] || f.zeroed) return '0;
       build_base(f);
       counts = f.base_bins[column];
       inexact = f.base_inexact[column];
@@ -894,6 +900,7 @@ package sundial_model;
     function void bist_started();
       bist_ran();
       bist_busy = 1;
+      bist_frame = frames.size() - 1;
     endfunction
 
     // A BIST request taken in the cycle that the testbench names, in which a
@@ -916,14 +923,20 @@ package sundial_model;
     endfunction
 
     // BIST_BUSY fell at the end of a run that no reset cut: every word of
-    // every macro reads 0, and READY stays 0 until the next reset.
+    // every macro reads 0, and READY stays 0 until the next reset. The frame
+    // that collected during the run keeps no count, and the store reads as
+    // its words. A swap held by the run may already have followed it.
     function void bist_finished();
+      int emptied = (bist_frame >= 0) ? bist_frame : frames.size() - 1;
       bist_ran();
+      frames[emptied].zeroed = 1;
       for (int c = 0; c < COLUMNS; c++) begin
         skew[0][c] = 0;
         skew[1][c] = 0;
         skew_known[0][c] = 1;
         skew_known[1][c] = 1;
+        store[c].delete();
+        store[c].push_back(emptied);
       end
       bist_result = 'h6000;
       bist_result_high = 0;

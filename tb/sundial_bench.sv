@@ -153,8 +153,19 @@ package sundial_bench;
     bit      follow_model = 1;
     longint  reset_cycle = 0;
 
+    // the specification's longest drain, from a swap to its last spectrum word
+    localparam int DRAIN_LIMIT = 4200;
+
     function automatic bit update_edge(longint edge_number);
       return phase_known && ((edge_number & 1) == update_parity);
+    endfunction
+
+    function automatic void check_drain_length(longint u);
+      longint length = u - swap_edge[swap_edge.size() - 1];
+      if (length > DRAIN_LIMIT) begin
+        fail($sformatf("status[1] stayed high for %0d cycles from edge %0d, longer than a drain may take (%0d)", length,
+                       swap_edge[swap_edge.size() - 1], DRAIN_LIMIT));
+      end
     endfunction
 
     // READY may show only once the histogram clear after a reset has run
@@ -188,6 +199,7 @@ package sundial_bench;
         drains_seen++;
         drain_end_edge.push_back(u);
         drain_end_time.push_back(prior_posedge_time);
+        check_drain_length(u);
         if (follow_model) model.drain_done();
       end else if (value[1] === 1'b1 && seen_drain && seen_pending && value[2] === 1'b0) begin
         // a held swap taken between two update edges with no idle edge shown
@@ -195,6 +207,7 @@ package sundial_bench;
         swaps_seen++;
         drain_end_edge.push_back(u);
         drain_end_time.push_back(prior_posedge_time);
+        check_drain_length(u);
         swap_edge.push_back(u);
         swap_time.push_back(prior_posedge_time);
         if (follow_model) begin
@@ -227,6 +240,47 @@ package sundial_bench;
         end
       end
     endfunction
+
+    // The MBIST result as the clk domain holds it, one sample between each
+    // two edges. DONE must rise alone, one edge after BUSY falls and PASS
+    // and the fail bits load, so that a TAP capture at any time reads a
+    // whole verdict. The testbench module feeds it where it may probe the
+    // design (SUNDIAL_RESULT_PROBE).
+    bit          result_probed = 0;
+    logic [23:0] result_level;
+    int          result_ends = 0;
+    int          result_clashes = 0;
+
+    task automatic result_monitor();
+      logic [23:0] earlier = '0;
+      bit          earlier_valid = 0;
+      logic [23:0] later;
+      logic [23:0] watched = (24'(1) << MBIST_WIDTH) - 1;
+      logic [23:0] moved;
+      string names;
+      watched[MBIST_DONE] = 1'b0;
+      watched[MBIST_REFUSED] = 1'b0;
+      forever begin
+        @(posedge pins.clk);
+        #(drive_delay_ns);
+        later = result_level;
+        if (earlier_valid && monitor_on && earlier[MBIST_DONE] === 1'b0 && later[MBIST_DONE] === 1'b1) begin
+          result_ends++;
+          moved = (earlier ^ later) & watched;
+          if (moved !== '0) begin
+            result_clashes++;
+            names = "";
+            if (moved[MBIST_BUSY]) names = " BUSY";
+            if (moved[MBIST_DONE - 1]) names = {names, " PASS"};
+            if ((moved & ((24'(1) << MBIST_REFUSED) - 1)) != 0) names = {names, " fail bits"};
+            fail($sformatf("DONE rose at edge %0d with a change of%s, MBIST result %0h then %0h", cycle, names,
+                           earlier[MBIST_WIDTH-1:0], later[MBIST_WIDTH-1:0]));
+          end
+        end
+        earlier = later;
+        earlier_valid = monitor_on;
+      end
+    endtask
 
     // event generator settings
 
@@ -3592,6 +3646,182 @@ package sundial_bench;
       check_identifiers();
     endtask
 
+    // A frame swap and a running BIST
+
+    // A swap requested while a BIST holds the macros waits until the run
+    // ends, since its drain and clear would meet the march. The request
+    // comes from COMMAND.SWAP or from the frame timer. With the calibrated
+    // offsets BIST_BUSY falls at edge E0 + s - 1 + d + 10,251, so a TAP
+    // capture and a BIST_RESULT read can be aimed at the cycles around it.
+    localparam int SWAP_FRAME_LEN = 1500;
+
+    // BIST_RESULT of the cycle `after` edges from the one at which BIST_BUSY
+    // falls: the run before it, PASS from it and DONE one edge later
+    function automatic int result_near_end(int after);
+      if (after < 0) return 'h8000;
+      if (after == 0) return 'h2000;
+      return 'h6000;
+    endfunction
+
+    function automatic string end_cycle_name(int after);
+      if (after < 0) return "in the last cycle of the run";
+      if (after == 0) return "in the first cycle after the run";
+      return "in the second cycle after the run";
+    endfunction
+
+    // an MBIST capture whose rising tck edge in Capture-DR comes at `at`
+    task automatic mbist_capture_at(input realtime at, output logic [63:0] out);
+      tap_dr(64'h0, MBIST_WIDTH, out, 0, 0, at - 2.5 * tck_period_ns);
+    endtask
+
+    task automatic swap_across_bist(input bit by_timer, input longint timer_from);
+      string what = by_timer ? "frame timer in a BIST" : "SWAP in a BIST";
+      int value;
+      int words[$];
+      logic [63:0] out;
+      logic [23:0] expected;
+      realtime request_at;
+      longint first_edge;
+      longint fall_edge;
+      longint shown;
+      int fall_offset = busy_from - 1 + take_delay + BIST_BUSY_CYCLES;
+      int capture_after = by_timer ? 1 : 0;
+      int read_after = by_timer ? 0 : -1;
+      int swaps_before = swaps_seen;
+      int drains_before = drains_seen;
+      int polls = 0;
+      int drain_in_run = 0;
+      int not_held = 0;
+      bit was_ready = model.ready;
+
+      // the request at offset 0, as in the probes
+      request_at = probe_time(probe_lead);
+      first_edge = cycle + probe_lead;
+      fall_edge = first_edge + fall_offset;
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (20) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      restore_ready(was_ready);
+      if (!value[4] || swaps_seen != swaps_before) begin
+        fail($sformatf("%s: STATUS %04h after the BIST request, with %0d swaps since it", what, value,
+                       swaps_seen - swaps_before));
+        return;
+      end
+      if (!model.bist_accept()) fail($sformatf("%s: the model refused the BIST request", what));
+
+      // the swap request, well inside the run
+      if (by_timer) begin
+        while (cycle < timer_from + SWAP_FRAME_LEN + 100) @(posedge pins.clk);
+      end else begin
+        longint swap_at = first_edge + random_range(500, 4800);
+        while (cycle < swap_at) @(posedge pins.clk);
+        write_register(ADDR_COMMAND, 1 << CMD_SWAP);
+        repeat (20) @(posedge pins.clk);
+      end
+      read_register(ADDR_FRAME_COUNT, value, 0);
+      if (value != 0) fail($sformatf("%s: FRAME_COUNT reads %0d while the BIST runs", what, value));
+
+      // held, with no drain, until the run ends
+      while (cycle < fall_edge - 1000) begin
+        repeat (400) @(posedge pins.clk);
+        read_register(ADDR_STATUS, value, 0);
+        polls++;
+        if (value[1]) drain_in_run++;
+        if (!value[2]) not_held++;
+        if (!value[4]) begin
+          fail($sformatf("%s: BIST_BUSY read 0 %0d cycles before the end of the run", what, fall_edge - cycle));
+          break;
+        end
+      end
+      if (drain_in_run > 0) begin
+        fail($sformatf("%s: DRAIN_BUSY read 1 in %0d of %0d STATUS reads while BIST_BUSY was 1", what, drain_in_run, polls));
+      end
+      if (not_held > 0) begin
+        fail($sformatf("%s: SWAP_PENDING read 0 in %0d of %0d STATUS reads while BIST_BUSY was 1", what, not_held, polls));
+      end
+      if (swaps_seen != swaps_before) begin
+        fail($sformatf("%s: status[1] rose at edge %0d, %0d cycles before BIST_BUSY fell", what,
+                       swap_edge[swaps_before], fall_edge - swap_edge[swaps_before]));
+      end
+
+      // DONE rises one edge after BUSY falls and PASS loads
+      fork
+        mbist_capture_at(request_at + (fall_offset + capture_after) * period_ns, out);
+        timed_access(PROBE_READ, ADDR_BIST_RESULT, 0,
+                     request_at + (busy_from + BIST_BUSY_CYCLES + read_after) * period_ns, value);
+      join
+      expected = chip_model::mbist_value(result_near_end(capture_after), 0);
+      if (!mbist_is(out, expected)) begin
+        fail($sformatf("%s: MBIST register captured %0h %s, expected %0h", what, out[MBIST_WIDTH-1:0],
+                       end_cycle_name(capture_after), expected[MBIST_WIDTH-1:0]));
+      end
+      if (value != result_near_end(read_after)) begin
+        fail($sformatf("%s: BIST_RESULT read %04h %s, expected %04h", what, value, end_cycle_name(read_after),
+                       result_near_end(read_after)));
+      end
+
+      // the run ended by itself, and the held swap follows it
+      model.bist_finished();
+      read_register(ADDR_STATUS, value);
+      read_register(ADDR_BIST_RESULT, value);
+      if (WIDE_PART) read_register(ADDR_BIST_RESULT_HI, value);
+      wait_swap(swaps_before, what, 200);
+      if (swaps_seen > swaps_before && swap_edge[swaps_before] >= fall_edge) begin
+        shown = swap_edge[swaps_before];
+        if (shown > fall_edge + held_window) begin
+          fail($sformatf("%s: the held swap showed %0d edges after BIST_BUSY fell", what, shown - fall_edge));
+        end else begin
+          note($sformatf("%s: the held swap shows at status[1] %0d edges after BIST_BUSY falls", what, shown - fall_edge));
+        end
+      end
+
+      // every macro at 0, the spectrum store through every word, the
+      // histogram buffers through the drain and the tables in part
+      read_spectrum(0, COLUMNS);
+      wait_drain(drains_before, what);
+      if (drains_seen > drains_before) begin
+        note($sformatf("%s: the drain after the run took %0d cycles", what,
+                       drain_end_edge[drains_before] - swap_edge[swaps_before]));
+      end
+      for (int lane = 0; lane < 2; lane++) spi_read(table_address(lane, random_range(0, COLUMNS - 8)), 8, words);
+
+      // the timer stopped and every swap still held drained
+      if (by_timer) begin
+        write_register(ADDR_FRAME_LEN_LO, 0);
+        repeat (20) @(posedge pins.clk);
+        for (int i = 0; i < 3 * DRAIN_LIMIT && (seen_drain || seen_pending); i++) @(posedge pins.clk);
+        if (seen_drain || seen_pending) fail($sformatf("%s: swaps went on after FRAME_LEN was set to 0", what));
+      end
+      read_register(ADDR_FRAME_COUNT, value);
+      read_register(ADDR_SPECTRUM_FRAME, value);
+    endtask
+
+    task automatic run_bist_swap();
+      logic [3:0] captured;
+      longint timer_from;
+      check_identifiers();
+
+      // events at both lanes' pins throughout, with both lanes disabled
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("swap");
+      if (!calibrated) return;
+      swap_across_bist(0, 0);
+
+      // The frame timer is set while the clear after rst_n runs, so that
+      // its first request, FRAME_LEN cycles after the reset or after the
+      // write, comes after the BIST has started.
+      pulse_rst_n(4);
+      write_register(ADDR_FRAME_LEN_LO, SWAP_FRAME_LEN);
+      timer_from = spi_rise_cycle;
+      wait_until_ready("frame timer before a BIST");
+      tap_ir(OP_MBIST, captured);
+      swap_across_bist(1, timer_from);
+
+      generator = GEN_OFF;
+      check_identifiers();
+    endtask
 
     function new(virtual sundial_pins chip_pins);
       pins = chip_pins;
@@ -3602,6 +3832,11 @@ package sundial_bench;
       fork
         edge_loop();
       join_none
+      if (result_probed) begin
+        fork
+          result_monitor();
+        join_none
+      end
     endtask
 
     // Puts the testbench back as a run finds it, for the next run of a list.
@@ -3675,6 +3910,7 @@ package sundial_bench;
           "bist_lane": run_bist_lane();
           "bist_trst": run_bist_trst();
           "reset_table": run_reset_table();
+          "bist_swap": run_bist_swap();
           default: fail($sformatf("no run named %s", test_name));
         endcase
 
@@ -3684,6 +3920,10 @@ package sundial_bench;
         end
         mismatches += model.errors;
       end
+
+      if (result_probed) note($sformatf("DONE rises seen at the clk edge: %0d, beside another change: %0d", result_ends,
+                                        result_clashes));
+      else note("no probe of the MBIST result in this build, so DONE is judged by the bist_swap run alone");
 
       if (failures == 0 && mismatches == 0) begin
         $display("BENCH PASS");

@@ -123,8 +123,21 @@ module sundial_tb;
     bench.status_level = status;
     bench.miso_level = spi_miso;
     bench.tdo_level = tdo;
+`ifdef SUNDIAL_RESULT_PROBE
+    bench.result_probed = 1;
+    bench.result_level = 24'(dut.u_core.bist_result);
+`endif
     bench.run();
   end
+
+  // The MBIST result at the TAP's capture input, for the DONE check. Only
+  // the RTL has this path, and the sign-off's bench may not reach into the
+  // design, so the probe is built on request alone.
+`ifdef SUNDIAL_RESULT_PROBE
+  always @(dut.u_core.bist_result) begin
+    if (bench != null) bench.result_level = 24'(dut.u_core.bist_result);
+  end
+`endif
 
   // The outputs reach the bench through these blocks and not through the
   // interface: Verilator did not converge on an interface member that the
