@@ -81,14 +81,15 @@ flops run from ``scan_in[i]`` to ``status[i]`` and shift on ``clk`` at up to
 boundary cells are off the chains.
 
 Boundary scan. The TAP has a 4-bit instruction register with EXTEST
-(``0000``), IDCODE (``0001``, ``0x35D47001`` in revision 3, ``0x25D47001``
-in revision 2 and ``0x15D47001`` in revision 1), SAMPLE/PRELOAD (``0010``),
+(``0000``), IDCODE (``0001``, ``0x45D47001`` in revision 4, ``0x35D47001``
+in revision 3, ``0x25D47001`` in revision 2 and ``0x15D47001`` in revision
+1), SAMPLE/PRELOAD (``0010``),
 MBIST (``1000``) and BYPASS (``1111`` and every other code). The boundary
 register has 41 cells, one on each of the 40 event pins and an observe-only
 cell on ``clk``, and is described in the interface document and in the
-BSDL file doc/sundial_chip.bsdl, which gives revision 3's IDCODE. A board
-test of revision 1 or 2 parts takes the same file with the version field 1
-or 2. The
+BSDL file doc/sundial_chip.bsdl, which gives revision 4's IDCODE. A board
+test of revision 1 to 3 parts takes the same file with the version field 1
+to 3. The
 boundary-scan simulation of the final
 netlist takes its register order, opcodes and IDCODE from that file
 (runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at 0.
@@ -128,7 +129,7 @@ multicycle path as the chip's own constraints.
 Revisions and later metal fixes
 -------------------------------
 
-Revision 3 is the release of every part. Each revision differs from the one
+Revision 4 is the release of every part. Each revision differs from the one
 before only in Metal1 to Metal5 and their vias, on the same base layers:
 
 ========  ==========  ==============  ==================================================
@@ -143,12 +144,18 @@ revision  ``ID``      IDCODE          what it changes
                                       lane-enabling ``CTRL`` write refuses a BIST request
                                       taken in the same cycle; ``rst_n`` and ``trst_n``
                                       take effect at a ``clk`` edge
+4         ``0x5D04``  ``0x45D47001``  a frame swap request waits while a BIST starts or
+                                      runs; ``DONE`` rises one cycle after ``BUSY`` falls
+                                      and ``PASS`` and the failing-macro bits load
 ========  ==========  ==============  ==================================================
 
 Host software tells the revisions apart by the low byte of ``ID`` or by the
-IDCODE version field. With revision 3 it needs no rule beyond the interface
-document. With revision 2 it must not read the spectrum store while a BIST
-may start or runs, must not enable a lane while a BIST request may be taken,
+IDCODE version field. With revision 4 it needs no rule beyond the interface
+document. With revision 3 it keeps ``FRAME_LEN`` at 0 and writes no ``SWAP``
+while a BIST may start or runs, and takes the BIST result from a second
+capture after the one that shows ``DONE``. With revision 2 it must also not
+read the spectrum store while a BIST may start or runs, must not enable a
+lane while a BIST request may be taken,
 must not reset the TAP while a request it made may still be taken, and
 rewrites the skew tables after an ``rst_n`` that met a table write. With
 revision 1 it must also not access a table while ``STATUS.BIST_BUSY`` is 1
@@ -157,14 +164,14 @@ each carries the same revision (see the parts below).
 
 A later fix is made the same way, on the routed base:
 
-1. Write the change as a Tcl file like flow/revision3_change.tcl. It finds
+1. Write the change as a Tcl file like flow/revision4_change.tcl. It finds
    the base's nets from named registers and macro pins, or names them per
    part and checks each one's driver and each rewired pin's net,
    takes the nearest free spare of each kind (``take_spare``) and joins pins
    (``join_pin``). ``swap_revision_bit`` moves a revision bit's net to the
    open tie cell beside it.
 2. Run flow/metal_eco.tcl on the released layout's DEF with that file
-   (``ECO_CHANGE``), as flow/revision3.mk does for each part. It routes only the touched nets, proves that no cell was
+   (``ECO_CHANGE``), as flow/revision4.mk does for each part. It routes only the touched nets, proves that no cell was
    added, removed, moved or resized, and fails on a timing or limit miss.
 3. Sign off with a ``[frozen]`` table whose start is the base's DEF, keeping
    placement, base layers, clock tree, pins, pin order and outline, with
@@ -174,7 +181,8 @@ A later fix is made the same way, on the routed base:
 ``make spare-report`` (with ``PART``) lists the spares that the fixes used
 and those left, by kind and group. Revision 3 used 15 spares on the 100 MHz
 part (after revision 2's three) and 14 on the grade and on the compact part
-(runs/eco_3.rst). After it, the nearest free OR2 on the grade and the nearest
+(runs/eco_3.rst), and revision 4 four more on each part, among them one
+scan flop (runs/eco_4.rst). After them, the nearest free OR2 on the grade and the nearest
 free BUF4 on the compact part lie farther than the plan's bound for 5% of
 the logic (370 and 402 um against 350 um), so a later fix that needs one of
 those kinds there takes it from a farther group.
@@ -182,12 +190,12 @@ those kinds there takes it from a farther group.
 Open items
 ----------
 
-* Hold is met by +0.072 ns at the fast corner in every mode, and the status
-  outputs lead setup with +0.315 ns at the slow corner (revision 3,
-  runs/eco_3.rst).
+* Hold is met by +0.072 ns at the fast corner in every mode, and setup by
+  +0.299 ns at the slow corner (revision 4, runs/eco_4.rst).
 * The kit's extra DRC rules and a stricter copy of its antenna deck passed
   on each part's revision 3 layout, run apart from its sign-off in a fresh
-  clone (runs/eco_3.rst, Fresh clones).
+  clone (runs/eco_3.rst, Fresh clones). They were not run again on
+  revision 4, which differs in 20 nets of Metal1 to Metal5.
 * The clock's mean arrival at the slow corner is 2.525 ns in sign-off. The
   timing models carry it, so a board-level check needs nothing more.
 
@@ -196,7 +204,7 @@ The 111 MHz grade
 
 The 111 MHz grade is a drop-in part for a sensor that forwards a 111 MHz
 clock: the same die, pad ring, bond order and pin shapes, and the same
-function and register map (revision 3). A board takes it with the same
+function and register map (revision 4). A board takes it with the same
 package, supplies and bonding. What differs is the timing at the pins
 (interface, Speed grades), signed off for the grade on its own layout:
 
@@ -222,7 +230,7 @@ doc/grade111/power_report.rst and doc/grade111/ir_report.rst, and its pad
 list, doc/grade111/pads.rst, equals doc/pads.rst line for line.
 
 Nothing readable at the pins tells the grades apart, since ``ID`` and the
-IDCODE are revision 3's in both. A board tells them by the package marking
+IDCODE are revision 4's in both. A board tells them by the package marking
 and ordering code of the part it is built with. A tester tells them by the
 part number it is given: each grade has its own scan patterns, because the
 chains are stitched by placement and so differ in order between the two
@@ -233,7 +241,7 @@ The compact part
 ----------------
 
 The compact part is the 100 MHz part on a smaller die, for a lower cost per
-die: the same RTL (revision 2's base, revision 3 in metal), function,
+die: the same RTL (revision 2's base, revisions 3 and 4 in metal), function,
 register map, constraints and pad
 order, on a die of 2,783 x 2,783 um (7.75 mm2 against 9.70 mm2). Its pads
 sit closer together, so it needs its own package or lead frame and its own
@@ -288,7 +296,7 @@ compact part). Full-load power is 83.3 mW at the typical corner, as on the
 100 MHz part, and the static drop on each core rail is 0.75%
 (doc/compact/power_report.rst, doc/compact/ir_report.rst).
 
-``ID`` and the IDCODE are revision 3's on both parts, so nothing readable at
+``ID`` and the IDCODE are revision 4's on both parts, so nothing readable at
 the pins tells them apart. A board tells them by the package and its
 marking. A tester tells them by the part number it is given, since the scan
 chains are stitched by placement and differ in order between the two

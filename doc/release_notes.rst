@@ -17,6 +17,24 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - records
      - GDS SHA-256
      - sign-off
+   * - 1.6
+     - 100 MHz part, revision 4
+     - 27d7432, d842216
+     - d842216
+     - b47bb65df9c23564252f24c7e9767d77bcb7e52fc9483a0cdaca47e93bdbccaf (runs/rev4_100mhz.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at ecfa439 (runs/eco_4.rst)
+   * - 1.6
+     - 111 MHz grade, revision 4
+     - 27d7432, d842216
+     - d842216
+     - a3a6f2d0637c70d9bf6155e3e946a89556a06ced5184f58315dd9eec89117eb5 (runs/rev4_grade111.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at ecfa439 (runs/eco_4.rst)
+   * - 1.6
+     - compact part, revision 4
+     - 27d7432, d842216
+     - d842216
+     - a3eb187dd5d81b9981f850e0c63c23b023b0ea064ea2bc1f767e5fe2206f043b (runs/rev4_compact.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree at ecfa439 (runs/eco_4.rst)
    * - 1.5
      - 100 MHz part, revision 3
      - 154a618
@@ -109,6 +127,37 @@ runs/part512_1.rst. The first whole sign-off failed on the port window of
 the status registers and the capture flops, and on the missing record row;
 the tree's skew bound was the cause, and the second layout's whole sign-off
 is given there and in the README.
+
+Release 1.6
+-----------
+
+Release 1.6 is revision 4 of every released part, a metal-only fix made
+once (flow/revision4_change.tcl) on each part's routed revision 3 layout.
+A frame swap requested while a BIST starts or runs now waits until the run
+ends, and ``DONE`` rises one ``clk`` cycle after ``BUSY`` falls and ``PASS``
+and the fail bits load, so the MBIST result crosses into the TAP with
+``DONE`` alone changing at its edge. ``ID`` reads ``0x5D04`` and the IDCODE
+is ``0x45D47001``. The specification came first (interface, Frames, Where
+requests meet, Test access port and Revisions), the bench gained
+``bist_swap`` and a clk-edge monitor of the MBIST result
+(doc/verification.rst, Revision 4), both failing on revision 3, and the
+512-column part took the same RTL in a new layout of its own. The same
+release states seven points of the specification that a reader had to
+guess (writes to read-only registers, the counters' holding registers,
+``REFUSED`` after a run, the last free queue place, the clear after reset
+holding a swap, the edge at which a ``CTRL`` write acts and ``SOFT_RESET``
+written alone), refuses a BIST request during a drain rather than during a
+frame in Where requests meet, and gives the tester the BIST's 10,251 cycles
+in the integration notes. runs/eco_4.rst records the trials, the gate-level
+change, equivalence, the netlist runs and each part's sign-off; the README
+gives the targets against the figures.
+
+Open in release 1.6: no ``--release`` sign-off run, fresh-clone rebuild of
+the revision 4 records, extra DRC rules or stricter antenna deck was run on
+revision 4 (each was run on revision 3); the clk-edge DONE monitor reaches
+into the design and so runs outside the sign-off (``make result-probe``);
+the non-zero ``SPECTRUM`` words that the specification's revision 3 row
+names were not reproduced by the bench.
 
 Release 1.5
 -----------

@@ -13,15 +13,15 @@ sundial_chip,core_area_um2,5.70713e+06
 sundial_chip,die_area_um2,9.70322e+06
 sundial_chip,excepted_endpoints,976
 sundial_chip,exceptions,16
-sundial_chip,hold_slack_ns,0.072174
+sundial_chip,hold_slack_ns,0.07218
 sundial_chip,max_delays_ns,10
 sundial_chip,multicycles,3
 sundial_chip,period_ns,10
-sundial_chip,power_mw,83.5085
-sundial_chip,setup_slack_ns,0.315393
-sundial_chip,synth_cells,31192
-sundial_chip,timed_endpoints,57843
-sundial_chip,wire_length_um,2.85704e+06
+sundial_chip,power_mw,83.5083
+sundial_chip,setup_slack_ns,0.299269
+sundial_chip,synth_cells,30905
+sundial_chip,timed_endpoints,57848
+sundial_chip,wire_length_um,2.85758e+06
 sundial_chip_111,bench_events_per_kcycle,2000
 sundial_chip_111,bench_frame_cycles,1042
 sundial_chip_111,bench_full_load_end_ns,428480
@@ -36,15 +36,15 @@ sundial_chip_111,core_area_um2,5.70713e+06
 sundial_chip_111,die_area_um2,9.70322e+06
 sundial_chip_111,excepted_endpoints,1024
 sundial_chip_111,exceptions,16
-sundial_chip_111,hold_slack_ns,0.066609
+sundial_chip_111,hold_slack_ns,0.066614
 sundial_chip_111,max_delays_ns,9
 sundial_chip_111,multicycles,3
 sundial_chip_111,period_ns,9
-sundial_chip_111,power_mw,92.3623
-sundial_chip_111,setup_slack_ns,0.27427
-sundial_chip_111,synth_cells,30708
-sundial_chip_111,timed_endpoints,57819
-sundial_chip_111,wire_length_um,2.86645e+06
+sundial_chip_111,power_mw,92.3644
+sundial_chip_111,setup_slack_ns,0.277182
+sundial_chip_111,synth_cells,30881
+sundial_chip_111,timed_endpoints,57824
+sundial_chip_111,wire_length_um,2.8668e+06
 sundial_chip_512,bench_events_per_kcycle,2000
 sundial_chip_512,bench_frame_cycles,2062
 sundial_chip_512,bench_full_load_end_ns,772329
@@ -86,8 +86,8 @@ sundial_chip_compact,hold_slack_ns,0.067393
 sundial_chip_compact,max_delays_ns,10
 sundial_chip_compact,multicycles,3
 sundial_chip_compact,period_ns,10
-sundial_chip_compact,power_mw,83.3327
-sundial_chip_compact,setup_slack_ns,0.181222
-sundial_chip_compact,synth_cells,31192
-sundial_chip_compact,timed_endpoints,57819
-sundial_chip_compact,wire_length_um,3.14588e+06
+sundial_chip_compact,power_mw,83.3323
+sundial_chip_compact,setup_slack_ns,0.179588
+sundial_chip_compact,synth_cells,30905
+sundial_chip_compact,timed_endpoints,57824
+sundial_chip_compact,wire_length_um,3.14661e+06

@@ -9,9 +9,10 @@ BENCH_RUN ?= bist_table
 BENCH_ARGS ?=
 BENCH_NETLIST_DIR ?= $(BUILD)/bench_netlist
 
-# Logs go to a folder named after the netlist's own folder (synth,
-# rev1_candidate), so that runs on two netlists keep apart.
-BENCH_NETLIST_OUT := $(BENCH_NETLIST_DIR)/$(notdir $(patsubst %/,%,$(dir $(abspath $(BENCH_NETLIST)))))
+# Logs go to a folder named after the netlist's path under the part's
+# build folder (synth, rev3_final, rev4_final), so that runs on two netlists
+# keep apart.
+BENCH_NETLIST_OUT := $(BENCH_NETLIST_DIR)/$(subst /,_,$(patsubst $(BUILD)/%,%,$(patsubst %/,%,$(dir $(BENCH_NETLIST)))))
 
 .PHONY: bench-netlist refusal-faults errata-faults
 

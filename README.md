@@ -14,52 +14,61 @@ column count is a parameter.
 
 | part | columns, SRAMs, pads | die | stage |
 |---|---|---|---|
-| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.5, revision 3, signed off |
-| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.5, revision 3, signed off |
-| compact part | 256, 11, 77 | 2,783 um | release 1.5, revision 3, signed off |
+| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.6, revision 4, signed off |
+| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.6, revision 4, signed off |
+| compact part | 256, 11, 77 | 2,783 um | release 1.6, revision 4, signed off |
 | 512-column part | 512, 20, 79 | 3,961 um | first full layout, RTL frozen, `SIGNOFF PASS`, not released |
 
-The released parts build only from the RTL as revision 3 released it
-(rtl/revision3, with rtl/revision1 and rtl/revision2 for their bases), and
-every make run holds each released GDS to its recorded checksum. The RTL in
-rtl/ takes the column count from the define `SUNDIAL_COLUMNS` (256 by
-default, 512 for the 512-column part) and is proved equivalent to the kept
-revision 3 at 256 columns (`make equiv-kept`).
+The released parts build only from the RTL as revision 4 released it
+(rtl/revision4, with rtl/revision1 to rtl/revision3 for their bases and
+earlier revisions), and every make run holds each released GDS to its
+recorded checksum. The RTL in rtl/ takes the column count from the define
+`SUNDIAL_COLUMNS` (256 by default, 512 for the 512-column part) and is
+proved equivalent to the kept revision 4 at 256 columns (`make equiv-kept`).
 
 ![routed chip, 100 MHz part](doc/layout.png)
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is revision 3 of the three 256-column parts: one metal-only fix,
-made on each part's routed revision 2 layout, that gives one outcome to the
-four cases where a host request meets a BIST or a reset (review rows R33,
-R38, R39 and R40). `ID` reads `0x5D03` and the IDCODE is `0x35D47001` on
-every part. The change uses 14 or 15 spare cells a part and changes only
-Metal1 to Metal5 and Via1 to Via4 (runs/eco_3.rst). doc/release_notes.rst
-has the full table of targets, the release history and the open items of
-each release.
+Release 1.6 is revision 4 of the three 256-column parts: one metal-only fix,
+made on each part's routed revision 3 layout, that mends two faults of the
+memory BIST. A frame swap (`COMMAND.SWAP` or the frame timer) requested
+while a BIST starts or runs now waits until the run ends, so no drain or
+clear meets the macros under test, and `DONE` rises one `clk` cycle after
+`BUSY` falls and `PASS` and the fail bits load, so a Capture-DR never reads
+`DONE` beside a `PASS` that is still changing. `ID` reads `0x5D04` and the
+IDCODE is `0x45D47001` on every part. The change uses four spare cells a
+part, one of them a flop on the BIST controller's gated clock, and changes
+only Metal1 to Metal5 and Via1 to Via4 (runs/eco_4.rst). Every revision is
+made on the routed layout of the one before it, so the revision 2 and 3
+change scripts stay in the build: `make check-records` rebuilds each part's
+base and every revision and holds each GDS to its record.
+doc/release_notes.rst has the release history, the targets of release 1.5
+and the open items of each release.
 
-| part | design, records | GDS SHA-256 | sign-off |
-|---|---|---|---|
-| 100 MHz part, revision 3 | 154a618, 5ae7619 | ebc6f158... (runs/rev3_100mhz.sha256) | `SIGNOFF PASS` from `make signoff` and `--release`, fresh clone of 04376e6 |
-| 111 MHz grade, revision 3 | 154a618, 5ae7619 | 61598efd... (runs/rev3_grade111.sha256) | `SIGNOFF PASS` from `make signoff-111` and `--release`, fresh clone of 04376e6 |
-| compact part, revision 3 | 154a618, 5ae7619 | 30f17fd1... (runs/rev3_compact.sha256) | `SIGNOFF PASS` from `make signoff-compact` and `--release`, fresh clone of 04376e6 |
+| part | GDS SHA-256 | sign-off |
+|---|---|---|
+| 100 MHz part, revision 4 | b47bb65d... (runs/rev4_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff` |
+| 111 MHz grade, revision 4 | a3a6f2d0... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
+| compact part, revision 4 | a3eb187d... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
 
-| target (revision 3) | goal | 100 MHz part | 111 MHz grade | compact part |
+| target (revision 4) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
 | die | at most 9,710,000 um2; compact at most 2,800 um | 3,115 um | 3,115 um | 2,783 um |
 | utilization entering placement | 52% | 51.7% | 51.7% | 70.4%, **pending** |
-| setup, slow, func and bist; shift | at least +0.10 ns; met | +0.315; +1.856 ns | +0.274 ns at 9.0 ns; +1.458 ns | +0.181; +1.860 ns |
+| setup, slow, func and bist; shift | at least +0.10 ns; met | +0.299; +1.856 ns | +0.277 ns at 9.0 ns; +1.458 ns | +0.180; +1.860 ns |
 | hold, fast, every mode | at least +0.05 ns | +0.072 ns | +0.067 ns | +0.067 ns |
 | latency; events per kcycle, uniform and one bank; frame | 9; 2,000 and 1,000; at most 4,200 | 9; 2,000, 1,007; 1,040 | 9; 2,000, 1,007; 1,042 | 9; 2,000, 1,007; 1,040 |
-| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.65/98.73%; 29, 20 | 99.65/98.55%; 29, 20 | 99.65/98.73%; 29, 20 |
+| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/98.75%; 29, 20 | 99.66/98.75%; 29, 20 | 99.66/98.75%; 29, 20 |
 | full-load power; idle and partial of full | reported; at most 15% and 50% | 83.51 mW; 7.1%, 48.0% | 92.36 mW; 6.1%, 47.5% | 83.33 mW; 6.8%, 48.2% |
 | flops gated; macro enables idle and masked | 90%; none | 97.4%; none | 97.4%; none | 97.4%; none |
 | IR drop, VDD and VSS | at most 1.6% | 0.879%, 0.867% | 0.971%, 0.927% | 0.749%, 0.748% |
 | spares left | every kind within 1,000 and 350 um (95%) | pass | OR2 at 370 um, **open** | BUF4 at 402 um, **open** |
+| swap during a BIST; DONE beside another change | held until the run ends; never | `bist_swap` passes on the final netlist and fails on revision 3's | the same at 9.0 ns | the same |
 
-The released figures are from `make signoff`, `make signoff-111` and `make
-signoff-compact` in fresh clones of 04376e6 (runs/eco_3.rst).
+The figures are from `make signoff SIGNOFF_FLAGS=--record`, `make
+signoff-111` and `make signoff-compact` in the working tree at ecfa439
+(runs/eco_4.rst), each also giving 0 of 8 failed own netlist checks and a latency of 9 cycles.
 
 ## The 512-column part
 
