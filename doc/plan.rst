@@ -1302,3 +1302,10 @@ design_512.json. The figures for the part's die-area goal follow from this
 netlist: a 3,961.44 um square die (15.69 mm2) at 51.2% starting
 utilization. Later changes of the part are layout work, or ECOs with their
 own configuration.
+
+The freeze was reopened once, for revision 4's two mends of the BIST (RTL
+freeze), which rtl/ takes at 27d7432 for both column counts. The part has no
+released layout to fix in metal, so it was laid out anew from that RTL with
+the scripts and settings of its second run (runs/part512_2.rst). The netlist
+has 38,426 cells, within 0.2% of the first, so the die-area figures above
+stand.

@@ -27,13 +27,13 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - 111 MHz grade, revision 4
      - 27d7432, d842216
      - d842216
-     - a3a6f2d0637c70d9bf6155e3e946a89556a06ced5184f58315dd9eec89117eb5 (runs/rev4_grade111.sha256)
+     - a3eb187dd5d81b9981f850e0c63c23b023b0ea064ea2bc1f767e5fe2206f043b (runs/rev4_grade111.sha256)
      - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at ecfa439 (runs/eco_4.rst)
    * - 1.6
      - compact part, revision 4
      - 27d7432, d842216
      - d842216
-     - a3eb187dd5d81b9981f850e0c63c23b023b0ea064ea2bc1f767e5fe2206f043b (runs/rev4_compact.sha256)
+     - a3a6f2d0637c70d9bf6155e3e946a89556a06ced5184f58315dd9eec89117eb5 (runs/rev4_compact.sha256)
      - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree at ecfa439 (runs/eco_4.rst)
    * - 1.5
      - 100 MHz part, revision 3

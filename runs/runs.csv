@@ -72,3 +72,7 @@ release_8,release run of the compact part revision 3 (fresh clone of 04376e6),0.
 part512_1,sign-off of the first GDS (port skew 1.258 ns),0.475,0,0.069,4,0,989467,52.0,runs/part512_1.rst
 part512_2,sign-off slack clocks electrical (tree skew bound 1.0 ns),0.275,0,0.062,8,0,966678,52.4,runs/part512_1.rst
 part512_3,whole sign-off of run 2 with --record: SIGNOFF PASS,0.275,0,0.062,8,0,966678,51.8,runs/part512_1.rst
+eco4_100mhz,whole sign-off of the 100 MHz part revision 4 with --record: SIGNOFF PASS,0.299,0,0.072,0,0,741935,52.3,runs/eco_4.rst
+eco4_grade111,whole sign-off of the 111 MHz grade revision 4 with --record: SIGNOFF PASS,0.277,0,0.067,0,0,745472,52.3,runs/eco_4.rst
+eco4_compact,whole sign-off of the compact part revision 4 with --record: SIGNOFF PASS,0.180,0,0.067,0,0,745016,70.6,runs/eco_4.rst
+part512_4,whole sign-off of the layout of the revision 4 RTL with --record: SIGNOFF PASS,0.247,0,0.070,9,0,962438,51.8,runs/part512_2.rst

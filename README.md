@@ -17,7 +17,7 @@ column count is a parameter.
 | 100 MHz part | 256, 11, 77 | 3,115 um | release 1.6, revision 4, signed off |
 | 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.6, revision 4, signed off |
 | compact part | 256, 11, 77 | 2,783 um | release 1.6, revision 4, signed off |
-| 512-column part | 512, 20, 79 | 3,961 um | first full layout, RTL frozen, `SIGNOFF PASS`, not released |
+| 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 4 RTL, `SIGNOFF PASS`, not released |
 
 The released parts build only from the RTL as revision 4 released it
 (rtl/revision4, with rtl/revision1 to rtl/revision3 for their bases and
@@ -49,8 +49,8 @@ and the open items of each release.
 | part | GDS SHA-256 | sign-off |
 |---|---|---|
 | 100 MHz part, revision 4 | b47bb65d... (runs/rev4_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff` |
-| 111 MHz grade, revision 4 | a3a6f2d0... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
-| compact part, revision 4 | a3eb187d... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
+| 111 MHz grade, revision 4 | a3eb187d... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
+| compact part, revision 4 | a3a6f2d0... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
 
 | target (revision 4) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
@@ -77,28 +77,29 @@ family: 21-bit events with a 9-bit column, eight histogram banks behind a
 2-to-8 crossbar, two 512x16 skew tables, a spectrum store on two macros,
 twenty SRAMs under BIST, 79 pads, `ID` `0x5E01` and IDCODE `0x15D48001`
 (doc/interface.rst, The 512-column part; doc/plan.rst, The 512-column part).
-It is at its first full layout, with its RTL frozen at 11fdf29: the layout
-from the scripts of 925c165 gave `SIGNOFF PASS` in its second run, the
-first having failed on the port window of the status registers
-(runs/part512_1.rst, where every figure below comes from). It is not yet a
-release: its hand-off views, pad list, power report and extra decks are
-still to be made.
+Its RTL was frozen at 11fdf29 and reopened once, for revision 4's two
+mends of the BIST (27d7432). With no released layout to fix in metal, it
+was laid out anew from that RTL with the scripts and settings of its
+second layout, and gave `SIGNOFF PASS` (runs/part512_2.rst, where every
+figure below comes from; runs/part512_1.rst has its first two layouts). It
+is not yet a release: its hand-off views, pad list, power report and extra
+decks are still to be made.
 
 | target | goal | 512-column part |
 |---|---|---|
-| cells after synthesis; area entering placement with scan flops | about 36,000 estimated | 38,498; 837,090 um2 |
-| core and die at 52% over the core less the keep-out | die goal locked from this layout | 3,235.68 um core, 3,961.44 um die, 51.2% |
-| sign-off, whole | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), record written; run 1 failed clocks |
-| setup, slow, func and bist; shift | met | +0.275 ns; +1.393 ns |
-| hold, fast, every mode | met | +0.065 ns (+0.062 ns at the slow corner) |
-| worst path by class, slow (final-report) | | broadcast to bank 7 +4.884, status outputs +0.245, event inputs +1.619, bank loop +1.636, skew-table read +0.522 ns |
-| port skew at `clk`, slow | at most 0.5 ns | 0.476 ns |
+| cells after synthesis | about 36,000 estimated | 38,426 |
+| core and die at 52% over the core less the keep-out | die goal locked from the first layout | 3,235.68 um core, 3,961.44 um die, 51.8% after placement |
+| sign-off, whole | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), record written |
+| setup, slow, func and bist; shift | met | +0.247 ns; +1.862 ns |
+| hold, fast, every mode | met | +0.070 ns |
+| worst path by class, slow (final-report) | | status outputs +0.246, clock-gate enables +0.360, skew-table read +0.352, response +0.578, bank loop +1.637, crossbar to bank 7 +5.072 ns |
+| port skew at `clk`, slow | at most 0.5 ns | 0.487 ns |
 | latency on bank 7; events per kcycle, uniform and one bank; frame | 9; 2,000, 1,000; at most 4,200 | 9; 2,000, 1,007; 2,062 cycles |
-| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/98.93%; 29 of 30, 19 of 20 |
-| full-load power; idle and partial of full | reported; 15% and 50% | 59.80 mW; 6.3%, 46.2% |
+| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/99.11%; 28 of 30, 19 of 20 |
+| full-load power; idle and partial of full | reported; 15% and 50% | 59.87 mW; 6.1%, 46.2% |
 | flops gated; macro enables idle and masked | 90%; none | 97.9%; none |
-| IR drop, VDD and VSS | at most 1.6% | 0.697%, 0.671% |
-| spares | within 1,000 and 350 um (95%) | 778.5 and 292.8 um, pass |
+| IR drop, VDD and VSS | at most 1.6% | 0.697%, 0.692% |
+| spares | within 1,000 and 350 um (95%) | 891.8 and 300.1 um, pass |
 | own netlist checks at 512 columns | pass | clock gates, X check, scan, boundary scan, BIST, power, macro enables, utilization pass |
 
 The layout is in doc/part512/layout.png and its global route's congestion,
@@ -106,12 +107,21 @@ with the colour scale, in doc/part512/congestion.png.
 
 ## Open
 
+* Release 1.6 was signed off with `make signoff` in the working tree. No
+  `signoff run ... --release` with the planted faults was made for it, and
+  the extra DRC rules and the stricter antenna deck were not run on the
+  revision 4 layouts (runs/eco_4.rst). The clk-edge DONE monitor reaches
+  into the design, which the sign-off's bench refuses, so it runs only in
+  `make result-probe` and CI; the sign-off's bench checks DONE with one
+  capture and one read aimed at each run's end. The non-zero `SPECTRUM`
+  words that revision 3's row in the specification names were not
+  reproduced by the bench before the mend.
 * The 512-column part is signed off but not released: its hand-off views,
   pad list document, power report, the extra DRC rules and the stricter
   antenna deck are not yet made, and its die-area goal is still to be added
-  to its limits. Its status registers sit 24 ps inside the port window, so
-  the next tree should reach the far banks sooner, and its hold is
-  +0.062 ns. Its latency is 9 on bank 7, the requirement's limit.
+  to its limits. Its status registers sit 13 ps inside the port window, so
+  the next tree should reach the far banks sooner. Its latency is 9 on
+  bank 7, the requirement's limit.
 * The compact part starts at 70.4% utilization against the requirements'
   52%, since its die limit leaves a core of at most 2,056.32 um
   (signoff/pending; the floorplan check holds it to 70%).
