@@ -170,8 +170,24 @@ used of 551. The grade (18 used) and the compact part (18 used) still fail
 on the kinds of revision 3, the grade's OR2 at a 95th percentile of
 370.1 um and the compact part's BUF4 at 402.2 um, against 350 um.
 
-Not run for this release: ``signoff run ... --release`` with the planted
-faults, the fresh-clone rebuild of the revision 4 records, and the kit's
-extra DRC rules and stricter antenna deck on the revision 4 layouts. Each
-was run on revision 3 (runs/eco_3.rst); the revision 4 layouts differ from
-it in 20 nets of Metal1 to Metal5 and their vias.
+Fresh clones
+------------
+
+Three fresh clones of 351b2df, each with an empty build folder and an empty
+home (``env -i``), ran ``make check-records`` side by side with 4 layout
+threads each (08:36 to 08:55): every GDS rebuilt from committed files equal
+to its record.
+
+=================  ====================  ====================  ====================
+GDS                100 MHz part          111 MHz grade         compact part
+=================  ====================  ====================  ====================
+base               ``40ab97e5...``
+revision 2         ``f002e2f1...``       ``9146f23c...``       ``25be2ef6...``
+revision 3         ``ebc6f158...``       ``61598efd...``       ``30f17fd1...``
+revision 4         ``b47bb65d...``       ``a3eb187d...``       ``a3a6f2d0...``
+=================  ====================  ====================  ====================
+
+Not run for this release: the kit's extra DRC rules and stricter antenna
+deck on the revision 4 layouts. They were run on revision 3
+(runs/eco_3.rst); the revision 4 layouts differ from it in 20 nets of
+Metal1 to Metal5 and their vias.

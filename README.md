@@ -169,15 +169,16 @@ parts, each in its own folder under build/ with its docs under doc/.
 | command | result |
 |---|---|
 | `make synth`, `make place`, `make gds` | netlist, placement, and the sealed, filled GDS of the part's base |
-| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base, revision 2, revision 3 and views; `PART=512`: the first layout) |
+| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 4, and views; `PART=512`: the first layout) |
 | `make signoff-111`, `make signoff-compact` | the grade's and the compact part's `signoff`, with their pad lists and the grade's `check-parts` |
 | `make check-records`, `make check-released` | every released GDS of one part, or of all three, rebuilt from the kept RTL and compared with its record |
 | `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 3 RTL |
-| `make equiv`, `make equiv-rev2`, `make equiv-rev3` | equivalence of a placed or fixed netlist with its RTL |
-| `make rev2-eco`, `make rev3-eco`, `make rev3-gds` | the metal fixes of revisions 2 and 3 on the routed layouts |
+| `make equiv`, `make equiv-rev2`, `make equiv-rev3`, `make equiv-rev4` | equivalence of a placed or fixed netlist with its RTL |
+| `make rev2-eco`, `make rev3-eco`, `make rev4-eco`, `make rev4-gds` | the metal fixes of revisions 2 to 4 on the routed layouts |
 | `make checks` | the own netlist checks: clock gates, X check, scan shift, boundary scan, BIST, power ratios, macro enables, utilization |
 | `make latency` | the latency testbench (bank 7 with `PART=512`) |
 | `make random-start`, `make random-start-four-state` | power-up and bench runs from random start states and from X |
+| `make result-probe`, `make result-probe-fault` | the BIST runs with the clk-edge DONE monitor, and the monitor failing on revision 3's RTL |
 | `make PART=512 bist-stuck-faults` | BIST with a stuck bit in a bank 6 macro and in spectrum macro 1 |
 | `make place-report`, `make final-report`, `make path-classes` | slack by mode and path class on a placed or routed layout |
 | `make power-report`, `make ir-report`, `make spare-report` | power, IR and spare reports into the part's docs |
@@ -191,10 +192,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
 512-column part, lock, design and bench for the grade (at 9.0 ns) and the
 compact part, `make equiv-kept`, the latency testbench of both column
 counts, the power-up testbench from random start states and from X, the
-flow through placement with its log checks, the placed netlist's
-equivalence, `signoff run --early`, the floorplan check and the grade's and
-512-column part's constraints checks, and ends with a line `N passed, N
-failed`. In a clean clone of bfe9aa4 with an empty home, 14 of 14 steps
-passed in 16 minutes.
+clk-edge DONE monitor at both column counts and on revision 3's RTL (where it
+must fail), the flow through placement with its log checks, the placed
+netlist's equivalence, `signoff run --early`, the floorplan check and the
+grade's and 512-column part's constraints checks, and ends with a line `N
+passed, N failed`. In a clean clone of 6b23703 with an empty home, 15 of 15
+steps passed in 17 minutes.
 
 Run records are in runs/, with their table in runs/runs.csv.
