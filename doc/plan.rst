@@ -628,7 +628,8 @@ A sensor variant forwards a 111 MHz clock, and the 111 MHz grade is the
 drop-in part beside it: revision 2's RTL unchanged, the same package and
 bond order, so the same die (3,115 um), pad ring, pad order, pin shapes,
 keep-out and grid plan as the 100 MHz part. ID and IDCODE are revision 2's,
-and revision 3's after the metal fix of release 1.5 (Revision 3).
+revision 3's after the metal fix of release 1.5 and revision 4's after that
+of release 1.6 (Revision 3, Revision 4).
 The 100 MHz part keeps building from the same head to its recorded
 checksums; the grade is built whole from synthesis in ``build/g111`` by
 ``make GRADE=111 ...`` (``make signoff-111`` for its sign-off), and signed off
@@ -788,8 +789,8 @@ The compact part
 ----------------
 
 The compact part is the 100 MHz design on a smaller die, for a lower cost
-per die: revision 2's RTL unchanged (revision 3 since the metal fix of
-release 1.5), the same ports, constraints, ID and IDCODE, and the same pad order on every side, on a die of at most 2,800 um
+per die: revision 2's RTL unchanged (revisions 3 and 4 since the metal
+fixes of releases 1.5 and 1.6), the same ports, constraints, ID and IDCODE, and the same pad order on every side, on a die of at most 2,800 um
 square. It is built whole from synthesis in ``build/compact`` by ``make
 PART=compact ...`` (``make signoff-compact`` for its sign-off) and signed off
 as ``sundial_chip_compact`` (signoff/sundial_chip_compact.toml). Its only
@@ -1039,7 +1040,8 @@ one is given, and the lower modules take their sizes from it. We use ``CB`` =
 log2(``COLUMNS``) for the column bits. design_512.json sets the define for the
 RTL and the bench, ``make PART=512 ...`` builds the part in ``build/c512``,
 and it is signed off as ``sundial_chip_512`` (signoff/sundial_chip_512.toml).
-The released parts keep building from their kept revision 3 files, and the
+The released parts keep building from their kept files (revision 4's since
+release 1.6), and the
 parameterized RTL at 256 columns is proved equivalent to them, because their
 layouts are held to recorded checksums and a parameter can rename what
 synthesis makes.

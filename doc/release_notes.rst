@@ -111,8 +111,9 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
 The 512-column part
 -------------------
 
-The 512-column part is not released: it stands at its first full layout,
-with its RTL frozen at 11fdf29. The specification, the plan and a review of
+The 512-column part is not released. Its RTL was frozen at 11fdf29 and
+took revision 4's two mends at 27d7432, and it was laid out anew from that
+RTL (runs/part512_2.rst). The account below is of its first layout. The specification, the plan and a review of
 both (rows R79 to R90) came first. Every RTL file as revision 3 released it
 was kept in rtl/revision3 before the column count became a parameter, the
 released parts build only from those copies, and rtl/ at 256 columns is

@@ -1045,7 +1045,7 @@ the mask, the MBIST register, the boundary register, ``BIST_RESULT_HI``,
 ``ID`` and the IDCODE from it. At 256 columns every run's log is line for
 line the released testbench's, and the released parts' sign-off of
 ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` still passes on
-the kept RTL (rtl/revision3).
+the kept RTL (rtl/revision4 since release 1.6).
 
 At 512 columns the twelve entries are the released ones, with the part's
 cases added to runs that already exist:

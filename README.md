@@ -172,7 +172,7 @@ parts, each in its own folder under build/ with its docs under doc/.
 | `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 4, and views; `PART=512`: the first layout) |
 | `make signoff-111`, `make signoff-compact` | the grade's and the compact part's `signoff`, with their pad lists and the grade's `check-parts` |
 | `make check-records`, `make check-released` | every released GDS of one part, or of all three, rebuilt from the kept RTL and compared with its record |
-| `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 3 RTL |
+| `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 4 RTL |
 | `make equiv`, `make equiv-rev2`, `make equiv-rev3`, `make equiv-rev4` | equivalence of a placed or fixed netlist with its RTL |
 | `make rev2-eco`, `make rev3-eco`, `make rev4-eco`, `make rev4-gds` | the metal fixes of revisions 2 to 4 on the routed layouts |
 | `make checks` | the own netlist checks: clock gates, X check, scan shift, boundary scan, BIST, power ratios, macro enables, utilization |
