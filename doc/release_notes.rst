@@ -22,19 +22,19 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - 27d7432, d842216
      - d842216
      - b47bb65df9c23564252f24c7e9767d77bcb7e52fc9483a0cdaca47e93bdbccaf (runs/rev4_100mhz.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at ecfa439 (runs/eco_4.rst)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at ecfa439, and from ``--release`` (record 25 of 25) in a fresh clone of 351b2df (runs/eco_4.rst)
    * - 1.6
      - 111 MHz grade, revision 4
      - 27d7432, d842216
      - d842216
      - a3eb187dd5d81b9981f850e0c63c23b023b0ea064ea2bc1f767e5fe2206f043b (runs/rev4_grade111.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at ecfa439 (runs/eco_4.rst)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at ecfa439, and from ``--release`` (record 25 of 25) in a fresh clone of 351b2df (runs/eco_4.rst)
    * - 1.6
      - compact part, revision 4
      - 27d7432, d842216
      - d842216
      - a3a6f2d0637c70d9bf6155e3e946a89556a06ced5184f58315dd9eec89117eb5 (runs/rev4_compact.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree at ecfa439 (runs/eco_4.rst)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree at ecfa439, and from ``--release`` (record 25 of 25) in a fresh clone of 351b2df (runs/eco_4.rst)
    * - 1.5
      - 100 MHz part, revision 3
      - 154a618
@@ -153,9 +153,8 @@ in the integration notes. runs/eco_4.rst records the trials, the gate-level
 change, equivalence, the netlist runs and each part's sign-off; the README
 gives the targets against the figures.
 
-Open in release 1.6: no ``--release`` sign-off run, fresh-clone rebuild of
-the revision 4 records, extra DRC rules or stricter antenna deck was run on
-revision 4 (each was run on revision 3); the clk-edge DONE monitor reaches
+Open in release 1.6: the extra DRC rules and the stricter antenna deck
+were not run on revision 4 (they were on revision 3); the clk-edge DONE monitor reaches
 into the design and so runs outside the sign-off (``make result-probe``);
 the non-zero ``SPECTRUM`` words that the specification's revision 3 row
 names were not reproduced by the bench.

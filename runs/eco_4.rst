@@ -187,6 +187,23 @@ revision 3         ``ebc6f158...``       ``61598efd...``       ``30f17fd1...``
 revision 4         ``b47bb65d...``       ``a3eb187d...``       ``a3a6f2d0...``
 =================  ====================  ====================  ====================
 
+The same clones then ran the whole flow with the release bars, one after
+the other (``make signoff SIGNOFF_FLAGS=--release``, ``PART=111`` and
+``PART=compact``, 8 and 12 jobs, 08:56 to 10:27), each comparing its figures with
+the rows that the working-tree runs recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS sundial_chip: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS sundial_chip_111: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS sundial_chip_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+   PASS  record       25 of 25 items passed    (each part)
+   0 of 8 netlist checks failed                (each part)
+
+A clone holds no copy of the locked limits, so ``lock`` is not applicable
+there, as in release 1.5. Every clone's working tree was clean after its
+runs but for the home folder that the run was given.
+
 Not run for this release: the kit's extra DRC rules and stricter antenna
 deck on the revision 4 layouts. They were run on revision 3
 (runs/eco_3.rst); the revision 4 layouts differ from it in 20 nets of

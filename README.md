@@ -48,9 +48,9 @@ and the open items of each release.
 
 | part | GDS SHA-256 | sign-off |
 |---|---|---|
-| 100 MHz part, revision 4 | b47bb65d... (runs/rev4_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff` |
-| 111 MHz grade, revision 4 | a3eb187d... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
-| compact part, revision 4 | a3a6f2d0... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
+| 100 MHz part, revision 4 | b47bb65d... (runs/rev4_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
+| 111 MHz grade, revision 4 | a3eb187d... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
+| compact part, revision 4 | a3a6f2d0... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
 
 | target (revision 4) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
@@ -68,7 +68,9 @@ and the open items of each release.
 
 The figures are from `make signoff SIGNOFF_FLAGS=--record`, `make
 signoff-111` and `make signoff-compact` in the working tree at ecfa439
-(runs/eco_4.rst), each also giving 0 of 8 failed own netlist checks and a latency of 9 cycles.
+(runs/eco_4.rst), each also giving 0 of 8 failed own netlist checks and a
+latency of 9 cycles. Fresh clones of 351b2df rebuilt every released GDS
+equal to its record and passed the release runs.
 
 ## The 512-column part
 
@@ -107,10 +109,8 @@ with the colour scale, in doc/part512/congestion.png.
 
 ## Open
 
-* Release 1.6 was signed off with `make signoff` in the working tree. No
-  `signoff run ... --release` with the planted faults was made for it, and
-  the extra DRC rules and the stricter antenna deck were not run on the
-  revision 4 layouts (runs/eco_4.rst). The clk-edge DONE monitor reaches
+* The extra DRC rules and the stricter antenna deck were not run on the
+  revision 4 layouts, only on revision 3's (runs/eco_4.rst). The clk-edge DONE monitor reaches
   into the design, which the sign-off's bench refuses, so it runs only in
   `make result-probe` and CI; the sign-off's bench checks DONE with one
   capture and one read aimed at each run's end. The non-zero `SPECTRUM`
