@@ -196,7 +196,7 @@ clk-edge DONE monitor at both column counts and on revision 3's RTL (where it
 must fail), the flow through placement with its log checks, the placed
 netlist's equivalence, `signoff run --early`, the floorplan check and the
 grade's and 512-column part's constraints checks, and ends with a line `N
-passed, N failed`. In a clean clone of 6b23703 with an empty home, 15 of 15
-steps passed in 17 minutes.
+passed, N failed`. In a clean clone of a3e69f2 with an empty home, 15 of 15
+steps passed in 16 minutes.
 
 Run records are in runs/, with their table in runs/runs.csv.
