@@ -194,8 +194,9 @@ Open items
   +0.299 ns at the slow corner (revision 4, runs/eco_4.rst).
 * The kit's extra DRC rules and a stricter copy of its antenna deck passed
   on each part's revision 3 layout, run apart from its sign-off in a fresh
-  clone (runs/eco_3.rst, Fresh clones). They were not run again on
-  revision 4, which differs in 20 nets of Metal1 to Metal5.
+  clone (runs/eco_3.rst, Fresh clones). On revision 4 the antenna deck
+  passed on every part and the extra rules on the 100 MHz part
+  (runs/eco_4.rst).
 * The clock's mean arrival at the slow corner is 2.525 ns in sign-off. The
   timing models carry it, so a board-level check needs nothing more.
 

@@ -153,8 +153,8 @@ in the integration notes. runs/eco_4.rst records the trials, the gate-level
 change, equivalence, the netlist runs and each part's sign-off; the README
 gives the targets against the figures.
 
-Open in release 1.6: the extra DRC rules and the stricter antenna deck
-were not run on revision 4 (they were on revision 3); the clk-edge DONE monitor reaches
+Open in release 1.6: the extra DRC rules ran on the 100 MHz part's
+revision 4 only (the stricter antenna deck passed on every part's); the clk-edge DONE monitor reaches
 into the design and so runs outside the sign-off (``make result-probe``);
 the non-zero ``SPECTRUM`` words that the specification's revision 3 row
 names were not reproduced by the bench.

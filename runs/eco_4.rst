@@ -204,7 +204,19 @@ A clone holds no copy of the locked limits, so ``lock`` is not applicable
 there, as in release 1.5. Every clone's working tree was clean after its
 runs but for the home folder that the run was given.
 
-Not run for this release: the kit's extra DRC rules and stricter antenna
-deck on the revision 4 layouts. They were run on revision 3
-(runs/eco_3.rst); the revision 4 layouts differ from it in 20 nets of
-Metal1 to Metal5 and their vias.
+The stricter antenna deck (``make antenna-strict`` with 2 threads) then ran
+on each clone's revision 4 GDS, and the kit's extra DRC rules (``make
+drc-extra``) on the 100 MHz part's, beside each other (10:28 to 11:16):
+
+=========================  ==========================  ==========================  ==========================
+check                      100 MHz part                111 MHz grade               compact part
+=========================  ==========================  ==========================  ==========================
+``make antenna-strict``    no marker in 31 rules       no marker in 31 rules       no marker in 31 rules
+``make drc-extra``         drc 3 of 3 passed, 49 min   not run                     not run
+=========================  ==========================  ==========================  ==========================
+
+The extra DRC run leaves only the 846 markers inside the kit's pads, where a
+bond pad meets its I/O cell, which the check notes and does not count, as on
+revision 3. The extra DRC rules were not run on the grade's and the compact
+part's revision 4 GDS; they passed on revision 3 (runs/eco_3.rst), from
+which revision 4 differs in 20 nets of Metal1 to Metal5 and their vias.

@@ -109,8 +109,9 @@ with the colour scale, in doc/part512/congestion.png.
 
 ## Open
 
-* The extra DRC rules and the stricter antenna deck were not run on the
-  revision 4 layouts, only on revision 3's (runs/eco_4.rst). The clk-edge DONE monitor reaches
+* The kit's extra DRC rules ran on the 100 MHz part's revision 4 GDS
+  only; on the grade and the compact part they ran on revision 3's. The
+  stricter antenna deck passed on every revision 4 GDS (runs/eco_4.rst). The clk-edge DONE monitor reaches
   into the design, which the sign-off's bench refuses, so it runs only in
   `make result-probe` and CI; the sign-off's bench checks DONE with one
   capture and one read aimed at each run's end. The non-zero `SPECTRUM`
