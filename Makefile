@@ -8,27 +8,28 @@ DESIGN := sundial_chip
 DESIGN_JSON := $(if $(filter 512,$(or $(PART),$(GRADE))),design_512.json,design.json)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 
-# The released parts build only from kept files: rtl/revision4 holds every
-# RTL file as revision 4 released it, and design.json and design_111.json
+# The released parts build only from kept files: rtl/revision5 holds every
+# RTL file as revision 5 released it, and design.json and design_111.json
 # name those copies. rtl/ holds the RTL with the column count as a
 # parameter, proved equal to the kept copies at 256 columns (equiv-kept).
 RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 PARAM_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_512.json"))["files"]))' 2>/dev/null)
-KEPT_RTL_FILES := $(addprefix rtl/revision4/,$(notdir $(filter-out %/sd_sram_1p512x16.sv,$(PARAM_RTL_FILES))))
+KEPT_RTL_FILES := $(addprefix rtl/revision5/,$(notdir $(filter-out %/sd_sram_1p512x16.sv,$(PARAM_RTL_FILES))))
 
 # Earlier revisions' RTL: rtl/revisionN holds each file that a later revision
 # changed, as it stood in revision N. A revision's file list takes each file
 # from the oldest folder at or after that revision that holds it.
 rtl_of = $(foreach file,$(RTL_FILES),$(firstword $(wildcard $(addsuffix /$(notdir $(file)),$(1))) $(file)))
-REV3_RTL_FILES := $(call rtl_of,rtl/revision3)
-REV2_RTL_FILES := $(call rtl_of,rtl/revision2 rtl/revision3)
-REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2 rtl/revision3)
+REV4_RTL_FILES := $(call rtl_of,rtl/revision4)
+REV3_RTL_FILES := $(call rtl_of,rtl/revision3 rtl/revision4)
+REV2_RTL_FILES := $(call rtl_of,rtl/revision2 rtl/revision3 rtl/revision4)
+REV1_RTL_FILES := $(call rtl_of,rtl/revision1 rtl/revision2 rtl/revision3 rtl/revision4)
 
 SIGNOFF_JOBS ?= 4
 
 # GRADE picks the part that the build makes. Every part's release is
-# revision 4, a metal fix on its revision 3 layout, itself a metal fix on
-# revision 2. Empty: the 100 MHz part,
+# revision 5, a metal fix on its revision 4 layout, itself one of a chain
+# of metal fixes on revision 2. Empty: the 100 MHz part,
 # whose revision 2 is a metal fix on the revision 1 base. 111: the 111 MHz
 # speed grade, whose revision 2 is built whole from revision 2's RTL in a
 # folder of its own with its own constraints (doc/plan.rst, The 111 MHz
@@ -116,9 +117,9 @@ else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
 
-# Every released part's release is revision 4, the same metal fix on its
-# revision 3 layout (doc/plan.rst, Revision 4).
-RELEASE_DIR ?= $(BUILD)/rev4/final
+# Every released part's release is revision 5, the same metal fix on its
+# revision 4 layout (doc/plan.rst, Revision 5).
+RELEASE_DIR ?= $(BUILD)/rev5/final
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 
 SYNTH_SDC := $(SDC_DIR)/func.sdc
@@ -133,6 +134,7 @@ include flow/revision2.mk
 endif
 include flow/revision3.mk
 include flow/revision4.mk
+include flow/revision5.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/result_probe.mk
@@ -177,7 +179,7 @@ equiv: $(BUILD)/equiv/result.txt
 
 equiv-rev2: $(BUILD)/rev2/equiv/result.txt
 
-# rtl/ at 256 columns equal to the kept revision 3 RTL
+# rtl/ at 256 columns equal to the kept revision 5 RTL
 equiv-kept: $(BUILD)/kept/equiv/result.txt
 
 # constraints and taps of the placed design in every mode and corner
@@ -204,9 +206,9 @@ signoff: gds
 	exit $$status
 else
 ifeq ($(PART),)
-signoff: check-base check-rev2 check-rev3-change check-rev3 rev4-synth check-rev4-change check-rev4 equiv-rev4 views
+signoff: check-base check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 views
 else
-signoff: check-rev2 check-rev3-change check-rev3 rev4-synth check-rev4-change check-rev4 equiv-rev4 views
+signoff: check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
@@ -246,13 +248,13 @@ check-part-record: $(BUILD)/final/sundial_chip.gds $(PART_RECORD)
 	@echo "GDS equals its record: $$(cat $(BUILD)/gds_record.txt)"
 
 # Every released GDS against its record, for the part that PART names: the
-# 100 MHz part's base, revision 2, revision 3 and revision 4, the other
-# parts' revisions 2 to 4. check-released does it for all three parts.
+# 100 MHz part's base and revisions 2 to 5, the other parts' revisions 2
+# to 5. check-released does it for all three parts.
 .PHONY: check-records check-released
 ifeq ($(PART),)
-check-records: check-base check-rev2 check-rev3 check-rev4
+check-records: check-base check-rev2 check-rev3 check-rev4 check-rev5
 else
-check-records: check-rev2 check-rev3 check-rev4
+check-records: check-rev2 check-rev3 check-rev4 check-rev5
 endif
 
 check-released:

@@ -1,38 +1,38 @@
 {
   "top": "sundial_chip",
   "files": [
-    "rtl/revision4/sd_sync.sv",
-    "rtl/revision4/sd_reset_sync.sv",
-    "rtl/revision4/sd_clock_gate.sv",
-    "rtl/revision4/sd_clock_mux.sv",
-    "rtl/revision4/sd_clock_reset.sv",
-    "rtl/revision4/sd_bank_queue.sv",
-    "rtl/revision4/sd_bin_count.sv",
-    "rtl/revision4/sd_boundary_cell.sv",
-    "rtl/revision4/sd_event_counters.sv",
-    "rtl/revision4/sd_event_rx.sv",
-    "rtl/revision4/sd_fitter.sv",
-    "rtl/revision4/sd_fitter_lane.sv",
-    "rtl/revision4/sd_frame_ctrl.sv",
-    "rtl/revision4/sd_gate_unit.sv",
-    "rtl/revision4/sd_hist_bank.sv",
-    "rtl/revision4/sd_hist_xbar.sv",
-    "rtl/revision4/sd_mbist_ctrl.sv",
-    "rtl/revision4/sd_mbist_engine.sv",
-    "rtl/revision4/sd_observe_cell.sv",
-    "rtl/revision4/sd_pulse_tracker.sv",
-    "rtl/revision4/sd_regfile.sv",
-    "rtl/revision4/sd_revision.sv",
-    "rtl/revision4/sd_scan_tail.sv",
-    "rtl/revision4/sd_spectrum_store.sv",
-    "rtl/revision4/sd_spi_target.sv",
-    "rtl/revision4/sd_sram_1p256x16.sv",
-    "rtl/revision4/sd_sram_1p256x48.sv",
-    "rtl/revision4/sd_sram_2p1024x32.sv",
-    "rtl/revision4/sd_status.sv",
-    "rtl/revision4/sd_tap.sv",
-    "rtl/revision4/sundial_core.sv",
-    "rtl/revision4/sundial_chip.sv"
+    "rtl/revision5/sd_sync.sv",
+    "rtl/revision5/sd_reset_sync.sv",
+    "rtl/revision5/sd_clock_gate.sv",
+    "rtl/revision5/sd_clock_mux.sv",
+    "rtl/revision5/sd_clock_reset.sv",
+    "rtl/revision5/sd_bank_queue.sv",
+    "rtl/revision5/sd_bin_count.sv",
+    "rtl/revision5/sd_boundary_cell.sv",
+    "rtl/revision5/sd_event_counters.sv",
+    "rtl/revision5/sd_event_rx.sv",
+    "rtl/revision5/sd_fitter.sv",
+    "rtl/revision5/sd_fitter_lane.sv",
+    "rtl/revision5/sd_frame_ctrl.sv",
+    "rtl/revision5/sd_gate_unit.sv",
+    "rtl/revision5/sd_hist_bank.sv",
+    "rtl/revision5/sd_hist_xbar.sv",
+    "rtl/revision5/sd_mbist_ctrl.sv",
+    "rtl/revision5/sd_mbist_engine.sv",
+    "rtl/revision5/sd_observe_cell.sv",
+    "rtl/revision5/sd_pulse_tracker.sv",
+    "rtl/revision5/sd_regfile.sv",
+    "rtl/revision5/sd_revision.sv",
+    "rtl/revision5/sd_scan_tail.sv",
+    "rtl/revision5/sd_spectrum_store.sv",
+    "rtl/revision5/sd_spi_target.sv",
+    "rtl/revision5/sd_sram_1p256x16.sv",
+    "rtl/revision5/sd_sram_1p256x48.sv",
+    "rtl/revision5/sd_sram_2p1024x32.sv",
+    "rtl/revision5/sd_status.sv",
+    "rtl/revision5/sd_tap.sv",
+    "rtl/revision5/sundial_core.sv",
+    "rtl/revision5/sundial_chip.sv"
   ],
   "inc": [],
   "clocks": [

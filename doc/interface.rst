@@ -655,10 +655,20 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
                                       failing-macro bits, so a Capture-DR that meets that edge
                                       may read ``DONE`` beside a stale ``PASS``: the tester
                                       takes the result from a second capture after ``DONE``.
-4         ``0x5D04``  ``0x45D47001``  the release: as this specification gives
+4         ``0x5D04``  ``0x45D47001``  ``READY`` reads 1 for one ``clk`` cycle after every run
+                                      that ends by itself, the cycle after ``BUSY`` falls and
+                                      before ``DONE`` rises. ``status[0]`` and a ``STATUS`` read
+                                      may show it, a reference event on an enabled lane in that
+                                      cycle is counted in ``CNT_REF`` and reaches the pulse
+                                      tracker, and a BIST request taken at the next edge starts
+                                      a second run while ``DONE`` is 1 instead of being
+                                      refused. The host keeps both lanes disabled and makes
+                                      no further BIST request from a BIST request until it has
+                                      reset the ``clk`` domain.
+5         ``0x5D05``  ``0x55D47001``  the release: as this specification gives
 ========  ==========  ==============  =========================================================
 
-Revision 4 leaves the host no rule of its own beyond those of the sections
+Revision 5 leaves the host no rule of its own beyond those of the sections
 above: each rule that an earlier revision needed is gone, because the case
 that it covered now has the one outcome given under Where requests meet,
 Resets and Test access port.

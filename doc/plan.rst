@@ -528,6 +528,16 @@ chain of its earlier revisions and compared with its record before the fix
 is made on it (Revision 4). The 512-column part takes the same RTL in its
 own layout run, since it has no released layout to fix.
 
+For release 1.7 it was reopened for revision 5. ``READY`` means that no
+BIST has run since the last reset of the ``clk`` domain, and the register
+file read that from ``BUSY`` and ``DONE`` alone, which since revision 4 are
+both 0 for the cycle between a run's last edge and ``DONE``. ``READY`` now
+also reads the BIST controller's ``ending``, which is 1 in exactly that
+cycle. ``rtl/revision4`` keeps revision 4's copies of the four files that
+revision 5 changed (sd_mbist_ctrl, sd_regfile, sd_revision and
+sundial_core), and the fix is made on each part's revision 4 layout
+(Revision 5). The 512-column part takes the same RTL in a new layout run.
+
 Revision 3
 ----------
 
@@ -621,6 +631,31 @@ against them, rather than from sign-off's (+0.315, +0.274 and +0.181 ns):
 grade and +0.128 ns on the compact part. The gate-level change of each part
 stands in runs/eco_4.rst.
 
+Revision 5
+----------
+
+Revision 5 is one change, flow/revision5_change.tcl, made by the same
+metal-fix stage on the routed revision 4 database of each released part.
+Revision 4 left ``ending`` on the net ``eco4_ending``, the output of its
+spare flop, so the fix needs no new register: the ``ready`` register's
+``D`` pin takes its old next state ANDed with ``ending`` inverted, which is
+the RTL's ``!bist_ending`` term whatever shape synthesis gave the rest of
+the next state.
+
+=====================================  ==========================================  ======================
+RTL term                               gates                                       spares
+=====================================  ==========================================  ======================
+``!bist_ending`` in ``ready``'s next   ``ready``'s old next state AND              AND2, inverter
+state                                  ``~eco4_ending`` into its ``D`` pin
+revision 5                             ``ID`` bit 0 and IDCODE bit 28              revision ties
+=====================================  ==========================================  ======================
+
+The floors follow the same rule, from revision 4's figures in the stage's
+own extraction (+0.244, +0.280 and +0.176 ns): ``ECO_LEAST_SETUP`` is
++0.194 ns on the 100 MHz part, +0.230 ns on the grade and +0.126 ns on the
+compact part. The fix adds no cell to a clock net. The gate-level change of
+each part stands in flow/revision5 and runs/eco_5.rst.
+
 The 111 MHz grade
 -----------------
 
@@ -628,8 +663,9 @@ A sensor variant forwards a 111 MHz clock, and the 111 MHz grade is the
 drop-in part beside it: revision 2's RTL unchanged, the same package and
 bond order, so the same die (3,115 um), pad ring, pad order, pin shapes,
 keep-out and grid plan as the 100 MHz part. ID and IDCODE are revision 2's,
-revision 3's after the metal fix of release 1.5 and revision 4's after that
-of release 1.6 (Revision 3, Revision 4).
+revision 3's after the metal fix of release 1.5, revision 4's after that
+of release 1.6 and revision 5's after that of release 1.7 (Revision 3,
+Revision 4, Revision 5).
 The 100 MHz part keeps building from the same head to its recorded
 checksums; the grade is built whole from synthesis in ``build/g111`` by
 ``make GRADE=111 ...`` (``make signoff-111`` for its sign-off), and signed off
@@ -1040,8 +1076,8 @@ one is given, and the lower modules take their sizes from it. We use ``CB`` =
 log2(``COLUMNS``) for the column bits. design_512.json sets the define for the
 RTL and the bench, ``make PART=512 ...`` builds the part in ``build/c512``,
 and it is signed off as ``sundial_chip_512`` (signoff/sundial_chip_512.toml).
-The released parts keep building from their kept files (revision 4's since
-release 1.6), and the
+The released parts keep building from their kept files (revision 5's since
+release 1.7), and the
 parameterized RTL at 256 columns is proved equivalent to them, because their
 layouts are held to recorded checksums and a parameter can rename what
 synthesis makes.
@@ -1305,9 +1341,10 @@ netlist: a 3,961.44 um square die (15.69 mm2) at 51.2% starting
 utilization. Later changes of the part are layout work, or ECOs with their
 own configuration.
 
-The freeze was reopened once, for revision 4's two mends of the BIST (RTL
-freeze), which rtl/ takes at 27d7432 for both column counts. The part has no
-released layout to fix in metal, so it was laid out anew from that RTL with
-the scripts and settings of its second run (runs/part512_2.rst). The netlist
-has 38,426 cells, within 0.2% of the first, so the die-area figures above
+The freeze was reopened twice, for revision 4's two mends of the BIST and
+for revision 5's ``READY`` mend (RTL freeze), which rtl/ takes for both
+column counts. The part has no released layout to fix in metal, so each
+time it was laid out anew from that RTL with the scripts and settings of
+its second run (runs/part512_2.rst, runs/part512_3.rst). The netlist has
+38,292 cells, within 0.6% of the first, so the die-area figures above
 stand.

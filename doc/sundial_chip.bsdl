@@ -98,9 +98,9 @@ entity sundial_chip is
 
   attribute INSTRUCTION_CAPTURE of sundial_chip : entity is "0101";
 
-  -- version 4, part 0x5D47, manufacturer field unassigned
+  -- version 5, part 0x5D47, manufacturer field unassigned
   attribute IDCODE_REGISTER of sundial_chip : entity is
-    "0100" &
+    "0101" &
     "0101110101000111" &
     "00000000000" &
     "1";

@@ -45,7 +45,7 @@ $(eval $(call gds_rule,$(BUILD)/rev4/eco,$(BUILD)/rev4/final))
 $(BUILD)/rev4/synth/rtl.f: $(wildcard design.json) FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(RTL_FILES) > $@.new
+	@printf '%s\n' $(REV4_RTL_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # revision 4's layout, the release, against its record

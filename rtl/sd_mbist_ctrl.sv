@@ -20,6 +20,7 @@ module sd_mbist_ctrl #(
   input  logic [MACROS-1:0] engine_done,
   output logic        run,
   output logic        busy,
+  output logic        ending,
   output logic        refused,
   output logic        starting,
   output logic [RESULT_WIDTH-1:0] result,
@@ -66,7 +67,6 @@ module sd_mbist_ctrl #(
   // run and result
   logic        start;
   logic        finish;
-  logic        ending;
   logic        done;
   logic        pass;
   logic [MACROS-1:0] fail;
@@ -98,7 +98,9 @@ module sd_mbist_ctrl #(
 
   // DONE rises one edge after the run falls and the verdict loads, so a TAP
   // capture that meets the edge raising DONE finds PASS and the fail bits
-  // already settled.
+  // already settled. ending is 1 in the cycle between those two edges, when
+  // neither BUSY nor DONE shows that a run took place; the register file's
+  // READY reads it.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ending <= 1'b0;

@@ -71,6 +71,7 @@ module sd_regfile #(
   input  logic        spectrum_read_done,
 
   input  logic        bist_busy,
+  input  logic        bist_ending,
   input  logic        bist_starting,
   input  logic [BIST_RESULT_WIDTH-1:0] bist_result,
   input  logic [7:0]  id_revision,
@@ -369,7 +370,10 @@ module sd_regfile #(
     end
   end
 
-  // ready
+  // ready: 1 once the banks are cleared after a reset of the clk domain,
+  // while no BIST has run since that reset. BUSY covers a run, bist_ending
+  // the cycle after its last edge and DONE the time after that, until the
+  // reset.
   logic clear_finished;
   logic bist_done;
 
@@ -383,7 +387,7 @@ module sd_regfile #(
       if (bank_clearing == '0) begin
         clear_finished <= 1'b1;
       end
-      ready <= (clear_finished || bank_clearing == '0) && !bist_busy && !bist_done;
+      ready <= (clear_finished || bank_clearing == '0) && !bist_busy && !bist_ending && !bist_done;
     end
   end
 

@@ -6,13 +6,13 @@
 // value into the logic that reads it. The layout places each bit's two cells
 // side by side (flow/spares.tcl).
 //
-// The 256-column parts are at revision 4: IDCODE version 0x4 (IDCODE
-// 0x45D47001), ID low byte 0x04 (ID 0x5D04). Revisions 1 to 3 had 0x1 to
-// 0x3 in both. The 512-column part is at its first version, 0x1
+// The 256-column parts are at revision 5: IDCODE version 0x5 (IDCODE
+// 0x55D47001), ID low byte 0x05 (ID 0x5D05). Revisions 1 to 4 had 0x1 to
+// 0x4 in both. The 512-column part is at its first version, 0x1
 // and 0x01 (IDCODE 0x15D48001, ID 0x5E01).
 module sd_revision #(
-  parameter logic [3:0] IDCODE_VERSION = 4'h4,
-  parameter logic [7:0] ID_REVISION    = 8'h04
+  parameter logic [3:0] IDCODE_VERSION = 4'h5,
+  parameter logic [7:0] ID_REVISION    = 8'h05
 ) (
   output logic [3:0] idcode_version,
   output logic [7:0] id_revision

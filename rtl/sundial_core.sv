@@ -47,8 +47,8 @@ module sundial_core #(
   // part identity
   localparam logic [7:0]  CHIP_ID_HIGH   = (COLUMNS == 512) ? 8'h5E : 8'h5D;
   localparam logic [27:0] IDCODE_PART    = (COLUMNS == 512) ? 28'h5D48001 : 28'h5D47001;
-  localparam logic [3:0]  IDCODE_VERSION = (COLUMNS == 512) ? 4'h1 : 4'h4;
-  localparam logic [7:0]  ID_REVISION    = (COLUMNS == 512) ? 8'h01 : 8'h04;
+  localparam logic [3:0]  IDCODE_VERSION = (COLUMNS == 512) ? 4'h1 : 4'h5;
+  localparam logic [7:0]  ID_REVISION    = (COLUMNS == 512) ? 8'h01 : 8'h05;
 
   if (COLUMNS != 256 && COLUMNS != 512) begin : g_columns_check
     $error("sundial_core: COLUMNS must be 256 or 512, not %0d", COLUMNS);
@@ -692,6 +692,7 @@ module sundial_core #(
   );
 
   logic bist_busy;
+  logic bist_ending;
   logic bist_starting;
   logic lane_enabling;
   logic drain_busy;
@@ -755,6 +756,7 @@ module sundial_core #(
     .spectrum_read_data    (spectrum_read_data),
     .spectrum_read_done    (spectrum_read_done),
     .bist_busy             (bist_busy),
+    .bist_ending           (bist_ending),
     .bist_starting         (bist_starting),
     .bist_result           (bist_result),
     .id_revision           (id_revision),
@@ -779,6 +781,7 @@ module sundial_core #(
     .engine_done         (bist_done),
     .run                 (bist_run),
     .busy                (bist_busy),
+    .ending              (bist_ending),
     .refused             (),
     .starting            (bist_starting),
     .result              (bist_result),

@@ -1,16 +1,17 @@
 include = "signoff/sundial_chip.limits.toml"
 design = "design.json"
 
-# Revision 4, the release: the metal fix on revision 3, which with revision 2
-# is a metal fix on the revision 1 base. Equivalence and the RTL check judge
-# it against the revision 4 RTL, synthesized anew.
+# Revision 5, the release: the metal fix on revision 4, which with
+# revisions 2 and 3 is a chain of metal fixes on the revision 1 base.
+# Equivalence and the RTL check judge it against the revision 5 RTL,
+# synthesized anew.
 [files]
-synth = "build/rev4/synth/sundial_chip.v"
+synth = "build/rev5/synth/sundial_chip.v"
 # the routed layout after the fix, with its stream, seal ring and fill
-def = "build/rev4/final/sundial_chip.def"
-gds = "build/rev4/final/sundial_chip.gds"
+def = "build/rev5/final/sundial_chip.def"
+gds = "build/rev5/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 1's, so that the three
+# The base layers and the top metal are revision 1's, so that the four
 # fixes need only the masks of Metal1 to Metal5 and Via1 to Via4. Revision
 # 4 joins a spare flop to the BIST controller's gated clock. The check holds
 # the layers that it names unchanged, so these are the TopMetal grid's.
@@ -19,7 +20,7 @@ start = "build/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 except = ["spare_g26_sdfrbpq_1_0"]
-reason = "revisions 2 to 4 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched; revision 4 joins one spare flop, spare_g26_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
+reason = "revisions 2 to 5 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched; revision 4 joins one spare flop, spare_g26_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
@@ -118,7 +119,7 @@ reason = "the read response is loaded at least eight SCLK periods before the SPI
 scheme = "other"
 from = ["u_core.u_mbist.run", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.refused", "u_core.u_mbist.fail"]
 to = ["u_core.u_tap.mbist_q"]
-reason = "a run starts only while DONE is 0, since a result stands until a clk-domain reset and READY stays 0 until then; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
+reason = "a run starts only while READY is 1, and READY is 0 from the second cycle of a run until a clk-domain reset (BUSY, then the cycle between the run's last edge and DONE, then DONE hold it at 0), so every run starts while DONE is 0 and a result stands until that reset; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
 
 [[crossing]]
 scheme = "other"

@@ -1,15 +1,15 @@
 # The 111 MHz speed grade: revision 2's RTL built whole for a 9.0 ns core
 # clock on the 100 MHz part's die, pad ring and pad order, and revisions 3
-# and 4, its metal fixes.
+# to 5, its metal fixes.
 include = "signoff/sundial_chip_111.limits.toml"
 design = "design_111.json"
 
 [files]
-synth = "build/g111/rev4/synth/sundial_chip.v"
-# revision 4: the metal fix on revision 3's routed layout, with its stream,
+synth = "build/g111/rev5/synth/sundial_chip.v"
+# revision 5: the metal fix on revision 4's routed layout, with its stream,
 # seal ring and fill
-def = "build/g111/rev4/final/sundial_chip.def"
-gds = "build/g111/rev4/final/sundial_chip.gds"
+def = "build/g111/rev5/final/sundial_chip.def"
+gds = "build/g111/rev5/final/sundial_chip.gds"
 
 # The base layers and the top metal are revision 2's, so that the fixes need
 # only the masks of Metal1 to Metal5 and Via1 to Via4.
@@ -18,7 +18,7 @@ start = "build/g111/final/sundial_chip.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 except = ["spare_g20_sdfrbpq_1_0"]
-reason = "revisions 3 and 4 join spare cells and move pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and route only the nets they touched; revision 4 joins one spare flop, spare_g20_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
+reason = "revisions 3 to 5 join spare cells and move pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and route only the nets they touched; revision 4 joins one spare flop, spare_g20_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
@@ -117,7 +117,7 @@ reason = "the read response is loaded at least eight SCLK periods before the SPI
 scheme = "other"
 from = ["u_core.u_mbist.run", "u_core.u_mbist.done", "u_core.u_mbist.pass", "u_core.u_mbist.refused", "u_core.u_mbist.fail"]
 to = ["u_core.u_tap.mbist_q"]
-reason = "a run starts only while DONE is 0, since a result stands until a clk-domain reset and READY stays 0 until then; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
+reason = "a run starts only while READY is 1, and READY is 0 from the second cycle of a run until a clk-domain reset (BUSY, then the cycle between the run's last edge and DONE, then DONE hold it at 0), so every run starts while DONE is 0 and a result stands until that reset; the edge that ends a run drops BUSY and loads PASS and the fail bits, and DONE rises alone one clk edge later, so a capture never reads DONE beside a PASS or fail bit that is still changing"
 
 [[crossing]]
 scheme = "other"

@@ -8,9 +8,9 @@ module power_up_tb;
 
   localparam real PERIOD_NS = 10.0;
   localparam real SPI_PERIOD_NS = 40.1;
-  // ID of revision 4, or of the 512-column part's version 1 (the interface
+  // ID of revision 5, or of the 512-column part's version 1 (the interface
   // specification, Registers)
-  localparam logic [15:0] CHIP_ID = (`SUNDIAL_COLUMNS == 512) ? 16'h5E01 : 16'h5D04;
+  localparam logic [15:0] CHIP_ID = (`SUNDIAL_COLUMNS == 512) ? 16'h5E01 : 16'h5D05;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
