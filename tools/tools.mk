@@ -22,7 +22,7 @@ SLOW_LIBS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 
 # synthesis: each part's base (revision 1's RTL for the 100 MHz part,
-# revision 2's for the others), revisions 2 and 3, and revision 4, the
+# revision 2's for the others), revisions 2 to 4, and revision 5, the
 # design's RTL
 define synth_rule
 $(1)/sundial_chip.v: tools/synth.tcl $(1)/rtl.f $(2) $$(SYNTH_SDC)
@@ -35,7 +35,8 @@ endef
 $(eval $(call synth_rule,$(BUILD)/synth,$(BASE_RTL_FILES)))
 $(eval $(call synth_rule,$(BUILD)/rev2/synth,$(REV2_RTL_FILES)))
 $(eval $(call synth_rule,$(BUILD)/rev3/synth,$(REV3_RTL_FILES)))
-$(eval $(call synth_rule,$(BUILD)/rev4/synth,$(RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/rev4/synth,$(REV4_RTL_FILES)))
+$(eval $(call synth_rule,$(BUILD)/rev5/synth,$(RTL_FILES)))
 
 # Equivalence of the placed netlist with the RTL. The checker refuses a path
 # through a symbolic link and inputs in its own folder, so it runs in the real
@@ -63,12 +64,13 @@ endef
 $(eval $(call equiv_rule,$(BUILD)/equiv,$(EQUIV_NETLIST),$(BASE_RTL_FILES)))
 
 # rtl/ at its default of 256 columns, synthesized with its own hints,
-# against the kept revision 4 RTL
+# against the kept revision 5 RTL
 $(eval $(call synth_rule,$(BUILD)/kept/synth,$(PARAM_RTL_FILES)))
 $(eval $(call equiv_rule,$(BUILD)/kept/equiv,$(BUILD)/kept/synth/sundial_chip.v,$(KEPT_RTL_FILES),$(BUILD)/kept/synth/hints))
 $(eval $(call equiv_rule,$(BUILD)/rev2/equiv,$(BUILD)/rev2/eco/sundial_chip.v,$(REV2_RTL_FILES)))
 $(eval $(call equiv_rule,$(BUILD)/rev3/equiv,$(BUILD)/rev3/eco/sundial_chip.v,$(REV3_RTL_FILES)))
-$(eval $(call equiv_rule,$(BUILD)/rev4/equiv,$(BUILD)/rev4/eco/sundial_chip.v,$(RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/rev4/equiv,$(BUILD)/rev4/eco/sundial_chip.v,$(REV4_RTL_FILES)))
+$(eval $(call equiv_rule,$(BUILD)/rev5/equiv,$(BUILD)/rev5/eco/sundial_chip.v,$(RTL_FILES)))
 
 # Latency testbench of one lane and one bank, in the simulator with the kit's
 # cell and SRAM models. It passes only when the last line of the bench,
