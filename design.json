@@ -88,7 +88,7 @@
       "+test=tap",
       "+test=idle",
       "+test=partial",
-      "+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap"
+      "+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap,bist_ready,bist_second"
     ]
   },
   "spec": "doc/interface.rst",

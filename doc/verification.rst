@@ -53,7 +53,7 @@ taken in that cycle that enables a lane included, and it refuses every
 access reported after that for the same cycle. Told how many edges before
 the edge at which ``rst_n`` acts a write was taken, it keeps the write from
 one edge on and drops it otherwise. ``ID`` and the IDCODE come from its
-revision number, 4 on the 256-column parts. After a BIST that ended by itself
+revision number, 5 on the 256-column parts. After a BIST that ended by itself
 it expects 0 in every word of the spectrum store and of the tables, and in
 every word that the drain of the frame collected during the run writes. The
 model cannot see cycles at the pins, so the testbench tells it the order in
@@ -76,17 +76,20 @@ receiver must. It fails when any pin moves off an update edge or more than
 when ``status[1]`` stays high for more than 4,200 cycles, the longest drain
 that the specification allows. The parity is kept across a soft reset. READY
 must stay low for 1,024 cycles after each reset, because the histogram clear
-comes before it.
+comes before it. From the start of a BIST until the next reset the monitor
+also fails at every edge at which ``status[0]`` reads 1, and the model refuses
+READY over the same time (see Revision 5).
 
 Runs
 ----
 
-Seventeen runs are selected by ``+test=NAME``, and ``+test=A,B`` runs A and then
+Nineteen runs are selected by ``+test=NAME``, and ``+test=A,B`` runs A and then
 B in one simulation, each from a reset of both domains. Each simulation ends
 with ``BENCH PASS`` as its last line or prints ``BENCH FAIL`` with the reason.
 The sign-off allows twelve runs, so its twelfth run is
-``+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap``.
-The later runs of a list reuse the offsets that the first of them measured.
+``+test=bist_table,bist_spectrum,bist_lane,bist_trst,reset_table,bist_swap,bist_ready,bist_second``.
+The later runs of a list reuse the offsets that the first of them measured,
+and a run alone measures its own.
 
 =================  ==============================================================  ==============  ==============================
 run                cases                                                           review, rule    figures
@@ -220,6 +223,19 @@ run                cases                                                        
                    it; the MBIST register and ``BIST_RESULT`` in the cycles
                    around the end; every ``SPECTRUM`` word and some table words
                    0 after the run, the drain after it within 4,200 cycles
+``bist_ready``     ``ID`` and IDCODE; tracking on with one reference photon an     Events, Test    none
+                   epoch; a BIST with both lanes disabled, then ``CTRL`` 3 in the  access port,
+                   run and an event on both lanes every cycle, lane 0 always a     Where requests
+                   reference photon, until 400 cycles after the run;               meet
+                   ``status[0]`` 0 at every edge from S + 4 to the reset; STATUS
+                   in the run and in the cycle after DONE rises; ``CNT_REF`` and
+                   ``CENTROID`` as before the run; the MBIST register; after the
+                   reset the lanes count again
+``bist_second``    ``ID`` and IDCODE; seven BISTs, each from a reset, with a       Test access     none
+                   second request taken at S + 10,250 to S + 10,256: refused, no   port
+                   second run (``BIST_BUSY`` 0), the MBIST register and
+                   ``BIST_RESULT`` ``0x7000``, and one ``BIST_RESULT`` read in
+                   the cycle after the edge that takes the request
 =================  ==============================================================  ==============  ==============================
 
 The full-load window runs from the update edge at which ``status[1]`` rises
@@ -616,6 +632,124 @@ that the BIST had left, and every word read 0. The run would fail on
 such a word, since the model expects 0, but on this RTL it fails on the
 other checks instead.
 
+Revision 5
+----------
+
+Revision 5 mends READY at the end of a BIST (section Test access port of the
+Sundial-TGH interface specification). With S the edge that accepts a request,
+BUSY falls at S + 10,251 and DONE rises at S + 10,252. In revision 4 the
+register file loaded READY from BUSY and DONE alone, so READY was 1 for the
+one cycle from S + 10,252 to S + 10,253. In that cycle a reference photon on
+an enabled lane was counted in ``CNT_REF`` and reached the tracker,
+``status[0]`` and ``STATUS.READY`` could show 1, and a BIST request taken at
+S + 10,253 started a second run while DONE was 1.
+
+Two runs look at that cycle from the pins. Both take s and d as the
+revision 3 probes do (``calibrate_bist``), measured once in a simulation
+and reused by the later runs of the BIST list, so that S = E0 + s - 1 + d
+is known to the edge. The status monitor also holds
+``status[0]`` at 0 from a run's start to the next reset in every run. The
+two new runs arm it at S + 4, the first edge at which the pins can only show
+READY of the run's second cycle or later. Every other run arms it when it
+tells the model of a run, up to 16 edges late (``ready_hold_lag``). Only a
+reset disarms it.
+
+``bist_ready`` writes ``TRK_CTRL`` as ``0x0001`` (one photon an epoch, no
+filter) so that a photon that reaches the tracker sets ``CENTROID`` to its
+timestamp. It starts a BIST with both lanes disabled, writes ``CTRL`` = 3
+1,000 cycles into the run and drives an event on both lanes every cycle,
+lane 0 always a reference photon and lane 1 one in half the cycles, until
+400 cycles after the run. The request is placed so that S + 10,253 is a
+status update edge, so the pins load READY of the cycle after DONE rises. A
+STATUS read aimed at that cycle (offset s + 10,252) must show READY,
+DRAIN_BUSY and BIST_BUSY at 0. ``CNT_REF`` must read as before the run and
+``CENTROID`` 0. After a soft reset the counters read 0 and, with the lanes
+enabled once READY shows, count again.
+
+``bist_second`` makes seven BISTs, each from a reset (``rst_n`` and
+``SOFT_RESET`` in turn). The second request's Update-DR comes a whole number
+of periods after the first's, at the same phase, so it crosses in the same
+number of edges and is taken at S + 10,250 to S + 10,256. One
+``BIST_RESULT`` read sees the cycle after the edge that takes it, which
+shows the calibration as well: BUSY must be 1 up to S + 10,250, PASS from
+S + 10,251 and DONE from S + 10,252. A take delay one edge off still leaves
+S + 10,253 inside the sweep. After it STATUS must show BIST_BUSY at 0 twice,
+and the MBIST register and ``BIST_RESULT`` must read DONE, PASS and REFUSED.
+A request refused while a run goes on keeps REFUSED through the run's end,
+and the model now does the same.
+
+==================  =======================================  ==========================
+request taken at    ``BIST_RESULT`` in the cycle after that  MBIST register afterwards
+==================  =======================================  ==========================
+S + 10,250          ``0x9000``                               ``0x7000`` (``0x700000``)
+S + 10,251          ``0x3000``                               ``0x7000`` (``0x700000``)
+S + 10,252 to       ``0x7000``                               ``0x7000`` (``0x700000``)
+S + 10,256
+==================  =======================================  ==========================
+
+The runs were made with seed 1 and ``+max_failures=200``, at 10 ns in our
+simulator and in the sign-off's, with the same outcome in both, and at 9 ns
+in our simulator at 256 columns. Before the mend the 256-column RTL is design.json's list
+with ``sd_mbist_ctrl``, ``sd_regfile``, ``sd_revision`` and ``sundial_core``
+from rtl/revision4, and the 512-column RTL is design_512.json's list with
+``sd_mbist_ctrl``, ``sd_regfile`` and ``sundial_core`` as commit 3d9c89f
+left them. After the mend both are the lists of design.json and
+design_512.json with revision 5's files.
+
+================================  ==========================================  ==================
+check                             before the mend, 256 and 512 columns        after the mend
+================================  ==========================================  ==================
+``status[0]`` after the run       1 at the update edge after DONE rises       0 at every edge
+                                  (``bist_ready``)
+STATUS in the cycle after DONE    ``0x0001`` (``bist_ready``)                 ``0x0000``
+``CNT_REF`` after the run         2 (``bist_ready``)                          0
+``CENTROID`` after the run        413, 196 at 9 ns (``bist_ready``)           0
+request taken at S + 10,253       accepted: ``BIST_RESULT`` ``0x8000``,       refused, ``0x7000``
+                                  STATUS ``0x0010``, MBIST register
+                                  ``0x8000`` or ``0x800000``
+                                  (``bist_second``)
+the other six aims                refused, as in the table above              as in the table
+================================  ==========================================  ==================
+
+Before the mend ``bist_ready`` fails with these lines at both column counts,
+and the 256-column RTL also fails on ``ID`` ``0x5D04`` and IDCODE
+``0x45D47001`` at the start and end of each run, since the testbench expects
+revision 5::
+
+    BENCH FAIL bist_ready: status[0] reads 1 at edge 36844 after a BIST, before the reset that must follow it
+    BENCH FAIL bist_ready: READY shown at update edge 36843 after a BIST, before the reset that must follow it
+    BENCH FAIL bist_ready: STATUS read 0001 in the second cycle after the run, expected READY, DRAIN_BUSY and BIST_BUSY at 0
+    BENCH FAIL bist_ready: after the BIST, lanes enabled: CNT_REF is 2, expected 0 to 0
+    BENCH FAIL bist_ready: CNT_REF reads 2 after the BIST and 0 before it, so a reference photon was counted while READY was 0
+    BENCH FAIL bist_ready: read of 000e gave 019d, expected 0000 (bits ffff)
+    BENCH FAIL bist_ready: CENTROID reads 413 after the BIST, so a reference photon reached the tracker
+
+and ``bist_second`` with these::
+
+    BENCH FAIL bist_second: second request at S + 10253: BIST_RESULT read 8000 in the cycle after the edge that takes it, expected 7000
+    BENCH FAIL bist_second: read of 0003 gave 0010, expected 0000 (bits ffff)
+    BENCH FAIL bist_second: second request at S + 10253: STATUS 0010 shows BIST_BUSY, so a second run started
+    BENCH FAIL bist_second: second request at S + 10253: MBIST register captured 8000, expected 7000 (DONE, PASS, REFUSED)
+    BENCH FAIL bist_second: read of 000f gave 8000, expected 7000 (bits ffff)
+    BENCH FAIL bist_second: read of 0003 gave 0010, expected 0000 (bits ffff)
+    BENCH FAIL bist_second: second request at S + 10253: STATUS 0010 shows BIST_BUSY after the capture
+
+where the 512-column RTL captures ``800000``. The aims at S + 10,252 and
+S + 10,254 are refused there too, so the sweep brackets the one faulty
+edge. Before the mend at 256 columns the list of BIST runs also fails once,
+in ``bist_spectrum``, on ``status[0]`` after a whole BIST.
+
+On the RTL after the mend ``signoff run`` with ``--only design,bench``
+passes for signoff/sundial_chip.toml, signoff/sundial_chip_111.toml (9 ns)
+and signoff/sundial_chip_512.toml, with 17 of 17 bench items each. In the
+sign-off's simulator ``bist_ready`` takes 0.3 s and ``bist_second`` 0.9 s
+of processor time at 256 columns (0.4 s and 1.2 s at 512), and the twelve
+entries 16 s and 26 s. ``make result-probe`` passes on the same RTL at both
+column counts (38 DONE rises, none beside another change), and so does
+``make random-start`` at 256 columns. Both new runs also pass on the 100 MHz part's
+revision 5 netlist after its change script, run as ``bench-netlist`` runs
+it.
+
 Assertions before the first reset
 ---------------------------------
 
@@ -780,6 +914,10 @@ member                    value  case
                                  splits the frames somewhere in the 16 edges before, and
                                  a swap held by a BIST shows within 16 edges after
                                  ``BIST_BUSY`` falls
+``ready_hold_lag``        16     a BIST that the testbench reports without its accepting
+                                 edge holds ``status[0]`` at 0 from 16 edges after the
+                                 report, which covers the request's crossing and the
+                                 status pins' lag
 ``readonly_write_flags``  0      ``FLAGS.ADDRESS`` is not checked after a write to a
                                  read-only register
 ``timer_tolerance``       2      swaps of the frame timer lie ``FRAME_LEN`` edges apart to
@@ -843,9 +981,9 @@ Not covered
   status pins instead.
 * The response register after a soft reset. The RTL keeps it, and the
   specification does not say, so the model does not know it then.
-* A ``CTRL`` write that enables a lane while a BIST runs. The ``bist_lane``
-  run takes one in the first cycle of a run and checks only that the run goes
-  on and that the next reset ends it.
+* A BIST request taken at S + 10,253 while a lane is enabled or a drain
+  runs. ``bist_second`` makes its second requests with both lanes disabled
+  and no drain, so READY alone refuses them after the run.
 
 Coverage of the 111 MHz grade
 -----------------------------
@@ -1045,37 +1183,40 @@ the mask, the MBIST register, the boundary register, ``BIST_RESULT_HI``,
 ``ID`` and the IDCODE from it. At 256 columns every run's log is line for
 line the released testbench's, and the released parts' sign-off of
 ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` still passes on
-the kept RTL (rtl/revision4 since release 1.6).
+the kept RTL (rtl/revision5 since release 1.7).
 
-At 512 columns the twelve entries are the released ones, with the part's
-cases added to runs that already exist:
+At 512 columns the twelve entries are those of the 256-column parts, with
+the part's cases added to the runs (the last four rows are the BIST list):
 
-==============  ====================================================================
-run             at 512 columns
-==============  ====================================================================
-``workload``    uniform load over 512 columns, two events a cycle; the full-load
-                frame is read whole
-``onebank``     every hit in one bank, each of the eight in turn; the gate sums of
-                each frame add up to ``CNT_BINNED``
-``samebin``     a second column set in bank 6
-``resets``      each reset alone in mid-traffic with an access in the first cycle
-                after it; the frame after ``rst_n`` is read back; bank 5 unmasked
-                alone during a swap and the next swap timed across a BIST that
-                meets its histogram clear
-``host``        the whole register map with ``0x001A``; both 512-entry tables
-                written in one burst across ``0x1100``, every word distinct, read
-                back, and ``FLAGS.ADDRESS`` set past the tables' end (review C3)
-``frames``      eight columns a bank
-``tracker``     probe columns in all eight banks
-``masks``       ``BANK_MASK`` 0xC4, then 0x32, then 0
-``tap``         43-cell SAMPLE, shift-through and EXTEST with column bit 8 and its
-                complement, the 24-bit MBIST register, ``ID`` 0x5E01 and IDCODE
-                0x15D48001 (review C3)
-``idle``        as released
-``partial``     ``BANK_MASK`` 0xF0 at half rate
-BIST list       twenty macros; ``BIST_RESULT_HI`` read after each passing run;
-                the spectrum probe column 457 lies in spectrum macro 1
-==============  ====================================================================
+===============  ====================================================================
+run              at 512 columns
+===============  ====================================================================
+``workload``     uniform load over 512 columns, two events a cycle; the full-load
+                 frame is read whole
+``onebank``      every hit in one bank, each of the eight in turn; the gate sums of
+                 each frame add up to ``CNT_BINNED``
+``samebin``      a second column set in bank 6
+``resets``       each reset alone in mid-traffic with an access in the first cycle
+                 after it; the frame after ``rst_n`` is read back; bank 5 unmasked
+                 alone during a swap and the next swap timed across a BIST that
+                 meets its histogram clear
+``host``         the whole register map with ``0x001A``; both 512-entry tables
+                 written in one burst across ``0x1100``, every word distinct, read
+                 back, and ``FLAGS.ADDRESS`` set past the tables' end (review C3)
+``frames``       eight columns a bank
+``tracker``      probe columns in all eight banks
+``masks``        ``BANK_MASK`` 0xC4, then 0x32, then 0
+``tap``          43-cell SAMPLE, shift-through and EXTEST with column bit 8 and its
+                 complement, the 24-bit MBIST register, ``ID`` 0x5E01 and IDCODE
+                 0x15D48001 (review C3)
+``idle``         as released
+``partial``      ``BANK_MASK`` 0xF0 at half rate
+BIST list        twenty macros; ``BIST_RESULT_HI`` read after each passing run;
+                 the spectrum probe column 457 lies in spectrum macro 1
+``bist_ready``   the flood of events over 512 columns; the MBIST register
+                 ``0x600000`` after the run
+``bist_second``  the MBIST register ``0x700000`` after each refused request
+===============  ====================================================================
 
 The bench cannot plant a fault from the pins, and the kit's SRAM models have
 no fault hooks, so a BIST with a stuck bit (review C3) runs on a copy of the

@@ -63,8 +63,8 @@ package sundial_model;
   localparam int ADDR_SPECTRUM = 'h2000;
 
   // The low byte of ID and the IDCODE version field give the revision:
-  // revision 4 of the 256-column parts, version 1 of the 512-column part.
-  localparam int REVISION = WIDE_PART ? 1 : 4;
+  // revision 5 of the 256-column parts, version 1 of the 512-column part.
+  localparam int REVISION = WIDE_PART ? 1 : 5;
   localparam int CHIP_ID = (WIDE_PART ? 'h5E00 : 'h5D00) | REVISION;
   localparam logic [15:0] PART_NUMBER = WIDE_PART ? 16'h5D48 : 16'h5D47;
   localparam logic [31:0] CHIP_IDCODE = {4'(REVISION), PART_NUMBER, 11'h000, 1'b1};
@@ -151,6 +151,10 @@ package sundial_model;
     int      guard_before = 2;
     int      guard_after = 8;
     bit      readonly_write_flags = 0;
+    // A run that the testbench reports without naming its accepting edge
+    // may have been accepted up to this many edges later, the request's
+    // crossing and the status pins' lag included.
+    int      ready_hold_lag = 16;
 
     // host-visible registers
     int      ctrl;
@@ -171,6 +175,9 @@ package sundial_model;
     bit      bist_busy;
     bit      bist_unsure;
     bit      ready;
+    // First edge from which READY must read 0 because a BIST has run, -1
+    // when no run has been seen since the last reset.
+    longint  ready_held_from = -1;
     bit      draining;
     bit      swap_held;
 
@@ -262,6 +269,7 @@ package sundial_model;
       bist_busy = 0;
       bist_unsure = 0;
       ready = 0;
+      ready_held_from = -1;
       draining = 0;
       swap_held = 0;
       track_sum = 0;
@@ -467,6 +475,10 @@ package sundial_model;
 
     // The testbench saw status[0] rise at update edge `cycle`.
     function void set_ready(longint cycle);
+      if (ready_held_from >= 0) begin
+        error($sformatf("READY shown at update edge %0d after a BIST, before the reset that must follow it", cycle));
+        return;
+      end
       ready = 1;
       foreach (waiting[i]) begin
         if (waiting[i].cycle >= cycle) begin
@@ -891,6 +903,7 @@ package sundial_model;
     function void bist_ran();
       macros_overwritten();
       ready = 0;
+      if (ready_held_from < 0) ready_held_from = now + ready_hold_lag;
       bist_busy = 0;
       bist_unsure = 0;
     endfunction
@@ -926,6 +939,7 @@ package sundial_model;
     // every macro reads 0, and READY stays 0 until the next reset. The frame
     // that collected during the run keeps no count, and the store reads as
     // its words. A swap held by the run may already have followed it.
+    // REFUSED stays as a request during the run left it.
     function void bist_finished();
       int emptied = (bist_frame >= 0) ? bist_frame : frames.size() - 1;
       bist_ran();
@@ -938,7 +952,7 @@ package sundial_model;
         store[c].delete();
         store[c].push_back(emptied);
       end
-      bist_result = 'h6000;
+      bist_result = 'h6000 | (bist_result & (1 << 12));
       bist_result_high = 0;
     endfunction
 

@@ -11,6 +11,7 @@ package sundial_bench;
   localparam int GEN_SCRIPT = 3;
   localparam int GEN_NOISE = 4;
   localparam int GEN_HOLD = 5;
+  localparam int GEN_FLOOD = 6;
 
   typedef struct {
     bit valid;
@@ -152,6 +153,8 @@ package sundial_bench;
     realtime drain_end_time[$];
     bit      follow_model = 1;
     longint  reset_cycle = 0;
+    longint  ready_held_edges = 0;
+    longint  ready_held_reported = -1;
 
     // the specification's longest drain, from a swap to its last spectrum word
     localparam int DRAIN_LIMIT = 4200;
@@ -308,6 +311,15 @@ package sundial_bench;
         prior_posedge_time = posedge_time;
         posedge_time = $realtime;
 
+        // READY held low from a BIST until the reset after it
+        if (monitor_on && !pins.test_mode && model.ready_held_from >= 0 && cycle >= model.ready_held_from) begin
+          ready_held_edges++;
+          if (status_level[0] === 1'b1 && ready_held_reported != model.ready_held_from) begin
+            ready_held_reported = model.ready_held_from;
+            fail($sformatf("status[0] reads 1 at edge %0d after a BIST, before the reset that must follow it", cycle));
+          end
+        end
+
         // sample on the edges between updates
         if (monitor_on && phase_known && !update_edge(cycle)) begin
           status_seen(status_level, cycle - 1);
@@ -398,6 +410,18 @@ package sundial_bench;
       return e;
     endfunction
 
+    // Both lanes every cycle, lane 0 always a reference photon and lane 1
+    // in half the cycles, at any column and time.
+    function automatic lane_event_t flood_event(int lane);
+      lane_event_t e;
+      e.valid = 1;
+      e.is_ref = lane == 0 || chance(50);
+      e.column = random_range(0, COLUMNS - 1);
+      e.ts = random_range(1, 1023);
+      e.may_lose = 0;
+      return e;
+    endfunction
+
     function automatic void drive_events(longint capture);
       lane_event_t e[2];
       if (generator == GEN_HOLD) return;
@@ -421,6 +445,10 @@ package sundial_bench;
           GEN_NOISE: begin
             e[0] = noise_event();
             e[1] = noise_event();
+          end
+          GEN_FLOOD: begin
+            e[0] = flood_event(0);
+            e[1] = flood_event(1);
           end
           default: ;
         endcase
@@ -3823,6 +3851,217 @@ package sundial_bench;
       check_identifiers();
     endtask
 
+    // READY and events across the end of a BIST
+
+    // The run is accepted at edge S = E0 + s - 1 + d and BIST_BUSY falls at
+    // S + 10,251. The status pins load at an update edge and show the value
+    // from the next edge, so from S + 4 on status[0] can only show READY of
+    // the run's second cycle or later.
+    localparam int READY_PIN_LAG = 4;
+    localparam int EVENTS_AFTER_RUN = 400;
+
+    task automatic run_bist_ready();
+      logic [3:0] captured;
+      logic [63:0] out;
+      logic [23:0] expected;
+      realtime request_at;
+      longint first_edge;
+      longint fall_edge;
+      longint ref_before;
+      longint edges_before;
+      int value;
+      int lead;
+      int polls = 0;
+      bit was_ready;
+      check_identifiers();
+
+      // events and reference photons at both lanes' pins throughout
+      generator = GEN_FLOOD;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("ready");
+      if (!calibrated) return;
+
+      // Tracking on, one photon an epoch and no filter, so that a photon
+      // that reaches the tracker moves CENTROID to its timestamp.
+      write_quiet(ADDR_TRK_CTRL, 0);
+      write_quiet(ADDR_TRK_CTRL, 1);
+      read_counters("before the BIST");
+      ref_before = counter_value[CNT_REF];
+
+      // The request at offset 0, as in the probes. Its lead is chosen so
+      // that S + 10,253 is an update edge, at which the status pins load
+      // READY of the cycle after DONE rises.
+      was_ready = model.ready;
+      lead = probe_lead;
+      if (((cycle + lead + busy_from - 1 + take_delay + BIST_BUSY_CYCLES + 2) & 1) != update_parity) lead++;
+      request_at = probe_time(lead);
+      first_edge = cycle + lead;
+      fall_edge = first_edge + busy_from - 1 + take_delay + BIST_BUSY_CYCLES;
+      model.ready_held_from = first_edge + busy_from - 1 + take_delay + READY_PIN_LAG;
+      edges_before = ready_held_edges;
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (20) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      restore_ready(was_ready);
+      if (!value[4] || value[0]) begin
+        fail($sformatf("STATUS %04h after the BIST request, expected BIST_BUSY and no READY", value));
+        return;
+      end
+      if (!model.bist_accept()) fail("the model refused the BIST request");
+
+      // both lanes enabled while the run goes on
+      while (cycle < first_edge + 1000) @(posedge pins.clk);
+      write_register(ADDR_CTRL, 3);
+      read_register(ADDR_CTRL, value);
+      while (cycle < fall_edge - 2000) begin
+        repeat (1500) @(posedge pins.clk);
+        read_register(ADDR_STATUS, value);
+        polls++;
+        if (value[0]) fail($sformatf("STATUS %04h shows READY %0d cycles before the end of the run", value, fall_edge - cycle));
+      end
+
+      // The one STATUS read that sees the cycle after the edge that raises
+      // DONE, at offset s + 10,252.
+      timed_access(PROBE_READ, ADDR_STATUS, 0, request_at + (busy_from + BIST_BUSY_CYCLES + 1) * period_ns, value);
+      if ((value & 'h13) != 0) begin
+        fail($sformatf("STATUS read %04h in the second cycle after the run, expected READY, DRAIN_BUSY and BIST_BUSY at 0",
+                       value));
+      end
+      model.bist_finished();
+
+      // events go on after the run, then the result and the counters
+      while (cycle < fall_edge + EVENTS_AFTER_RUN) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value);
+      if (value[0]) fail($sformatf("STATUS %04h shows READY %0d cycles after the run", value, cycle - fall_edge));
+      read_register(ADDR_BIST_RESULT, value);
+      if (WIDE_PART) read_register(ADDR_BIST_RESULT_HI, value);
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      expected = chip_model::mbist_value('h6000, 0);
+      if (!mbist_is(out, expected)) begin
+        fail($sformatf("MBIST register captured %0h after the run, expected %0h", out[MBIST_WIDTH-1:0],
+                       expected[MBIST_WIDTH-1:0]));
+      end
+      read_counters("after the BIST, lanes enabled");
+      if (counter_value[CNT_REF] != ref_before) begin
+        fail($sformatf("CNT_REF reads %0d after the BIST and %0d before it, so a reference photon was counted while READY was 0",
+                       counter_value[CNT_REF], ref_before));
+      end
+      read_register(ADDR_CENTROID, value);
+      if (value != 0) fail($sformatf("CENTROID reads %0d after the BIST, so a reference photon reached the tracker", value));
+      note($sformatf("status[0] checked at %0d edges of the run and after it, STATUS read %0d times in the run",
+                     ready_held_edges - edges_before, polls));
+
+      // the reset that must follow, and then the lanes count again
+      soft_reset();
+      wait_until_ready("reset after the BIST");
+      read_counters("after the reset");
+      if (counter_value[CNT_REF] != 0) fail($sformatf("CNT_REF reads %0d after the reset", counter_value[CNT_REF]));
+      read_register(ADDR_CTRL, value);
+      write_quiet(ADDR_CTRL, 3);
+      repeat (300) @(posedge pins.clk);
+      read_counters("lanes enabled after the reset");
+      if (counter_value[CNT_REF] == 0) fail("no reference photon counted once READY showed after the reset");
+
+      generator = GEN_OFF;
+      check_identifiers();
+    endtask
+
+    // A second BIST request at the end of a run
+
+    // Each aim is a BIST of its own, from a reset, with its first request at
+    // offset 0 and so accepted at S. The second Update-DR comes `after`
+    // whole periods later at the same phase, so it crosses in the same
+    // number of edges and is taken at S + after. A BIST_RESULT read at
+    // offset s + after sees the cycle that follows that edge: BUSY up to
+    // S + 10,250, PASS from S + 10,251, DONE from S + 10,252, and REFUSED
+    // from the edge that takes the request. The aims S + 10,250 to
+    // S + 10,256 hold the run's last cycle, the cycle between BUSY and DONE
+    // and the first cycles of DONE, so a take delay off by one edge still
+    // leaves the cycle in which READY could rise inside the sweep.
+    localparam int SECOND_FIRST = BIST_BUSY_CYCLES - 1;
+    localparam int SECOND_LAST = BIST_BUSY_CYCLES + 5;
+
+    function automatic int second_result(int after);
+      return result_near_end(after - BIST_BUSY_CYCLES) | (1 << 12);
+    endfunction
+
+    task automatic second_request(input int after);
+      string what = $sformatf("second request at S + %0d", after);
+      logic [63:0] out;
+      logic [23:0] expected;
+      realtime request_at;
+      longint first_edge;
+      int value;
+      bit was_ready = model.ready;
+
+      request_at = probe_time(probe_lead);
+      first_edge = cycle + probe_lead;
+      model.ready_held_from = first_edge + busy_from - 1 + take_delay + READY_PIN_LAG;
+      model.bist_unsure = 1;
+      bist_request_at(request_at);
+      repeat (20) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value, 0);
+      restore_ready(was_ready);
+      if (!value[4]) begin
+        fail($sformatf("%s: STATUS %04h after the first request, expected BIST_BUSY", what, value));
+        return;
+      end
+      if (!model.bist_accept()) fail($sformatf("%s: the model refused the first request", what));
+
+      fork
+        bist_request_at(request_at + after * period_ns);
+        timed_access(PROBE_READ, ADDR_BIST_RESULT, 0, request_at + (busy_from + after) * period_ns, value);
+      join
+      if (after <= BIST_BUSY_CYCLES) begin
+        if (model.bist_accept()) fail($sformatf("%s: the model took the request during the run", what));
+        model.bist_finished();
+      end else begin
+        model.bist_finished();
+        if (model.bist_accept()) fail($sformatf("%s: the model took the request after the run", what));
+      end
+      if (value != second_result(after)) begin
+        fail($sformatf("%s: BIST_RESULT read %04h in the cycle after the edge that takes it, expected %04h", what, value,
+                       second_result(after)));
+      end else begin
+        note($sformatf("%s: BIST_RESULT read %04h in the cycle after the edge that takes it", what, value));
+      end
+
+      // refused, and no second run
+      repeat (100) @(posedge pins.clk);
+      read_register(ADDR_STATUS, value);
+      if (value[4]) fail($sformatf("%s: STATUS %04h shows BIST_BUSY, so a second run started", what, value));
+      tap_dr(64'h0, MBIST_WIDTH, out);
+      expected = chip_model::mbist_value('h7000, 0);
+      if (!mbist_is(out, expected)) begin
+        fail($sformatf("%s: MBIST register captured %0h, expected %0h (DONE, PASS, REFUSED)", what,
+                       out[MBIST_WIDTH-1:0], expected[MBIST_WIDTH-1:0]));
+      end
+      read_register(ADDR_BIST_RESULT, value);
+      if (WIDE_PART) read_register(ADDR_BIST_RESULT_HI, value);
+      read_register(ADDR_STATUS, value);
+      if (value[4]) fail($sformatf("%s: STATUS %04h shows BIST_BUSY after the capture", what, value));
+    endtask
+
+    task automatic run_bist_second();
+      logic [3:0] captured;
+      check_identifiers();
+
+      // events at both lanes' pins throughout, with both lanes disabled
+      generator = GEN_UNIFORM;
+      tap_ir(OP_MBIST, captured);
+      calibrate_bist("second request");
+      if (!calibrated) return;
+      for (int after = SECOND_FIRST; after <= SECOND_LAST; after++) begin
+        second_request(after);
+        probe_reset();
+        wait_until_ready("reset after a second request");
+      end
+
+      generator = GEN_OFF;
+      check_identifiers();
+    endtask
+
     function new(virtual sundial_pins chip_pins);
       pins = chip_pins;
     endfunction
@@ -3911,6 +4150,8 @@ package sundial_bench;
           "bist_trst": run_bist_trst();
           "reset_table": run_reset_table();
           "bist_swap": run_bist_swap();
+          "bist_ready": run_bist_ready();
+          "bist_second": run_bist_second();
           default: fail($sformatf("no run named %s", test_name));
         endcase
 
