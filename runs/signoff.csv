@@ -18,10 +18,10 @@ sundial_chip,max_delays_ns,10
 sundial_chip,multicycles,3
 sundial_chip,period_ns,10
 sundial_chip,power_mw,83.5083
-sundial_chip,setup_slack_ns,0.299269
-sundial_chip,synth_cells,30905
+sundial_chip,setup_slack_ns,0.299243
+sundial_chip,synth_cells,30744
 sundial_chip,timed_endpoints,57848
-sundial_chip,wire_length_um,2.85758e+06
+sundial_chip,wire_length_um,2.85776e+06
 sundial_chip_111,bench_events_per_kcycle,2000
 sundial_chip_111,bench_frame_cycles,1042
 sundial_chip_111,bench_full_load_end_ns,428480
