@@ -40,11 +40,11 @@ sundial_chip_111,hold_slack_ns,0.066614
 sundial_chip_111,max_delays_ns,9
 sundial_chip_111,multicycles,3
 sundial_chip_111,period_ns,9
-sundial_chip_111,power_mw,92.3644
+sundial_chip_111,power_mw,92.3645
 sundial_chip_111,setup_slack_ns,0.277182
-sundial_chip_111,synth_cells,30881
+sundial_chip_111,synth_cells,30837
 sundial_chip_111,timed_endpoints,57824
-sundial_chip_111,wire_length_um,2.8668e+06
+sundial_chip_111,wire_length_um,2.86707e+06
 sundial_chip_512,bench_events_per_kcycle,2000
 sundial_chip_512,bench_frame_cycles,2062
 sundial_chip_512,bench_full_load_end_ns,772329
