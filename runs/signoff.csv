@@ -88,6 +88,6 @@ sundial_chip_compact,multicycles,3
 sundial_chip_compact,period_ns,10
 sundial_chip_compact,power_mw,83.3323
 sundial_chip_compact,setup_slack_ns,0.179588
-sundial_chip_compact,synth_cells,30905
+sundial_chip_compact,synth_cells,30744
 sundial_chip_compact,timed_endpoints,57824
-sundial_chip_compact,wire_length_um,3.14661e+06
+sundial_chip_compact,wire_length_um,3.1469e+06
