@@ -99,10 +99,12 @@ export PICTURE_WIDTH
 # released 0.15 ns padded every leaf to the far banks, and the status
 # registers and the capture flops get clock branches of their own aimed at
 # 2.3 and 2.55 ns, inside both the status budget and the port window around
-# the mean. Spare groups are added where the units' own groups leave logic
-# out of reach.
+# the mean. The root gates stand 1,000 um into the core from the clk pad's
+# edge, so that the far banks' branches start nearer them and the tree's
+# mean comes down to the status budget's reach (runs/part512_3.rst). Spare
+# groups are added where the units' own groups leave logic out of reach.
 FLOORPLAN_SCRIPT := flow/floorplan_512.tcl
-LAYOUT_SETTINGS := CTS_PORT_TARGETS=2.3,2.55 CTS_MAX_SKEW=1.0 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
+LAYOUT_SETTINGS := CTS_ENTRY_OFFSET_UM=1000 CTS_PORT_TARGETS=2.3,2.55 CTS_MAX_SKEW=1.0 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
 # no metal revision yet: the first full layout is the part's release
 RELEASE_DIR := $(BUILD)/final

@@ -17,10 +17,14 @@ note_area clock_start
 # die, so the gates are held where they are put. The fitter lanes' gates stay
 # by the fitter: from the entry their branches were the longest of the tree,
 # and the tree padded every other leaf to match (runs/power_5.rst).
+# CTS_ENTRY_OFFSET_UM moves the columns that far into the core from its
+# edge by the pad. On the 512-column die the far banks' branches from the
+# edge set the tree's mean arrival, which the port registers must stay
+# within 0.5 ns of (runs/part512_3.rst).
 set clock_pad [$block findInst pad_clk]
 set pad_box [$clock_pad getBBox]
 set entry_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
-set entry_x [expr {[[$block getCoreArea] xMin] + [dbu 20.0]}]
+set entry_x [expr {[[$block getCoreArea] xMin] + [dbu [flow_env CTS_ENTRY_OFFSET_UM 20.0]]}]
 set root_gates {}
 set unit_gates {}
 set bank_macros 0
