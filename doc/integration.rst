@@ -81,15 +81,15 @@ flops run from ``scan_in[i]`` to ``status[i]`` and shift on ``clk`` at up to
 boundary cells are off the chains.
 
 Boundary scan. The TAP has a 4-bit instruction register with EXTEST
-(``0000``), IDCODE (``0001``, ``0x45D47001`` in revision 4, ``0x35D47001``
-in revision 3, ``0x25D47001`` in revision 2 and ``0x15D47001`` in revision
-1), SAMPLE/PRELOAD (``0010``),
+(``0000``), IDCODE (``0001``, ``0x55D47001`` in revision 5, ``0x45D47001``
+in revision 4, ``0x35D47001`` in revision 3, ``0x25D47001`` in revision 2
+and ``0x15D47001`` in revision 1), SAMPLE/PRELOAD (``0010``),
 MBIST (``1000``) and BYPASS (``1111`` and every other code). The boundary
 register has 41 cells, one on each of the 40 event pins and an observe-only
 cell on ``clk``, and is described in the interface document and in the
-BSDL file doc/sundial_chip.bsdl, which gives revision 4's IDCODE. A board
-test of revision 1 to 3 parts takes the same file with the version field 1
-to 3. The
+BSDL file doc/sundial_chip.bsdl, which gives revision 5's IDCODE. A board
+test of revision 1 to 4 parts takes the same file with the version field 1
+to 4. The
 boundary-scan simulation of the final
 netlist takes its register order, opcodes and IDCODE from that file
 (runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at 0.
@@ -129,7 +129,7 @@ multicycle path as the chip's own constraints.
 Revisions and later metal fixes
 -------------------------------
 
-Revision 4 is the release of every part. Each revision differs from the one
+Revision 5 is the release of every part. Each revision differs from the one
 before only in Metal1 to Metal5 and their vias, on the same base layers:
 
 ========  ==========  ==============  ==================================================
@@ -147,11 +147,20 @@ revision  ``ID``      IDCODE          what it changes
 4         ``0x5D04``  ``0x45D47001``  a frame swap request waits while a BIST starts or
                                       runs; ``DONE`` rises one cycle after ``BUSY`` falls
                                       and ``PASS`` and the failing-macro bits load
+5         ``0x5D05``  ``0x55D47001``  ``READY`` stays 0 from the second cycle of a BIST
+                                      until the next reset of the ``clk`` domain, also in
+                                      the cycle between ``BUSY`` falling and ``DONE``
+                                      rising
 ========  ==========  ==============  ==================================================
 
 Host software tells the revisions apart by the low byte of ``ID`` or by the
-IDCODE version field. With revision 4 it needs no rule beyond the interface
-document. With revision 3 it keeps ``FRAME_LEN`` at 0 and writes no ``SWAP``
+IDCODE version field. With revision 5 it needs no rule beyond the interface
+document. With revision 4 it keeps both lanes disabled and makes no further
+BIST request from a BIST request until it has reset the ``clk`` domain,
+because ``READY`` reads 1 for one cycle after every run that ends by
+itself: a reference event on an enabled lane in that cycle is counted in
+``CNT_REF``, and a request taken at the next edge starts a second run
+instead of being refused. With revision 3 it also keeps ``FRAME_LEN`` at 0 and writes no ``SWAP``
 while a BIST may start or runs, and takes the BIST result from a second
 capture after the one that shows ``DONE``. With revision 2 it must also not
 read the spectrum store while a BIST may start or runs, must not enable a
@@ -164,14 +173,14 @@ each carries the same revision (see the parts below).
 
 A later fix is made the same way, on the routed base:
 
-1. Write the change as a Tcl file like flow/revision4_change.tcl. It finds
+1. Write the change as a Tcl file like flow/revision5_change.tcl. It finds
    the base's nets from named registers and macro pins, or names them per
    part and checks each one's driver and each rewired pin's net,
    takes the nearest free spare of each kind (``take_spare``) and joins pins
    (``join_pin``). ``swap_revision_bit`` moves a revision bit's net to the
    open tie cell beside it.
 2. Run flow/metal_eco.tcl on the released layout's DEF with that file
-   (``ECO_CHANGE``), as flow/revision4.mk does for each part. It routes only the touched nets, proves that no cell was
+   (``ECO_CHANGE``), as flow/revision5.mk does for each part. It routes only the touched nets, proves that no cell was
    added, removed, moved or resized, and fails on a timing or limit miss.
 3. Sign off with a ``[frozen]`` table whose start is the base's DEF, keeping
    placement, base layers, clock tree, pins, pin order and outline, with
@@ -181,8 +190,9 @@ A later fix is made the same way, on the routed base:
 ``make spare-report`` (with ``PART``) lists the spares that the fixes used
 and those left, by kind and group. Revision 3 used 15 spares on the 100 MHz
 part (after revision 2's three) and 14 on the grade and on the compact part
-(runs/eco_3.rst), and revision 4 four more on each part, among them one
-scan flop (runs/eco_4.rst). After them, the nearest free OR2 on the grade and the nearest
+(runs/eco_3.rst), revision 4 four more on each part, among them one
+scan flop (runs/eco_4.rst), and revision 5 an AND2 and an inverter on each
+part (runs/eco_5.rst). After them, the nearest free OR2 on the grade and the nearest
 free BUF4 on the compact part lie farther than the plan's bound for 5% of
 the logic (370 and 402 um against 350 um), so a later fix that needs one of
 those kinds there takes it from a farther group.
@@ -191,12 +201,13 @@ Open items
 ----------
 
 * Hold is met by +0.072 ns at the fast corner in every mode, and setup by
-  +0.299 ns at the slow corner (revision 4, runs/eco_4.rst).
+  +0.299 ns at the slow corner (revision 5, runs/eco_5.rst).
 * The kit's extra DRC rules and a stricter copy of its antenna deck passed
   on each part's revision 3 layout, run apart from its sign-off in a fresh
   clone (runs/eco_3.rst, Fresh clones). On revision 4 the antenna deck
   passed on every part and the extra rules on the 100 MHz part
-  (runs/eco_4.rst).
+  (runs/eco_4.rst). On revision 5 the antenna deck passed on every part;
+  the extra rules were not run (runs/eco_5.rst).
 * The clock's mean arrival at the slow corner is 2.525 ns in sign-off. The
   timing models carry it, so a board-level check needs nothing more.
 
@@ -205,7 +216,7 @@ The 111 MHz grade
 
 The 111 MHz grade is a drop-in part for a sensor that forwards a 111 MHz
 clock: the same die, pad ring, bond order and pin shapes, and the same
-function and register map (revision 4). A board takes it with the same
+function and register map (revision 5). A board takes it with the same
 package, supplies and bonding. What differs is the timing at the pins
 (interface, Speed grades), signed off for the grade on its own layout:
 
@@ -231,7 +242,7 @@ doc/grade111/power_report.rst and doc/grade111/ir_report.rst, and its pad
 list, doc/grade111/pads.rst, equals doc/pads.rst line for line.
 
 Nothing readable at the pins tells the grades apart, since ``ID`` and the
-IDCODE are revision 4's in both. A board tells them by the package marking
+IDCODE are revision 5's in both. A board tells them by the package marking
 and ordering code of the part it is built with. A tester tells them by the
 part number it is given: each grade has its own scan patterns, because the
 chains are stitched by placement and so differ in order between the two
@@ -297,7 +308,7 @@ compact part). Full-load power is 83.3 mW at the typical corner, as on the
 100 MHz part, and the static drop on each core rail is 0.75%
 (doc/compact/power_report.rst, doc/compact/ir_report.rst).
 
-``ID`` and the IDCODE are revision 4's on both parts, so nothing readable at
+``ID`` and the IDCODE are revision 5's on both parts, so nothing readable at
 the pins tells them apart. A board tells them by the package and its
 marking. A tester tells them by the part number it is given, since the scan
 chains are stitched by placement and differ in order between the two

@@ -17,6 +17,24 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - records
      - GDS SHA-256
      - sign-off
+   * - 1.7
+     - 100 MHz part, revision 5
+     - 86c7ebf, 3d4002a
+     - 3d4002a
+     - b1454a2ce7f7d366955ea08b716daa3e07e9cdb878ee85001300f816fb175df1 (runs/rev5_100mhz.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree with the design at 6765f62, and from ``--release`` (record 25 of 25) in a fresh clone of 324aa95 (runs/eco_5.rst)
+   * - 1.7
+     - 111 MHz grade, revision 5
+     - 86c7ebf, 3d4002a
+     - 3d4002a
+     - 590ea5e0afe1ee2f0d3e6e7884b1b722bcef303d9081ec04375d292a5218e3f0 (runs/rev5_grade111.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree with the design at 6765f62, and from ``--release`` (record 25 of 25) in a fresh clone of 7b0a5b4 (runs/eco_5.rst)
+   * - 1.7
+     - compact part, revision 5
+     - 86c7ebf, 3d4002a
+     - 3d4002a
+     - a282a8aeb9cc5134fef22b0591e4c87ae391aaa8e9b4bab0dc973b6cf60a8b3a (runs/rev5_compact.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the design at 6765f62 (runs/eco_5.rst)
    * - 1.6
      - 100 MHz part, revision 4
      - 27d7432, d842216
@@ -111,9 +129,11 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
 The 512-column part
 -------------------
 
-The 512-column part is not released. Its RTL was frozen at 11fdf29 and
-took revision 4's two mends at 27d7432, and it was laid out anew from that
-RTL (runs/part512_2.rst). The account below is of its first layout. The specification, the plan and a review of
+The 512-column part is not released. Its RTL was frozen at 11fdf29,
+took revision 4's two mends at 27d7432 and revision 5's ``READY`` mend at
+86c7ebf, and it was laid out anew from that RTL each time
+(runs/part512_2.rst, runs/part512_3.rst). The layout of the revision 5 RTL
+fails sign-off on the port window of its status registers. The account below is of its first layout. The specification, the plan and a review of
 both (rows R79 to R90) came first. Every RTL file as revision 3 released it
 was kept in rtl/revision3 before the column count became a parameter, the
 released parts build only from those copies, and rtl/ at 256 columns is
@@ -128,6 +148,34 @@ runs/part512_1.rst. The first whole sign-off failed on the port window of
 the status registers and the capture flops, and on the missing record row;
 the tree's skew bound was the cause, and the second layout's whole sign-off
 is given there and in the README.
+
+Release 1.7
+-----------
+
+Release 1.7 is revision 5 of every released part, a metal-only fix made
+once (flow/revision5_change.tcl) on each part's routed revision 4 layout.
+``READY`` now stays 0 from the second cycle of a BIST until the next reset
+of the ``clk`` domain. In revision 4 it read 1 for the one cycle between
+``BUSY`` falling and ``DONE`` rising after every run that ended by itself:
+``status[0]`` and ``STATUS`` could show it, a reference event on an enabled
+lane in that cycle was counted in ``CNT_REF`` and reached the pulse
+tracker, and a BIST request taken at the next edge started a second run
+while ``DONE`` was 1 instead of being refused. A revision 4 part in the
+field behaves so, and its host keeps both lanes disabled and makes no
+further BIST request from a BIST request until it has reset the ``clk``
+domain (interface, Revisions). ``ID`` reads ``0x5D05`` and the IDCODE is
+``0x55D47001``. The fix uses two spares a part, an AND2 and an inverter,
+and joins the spare flop that revision 4 added. The bench gained runs
+that fail on revision 4 and pass on revision 5 (doc/verification.rst,
+Revision 5), and the 512-column part took the same RTL in a new layout of
+its own. runs/eco_5.rst records the gate-level change, equivalence, the
+netlist runs and each part's sign-off.
+
+Open in release 1.7: the extra DRC rules were not run on revision 5 (the
+stricter antenna deck passed on every part's); the clk-edge DONE monitor
+still runs outside the sign-off; the 512-column part's layout of the
+revision 5 RTL fails sign-off on the port window of its status registers
+(runs/part512_3.rst).
 
 Release 1.6
 -----------
@@ -153,7 +201,8 @@ in the integration notes. runs/eco_4.rst records the trials, the gate-level
 change, equivalence, the netlist runs and each part's sign-off; the README
 gives the targets against the figures.
 
-Open in release 1.6: the extra DRC rules ran on the 100 MHz part's
+Revision 4 leaves ``READY`` at 1 for one cycle after every run that ends
+by itself (Release 1.7). Open in release 1.6: the extra DRC rules ran on the 100 MHz part's
 revision 4 only (the stricter antenna deck passed on every part's); the clk-edge DONE monitor reaches
 into the design and so runs outside the sign-off (``make result-probe``);
 the non-zero ``SPECTRUM`` words that the specification's revision 3 row

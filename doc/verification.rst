@@ -746,9 +746,11 @@ sign-off's simulator ``bist_ready`` takes 0.3 s and ``bist_second`` 0.9 s
 of processor time at 256 columns (0.4 s and 1.2 s at 512), and the twelve
 entries 16 s and 26 s. ``make result-probe`` passes on the same RTL at both
 column counts (38 DONE rises, none beside another change), and so does
-``make random-start`` at 256 columns. Both new runs also pass on the 100 MHz part's
-revision 5 netlist after its change script, run as ``bench-netlist`` runs
-it.
+``make random-start`` at 256 columns. On the final netlists (``make
+bench-netlist``, ``+period_ns=9.0`` on the grade) both new runs pass on each
+part's revision 5 and fail on its revision 4, ``bist_ready`` with 10
+failures and ``bist_second`` with 11, the lines above and the identifiers
+(runs/eco_5.rst).
 
 Assertions before the first reset
 ---------------------------------

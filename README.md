@@ -14,45 +14,47 @@ column count is a parameter.
 
 | part | columns, SRAMs, pads | die | stage |
 |---|---|---|---|
-| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.6, revision 4, signed off |
-| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.6, revision 4, signed off |
-| compact part | 256, 11, 77 | 2,783 um | release 1.6, revision 4, signed off |
-| 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 4 RTL, `SIGNOFF PASS`, not released |
+| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.7, revision 5, signed off |
+| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.7, revision 5, signed off |
+| compact part | 256, 11, 77 | 2,783 um | release 1.7, revision 5, signed off |
+| 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 5 RTL, `SIGNOFF FAIL` on the port window, not released |
 
-The released parts build only from the RTL as revision 4 released it
-(rtl/revision4, with rtl/revision1 to rtl/revision3 for their bases and
+The released parts build only from the RTL as revision 5 released it
+(rtl/revision5, with rtl/revision1 to rtl/revision4 for their bases and
 earlier revisions), and every make run holds each released GDS to its
 recorded checksum. The RTL in rtl/ takes the column count from the define
 `SUNDIAL_COLUMNS` (256 by default, 512 for the 512-column part) and is
-proved equivalent to the kept revision 4 at 256 columns (`make equiv-kept`).
+proved equivalent to the kept revision 5 at 256 columns (`make equiv-kept`).
 
 ![routed chip, 100 MHz part](doc/layout.png)
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is revision 4 of the three 256-column parts: one metal-only fix,
-made on each part's routed revision 3 layout, that mends two faults of the
-memory BIST. A frame swap (`COMMAND.SWAP` or the frame timer) requested
-while a BIST starts or runs now waits until the run ends, so no drain or
-clear meets the macros under test, and `DONE` rises one `clk` cycle after
-`BUSY` falls and `PASS` and the fail bits load, so a Capture-DR never reads
-`DONE` beside a `PASS` that is still changing. `ID` reads `0x5D04` and the
-IDCODE is `0x45D47001` on every part. The change uses four spare cells a
-part, one of them a flop on the BIST controller's gated clock, and changes
-only Metal1 to Metal5 and Via1 to Via4 (runs/eco_4.rst). Every revision is
-made on the routed layout of the one before it, so the revision 2 and 3
-change scripts stay in the build: `make check-records` rebuilds each part's
-base and every revision and holds each GDS to its record.
-doc/release_notes.rst has the release history, the targets of release 1.5
-and the open items of each release.
+Release 1.7 is revision 5 of the three 256-column parts: one metal-only fix,
+made on each part's routed revision 4 layout, that keeps `READY` at 0 from
+the second cycle of a BIST until the next reset of the `clk` domain, as the
+specification says. In revision 4 `READY` read 1 for the one cycle between
+`BUSY` falling and `DONE` rising after every run that ended by itself, so a
+reference photon on an enabled lane was counted in `CNT_REF` and a BIST
+request taken at the next edge started a second run; the register file now
+also reads the BIST controller's `ending`, which is 1 in exactly that cycle.
+`ID` reads `0x5D05` and the IDCODE is `0x55D47001` on every part. The change
+uses two spare cells a part, an AND2 and an inverter, and changes only
+Metal1 to Metal5 and Via1 to Via4 (runs/eco_5.rst). Release 1.6 (revision
+4) made a frame swap wait for a running BIST and `DONE` rise one cycle after
+`BUSY` falls. Every revision is made on the routed layout of the one before
+it, so the revision 2 to 4 change scripts stay in the build and none became
+unused: `make check-records` rebuilds each part's base and every revision
+and holds each GDS to its record. doc/release_notes.rst has the release
+history, the targets of release 1.5 and the open items of each release.
 
 | part | GDS SHA-256 | sign-off |
 |---|---|---|
-| 100 MHz part, revision 4 | b47bb65d... (runs/rev4_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
-| 111 MHz grade, revision 4 | a3eb187d... (runs/rev4_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
-| compact part, revision 4 | a3a6f2d0... (runs/rev4_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; `--release` (record 25 of 25) in a fresh clone of 351b2df |
+| 100 MHz part, revision 5 | b1454a2c... (runs/rev5_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of 324aa95 |
+| 111 MHz grade, revision 5 | 590ea5e0... (runs/rev5_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of 7b0a5b4 |
+| compact part, revision 5 | a282a8ae... (runs/rev5_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; no `--release` run |
 
-| target (revision 4) | goal | 100 MHz part | 111 MHz grade | compact part |
+| target (revision 5) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
 | die | at most 9,710,000 um2; compact at most 2,800 um | 3,115 um | 3,115 um | 2,783 um |
 | utilization entering placement | 52% | 51.7% | 51.7% | 70.4%, **pending** |
@@ -64,13 +66,14 @@ and the open items of each release.
 | flops gated; macro enables idle and masked | 90%; none | 97.4%; none | 97.4%; none | 97.4%; none |
 | IR drop, VDD and VSS | at most 1.6% | 0.879%, 0.867% | 0.971%, 0.927% | 0.749%, 0.748% |
 | spares left | every kind within 1,000 and 350 um (95%) | pass | OR2 at 370 um, **open** | BUF4 at 402 um, **open** |
-| swap during a BIST; DONE beside another change | held until the run ends; never | `bist_swap` passes on the final netlist and fails on revision 3's | the same at 9.0 ns | the same |
+| swap during a BIST; DONE beside another change | held until the run ends; never | `bist_swap` passes on the final netlist | the same at 9.0 ns | the same |
+| READY after a BIST, until the reset | 0 from the run's second cycle; no event counted, every request refused | `bist_ready`, `bist_second` pass on the final netlist and fail on revision 4's | the same at 9.0 ns | the same |
 
 The figures are from `make signoff SIGNOFF_FLAGS=--record`, `make
-signoff-111` and `make signoff-compact` in the working tree at ecfa439
-(runs/eco_4.rst), each also giving 0 of 8 failed own netlist checks and a
-latency of 9 cycles. Fresh clones of 351b2df rebuilt every released GDS
-equal to its record and passed the release runs.
+signoff-111` and `make signoff-compact` in the working tree with the design
+at 6765f62 (runs/eco_5.rst), each also giving 0 of 8 failed own netlist
+checks and a latency of 9 cycles. Fresh clones rebuilt every released GDS
+of the three parts equal to its record.
 
 ## The 512-column part
 
@@ -79,29 +82,34 @@ family: 21-bit events with a 9-bit column, eight histogram banks behind a
 2-to-8 crossbar, two 512x16 skew tables, a spectrum store on two macros,
 twenty SRAMs under BIST, 79 pads, `ID` `0x5E01` and IDCODE `0x15D48001`
 (doc/interface.rst, The 512-column part; doc/plan.rst, The 512-column part).
-Its RTL was frozen at 11fdf29 and reopened once, for revision 4's two
-mends of the BIST (27d7432). With no released layout to fix in metal, it
-was laid out anew from that RTL with the scripts and settings of its
-second layout, and gave `SIGNOFF PASS` (runs/part512_2.rst, where every
-figure below comes from; runs/part512_1.rst has its first two layouts). It
-is not yet a release: its hand-off views, pad list, power report and extra
-decks are still to be made.
+Its RTL was frozen at 11fdf29 and reopened for revision 4's two mends of
+the BIST (27d7432) and for revision 5's `READY` mend (86c7ebf). With no
+released layout to fix in metal, it was laid out anew from the revision 5
+RTL with the scripts and settings of its second layout. That layout fails
+sign-off on one check: the tree put the mean arrival of all `clk`
+registers at 2.859 ns, and the status registers, held to 2.35 ns by their
+output budget, sit 0.605 ns before it against a window of 0.5 ns. Every
+other check passes (runs/part512_3.rst, where every figure below comes
+from). The layout of the revision 4 RTL passed with the same settings,
+its mean 0.12 ns earlier (runs/part512_2.rst). It is not a release: its
+hand-off views, pad list, power report and extra decks are still to be
+made.
 
 | target | goal | 512-column part |
 |---|---|---|
-| cells after synthesis | about 36,000 estimated | 38,426 |
+| cells after synthesis | about 36,000 estimated | 38,292 |
 | core and die at 52% over the core less the keep-out | die goal locked from the first layout | 3,235.68 um core, 3,961.44 um die, 51.8% after placement |
-| sign-off, whole | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), record written |
-| setup, slow, func and bist; shift | met | +0.247 ns; +1.862 ns |
-| hold, fast, every mode | met | +0.070 ns |
-| worst path by class, slow (final-report) | | status outputs +0.246, clock-gate enables +0.360, skew-table read +0.352, response +0.578, bank loop +1.637, crossbar to bank 7 +5.072 ns |
-| port skew at `clk`, slow | at most 0.5 ns | 0.487 ns |
+| sign-off, whole | `SIGNOFF PASS` | **`SIGNOFF FAIL`**: 28 passed, clocks (port skew) and record failed, no record written |
+| setup, slow, func and bist; shift | met | +0.306 ns; +1.849 ns |
+| hold, fast, every mode | met | +0.065 ns |
+| worst path by class, slow (final-report) | | status outputs +0.306, clock-gate enables +0.614, skew-table read +0.413, response +1.137, bank loop +1.511, crossbar to bank 7 +5.160 ns |
+| port skew at `clk`, slow | at most 0.5 ns | 0.605 ns, **fail** (status registers 2.254 ns, mean 2.859 ns) |
 | latency on bank 7; events per kcycle, uniform and one bank; frame | 9; 2,000, 1,000; at most 4,200 | 9; 2,000, 1,007; 2,062 cycles |
-| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/99.11%; 28 of 30, 19 of 20 |
-| full-load power; idle and partial of full | reported; 15% and 50% | 59.87 mW; 6.1%, 46.2% |
+| coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/99.11%; 29 of 30, 19 of 20 |
+| full-load power; idle and partial of full | reported; 15% and 50% | 60.44 mW; 7.3%, 47.0% |
 | flops gated; macro enables idle and masked | 90%; none | 97.9%; none |
-| IR drop, VDD and VSS | at most 1.6% | 0.697%, 0.692% |
-| spares | within 1,000 and 350 um (95%) | 891.8 and 300.1 um, pass |
+| IR drop, VDD and VSS | at most 1.6% | 0.685%, 0.681% |
+| spares | within 1,000 and 350 um (95%) | 843.3 and 294.4 um, pass |
 | own netlist checks at 512 columns | pass | clock gates, X check, scan, boundary scan, BIST, power, macro enables, utilization pass |
 
 The layout is in doc/part512/layout.png and its global route's congestion,
@@ -109,20 +117,24 @@ with the colour scale, in doc/part512/congestion.png.
 
 ## Open
 
-* The kit's extra DRC rules ran on the 100 MHz part's revision 4 GDS
-  only; on the grade and the compact part they ran on revision 3's. The
-  stricter antenna deck passed on every revision 4 GDS (runs/eco_4.rst). The clk-edge DONE monitor reaches
+* The kit's extra DRC rules were not run on revision 5; they passed on
+  the 100 MHz part's revision 4 GDS and on the other parts' revision 3,
+  and revision 5 changes 9 nets of Metal1 to Metal5. The stricter antenna
+  deck passed on every revision 5 GDS (runs/eco_5.rst). The clk-edge DONE monitor reaches
   into the design, which the sign-off's bench refuses, so it runs only in
   `make result-probe` and CI; the sign-off's bench checks DONE with one
   capture and one read aimed at each run's end. The non-zero `SPECTRUM`
   words that revision 3's row in the specification names were not
   reproduced by the bench before the mend.
-* The 512-column part is signed off but not released: its hand-off views,
-  pad list document, power report, the extra DRC rules and the stricter
-  antenna deck are not yet made, and its die-area goal is still to be added
-  to its limits. Its status registers sit 13 ps inside the port window, so
-  the next tree should reach the far banks sooner. Its latency is 9 on
-  bank 7, the requirement's limit.
+* The 512-column part's layout of the revision 5 RTL fails sign-off on
+  the port window (0.605 ns against 0.5 ns): its tree's mean arrival of
+  2.859 ns leaves no clock for the status registers that meets both their
+  2.35 ns output budget and the window, so the part needs a tree that
+  reaches the far banks sooner (runs/part512_3.rst). It is not released:
+  its hand-off views, pad list document, power report, the extra DRC rules
+  and the stricter antenna deck are not yet made, and its die-area goal is
+  still to be added to its limits. Its latency is 9 on bank 7, the
+  requirement's limit.
 * The compact part starts at 70.4% utilization against the requirements'
   52%, since its die limit leaves a core of at most 2,056.32 um
   (signoff/pending; the floorplan check holds it to 70%).
@@ -131,7 +143,7 @@ with the colour scale, in doc/part512/congestion.png.
   spares on the compact part lie farther than 350 um from 5% of the logic
   (`make spare-report`).
 * Mutant 17 of the 256-column draw is proved equivalent near the proof's
-  time limit, so a loaded machine counts 28 of 30. The store's read enable
+  time limit, so a loaded machine can count 28 of 30. The store's read enable
   shows at no pin after a passing BIST, so its planted fault is not caught.
   Two mutants of the 512-column draw and one tracker mutant are argued
   equivalent at the pins (doc/verification.rst).
@@ -170,12 +182,12 @@ parts, each in its own folder under build/ with its docs under doc/.
 | command | result |
 |---|---|
 | `make synth`, `make place`, `make gds` | netlist, placement, and the sealed, filled GDS of the part's base |
-| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 4, and views; `PART=512`: the first layout) |
+| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 5, and views; `PART=512`: the first layout) |
 | `make signoff-111`, `make signoff-compact` | the grade's and the compact part's `signoff`, with their pad lists and the grade's `check-parts` |
 | `make check-records`, `make check-released` | every released GDS of one part, or of all three, rebuilt from the kept RTL and compared with its record |
-| `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 4 RTL |
-| `make equiv`, `make equiv-rev2`, `make equiv-rev3`, `make equiv-rev4` | equivalence of a placed or fixed netlist with its RTL |
-| `make rev2-eco`, `make rev3-eco`, `make rev4-eco`, `make rev4-gds` | the metal fixes of revisions 2 to 4 on the routed layouts |
+| `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 5 RTL |
+| `make equiv`, `make equiv-rev2` to `make equiv-rev5` | equivalence of a placed or fixed netlist with its RTL |
+| `make rev2-eco` to `make rev5-eco`, `make rev5-gds` | the metal fixes of revisions 2 to 5 on the routed layouts |
 | `make checks` | the own netlist checks: clock gates, X check, scan shift, boundary scan, BIST, power ratios, macro enables, utilization |
 | `make latency` | the latency testbench (bank 7 with `PART=512`) |
 | `make random-start`, `make random-start-four-state` | power-up and bench runs from random start states and from X |
@@ -197,7 +209,8 @@ clk-edge DONE monitor at both column counts and on revision 3's RTL (where it
 must fail), the flow through placement with its log checks, the placed
 netlist's equivalence, `signoff run --early`, the floorplan check and the
 grade's and 512-column part's constraints checks, and ends with a line `N
-passed, N failed`. In a clean clone of a3e69f2 with an empty home, 15 of 15
-steps passed in 16 minutes.
+passed, N failed`. In a clean clone of 91c69cb with an empty home, 15 of 15
+steps passed in 16 minutes; the commits after it change records, reports
+and documents only.
 
 Run records are in runs/, with their table in runs/runs.csv.
