@@ -1345,6 +1345,10 @@ The freeze was reopened twice, for revision 4's two mends of the BIST and
 for revision 5's ``READY`` mend (RTL freeze), which rtl/ takes for both
 column counts. The part has no released layout to fix in metal, so each
 time it was laid out anew from that RTL with the scripts and settings of
-its second run (runs/part512_2.rst, runs/part512_3.rst). The netlist has
+its second run (runs/part512_2.rst, runs/part512_3.rst). For the revision
+5 RTL the tree's mean arrival rose to 2.859 ns, past the 2.85 ns that the
+status budget and the port window allow together, so the clock's root gates
+now stand 1,000 um into the core (``CTS_ENTRY_OFFSET_UM``), which brought
+the mean to 2.456 ns. The netlist has
 38,292 cells, within 0.6% of the first, so the die-area figures above
 stand.

@@ -132,8 +132,10 @@ The 512-column part
 The 512-column part is not released. Its RTL was frozen at 11fdf29,
 took revision 4's two mends at 27d7432 and revision 5's ``READY`` mend at
 86c7ebf, and it was laid out anew from that RTL each time
-(runs/part512_2.rst, runs/part512_3.rst). The layout of the revision 5 RTL
-fails sign-off on the port window of its status registers. The account below is of its first layout. The specification, the plan and a review of
+(runs/part512_2.rst, runs/part512_3.rst). The first layout of the
+revision 5 RTL failed sign-off on the port window of its status registers,
+and the second, with the clock's root gates 1,000 um into the core, gave
+``SIGNOFF PASS``. The account below is of its first layout. The specification, the plan and a review of
 both (rows R79 to R90) came first. Every RTL file as revision 3 released it
 was kept in rtl/revision3 before the column count became a parameter, the
 released parts build only from those copies, and rtl/ at 256 columns is
@@ -173,9 +175,8 @@ netlist runs and each part's sign-off.
 
 Open in release 1.7: the extra DRC rules were not run on revision 5 (the
 stricter antenna deck passed on every part's); the clk-edge DONE monitor
-still runs outside the sign-off; the 512-column part's layout of the
-revision 5 RTL fails sign-off on the port window of its status registers
-(runs/part512_3.rst).
+still runs outside the sign-off; the compact part's release sign-off in
+a fresh clone was not run (its records were rebuilt there).
 
 Release 1.6
 -----------

@@ -80,3 +80,4 @@ eco5_100mhz,whole sign-off of the 100 MHz part revision 5 with --record: SIGNOFF
 eco5_grade111,whole sign-off of the 111 MHz grade revision 5 with --record: SIGNOFF PASS,0.277,0,0.067,0,0,745472,52.3,runs/eco_5.rst
 eco5_compact,whole sign-off of the compact part revision 5 with --record: SIGNOFF PASS,0.180,0,0.067,0,0,745016,70.6,runs/eco_5.rst
 part512_5,whole sign-off of the layout of the revision 5 RTL: SIGNOFF FAIL on clocks (port skew 0.605 ns) and record,0.306,0,0.065,1,0,966865,51.8,runs/part512_3.rst
+part512_6,whole sign-off of the second layout of the revision 5 RTL (root gates 1000 um in) with --record: SIGNOFF PASS,0.182,0,0.059,1,0,965860,51.8,runs/part512_3.rst

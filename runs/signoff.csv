@@ -54,20 +54,20 @@ sundial_chip_512,bench_idle_start_ns,35599
 sundial_chip_512,bench_onebank_events_per_kcycle,1007
 sundial_chip_512,bench_partial_end_ns,782949
 sundial_chip_512,bench_partial_start_ns,762329
-sundial_chip_512,cell_area_um2,962438
+sundial_chip_512,cell_area_um2,965860
 sundial_chip_512,core_area_um2,1.04696e+07
 sundial_chip_512,die_area_um2,1.56974e+07
-sundial_chip_512,excepted_endpoints,1066
+sundial_chip_512,excepted_endpoints,1138
 sundial_chip_512,exceptions,16
-sundial_chip_512,hold_slack_ns,0.069859
+sundial_chip_512,hold_slack_ns,0.059483
 sundial_chip_512,max_delays_ns,10
 sundial_chip_512,multicycles,3
 sundial_chip_512,period_ns,10
-sundial_chip_512,power_mw,59.8743
-sundial_chip_512,setup_slack_ns,0.246929
-sundial_chip_512,synth_cells,38390
+sundial_chip_512,power_mw,59.4685
+sundial_chip_512,setup_slack_ns,0.181559
+sundial_chip_512,synth_cells,38256
 sundial_chip_512,timed_endpoints,74614
-sundial_chip_512,wire_length_um,4.2144e+06
+sundial_chip_512,wire_length_um,4.15558e+06
 sundial_chip_compact,bench_events_per_kcycle,2000
 sundial_chip_compact,bench_frame_cycles,1040
 sundial_chip_compact,bench_full_load_end_ns,433589

@@ -17,7 +17,7 @@ column count is a parameter.
 | 100 MHz part | 256, 11, 77 | 3,115 um | release 1.7, revision 5, signed off |
 | 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.7, revision 5, signed off |
 | compact part | 256, 11, 77 | 2,783 um | release 1.7, revision 5, signed off |
-| 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 5 RTL, `SIGNOFF FAIL` on the port window, not released |
+| 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 5 RTL, `SIGNOFF PASS`, not released |
 
 The released parts build only from the RTL as revision 5 released it
 (rtl/revision5, with rtl/revision1 to rtl/revision4 for their bases and
@@ -85,31 +85,30 @@ twenty SRAMs under BIST, 79 pads, `ID` `0x5E01` and IDCODE `0x15D48001`
 Its RTL was frozen at 11fdf29 and reopened for revision 4's two mends of
 the BIST (27d7432) and for revision 5's `READY` mend (86c7ebf). With no
 released layout to fix in metal, it was laid out anew from the revision 5
-RTL with the scripts and settings of its second layout. That layout fails
-sign-off on one check: the tree put the mean arrival of all `clk`
-registers at 2.859 ns, and the status registers, held to 2.35 ns by their
-output budget, sit 0.605 ns before it against a window of 0.5 ns. Every
-other check passes (runs/part512_3.rst, where every figure below comes
-from). The layout of the revision 4 RTL passed with the same settings,
-its mean 0.12 ns earlier (runs/part512_2.rst). It is not a release: its
-hand-off views, pad list, power report and extra decks are still to be
-made.
+RTL. The first layout, with the settings of its second run, failed sign-off
+on the port window: its tree's mean arrival of 2.859 ns left no clock for
+the status registers that met both their 2.35 ns output budget and the
+0.5 ns window. The clock's root gates now stand 1,000 um into the core
+(`CTS_ENTRY_OFFSET_UM`, 2cf41c7), which brought the mean to 2.456 ns, and
+that layout gave `SIGNOFF PASS` (runs/part512_3.rst, where every figure
+below comes from). It is not a release: its hand-off views, pad list,
+power report and extra decks are still to be made.
 
 | target | goal | 512-column part |
 |---|---|---|
 | cells after synthesis | about 36,000 estimated | 38,292 |
 | core and die at 52% over the core less the keep-out | die goal locked from the first layout | 3,235.68 um core, 3,961.44 um die, 51.8% after placement |
-| sign-off, whole | `SIGNOFF PASS` | **`SIGNOFF FAIL`**: 28 passed, clocks (port skew) and record failed, no record written |
-| setup, slow, func and bist; shift | met | +0.306 ns; +1.849 ns |
-| hold, fast, every mode | met | +0.065 ns |
-| worst path by class, slow (final-report) | | status outputs +0.306, clock-gate enables +0.614, skew-table read +0.413, response +1.137, bank loop +1.511, crossbar to bank 7 +5.160 ns |
-| port skew at `clk`, slow | at most 0.5 ns | 0.605 ns, **fail** (status registers 2.254 ns, mean 2.859 ns) |
+| sign-off, whole | `SIGNOFF PASS` | `SIGNOFF PASS` (29 passed), record written |
+| setup, slow, func and bist; shift | met | +0.182 ns; +1.400 ns |
+| hold, fast, every mode | met | +0.059 ns |
+| worst path by class, slow (final-report) | | status outputs +0.165, skew-table read +0.266, clock-gate enables +0.805, response +1.378, bank loop +1.315, crossbar to bank 7 +5.038 ns |
+| port skew at `clk`, slow | at most 0.5 ns | 0.186 ns (mean 2.456 ns) |
 | latency on bank 7; events per kcycle, uniform and one bank; frame | 9; 2,000, 1,000; at most 4,200 | 9; 2,000, 1,007; 2,062 cycles |
 | coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/99.11%; 29 of 30, 19 of 20 |
-| full-load power; idle and partial of full | reported; 15% and 50% | 60.44 mW; 7.3%, 47.0% |
+| full-load power; idle and partial of full | reported; 15% and 50% | 59.47 mW; 6.5%, 46.2% |
 | flops gated; macro enables idle and masked | 90%; none | 97.9%; none |
-| IR drop, VDD and VSS | at most 1.6% | 0.685%, 0.681% |
-| spares | within 1,000 and 350 um (95%) | 843.3 and 294.4 um, pass |
+| IR drop, VDD and VSS | at most 1.6% | 0.706%, 0.688% |
+| spares | within 1,000 and 350 um (95%) | 843.3 and 293.4 um, pass |
 | own netlist checks at 512 columns | pass | clock gates, X check, scan, boundary scan, BIST, power, macro enables, utilization pass |
 
 The layout is in doc/part512/layout.png and its global route's congestion,
@@ -126,15 +125,12 @@ with the colour scale, in doc/part512/congestion.png.
   capture and one read aimed at each run's end. The non-zero `SPECTRUM`
   words that revision 3's row in the specification names were not
   reproduced by the bench before the mend.
-* The 512-column part's layout of the revision 5 RTL fails sign-off on
-  the port window (0.605 ns against 0.5 ns): its tree's mean arrival of
-  2.859 ns leaves no clock for the status registers that meets both their
-  2.35 ns output budget and the window, so the part needs a tree that
-  reaches the far banks sooner (runs/part512_3.rst). It is not released:
-  its hand-off views, pad list document, power report, the extra DRC rules
-  and the stricter antenna deck are not yet made, and its die-area goal is
-  still to be added to its limits. Its latency is 9 on bank 7, the
-  requirement's limit.
+* The 512-column part is signed off but not released: its hand-off views,
+  pad list document, power report, the extra DRC rules and the stricter
+  antenna deck are not yet made, and its die-area goal is still to be added
+  to its limits. Its status outputs lead setup with +0.165 ns in the
+  layout's own report (+0.182 ns worst at sign-off). Its latency is 9 on
+  bank 7, the requirement's limit.
 * The compact part starts at 70.4% utilization against the requirements'
   52%, since its die limit leaves a core of at most 2,056.32 um
   (signoff/pending; the floorplan check holds it to 70%).
@@ -209,8 +205,8 @@ clk-edge DONE monitor at both column counts and on revision 3's RTL (where it
 must fail), the flow through placement with its log checks, the placed
 netlist's equivalence, `signoff run --early`, the floorplan check and the
 grade's and 512-column part's constraints checks, and ends with a line `N
-passed, N failed`. In a clean clone of 91c69cb with an empty home, 15 of 15
-steps passed in 16 minutes; the commits after it change records, reports
+passed, N failed`. In a clean clone of a051429 with an empty home, 15 of 15
+steps passed in 17 minutes; the commits after it change records, reports
 and documents only.
 
 Run records are in runs/, with their table in runs/runs.csv.
