@@ -257,7 +257,7 @@ after it.
 ==========  ==================  ======  ==========  ===========================================================
 address     name                access  reset       fields
 ==========  ==================  ======  ==========  ===========================================================
-``0x0000``  ``ID``              R       ``0x5D04``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
+``0x0000``  ``ID``              R       ``0x5D05``  chip identifier: 15:8 ``0x5D``, 7:0 the revision
 ``0x0001``  ``CTRL``            RW      0           0 ``LANE0_EN``, 1 ``LANE1_EN``
 ``0x0002``  ``COMMAND``         W       0           0 ``SWAP``, 1 ``CLEAR_COUNTERS``, 2 ``CLEAR_FLAGS``,
                                                     15 ``SOFT_RESET``, written alone; bits act once and read 0
@@ -677,7 +677,7 @@ Speed grades
 ------------
 
 The chip comes in two speed grades with the same pads, bond order, pin
-shapes and function. The 111 MHz grade is revision 4 built for a sensor that
+shapes and function. The 111 MHz grade is revision 5 built for a sensor that
 forwards a 111 MHz clock. Only the timing at the pins differs:
 
 ==============================================  ==============  ==============
@@ -690,7 +690,7 @@ status clock-to-output into 10 pF               8 ns            8 ns
 scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
 ==============================================  ==============  ==============
 
-``ID`` and the IDCODE are revision 4's in both grades, so no register tells
+``ID`` and the IDCODE are revision 5's in both grades, so no register tells
 them apart.
 
 The 512-column part
@@ -717,7 +717,7 @@ histogram banks of 64 columns          four, ``col[7:6]``            eight, ``co
 macros under BIST, fail bits           11, in ``BIST_RESULT``        20, with ``BIST_RESULT_HI``
 MBIST register                         16 bits                       24 bits
 boundary register                      41 cells                      43 cells
-``ID``, IDCODE                         ``0x5D04``, ``0x45D47001``    ``0x5E01``, ``0x15D48001``
+``ID``, IDCODE                         ``0x5D05``, ``0x55D47001``    ``0x5E01``, ``0x15D48001``
 frame drain                            at most 4,200 cycles          about 2,100, at most 4,200 cycles
 partial load for the power targets     two of four banks masked      four of eight banks masked
 =====================================  ============================  ===================================
@@ -751,6 +751,6 @@ byte of ``ID`` does.
 ==============================  ==========  ==============  ===========  ========  =====
 part                            ``ID``      IDCODE          part number  boundary  MBIST
 ==============================  ==========  ==============  ===========  ========  =====
-256 columns, revision 4         ``0x5D04``  ``0x45D47001``  ``0x5D47``   41 cells  16
+256 columns, revision 5         ``0x5D05``  ``0x55D47001``  ``0x5D47``   41 cells  16
 512 columns, version 1          ``0x5E01``  ``0x15D48001``  ``0x5D48``   43 cells  24
 ==============================  ==========  ==============  ===========  ========  =====
