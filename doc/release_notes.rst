@@ -34,7 +34,7 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - 86c7ebf, 3d4002a
      - 3d4002a
      - a282a8aeb9cc5134fef22b0591e4c87ae391aaa8e9b4bab0dc973b6cf60a8b3a (runs/rev5_compact.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the design at 6765f62 (runs/eco_5.rst)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the design at 6765f62, and from ``--release`` (record 25 of 25) in a fresh clone of 7b0a5b4 (runs/eco_5.rst)
    * - 1.6
      - 100 MHz part, revision 4
      - 27d7432, d842216
@@ -175,8 +175,7 @@ netlist runs and each part's sign-off.
 
 Open in release 1.7: the extra DRC rules were not run on revision 5 (the
 stricter antenna deck passed on every part's); the clk-edge DONE monitor
-still runs outside the sign-off; the compact part's release sign-off in
-a fresh clone was not run (its records were rebuilt there).
+still runs outside the sign-off.
 
 Release 1.6
 -----------

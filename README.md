@@ -52,7 +52,7 @@ history, the targets of release 1.5 and the open items of each release.
 |---|---|---|
 | 100 MHz part, revision 5 | b1454a2c... (runs/rev5_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of 324aa95 |
 | 111 MHz grade, revision 5 | 590ea5e0... (runs/rev5_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of 7b0a5b4 |
-| compact part, revision 5 | a282a8ae... (runs/rev5_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; no `--release` run |
+| compact part, revision 5 | a282a8ae... (runs/rev5_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; `--release` (record 25 of 25) in a fresh clone of 7b0a5b4 |
 
 | target (revision 5) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
