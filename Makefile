@@ -146,6 +146,7 @@ include scripts/views.mk
 include scripts/reports.mk
 include scripts/drc_extra.mk
 include scripts/antenna_strict.mk
+include scripts/tm2_check.mk
 include scripts/spares.mk
 include scripts/bench_netlist.mk
 include scripts/parts.mk
@@ -316,7 +317,7 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 
-CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency ci-latency-512 ci-random-start ci-result-probe ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints
+CI_STEPS := ci-bench ci-bench-111 ci-bench-compact ci-bench-512 ci-equiv-kept ci-latency ci-latency-512 ci-random-start ci-result-probe ci-place ci-equiv ci-early ci-floorplan check-grade-constraints check-part512-constraints tm2-check-fault
 
 ci:
 	@passed=0; failed=0; \
