@@ -119,9 +119,9 @@ else
 $(error PART (or GRADE) is empty for the 100 MHz part, 111 for its speed grade, compact for the compact part or 512 for the 512-column part, not $(PART))
 endif
 
-# Every released part's release is revision 5, the same metal fix on its
-# revision 4 layout (doc/plan.rst, Revision 5).
-RELEASE_DIR ?= $(BUILD)/rev5/final
+# Every released part's release is revision 6, the same top-metal fix on
+# its revision 5 layout (doc/plan.rst, Revision 6).
+RELEASE_DIR ?= $(BUILD)/rev6/final
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 
 SYNTH_SDC := $(SDC_DIR)/func.sdc
@@ -137,6 +137,7 @@ endif
 include flow/revision3.mk
 include flow/revision4.mk
 include flow/revision5.mk
+include flow/revision6.mk
 include scripts/checks.mk
 include scripts/random_start.mk
 include scripts/result_probe.mk
@@ -190,12 +191,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The 100 MHz part: the base from synthesis to its GDS and revision 2's
-# metal fix, each checked against its recorded checksum, then revision 3's
-# fix, its change record, its GDS against its record, its equivalence with
-# the RTL and its hand-off views, every sign-off check, the project's own
+# metal fix, each checked against its recorded checksum, then revisions 3
+# to 5 with their change records and GDS records, revision 5's equivalence
+# with its RTL, revision 6's top-metal fix against its record and the TM2.bR
+# check on it, the hand-off views, every sign-off check, the project's own
 # checks and the latency testbench. With GRADE=111 or PART=compact: that
-# part's revision 2 from synthesis to its recorded GDS, then revision 3 and
-# the same checks. Run outside CI; SIGNOFF_FLAGS=--record renews
+# part's revision 2 from synthesis to its recorded GDS, then revisions 3 to
+# 6 and the same checks. Run outside CI; SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ifeq ($(PART),512)
@@ -209,9 +211,9 @@ signoff: gds
 	exit $$status
 else
 ifeq ($(PART),)
-signoff: check-base check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 views
+signoff: check-base check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 check-rev6 tm2-check views
 else
-signoff: check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 views
+signoff: check-rev2 check-rev3-change check-rev3 check-rev4-change check-rev4 rev5-synth check-rev5-change check-rev5 equiv-rev5 check-rev6 tm2-check views
 endif
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory checks latency
@@ -251,13 +253,13 @@ check-part-record: $(BUILD)/final/sundial_chip.gds $(PART_RECORD)
 	@echo "GDS equals its record: $$(cat $(BUILD)/gds_record.txt)"
 
 # Every released GDS against its record, for the part that PART names: the
-# 100 MHz part's base and revisions 2 to 5, the other parts' revisions 2
-# to 5. check-released does it for all three parts.
+# 100 MHz part's base and revisions 2 to 6, the other parts' revisions 2
+# to 6. check-released does it for all three parts.
 .PHONY: check-records check-released
 ifeq ($(PART),)
-check-records: check-base check-rev2 check-rev3 check-rev4 check-rev5
+check-records: check-base check-rev2 check-rev3 check-rev4 check-rev5 check-rev6
 else
-check-records: check-rev2 check-rev3 check-rev4 check-rev5
+check-records: check-rev2 check-rev3 check-rev4 check-rev5 check-rev6
 endif
 
 check-released:

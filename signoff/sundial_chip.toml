@@ -1,26 +1,28 @@
 include = "signoff/sundial_chip.limits.toml"
 design = "design.json"
 
-# Revision 5, the release: the metal fix on revision 4, which with
-# revisions 2 and 3 is a chain of metal fixes on the revision 1 base.
-# Equivalence and the RTL check judge it against the revision 5 RTL,
-# synthesized anew.
+# Revision 6, the release: the top-metal fix of the core ring on revision
+# 5, which with revisions 2 to 4 is a chain of metal fixes on the revision 1
+# base. Revision 6 keeps revision 5's netlist, so equivalence and the RTL
+# check judge it against the revision 5 RTL, synthesized anew.
 [files]
 synth = "build/rev5/synth/sundial_chip.v"
 # the routed layout after the fix, with its stream, seal ring and fill
-def = "build/rev5/final/sundial_chip.def"
-gds = "build/rev5/final/sundial_chip.gds"
+def = "build/rev6/final/sundial_chip.def"
+gds = "build/rev6/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 1's, so that the four
-# fixes need only the masks of Metal1 to Metal5 and Via1 to Via4. Revision
-# 4 joins a spare flop to the BIST controller's gated clock. The check holds
-# the layers that it names unchanged, so these are the TopMetal grid's.
+# Revision 6 holds everything of revision 5 but the TopVia2 and TopMetal2
+# masks: the same netlist, cells, clock tree, pins and outline, and every
+# wire and via from Metal1 to TopVia1. The check files a TopVia2 array under
+# TopMetal1, the layer that the DEF names for it, so TopMetal1 is not in the
+# list: the fix moves TopVia2 arrays and draws no TopMetal1. Revision 5 was held to the signed-off
+# revision 1 layout, with the TopMetal grid unchanged, by its own
+# sign-off and is held to its recorded checksum by make.
 [frozen]
-start = "build/final/sundial_chip.def"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_g26_sdfrbpq_1_0"]
-reason = "revisions 2 to 5 join spare cells and move pins in metal on the signed-off revision 1 layout, and route only the nets they touched; revision 4 joins one spare flop, spare_g26_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
+start = "build/rev5/final/sundial_chip.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+reason = "revision 6 moves the inner core-ring loop's two TopMetal2 sides 2 um toward the core, with the TopVia2 arrays on them, on the revision 5 layout of the 100 MHz part, so that the ring keeps the kit's TM2.bR; nothing else changes"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.

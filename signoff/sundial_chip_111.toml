@@ -1,24 +1,28 @@
 # The 111 MHz speed grade: revision 2's RTL built whole for a 9.0 ns core
 # clock on the 100 MHz part's die, pad ring and pad order, and revisions 3
-# to 5, its metal fixes.
+# to 5, its metal fixes, and revision 6, its top-metal fix.
 include = "signoff/sundial_chip_111.limits.toml"
 design = "design_111.json"
 
 [files]
 synth = "build/g111/rev5/synth/sundial_chip.v"
-# revision 5: the metal fix on revision 4's routed layout, with its stream,
-# seal ring and fill
-def = "build/g111/rev5/final/sundial_chip.def"
-gds = "build/g111/rev5/final/sundial_chip.gds"
+# revision 6: the top-metal fix on revision 5's routed layout, with its
+# stream, seal ring and fill; it keeps revision 5's netlist
+def = "build/g111/rev6/final/sundial_chip.def"
+gds = "build/g111/rev6/final/sundial_chip.gds"
 
-# The base layers and the top metal are revision 2's, so that the fixes need
-# only the masks of Metal1 to Metal5 and Via1 to Via4.
+# Revision 6 holds everything of revision 5 but the TopVia2 and TopMetal2
+# masks: the same netlist, cells, clock tree, pins and outline, and every
+# wire and via from Metal1 to TopVia1. The check files a TopVia2 array under
+# TopMetal1, the layer that the DEF names for it, so TopMetal1 is not in the
+# list: the fix moves TopVia2 arrays and draws no TopMetal1. Revision 5 was held to the signed-off
+# revision 2 layout, with the TopMetal grid unchanged, by its own
+# sign-off and is held to its recorded checksum by make.
 [frozen]
-start = "build/g111/final/sundial_chip.def"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_g20_sdfrbpq_1_0"]
-reason = "revisions 3 to 5 join spare cells and move pins in metal on the signed-off revision 2 layout of the 111 MHz grade, and route only the nets they touched; revision 4 joins one spare flop, spare_g20_sdfrbpq_1_0, to the BIST controller's gated clock as the register that raises DONE"
+start = "build/g111/rev5/final/sundial_chip.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
+reason = "revision 6 moves the inner core-ring loop's two TopMetal2 sides 2 um toward the core, with the TopVia2 arrays on them, on the revision 5 layout of the 111 MHz grade, so that the ring keeps the kit's TM2.bR; nothing else changes"
 
 # The kit's views with the pad ring's added: the I/O cells and the bond pads
 # that the layout places on them.
