@@ -106,8 +106,10 @@ export PICTURE_WIDTH
 FLOORPLAN_SCRIPT := flow/floorplan_512.tcl
 LAYOUT_SETTINGS := CTS_ENTRY_OFFSET_UM=1000 CTS_PORT_TARGETS=2.3,2.55 CTS_MAX_SKEW=1.0 CTS_SETUP_MARGIN=0.6 PLACE_STATUS_BEFORE_GLOBAL=1 SPARE_REACH_UM=300
 FLOORPLAN_CHECK_OPTIONS := --target-utilization 52 --banks 8 --bank-columns 3
-# no metal revision yet: the first full layout is the part's release
+# no metal revision yet: the first full layout is the part's release, with
+# the core ring's top-metal fix made before the stream
 RELEASE_DIR := $(BUILD)/final
+GDS_FROM := $(BUILD)/ring
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)_512
 # the project's own checks that run at 512 columns as they stand
 PART_CHECKS := check-clock-gates check-xprop check-scan check-boundary check-mbist check-power check-macro-enables check-utilization

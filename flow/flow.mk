@@ -15,6 +15,7 @@
 #   route-clock-report $(BUILD)/route/clock_CORNER.txt          the same on the extracted routes
 #   eco              $(BUILD)/eco/sundial_chip.def, .v          repair on extracted wires in every mode
 #                    $(BUILD)/eco/*_summary.txt, *.rpt          what violates before and after it
+#   ring             $(BUILD)/ring/sundial_chip.def, .v         the core ring's top-metal fix (PART=512 only)
 #   gds              $(BUILD)/final/sundial_chip.gds, .def, .v  stream, seal ring and metal fill
 #   views            $(BUILD)/views/                            hand-off views of the release layout (revision 3):
 #                                                            GDS, LEF, Liberty and SPEF by corner, netlist, SDC
@@ -224,7 +225,24 @@ $(2)/sundial_chip.gds: $(2)/inputs.sha256
 
 $(2)/sundial_chip.def $(2)/sundial_chip.v: $(2)/sundial_chip.gds
 endef
-$(eval $(call gds_rule,$(BUILD)/eco,$(BUILD)/final))
+
+# The top-metal fix of the core ring (flow/ring_fix.tcl) between the
+# repair and the stream, for a part that names it in GDS_FROM: the
+# 512-column part, whose first layout is its release. The released parts
+# make the same fix as revision 6 on revision 5 (flow/revision6.mk), so
+# their base GDS stays as it was released.
+GDS_FROM ?= $(BUILD)/eco
+
+$(BUILD)/ring/inputs.sha256: $(BUILD)/eco/sundial_chip.def $(BUILD)/eco/sundial_chip.v $(LAYOUT_SETUP) flow/ring_fix.tcl FORCE
+	$(input_sums)
+
+$(BUILD)/ring/sundial_chip.def: $(BUILD)/ring/inputs.sha256
+	$(call run_layout_step,DESIGN_DEF=$(BUILD)/eco/sundial_chip.def MODE_SDC=$(LAYOUT_SDC) REPORT_DIR=$(@D),flow/ring_fix.tcl)
+	cp $(BUILD)/eco/sundial_chip.v $(@D)/sundial_chip.v
+
+$(BUILD)/ring/sundial_chip.v: $(BUILD)/ring/sundial_chip.def
+
+$(eval $(call gds_rule,$(GDS_FROM),$(BUILD)/final))
 
 # Hand-off views. Parasitics and the timing model are written at each
 # corner in a session of its own; the abstract comes from the typical one.
