@@ -81,18 +81,18 @@ flops run from ``scan_in[i]`` to ``status[i]`` and shift on ``clk`` at up to
 boundary cells are off the chains.
 
 Boundary scan. The TAP has a 4-bit instruction register with EXTEST
-(``0000``), IDCODE (``0001``, ``0x55D47001`` in revision 5, ``0x45D47001``
-in revision 4, ``0x35D47001`` in revision 3, ``0x25D47001`` in revision 2
-and ``0x15D47001`` in revision 1), SAMPLE/PRELOAD (``0010``),
+(``0000``), IDCODE (``0001``, ``0x55D47001`` in revisions 5 and 6,
+``0x45D47001`` in revision 4, ``0x35D47001`` in revision 3, ``0x25D47001``
+in revision 2 and ``0x15D47001`` in revision 1), SAMPLE/PRELOAD (``0010``),
 MBIST (``1000``) and BYPASS (``1111`` and every other code). The boundary
 register has 41 cells, one on each of the 40 event pins and an observe-only
-cell on ``clk``, and is described in the interface document and in the
-BSDL file doc/sundial_chip.bsdl, which gives revision 5's IDCODE. A board
-test of revision 1 to 4 parts takes the same file with the version field 1
-to 4. The
-boundary-scan simulation of the final
-netlist takes its register order, opcodes and IDCODE from that file
-(runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at 0.
+cell on ``clk``, and is described in the interface document and in the BSDL
+file doc/sundial_chip.bsdl, which gives revision 5's IDCODE, also revision
+6's. A board test of revision 1 to 4 parts takes the same file with the
+version field 1 to 4. The boundary-scan simulation of the final netlist
+takes its register order, opcodes and IDCODE from that file
+(runs/tap_1.rst). EXTEST and SAMPLE/PRELOAD must run with ``test_mode`` at
+0.
 
 Memory BIST. The tester disables both lanes, shifts a 1 into bit 0 of the
 MBIST register and passes Update-DR. A March C- test then runs on all eleven
@@ -129,8 +129,9 @@ multicycle path as the chip's own constraints.
 Revisions and later metal fixes
 -------------------------------
 
-Revision 5 is the release of every part. Each revision differs from the one
-before only in Metal1 to Metal5 and their vias, on the same base layers:
+Revision 6 is the release of every part. Revisions 2 to 5 each differ from
+the one before only in Metal1 to Metal5 and their vias, on the same base
+layers, and revision 6 from revision 5 only in TopVia2 and TopMetal2:
 
 ========  ==========  ==============  ==================================================
 revision  ``ID``      IDCODE          what it changes
@@ -151,22 +152,28 @@ revision  ``ID``      IDCODE          what it changes
                                       until the next reset of the ``clk`` domain, also in
                                       the cycle between ``BUSY`` falling and ``DONE``
                                       rising
+6         ``0x5D05``  ``0x55D47001``  the core ring's inner loop moves its two TopMetal2
+                                      sides 2 um toward the core, so that the loops stand
+                                      5 um apart on TopMetal2 (the kit's TM2.bR); no
+                                      change that a pin or register shows
 ========  ==========  ==============  ==================================================
 
 Host software tells the revisions apart by the low byte of ``ID`` or by the
-IDCODE version field. With revision 5 it needs no rule beyond the interface
-document. With revision 4 it keeps both lanes disabled and makes no further
-BIST request from a BIST request until it has reset the ``clk`` domain,
-because ``READY`` reads 1 for one cycle after every run that ends by
-itself: a reference event on an enabled lane in that cycle is counted in
-``CNT_REF``, and a request taken at the next edge starts a second run
-instead of being refused. With revision 3 it also keeps ``FRAME_LEN`` at 0 and writes no ``SWAP``
-while a BIST may start or runs, and takes the BIST result from a second
-capture after the one that shows ``DONE``. With revision 2 it must also not
-read the spectrum store while a BIST may start or runs, must not enable a
-lane while a BIST request may be taken,
-must not reset the TAP while a request it made may still be taken, and
-rewrites the skew tables after an ``rst_n`` that met a table write. With
+IDCODE version field. With revision 5 or 6 it needs no rule beyond the
+interface document, and it need not tell them apart: revision 6 reads as
+revision 5, and a board or tester that must know which masks a part was made
+with takes it from the package marking. With revision 4 it keeps both lanes
+disabled and makes no further BIST request from a BIST request until it has
+reset the ``clk`` domain, because ``READY`` reads 1 for one cycle after
+every run that ends by itself: a reference event on an enabled lane in that
+cycle is counted in ``CNT_REF``, and a request taken at the next edge starts
+a second run instead of being refused. With revision 3 it also keeps
+``FRAME_LEN`` at 0 and writes no ``SWAP`` while a BIST may start or runs,
+and takes the BIST result from a second capture after the one that shows
+``DONE``. With revision 2 it must also not read the spectrum store while a
+BIST may start or runs, must not enable a lane while a BIST request may be
+taken, must not reset the TAP while a request it made may still be taken,
+and rewrites the skew tables after an ``rst_n`` that met a table write. With
 revision 1 it must also not access a table while ``STATUS.BIST_BUSY`` is 1
 (interface, Revisions). Nothing readable tells the three parts apart, since
 each carries the same revision (see the parts below).
@@ -182,10 +189,13 @@ A later fix is made the same way, on the routed base:
 2. Run flow/metal_eco.tcl on the released layout's DEF with that file
    (``ECO_CHANGE``), as flow/revision5.mk does for each part. It routes only the touched nets, proves that no cell was
    added, removed, moved or resized, and fails on a timing or limit miss.
-3. Sign off with a ``[frozen]`` table whose start is the base's DEF, keeping
-   placement, base layers, clock tree, pins, pin order and outline, with
-   ``layers`` naming only Metal1 to Metal5 and Via1 to Via4, and with
-   files.synth the fixed RTL synthesized anew.
+3. Sign off with a ``[frozen]`` table whose start is the released layout's
+   DEF (revision 6's), keeping placement, base layers, clock tree, pins, pin
+   order and outline, with ``layers`` naming the layers that the fix must
+   leave as they are (the TopMetal layers and their vias for a fix in
+   Metal1 to Metal5), and with files.synth the fixed RTL synthesized anew.
+   Revision 6's table (signoff/sundial_chip.toml) is the pattern for a fix
+   of the top metal alone.
 
 ``make spare-report`` (with ``PART``) lists the spares that the fixes used
 and those left, by kind and group. Revision 3 used 15 spares on the 100 MHz
@@ -201,13 +211,16 @@ Open items
 ----------
 
 * Hold is met by +0.072 ns at the fast corner in every mode, and setup by
-  +0.299 ns at the slow corner (revision 5, runs/eco_5.rst).
+  +0.299 ns at the slow corner (revision 5, runs/eco_5.rst; revision 6
+  changes no signal wire, runs/eco_6.rst).
 * The kit's extra DRC rules and a stricter copy of its antenna deck passed
   on each part's revision 3 layout, run apart from its sign-off in a fresh
   clone (runs/eco_3.rst, Fresh clones). On revision 4 the antenna deck
   passed on every part and the extra rules on the 100 MHz part
   (runs/eco_4.rst). On revision 5 the antenna deck passed on every part;
-  the extra rules were not run (runs/eco_5.rst).
+  the extra rules were not run (runs/eco_5.rst). On revision 6 the extra
+  rules passed on every part, and so did the project's TM2.bR check, which
+  the kit's deck does not make (runs/eco_6.rst).
 * The clock's mean arrival at the slow corner is 2.525 ns in sign-off. The
   timing models carry it, so a board-level check needs nothing more.
 
@@ -216,7 +229,7 @@ The 111 MHz grade
 
 The 111 MHz grade is a drop-in part for a sensor that forwards a 111 MHz
 clock: the same die, pad ring, bond order and pin shapes, and the same
-function and register map (revision 5). A board takes it with the same
+function and register map (revision 6). A board takes it with the same
 package, supplies and bonding. What differs is the timing at the pins
 (interface, Speed grades), signed off for the grade on its own layout:
 
@@ -242,12 +255,13 @@ doc/grade111/power_report.rst and doc/grade111/ir_report.rst, and its pad
 list, doc/grade111/pads.rst, equals doc/pads.rst line for line.
 
 Nothing readable at the pins tells the grades apart, since ``ID`` and the
-IDCODE are revision 5's in both. A board tells them by the package marking
-and ordering code of the part it is built with. A tester tells them by the
-part number it is given: each grade has its own scan patterns, because the
-chains are stitched by placement and so differ in order between the two
-layouts, and the grade's test program runs its functional and BIST tests
-with ``clk`` at 9.0 ns. The 100 MHz part is not specified at 9.0 ns.
+IDCODE are revision 5's in both (revision 6 reads as revision 5). A board
+tells them by the package marking and ordering code of the part it is built
+with. A tester tells them by the part number it is given: each grade has its
+own scan patterns, because the chains are stitched by placement and so
+differ in order between the two layouts, and the grade's test program runs
+its functional and BIST tests with ``clk`` at 9.0 ns. The 100 MHz part is
+not specified at 9.0 ns.
 
 The compact part
 ----------------
@@ -308,8 +322,8 @@ compact part). Full-load power is 83.3 mW at the typical corner, as on the
 100 MHz part, and the static drop on each core rail is 0.75%
 (doc/compact/power_report.rst, doc/compact/ir_report.rst).
 
-``ID`` and the IDCODE are revision 5's on both parts, so nothing readable at
-the pins tells them apart. A board tells them by the package and its
-marking. A tester tells them by the part number it is given, since the scan
-chains are stitched by placement and differ in order between the two
-layouts, so each part has its own scan patterns.
+``ID`` and the IDCODE are revision 5's on both parts (revision 6 reads as
+revision 5), so nothing readable at the pins tells them apart. A board tells
+them by the package and its marking. A tester tells them by the part number
+it is given, since the scan chains are stitched by placement and differ in
+order between the two layouts, so each part has its own scan patterns.

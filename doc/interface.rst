@@ -395,7 +395,7 @@ opcode        instruction  data register
 other         BYPASS       bypass, 1 bit
 ============  ===========  ================================================
 
-The IDCODE is ``0x45D47001``: version 4 (the revision, see Revisions), part
+The IDCODE is ``0x55D47001``: version 5 (the revision, see Revisions), part
 number ``0x5D47``, manufacturer field 0 (unassigned) and the mandatory 1 in
 bit 0. The 512-column part has its own part number and version, so its
 IDCODE is ``0x15D48001`` (version 1, part number ``0x5D48``). Its boundary
@@ -617,7 +617,9 @@ host software first reads the part from ``ID`` bits 15:8 (``0x5D`` for the
 256-column parts, ``0x5E`` for the 512-column part) or from the IDCODE part
 number, and only then tells the revisions apart by either field. The table
 below is the 256-column parts'.
-A later revision is made by a change of the metal layers alone.
+A later revision is made by a change of the metal layers alone. Revision 6
+changes only the core ring's TopMetal2 and TopVia2, which no pin or register
+shows, and reads as revision 5 in both fields.
 
 ========  ==========  ==============  =========================================================
 revision  ``ID``      IDCODE          how it differs from the revision after it
@@ -665,19 +667,22 @@ revision  ``ID``      IDCODE          how it differs from the revision after it
                                       refused. The host keeps both lanes disabled and makes
                                       no further BIST request from a BIST request until it has
                                       reset the ``clk`` domain.
-5         ``0x5D05``  ``0x55D47001``  the release: as this specification gives
+5         ``0x5D05``  ``0x55D47001``  Nothing that the host can see: the core ring's two loops
+                                      stand 3 um apart on TopMetal2, against the 5 um of the
+                                      kit's recommended rule TM2.bR.
+6         ``0x5D05``  ``0x55D47001``  the release: as this specification gives
 ========  ==========  ==============  =========================================================
 
-Revision 5 leaves the host no rule of its own beyond those of the sections
-above: each rule that an earlier revision needed is gone, because the case
-that it covered now has the one outcome given under Where requests meet,
-Resets and Test access port.
+Revisions 5 and 6 leave the host no rule of its own beyond those of the
+sections above: each rule that an earlier revision needed is gone, because
+the case that it covered now has the one outcome given under Where requests
+meet, Resets and Test access port.
 
 Speed grades
 ------------
 
 The chip comes in two speed grades with the same pads, bond order, pin
-shapes and function. The 111 MHz grade is revision 5 built for a sensor that
+shapes and function. The 111 MHz grade is revision 6 built for a sensor that
 forwards a 111 MHz clock. Only the timing at the pins differs:
 
 ==============================================  ==============  ==============
@@ -690,8 +695,8 @@ status clock-to-output into 10 pF               8 ns            8 ns
 scan shift, SPI clock, TCK                      25, 25, 20 MHz  25, 25, 20 MHz
 ==============================================  ==============  ==============
 
-``ID`` and the IDCODE are revision 5's in both grades, so no register tells
-them apart.
+``ID`` and the IDCODE are ``0x5D05`` and ``0x55D47001`` in both grades, so no
+register tells them apart.
 
 The 512-column part
 -------------------
@@ -751,6 +756,6 @@ byte of ``ID`` does.
 ==============================  ==========  ==============  ===========  ========  =====
 part                            ``ID``      IDCODE          part number  boundary  MBIST
 ==============================  ==========  ==============  ===========  ========  =====
-256 columns, revision 5         ``0x5D05``  ``0x55D47001``  ``0x5D47``   41 cells  16
+256 columns, revisions 5, 6     ``0x5D05``  ``0x55D47001``  ``0x5D47``   41 cells  16
 512 columns, version 1          ``0x5E01``  ``0x15D48001``  ``0x5D48``   43 cells  24
 ==============================  ==========  ==============  ===========  ========  =====

@@ -362,7 +362,10 @@ monitor.
 Signals route on Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2 over
 the whole core, fed from a core ring joined to the five VDD and five VSS
 pads. Over each macro, Metal5 straps cross the macro's Metal4 supply pins and
-join TopMetal1.
+join TopMetal1. The ring has two loops 10 um wide, VDD outside and VSS
+inside, 3 um apart on their TopMetal1 sides (west and east) and, from
+revision 6 on, 5 um apart on their TopMetal2 sides (south and north), as the
+kit's TM2.bR asks beside a line wider than 5 um (Revision 6).
 
 Spare cells
 -----------
@@ -655,6 +658,41 @@ own extraction (+0.244, +0.280 and +0.176 ns): ``ECO_LEAST_SETUP`` is
 +0.194 ns on the 100 MHz part, +0.230 ns on the grade and +0.126 ns on the
 compact part. The fix adds no cell to a clock net. The gate-level change of
 each part stands in flow/revision5 and runs/eco_5.rst.
+
+Revision 6
+----------
+
+Revision 6 changes the top two masks alone, TopVia2 and TopMetal2, on the
+routed revision 5 layout of each released part (flow/ring_fix.tcl,
+flow/revision6.mk). The grid step drew the core ring's two loops 3 um apart
+on both top metals, which on TopMetal2 breaks the kit's recommended rule
+TM2.bR: beside a TopMetal2 line wider than 5.0 um, over a parallel run of
+more than 50 um, the space is at least 5.0 um. The loops' south and north
+sides are TopMetal2 and run side by side over the whole core width. The
+sign-off's drc check runs the kit's deck, whose TM2.bR gives no marker even
+on two plain 10 um lines 3 um apart, so the project measures the rule with
+its own script (``make tm2-check``, scripts/tm2_wide_space.py).
+
+The fix moves the inner (VSS) loop's two TopMetal2 sides 2 um toward the
+core, with the TopVia2 arrays that join them to the loop's TopMetal1 sides
+and to the VSS TopMetal1 straps. Those TopMetal1 shapes stay where they are
+and still cover every moved via. Moving the outer loop out instead would
+have lengthened the Metal1 rails and the via stacks that end on its
+TopMetal1 sides, and so changed every mask. The inner loop's TopMetal2
+sides then stand 3 um from the core's edge, and no other TopMetal2 line
+runs beside them closer than 5 um for over 50 um, except on the compact
+part: its top VSS strap would stand 3.42 um below the moved north side, so
+the gap is filled over the strap's length and the two make one line. The step checks each moved
+via against the TopMetal1 under it and each new TopMetal2 shape against
+TM2.b and TM2.bR, and stops on a fault.
+
+The netlist, the cells, the clock tree, the pins and every layer from
+Metal1 to TopVia1 are revision 5's, which the sign-off's frozen check holds
+against the revision 5 layout. Nothing that a host can see changes, and a
+revision bit would need a Metal1 change at its tie cells, so revision 6
+keeps revision 5's ``ID`` (``0x5D05``) and IDCODE (``0x55D47001``). The
+512-column part, which is not released, makes the same step between its
+repair and its stream (``GDS_FROM``).
 
 The 111 MHz grade
 -----------------

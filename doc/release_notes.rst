@@ -17,6 +17,24 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - records
      - GDS SHA-256
      - sign-off
+   * - 1.8
+     - 100 MHz part, revision 6
+     - 29ca0b8
+     - 29ca0b8
+     - fd2d417cec60f5d25064312b80f832cfe7f10823882e2aae53962227cc2af9b8 (runs/rev6_100mhz.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at 839cf16 (runs/eco_6.rst)
+   * - 1.8
+     - 111 MHz grade, revision 6
+     - 29ca0b8
+     - 29ca0b8
+     - c78421a904d802b3aaed29a6c9ec236a21ac21124f40bfc3745da6dfa38cfe03 (runs/rev6_grade111.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at 839cf16 (runs/eco_6.rst)
+   * - 1.8
+     - compact part, revision 6
+     - 29ca0b8
+     - 29ca0b8
+     - 93b00ea72d599ce4b7cf4f5f66da2685e55b54fd3b55ff866ca24f620755b3ff (runs/rev6_compact.sha256)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the flow of 29ca0b8 (runs/eco_6.rst)
    * - 1.7
      - 100 MHz part, revision 5
      - 86c7ebf, 3d4002a
@@ -150,6 +168,32 @@ runs/part512_1.rst. The first whole sign-off failed on the port window of
 the status registers and the capture flops, and on the missing record row;
 the tree's skew bound was the cause, and the second layout's whole sign-off
 is given there and in the README.
+
+Release 1.8
+-----------
+
+Release 1.8 is revision 6 of every released part, a change of the TopVia2
+and TopMetal2 masks alone, made once (flow/ring_fix.tcl) on each part's
+routed revision 5 layout. The core ring's two loops stood 3 um apart on
+their TopMetal2 sides, against the 5.0 um that the kit's recommended rule
+TM2.bR asks beside a line wider than 5 um; the inner loop's TopMetal2 sides
+and their TopVia2 arrays now stand 2 um nearer the core, 5.0 um from the
+outer loop. The sign-off's drc check, which runs the kit's deck, passed on
+every revision 5 GDS and gives no TM2.bR marker even on a plain pair of
+lines 3 um apart, so the project measures the rule with its own check
+(``make tm2-check``, in every ``make signoff``), which fails on every
+revision 5 GDS and passes on every revision 6 GDS. Nothing that a pin or a
+register shows changes: the netlist is revision 5's, and ``ID`` and the
+IDCODE read ``0x5D05`` and ``0x55D47001`` as in revision 5. The 512-column
+part's layout makes the same step before its stream. runs/eco_6.rst
+records the markers, the fix, the frozen check against revision 5 and each
+part's sign-off.
+
+The kit's extra DRC rules passed on every revision 6 GDS. Open in release
+1.8: ``--release`` in fresh clones was not run for revision 6; the stricter
+antenna deck was not run on revision 6; the clk-edge DONE monitor still
+runs outside the sign-off; the sign-off command does not see TM2.bR, for
+which ``make tm2-check`` stands in.
 
 Release 1.7
 -----------

@@ -752,6 +752,24 @@ part's revision 5 and fail on its revision 4, ``bist_ready`` with 10
 failures and ``bist_second`` with 11, the lines above and the identifiers
 (runs/eco_5.rst).
 
+Revision 6
+----------
+
+Revision 6 is a top-metal change of the core ring (doc/plan.rst, Revision
+6). Its netlist is revision 5's file, copied, and the sign-off's frozen
+check holds every cell and connection of its layout to revision 5's, so the
+netlist runs of revision 5 stand for it as they are. Its sign-off runs the
+gate simulation on that netlist and the bench, coverage and mutants on the
+revision 5 RTL, as for every revision. ``make bench-netlist`` was not run on
+revision 6, since its netlist file is byte for byte revision 5's.
+
+The change has a check of its own, on layout: ``make tm2-check`` measures the
+kit's TM2.bR on the release GDS (scripts/tm2_wide_space.py), and ``make
+tm2-check-fault``, a CI step, shows it failing on two 10 um TopMetal2 lines
+3 um apart and passing at 5 um. On every revision 5 GDS it fails with the
+two markers of the ring's TopMetal2 sides; on every revision 6 GDS it
+passes (runs/eco_6.rst).
+
 Assertions before the first reset
 ---------------------------------
 

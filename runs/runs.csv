@@ -81,3 +81,7 @@ eco5_grade111,whole sign-off of the 111 MHz grade revision 5 with --record: SIGN
 eco5_compact,whole sign-off of the compact part revision 5 with --record: SIGNOFF PASS,0.180,0,0.067,0,0,745016,70.6,runs/eco_5.rst
 part512_5,whole sign-off of the layout of the revision 5 RTL: SIGNOFF FAIL on clocks (port skew 0.605 ns) and record,0.306,0,0.065,1,0,966865,51.8,runs/part512_3.rst
 part512_6,whole sign-off of the second layout of the revision 5 RTL (root gates 1000 um in) with --record: SIGNOFF PASS,0.182,0,0.059,1,0,965860,51.8,runs/part512_3.rst
+eco6_compact,whole sign-off of the compact part revision 6 (top-metal ring fix) with --record: SIGNOFF PASS,0.180,0,0.067,0,0,745016,70.6,runs/eco_6.rst
+eco6_100mhz,whole sign-off of the 100 MHz part revision 6 (top-metal ring fix) with --record: SIGNOFF PASS,0.299,0,0.072,0,0,741935,52.3,runs/eco_6.rst
+eco6_grade111,whole sign-off of the 111 MHz grade revision 6 (top-metal ring fix) with --record: SIGNOFF PASS,0.277,0,0.067,0,0,745472,52.3,runs/eco_6.rst
+part512_7,whole sign-off of the 512-column layout with the top-metal ring fix with --record: SIGNOFF PASS,0.182,0,0.059,1,0,965860,51.8,runs/eco_6.rst

@@ -14,47 +14,53 @@ column count is a parameter.
 
 | part | columns, SRAMs, pads | die | stage |
 |---|---|---|---|
-| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.7, revision 5, signed off |
-| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.7, revision 5, signed off |
-| compact part | 256, 11, 77 | 2,783 um | release 1.7, revision 5, signed off |
+| 100 MHz part | 256, 11, 77 | 3,115 um | release 1.8, revision 6, signed off |
+| 111 MHz grade | 256, 11, 77 | 3,115 um, the 100 MHz part's pads | release 1.8, revision 6, signed off |
+| compact part | 256, 11, 77 | 2,783 um | release 1.8, revision 6, signed off |
 | 512-column part | 512, 20, 79 | 3,961 um | layout of the revision 5 RTL, `SIGNOFF PASS`, not released |
 
 The released parts build only from the RTL as revision 5 released it
 (rtl/revision5, with rtl/revision1 to rtl/revision4 for their bases and
-earlier revisions), and every make run holds each released GDS to its
-recorded checksum. The RTL in rtl/ takes the column count from the define
-`SUNDIAL_COLUMNS` (256 by default, 512 for the 512-column part) and is
-proved equivalent to the kept revision 5 at 256 columns (`make equiv-kept`).
+earlier revisions; revision 6 changes no logic), and every make run holds
+each released GDS to its recorded checksum. The RTL in rtl/ takes the
+column count from the define `SUNDIAL_COLUMNS` (256 by default, 512 for the
+512-column part) and is proved equivalent to the kept revision 5 at 256
+columns (`make equiv-kept`).
 
 ![routed chip, 100 MHz part](doc/layout.png)
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is revision 5 of the three 256-column parts: one metal-only fix,
-made on each part's routed revision 4 layout, that keeps `READY` at 0 from
-the second cycle of a BIST until the next reset of the `clk` domain, as the
-specification says. In revision 4 `READY` read 1 for the one cycle between
-`BUSY` falling and `DONE` rising after every run that ended by itself, so a
-reference photon on an enabled lane was counted in `CNT_REF` and a BIST
-request taken at the next edge started a second run; the register file now
-also reads the BIST controller's `ending`, which is 1 in exactly that cycle.
-`ID` reads `0x5D05` and the IDCODE is `0x55D47001` on every part. The change
-uses two spare cells a part, an AND2 and an inverter, and changes only
-Metal1 to Metal5 and Via1 to Via4 (runs/eco_5.rst). Release 1.6 (revision
-4) made a frame swap wait for a running BIST and `DONE` rise one cycle after
-`BUSY` falls. Every revision is made on the routed layout of the one before
-it, so the revision 2 to 4 change scripts stay in the build and none became
-unused: `make check-records` rebuilds each part's base and every revision
-and holds each GDS to its record. doc/release_notes.rst has the release
-history, the targets of release 1.5 and the open items of each release.
+Release 1.8 is revision 6 of the three 256-column parts: a change of the
+TopVia2 and TopMetal2 masks alone, made on each part's routed revision 5
+layout (flow/ring_fix.tcl). The core ring's two loops stood 3 um apart on
+their TopMetal2 sides, over the whole core width, against the 5.0 um that
+the kit's recommended rule TM2.bR asks beside a line wider than 5 um. The
+inner (VSS) loop's two TopMetal2 sides and their TopVia2 arrays now stand
+2 um nearer the core; on the compact part the gap that this leaves to its
+top VSS strap, 3.42 um, is filled, so the two make one line. The sign-off's
+drc check runs the kit's deck, which passed on revision 5 and gives no
+TM2.bR marker even on two plain lines 3 um apart, so the rule is measured
+by the project's own check, `make tm2-check` (scripts/tm2_wide_space.py),
+which every `make signoff` runs: it found the two markers on every revision
+5 GDS, among them (1557.36, 346.38) and (1557.36, 2768.34) on the 100 MHz
+part, and finds none on revision 6 (runs/eco_6.rst). Nothing that a pin or
+register shows changes: the netlist is revision 5's, the sign-off's frozen
+check holds every cell, connection and layer from Metal1 to TopVia1 to
+revision 5's, and `ID` and the IDCODE read `0x5D05` and `0x55D47001` as in
+revision 5. Release 1.7 (revision 5) keeps `READY` at 0 after a BIST until
+the next reset. Every revision is made on the routed layout of the one
+before it: `make check-records` rebuilds each part's base and every
+revision and holds each GDS to its record. doc/release_notes.rst has the
+release history and the open items of each release.
 
 | part | GDS SHA-256 | sign-off |
 |---|---|---|
-| 100 MHz part, revision 5 | b1454a2c... (runs/rev5_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of 324aa95 |
-| 111 MHz grade, revision 5 | 590ea5e0... (runs/rev5_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of 7b0a5b4 |
-| compact part, revision 5 | a282a8ae... (runs/rev5_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; `--release` (record 25 of 25) in a fresh clone of 7b0a5b4 |
+| 100 MHz part, revision 6 | fd2d417c... (runs/rev6_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff` |
+| 111 MHz grade, revision 6 | c78421a9... (runs/rev6_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
+| compact part, revision 6 | 93b00ea7... (runs/rev6_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
 
-| target (revision 5) | goal | 100 MHz part | 111 MHz grade | compact part |
+| target (revision 6) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
 | die | at most 9,710,000 um2; compact at most 2,800 um | 3,115 um | 3,115 um | 2,783 um |
 | utilization entering placement | 52% | 51.7% | 51.7% | 70.4%, **pending** |
@@ -64,16 +70,21 @@ history, the targets of release 1.5 and the open items of each release.
 | coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/98.75%; 29, 20 | 99.66/98.75%; 29, 20 | 99.66/98.75%; 29, 20 |
 | full-load power; idle and partial of full | reported; at most 15% and 50% | 83.51 mW; 7.1%, 48.0% | 92.36 mW; 6.1%, 47.5% | 83.33 mW; 6.8%, 48.2% |
 | flops gated; macro enables idle and masked | 90%; none | 97.4%; none | 97.4%; none | 97.4%; none |
-| IR drop, VDD and VSS | at most 1.6% | 0.879%, 0.867% | 0.971%, 0.927% | 0.749%, 0.748% |
+| IR drop, VDD and VSS | at most 1.6% | 0.879%, 0.867% | 0.971%, 0.926% | 0.749%, 0.739% |
+| TM2.bR (`make tm2-check`) | no marker | none | none | none |
 | spares left | every kind within 1,000 and 350 um (95%) | pass | OR2 at 370 um, **open** | BUF4 at 402 um, **open** |
 | swap during a BIST; DONE beside another change | held until the run ends; never | `bist_swap` passes on the final netlist | the same at 9.0 ns | the same |
 | READY after a BIST, until the reset | 0 from the run's second cycle; no event counted, every request refused | `bist_ready`, `bist_second` pass on the final netlist and fail on revision 4's | the same at 9.0 ns | the same |
 
-The figures are from `make signoff SIGNOFF_FLAGS=--record`, `make
-signoff-111` and `make signoff-compact` in the working tree with the design
-at 6765f62 (runs/eco_5.rst), each also giving 0 of 8 failed own netlist
-checks and a latency of 9 cycles. Fresh clones rebuilt every released GDS
-of the three parts equal to its record.
+The figures are from `make signoff-compact`, `make signoff` and `make
+signoff-111`, each with `SIGNOFF_FLAGS=--record`, in the working tree with
+the flow of 29ca0b8 (the compact part) and at 839cf16 (the others)
+(runs/eco_6.rst), each also giving 0 of 8 failed own netlist checks and a
+latency of 9 cycles; every GDS of the chain rebuilt equal to its record in
+the same runs. The spares and the runs on the final netlist (`bist_swap`,
+`bist_ready`, `bist_second`) are revision 5's (runs/eco_5.rst): revision 6
+has the same netlist file and signal wiring. Revision 6 was not run with
+`--release` in a fresh clone.
 
 ## The 512-column part
 
@@ -90,9 +101,15 @@ on the port window: its tree's mean arrival of 2.859 ns left no clock for
 the status registers that met both their 2.35 ns output budget and the
 0.5 ns window. The clock's root gates now stand 1,000 um into the core
 (`CTS_ENTRY_OFFSET_UM`, 2cf41c7), which brought the mean to 2.456 ns, and
-that layout gave `SIGNOFF PASS` (runs/part512_3.rst, where every figure
-below comes from). It is not a release: its hand-off views, pad list,
-power report and extra decks are still to be made.
+that layout gave `SIGNOFF PASS` (runs/part512_3.rst). Its core ring broke
+TM2.bR as the released parts' did, so the same top-metal fix now runs
+between its repair and its stream; with it the layout gives `SIGNOFF PASS`
+again (29 passed, at 839cf16) and `make PART=512 tm2-check` finds no
+marker (runs/eco_6.rst). The sign-off figures below come from that run and
+equal runs/part512_3.rst's but for the VSS drop; the path classes and the
+spares are runs/part512_3.rst's, from the same netlist and signal wiring.
+It is not a release: its hand-off views, pad list, power report and extra
+decks are still to be made.
 
 | target | goal | 512-column part |
 |---|---|---|
@@ -107,7 +124,7 @@ power report and extra decks are still to be made.
 | coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.66/99.11%; 29 of 30, 19 of 20 |
 | full-load power; idle and partial of full | reported; 15% and 50% | 59.47 mW; 6.5%, 46.2% |
 | flops gated; macro enables idle and masked | 90%; none | 97.9%; none |
-| IR drop, VDD and VSS | at most 1.6% | 0.706%, 0.688% |
+| IR drop, VDD and VSS | at most 1.6% | 0.706%, 0.687% |
 | spares | within 1,000 and 350 um (95%) | 843.3 and 293.4 um, pass |
 | own netlist checks at 512 columns | pass | clock gates, X check, scan, boundary scan, BIST, power, macro enables, utilization pass |
 
@@ -116,15 +133,19 @@ with the colour scale, in doc/part512/congestion.png.
 
 ## Open
 
-* The kit's extra DRC rules were not run on revision 5; they passed on
-  the 100 MHz part's revision 4 GDS and on the other parts' revision 3,
-  and revision 5 changes 9 nets of Metal1 to Metal5. The stricter antenna
-  deck passed on every revision 5 GDS (runs/eco_5.rst). The clk-edge DONE monitor reaches
-  into the design, which the sign-off's bench refuses, so it runs only in
-  `make result-probe` and CI; the sign-off's bench checks DONE with one
-  capture and one read aimed at each run's end. The non-zero `SPECTRUM`
-  words that revision 3's row in the specification names were not
-  reproduced by the bench before the mend.
+* The sign-off's drc check does not see TM2.bR: the kit's deck that it
+  runs gives no marker even on two plain lines 3 um apart. The project's
+  own `make tm2-check` stands in for that rule; `make signoff` runs it on
+  each released part, but the sign-off command does not, so a `SIGNOFF
+  PASS` alone does not show it. The kit's extra DRC rules passed on every
+  revision 6 GDS. The stricter antenna deck was not run on revision 6 (it
+  passed on every revision 5 GDS, and revision 6 adds no wire below
+  TopMetal2), nor was `--release` in a fresh clone. The clk-edge DONE
+  monitor reaches into the design, which the sign-off's bench refuses, so
+  it runs only in `make result-probe` and CI; the sign-off's bench checks
+  DONE with one capture and one read aimed at each run's end. The non-zero
+  `SPECTRUM` words that revision 3's row in the specification names were
+  not reproduced by the bench before the mend.
 * The 512-column part is signed off but not released: its hand-off views,
   pad list document, power report, the extra DRC rules and the stricter
   antenna deck are not yet made, and its die-area goal is still to be added
@@ -150,6 +171,9 @@ with the colour scale, in doc/part512/congestion.png.
   the ECO steps use plain repair and routing commands. Scan chains are
   stitched by placement, not grouped by clock gate. The grade's bench leaves
   one fitter branch unvisited.
+* `duplicates --change` finds revision 6's record rule in flow/revision6.mk
+  of the same shape as those of revisions 3 to 5, and the TM2.bR script's
+  layout reading like scripts/gds_summary.py's.
 
 ## Documents
 
@@ -178,12 +202,12 @@ parts, each in its own folder under build/ with its docs under doc/.
 | command | result |
 |---|---|
 | `make synth`, `make place`, `make gds` | netlist, placement, and the sealed, filled GDS of the part's base |
-| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 5, and views; `PART=512`: the first layout) |
+| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 6, the TM2.bR check and views; `PART=512`: the first layout) |
 | `make signoff-111`, `make signoff-compact` | the grade's and the compact part's `signoff`, with their pad lists and the grade's `check-parts` |
 | `make check-records`, `make check-released` | every released GDS of one part, or of all three, rebuilt from the kept RTL and compared with its record |
 | `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 5 RTL |
 | `make equiv`, `make equiv-rev2` to `make equiv-rev5` | equivalence of a placed or fixed netlist with its RTL |
-| `make rev2-eco` to `make rev5-eco`, `make rev5-gds` | the metal fixes of revisions 2 to 5 on the routed layouts |
+| `make rev2-eco` to `make rev6-eco`, `make rev6-gds` | the metal fixes of revisions 2 to 5 and revision 6's top-metal fix on the routed layouts |
 | `make checks` | the own netlist checks: clock gates, X check, scan shift, boundary scan, BIST, power ratios, macro enables, utilization |
 | `make latency` | the latency testbench (bank 7 with `PART=512`) |
 | `make random-start`, `make random-start-four-state` | power-up and bench runs from random start states and from X |
@@ -194,6 +218,7 @@ parts, each in its own folder under build/ with its docs under doc/.
 | `make layout-picture`, `make congestion-picture` | layout and congestion pictures into the part's docs |
 | `make views`, `make check-views`, `make pad-list` | hand-off views and their check, and the pad list |
 | `make drc-extra`, `make antenna-strict` | the kit's extra DRC rules and a stricter antenna deck on the final GDS |
+| `make tm2-check`, `make tm2-check-fault` | the kit's TM2.bR measured on the final GDS by the project's own script, and the same check failing on two lines 3 um apart |
 | `make ci` | the test command below |
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
@@ -204,9 +229,9 @@ counts, the power-up testbench from random start states and from X, the
 clk-edge DONE monitor at both column counts and on revision 3's RTL (where it
 must fail), the flow through placement with its log checks, the placed
 netlist's equivalence, `signoff run --early`, the floorplan check and the
-grade's and 512-column part's constraints checks, and ends with a line `N
-passed, N failed`. In a clean clone of a051429 with an empty home, 15 of 15
-steps passed in 17 minutes; the commits after it change records, reports
-and documents only.
+grade's and 512-column part's constraints checks, the TM2.bR check's
+fault case, and ends with a line `N passed, N failed`. In a clean clone of
+839cf16 with an empty home, 16 of 16 steps passed in 13 minutes; the
+commits after it change records, reports and documents only.
 
 Run records are in runs/, with their table in runs/runs.csv.
