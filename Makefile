@@ -203,11 +203,11 @@ early: $(PLACED_DEF)
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ifeq ($(PART),512)
-# The 512-column part: synthesis to its sealed and filled GDS, every
-# sign-off check, then the project's own checks that run at 512 columns
-# (PART_CHECKS). The checks run whatever the sign-off's verdict, and the
-# target fails if either fails.
-signoff: gds
+# The 512-column part: synthesis to its sealed and filled GDS and the
+# TM2.bR check on it, every sign-off check, then the project's own checks
+# that run at 512 columns (PART_CHECKS). The checks run whatever the
+# sign-off's verdict, and the target fails if either fails.
+signoff: gds tm2-check
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory checks CHECKS="$(PART_CHECKS)" || status=1; \
 	exit $$status
