@@ -136,8 +136,8 @@ with the colour scale, in doc/part512/congestion.png.
 * The sign-off's drc check does not see TM2.bR: the kit's deck that it
   runs gives no marker even on two plain lines 3 um apart. The project's
   own `make tm2-check` stands in for that rule; `make signoff` runs it on
-  each released part, but the sign-off command does not, so a `SIGNOFF
-  PASS` alone does not show it. The kit's extra DRC rules passed on every
+  every part, but the sign-off command does not, so a `SIGNOFF PASS` alone
+  does not show it. The kit's extra DRC rules passed on every
   revision 6 GDS. The stricter antenna deck was not run on revision 6 (it
   passed on every revision 5 GDS, and revision 6 adds no wire below
   TopMetal2), nor was `--release` in a fresh clone. The clk-edge DONE
@@ -202,7 +202,7 @@ parts, each in its own folder under build/ with its docs under doc/.
 | command | result |
 |---|---|
 | `make synth`, `make place`, `make gds` | netlist, placement, and the sealed, filled GDS of the part's base |
-| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 6, the TM2.bR check and views; `PART=512`: the first layout) |
+| `make signoff` | the part from synthesis to its GDS against its records, its whole sign-off, the own checks and the latency testbench (released parts: base and revisions 2 to 6, the TM2.bR check and views; `PART=512`: the first layout and the TM2.bR check) |
 | `make signoff-111`, `make signoff-compact` | the grade's and the compact part's `signoff`, with their pad lists and the grade's `check-parts` |
 | `make check-records`, `make check-released` | every released GDS of one part, or of all three, rebuilt from the kept RTL and compared with its record |
 | `make equiv-kept` | rtl/ at 256 columns proved equivalent to the kept revision 5 RTL |
@@ -231,7 +231,7 @@ must fail), the flow through placement with its log checks, the placed
 netlist's equivalence, `signoff run --early`, the floorplan check and the
 grade's and 512-column part's constraints checks, the TM2.bR check's
 fault case, and ends with a line `N passed, N failed`. In a clean clone of
-839cf16 with an empty home, 16 of 16 steps passed in 13 minutes; the
+a9afb90 with an empty home, 16 of 16 steps passed in 13 minutes; the
 commits after it change records, reports and documents only.
 
 Run records are in runs/, with their table in runs/runs.csv.
