@@ -22,19 +22,19 @@ signoff-111`` for the grade, ``make signoff-compact`` for the compact part).
      - 29ca0b8
      - 29ca0b8
      - fd2d417cec60f5d25064312b80f832cfe7f10823882e2aae53962227cc2af9b8 (runs/rev6_100mhz.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at 839cf16 (runs/eco_6.rst)
+     - ``SIGNOFF PASS`` from ``make signoff`` in the working tree at 839cf16, and from ``--release`` (record 25 of 25) in a fresh clone of a555a13 (runs/eco_6.rst)
    * - 1.8
      - 111 MHz grade, revision 6
      - 29ca0b8
      - 29ca0b8
      - c78421a904d802b3aaed29a6c9ec236a21ac21124f40bfc3745da6dfa38cfe03 (runs/rev6_grade111.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at 839cf16 (runs/eco_6.rst)
+     - ``SIGNOFF PASS`` from ``make signoff-111`` in the working tree at 839cf16, and from ``--release`` (record 25 of 25) in a fresh clone of a9afb90 (runs/eco_6.rst)
    * - 1.8
      - compact part, revision 6
      - 29ca0b8
      - 29ca0b8
      - 93b00ea72d599ce4b7cf4f5f66da2685e55b54fd3b55ff866ca24f620755b3ff (runs/rev6_compact.sha256)
-     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the flow of 29ca0b8 (runs/eco_6.rst)
+     - ``SIGNOFF PASS`` from ``make signoff-compact`` in the working tree with the flow of 29ca0b8, and from ``--release`` (record 25 of 25) in a fresh clone of de15ec2 (runs/eco_6.rst)
    * - 1.7
      - 100 MHz part, revision 5
      - 86c7ebf, 3d4002a
@@ -189,11 +189,11 @@ part's layout makes the same step before its stream. runs/eco_6.rst
 records the markers, the fix, the frozen check against revision 5 and each
 part's sign-off.
 
-The kit's extra DRC rules passed on every revision 6 GDS. Open in release
-1.8: ``--release`` in fresh clones was not run for revision 6; the stricter
-antenna deck was not run on revision 6; the clk-edge DONE monitor still
-runs outside the sign-off; the sign-off command does not see TM2.bR, for
-which ``make tm2-check`` stands in.
+The kit's extra DRC rules passed on every revision 6 GDS, and ``--release``
+gave ``SIGNOFF PASS`` with record 25 of 25 on each part in a fresh clone.
+Open in release 1.8: the stricter antenna deck was not run on revision 6;
+the clk-edge DONE monitor still runs outside the sign-off; the sign-off
+command does not see TM2.bR, for which ``make tm2-check`` stands in.
 
 Release 1.7
 -----------

@@ -159,6 +159,33 @@ Setup +0.182 ns, hold +0.059 ns, port skew at ``clk`` 0.186 ns (mean
 runs/part512_3.rst but for the VSS drop. doc/part512/ir_report.rst was
 written anew; the layout pictures came out unchanged.
 
+Fresh clones
+------------
+
+Each released part's ``make signoff`` (``signoff-111``, ``signoff-compact``)
+ran with ``SIGNOFF_FLAGS=--release`` and ``SIGNOFF_JOBS=10`` in a fresh
+clone with an empty build folder and a home of its own, one at a time,
+each building the part from synthesis through every revision:
+
+=============  =========  ==============  ====================================================================
+part           clone of   time            result
+=============  =========  ==============  ====================================================================
+100 MHz part   a555a13    11:35 to 12:14  every GDS from the base to revision 6 equal to its record;
+                                          ``SIGNOFF PASS sundial_chip: 30 passed``, record 25 of 25;
+                                          0 of 8 own checks failed, latency 9
+111 MHz grade  a9afb90    12:14 to 13:10  revisions 2 to 6 equal to their records;
+                                          ``SIGNOFF PASS sundial_chip_111: 30 passed``, record 25 of 25;
+                                          0 of 8 failed, latency 9; pad list, ``check-parts`` equal and its
+                                          fault case failing
+compact part   de15ec2    13:04 to 13:37  revisions 2 to 6 equal to their records;
+                                          ``SIGNOFF PASS sundial_chip_compact: 30 passed``, record 25 of 25;
+                                          0 of 8 failed, latency 9; pad list unchanged
+=============  =========  ==============  ====================================================================
+
+A clone holds no copy of the locked limits, so ``lock`` is not applicable
+there. Mutants gave 29 of 30 and 20 of 20 in each run. Every clone's
+working tree was clean after its run.
+
 Not run
 -------
 
@@ -174,6 +201,6 @@ part             ``make drc-extra``  when
 compact part     drc 3 of 3 passed   26 min, 10:55 to 11:21
 ===============  ==================  ===================================================
 
-``--release`` in fresh clones was not run for revision 6. The stricter antenna deck was not run on revision 6
+The stricter antenna deck was not run on revision 6
 (it passed on every revision 5 GDS, and revision 6 adds no wire below
 TopMetal2).

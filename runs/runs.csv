@@ -85,3 +85,6 @@ eco6_compact,whole sign-off of the compact part revision 6 (top-metal ring fix) 
 eco6_100mhz,whole sign-off of the 100 MHz part revision 6 (top-metal ring fix) with --record: SIGNOFF PASS,0.299,0,0.072,0,0,741935,52.3,runs/eco_6.rst
 eco6_grade111,whole sign-off of the 111 MHz grade revision 6 (top-metal ring fix) with --record: SIGNOFF PASS,0.277,0,0.067,0,0,745472,52.3,runs/eco_6.rst
 part512_7,whole sign-off of the 512-column layout with the top-metal ring fix with --record: SIGNOFF PASS,0.182,0,0.059,1,0,965860,51.8,runs/eco_6.rst
+release_9,release run of the 100 MHz part revision 6 (fresh clone of a555a13): SIGNOFF PASS,0.299,0,0.072,0,0,741935,52.3,runs/eco_6.rst
+release_10,release run of the 111 MHz grade revision 6 (fresh clone of a9afb90): SIGNOFF PASS,0.277,0,0.067,0,0,745472,52.3,runs/eco_6.rst
+release_11,release run of the compact part revision 6 (fresh clone of de15ec2): SIGNOFF PASS,0.180,0,0.067,0,0,745016,70.6,runs/eco_6.rst

@@ -56,9 +56,9 @@ release history and the open items of each release.
 
 | part | GDS SHA-256 | sign-off |
 |---|---|---|
-| 100 MHz part, revision 6 | fd2d417c... (runs/rev6_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff` |
-| 111 MHz grade, revision 6 | c78421a9... (runs/rev6_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111` |
-| compact part, revision 6 | 93b00ea7... (runs/rev6_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact` |
+| 100 MHz part, revision 6 | fd2d417c... (runs/rev6_100mhz.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff`; `--release` (record 25 of 25) in a fresh clone of a555a13 |
+| 111 MHz grade, revision 6 | c78421a9... (runs/rev6_grade111.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-111`; `--release` (record 25 of 25) in a fresh clone of a9afb90 |
+| compact part, revision 6 | 93b00ea7... (runs/rev6_compact.sha256) | `SIGNOFF PASS` (30 passed) from `make signoff-compact`; `--release` (record 25 of 25) in a fresh clone of de15ec2 |
 
 | target (revision 6) | goal | 100 MHz part | 111 MHz grade | compact part |
 |---|---|---|---|---|
@@ -83,8 +83,10 @@ the flow of 29ca0b8 (the compact part) and at 839cf16 (the others)
 latency of 9 cycles; every GDS of the chain rebuilt equal to its record in
 the same runs. The spares and the runs on the final netlist (`bist_swap`,
 `bist_ready`, `bist_second`) are revision 5's (runs/eco_5.rst): revision 6
-has the same netlist file and signal wiring. Revision 6 was not run with
-`--release` in a fresh clone.
+has the same netlist file and signal wiring. In fresh clones every
+released GDS of the three parts rebuilt equal to its record, and `make
+signoff` with `SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS` with record 25
+of 25 on each part.
 
 ## The 512-column part
 
@@ -140,7 +142,7 @@ with the colour scale, in doc/part512/congestion.png.
   does not show it. The kit's extra DRC rules passed on every
   revision 6 GDS. The stricter antenna deck was not run on revision 6 (it
   passed on every revision 5 GDS, and revision 6 adds no wire below
-  TopMetal2), nor was `--release` in a fresh clone. The clk-edge DONE
+  TopMetal2). The clk-edge DONE
   monitor reaches into the design, which the sign-off's bench refuses, so
   it runs only in `make result-probe` and CI; the sign-off's bench checks
   DONE with one capture and one read aimed at each run's end. The non-zero
